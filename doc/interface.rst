@@ -1,0 +1,431 @@
+Hatfield-STSV interface
+=======================
+
+This page defines what can be seen at the ports and registers of ``stsv_top`` and of its correlator partition
+``stsv_corr``. The reference model (``model/stsv_model.py``) and the testbench are written from it, so every rule
+that changes an output is stated here once. Cycle counts are in ``core_clk`` cycles unless a sample clock is named.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - format
+   * - beat
+     - 96 bits, 8 chips. Chip ``k`` (0 first in time) is bits ``[12k+11:12k]``, I in ``[12k+11:12k+6]`` and Q in
+       ``[12k+5:12k]``, each a 6-bit two's complement sample
+   * - sample clamp
+     - a sample of -32 is used as -31, so every product of a sample and a polarity sign lies in -31 to +31
+   * - polarity word
+     - 32 bits, one per pulse, bit ``j`` is pulse ``32w+j`` of the STS (word ``w``, bit 0 first). Bit value 1 is a
+       positive pulse (sign +1), 0 a negative one (sign -1)
+   * - frame number
+     - 4 bits, the frame's number modulo 16, given by the ranging controller with both the preamble timing and the
+       polarity stream
+   * - bank word
+     - 32 bits, ``{I[15:0], Q[15:0]}``, I in the upper half, each two's complement
+   * - phase
+     - 16 bits unsigned, ``65536`` per full turn, 0 on the positive I axis, counting towards positive Q
+
+Frames, segments and the window
+-------------------------------
+
+Beats are numbered from the beat that carries ``sof``, which is beat 0. The preamble timing of a frame gives the
+STS start beat ``S`` (``pre_start``), the chip offset ``c`` (``pre_offset``, 0 to 7) and the frame number.
+A frame has four segments. Each segment has ``L = 32 * W`` pulses, where ``W`` is ``SEG_CFG.words`` (0 means 128,
+so the default segment is 4,096 pulses), and consecutive segments are ``G`` beats apart (``SEG_CFG.gap``). Pulse
+``p`` of segment ``s`` (``p`` from 0) is beat ``B(s, p) = S + s * (L + G) + p`` and uses polarity bit ``s * L + p`` of
+the frame. ``G`` must be at least 40. With a smaller gap the behaviour is undefined.
+
+Chips are numbered through the frame, chip ``8b + k`` being chip ``k`` of beat ``b``. The window of segment ``s``
+has 64 taps. Tap ``t`` (0 to 63) is the complex sum
+
+.. code-block:: text
+
+   acc_I[s][t] = sum over p in 0..L-1 of sign(s*L + p) * clampI(chip 8*B(s,p) + c + t)
+   acc_Q[s][t] = likewise with Q
+
+An accumulator holds 18 bits, which is exact, since 4,096 * 31 = 126,976. The last tap of the last pulse reads
+beat ``B(s, L-1) + 8`` at most, so a segment's window is complete 8 beats after its last pulse.
+
+The partition writes the window of segment ``s`` into its bank ``b`` at address ``s * 64 + t`` as
+``{sat16(acc_I >>> k), sat16(acc_Q >>> k)}``, where ``k`` is ``SEG_CFG.shift`` (0 to 3), ``>>>`` is an
+arithmetic shift (rounding towards minus infinity) and ``sat16`` clips to -32,768 and 32,767. One frame fills one
+256-word bank.
+
+Verification of a segment
+-------------------------
+
+The top reads the window of each segment back from the partition and computes, with ``m[t] = |I[t]| + |Q[t]|``
+(17 bits, from the 16-bit bank values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - definition
+   * - peak ``P``, peak tap ``tp``
+     - ``P`` is the largest ``m[t]``, ``tp`` the smallest tap that has it
+   * - first path ``fp``
+     - the smallest tap ``t <= tp`` with ``16 * m[t] >= F * P``, where ``F`` is ``TEST_CFG.fp_frac``
+   * - early count ``E``
+     - the number of taps ``t < fp`` with ``64 * m[t] >= R * P``, where ``R`` is ``TEST_CFG.early_frac``
+   * - early test
+     - passes when ``E <= TEST_CFG.early_max``
+   * - first-path amplitude ``A``
+     - ``m[fp]``
+   * - first-path value
+     - ``I[fp]`` and ``Q[fp]``
+
+A segment is accepted when its early test passes. The number of accepted segments of a frame, 0 to 4, is reported
+in the antenna's status register.
+
+Verdict of a frame
+------------------
+
+After segment 3 of antenna N, with the four segments' results indexed by ``s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - passes when
+   * - delay
+     - ``max(fp) - min(fp) <= 1``
+   * - amplitude
+     - ``8 * max(A) <= TEST_CFG.amp_ratio * min(A)``
+   * - coherence
+     - ``16 * (|sum I_fp| + |sum Q_fp|) >= TEST_CFG.coh * sum(|I_fp| + |Q_fp|)``, the sums over the four segments
+       of each segment's own first-path value
+   * - early
+     - every segment is accepted
+
+The verdict is 1 (accept) when all four tests pass, and 0 otherwise. The reported first path is ``min(fp)``. The
+phase is ``cordic(sum I_fp, sum Q_fp)`` with the same 18-bit sums, computed exactly as follows, with integer
+arithmetic on at least 21 bits:
+
+.. code-block:: text
+
+   if x < 0:  x, y, z = -x, -y, 32768   else:  z = 0
+   for i in 0..13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+   phase = z mod 65536
+   T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+``T[i]`` is ``round(atan(2^-i) * 65536 / (2 pi))``. Both updates of one step use the values from before the
+step.
+
+Accepted-segment sum
+--------------------
+
+After each verdict of antenna N, whatever its value, the top sums the accepted segments' windows tap by tap,
+in 18 bits, and writes ``{sat16((sum_I + 2) >>> 2), sat16((sum_Q + 2) >>> 2)}`` into its own bank ``f % 2`` at
+address ``N * 64 + t``, where ``f`` is the frame number. A frame with no accepted segment writes zeros. An antenna
+that gives no verdict for a frame leaves its 64 words of that bank as they were.
+
+Ports of ``stsv_top``
+---------------------
+
+All ports but the clocks, resets and ``rxN_*`` are timed on ``core_clk``, except ``s_axi_*`` on ``axi_aclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock, 140 MHz, and its reset (asynchronous assert, active low)
+   * - ``axi_aclk``, ``axi_aresetn``
+     - in
+     - 1
+     - AXI4-Lite clock, ``core_clk`` divided by two with rising edges aligned, and its reset
+   * - ``rxN_clk``, ``rxN_rst_n``
+     - in
+     - 1
+     - sample clock of front end N (62.4 MHz, asynchronous to core) and its reset
+   * - ``rxN_valid``, ``rxN_sof``, ``rxN_beat``
+     - in
+     - 1, 1, 96
+     - a beat in each ``rxN_clk`` cycle with ``rxN_valid`` high. ``rxN_sof`` marks beat 0 of a frame. No ready
+   * - ``preN_valid``
+     - in
+     - 1
+     - preamble timing of antenna N, one cycle
+   * - ``preN_frame``, ``preN_start``, ``preN_offset``
+     - in
+     - 4, 18, 3
+     - frame number, STS start beat ``S``, chip offset ``c``
+   * - ``pol_valid``, ``pol_ready``
+     - in, out
+     - 1
+     - polarity word handshake, a word moves at a rising edge with both high. ``pol_ready`` is a register output
+   * - ``pol_first``, ``pol_frame``, ``pol_data``
+     - in
+     - 1, 4, 32
+     - first word of a frame, its frame number (read with ``pol_first`` only), the word
+   * - ``rngN_valid``
+     - out
+     - 1
+     - one cycle, a verdict of antenna N
+   * - ``rngN_frame``, ``rngN_index``, ``rngN_phase``, ``rngN_verdict``
+     - out
+     - 4, 6, 16, 1
+     - frame number, first path ``min(fp)``, phase, verdict. Held until the next verdict
+   * - ``s_axi_*``
+     - 
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data (``awaddr``, ``awprot``, ``awvalid``, ``awready``, ``wdata``,
+       ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``, ``araddr``, ``arprot``, ``arvalid``,
+       ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable, test mode (clock gates open, reset synchronizers bypassed). Both 0 in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 23
+     - chains: ``5N + k`` is chain ``k`` of partition N (0 to 3 on ``core_clk``, 4 on ``rxN_clk``), 20 and 21 the
+       top's ``core_clk`` chains, 22 its ``axi_aclk`` chain
+
+Ports of ``stsv_corr``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and its reset, synchronized for deassertion inside the partition
+   * - ``smp_clk``, ``smp_rst_n``, ``smp_valid``, ``smp_sof``, ``smp_beat``
+     - in
+     - 1, 1, 1, 1, 96
+     - the front end's sample interface, as ``rxN_*`` at the top. Inputs are captured on the falling edge of
+       ``smp_clk``
+   * - ``pre_valid``, ``pre_frame``, ``pre_start``, ``pre_offset``
+     - in
+     - 1, 4, 18, 3
+     - preamble timing
+   * - ``pol_valid``, ``pol_first``, ``pol_frame``, ``pol_data``
+     - in
+     - 1, 1, 4, 32
+     - polarity words from the broadcast, no handshake: a word is taken in every cycle with ``pol_valid`` high
+   * - ``pol_ready``
+     - out
+     - 1
+     - register output. While it is high the partition can take 4 more words than it has been sent
+   * - ``rd_req``, ``rd_bank``, ``rd_addr``
+     - in
+     - 1, 1, 8
+     - bank read request, one per cycle with ``rd_req`` high
+   * - ``rd_valid``, ``rd_data``
+     - out
+     - 1, 32
+     - read data, in the order of the requests
+   * - ``seg_done``, ``seg_abort``
+     - out
+     - 1
+     - one cycle: a segment's window is in its bank, or the frame has ended early
+   * - ``seg_index``, ``seg_bank``, ``seg_frame``
+     - out
+     - 2, 1, 4
+     - segment, bank and frame number of that event
+   * - ``stat_armed``, ``stat_frame``
+     - out
+     - 1, 4
+     - the partition is armed for frame ``stat_frame``
+   * - ``stat_lost``, ``stat_aborts``, ``stat_missed``
+     - out
+     - 16, 8, 8
+     - saturating counts of beats lost to a full FIFO, frames ended early, and preamble timings refused
+   * - ``cfg_words``, ``cfg_gap``, ``cfg_shift``
+     - in
+     - 7, 8, 2
+     - ``SEG_CFG`` fields, held static while a partition is armed
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 5, 5
+     - chains 0 to 3 on ``core_clk``, 4 on ``smp_clk``
+
+Partition operation
+-------------------
+
+**Beats.** Each beat with ``smp_valid`` is written into an 8-entry asynchronous FIFO together with ``smp_sof`` and a
+loss flag. A beat that finds the FIFO full is dropped and counted in ``stat_lost``, and the next beat that is stored
+carries the loss flag. The core side reads at most one beat every two cycles, which is 70 Mbeat/s.
+
+**Counting.** The core side counts beats from the last ``sof`` it read. A ``sof`` while the partition is armed ends
+that frame early (abort) and starts a new count.
+
+**Arming.** ``pre_valid`` arms the partition for frame ``pre_frame`` when all of these hold: the partition is not
+armed, a ``sof`` has been read since its last reset or abort, and ``pre_start`` is greater than the number of beats
+read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. Arming selects the bank:
+the first frame after reset uses bank 0 and each later armed frame the other one.
+
+**Polarity.** An armed partition takes the word with ``pol_first`` high and ``pol_frame`` equal to its own frame
+number as word 0 of the frame, and every later word with ``pol_valid`` high as the next word. Words before that
+first one are discarded. An unarmed partition discards every word. At most 8 words are held. ``pol_ready`` is 0 while
+the partition is unarmed or in reset.
+
+**Correlation.** From beat ``S`` on, pulses are correlated as defined above. A pulse whose polarity word has not
+arrived waits, and beats then collect in the FIFO. After a segment's last pulse and its 8-beat tail, the 64 taps are
+written to the bank in tap order, one per cycle, and ``seg_done`` follows the last write with the segment's index,
+bank and frame. After segment 3 the partition disarms.
+
+**Ending early.** An armed partition aborts its frame on a beat with the loss flag, on a ``sof``, when its FIFO has
+been empty for 64 consecutive cycles, and when ``smp_rst_n`` is asserted. It then raises ``seg_abort`` once with the
+frame number, disarms, discards the rest of the frame's beats and polarity, and needs a new ``sof`` before it can
+arm again. The top gives no verdict for an aborted frame.
+
+**Reading.** The top may have at most 8 reads outstanding. A read is answered with ``rd_valid`` at least 3 cycles
+after its request. A read of the bank that a writeback is using waits until that writeback ends and then returns the
+words as written. A read of the other bank is not delayed.
+
+Top operation
+-------------
+
+**Polarity broadcast.** The broadcast is idle, waiting or running.
+
+- Idle: a word without ``pol_first`` is discarded. A word with ``pol_first`` is held at the port.
+- The first partition to arm (``stat_armed``) sets the frame ``F`` and starts the wait, at most ``ARM_CFG.wait``
+  cycles. The wait ends early when every partition is armed for ``F``. The partitions armed for ``F`` at its end
+  take part in the frame.
+- While waiting or running, a held first word of an older frame (``F - pol_frame`` modulo 16 from 1 to 8) is
+  discarded, one of a newer frame is held, and one of frame ``F`` starts the run. A word without ``pol_first``
+  that comes before the run starts is discarded.
+- Running: each word goes to the taking part partitions. ``pol_ready`` is the AND of their ``pol_ready``. The run
+  ends after ``4 * L / 32`` words, or when none of those partitions is still armed, and the broadcast is idle
+  again.
+
+No polarity word is lost or repeated between the port and an armed partition.
+
+**Verification.** Each antenna's verifier reads the window of a segment after its ``seg_done``, from the bank that
+``seg_done`` named, and drops the frame on ``seg_abort`` or when a segment index comes out of order. After segment 3
+it raises ``rngN_valid`` with the verdict. The verdict must come within 360 cycles of the ``rxN_clk`` edge that takes
+the beat of the frame's last pulse.
+
+Registers
+---------
+
+Addresses are byte addresses on the 12-bit AXI4-Lite port. Every access is a whole 32-bit word, ``wstrb`` is
+ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53545356
+   * - 0x004
+     - ``SEG_CFG``
+     - RW
+     - ``[6:0]`` words (0), ``[15:8]`` gap (64), ``[17:16]`` shift (2)
+   * - 0x008
+     - ``TEST_CFG``
+     - RW
+     - ``[3:0]`` fp_frac (8), ``[9:4]`` early_frac (16), ``[13:10]`` early_max (2), ``[21:14]`` amp_ratio (16),
+       ``[26:22]`` coh (12)
+   * - 0x00C
+     - ``ARM_CFG``
+     - RW
+     - ``[11:0]`` wait (256)
+   * - 0x010
+     - ``EVENT``
+     - RW1C
+     - bit N is set when antenna N gives a verdict, cleared by writing 1
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - ``[3:0]`` armed partitions, ``[7:4]`` partitions taking part in the current run, ``[9:8]`` broadcast state (0
+       idle, 1 waiting, 2 running), ``[15:12]`` frame ``F``
+   * - 0x020 + 4N
+     - ``ANT_STAT``
+     - RO
+     - ``[3:0]`` frame of the last verdict, ``[4]`` verdict, ``[7:5]`` accepted segments, ``[13:8]`` first path,
+       ``[31:16]`` phase
+   * - 0x030 + 4N
+     - ``ANT_COUNT``
+     - RO
+     - ``[7:0]`` verdicts given, ``[15:8]`` frames aborted, ``[23:16]`` timings refused (all modulo 256)
+   * - 0x040 + 4N
+     - ``ANT_LOST``
+     - RO
+     - ``[15:0]`` beats lost (``stat_lost``)
+   * - 0x800 to 0xBFC
+     - ``BANK0``
+     - RO
+     - top bank 0, word ``(address - 0x800) / 4``
+   * - 0xC00 to 0xFFC
+     - ``BANK1``
+     - RO
+     - top bank 1
+
+A read of an unmapped address returns 0 with ``SLVERR``. A write to a read-only or unmapped address changes nothing
+and returns ``SLVERR``. Changing ``SEG_CFG`` while any partition is armed is not allowed, and its effect is undefined.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - partition read and writeback on one bank
+     - the read waits until the writeback of that segment ends and returns the new words
+   * - AXI read of a top bank and the sum writing it
+     - the read waits until the sum for that antenna ends and returns the words as they stand then
+   * - AXI write and read in the same cycle
+     - the slave serves one transaction at a time, the write first, so the read returns the new value
+   * - verdict and ``EVENT`` clear in the same cycle
+     - the bit stays set, the verdict is not lost
+   * - AXI read of ``ANT_STAT`` in the verdict's cycle
+     - either the whole old or the whole new value, never a mix
+   * - two antennas' sums
+     - served one after the other in verdict order, antenna number first for verdicts in one cycle
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted alone
+     - outcome
+   * - ``core_rst_n``
+     - every core register of both levels returns to its reset value and the configuration to its defaults. Frames in
+       progress end with no verdict. The beat FIFOs are cleared and take no beat. ``pol_ready`` is 0. An AXI
+       transaction already accepted completes with ``SLVERR`` and data 0, and no new one is accepted
+   * - ``axi_aresetn``
+     - the AXI port is idle: no ready and no response, and a transaction in progress is dropped. The core and
+       the configuration go on unchanged. Pending ``EVENT`` bits are kept
+   * - ``rxN_rst_n``
+     - the FIFO of partition N is cleared and takes no beat. A frame in progress on antenna N ends with no verdict
+       (``seg_abort``). The other antennas go on unchanged
+
+After any reset ends, the first accesses are as follows. The cycle in which the reset pin is first seen high at a
+rising edge is cycle 1. A beat in cycles 1 and 2 of ``rxN_clk`` is dropped without being counted, and beats from
+cycle 4 on are taken. Preamble timing, polarity words and reads in core cycles 1 and 2 after ``core_rst_n`` are
+ignored, ``pol_ready`` stays 0 in them, and all three are taken from cycle 4 on. The AXI port accepts nothing in
+``axi_aclk`` cycles 1 and 2 after the later of the two resets ends, and accepts a transaction from cycle 4 on. What
+happens in cycle 3 is left to the implementation, and no test depends on it.
+
+Between the core and the AXI registers every event is a level held for at least two core cycles or a toggle
+compared with its previous value. Both ends of each such pair are reset when either reset is asserted, and an event
+that the core holds for the AXI side is kept across an AXI reset.

@@ -1,0 +1,128 @@
+Hatfield-STSV verification
+==========================
+
+The design is verified against a reference model in Python (``model/stsv_model.py``), which computes the windows,
+first paths, phases, verdicts and accepted-segment sums of ``doc/interface.rst`` from a compact description of each
+frame. The generator ``tests/cases/gen_cases.py`` writes those descriptions, with the model's expected results, into
+the case files under ``tests/cases/``. The self-checking testbench ``tb/stsv_tb.sv`` reads a case file, builds the
+beats and the polarity stream of every frame from the same description, drives the block and compares what it sees
+at the ports and over AXI4-Lite with the expected results.
+
+Stimulus
+--------
+
+Both the model and the testbench build the stimulus from the rules below, so a case file stays small even for
+full 4,096-pulse segments.
+
+**Random numbers.** Every sequence comes from 32-bit xorshift, with a non-zero seed. One step is
+
+.. code-block:: text
+
+   x = x ^ (x << 13)      (kept to 32 bits)
+   x = x ^ (x >> 17)
+   x = x ^ (x << 5)       (kept to 32 bits)
+
+and its result is the next value. The first value used is the result of the first step, never the seed itself.
+
+**Polarity.** Word ``w`` of a frame's polarity stream is the ``w + 1``-th value of the sequence seeded with the
+frame's polarity seed, for ``w`` from 0 to ``4 * L / 32 - 1``. A seed of 0 gives a stream of zero words, in which
+every sign is -1, for the full-scale case of the accumulator range. A foreign sign sequence (an attacker's pulses) is
+built the same way from its own seed.
+
+**Samples.** The beats of antenna ``a`` are numbered from its ``sof`` (beat 0), and the frame sends beats 0 to
+``S + 3 * G + 4 * L + 15``. Chip ``k`` of beat ``b`` is chip ``n = 8b + k``. Its I sample is
+
+.. code-block:: text
+
+   I(n) = clamp(noise_I(n) + sum over paths of path_I(n), -32, 31)
+
+and Q alike. A path has a delay ``d`` in chips (0 to 63), a sign source (the frame's polarity, or a foreign
+seed), and an I and a Q amplitude for each segment, ``amp_I[s]`` and ``amp_Q[s]``. With ``m = n - 8S - c - d``,
+the path adds nothing unless ``m >= 0`` and ``m`` is a multiple of 8. Then ``p = m / 8``, ``s = p div (L + G)`` and
+``q = p mod (L + G)``, and when ``s < 4`` and ``q < L`` it adds ``sign * amp_I[s]`` to I and ``sign * amp_Q[s]``
+to Q, where ``sign`` is +1 for bit ``s * L + q`` of its sign source equal to 1 and -1 otherwise.
+
+**Noise.** Antenna ``a`` has a noise seed and a noise amplitude ``A`` (0 to 31). For every chip in beat order, and
+chip order within a beat, one value ``r`` of the noise sequence is drawn, also when ``A`` is 0:
+
+.. code-block:: text
+
+   noise_I = (r & 0xFF) mod (2A + 1) - A
+   noise_Q = ((r >> 8) & 0xFF) mod (2A + 1) - A
+
+Case files
+----------
+
+A case file is read with ``$readmemh`` as 32-bit words, one per line. Numbers that can be negative (amplitudes) are
+written in 32-bit two's complement. A header of 16 words is followed by one block of 512 words per frame, and
+frame ``i`` starts at word ``16 + 512 i``. Unused words are 0.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - 0x53545343
+   * - 1
+     - layout version, 1
+   * - 2
+     - number of frames
+   * - 3, 4, 5
+     - values written to ``SEG_CFG``, ``TEST_CFG`` and ``ARM_CFG`` before the first frame
+   * - 6
+     - ``rxN_clk`` period in ps (0 means 16,020)
+
+.. list-table:: Frame block
+   :header-rows: 1
+
+   * - offset
+     - content
+   * - 0
+     - frame number (0 to 15)
+   * - 1
+     - polarity seed
+   * - 2
+     - 1 when the generator sends this frame's polarity, 0 when it leaves the frame out
+   * - 3
+     - frame number that the generator puts on ``pol_frame``
+   * - 4
+     - event: 0 none, 1 ``rxN_rst_n`` of one antenna, 2 ``core_rst_n``, 3 ``axi_aresetn``, 4 polarity held back
+   * - 5
+     - antenna of the event (for kind 1)
+   * - 6
+     - beat of antenna 0 at which the event starts
+   * - 7
+     - length of the event in cycles of the clock of that reset (for kind 4, the beats of antenna 0 for which the
+       generator withholds the frame's first polarity word)
+   * - 16 + 120 a
+     - block of antenna ``a``, below
+
+.. list-table:: Antenna block
+   :header-rows: 1
+
+   * - offset
+     - content
+   * - 0
+     - bit 0: beats are sent; bit 1: preamble timing is sent
+   * - 1, 2
+     - STS start beat ``S``, chip offset ``c``
+   * - 3
+     - ``rxN_clk`` cycles by which this antenna's ``sof`` follows that of antenna 0
+   * - 4, 5
+     - noise seed, noise amplitude
+   * - 6
+     - number of paths (0 to 4)
+   * - 7
+     - beat of this antenna after which ``preN_valid`` is given
+   * - 8 + 10 k
+     - path ``k``: delay, foreign seed (0 for the frame's polarity), ``amp_I[0..3]``, ``amp_Q[0..3]``
+   * - 48
+     - expected: bit 0 a verdict is given, bit 1 its value, bit 2 the antenna's 64 words of top bank
+       ``frame % 2`` are known after this frame
+   * - 49, 50, 51
+     - expected first path, phase, accepted segments
+   * - 52 to 55
+     - expected first path of each segment (for reports only, not visible at the ports)
+   * - 56 + t
+     - expected word ``t`` of the antenna's area in top bank ``frame % 2`` after this frame

@@ -1,0 +1,33 @@
+# Hatfield-STSV correlator partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 7.14
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["smp_clk"]
+modes = ["func"]
+period_ns = 16.02
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "bench_beat_rate_mbeat_s"
+min = 69.0
