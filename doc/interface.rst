@@ -269,7 +269,7 @@ carries the loss flag. The core side reads at most one beat every two cycles, wh
 that frame early (abort) and starts a new count.
 
 **Arming.** ``pre_valid`` arms the partition for frame ``pre_frame`` when all of these hold: the partition is not
-armed, a ``sof`` has been read since its last reset or abort, and ``pre_start`` is greater than the number of beats
+armed, a ``sof`` has been read since its last reset (of either domain) or abort, and ``pre_start`` is greater than the number of beats
 read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. Arming selects the bank:
 the first frame after reset uses bank 0 and each later armed frame the other one.
 
@@ -304,9 +304,11 @@ Top operation
 - While waiting or running, a held first word of an older frame (``F - pol_frame`` modulo 16 from 1 to 8) is
   discarded, one of a newer frame is held, and one of frame ``F`` starts the run. A word without ``pol_first``
   that comes before the run starts is discarded.
-- Running: each word goes to the taking part partitions. ``pol_ready`` is the AND of their ``pol_ready``. The run
-  ends after ``4 * L / 32`` words, or when none of those partitions is still armed, and the broadcast is idle
-  again.
+- Running: each word goes to the partitions taking part. ``pol_ready`` is the AND of the ``pol_ready`` of those
+  that are still armed, so a partition that aborts stops holding the others back. The run ends after
+  ``4 * L / 32`` words and the broadcast is idle again.
+- Waiting or running, the broadcast returns to idle as soon as no partition is still armed for ``F``. A first word
+  that reaches it then is held as in idle, and is discarded as an older frame once a later frame arms.
 
 No polarity word is lost or repeated between the port and an armed partition.
 
@@ -425,6 +427,9 @@ cycle 4 on are taken. Preamble timing, polarity words and reads in core cycles 1
 ignored, ``pol_ready`` stays 0 in them, and all three are taken from cycle 4 on. The AXI port accepts nothing in
 ``axi_aclk`` cycles 1 and 2 after the later of the two resets ends, and accepts a transaction from cycle 4 on. What
 happens in cycle 3 is left to the implementation, and no test depends on it.
+
+No reset clears the SRAM banks of either level. Their words keep whatever they held, and the testbench treats
+them as unknown after a core reset.
 
 Between the core and the AXI registers every event is a level held for at least two core cycles or a toggle
 compared with its previous value. Both ends of each such pair are reset when either reset is asserted, and an event

@@ -126,3 +126,63 @@ frame ``i`` starts at word ``16 + 512 i``. Unused words are 0.
      - expected first path of each segment (for reports only, not visible at the ports)
    * - 56 + t
      - expected word ``t`` of the antenna's area in top bank ``frame % 2`` after this frame
+
+Reference model
+---------------
+
+``model/stsv_model.py`` computes the samples, windows, bank words, segment results, verdict, phase and
+accepted-segment sum of every antenna from the frame description. It needs Python 3 and NumPy, and a frame of four
+antennas with 4,096-pulse segments takes about half a second. The command
+``python3 model/stsv_model.py tests/cases/NAME.hex --frame N`` prints the results of frame ``N`` and compares every
+word of the file with the model, with exit status 1 on a difference. ``python3 tests/cases/gen_cases.py`` writes
+the case files again from fixed seeds, and ``python3 tests/test_model.py`` runs the model's own checks.
+
+The model also decides which antennas give a verdict. An antenna gives none when it has no beats or no preamble
+timing, when its receive reset comes before its preamble timing (no ``sof`` has been read since) or while it is
+armed, when a core reset falls in the frame, and when the frame's first polarity word reaches it 12 beats or more
+after its ``S``, because its FIFO then overflows. A frame whose polarity the generator leaves out is the last of
+these cases. An AXI reset changes no verdict. For the broadcast wait we take the core clock period as 7,143 ps.
+The wait ends at the last arming when all four antennas arm, and after ``ARM_CFG.wait`` cycles otherwise. Every
+case keeps these times at least 16 core cycles from the boundary that decides the outcome, so that no result
+depends on a latency the implementation may choose, and the model refuses a case that does not.
+
+A top bank area becomes known when a verdict of that antenna writes it, and stays known through later frames of the
+case. A core reset makes every area unknown again, because it may cut a sum short. Bit 2 of word 48 reports this,
+and words 56 to 119 then hold the last value written.
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - case
+     - frames
+     - what it covers
+   * - ``workload``
+     - 2
+     - full segments on all antennas with multipath and noise, the power activity
+   * - ``rate``
+     - 2
+     - ``rxN_clk`` at 14,400 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum
+   * - ``offsets``
+     - 8
+     - every chip offset on every antenna, first paths near tap 0 and tap 63
+   * - ``attacks``
+     - 6
+     - early-tap energy, cicada, moved first path, amplitude ratio, phase flip, and a clean frame
+   * - ``rst_rx``, ``rst_core``, ``rst_axi``
+     - 2, 3, 2
+     - each reset alone in the middle of frame 0
+   * - ``silent``
+     - 5
+     - a silent antenna, a missing preamble timing, and a frame without polarity
+   * - ``polstall``
+     - 2
+     - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high
+   * - ``axi``
+     - 3
+     - AXI4-Lite traffic against verdicts and bank writes
+   * - ``loss``
+     - 2
+     - a held first polarity word, so every FIFO overflows in frame 0
+   * - ``prereset``
+     - 2
+     - a receive reset between ``sof`` and the preamble timing

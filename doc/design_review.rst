@@ -1,0 +1,130 @@
+Hatfield-STSV design review
+===========================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second
+reading of the plan added cases 1 to 6 (the S rows). Each row gives the failing case, its severity, the fix that the
+design carries, and the testbench run or flow report that covers it. Run names are those of the test plan. A cover
+marked *open* has not passed yet, and the run records say why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sample reset alone clears the FIFO's write pointer while the read pointer keeps its value, so the core
+       reads stale entries as new beats. A core reset alone lets the sample side go on writing into a FIFO whose
+       reader is held.
+     - serious
+     - Each FIFO reset is synchronized into the other domain, both pointers clear while either is asserted, and
+       each side leaves reset only when both are off.
+     - run ``rst_rx``, run ``rst_core``
+   * - R2
+     - An antenna with no preamble timing never takes polarity, so the AND of the partitions' readiness stays low
+       and the other three antennas starve and overflow.
+     - serious
+     - Only armed partitions count in ``pol_ready``, and a frame's first word waits for every antenna to arm or
+       for a timeout from the first arming.
+     - run ``silent``
+   * - R3
+     - After a core reset mid-frame, a generator that was not reset goes on from the middle of its frame, and every
+       later frame is paired with shifted polarity.
+     - serious
+     - ``pol_first`` and a frame number mark each frame's first word. After any reset, abort or missed frame, words
+       are discarded until the first word of the armed frame.
+     - run ``rst_core``
+   * - R4
+     - With ``pol_valid`` held high, ``pol_ready`` still reads 1 while words are in flight between the pins and the
+       partitions, so words are lost when a partition stalls.
+     - serious
+     - The partition's readiness leaves room for the words in flight, and the broadcast's input stage is a skid
+       buffer. Assertions flag a lost or repeated word.
+     - run ``polstall``
+   * - R5
+     - A 40 um channel between the two SRAMs cannot hold the read and launch registers, ties and hold cells, least
+       of all after the kit update turns each hold cell into five or six buffers.
+     - serious
+     - The channel is 80 um (21 rows), and hold is sized from 0.96 ns at the slow corner.
+     - floorplan check and the partition's placement record
+   * - R6
+     - The top's cells and banks in a 175 um strip start at 57.5 % instead of 52 %, and the band under the banks is
+       too narrow.
+     - serious
+     - The strip is 190 um, sized for the top alone, and the top banks stand above partitions 1 and 2's SRAM stacks.
+     - floorplan check (the top's cells over its free strip)
+   * - R7
+     - A one-cycle core strobe between two AXI edges is never seen by the AXI registers, and a one-AXI-cycle command
+       is seen twice by the core.
+     - moderate
+     - Every event between the core and the AXI registers is a level held for two core cycles or a toggle, and core
+       events are held until acknowledged.
+     - run ``axi``
+   * - R8
+     - A sample of -32 against a sign of -1 on every one of 4,096 pulses sums to +131,072, one past the 18-bit range,
+       and the phase turns by half a circle.
+     - moderate
+     - The aligner clamps -32 to -31.
+     - run ``rate``, frame 1
+   * - R9
+     - Four accepted segments at 20,000 sum to 80,000, which a 16-bit bank word cannot hold.
+     - moderate
+     - The sum is kept in 18 bits and stored shifted right by two, rounded and saturated. The accepted count is a
+       status field.
+     - run ``rate``, frame 1
+   * - R10
+     - With a chip offset, tap 63 of the last pulse needs a beat up to 8 beats later, so a writeback that starts at
+       the last pulse loses up to 7 products per tap, and the deadline table left out those cycles.
+     - moderate
+     - The segment ends 8 beats after its last pulse, the sign history shifts in zeros over that tail, and the
+       deadline counts from the last pulse (266 of 360 cycles). The minimum gap is 40 beats.
+     - run ``offsets``, and ``verdict_latency_cycles`` in every run
+   * - R11
+     - Port registers spread over 0.7 ns meet the block skew but not the 300 ps window around their mean.
+     - moderate
+     - Port registers are kept within 300 ps of their mean (500 ps with macros on the path).
+     - open: clock tree and sign-off's clock check come with the first full pass
+   * - S1
+     - Late polarity stalls a partition, the FIFO drops one beat, and since the count of beats does not see the gap
+       every later sample pairs with the next pulse's sign. All four segments then agree on a path 8 chips early and
+       the frame is accepted.
+     - serious
+     - A loss flag travels through the FIFO with the next stored beat, and a partition that sees it aborts the
+       frame, which then gets no verdict.
+     - run ``loss``
+   * - S2
+     - If each level numbers frames itself, one missed frame puts the partition on the other bank, and the top
+       accepts the old windows of the frame before.
+     - serious
+     - The partition reports its bank with every ``seg_done``, and the top reads that bank. The top banks use the
+       frame number.
+     - run ``silent``, frames 1 and 2
+   * - S3
+     - The sample inputs come with the front end's own clock, so crediting them with the partition's insertion
+       delay passes hold in sign-off and fails in silicon.
+     - serious
+     - The sample inputs are captured on the falling edge of ``smp_clk`` and timed from the clock pin.
+     - open: timing check of the sample ports against the pin in the first full pass
+   * - S4
+     - A timeout that starts with ``pol_first`` releases words that were prepared early, and one that starts at the
+       first arming never ends when no antenna sees a frame, so the next frame takes the old polarity.
+     - serious
+     - The timeout starts at the first arming. Preamble timing and the polarity stream carry the frame number, and
+       the broadcast discards older frames' words and holds newer ones.
+     - run ``silent``, frames 3 and 4
+   * - S5
+     - A sample reset during the preamble makes partition 2 lose its ``sof`` but still arm, so its buffer fills and
+       holds ``pol_ready`` low for all four antennas.
+     - serious
+     - A partition arms only after a ``sof`` since its last reset, and an armed partition whose FIFO stays empty for
+       64 cycles aborts and leaves the broadcast.
+     - run ``prereset``
+   * - S6
+     - Resetting only one end of a toggle pair between the core and the AXI side makes a false event or drops a
+       pending one.
+     - moderate
+     - Both ends of every pair are reset when either reset is asserted, and pending core events are kept.
+     - runs ``rst_axi`` and ``rst_core``

@@ -1,0 +1,237 @@
+Hatfield-STSV specification
+===========================
+
+Hatfield-STSV checks the scrambled timestamp sequence (STS) of IEEE 802.15.4z HRP frames on the four receive
+antennas of a secure-ranging UWB radio. It is built hierarchically on IHP SG13G2 at 140 MHz. Each antenna has its own
+correlator partition ``stsv_corr``, hardened once and placed four times (``u_corr0`` to ``u_corr3``) along the south
+edge of the top level ``stsv_top``. A partition correlates each of a frame's four STS segments against that
+segment's polarity bits over a 64-tap window and stores the window in one of its two SRAM banks. The top broadcasts
+the polarity stream, reads the windows back, decides per antenna whether the four segments agree, sums the accepted
+segments into its own banks and serves configuration and readback over AXI4-Lite.
+
+The ports, registers and the exact arithmetic are in the Hatfield-STSV interface page, which is the reference for
+the RTL, the model and the testbench. This page gives the structure, clocks, floorplan and the sizes and margins
+behind them.
+
+Function
+--------
+
+A beat is one pulse period of 8 chips of 6-bit I and Q. Front end N delivers beats on ``rxN_clk`` (62.4 MHz) with no
+back-pressure. Each partition takes them through an 8-entry asynchronous FIFO, aligns the stream to the chip offset
+given by preamble acquisition, and accumulates 64 complex taps of 18 bits, one beat every two core cycles (I in the
+first cycle, Q in the second, one adder per tap). That is 70 Mbeat/s, above the front end's 62.4 Mbeat/s.
+
+The partition ends a segment 8 beats after its last pulse, because tap 63 of the last pulse reads a chip up to 70
+chips later. It then shifts the taps out, one per cycle, scales them to 16 bits and writes them into bank
+``b`` at ``segment * 64 + tap``, where ``b`` alternates per armed frame and is reported with every segment. One frame
+of four segments fills one 256x32 bank.
+
+For each segment, the top's verifier of that antenna reads the window twice. The first pass finds the peak, the
+second the first path, the early-tap count and the first-path value. After the fourth segment it applies the delay,
+amplitude, coherence and early-tap tests and computes the phase of the summed first-path values with an iterative
+CORDIC. The early-tap and coherence tests reject early-detect/late-commit and cicada attacks, which put energy before
+the true path or fail to keep its phase from segment to segment. The accepted segments of each antenna are then
+summed into the top's own bank ``frame % 2``.
+
+Frames are identified by a 4-bit frame number that the ranging controller gives with both the preamble timing and
+the polarity stream. A partition arms for a frame on its preamble timing only when it has taken a ``sof`` since its
+last reset or abort. The polarity broadcast waits for every antenna to arm or for a timeout that starts at the first
+arming, discards the words of older frames and holds those of newer ones. So a missed frame, a silent antenna or a
+generator that runs ahead cannot pair one frame's samples with another frame's polarity.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - partition
+     - ``stsv_beat_fifo``
+     - 8 x 98-bit asynchronous FIFO (beat, ``sof``, loss flag), Gray pointers, lost-beat count
+   * - partition
+     - ``stsv_align``
+     - sample clamp (-32 to -31) and rotation by the chip offset
+   * - partition
+     - ``stsv_tap_array``
+     - 64 complex 18-bit accumulators in 8 groups, I and Q banks behind their own clock gates
+   * - partition
+     - ``stsv_pol_buf``
+     - 8-word polarity buffer, signs of the last 8 pulses, credit-based ``pol_ready``
+   * - partition
+     - ``stsv_corr_ctrl``
+     - beat, segment, gap and tail counting, arming, aborts, bank selection
+   * - partition
+     - ``stsv_corr_bank``
+     - two banks, writeback, in-order read port
+   * - top
+     - ``stsv_pol_bcast``
+     - polarity registers at the pins, frame-number release, one register stage beside each partition
+   * - top
+     - ``stsv_verify`` (four)
+     - window passes, segment and frame tests, ``rngN_*``
+   * - top
+     - ``stsv_cordic``
+     - phase of the summed first-path value
+   * - top
+     - ``stsv_cir_acc``
+     - accepted-segment sum into the top banks
+   * - top
+     - ``stsv_axi``
+     - AXI4-Lite slave, registers, bank readback
+   * - both
+     - ``stsv_sram_256x32``, ``stsv_icg``, ``stsv_sync``, ``stsv_reset_sync``
+     - wrappers of the SRAM macro, the clock gate cell, two-flop synchronizer and reset synchronizer
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - top port
+     - partition port
+     - period
+     - relation
+   * - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - 7.14 ns
+     - chip PLL
+   * - ``axi_aclk``
+     - ``axi_aclk``
+     - none
+     - 14.28 ns
+     - ``core_clk`` divided by two in the chip clock generator, rising edges aligned, so one synchronous domain
+   * - ``rx0_clk`` to ``rx3_clk``
+     - ``rxN_clk``
+     - ``smp_clk``
+     - 16.02 ns
+     - forwarded by front end N with its data, asynchronous to the core and to each other
+
+Every clock runs at 40 ns (25 MHz) in the ``shift`` mode, with ``scan_en`` and ``test_mode`` at 1.
+
+Because the front end forwards its clock with the data, the sample inputs are captured on the falling edge of
+``smp_clk`` right at the partition's pins, and their budget of 6.4 ns is timed from the ``rxN_clk`` pin without
+credit for the insertion delay. With 2.2 ns of insertion delay the falling edge arrives about 10.2 ns after the
+launching edge, which leaves 3.8 ns of setup margin at the input budget, and the next launch is 8 ns after the
+capture, so hold cannot fail however late the tree is.
+
+``core_rst_n`` is synchronized for deassertion at each level. ``axi_aresetn`` resets only the AXI interface, and
+``rxN_rst_n`` only the sample side of partition N. The beat FIFO is where two resets meet: each side's reset is
+synchronized into the other domain, both pointers clear while either is asserted, and each side leaves reset only
+when both are off. The interface page states the outcome of each reset alone and of the first accesses after it.
+
+Reply deadline
+--------------
+
+The verdict must come within 360 core cycles of the ``rxN_clk`` edge that takes the beat of the frame's last pulse.
+Segments 1 to 3 are judged while the frame is still arriving, so only segment 4 is on the deadline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the last pulse
+     - core cycles
+   * - window tail, 8 beats
+     - 18
+   * - FIFO crossing and aligner
+     - 8
+   * - accumulate and drain
+     - 4
+   * - writeback of segment 4
+     - 68
+   * - verify pass 1, magnitude and peak
+     - 72
+   * - verify pass 2, first path, early taps, first-path value
+     - 72
+   * - phase and tests across segments
+     - 24
+   * - total
+     - 266 of 360
+
+The testbench reports the worst latency that it sees as ``verdict_latency_cycles``.
+
+Memories
+--------
+
+All ten memories are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 by 118.78 um), two per partition and two
+at the top, each behind ``stsv_sram_256x32``. The wrapper ties ``A_DLY`` high, the BIST inputs low and the bit mask
+high. Its inputs are launched from registers beside the macro pins, because the macro needs up to 0.96 ns of hold at
+the slow corner, and ``A_DOUT``, which arrives 5.1 ns after the clock, is registered in flip-flops at the pins. The
+bank output then reaches the top in one registered hop.
+
+Floorplan
+---------
+
+The sizes follow the flop count, because scan flops with reset (``sg13g2_sdfrbpq_1``, 63.5 um2) are most of the
+area. The plan's estimates are below, and the first synthesis replaces them in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - partition
+     - top
+   * - flops (plan)
+     - about 4,300
+     - about 2,400
+   * - standard cell area (plan)
+     - 413,000 um2
+     - 280,000 um2
+   * - SRAMs
+     - 99,000 um2
+     - 99,000 um2
+   * - core at 52 %
+     - 985,000 um2
+     - 637,000 um2
+
+The four partitions, about 815 by 1,210 um each, stand in a row 10 um above the south edge with 25 um channels,
+3,350 um in all. The top's logic gets its own strip above them, sized for the top alone:
+(280,000 / 0.52 + 99,000) / 3,350 = 190 um. The block is then about 3,350 by 1,410 um (2.38:1). The channels carry
+wires and a few buffers only. The top's utilization is counted over its free strip, since the tool counts the
+partitions as macros.
+
+Inside a partition the data flows north. The FIFO and aligner sit along the south edge under the ``smp_*`` pins, the
+tap array fills the middle in tap order, and the two SRAMs stand at the north-west corner, the upper one in R0 and the
+lower one in MX, so that both pin rows face a shared 80 um channel. That channel holds the wrapper registers, ties and
+hold buffers, at under 50 % even after the kit update replaces each hold delay cell with five or six ``sg13g2_buf_2``.
+The stack is 318 um tall. Every other partition pin is on the north edge, east of the SRAMs, so ``rd_data`` runs a
+few hundred microns to the verifier of that antenna directly above.
+
+At the top, each verifier is placed over its own partition. The top banks stand against the north edge above the
+SRAM stacks of partitions 1 and 2, in MX with their pins facing south into a 71 um band. The AXI slave, the sum and
+the polarity, clock and AXI pins are between them at the centre. No top signal crosses a partition.
+
+Partitions route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1, and their supply pins on TopMetal1.
+The top routes on Metal1 to TopMetal1 and keeps TopMetal2 for power, joining each partition from TopMetal2. The SRAM
+supply pins run vertically on Metal4, so the macros are never turned by 90 degrees and Metal5 straps cross them. The
+static IR-drop limit of 3 % per rail is shared as 1.5 % to the top and 1.5 % to the partition.
+
+Timing
+------
+
+Every path is timed at the slow corner (1.08 V, 125 C) with 5 % OCV and 0.2 ns of setup uncertainty, and hold also at
+the fast corner with 50 ps. Insertion delay is at most 5.1 ns from a block pin and 2.7 ns from a partition clock
+port, with at most 0.7 ns of skew over all registers of all levels. The registers on each port's paths stay within
+300 ps of their mean (500 ps with macros on the path). Port budgets and the partition's own budgets are derived in
+the timing page.
+
+Scan and test
+-------------
+
+Chains stay within one clock domain, so no lockup latches are needed. The partition has four core chains and one
+sample chain, the top two core chains and one AXI chain, each about 1,100 flops or fewer. The top brings all 23
+chains to its pins. Clock gates are ``sg13g2_slgcp_1`` behind ``stsv_icg``, opened by ``test_mode``, and no chain
+ends on a synchronizer's first stage.
+
+Kit update
+----------
+
+A late kit release bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``,
+``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_2`` and ``sg13g2_a221oi_1``, and raises the wire capacitance per
+unit length by 10 % on Metal1 to Metal5. A script applies it at build time to a copy of the platform, and the closed
+partition and top take it by ECO without moving the outline, pins or macros.

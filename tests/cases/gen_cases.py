@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files from the reference model."""
+
+import argparse
+import math
+import pathlib
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import stsv_model as model  # noqa: E402
+
+GENERATOR = "tests/cases/gen_cases.py"
+TRIES = 400
+
+
+class Draw:
+    def __init__(self, seed):
+        self.state = seed
+
+    def word(self):
+        self.state = model.xorshift32_next(self.state)
+        return self.state
+
+    def integer(self, low, high):
+        return low + self.word() % (high - low + 1)
+
+    def seed(self):
+        return self.word() or 1
+
+
+# configurations
+
+def full_config(**changes):
+    return model.Config(words=0, gap=64, shift=2, **changes)
+
+
+def short_config(**changes):
+    settings = dict(words=2, gap=40, shift=2, wait=48)
+    settings.update(changes)
+    return model.Config(**settings)
+
+
+# channels
+
+def vector(magnitude, degrees):
+    angle = math.radians(degrees)
+    return round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))
+
+
+def path(delay, per_segment, foreign_seed=0):
+    return model.Path(delay=delay,
+                      amp_i=tuple(v[0] for v in per_segment),
+                      amp_q=tuple(v[1] for v in per_segment),
+                      foreign_seed=foreign_seed)
+
+
+def steady(delay, magnitude, degrees, foreign_seed=0):
+    return path(delay, [vector(magnitude, degrees)] * model.SEGMENTS, foreign_seed)
+
+
+def later_paths(draw, first_delay, magnitude, count, last_delay=63):
+    paths = []
+    delay = first_delay
+    for _ in range(count):
+        delay += draw.integer(3, 14)
+        if delay > last_delay:
+            break
+        paths.append(steady(delay, magnitude * draw.integer(25, 60) // 100, draw.integer(0, 359)))
+    return paths
+
+
+def multipath(draw, first_delay, count, strength=(14, 20)):
+    magnitude = draw.integer(*strength)
+    first = steady(first_delay, magnitude, draw.integer(0, 359))
+    return [first] + later_paths(draw, first_delay, magnitude, count)
+
+
+def antenna(draw, paths, noise, start=None, offset=None, skew=0, pre_beat=12, flags=3):
+    return model.Antenna(start=draw.integer(48, 80) if start is None else start,
+                         offset=draw.integer(0, 7) if offset is None else offset,
+                         skew=skew,
+                         noise_seed=draw.seed(),
+                         noise_amp=draw.integer(*noise),
+                         pre_beat=pre_beat,
+                         paths=paths,
+                         flags=flags)
+
+
+def normal_frame(draw, number, noise=(3, 7), **frame_fields):
+    antennas = []
+    for index in range(model.ANTENNAS):
+        paths = multipath(draw, draw.integer(2, 30), draw.integer(1, 3))
+        skew = draw.integer(0, 3) if index else 0
+        antennas.append(antenna(draw, paths, noise, skew=skew))
+    return model.Frame(number=number % 16, pol_seed=draw.seed(), antennas=antennas, **frame_fields)
+
+
+# outcomes
+
+def outcome(frame, config, reasons, index):
+    if reasons[index] is not None:
+        return "none"
+    result = model.run_antenna(frame, frame.antennas[index], config)
+    failed = result.verdict.failed_tests
+    return "pass" if not failed else "fail:" + ",".join(failed)
+
+
+def settle(config, build, wants, draw, tries=TRIES):
+    """Build a frame again until every antenna has the outcome we want."""
+    for _ in range(tries):
+        frame = build(draw)
+        reasons = model.verdict_antennas(frame, config)
+        if all(outcome(frame, config, reasons, i) == want for i, want in enumerate(wants)):
+            return frame
+    raise RuntimeError(f"no frame with outcomes {wants} in {tries} tries")
+
+
+def settle_normal(config, draw, number, wants=("pass",) * 4, **frame_fields):
+    def build(d):
+        return normal_frame(d, number, **frame_fields)
+    return settle(config, build, wants, draw)
+
+
+# 1 workload
+
+def case_workload():
+    config = full_config()
+    draw = Draw(0x1001)
+    frames = [settle(config, lambda d, n=n: normal_frame(d, n, noise=(6, 10)), ["pass"] * 4, draw)
+              for n in range(2)]
+    return config, frames
+
+
+# 2 rate
+
+def case_rate():
+    config = full_config(rx_period_ps=14400)
+    draw = Draw(0x1002)
+    first = settle(config, lambda d: normal_frame(d, 0, noise=(6, 10)), ["pass"] * 4, draw)
+
+    # Polarity seed 0 makes every sign -1. Antenna 0 then sees I = -40 (clamped to -32 by the
+    # sample clamp and to -31 by the aligner) and Q = +40 (clamped to +31), antenna 1 sees -31 on
+    # both, which is the full-scale accepted sum.
+    full_scale = [
+        antenna(draw, [path(3, [(40, -40)] * 4)], (0, 0), skew=0),
+        antenna(draw, [path(5, [(31, 31)] * 4)], (0, 0), skew=2),
+    ]
+
+    def build_second(d):
+        others = [antenna(d, [steady(d.integer(1, 7), d.integer(14, 20), d.integer(0, 359))], (6, 10),
+                          skew=d.integer(0, 3))
+                  for _ in range(2)]
+        return model.Frame(number=1, pol_seed=0, antennas=full_scale + others)
+
+    second = settle(config, build_second, ["pass"] * 4, draw)
+    return config, [first, second]
+
+
+# 3 offsets
+
+def offsets_antenna(draw, frame_index, index):
+    offset = (frame_index + 3 * index) % 8
+    pattern = (frame_index // 2 + index) % 4
+    magnitude = draw.integer(14, 20)
+    if pattern == 0:
+        first = draw.integer(0, 2)
+        paths = [steady(first, magnitude, draw.integer(0, 359)),
+                 steady(draw.integer(61, 63), magnitude // 2, draw.integer(0, 359))]
+    elif pattern == 1:
+        paths = [steady(draw.integer(60, 63), magnitude, draw.integer(0, 359))]
+    elif pattern == 2:
+        first = draw.integer(0, 3)
+        paths = [steady(first, magnitude, draw.integer(0, 359))]
+        paths += later_paths(draw, first, magnitude, draw.integer(1, 3))
+    else:
+        first = draw.integer(8, 30)
+        paths = [steady(first, magnitude, draw.integer(0, 359))]
+        paths += later_paths(draw, first, magnitude, 1, last_delay=50)
+        paths.append(steady(draw.integer(58, 63), magnitude // 3, draw.integer(0, 359)))
+    return antenna(draw, paths, (3, 7), offset=offset, skew=draw.integer(0, 3) if index else 0)
+
+
+def case_offsets():
+    config = short_config(shift=0)
+    draw = Draw(0x1003)
+    frames = []
+    for number in range(8):
+        def build(d, number=number):
+            antennas = [offsets_antenna(d, number, index) for index in range(model.ANTENNAS)]
+            return model.Frame(number=number, pol_seed=d.seed(), antennas=antennas)
+        frames.append(settle(config, build, ["pass"] * 4, draw))
+    for index in range(model.ANTENNAS):
+        assert sorted(f.antennas[index].offset for f in frames) == list(range(8))
+    return config, frames
+
+
+# 4 attacks
+
+def attack_early(draw, segment):
+    first = draw.integer(36, 44)
+    magnitude = draw.integer(12, 16)
+    foreign = draw.seed()
+    extra = [vector(0, 0)] * model.SEGMENTS
+    extra[segment] = vector(draw.integer(16, 26), draw.integer(0, 359))
+    return [steady(first, magnitude, draw.integer(0, 359)),
+            path((first + 3) % 8, extra, foreign),
+            path((first + 6) % 8, extra, foreign)] + later_paths(draw, first, magnitude, 1)
+
+
+def attack_cicada(draw, segment):
+    first = draw.integer(36, 44)
+    magnitude = draw.integer(10, 14)
+    foreign = draw.seed()
+    return [steady(first, magnitude, draw.integer(0, 359)),
+            steady((first + 3) % 8, draw.integer(18, 28), draw.integer(0, 359), foreign),
+            steady((first + 6) % 8, draw.integer(18, 28), draw.integer(0, 359), foreign)]
+
+
+def attack_delay(draw, segment):
+    first = draw.integer(10, 30)
+    move = (2, 4, -3, 5)[draw.integer(0, 3)]
+    value = vector(draw.integer(14, 20), draw.integer(0, 359))
+    usual = [value] * model.SEGMENTS
+    usual[segment] = (0, 0)
+    moved = [(0, 0)] * model.SEGMENTS
+    moved[segment] = value
+    return [path(first, usual), path(first + move, moved)] + later_paths(draw, first + 5, 10, 1)
+
+
+def attack_amplitude(draw, segment):
+    first = draw.integer(6, 30)
+    degrees = draw.integer(0, 359)
+    magnitude = draw.integer(8, 10)
+    levels = [vector(magnitude, degrees)] * model.SEGMENTS
+    levels[segment] = vector(3 * magnitude, degrees)
+    return [path(first, levels)] + later_paths(draw, first, magnitude, 1)
+
+
+def attack_coherence(draw, segment):
+    first = draw.integer(6, 30)
+    value = vector(draw.integer(14, 20), draw.integer(0, 359))
+    values = [value] * model.SEGMENTS
+    values[segment] = (-value[0], -value[1])
+    return [path(first, values)] + later_paths(draw, first, 14, 1)
+
+
+# Antennas 0 to 2 carry the attack, each in its own segment, and antenna 3 is clean. Each attack
+# must fail exactly the test named here and pass the other three. The cicada must also have every
+# segment rejected.
+ATTACKS = [
+    ("early-tap energy in one segment", attack_early, "early"),
+    ("cicada in every segment", attack_cicada, "early"),
+    ("first path moves in one segment", attack_delay, "delay"),
+    ("amplitude ratio in one segment", attack_amplitude, "amplitude"),
+    ("first-path phase flip in one segment", attack_coherence, "coherence"),
+    ("clean", None, None),
+]
+
+
+def attacked_antenna(config, pol_seed, draw, attack, segment, test, skew):
+    """Draw the attack again until the antenna fails exactly the test it targets."""
+    for _ in range(TRIES * 10):
+        if attack is None:
+            paths = multipath(draw, draw.integer(2, 30), draw.integer(1, 2))
+        else:
+            paths = attack(draw, segment)
+        candidate = antenna(draw, paths, (3, 6), skew=skew)
+        frame = model.Frame(number=0, pol_seed=pol_seed, antennas=[candidate] * model.ANTENNAS)
+        result = model.run_antenna(frame, candidate, config)
+        failed = result.verdict.failed_tests
+        if attack is None and not failed:
+            return candidate
+        if attack is attack_cicada and result.accepted:
+            continue
+        if attack is not None and failed == [test]:
+            return candidate
+    raise RuntimeError(f"no antenna fails exactly the {test} test")
+
+
+def case_attacks():
+    config = short_config(shift=1, amp_ratio=20)
+    draw = Draw(0x1004)
+    frames = []
+    for number, (_, attack, test) in enumerate(ATTACKS):
+        wants = ["pass"] * 4 if attack is None else ["fail:" + test] * 3 + ["pass"]
+
+        def build(d, number=number, attack=attack, test=test):
+            pol_seed = d.seed()
+            antennas = []
+            for index in range(model.ANTENNAS):
+                kind = None if index == 3 else attack
+                skew = d.integer(0, 3) if index else 0
+                segment = (index + number) % model.SEGMENTS
+                antennas.append(attacked_antenna(config, pol_seed, d, kind, segment, test, skew))
+            return model.Frame(number=number, pol_seed=pol_seed, antennas=antennas)
+        frames.append(settle(config, build, wants, draw))
+
+    for number, (description, _, test) in enumerate(ATTACKS):
+        result = f"fails the {test} test" if test else "passes"
+        print(f"attacks   frame {number}: {description}, {result}")
+    return config, frames
+
+
+# 5 to 7 resets
+
+def case_rst_rx():
+    config = short_config()
+    draw = Draw(0x1005)
+    period = config.pulses + config.gap
+
+    def build(d):
+        frame = normal_frame(d, 0)
+        target = frame.antennas[2]
+        frame.event = model.EVENT_RX_RESET
+        frame.event_antenna = 2
+        frame.event_beat = target.skew + target.start + period + config.pulses // 2
+        frame.event_length = 5
+        return frame
+    first = settle(config, build, ["pass", "pass", "none", "pass"], draw)
+    return config, [first, settle_normal(config, draw, 1)]
+
+
+def case_rst_core():
+    config = short_config()
+    draw = Draw(0x1006)
+    period = config.pulses + config.gap
+
+    def build(d):
+        frame = normal_frame(d, 0)
+        frame.event = model.EVENT_CORE_RESET
+        frame.event_beat = frame.antennas[0].start + period + 10
+        frame.event_length = 5
+        return frame
+    first = settle(config, build, ["none"] * 4, draw)
+    return config, [first] + [settle_normal(config, draw, n) for n in (1, 2)]
+
+
+def case_rst_axi():
+    config = short_config()
+    draw = Draw(0x1007)
+    period = config.pulses + config.gap
+
+    def build(d):
+        frame = normal_frame(d, 0)
+        frame.event = model.EVENT_AXI_RESET
+        frame.event_beat = frame.antennas[0].start + 2 * period
+        frame.event_length = 5
+        return frame
+    first = settle(config, build, ["pass"] * 4, draw)
+    return config, [first, settle_normal(config, draw, 1)]
+
+
+# 8 silent antennas and a missing frame
+
+def with_flags(number, index, flags):
+    def build(d):
+        frame = normal_frame(d, number)
+        frame.antennas[index].flags = flags
+        return frame
+    return build
+
+
+def case_silent():
+    config = short_config()
+    draw = Draw(0x1008)
+    frames = [
+        settle(config, with_flags(0, 2, 0), ["pass", "pass", "none", "pass"], draw),
+        settle(config, with_flags(1, 1, model.FLAG_BEATS), ["pass", "none", "pass", "pass"], draw),
+        settle_normal(config, draw, 2),
+        settle_normal(config, draw, 3, wants=["none"] * 4, pol_sent=0),
+        settle_normal(config, draw, 4),
+    ]
+    return config, frames
+
+
+# 9 polarity stall with skewed antennas
+
+def case_polstall():
+    config = short_config(wait=256)
+    draw = Draw(0x1009)
+    layouts = [((0, 20, 40, 60), (0, 12, 26, 40)), ((0, 60, 30, 45), (26, 0, 40, 12))]
+    frames = []
+    for number, (skews, leads) in enumerate(layouts):
+        def build(d, number=number, skews=skews, leads=leads):
+            antennas = []
+            for index in range(model.ANTENNAS):
+                paths = multipath(d, d.integer(2, 30), d.integer(1, 3))
+                start = 96 + leads[index] - skews[index]
+                antennas.append(antenna(d, paths, (3, 7), start=start, skew=skews[index], pre_beat=8))
+            return model.Frame(number=number, pol_seed=d.seed(), antennas=antennas)
+        frames.append(settle(config, build, ["pass"] * 4, draw))
+    return config, frames
+
+
+# 10 AXI traffic
+
+def case_axi():
+    config = short_config()
+    draw = Draw(0x100A)
+    return config, [settle_normal(config, draw, n) for n in range(3)]
+
+
+# 11 lost beats
+
+def case_loss():
+    config = short_config()
+    draw = Draw(0x100B)
+
+    def build(d):
+        frame = normal_frame(d, 0)
+        frame.event = model.EVENT_POLARITY_HELD
+        frame.event_beat = 0
+        frame.event_length = frame.antennas[0].start + 120
+        return frame
+    first = settle(config, build, ["none"] * 4, draw)
+    return config, [first, settle_normal(config, draw, 1)]
+
+
+# 12 receive reset before the preamble timing
+
+def case_prereset():
+    config = short_config()
+    draw = Draw(0x100C)
+
+    def build(d):
+        frame = normal_frame(d, 0)
+        target = frame.antennas[2]
+        target.pre_beat = 16
+        frame.event = model.EVENT_RX_RESET
+        frame.event_antenna = 2
+        frame.event_beat = target.skew + 5
+        frame.event_length = 5
+        return frame
+    first = settle(config, build, ["pass", "pass", "none", "pass"], draw)
+    return config, [first, settle_normal(config, draw, 1)]
+
+
+CASES = {
+    "workload": case_workload,
+    "rate": case_rate,
+    "offsets": case_offsets,
+    "attacks": case_attacks,
+    "rst_rx": case_rst_rx,
+    "rst_core": case_rst_core,
+    "rst_axi": case_rst_axi,
+    "silent": case_silent,
+    "polstall": case_polstall,
+    "axi": case_axi,
+    "loss": case_loss,
+    "prereset": case_prereset,
+}
+
+
+def summary(name, case, expectations):
+    lines = []
+    for frame, frame_expectations in zip(case.frames, expectations):
+        cells = []
+        for expect in frame_expectations:
+            if not expect.gives_verdict:
+                cells.append("-")
+            elif expect.result.verdict.verdict:
+                cells.append("1")
+            else:
+                cells.append("0 " + ",".join(expect.result.verdict.failed_tests))
+        lines.append(f"{name:9s} frame {frame.number:2d}  " + " | ".join(f"{c:12s}" for c in cells))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the case files tests/cases/NAME.hex.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+
+    began = time.time()
+    for name in args.names or CASES:
+        config, frames = CASES[name]()
+        case = model.Case(config=config, frames=frames)
+        expectations = model.run_case(case)
+        model.write_case(HERE / f"{name}.hex", case, expectations, GENERATOR)
+        print("\n".join(summary(name, case, expectations)))
+    print(f"generated in {time.time() - began:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
