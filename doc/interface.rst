@@ -149,7 +149,8 @@ All ports but the clocks, resets and ``rxN_*`` are timed on ``core_clk``, except
    * - ``rxN_clk``, ``rxN_rst_n``
      - in
      - 1
-     - sample clock of front end N (62.4 MHz, asynchronous to core) and its reset
+     - sample clock of front end N (62.4 MHz, asynchronous to core) and its reset. The four come from one
+       synthesizer, so they have one frequency and unrelated phases
    * - ``rxN_valid``, ``rxN_sof``, ``rxN_beat``
      - in
      - 1, 1, 96
@@ -263,19 +264,25 @@ Partition operation
 
 **Beats.** Each beat with ``smp_valid`` is written into an 8-entry asynchronous FIFO together with ``smp_sof`` and a
 loss flag. A beat that finds the FIFO full is dropped and counted in ``stat_lost``, and the next beat that is stored
-carries the loss flag. The core side reads at most one beat every two cycles, which is 70 Mbeat/s.
+carries the loss flag. The core side reads at most one beat every two cycles, which is 70 Mbeat/s. ``stat_lost`` is
+cleared by either reset.
 
-**Counting.** The core side counts beats from the last ``sof`` it read. A ``sof`` while the partition is armed ends
-that frame early (abort) and starts a new count.
+**Counting.** The core side counts beats from the last ``sof`` it read, the ``sof`` beat included. A ``sof`` while
+the partition is armed ends that frame early (abort), starts a new count and lets the partition arm again.
 
 **Arming.** ``pre_valid`` arms the partition for frame ``pre_frame`` when all of these hold: the partition is not
-armed, a ``sof`` has been read since its last reset (of either domain) or abort, and ``pre_start`` is greater than the number of beats
-read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. Arming selects the bank:
+armed, a ``sof`` has been read since its last reset (of either domain), lost beat or abort, and ``pre_start`` is
+greater than the number of beats read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. Arming selects the bank:
 the first frame after reset uses bank 0 and each later armed frame the other one.
+
+**Skew between antennas.** A partition can hold polarity for 128 pulses beyond the one it is correlating, so a
+frame's STS must reach every antenna within 64 beats of the first one. Sample clocks of different frequency would
+let that skew grow over a frame until one FIFO overflows and its frame is aborted.
 
 **Polarity.** An armed partition takes the word with ``pol_first`` high and ``pol_frame`` equal to its own frame
 number as word 0 of the frame, and every later word with ``pol_valid`` high as the next word. Words before that
-first one are discarded. An unarmed partition discards every word. At most 8 words are held. ``pol_ready`` is 0 while
+first one are discarded. An unarmed partition discards every word. At most 8 words are held. Words after the
+frame's last one are taken while the partition is still armed, so the broadcast must stop at the frame's end. ``pol_ready`` is 0 while
 the partition is unarmed or in reset.
 
 **Correlation.** From beat ``S`` on, pulses are correlated as defined above. A pulse whose polarity word has not
@@ -283,14 +290,19 @@ arrived waits, and beats then collect in the FIFO. After a segment's last pulse 
 written to the bank in tap order, one per cycle, and ``seg_done`` follows the last write with the segment's index,
 bank and frame. After segment 3 the partition disarms.
 
-**Ending early.** An armed partition aborts its frame on a beat with the loss flag, on a ``sof``, when its FIFO has
-been empty for 64 consecutive cycles, and when ``smp_rst_n`` is asserted. It then raises ``seg_abort`` once with the
+**Ending early.** An armed partition aborts its frame as soon as a lost beat is known on the core side (it does not
+wait to read the flagged beat, since a partition stalled for polarity never would), on a ``sof``, when its FIFO has
+been empty for 64 consecutive cycles, and when ``smp_rst_n`` is asserted. The empty-FIFO count runs from arming until
+the last tail beat of segment 3 has been read, which is also when ``stat_armed`` falls. An abort during a writeback
+stops the writes and gives no ``seg_done`` for that segment. ``seg_index`` of an abort names the segment in progress,
+or in a gap the next one. It then raises ``seg_abort`` once with the
 frame number, disarms, discards the rest of the frame's beats and polarity, and needs a new ``sof`` before it can
 arm again. The top gives no verdict for an aborted frame.
 
-**Reading.** The top may have at most 8 reads outstanding. A read is answered with ``rd_valid`` at least 3 cycles
-after its request. A read of the bank that a writeback is using waits until that writeback ends and then returns the
-words as written. A read of the other bank is not delayed.
+**Reading.** The top may have at most 8 reads outstanding. A read is answered with ``rd_valid`` 4 cycles after its
+request when nothing blocks it. A read of the bank that a writeback is using waits until that writeback ends and then
+returns the words as written. Answers keep the order of the requests, so a read of the other bank waits only behind
+an earlier read that waits.
 
 Top operation
 -------------
@@ -390,7 +402,8 @@ Where requests meet
    * - requests
      - outcome
    * - partition read and writeback on one bank
-     - the read waits until the writeback of that segment ends and returns the new words
+     - the read waits until the writeback of that segment ends and returns the new words, and later reads wait
+       behind it
    * - AXI read of a top bank and the sum writing it
      - the read waits until the sum for that antenna ends and returns the words as they stand then
    * - AXI write and read in the same cycle
@@ -426,7 +439,8 @@ rising edge is cycle 1. A beat in cycles 1 and 2 of ``rxN_clk`` is dropped witho
 cycle 4 on are taken. Preamble timing, polarity words and reads in core cycles 1 and 2 after ``core_rst_n`` are
 ignored, ``pol_ready`` stays 0 in them, and all three are taken from cycle 4 on. The AXI port accepts nothing in
 ``axi_aclk`` cycles 1 and 2 after the later of the two resets ends, and accepts a transaction from cycle 4 on. What
-happens in cycle 3 is left to the implementation, and no test depends on it.
+happens in cycle 3 is left to the implementation, and no test depends on it. Cycle 1 of ``rxN_clk`` is the cycle
+whose beat is driven at the edge that first sees the reset pin high.
 
 No reset clears the SRAM banks of either level. Their words keep whatever they held, and the testbench treats
 them as unknown after a core reset.

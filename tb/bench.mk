@@ -1,0 +1,47 @@
+# Top-level testbench: Verilator build and runs
+
+BENCH_DIR := build/bench
+BENCH_TESTS := workload rate offsets attacks rst_rx rst_core rst_axi silent polstall axi loss prereset
+BENCH_PERIOD_NS := 7.14
+BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_SOURCES := tb/cells/sg13g2_slgcp_1.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_RTL) tb/stsv_tb_pkg.sv tb/stsv_tb.sv
+BENCH_BINARY := $(BENCH_DIR)/obj/stsv_tb
+
+.PHONY: bench bench-one
+
+$(BENCH_BINARY): $(BENCH_SOURCES) tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --top-module stsv_tb --timescale 1ns/1ps +define+FUNCTIONAL \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY \
+		-Mdir $(BENCH_DIR)/obj -o stsv_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line, Verilator's own report aside, is BENCH PASS and no line says
+# BENCH FAIL
+bench: $(BENCH_BINARY)
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+		end=$$(date +%s.%N); \
+		last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
+			verdict=pass; \
+		else \
+			verdict=FAIL; failed="$$failed $$test"; \
+		fi; \
+		printf '%-9s %-4s %6.2f s  %s  %s\n' $$test $$verdict $$(echo "$$end - $$start" | bc) \
+			"$$(grep -o '\$$finish at [^;]*' $(BENCH_DIR)/$$test.log)" \
+			"$$(grep '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
+
+bench-one: $(BENCH_BINARY)
+	@test -n "$(TEST)" || { echo "usage: make bench-one TEST=name"; exit 1; }
+	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_DIR)/$(TEST).log
+	@last=$$(grep -v '^- ' $(BENCH_DIR)/$(TEST).log | tail -n 1); \
+		[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$(TEST).log
