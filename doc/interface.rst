@@ -40,15 +40,18 @@ so the default segment is 4,096 pulses), and consecutive segments are ``G`` beat
 the frame. ``G`` must be at least 40. With a smaller gap the behaviour is undefined.
 
 Chips are numbered through the frame, chip ``8b + k`` being chip ``k`` of beat ``b``. The window of segment ``s``
-has 64 taps. Tap ``t`` (0 to 63) is the complex sum
+has ``TAPS`` taps, where ``TAPS`` is the partition's sizing parameter (40 in this design, set at the first synthesis
+to bring the partition nearest its planned size). Tap ``t`` (0 to ``TAPS - 1``) is the complex sum
 
 .. code-block:: text
 
    acc_I[s][t] = sum over p in 0..L-1 of sign(s*L + p) * clampI(chip 8*B(s,p) + c + t)
    acc_Q[s][t] = likewise with Q
 
-An accumulator holds 18 bits, which is exact, since 4,096 * 31 = 126,976. The last tap of the last pulse reads
-beat ``B(s, L-1) + 8`` at most, so a segment's window is complete 8 beats after its last pulse.
+An accumulator holds 18 bits, which is exact, since 4,096 * 31 = 126,976. The bank layout and the verification
+always span 64 taps, and taps ``TAPS`` to 63 are written as 0. With 64 taps the last tap of the last pulse reads
+beat ``B(s, L-1) + 8`` at most, so the partition ends a segment's window 8 beats after its last pulse whatever
+``TAPS`` is.
 
 The partition writes the window of segment ``s`` into its bank ``b`` at address ``s * 64 + t`` as
 ``{sat16(acc_I >>> k), sat16(acc_Q >>> k)}``, where ``k`` is ``SEG_CFG.shift`` (0 to 3), ``>>>`` is an

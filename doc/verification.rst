@@ -131,11 +131,13 @@ Reference model
 ---------------
 
 ``model/stsv_model.py`` computes the samples, windows, bank words, segment results, verdict, phase and
-accepted-segment sum of every antenna from the frame description. It needs Python 3 and NumPy, and a frame of four
-antennas with 4,096-pulse segments takes about half a second. The command
-``python3 model/stsv_model.py tests/cases/NAME.hex --frame N`` prints the results of frame ``N`` and compares every
-word of the file with the model, with exit status 1 on a difference. ``python3 tests/cases/gen_cases.py`` writes
-the case files again from fixed seeds, and ``python3 tests/test_model.py`` runs the model's own checks.
+accepted-segment sum of every antenna from the frame description. Its ``TAPS`` is 40, the default of ``stsv_corr``,
+and ``tests/test_model.py`` fails when the two differ. Taps 40 to 63 are 0 in every bank word and sum that the model
+writes. It needs Python 3 and NumPy, and a frame of four antennas with 4,096-pulse segments takes about half a
+second. The command ``python3 model/stsv_model.py tests/cases/NAME.hex --frame N`` prints the results of frame ``N``
+and compares every word of the file with the model, with exit status 1 on a difference.
+``python3 tests/cases/gen_cases.py`` writes the case files again from fixed seeds, and
+``python3 tests/test_model.py`` runs the model's own checks.
 
 The model also decides which antennas give a verdict. An antenna gives none when it has no beats or no preamble
 timing, when its receive reset comes before its preamble timing (no ``sof`` has been read since) or while it is
@@ -164,7 +166,8 @@ and words 56 to 119 then hold the last value written.
      - ``rxN_clk`` at 14,400 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum
    * - ``offsets``
      - 8
-     - every chip offset on every antenna, first paths near tap 0 and tap 63
+     - every chip offset on every antenna, first paths near tap 0 and tap 39, and one path on every antenna
+       beyond the window, so that each delay from 40 to 63 is used and must read as 0
    * - ``attacks``
      - 6
      - early-tap energy, cicada, moved first path, amplitude ratio, phase flip, and a clean frame

@@ -8,7 +8,8 @@ import sys
 
 import numpy as np
 
-TAPS = 64
+TAPS = 40
+BANK_TAPS = 64
 SEGMENTS = 4
 ANTENNAS = 4
 CORE_PERIOD_PS = 7143
@@ -209,13 +210,14 @@ def windows(frame, antenna, config, sample_i, sample_q):
     product_q = aligned(sample_q)
     grid = 8 * np.arange(pulses)[:, None] + np.arange(TAPS)[None, :]
 
-    acc_i = np.zeros((SEGMENTS, TAPS), dtype=np.int64)
-    acc_q = np.zeros((SEGMENTS, TAPS), dtype=np.int64)
+    # taps TAPS to 63 stay 0
+    acc_i = np.zeros((SEGMENTS, BANK_TAPS), dtype=np.int64)
+    acc_q = np.zeros((SEGMENTS, BANK_TAPS), dtype=np.int64)
     for segment in range(SEGMENTS):
         base = 8 * (antenna.start + segment * period) + antenna.offset
         segment_signs = frame_signs[segment * pulses:(segment + 1) * pulses]
-        acc_i[segment] = segment_signs @ product_i[base + grid]
-        acc_q[segment] = segment_signs @ product_q[base + grid]
+        acc_i[segment, :TAPS] = segment_signs @ product_i[base + grid]
+        acc_q[segment, :TAPS] = segment_signs @ product_q[base + grid]
     return acc_i, acc_q
 
 
@@ -327,8 +329,8 @@ def frame_verdict(segments, config):
 
 def accepted_sum(bank_i, bank_q, segments):
     keep = np.array([segment.accepted for segment in segments])
-    sum_i = bank_i[keep].sum(axis=0) if keep.any() else np.zeros(TAPS, dtype=np.int64)
-    sum_q = bank_q[keep].sum(axis=0) if keep.any() else np.zeros(TAPS, dtype=np.int64)
+    sum_i = bank_i[keep].sum(axis=0) if keep.any() else np.zeros(BANK_TAPS, dtype=np.int64)
+    sum_q = bank_q[keep].sum(axis=0) if keep.any() else np.zeros(BANK_TAPS, dtype=np.int64)
     stored_i = sat16((sum_i + 2) >> 2)
     stored_q = sat16((sum_q + 2) >> 2)
     return [pack_word(i, q) for i, q in zip(stored_i, stored_q)]
@@ -488,7 +490,7 @@ def run_case(case):
             frame_expectations.append(FrameExpectation(reason=reasons[index],
                                                        result=result,
                                                        bank_known=words is not None,
-                                                       bank_words=words or [0] * TAPS))
+                                                       bank_words=words or [0] * BANK_TAPS))
         expectations.append(frame_expectations)
     return expectations
 
@@ -540,7 +542,7 @@ def case_words(case, expectations):
                 words[block + 50] = verdict.phase
                 words[block + 51] = expect.result.accepted
                 words[block + 52:block + 56] = [segment.first_path for segment in expect.result.segments]
-            words[block + EXPECT_BANK:block + EXPECT_BANK + TAPS] = expect.bank_words
+            words[block + EXPECT_BANK:block + EXPECT_BANK + BANK_TAPS] = expect.bank_words
     return words
 
 

@@ -1,7 +1,7 @@
 // Correlator partition, one per receive antenna
 
 module stsv_corr #(
-  parameter int TAPS = 64
+  parameter int TAPS = 40
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

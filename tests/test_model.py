@@ -3,13 +3,15 @@
 
 import math
 import pathlib
+import re
 import sys
 import tempfile
 import traceback
 
 import numpy as np
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "model"))
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
 
 import stsv_model as model  # noqa: E402
 
@@ -61,11 +63,11 @@ def direct_samples(frame, antenna, config):
     return sample_i, sample_q
 
 
-def direct_window(frame, antenna, config, samples):
+def direct_window(frame, antenna, config, samples, taps):
     pulses = config.pulses
     acc = np.zeros((4, 64), dtype=np.int64)
     for segment in range(4):
-        for tap in range(64):
+        for tap in range(taps):
             total = 0
             for p in range(pulses):
                 beat = antenna.start + segment * (pulses + config.gap) + p
@@ -96,13 +98,26 @@ def test_samples_follow_the_stimulus_rule():
     assert min(direct_i) == -32 and max(direct_q) == 31
 
 
+def test_taps_match_the_partition():
+    text = (ROOT / "rtl" / "stsv_corr.sv").read_text()
+    found = re.search(r"parameter\s+int\s+TAPS\s*=\s*(\d+)", text)
+    assert found, "no TAPS parameter in stsv_corr"
+    assert model.TAPS == int(found.group(1)), (model.TAPS, found.group(1))
+    assert 40 <= model.TAPS <= model.BANK_TAPS == 64
+
+
 def test_window_matches_direct_loop():
     config, frame, antenna = small_frame()
     sample_i, sample_q = model.antenna_samples(frame, antenna, config)
     acc_i, acc_q = model.windows(frame, antenna, config, sample_i, sample_q)
     direct_i, direct_q = direct_samples(frame, antenna, config)
-    assert np.array_equal(acc_i, direct_window(frame, antenna, config, direct_i))
-    assert np.array_equal(acc_q, direct_window(frame, antenna, config, direct_q))
+    assert np.array_equal(acc_i, direct_window(frame, antenna, config, direct_i, model.TAPS))
+    assert np.array_equal(acc_q, direct_window(frame, antenna, config, direct_q, model.TAPS))
+
+    # the path at tap 62 is in the samples but outside the window
+    full_i = direct_window(frame, antenna, config, direct_i, 64)
+    assert np.all(np.abs(full_i[:, 62]) > 1000)
+    assert not acc_i[:, model.TAPS:].any() and not acc_q[:, model.TAPS:].any()
 
 
 def pseudocode_cordic(x, y):
@@ -163,7 +178,7 @@ def test_segment_rules_by_hand():
     config = model.Config()
     window_i = np.zeros(64, dtype=np.int64)
     window_q = np.zeros(64, dtype=np.int64)
-    window_i[[1, 2, 3, 5, 10, 40]] = [30, 24, 25, 20, -60, 100]
+    window_i[[1, 2, 3, 5, 10, 39]] = [30, 24, 25, 20, -60, 100]
     window_q[[5, 10]] = [-30, 40]
     result = model.verify_segment(window_i, window_q, config)
     assert (result.peak, result.peak_tap, result.first_path) == (100, 10, 5)
@@ -230,6 +245,10 @@ def test_case_file_round_trip():
     assert words[16 + 512] == 4 and words[16 + 512 + 16 + 120 * 3 + 1] == 41
     assert model.case_from_words(words) == case
     assert model.case_words(case, expectations) == words
+
+    bank = words[16 + 16 + 56:16 + 16 + 120]
+    assert words[16 + 16 + 48] & 4 and bank[7] != 0
+    assert not any(bank[model.TAPS:])
 
 
 def main():

@@ -61,7 +61,7 @@ def steady(delay, magnitude, degrees, foreign_seed=0):
     return path(delay, [vector(magnitude, degrees)] * model.SEGMENTS, foreign_seed)
 
 
-def later_paths(draw, first_delay, magnitude, count, last_delay=63):
+def later_paths(draw, first_delay, magnitude, count, last_delay=model.TAPS - 1):
     paths = []
     delay = first_delay
     for _ in range(count):
@@ -165,21 +165,27 @@ def offsets_antenna(draw, frame_index, index):
     offset = (frame_index + 3 * index) % 8
     pattern = (frame_index // 2 + index) % 4
     magnitude = draw.integer(14, 20)
+    last = model.TAPS - 1
     if pattern == 0:
         first = draw.integer(0, 2)
         paths = [steady(first, magnitude, draw.integer(0, 359)),
-                 steady(draw.integer(61, 63), magnitude // 2, draw.integer(0, 359))]
+                 steady(draw.integer(last - 2, last), magnitude // 2, draw.integer(0, 359))]
     elif pattern == 1:
-        paths = [steady(draw.integer(60, 63), magnitude, draw.integer(0, 359))]
+        paths = [steady(draw.integer(last - 3, last), magnitude, draw.integer(0, 359))]
     elif pattern == 2:
         first = draw.integer(0, 3)
         paths = [steady(first, magnitude, draw.integer(0, 359))]
-        paths += later_paths(draw, first, magnitude, draw.integer(1, 3))
+        paths += later_paths(draw, first, magnitude, draw.integer(1, 2))
     else:
-        first = draw.integer(8, 30)
+        first = draw.integer(8, 22)
         paths = [steady(first, magnitude, draw.integer(0, 359))]
-        paths += later_paths(draw, first, magnitude, 1, last_delay=50)
-        paths.append(steady(draw.integer(58, 63), magnitude // 3, draw.integer(0, 359)))
+        paths += later_paths(draw, first, magnitude, 1, last_delay=last - 6)
+        paths.append(steady(draw.integer(last - 5, last), magnitude // 3, draw.integer(0, 359)))
+
+    # One path past the last tap on every antenna, so that the case puts one at each delay from
+    # TAPS to 63. The window must not see it, and the bank words of those taps read 0.
+    beyond = model.TAPS + (frame_index + 8 * index) % (model.BANK_TAPS - model.TAPS)
+    paths.append(steady(beyond, magnitude, draw.integer(0, 359)))
     return antenna(draw, paths, (3, 7), offset=offset, skew=draw.integer(0, 3) if index else 0)
 
 
@@ -194,13 +200,17 @@ def case_offsets():
         frames.append(settle(config, build, ["pass"] * 4, draw))
     for index in range(model.ANTENNAS):
         assert sorted(f.antennas[index].offset for f in frames) == list(range(8))
+
+    # first paths at both edges of the window
+    first_paths = [model.run_antenna(f, a, config).verdict.first_path for f in frames for a in f.antennas]
+    assert min(first_paths) <= 2 and max(first_paths) >= model.TAPS - 4, first_paths
     return config, frames
 
 
 # 4 attacks
 
 def attack_early(draw, segment):
-    first = draw.integer(36, 44)
+    first = draw.integer(model.TAPS - 12, model.TAPS - 4)
     magnitude = draw.integer(12, 16)
     foreign = draw.seed()
     extra = [vector(0, 0)] * model.SEGMENTS
@@ -211,7 +221,7 @@ def attack_early(draw, segment):
 
 
 def attack_cicada(draw, segment):
-    first = draw.integer(36, 44)
+    first = draw.integer(model.TAPS - 12, model.TAPS - 4)
     magnitude = draw.integer(10, 14)
     foreign = draw.seed()
     return [steady(first, magnitude, draw.integer(0, 359)),
