@@ -37,7 +37,10 @@ STS start beat ``S`` (``pre_start``), the chip offset ``c`` (``pre_offset``, 0 t
 A frame has four segments. Each segment has ``L = 32 * W`` pulses, where ``W`` is ``SEG_CFG.words`` (0 means 128,
 so the default segment is 4,096 pulses), and consecutive segments are ``G`` beats apart (``SEG_CFG.gap``). Pulse
 ``p`` of segment ``s`` (``p`` from 0) is beat ``B(s, p) = S + s * (L + G) + p`` and uses polarity bit ``s * L + p`` of
-the frame. ``G`` must be at least 40. With a smaller gap the behaviour is undefined.
+the frame. ``G`` must be at least 40. With a smaller gap the behaviour is undefined. A segment and its gap must also last at
+least 220 core cycles (``L + G`` of 100 beats or more at 62.4 Mbeat/s), because the verifier needs about 150 cycles
+for one segment and the next segment's writeback blocks that bank for 68. The standard segment and gap span 4,160
+beats.
 
 Chips are numbered through the frame, chip ``8b + k`` being chip ``k`` of beat ``b``. The window of segment ``s``
 has ``TAPS`` taps, where ``TAPS`` is the partition's sizing parameter (40 in this design, set at the first synthesis
@@ -328,7 +331,9 @@ Top operation
 No polarity word is lost or repeated between the port and an armed partition.
 
 **Verification.** Each antenna's verifier reads the window of a segment after its ``seg_done``, from the bank that
-``seg_done`` named, and drops the frame on ``seg_abort`` or when a segment index comes out of order. After segment 3
+``seg_done`` named, and drops the frame on ``seg_abort`` or when a segment index comes out of order. Segment 0 always
+opens a new frame, and its ``seg_frame`` names the frame. A segment that completes while another one of the same
+antenna is still waiting for the verifier also drops the frame. After segment 3
 it raises ``rngN_valid`` with the verdict. The verdict must come within 360 cycles of the ``rxN_clk`` edge that takes
 the beat of the frame's last pulse.
 
@@ -379,7 +384,8 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
    * - 0x030 + 4N
      - ``ANT_COUNT``
      - RO
-     - ``[7:0]`` verdicts given, ``[15:8]`` frames aborted, ``[23:16]`` timings refused (all modulo 256)
+     - ``[7:0]`` verdicts given (modulo 256), ``[15:8]`` frames aborted and ``[23:16]`` timings refused (both
+       saturating at 255)
    * - 0x040 + 4N
      - ``ANT_LOST``
      - RO

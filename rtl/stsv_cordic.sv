@@ -1,4 +1,4 @@
-// Vectoring CORDIC for the phase of the first-path sum, one step per cycle
+// Vectoring CORDIC for the phase of the first-path sum, one step in two cycles
 
 module stsv_cordic (
   input  logic               clk,
@@ -14,9 +14,10 @@ module stsv_cordic (
   // We keep 21 bits, the width the phase definition asks for.
   logic signed [20:0] x;
   logic signed [20:0] y;
-  logic [3:0]         step;
   logic signed [20:0] x_shifted;
   logic signed [20:0] y_shifted;
+  logic [3:0]         step;
+  logic               add_phase;
   logic [15:0]        angle;
 
   // Arctangent table
@@ -39,24 +40,37 @@ module stsv_cordic (
     endcase
   end
 
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
-
-  // Control
+  // Control. Each step shifts in one cycle and adds in the next, because a
+  // 21-bit barrel shift and a 21-bit add in one cycle left under 0.1 ns at the
+  // slow corner before placement.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= 4'd0;
+      add_phase <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
       step <= 4'd0;
+      add_phase <= 1'b0;
     end else if (busy) begin
-      busy <= step != 4'd13;
-      step <= step + 4'd1;
+      add_phase <= !add_phase;
+      if (add_phase) begin
+        busy <= step != 4'd13;
+        step <= step + 4'd1;
+      end
     end
   end
 
-  // Pre-rotation by pi, then 14 micro-rotations
+  // Shift
+  always_ff @(posedge clk) begin
+    if (busy && !add_phase) begin
+      x_shifted <= x >>> step;
+      y_shifted <= y >>> step;
+    end
+  end
+
+  // Pre-rotation by pi, then 14 micro-rotations. Both updates of a step use
+  // the values from before it.
   always_ff @(posedge clk) begin
     if (start) begin
       if (x_in < 0) begin
@@ -68,7 +82,7 @@ module stsv_cordic (
         y <= 21'(y_in);
         phase <= 16'd0;
       end
-    end else if (busy) begin
+    end else if (busy && add_phase) begin
       if (y >= 0) begin
         x <= x + y_shifted;
         y <= y - x_shifted;

@@ -148,12 +148,14 @@ module stsv_pol_bcast (
 
   assign fresh = armed & ~served;
 
-  // Head decision
+  // Head decision. A partition that armed late for F keeps the run alive but
+  // gets no words, so while no member is armed the words are held, not sent.
   logic [3:0] age;
   logic       older;
   logic       started;
   logic       before_run;
-  logic       still_in;
+  logic       any_armed;
+  logic       members_armed;
   logic       all_ready;
   logic       discard;
   logic       begin_run;
@@ -165,11 +167,12 @@ module stsv_pol_bcast (
   assign age = frame - head_frame;
   assign older = age != 4'd0 && age <= 4'd8;
   assign before_run = state == WAIT || (state == RUN && !started);
-  assign still_in = |(members & armed_for_frame);
+  assign any_armed = |armed_for_frame;
+  assign members_armed = |(members & armed_for_frame);
   assign all_ready = &(~members | ~armed_for_frame | ready_seen);
   assign discard = head_valid && (state == IDLE ? !head_first : before_run && (!head_first || older));
   assign begin_run = !started && head_first && age == 4'd0;
-  assign deliver = state == RUN && head_valid && (started || begin_run) && still_in && all_ready;
+  assign deliver = state == RUN && head_valid && (started || begin_run) && members_armed && all_ready;
   assign pop = discard || deliver;
   assign wait_end = &armed_for_frame || timer <= 12'd1;
 
@@ -197,7 +200,9 @@ module stsv_pol_bcast (
         end
         WAIT: begin
           timer <= timer - 12'd1;
-          if (wait_end) begin
+          if (!any_armed) begin
+            state <= IDLE;
+          end else if (wait_end) begin
             state <= RUN;
             members <= armed_for_frame;
             started <= 1'b0;
@@ -209,7 +214,7 @@ module stsv_pol_bcast (
             started <= 1'b1;
             remaining <= remaining - 10'd1;
           end
-          if (!still_in || (deliver && remaining == 10'd1)) begin
+          if (!any_armed || (deliver && remaining == 10'd1)) begin
             state <= IDLE;
             members <= 4'd0;
           end
@@ -227,11 +232,16 @@ module stsv_pol_bcast (
     end
   end
 
+  // Each stage loads only the words its partition gets. Besides saving the
+  // long wires from toggling, the separate enables keep synthesis from
+  // merging the four stages into one.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      out_first[n] <= head_first;
-      out_frame[n] <= head_frame;
-      out_data[n] <= queue_data[read_ptr];
+      if (deliver && members[n]) begin
+        out_first[n] <= head_first;
+        out_frame[n] <= head_frame;
+        out_data[n] <= queue_data[read_ptr];
+      end
     end
   end
 

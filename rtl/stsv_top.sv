@@ -9,80 +9,94 @@ module stsv_top (
   input  logic         core_rst_n,
   input  logic         axi_aclk,
   input  logic         axi_aresetn,
+
   // Front end 0
   input  logic         rx0_clk,
   input  logic         rx0_rst_n,
   input  logic         rx0_valid,
   input  logic         rx0_sof,
   input  logic [95:0]  rx0_beat,
+
   // Front end 1
   input  logic         rx1_clk,
   input  logic         rx1_rst_n,
   input  logic         rx1_valid,
   input  logic         rx1_sof,
   input  logic [95:0]  rx1_beat,
+
   // Front end 2
   input  logic         rx2_clk,
   input  logic         rx2_rst_n,
   input  logic         rx2_valid,
   input  logic         rx2_sof,
   input  logic [95:0]  rx2_beat,
+
   // Front end 3
   input  logic         rx3_clk,
   input  logic         rx3_rst_n,
   input  logic         rx3_valid,
   input  logic         rx3_sof,
   input  logic [95:0]  rx3_beat,
+
   // Preamble acquisition 0
   input  logic         pre0_valid,
   input  logic [3:0]   pre0_frame,
   input  logic [17:0]  pre0_start,
   input  logic [2:0]   pre0_offset,
+
   // Preamble acquisition 1
   input  logic         pre1_valid,
   input  logic [3:0]   pre1_frame,
   input  logic [17:0]  pre1_start,
   input  logic [2:0]   pre1_offset,
+
   // Preamble acquisition 2
   input  logic         pre2_valid,
   input  logic [3:0]   pre2_frame,
   input  logic [17:0]  pre2_start,
   input  logic [2:0]   pre2_offset,
+
   // Preamble acquisition 3
   input  logic         pre3_valid,
   input  logic [3:0]   pre3_frame,
   input  logic [17:0]  pre3_start,
   input  logic [2:0]   pre3_offset,
+
   // STS generator
   input  logic         pol_valid,
   output logic         pol_ready,
   input  logic         pol_first,
   input  logic [3:0]   pol_frame,
   input  logic [31:0]  pol_data,
+
   // Ranging controller 0
   output logic         rng0_valid,
   output logic [3:0]   rng0_frame,
   output logic [5:0]   rng0_index,
   output logic [15:0]  rng0_phase,
   output logic         rng0_verdict,
+
   // Ranging controller 1
   output logic         rng1_valid,
   output logic [3:0]   rng1_frame,
   output logic [5:0]   rng1_index,
   output logic [15:0]  rng1_phase,
   output logic         rng1_verdict,
+
   // Ranging controller 2
   output logic         rng2_valid,
   output logic [3:0]   rng2_frame,
   output logic [5:0]   rng2_index,
   output logic [15:0]  rng2_phase,
   output logic         rng2_verdict,
+
   // Ranging controller 3
   output logic         rng3_valid,
   output logic [3:0]   rng3_frame,
   output logic [5:0]   rng3_index,
   output logic [15:0]  rng3_phase,
   output logic         rng3_verdict,
+
   // AXI4-Lite. The register map leaves the byte lane bits, the protection
   // bits, the strobes and the top of the data unused.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -160,58 +174,16 @@ module stsv_top (
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      pre_valid[0] <= 1'b0;
+      pre_valid <= 4'd0;
     end else begin
-      pre_valid[0] <= pre0_valid;
+      pre_valid <= {pre3_valid, pre2_valid, pre1_valid, pre0_valid};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    pre_frame[0] <= pre0_frame;
-    pre_start[0] <= pre0_start;
-    pre_offset[0] <= pre0_offset;
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      pre_valid[1] <= 1'b0;
-    end else begin
-      pre_valid[1] <= pre1_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    pre_frame[1] <= pre1_frame;
-    pre_start[1] <= pre1_start;
-    pre_offset[1] <= pre1_offset;
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      pre_valid[2] <= 1'b0;
-    end else begin
-      pre_valid[2] <= pre2_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    pre_frame[2] <= pre2_frame;
-    pre_start[2] <= pre2_start;
-    pre_offset[2] <= pre2_offset;
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      pre_valid[3] <= 1'b0;
-    end else begin
-      pre_valid[3] <= pre3_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    pre_frame[3] <= pre3_frame;
-    pre_start[3] <= pre3_start;
-    pre_offset[3] <= pre3_offset;
+    pre_frame <= {pre3_frame, pre2_frame, pre1_frame, pre0_frame};
+    pre_start <= {pre3_start, pre2_start, pre1_start, pre0_start};
+    pre_offset <= {pre3_offset, pre2_offset, pre1_offset, pre0_offset};
   end
 
   // Configuration
@@ -590,35 +562,12 @@ module stsv_top (
   logic [3:0][15:0]  phase;
   logic [3:0]        verdict_bank;
 
-  assign verdict[0] = rng0_valid;
-  assign verdict_frame[0] = rng0_frame;
-  assign verdict_value[0] = rng0_verdict;
-  assign first_path[0] = rng0_index;
-  assign phase[0] = rng0_phase;
-
-  assign verdict[1] = rng1_valid;
-  assign verdict_frame[1] = rng1_frame;
-  assign verdict_value[1] = rng1_verdict;
-  assign first_path[1] = rng1_index;
-  assign phase[1] = rng1_phase;
-
-  assign verdict[2] = rng2_valid;
-  assign verdict_frame[2] = rng2_frame;
-  assign verdict_value[2] = rng2_verdict;
-  assign first_path[2] = rng2_index;
-  assign phase[2] = rng2_phase;
-
-  assign verdict[3] = rng3_valid;
-  assign verdict_frame[3] = rng3_frame;
-  assign verdict_value[3] = rng3_verdict;
-  assign first_path[3] = rng3_index;
-  assign phase[3] = rng3_phase;
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      verdict_bank[n] = verdict_frame[n][0];
-    end
-  end
+  assign verdict = {rng3_valid, rng2_valid, rng1_valid, rng0_valid};
+  assign verdict_frame = {rng3_frame, rng2_frame, rng1_frame, rng0_frame};
+  assign verdict_value = {rng3_verdict, rng2_verdict, rng1_verdict, rng0_verdict};
+  assign first_path = {rng3_index, rng2_index, rng1_index, rng0_index};
+  assign phase = {rng3_phase, rng2_phase, rng1_phase, rng0_phase};
+  assign verdict_bank = {rng3_frame[0], rng2_frame[0], rng1_frame[0], rng0_frame[0]};
 
   // Accepted-segment sum and top banks
   logic        host_req;

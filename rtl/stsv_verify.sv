@@ -65,15 +65,15 @@ module stsv_verify (
   // Segment events
   logic       frame_open;
   logic [1:0] next_index;
-  logic       pend_valid;
-  logic [1:0] pend_index;
-  logic       pend_bank;
-  logic [3:0] pend_frame;
+  logic       pending_valid;
+  logic [1:0] pending_index;
+  logic       pending_bank;
+  logic [3:0] pending_frame;
   logic       first_event;
   logic       later_event;
   logic       room;
   logic       drop;
-  logic       pend_clear;
+  logic       pending_clear;
   logic       push;
   logic       start_job;
 
@@ -82,17 +82,17 @@ module stsv_verify (
   // drop therefore spares exactly the jobs of segment 3.
   assign first_event = seg_done && !seg_abort && seg_index == 2'd0;
   assign later_event = seg_done && !seg_abort && seg_index != 2'd0 && frame_open;
-  assign room = !pend_valid || state == S_IDLE;
+  assign room = !pending_valid || state == S_IDLE;
   assign drop = frame_open && (seg_abort || first_event || (later_event && (seg_index != next_index || !room)));
-  assign pend_clear = drop && pend_valid && pend_index != 2'd3;
-  assign push = (first_event && (room || pend_clear)) || (later_event && seg_index == next_index && room);
-  assign start_job = state == S_IDLE && pend_valid && !pend_clear;
+  assign pending_clear = drop && pending_valid && pending_index != 2'd3;
+  assign push = (first_event && (room || pending_clear)) || (later_event && seg_index == next_index && room);
+  assign start_job = state == S_IDLE && pending_valid && !pending_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       next_index <= 2'd0;
-      pend_valid <= 1'b0;
+      pending_valid <= 1'b0;
     end else begin
       if (push) begin
         frame_open <= seg_index != 2'd3;
@@ -102,18 +102,18 @@ module stsv_verify (
       end
 
       if (push) begin
-        pend_valid <= 1'b1;
-      end else if (start_job || pend_clear) begin
-        pend_valid <= 1'b0;
+        pending_valid <= 1'b1;
+      end else if (start_job || pending_clear) begin
+        pending_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      pend_index <= seg_index;
-      pend_bank <= seg_bank;
-      pend_frame <= seg_frame;
+      pending_index <= seg_index;
+      pending_bank <= seg_bank;
+      pending_frame <= seg_frame;
     end
   end
 
@@ -181,10 +181,10 @@ module stsv_verify (
   logic               pass_state;
   logic               sign_i;
   logic               sign_q;
-  logic               mag_valid;
-  logic [16:0]        mag;
-  logic signed [15:0] mag_i;
-  logic signed [15:0] mag_q;
+  logic               magnitude_valid;
+  logic [16:0]        magnitude;
+  logic signed [15:0] tap_i;
+  logic signed [15:0] tap_q;
 
   assign pass_state = state == S_PASS1 || state == S_PASS2;
   assign sign_i = in_data[31];
@@ -192,16 +192,16 @@ module stsv_verify (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mag_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
     end else begin
-      mag_valid <= in_valid && !in_sum && pass_state;
+      magnitude_valid <= in_valid && !in_sum && pass_state;
     end
   end
 
   always_ff @(posedge clk) begin
-    mag <= 17'(in_data[31:16] ^ {16{sign_i}}) + 17'(in_data[15:0] ^ {16{sign_q}}) + 17'(sign_i) + 17'(sign_q);
-    mag_i <= in_data[31:16];
-    mag_q <= in_data[15:0];
+    magnitude <= 17'(in_data[31:16] ^ {16{sign_i}}) + 17'(in_data[15:0] ^ {16{sign_q}}) + 17'(sign_i) + 17'(sign_q);
+    tap_i <= in_data[31:16];
+    tap_q <= in_data[15:0];
   end
 
   // Two shift-and-add engines, from the multiplier's top bit. During pass 2
@@ -213,20 +213,20 @@ module stsv_verify (
   logic [16:0] max_amp;
   logic [18:0] sum_amp;
   logic [22:0] early_level;
-  logic [7:0]  early_mult;
+  logic [7:0]  early_multiplier;
   logic [2:0]  early_steps;
   logic        early_run;
   logic [23:0] early_next;
   logic [22:0] fp_level;
-  logic [7:0]  fp_mult;
+  logic [7:0]  fp_multiplier;
   logic [2:0]  fp_steps;
   logic        fp_run;
   logic [23:0] fp_next;
   logic        testing;
 
   assign testing = state == S_TESTS;
-  assign early_next = {early_level, 1'b0} + (early_mult[7] ? 24'(testing ? min_amp : peak) : 24'd0);
-  assign fp_next = {fp_level, 1'b0} + (fp_mult[7] ? (testing ? 24'(sum_amp) : 24'(peak)) : 24'd0);
+  assign early_next = {early_level, 1'b0} + (early_multiplier[7] ? 24'(testing ? min_amp : peak) : 24'd0);
+  assign fp_next = {fp_level, 1'b0} + (fp_multiplier[7] ? (testing ? 24'(sum_amp) : 24'(peak)) : 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,27 +250,27 @@ module stsv_verify (
   always_ff @(posedge clk) begin
     if (state == S_PASS1) begin
       early_level <= 23'd0;
-      early_mult <= {early_frac, 2'd0};
+      early_multiplier <= {early_frac, 2'd0};
       early_steps <= 3'd5;
       fp_level <= 23'd0;
-      fp_mult <= {fp_frac, 4'd0};
+      fp_multiplier <= {fp_frac, 4'd0};
       fp_steps <= 3'd3;
     end else if (state == S_FINAL) begin
       early_level <= 23'd0;
-      early_mult <= amp_ratio;
+      early_multiplier <= amp_ratio;
       early_steps <= 3'd7;
       fp_level <= 23'd0;
-      fp_mult <= {coh, 3'd0};
+      fp_multiplier <= {coh, 3'd0};
       fp_steps <= 3'd4;
     end else begin
       if (early_run) begin
         early_level <= early_next[22:0];
-        early_mult <= {early_mult[6:0], 1'b0};
+        early_multiplier <= {early_multiplier[6:0], 1'b0};
         early_steps <= early_steps - 3'd1;
       end
       if (fp_run) begin
         fp_level <= fp_next[22:0];
-        fp_mult <= {fp_mult[6:0], 1'b0};
+        fp_multiplier <= {fp_multiplier[6:0], 1'b0};
         fp_steps <= fp_steps - 3'd1;
       end
     end
@@ -289,7 +289,7 @@ module stsv_verify (
   logic signed [17:0] sum_q;
   logic [3:0]         mask;
   logic [3:0]         frame;
-  logic [18:0]        mag_sum;
+  logic [18:0]        magnitude_sum;
   logic               amp_ok;
   logic               coh_ok;
   logic               abandon;
@@ -301,10 +301,10 @@ module stsv_verify (
   logic               pass_done;
 
   // F * P is below 2^20 and R * P below 2^22
-  assign fp_hit = {mag, 4'd0} >= 21'(fp_level);
-  assign early_hit = {mag, 6'd0} >= early_level;
-  assign take_fp = state == S_PASS2 && mag_valid && !found && fp_hit;
-  assign pass_done = mag_valid && tap == 6'd63;
+  assign fp_hit = {magnitude, 4'd0} >= 21'(fp_level);
+  assign early_hit = {magnitude, 6'd0} >= early_level;
+  assign take_fp = state == S_PASS2 && magnitude_valid && !found && fp_hit;
+  assign pass_done = magnitude_valid && tap == 6'd63;
 
   assign abandon = drop && job_index != 2'd3 && state inside {S_PASS1, S_PASS2, S_UPDATE};
   assign cordic_start = state == S_FINAL;
@@ -364,7 +364,7 @@ module stsv_verify (
             end
           end
           default: begin
-            if (outstanding == 4'd0 && !in_valid && !mag_valid) begin
+            if (outstanding == 4'd0 && !in_valid && !magnitude_valid) begin
               state <= S_IDLE;
             end
           end
@@ -376,10 +376,10 @@ module stsv_verify (
   // Job and pass counters
   always_ff @(posedge clk) begin
     if (start_job) begin
-      job_index <= pend_index;
-      job_bank <= pend_bank;
-      if (pend_index == 2'd0) begin
-        frame <= pend_frame;
+      job_index <= pending_index;
+      job_bank <= pending_bank;
+      if (pending_index == 2'd0) begin
+        frame <= pending_frame;
       end
     end
 
@@ -390,7 +390,7 @@ module stsv_verify (
       if (own_issue) begin
         issued <= issued + 7'd1;
       end
-      if (mag_valid && pass_state) begin
+      if (magnitude_valid && pass_state) begin
         tap <= tap + 6'd1;
       end
     end
@@ -400,8 +400,8 @@ module stsv_verify (
   always_ff @(posedge clk) begin
     if (start_job) begin
       peak <= 17'd0;
-    end else if (state == S_PASS1 && mag_valid && mag > peak) begin
-      peak <= mag;
+    end else if (state == S_PASS1 && magnitude_valid && magnitude > peak) begin
+      peak <= magnitude;
     end
   end
 
@@ -410,7 +410,7 @@ module stsv_verify (
     if (state == S_PASS1) begin
       found <= 1'b0;
       early_count <= 6'd0;
-    end else if (state == S_PASS2 && mag_valid && !found) begin
+    end else if (state == S_PASS2 && magnitude_valid && !found) begin
       if (fp_hit) begin
         found <= 1'b1;
       end else if (early_hit) begin
@@ -422,11 +422,11 @@ module stsv_verify (
       if (job_index == 2'd0) begin
         min_fp <= tap;
         max_fp <= tap;
-        min_amp <= mag;
-        max_amp <= mag;
-        sum_amp <= 19'(mag);
-        sum_i <= 18'(mag_i);
-        sum_q <= 18'(mag_q);
+        min_amp <= magnitude;
+        max_amp <= magnitude;
+        sum_amp <= 19'(magnitude);
+        sum_i <= 18'(tap_i);
+        sum_q <= 18'(tap_q);
       end else begin
         if (tap < min_fp) begin
           min_fp <= tap;
@@ -434,15 +434,15 @@ module stsv_verify (
         if (tap > max_fp) begin
           max_fp <= tap;
         end
-        if (mag < min_amp) begin
-          min_amp <= mag;
+        if (magnitude < min_amp) begin
+          min_amp <= magnitude;
         end
-        if (mag > max_amp) begin
-          max_amp <= mag;
+        if (magnitude > max_amp) begin
+          max_amp <= magnitude;
         end
-        sum_amp <= sum_amp + 19'(mag);
-        sum_i <= sum_i + 18'(mag_i);
-        sum_q <= sum_q + 18'(mag_q);
+        sum_amp <= sum_amp + 19'(magnitude);
+        sum_i <= sum_i + 18'(tap_i);
+        sum_q <= sum_q + 18'(tap_q);
       end
     end
 
@@ -457,13 +457,13 @@ module stsv_verify (
   // Tests across segments
   always_ff @(posedge clk) begin
     if (state == S_FINAL) begin
-      mag_sum <= 19'(sum_i[17:0] ^ {18{sum_i[17]}}) + 19'(sum_q[17:0] ^ {18{sum_q[17]}}) + 19'(sum_i[17]) + 19'(sum_q[17]);
+      magnitude_sum <= 19'(sum_i[17:0] ^ {18{sum_i[17]}}) + 19'(sum_q[17:0] ^ {18{sum_q[17]}}) + 19'(sum_i[17]) + 19'(sum_q[17]);
     end
     if (testing && early_run && early_steps == 3'd0) begin
       amp_ok <= 24'({max_amp, 3'd0}) <= early_next;
     end
     if (testing && fp_run && fp_steps == 3'd0) begin
-      coh_ok <= 24'({mag_sum, 4'd0}) >= fp_next;
+      coh_ok <= 24'({magnitude_sum, 4'd0}) >= fp_next;
     end
   end
 
@@ -479,7 +479,7 @@ module stsv_verify (
 
   // Both levels must be complete before the first word of pass 2 is compared
   always_ff @(posedge clk) begin
-    assert (!(state == S_PASS2 && mag_valid && (early_run || fp_run)))
+    assert (!(state == S_PASS2 && magnitude_valid && (early_run || fp_run)))
       else $error("pass 2 compared a tap before its levels were ready");
   end
 
