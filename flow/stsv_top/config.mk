@@ -1,0 +1,29 @@
+# Top level: four partitions, the top's own logic and banks
+export DESIGN_NAME = stsv_top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+export VERILOG_FILES := $(call design_files,$(project)/designs/stsv_top.json)
+export SYNTH_BLACKBOXES = stsv_corr
+export SYNTH_CANONICALIZE_TCL = $(project)/flow/stsv_top/blackbox.tcl
+export SDC_FILE = $(project)/constraints/stsv_top.func.sdc
+
+# Partition views from its placed database, each corner written on its own. Synthesis
+# reads no partition view, so that the top's netlist doesn't wait for the partition.
+partition_views = $(project)/build/stsv_corr/results/$(PLATFORM)/stsv_corr/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS += $(partition_views)/stsv_corr.lef
+export ADDITIONAL_SLOW_LIBS += $(partition_views)/stsv_corr_slow.lib
+export ADDITIONAL_FAST_LIBS += $(partition_views)/stsv_corr_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(call calc,$(TOP_WIDTH) - $(TOP_MARGIN_X)) $(call calc,$(TOP_HEIGHT) - $(TOP_MARGIN_Y))
+export MAX_ROUTING_LAYER = TopMetal1
+export MACRO_PLACEMENT_TCL = $(project)/flow/stsv_top/floorplan.tcl
+export PDN_TCL = $(project)/flow/stsv_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Stage files that ORFS doesn't track
+$(stage_results)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
+$(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)

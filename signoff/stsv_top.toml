@@ -1,0 +1,60 @@
+# Top level sign-off
+include = "signoff/stsv_top.limits.toml"
+design = "designs/stsv_top.json"
+
+[files]
+synth = "build/stsv_top/results/ihp-sg13g2/stsv_top/base/1_2_yosys.v"
+odb = "build/stsv_top/results/ihp-sg13g2/stsv_top/base/6_final.odb"
+gds = "build/stsv_top/results/ihp-sg13g2/stsv_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "stsv_corr"
+lef = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/stsv_corr.lef"
+gds = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/6_final.gds"
+lib = { slow = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/stsv_corr_slow.lib", typical = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/stsv_corr_typ.lib", fast = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/stsv_corr_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stsv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stsv_top.shift.sdc"]
+
+# pol_frame travels with pol_first, so it takes the polarity budget
+[[timing.port]]
+name = ["pol_frame"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+# Scan ports in functional mode, as at the partition's boundary
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis and the chains are stitched in layout. test_mode only opens the clock gates and bypasses the reset synchronizers for the tester, and is left to the scan shift simulation, which needs the stitched chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_aresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, release through a reset synchronizer in each domain that a reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_aresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives the resets"
