@@ -54,7 +54,8 @@ marked *open* has not passed yet, and the run records say why.
      - The top's cells and banks in a 175 um strip start at 57.5 % instead of 52 %, and the band under the banks is
        too narrow.
      - serious
-     - The strip is 190 um, sized for the top alone, and the top banks stand above partitions 1 and 2's SRAM stacks.
+     - The strip is sized for the top alone from its measured area (243 um, see the specification's floorplan), and
+       the top banks stand above partitions 1 and 2's SRAM stacks.
      - floorplan check (the top's cells over its free strip)
    * - R7
      - A one-cycle core strobe between two AXI edges is never seen by the AXI registers, and a one-AXI-cycle command

@@ -168,30 +168,50 @@ Floorplan
 ---------
 
 The sizes follow the flop count, because scan flops with reset (``sg13g2_sdfrbpq_1``, 63.5 um2) are most of the
-area. The plan's estimates are below, and the first synthesis replaces them in the run records.
+area. The plan's estimates stand beside the first synthesis below (run records r01, r02 and r05). The window size
+``TAPS`` was set to 40 from that synthesis, the smallest that the requirements accept, since each tap costs about
+300 cells and even 40 taps leave the partition above the planned 17,000.
 
 .. list-table::
    :header-rows: 1
 
    * - 
-     - partition
-     - top
-   * - flops (plan)
+     - partition (plan)
+     - partition (r02)
+     - top (plan)
+     - top (r05)
+   * - cells, buffers aside
+     - 17,000
+     - 20,333
+     - 14,000
+     - 20,849
+   * - flops
      - about 4,300
+     - 3,711
      - about 2,400
-   * - standard cell area (plan)
+     - 2,969
+   * - standard cell area before scan
      - 413,000 um2
+     - 341,000 um2
      - 280,000 um2
+     - 315,000 um2
    * - SRAMs
      - 99,000 um2
      - 99,000 um2
-   * - core at 52 %
+     - 99,000 um2
+     - 99,000 um2
+   * - core
      - 985,000 um2
+     - 985,900 um2 (815.04 x 1,209.6 um)
      - 637,000 um2
+     - 815,000 um2 (the strip)
 
-The four partitions, about 815 by 1,210 um each, stand in a row 10 um above the south edge with 25 um channels,
-3,350 um in all. The top's logic gets its own strip above them, sized for the top alone:
-(280,000 / 0.52 + 99,000) / 3,350 = 190 um. The block is then about 3,350 by 1,410 um (2.38:1). The channels carry
+The four partitions, 816 by 1,217 um each with their margins, stand in a row 10 um above the south edge with 25 um
+channels, 3,354 um in all. Their core was kept at the plan's size, where the TAPS 40 partition starts at 49.8 % and
+ends placement at 52.2 %. The top's logic gets its own strip above them, sized for the top alone. With the measured
+area and about 43,000 um2 more for scan flops, that is (358,000 / 0.52 + 99,000) / 3,354 = 235 um, rounded up to
+whole rows as 243.18 um. The plan's 190 um strip, sized from 280,000 um2, started at 67.8 % and missed timing by
+3.33 ns. The block is 3,354.24 by 1,474.20 um (2.28:1). The channels carry
 wires and a few buffers only. The top's utilization is counted over its free strip, since the tool counts the
 partitions as macros.
 
@@ -203,7 +223,8 @@ The stack is 318 um tall. Every other partition pin is on the north edge, east o
 few hundred microns to the verifier of that antenna directly above.
 
 At the top, each verifier is placed over its own partition. The top banks stand against the north edge above the
-SRAM stacks of partitions 1 and 2, in MX with their pins facing south into a 71 um band. The AXI slave, the sum and
+SRAM stacks of partitions 1 and 2, in R0, which is the orientation in which this macro's pins face south, into a
+band of 124 um. The AXI slave, the sum and
 the polarity, clock and AXI pins are between them at the centre. No top signal crosses a partition.
 
 Partitions route on Metal1 to Metal5, with their grid on Metal5 and TopMetal1, and their supply pins on TopMetal1.

@@ -1,0 +1,67 @@
+Run records
+===========
+
+Each run that decided something has a record below. Timing is at the slow corner (setup) and the fast corner (hold)
+with 5 % OCV and 0.2 ns of setup uncertainty. Before the clock tree, clocks are ideal and hold is not yet repaired,
+so placed hold figures show what the repair has to do. Area is the standard-cell area (SRAMs and partitions aside)
+and utilization the level's own cells over its free core. Overflow and DRC come with routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - stsv_corr, TAPS 64
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 443,000 um2, 29,464 cells
+   * - r02
+     - stsv_corr, TAPS 40
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 341,000 um2, 22,016 cells
+   * - r03
+     - stsv_corr
+     - placement
+     - -0.006
+     - -0.01
+     - -0.159
+     - not routed
+     - not routed
+     - 52.2 %
+   * - r04
+     - stsv_top, 190 um strip
+     - placement
+     - -3.33
+     - 
+     - 
+     - not routed
+     - not routed
+     - 67.8 % at the floorplan
+   * - r05
+     - stsv_top, 243 um strip
+     - placement
+     - +0.001
+     - 0.00
+     - -0.439
+     - not routed
+     - not routed
+     - 54.4 %
+
+Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`.
