@@ -322,8 +322,10 @@ Top operation
 - While waiting or running, a held first word of an older frame (``F - pol_frame`` modulo 16 from 1 to 8) is
   discarded, one of a newer frame is held, and one of frame ``F`` starts the run. A word without ``pol_first``
   that comes before the run starts is discarded.
-- Running: each word goes to the partitions taking part. ``pol_ready`` is the AND of the ``pol_ready`` of those
-  that are still armed, so a partition that aborts stops holding the others back. The run ends after
+- Running: each word goes to the partitions taking part that are still armed for ``F``. ``pol_ready`` is the AND of
+  their ``pol_ready``, so a partition that aborts, or aborts and arms again for another frame, neither holds the
+  others back nor gets further words of ``F``. A word with ``pol_first`` inside a run is taken as an ordinary word of
+  the running frame. The run ends after
   ``4 * L / 32`` words and the broadcast is idle again.
 - Waiting or running, the broadcast returns to idle as soon as no partition is still armed for ``F``. A first word
   that reaches it then is held as in idle, and is discarded as an older frame once a later frame arms.

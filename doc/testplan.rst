@@ -63,21 +63,31 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - checks
      - covers
    * - ``workload``
-     - two full-size frames (4,096-pulse segments) on all four antennas at 62.4 Mbeat/s
+     - two full-size frames (4,096-pulse segments) on all four antennas at 62.4 Mbeat/s. In each frame one antenna
+       starts its STS last and the others start about 30 beats earlier, so that they get polarity words in the
+       cycles in which they use up a word (antenna 3 last in frame 0, antenna 0 in frame 1)
      - every verdict, index and phase, ``ANT_STAT``, the CIR words in the top bank, latency. Its activity is used
        for power
      - R10 (latency)
    * - ``rate``
-     - all four ``rxN_clk`` at 14.4 ns with a beat in every cycle, through whole full-size frames. Frame 1 has
-       constant polarity with full-scale negative samples and four full-scale accepted segments
-     - no beat lost (``ANT_LOST`` unchanged), verdicts, top-bank words, ``FIGURE beat_rate_mbeat_s``
+     - all four ``rxN_clk`` at 14.4 ns with a beat in every cycle, through whole full-size frames. Frame 0 follows
+       a false start on every antenna (a ``sof``, a timing of frame 15 and 16 beats), and its STS starts at beat
+       29, so its first pulses arrive while the aborted window is still being flushed. Frame 1 has constant
+       polarity with full-scale negative samples and four full-scale accepted segments
+     - no beat lost (``ANT_LOST`` unchanged), each false start counted as an aborted frame, verdicts, top-bank
+       words, ``FIGURE beat_rate_mbeat_s``
      - R8, R9
    * - ``offsets``
-     - chip offsets 0 to 7 on every antenna
-     - top-bank words tap by tap, verdicts, latency
-     - R10
+     - chip offsets 0 to 7 on every antenna (frames 0 to 7). In frames 8 and 9 every antenna has four paths of
+       amplitude 40 at delays 0 to 3, with chip offsets four apart, so that every I and Q lane of the beat carries
+       -32. Frame 10 then has a weak window on antenna 3, in the other partition bank
+     - top-bank words tap by tap, verdicts, latency. A lane that used -32 as it is, or a first read of frame 10
+       from the old bank, changes the words
+     - R8, R10
    * - ``attacks``
-     - early-tap, cicada-like, delay, amplitude and coherence failures, and a clean frame
+     - early-tap, cicada-like, delay, amplitude and coherence failures, a clean frame, and an amplitude ratio at
+       the limit. In that last frame ``8 * max(A)`` exceeds ``amp_ratio * min(A)`` by 1 to 768 on antennas 0 to 2,
+       which fail, and falls short of it by 0 to 768 on antenna 3, which passes
      - verdict 0 or 1 as expected, index, phase, accepted count in ``ANT_STAT``
      -
    * - ``rst_rx``
@@ -88,16 +98,18 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - R1
    * - ``rst_core``
      - ``core_rst_n`` alone in mid-frame with reads in flight, after an odd number of AXI transfers. The polarity
-       generator is not reset and goes on with the old frame
-     - no verdict in that frame, ``pol_ready`` 0 in reset and cycles 1 and 2, timing of cycle 1 ignored and of
-       cycle 4 refused, AXI reads held off until cycle 3 and answered OKAY or SLVERR with 0, defaults read back,
-       configuration written again, later frames pass
+       generator is not reset, goes on with the old frame and offers a word in the reset and in cycles 1 and 2.
+       Preamble timing comes in core cycles 1, 2 and 4, and an ID read waits at the AXI port through the reset
+     - no verdict in that frame, ``pol_ready`` 0 in reset and cycles 1 and 2, timing of cycles 1 and 2 ignored
+       and of cycle 4 refused, the waiting read offered in AXI cycles 1 and 2 and answered OKAY later, AXI reads
+       held off until cycle 3 and answered OKAY or SLVERR with 0, defaults read back, configuration written
+       again, later frames pass
      - R1, R3, S6
    * - ``rst_axi``
-     - ``axi_aresetn`` alone in mid-traffic with a transfer in flight, after an odd number of transfers and with the
-       previous frame's ``EVENT`` bits left pending
-     - verdicts unchanged, pending ``EVENT`` bits kept, no ready in cycles 1 and 2, the read offered in cycle 1
-       completes, no response to a dropped transfer
+     - ``axi_aresetn`` alone in mid-traffic in frame 1, with a transfer in flight, after an odd number of
+       transfers and with the ``EVENT`` bits of frame 0 still set. An ``EVENT`` read is offered from cycle 1
+     - verdicts unchanged, no ready in cycles 1 and 2, the ``EVENT`` read offered in cycles 1 and 2 returns the
+       pending bits, no response to a dropped transfer
      - R7, S6
    * - ``silent``
      - an antenna without beats or timing, an antenna with beats but no timing, a frame whose polarity the
@@ -110,17 +122,23 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - exact verdicts and top-bank words, which fail if a word is lost or repeated
      - R4
    * - ``axi``
-     - random AXI reads and writes during the frames, with random ready delays. While a verdict is due, most
-       accesses read ``ANT_STAT`` and ``EVENT`` of that antenna or clear its ``EVENT`` bit, and after it they
-       read its area of the bank being summed. At each quiet point a write and a read offered in the same cycle,
-       ``wstrb`` other than 0xF, and ``awvalid`` and ``wvalid`` in either order
-     - one ``EVENT`` bit per verdict, ``ANT_STAT`` old or new and never a mix, bank words old or new, the read
-       after a write in the same cycle returns the new value, SLVERR and data 0 for unmapped reads, SLVERR for
-       writes to read-only or unmapped addresses, reserved bits 0
+     - eight frames with random AXI reads and writes, with random ready delays. While a verdict is due, most
+       accesses read ``ANT_STAT`` and ``EVENT`` of that antenna or clear its ``EVENT`` bit. After the verdicts
+       most of them read the area of the antenna whose verdict came last, whose sum runs after the others. At
+       each quiet point a write and a read offered in the same cycle, ``wstrb`` other than 0xF, and ``awvalid``
+       and ``wvalid`` in either order
+     - one ``EVENT`` bit per verdict, ``ANT_STAT`` old or new and never a mix, bank words old or new, and once a
+       read of an area has returned the new sum no later read of it returns the old one. At least one sum must
+       be read both before and after it. The read after a write in the same cycle returns the new value, SLVERR
+       and data 0 for unmapped reads, SLVERR for writes to read-only or unmapped addresses, reserved bits 0
      - R7
    * - ``loss``
-     - the first polarity word of a frame held back so long that every FIFO overflows
-     - no verdict at all, ``ANT_LOST`` grows on every antenna, the next frame passes
+     - the first polarity word of a frame held back so long that every FIFO overflows. After frame 1, antenna 3
+       sends beats without ``sof`` at 2.5 ns, 480 of them and then 82,000 while ``ANT_LOST`` 3 is read
+     - no verdict at all, ``ANT_LOST`` grows on every antenna, the next frame passes. After ``n`` beats sent in a
+       time that allows at most ``r`` reads of the FIFO, ``ANT_LOST`` 3 has grown by at least ``n - r - 8`` and at
+       most ``n``, and it is above 255 after the first 480. It never falls, reaches 65,535 and stays there. The
+       other antennas lose nothing
      - S1
    * - ``prereset``
      - ``rx2_rst_n`` pulsed during the preamble, before antenna 2's timing
@@ -129,7 +147,9 @@ Review findings are those of the design review (R rows, and S rows for the secon
 
 Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one
 per antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI
-ready in reset or in cycles 1 and 2 after it, AXI responses only for accepted transfers and held until taken.
+ready in reset or in cycles 1 and 2 after it, AXI responses only for accepted transfers and held until taken. The
+AXI master changes address, data and strobes to random values as soon as the slave has taken them, so a slave that
+samples them later answers for the wrong address.
 
 Not covered by the bench
 ------------------------
@@ -137,6 +157,39 @@ Not covered by the bench
 S3 is a timing check of the sample ports against the clock pin and R11 is a clock-tree check, so neither is a bench
 item. ``$isunknown`` checks on ``pol_ready``, ``rngN_*`` and the AXI handshake are in the bench, but Verilator
 simulates two states and cannot raise them. The four-state simulation after reset covers unknown outputs.
+
+No run catches the mutants below, from sign-off's mutant check of ``stsv_top`` (the first one the check may set
+aside by itself). The first three change no output of ``stsv_top`` under any input, the fourth needs a
+``pol_first`` in the middle of a frame, and the last one needs frames closer together than the bench runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no run fails
+   * - ``stsv_pol_bcast``: ``armed`` not reset
+     - ``armed`` loads ``stat_armed`` of the partitions in every cycle, and those are cleared by the same
+       ``core_rst_n`` at once. The register differs only until the first clock edge in reset, while everything
+       that reads it is held in reset.
+   * - ``stsv_reset_sync`` of a partition's core side releases one cycle early
+     - Everything the partition takes from the top (preamble timing, polarity words, reads) comes through
+       registers that the top's own synchronizer holds in reset for the same two cycles, and the partition's FIFO
+       has its own synchronizer. The extra cycle only sets the partition's accept flag early, and the timing and
+       reads that the flag gates cannot arrive before the top leaves reset.
+   * - ``stsv_verify``: ``frame_bank`` loaded in the wrong cycles of the final tests
+     - It is then loaded with the same value a few cycles earlier. ``stsv_cir_acc`` reads it only in the cycle of
+       the verdict, when both are equal.
+   * - ``stsv_pol_buf``: entry 6 kept when a word is used up
+     - The entry only matters when the buffer holds eight words. Behind the broadcast, which takes at most one word
+       every two cycles once its two-entry queue is empty, a partition holds six words at most while ``pol_first``
+       marks only the first word of each frame. Six is also the largest count measured in every run, ``polstall``
+       included.
+   * - ``stsv_corr_ctrl``: writeback always into bank 0
+     - The verifier and the sum read the bank that the partition names, so the words only go wrong when the next
+       frame's first writeback comes before the previous frame's sum has read that partition. That needs a frame
+       to start within about 1,000 core cycles of the previous verdicts, and the bench checks each frame's
+       registers and banks before it starts the next one.
 
 Running
 -------

@@ -165,15 +165,18 @@ and words 56 to 119 then hold the last value written.
      - 2
      - ``rxN_clk`` at 14,400 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum
    * - ``offsets``
-     - 8
+     - 11
      - every chip offset on every antenna, first paths near tap 0 and tap 39, and one path on every antenna
-       beyond the window, so that each delay from 40 to 63 is used and must read as 0
+       beyond the window, so that each delay from 40 to 63 is used and must read as 0. Frames 8 and 9 put -32 on
+       every I and Q lane of every antenna, and frame 10 reads a weak window right after full-scale taps
    * - ``attacks``
-     - 6
-     - early-tap energy, cicada, moved first path, amplitude ratio, phase flip, and a clean frame
+     - 7
+     - early-tap energy, cicada, moved first path, amplitude ratio, phase flip, a clean frame, and amplitude ratios
+       just above and just below the limit
    * - ``rst_rx``, ``rst_core``, ``rst_axi``
-     - 2, 3, 2
-     - each reset alone in the middle of frame 0
+     - 2, 3, 3
+     - each reset alone in the middle of a frame (frame 0, and frame 1 for the AXI reset, so that ``EVENT`` bits
+       are pending)
    * - ``silent``
      - 5
      - a silent antenna, a missing preamble timing, and a frame without polarity
@@ -181,7 +184,7 @@ and words 56 to 119 then hold the last value written.
      - 2
      - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high
    * - ``axi``
-     - 3
+     - 8
      - AXI4-Lite traffic against verdicts and bank writes
    * - ``loss``
      - 2

@@ -223,12 +223,18 @@ module stsv_pol_bcast (
     end
   end
 
+  // A member that aborted and armed again for another frame is no longer
+  // counted in all_ready, so it must not get this frame's words either.
+  logic [3:0] receivers;
+
+  assign receivers = members & armed_for_frame;
+
   // Stage beside each partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 4'd0;
     end else begin
-      out_valid <= deliver ? members : 4'd0;
+      out_valid <= deliver ? receivers : 4'd0;
     end
   end
 
@@ -237,7 +243,7 @@ module stsv_pol_bcast (
   // merging the four stages into one.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      if (deliver && members[n]) begin
+      if (deliver && receivers[n]) begin
         out_first[n] <= head_first;
         out_frame[n] <= head_frame;
         out_data[n] <= queue_data[read_ptr];

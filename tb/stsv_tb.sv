@@ -227,8 +227,10 @@ module stsv_tb;
 
   function automatic void finish_run();
     if (traffic_mode != TRAFFIC_NONE)
-      $display("traffic: %0d ANT_STAT reads within %0d cycles of a verdict, %0d EVENT bits read while open, %0d reads of a bank being summed",
-               reads_near_verdict, EVENT_WINDOW, event_reads_open, reads_of_bank_in_write);
+      $display("traffic: %0d ANT_STAT reads within %0d cycles of a verdict, %0d EVENT bits read while open, %0d reads of a bank being summed, %0d sums read both before and after",
+               reads_near_verdict, EVENT_WINDOW, event_reads_open, reads_of_bank_in_write, sums_read_both_ways);
+    if (traffic_mode == TRAFFIC_ALL && sums_read_both_ways == 0)
+      fail("no sum had its area read both before it and after it");
     if (max_latency >= 0)
       $display("FIGURE verdict_latency_cycles %0d", max_latency);
     else
@@ -293,6 +295,9 @@ module stsv_tb;
     return edge_index;
   endfunction
 
+  // A period asked for in rx_new_period starts at the next rising edge, and the grid moves with it
+  real rx_new_period [4] = '{default: 0.0};
+
   for (genvar a = 0; a < 4; a++) begin : g_rx_clock
     initial begin
       int edge_index;
@@ -302,6 +307,11 @@ module stsv_tb;
         #(rx_rise_time(a, edge_index) - $realtime);
         rx_edges[a] = edge_index;
         rx_clk[a] = 1'b1;
+        if (rx_new_period[a] > 0.0) begin
+          rx_phase[a] = $realtime - edge_index * rx_new_period[a];
+          rx_period[a] = rx_new_period[a];
+          rx_new_period[a] = 0.0;
+        end
         #(rx_rise_time(a, edge_index) + rx_period[a] / 2.0 - $realtime);
         rx_clk[a] = 1'b0;
         edge_index++;
@@ -358,6 +368,21 @@ module stsv_tb;
   int release_edge [4] = '{default: -100};
   bit rx_reset_in_frame [4] = '{default: 1'b0};
 
+  // A false start on every antenna ahead of the frame: a sof, a preamble timing of the frame
+  // before it and beats up to the frame's own sof, which ends it early
+  localparam int DECOY_BEATS = 16;
+  localparam int DECOY_TIMING_BEAT = 4;
+  localparam int DECOY_START = 4000;
+  int decoy_frame = -1;
+  bit decoy_on = 1'b0;
+  int decoy_edge [4] = '{default: 0};
+
+  // Beats sent at a faster clock outside any frame, to overflow one FIFO
+  int burst_left [4] = '{default: 0};
+  int burst_sent [4] = '{default: 0};
+  realtime burst_first [4] = '{default: 0.0};
+  realtime burst_last [4] = '{default: 0.0};
+
   // What the partitions have seen, for the expected counts
   bit sof_since_reset [4] = '{default: 1'b0};
   bit timing_accepted [4] = '{default: 1'b0};
@@ -373,6 +398,7 @@ module stsv_tb;
     int start;
     int offset;
     bit probe;
+    bit decoy;
   } timing_t;
 
   timing_t timing_queue [4][$];
@@ -488,6 +514,38 @@ module stsv_tb;
         end
       end
 
+      // False start, ended by the frame's own sof
+      if (frame_live && decoy_on && antenna_flags[a] == 3 && edge_index >= decoy_edge[a] && edge_index < sof_edge[a]) begin
+        beat = edge_index - decoy_edge[a];
+        drive_valid = 1'b1;
+        drive_sof = beat == 0;
+        if (beat == 0 && rx_rst_n[a] && core_rst_n)
+          sof_since_reset[a] = 1'b1;
+        if (beat == DECOY_TIMING_BEAT) begin
+          if (a == 0)
+            $display("note %t: false start with a timing of frame %0d ahead of frame %0d", $realtime,
+                     (frame_number(current_frame) + 15) % 16, frame_number(current_frame));
+          timing.due = $realtime + rx_period[a];
+          timing.frame = (frame_number(current_frame) + 15) % 16;
+          timing.start = DECOY_START;
+          timing.offset = random_state[RANDOM_IDLE] % 8;
+          timing.probe = 1'b0;
+          timing.decoy = 1'b1;
+          timing_queue[a].push_back(timing);
+        end
+      end
+
+      // Beats at the burst clock, without sof
+      if (burst_left[a] > 0) begin
+        drive_valid = 1'b1;
+        drive_sof = 1'b0;
+        if (burst_sent[a] == 0)
+          burst_first[a] = $realtime;
+        burst_last[a] = $realtime;
+        burst_sent[a]++;
+        burst_left[a]--;
+      end
+
       // Frame schedule
       if (frame_live && !antenna_sending[a] && !antenna_done[a] && edge_index == sof_edge[a])
         antenna_sending[a] = 1'b1;
@@ -511,6 +569,7 @@ module stsv_tb;
           timing.start = sts_start[a];
           timing.offset = chip_offset[a];
           timing.probe = 1'b0;
+          timing.decoy = 1'b0;
           timing_queue[a].push_back(timing);
         end
         if (beat == last_pulse_beat[a]) begin
@@ -546,6 +605,7 @@ module stsv_tb;
         timing.start = sts_start[a];
         timing.offset = chip_offset[a];
         timing.probe = 1'b1;
+        timing.decoy = 1'b0;
         timing_queue[a].push_back(timing);
       end
 
@@ -571,6 +631,9 @@ module stsv_tb;
   int core_event_left = 0;
   int core_event_waited = 0;
   int core_release_edge = -100;
+  int core_probe = -1;
+  int early_offers_before = 0;
+  int early_polarity_offers = 0;
   int axi_done_count = 0;
   logic [31:0] config_shadow [3];
 
@@ -620,6 +683,11 @@ module stsv_tb;
             core_event_left = event_length > 0 ? event_length : 1;
             core_event_state = 1;
             core_reset_models();
+
+            // An ID read waits at the port through the reset, so that it is offered in AXI cycles 1 and 2
+            core_probe = new_transfer(1'b0, REG_ID, '0, '0, 0, 0, 0);
+            read_queue.push_front(core_probe);
+            early_offers_before = early_read_offers;
             $display("note %t: core_rst_n asserted for %0d cycles after %0d AXI transfers, %0d accepted and not answered",
                      $realtime, core_event_left, axi_done_count, (read_state == 2) + (write_state == 2));
           end
@@ -648,6 +716,9 @@ module stsv_tb;
         fail($sformatf("pol_ready high in core cycle %0d after core_rst_n", since_release));
     end
 
+    if (core_event_state == 2 && (since_release == 1 || since_release == 2) && pol_valid)
+      early_polarity_offers++;
+
     // Preamble timing
     blocked = asserting || !core_rst_n || core_event_state == 1 || (since_release >= 0 && since_release <= 3);
     for (int a = 0; a < 4; a++) begin
@@ -655,8 +726,8 @@ module stsv_tb;
       pre_frame[a] <= 4'(random_below(RANDOM_PREAMBLE, 16));
       pre_start[a] <= 18'(random_state[RANDOM_PREAMBLE]);
       pre_offset[a] <= 3'(random_state[RANDOM_PREAMBLE] >> 20);
-      if (core_event_state == 2 && (since_release == 0 || since_release == 3)) begin
-        // Cycle 1 timing is ignored, cycle 4 timing is taken and refused since no sof came
+      if (core_event_state == 2 && (since_release == 0 || since_release == 1 || since_release == 3)) begin
+        // Timing of cycles 1 and 2 is ignored, that of cycle 4 is taken and refused since no sof came
         pre_valid[a] <= 1'b1;
         pre_frame[a] <= 4'(frame_number(current_frame));
         pre_start[a] <= 18'(sts_start[a]);
@@ -671,6 +742,8 @@ module stsv_tb;
         pre_offset[a] <= 3'(timing.offset);
         if (timing.probe || !sof_since_reset[a] || !antenna_flags[a][0])
           expected_refused[a]++;
+        else if (timing.decoy)
+          expected_aborted[a]++;
         else
           timing_accepted[a] = 1'b1;
       end
@@ -717,6 +790,11 @@ module stsv_tb;
     end
     if (!hold && polarity_gaps && (!pol_valid || pol_ready) && random_below(RANDOM_POLARITY, 8) == 0)
       hold = 1'b1;
+
+    // Offered through a core reset and its cycles 1 and 2, in which pol_ready must stay 0
+    if (generator_loaded && monitors_on
+        && (core_event_state == 1 || (core_event_state == 2 && core_edges - core_release_edge <= 1)))
+      hold = 1'b0;
 
     if (hold && (!pol_valid || pol_ready || !generator_loaded)) begin
       pol_valid <= 1'b0;
@@ -825,6 +903,9 @@ module stsv_tb;
     status_new_known[a] = 1'b1;
     status_time[a] = raised;
     pending_active[a] = 1'b1;
+    sum_new_seen[a] = 1'b0;
+    sum_reads_old[a] = 0;
+    sum_reads_new[a] = 0;
     pending_bank[a] = frame_number(frame) % 2;
     pending_time[a] = raised;
     pending_known[a] = expected[2];
@@ -858,7 +939,9 @@ module stsv_tb;
   end
 
   // AXI4-Lite master. Requests queue here and one engine drives the port, so that a write and a
-  // read can be offered in the same cycle and an AXI reset drops exactly what is in flight.
+  // read can be offered in the same cycle and an AXI reset drops exactly what is in flight. Address
+  // and data change to random values once the slave has taken them, so a slave that samples them
+  // later reads the wrong ones.
 
   typedef struct {
     bit is_write;
@@ -898,6 +981,8 @@ module stsv_tb;
   int axi_event_state = 0;
   int axi_event_left = 0;
   int axi_event_waited = 0;
+  int axi_probe = -1;
+  int axi_offers_before = 0;
 
   function automatic int new_transfer(input bit is_write, input logic [11:0] address, input logic [31:0] wdata,
                                       input logic [3:0] wstrb, input int address_delay, input int data_delay,
@@ -955,7 +1040,6 @@ module stsv_tb;
   always @(posedge axi_aclk) begin
     bit asserting;
     bit releasing;
-    int probe;
     asserting = 1'b0;
     releasing = 1'b0;
 
@@ -989,8 +1073,11 @@ module stsv_tb;
           releasing = 1'b1;
           axi_event_state = 2;
           event_finished = 1'b1;
-          probe = new_transfer(1'b0, REG_ID, '0, '0, 0, 0, 0);
-          read_queue.push_front(probe);
+
+          // EVENT is read first, offered from cycle 1, and must keep the bits pending across the reset
+          axi_probe = new_transfer(1'b0, REG_EVENT, '0, '0, 0, 0, 0);
+          axi_offers_before = early_read_offers;
+          read_queue.push_front(axi_probe);
         end
       end
       default: ;
@@ -1018,6 +1105,7 @@ module stsv_tb;
         if (s_axi_arready) begin
           transfers[read_id].accepted = $realtime;
           s_axi_arvalid <= 1'b0;
+          s_axi_araddr <= 12'(random_below(RANDOM_ENGINE, 4096));
           read_state = 2;
           read_wait = transfers[read_id].response_delay;
           s_axi_rready <= read_wait == 0;
@@ -1044,6 +1132,7 @@ module stsv_tb;
           if (s_axi_awvalid && s_axi_awready) begin
             address_done = 1'b1;
             s_axi_awvalid <= 1'b0;
+            s_axi_awaddr <= 12'(random_below(RANDOM_ENGINE, 4096));
           end else if (!s_axi_awvalid) begin
             if (address_wait > 0)
               address_wait--;
@@ -1055,6 +1144,8 @@ module stsv_tb;
           if (s_axi_wvalid && s_axi_wready) begin
             data_done = 1'b1;
             s_axi_wvalid <= 1'b0;
+            s_axi_wdata <= random_state[RANDOM_ENGINE] ^ 32'h5A5A_A5A5;
+            s_axi_wstrb <= 4'(random_state[RANDOM_ENGINE] >> 7);
           end else if (!s_axi_wvalid) begin
             if (data_wait > 0)
               data_wait--;
@@ -1140,6 +1231,7 @@ module stsv_tb;
   // Port rules seen from outside: no ready in reset or in the two cycles after it, no response
   // without a request, responses held until taken
   int port_cycle = 0;
+  int early_read_offers = 0;
   int reads_open = 0;
   int addresses_open = 0;
   int data_open = 0;
@@ -1158,6 +1250,8 @@ module stsv_tb;
         port_cycle++;
       if (port_cycle <= 2 && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail($sformatf("AXI ready %s", port_cycle == 0 ? "in reset" : $sformatf("in cycle %0d after reset", port_cycle)));
+      if ((port_cycle == 1 || port_cycle == 2) && s_axi_arvalid)
+        early_read_offers++;
       if (!axi_aresetn) begin
         if (s_axi_bvalid || s_axi_rvalid)
           fail("AXI response while axi_aresetn is asserted");
@@ -1192,6 +1286,32 @@ module stsv_tb;
         write_held = s_axi_bvalid && !s_axi_bready;
         write_held_value = s_axi_bresp;
       end
+    end
+  end
+
+  // Reads offered from cycle 1 after a reset, checked as soon as they are answered, before their
+  // slot is used again
+  always @(negedge axi_aclk) begin
+    if (core_probe >= 0 && transfers[core_probe].done) begin
+      check_read(transfers[core_probe]);
+      if (transfers[core_probe].resp != RESP_OKAY || early_read_offers - early_offers_before < 2)
+        fail($sformatf("read waiting through core_rst_n offered in %0d of AXI cycles 1 and 2, answered %0d",
+                       early_read_offers - early_offers_before, transfers[core_probe].resp));
+      $display("note %t: ID read offered in AXI cycles 1 and 2 after core_rst_n, taken at %t", $realtime,
+               transfers[core_probe].accepted);
+      core_probe = -1;
+    end
+    if (axi_probe >= 0 && transfers[axi_probe].done) begin
+      logic [3:0] pending;
+      check_read(transfers[axi_probe]);
+      for (int a = 0; a < 4; a++)
+        pending[a] = event_expected(a, transfers[axi_probe].accepted, transfers[axi_probe].responded) == 1;
+      if (transfers[axi_probe].resp != RESP_OKAY || early_read_offers - axi_offers_before < 2 || pending == 0)
+        fail($sformatf("EVENT read after axi_aresetn offered in %0d of AXI cycles 1 and 2, answered %0d, with %0d bits to keep",
+                       early_read_offers - axi_offers_before, transfers[axi_probe].resp, $countones(pending)));
+      $display("note %t: EVENT read 0x%01h after axi_aresetn with %0d bits to keep", $realtime,
+               transfers[axi_probe].rdata, $countones(pending));
+      axi_probe = -1;
     end
   end
 
@@ -1240,6 +1360,11 @@ module stsv_tb;
   int reads_near_verdict = 0;
   int reads_of_bank_in_write = 0;
   int event_reads_open = 0;
+  bit sum_new_seen [4] = '{default: 1'b0};
+  realtime sum_new_time [4] = '{default: 0.0};
+  int sum_reads_old [4] = '{default: 0};
+  int sum_reads_new [4] = '{default: 0};
+  int sums_read_both_ways = 0;
 
   function automatic void check_read(input transfer_t transfer);
     logic [11:0] address;
@@ -1327,6 +1452,22 @@ module stsv_tb;
           if (data != pending_word[a][index % 64] && data != bank_word[bank][index])
             fail($sformatf("%s: bank %0d word %0d is 0x%08h, neither the old 0x%08h nor the new 0x%08h", name,
                            bank, index, data, bank_word[bank][index], pending_word[a][index % 64]));
+
+          // A read taken while the sum writes the bank waits for the whole sum, so once a new word
+          // has come back, every later read of that area is new
+          if (pending_word[a][index % 64] != bank_word[bank][index]) begin
+            if (data == pending_word[a][index % 64]) begin
+              if (!sum_new_seen[a])
+                sum_new_time[a] = transfer.responded;
+              sum_new_seen[a] = 1'b1;
+              sum_reads_new[a]++;
+            end else if (data == bank_word[bank][index]) begin
+              sum_reads_old[a]++;
+              if (sum_new_seen[a] && transfer.accepted > sum_new_time[a])
+                fail($sformatf("%s: bank %0d word %0d is the old 0x%08h after a read of that area returned new words",
+                               name, bank, index, data));
+            end
+          end
         end
       end else if (bank_known[bank][index] && data != bank_word[bank][index]) begin
         fail($sformatf("%s: bank %0d word %0d (antenna %0d tap %0d) is 0x%08h, expected 0x%08h", name, bank, index,
@@ -1427,13 +1568,23 @@ module stsv_tb;
       return;
     end
     for (int n = 0; n < 4; n++) begin
-      if (verdict_seen[n] && $realtime < verdict_time[n] + 1200 * core_period && random_below(RANDOM_TRAFFIC, 2) == 0) begin
-        if ($realtime < verdict_time[n] + 40 * core_period)
-          register_read(REG_ANT_COUNT + 12'(4 * n), data);
-        else
-          register_read(bank_address(frame_number(current_frame) % 2, n, random_below(RANDOM_TRAFFIC, 64)), data);
+      if (verdict_seen[n] && $realtime < verdict_time[n] + 40 * core_period && random_below(RANDOM_TRAFFIC, 2) == 0) begin
+        register_read(REG_ANT_COUNT + 12'(4 * n), data);
         return;
       end
+    end
+
+    // The sums run one after the other in verdict order, so the area of the last verdict can be read
+    // both before and after its own sum
+    target = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (verdict_seen[n] && $realtime < verdict_time[n] + 1200 * core_period
+          && (target < 0 || verdict_time[n] > verdict_time[target]))
+        target = n;
+    end
+    if (target >= 0 && random_below(RANDOM_TRAFFIC, 4) != 0) begin
+      register_read(bank_address(frame_number(current_frame) % 2, target, random_below(RANDOM_TRAFFIC, 64)), data);
+      return;
     end
 
     if (choice < 25) begin
@@ -1520,12 +1671,16 @@ module stsv_tb;
     end
     antenna_0_beat = -1;
 
-    // Antenna 0 starts 16 of its cycles from now, the others follow by their skew
-    first_edge = rx_edges[0] + 16;
+    // Antenna 0 starts 16 of its cycles from now, or after its false start, and the others follow
+    // by their skew
+    decoy_on = frame == decoy_frame;
+    first_edge = rx_edges[0] + 16 + (decoy_on ? DECOY_BEATS : 0);
     first_sof = rx_rise_time(0, first_edge);
     sof_edge[0] = first_edge;
     for (int a = 1; a < 4; a++)
       sof_edge[a] = rx_edge_after(a, first_sof) + sof_skew[a];
+    for (int a = 0; a < 4; a++)
+      decoy_edge[a] = sof_edge[a] - DECOY_BEATS;
     frame_started_edge = core_edges;
     frame_live = 1'b1;
     traffic_on = 1'b1;
@@ -1578,6 +1733,12 @@ module stsv_tb;
     bit any_verdict;
     bank = frame_number(frame) % 2;
 
+    if (core_probe >= 0 || axi_probe >= 0)
+      fail($sformatf("frame %0d: the read offered after a reset was not answered", frame));
+    if (core_reset_in_frame && early_polarity_offers != 2)
+      fail($sformatf("frame %0d: polarity offered in %0d of core cycles 1 and 2 after core_rst_n", frame,
+                     early_polarity_offers));
+
     // Configuration returns to its defaults with core_rst_n, and is written again
     if (core_reset_in_frame) begin
       register_read(REG_SEG_CFG, data);
@@ -1594,6 +1755,8 @@ module stsv_tb;
         bank_known[bank][64 * a + t] = flags[2];
         bank_word[bank][64 * a + t] = antenna_word(frame, a, 56 + t);
       end
+      if (pending_active[a] && sum_reads_old[a] > 0 && sum_reads_new[a] > 0)
+        sums_read_both_ways++;
       pending_active[a] = 1'b0;
     end
 
@@ -1733,6 +1896,86 @@ module stsv_tb;
       register_read(REG_ID, data);
   endtask
 
+  // Lost-beat count past 255 and at its limit. Antenna 3 sends beats without sof at a fast clock
+  // while its partition, not armed, reads at most one beat every two core cycles, so of n beats at
+  // least n - reads - 8 are lost.
+  localparam real BURST_PERIOD = 2.5;
+  localparam int BURST_FIRST = 480;
+  localparam int BURST_SECOND = 82000;
+  real burst_period_saved = 0.0;
+
+  task automatic start_burst(input int antenna, input int beats);
+    burst_period_saved = rx_period[antenna];
+    rx_new_period[antenna] = BURST_PERIOD;
+    while (rx_new_period[antenna] != 0.0)
+      @(posedge rx_clk[antenna]);
+    burst_sent[antenna] = 0;
+    burst_left[antenna] = beats;
+  endtask
+
+  task automatic end_burst(input int antenna);
+    while (burst_left[antenna] != 0)
+      @(posedge rx_clk[antenna]);
+    rx_new_period[antenna] = burst_period_saved;
+    while (rx_new_period[antenna] != 0.0)
+      @(posedge rx_clk[antenna]);
+  endtask
+
+  task automatic lost_beat_burst();
+    logic [31:0] data;
+    logic [31:0] lost_before [4];
+    int low;
+    int reads;
+    int previous;
+    int polls;
+    int at_limit;
+
+    for (int a = 0; a < 4; a++)
+      register_read(REG_ANT_LOST + 12'(4 * a), lost_before[a]);
+
+    // First burst, to a count between 256 and 511
+    start_burst(3, BURST_FIRST);
+    end_burst(3);
+    wait_core_cycles(32);
+    register_read(REG_ANT_LOST + 12'h00C, data);
+    reads = int'($floor((burst_last[3] - burst_first[3]) / (2.0 * core_period))) + 2;
+    low = int'(lost_before[3]) + burst_sent[3] - reads - 8;
+    $display("note %t: %0d beats at %.2f ns, ANT_LOST 3 from %0d to %0d, at least %0d expected", $realtime,
+             burst_sent[3], BURST_PERIOD, lost_before[3], data, low);
+    if (data <= 255 || int'(data) < low || int'(data) > int'(lost_before[3]) + burst_sent[3])
+      fail($sformatf("ANT_LOST 3 is %0d after %0d beats at %.2f ns, expected %0d to %0d", data, burst_sent[3],
+                     BURST_PERIOD, low, int'(lost_before[3]) + burst_sent[3]));
+    previous = int'(data);
+
+    // Second burst, read while it runs: the count never falls and stays at 65,535
+    polls = 0;
+    at_limit = 0;
+    start_burst(3, BURST_SECOND);
+    while (burst_left[3] != 0) begin
+      register_read(REG_ANT_LOST + 12'h00C, data);
+      polls++;
+      if (int'(data) < previous)
+        fail($sformatf("ANT_LOST 3 fell from %0d to %0d during the burst", previous, data));
+      if (data == 32'hFFFF)
+        at_limit++;
+      previous = int'(data);
+    end
+    end_burst(3);
+    wait_core_cycles(32);
+    register_read(REG_ANT_LOST + 12'h00C, data);
+    $display("note %t: %0d more beats, ANT_LOST 3 read %0d times, %0d of them at 65535, now %0d", $realtime,
+             burst_sent[3], polls, at_limit, data);
+    if (data != 32'hFFFF || at_limit < 2)
+      fail($sformatf("ANT_LOST 3 is %0d after %0d more beats, read %0d times at 65535, expected to stay at 65535",
+                     data, burst_sent[3], at_limit));
+
+    for (int a = 0; a < 3; a++) begin
+      register_read(REG_ANT_LOST + 12'(4 * a), data);
+      if (data != lost_before[a])
+        fail($sformatf("ANT_LOST %0d went from %0d to %0d in the burst on antenna 3", a, lost_before[a], data));
+    end
+  endtask
+
   // Main sequence
 
   // A run that cannot start. The main sequence stops here, since $finish ends the run only after this
@@ -1783,6 +2026,7 @@ module stsv_tb;
       rx_phase[a] = 1.13 + 3.71 * a;
     end
     polarity_gaps = test_name != "polstall";
+    decoy_frame = test_name == "rate" ? 0 : -1;
     if (test_name == "axi")
       traffic_mode = TRAFFIC_ALL;
     else if (test_name == "rst_axi" || test_name == "rst_core")
@@ -1839,6 +2083,8 @@ module stsv_tb;
                frame_number(frame), $realtime, verdict_seen[0], verdict_seen[1], verdict_seen[2], verdict_seen[3],
                error_count);
     end
+    if (test_name == "loss")
+      lost_beat_burst();
     finish_run();
   end
 
@@ -1856,6 +2102,8 @@ module stsv_tb;
       end
       limit += 1.5 * (longest + 3 * seg_gap + 4 * seg_pulses + 64) * rx_period[0] + 150000.0;
     end
+    if (test_name == "loss")
+      limit += 1.5 * (BURST_FIRST + BURST_SECOND) * BURST_PERIOD + 100000.0;
     while ($realtime < limit)
       #(10000.0);
     fail($sformatf("watchdog: run still going at %t", $realtime));

@@ -126,11 +126,30 @@ def settle_normal(config, draw, number, wants=("pass",) * 4, **frame_fields):
 
 # 1 workload
 
+# STS starts in beats ahead of the antenna that starts last, frame by frame. That antenna holds
+# back the polarity stream, and an antenna about one word ahead of it receives new words in the
+# cycles in which it uses up its current word. The leads differ with the drift of each sample clock
+# in the testbench, and each partition gets its turn.
+WORKLOAD_LEADS = [(3, (31, 31, 31, None)), (0, (None, 28, 32, 28))]
+
+
+def staggered(frame, last, leads):
+    reference = frame.antennas[last]
+    reference.start = 80
+    for antenna, lead in zip(frame.antennas, leads):
+        if lead is not None:
+            antenna.start = reference.start + reference.skew - lead - antenna.skew
+    return frame
+
+
 def case_workload():
     config = full_config()
     draw = Draw(0x1001)
-    frames = [settle(config, lambda d, n=n: normal_frame(d, n, noise=(6, 10)), ["pass"] * 4, draw)
-              for n in range(2)]
+    frames = []
+    for number, (last, leads) in enumerate(WORKLOAD_LEADS):
+        def build(d, number=number, last=last, leads=leads):
+            return staggered(normal_frame(d, number, noise=(6, 10)), last, leads)
+        frames.append(settle(config, build, ["pass"] * 4, draw))
     return config, frames
 
 
@@ -139,7 +158,18 @@ def case_workload():
 def case_rate():
     config = full_config(rx_period_ps=14400)
     draw = Draw(0x1002)
-    first = settle(config, lambda d: normal_frame(d, 0, noise=(6, 10)), ["pass"] * 4, draw)
+
+    # The testbench puts a false start, ended by this frame's sof, ahead of frame 0. Its STS starts
+    # as early as the preamble timing allows, so the first pulses come while the partitions still
+    # flush the aborted window.
+    def build_first(d):
+        frame = normal_frame(d, 0, noise=(6, 10))
+        for antenna in frame.antennas:
+            antenna.pre_beat = 4
+            antenna.start = 29
+        return frame
+
+    first = settle(config, build_first, ["pass"] * 4, draw)
 
     # Polarity seed 0 makes every sign -1. Antenna 0 then sees I = -40 (clamped to -32 by the
     # sample clamp and to -31 by the aligner) and Q = +40 (clamped to +31), antenna 1 sees -31 on
@@ -189,6 +219,12 @@ def offsets_antenna(draw, frame_index, index):
     return antenna(draw, paths, (3, 7), offset=offset, skew=draw.integer(0, 3) if index else 0)
 
 
+def lane_antenna(draw, offset, index):
+    """Four paths at delays 0 to 3 that drive I and Q past -32 on every negative pulse."""
+    paths = [path(delay, [(40, 40)] * model.SEGMENTS) for delay in range(4)]
+    return antenna(draw, paths, (3, 7), offset=offset, skew=draw.integer(0, 3) if index else 0)
+
+
 def case_offsets():
     config = short_config(shift=0)
     draw = Draw(0x1003)
@@ -200,6 +236,31 @@ def case_offsets():
         frames.append(settle(config, build, ["pass"] * 4, draw))
     for index in range(model.ANTENNAS):
         assert sorted(f.antennas[index].offset for f in frames) == list(range(8))
+
+    # Full-scale paths on every sample lane, in two frames whose chip offsets are four apart
+    for number in (8, 9):
+        def build(d, number=number):
+            antennas = []
+            for index in range(model.ANTENNAS):
+                offset = (3 * index + 4 * (number - 8)) % 8
+                antennas.append(lane_antenna(d, offset, index))
+            return model.Frame(number=number, pol_seed=d.seed(), antennas=antennas)
+        frames.append(settle(config, build, ["pass"] * 4, draw))
+    for index in range(model.ANTENNAS):
+        lanes = {(f.antennas[index].offset + p.delay) % 8 for f in frames[8:10] for p in f.antennas[index].paths}
+        assert lanes == set(range(8)), lanes
+
+    # A weak window on antenna 3 right after its full-scale taps 0 to 3, in the other bank
+    def build_weak(d):
+        antennas = [offsets_antenna(d, 10, index) for index in range(model.ANTENNAS - 1)]
+        weak = steady(d.integer(8, 30), d.integer(8, 9), d.integer(0, 359))
+        antennas.append(antenna(d, [weak], (2, 4), skew=d.integer(0, 3)))
+        return model.Frame(number=10, pol_seed=d.seed(), antennas=antennas)
+    frames.append(settle(config, build_weak, ["pass"] * 4, draw))
+    before = model.run_antenna(frames[9], frames[9].antennas[3], config)
+    strong = min(abs(int(before.bank_i[0, t])) + abs(int(before.bank_q[0, t])) for t in range(4))
+    weak = model.run_antenna(frames[10], frames[10].antennas[3], config).segments[0].peak
+    assert 16 * weak < config.fp_frac * strong, (strong, weak)
 
     # first paths at both edges of the window
     first_paths = [model.run_antenna(f, a, config).verdict.first_path for f in frames for a in f.antennas]
@@ -249,6 +310,20 @@ def attack_amplitude(draw, segment):
     return [path(first, levels)] + later_paths(draw, first, magnitude, 1)
 
 
+def attack_amplitude_edge(draw, segment):
+    first = draw.integer(6, 30)
+    degrees = draw.integer(0, 359)
+    magnitude = draw.integer(8, 10)
+    levels = [vector(magnitude, degrees)] * model.SEGMENTS
+    levels[segment] = vector(draw.integer(20, 28), degrees)
+    return [path(first, levels)] + later_paths(draw, first, magnitude, 1)
+
+
+def amplitude_excess(result, config):
+    amplitudes = [segment.amplitude for segment in result.segments]
+    return 8 * max(amplitudes) - config.amp_ratio * min(amplitudes)
+
+
 def attack_coherence(draw, segment):
     first = draw.integer(6, 30)
     value = vector(draw.integer(14, 20), draw.integer(0, 359))
@@ -267,11 +342,16 @@ ATTACKS = [
     ("amplitude ratio in one segment", attack_amplitude, "amplitude"),
     ("first-path phase flip in one segment", attack_coherence, "coherence"),
     ("clean", None, None),
+    ("amplitude ratio just over the limit", attack_amplitude_edge, "amplitude"),
 ]
 
+# The edge frame tests the amplitude inequality at its boundary: 8 * max(A) lies at most EDGE above
+# amp_ratio * min(A) on antennas 0 to 2, and at most EDGE below it, or on it, on antenna 3.
+EDGE = 768
 
-def attacked_antenna(config, pol_seed, draw, attack, segment, test, skew):
-    """Draw the attack again until the antenna fails exactly the test it targets."""
+
+def attacked_antenna(config, pol_seed, draw, attack, segment, test, skew, passing=False):
+    """Draw the attack again until the antenna fails exactly the test it targets, or passes."""
     for _ in range(TRIES * 10):
         if attack is None:
             paths = multipath(draw, draw.integer(2, 30), draw.integer(1, 2))
@@ -281,6 +361,13 @@ def attacked_antenna(config, pol_seed, draw, attack, segment, test, skew):
         frame = model.Frame(number=0, pol_seed=pol_seed, antennas=[candidate] * model.ANTENNAS)
         result = model.run_antenna(frame, candidate, config)
         failed = result.verdict.failed_tests
+        if attack is attack_amplitude_edge:
+            excess = amplitude_excess(result, config)
+            if passing and not failed and -EDGE <= excess <= 0:
+                return candidate
+            if not passing and failed == [test] and 0 < excess <= EDGE:
+                return candidate
+            continue
         if attack is None and not failed:
             return candidate
         if attack is attack_cicada and result.accepted:
@@ -301,10 +388,10 @@ def case_attacks():
             pol_seed = d.seed()
             antennas = []
             for index in range(model.ANTENNAS):
-                kind = None if index == 3 else attack
+                kind = attack if index < 3 or attack is attack_amplitude_edge else None
                 skew = d.integer(0, 3) if index else 0
                 segment = (index + number) % model.SEGMENTS
-                antennas.append(attacked_antenna(config, pol_seed, d, kind, segment, test, skew))
+                antennas.append(attacked_antenna(config, pol_seed, d, kind, segment, test, skew, passing=index == 3))
             return model.Frame(number=number, pol_seed=pol_seed, antennas=antennas)
         frames.append(settle(config, build, wants, draw))
 
@@ -353,14 +440,15 @@ def case_rst_axi():
     draw = Draw(0x1007)
     period = config.pulses + config.gap
 
+    # The reset comes in frame 1, while the EVENT bits of frame 0 are still set
     def build(d):
-        frame = normal_frame(d, 0)
+        frame = normal_frame(d, 1)
         frame.event = model.EVENT_AXI_RESET
         frame.event_beat = frame.antennas[0].start + 2 * period
         frame.event_length = 5
         return frame
-    first = settle(config, build, ["pass"] * 4, draw)
-    return config, [first, settle_normal(config, draw, 1)]
+    first = settle_normal(config, draw, 0)
+    return config, [first, settle(config, build, ["pass"] * 4, draw), settle_normal(config, draw, 2)]
 
 
 # 8 silent antennas and a missing frame
@@ -410,7 +498,7 @@ def case_polstall():
 def case_axi():
     config = short_config()
     draw = Draw(0x100A)
-    return config, [settle_normal(config, draw, n) for n in range(3)]
+    return config, [settle_normal(config, draw, n) for n in range(8)]
 
 
 # 11 lost beats
