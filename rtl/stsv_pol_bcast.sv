@@ -251,14 +251,16 @@ module stsv_pol_bcast (
     end
   end
 
-  // Checks on the flow of words
+  // Checks on the flow of words, once reset has set the queue
   always_ff @(posedge clk) begin
-    assert (!(in_valid && count == 2'd2 && !pop))
-      else $error("polarity word lost: the queue is full");
-    assert ((count == 2'd1) == (write_ptr != read_ptr))
-      else $error("polarity word repeated: queue count and pointers disagree");
-    assert (!(deliver && |(members & armed_for_frame & ~ready_seen)))
-      else $error("polarity word sent to a partition that is not ready");
+    if (rst_n) begin
+      assert (!(in_valid && count == 2'd2 && !pop))
+        else $error("polarity word lost: the queue is full");
+      assert ((count == 2'd1) == (write_ptr != read_ptr))
+        else $error("polarity word repeated: queue count and pointers disagree");
+      assert (!(deliver && |(receivers & ~ready_seen)))
+        else $error("polarity word sent to a partition that is not ready");
+    end
   end
 
 endmodule

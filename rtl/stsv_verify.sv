@@ -479,8 +479,10 @@ module stsv_verify (
 
   // Both levels must be complete before the first word of pass 2 is compared
   always_ff @(posedge clk) begin
-    assert (!(state == S_PASS2 && magnitude_valid && (early_run || fp_run)))
-      else $error("pass 2 compared a tap before its levels were ready");
+    if (rst_n) begin
+      assert (!(state == S_PASS2 && magnitude_valid && (early_run || fp_run)))
+        else $error("pass 2 compared a tap before its levels were ready");
+    end
   end
 
 endmodule
