@@ -93,7 +93,11 @@ module stsv_axi (
         end
         A_WAIT: begin
           if (!sent || finish) begin
-            state <= cmd_write ? A_BRESP : A_RRESP;
+            if (cmd_write) begin
+              state <= A_BRESP;
+            end else begin
+              state <= A_RRESP;
+            end
             s_axi_bvalid <= cmd_write;
             s_axi_rvalid <= !cmd_write;
             s_axi_bresp <= (!sent || rsp_error) ? SLVERR : OKAY;

@@ -306,7 +306,7 @@ module stsv_verify (
   assign take_fp = state == S_PASS2 && magnitude_valid && !found && fp_hit;
   assign pass_done = magnitude_valid && tap == 6'd63;
 
-  assign abandon = drop && job_index != 2'd3 && state inside {S_PASS1, S_PASS2, S_UPDATE};
+  assign abandon = drop && job_index != 2'd3 && (state == S_PASS1 || state == S_PASS2 || state == S_UPDATE);
   assign cordic_start = state == S_FINAL;
   assign delay_ok = max_fp - min_fp <= 6'd1;
   assign segment_ok = early_count <= 6'(early_max);
@@ -346,7 +346,11 @@ module stsv_verify (
             end
           end
           S_UPDATE: begin
-            state <= job_index == 2'd3 ? S_FINAL : S_IDLE;
+            if (job_index == 2'd3) begin
+              state <= S_FINAL;
+            end else begin
+              state <= S_IDLE;
+            end
           end
           S_FINAL: begin
             state <= S_TESTS;
