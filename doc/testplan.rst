@@ -196,3 +196,183 @@ Running
 
 ``make bench`` builds the bench into ``build/bench/`` and runs all twelve runs, and ``make bench-one TEST=name``
 runs one. Each run writes ``build/bench/<run>.log``.
+
+Partition testbench
+-------------------
+
+The partition testbench (``tb/stsv_corr_tb.sv``, top module ``stsv_corr_tb``) drives one ``stsv_corr`` as ``dut``
+and checks every output of the partition at its own ports. The top-level bench sees a partition only through the
+verdicts, so a fault that moves ``seg_index``, a counter or the order of the read answers without changing a verdict
+is found here only. Like the top-level bench, it was written without reading the RTL, from the sections of the
+interface page on data formats, frames and windows, the partition's ports and operation, meeting requests and resets.
+It needs no case file, because it builds each frame itself and computes the windows from the interface formula.
+
+A frame is described by its ``SEG_CFG`` fields, ``S``, chip offset, frame number and the kind of samples and
+polarity. Samples are xorshift32 values, edge values (-32, -31, -1, 30, 31) or full scale, and the polarity words
+are xorshift32 values, all 0 or all 1. The bench sums the 40 taps of each segment, shifts and saturates them, and
+expects taps 40 to 63 as 0. After every ``seg_done`` it reads the 64 words of that segment from the bank that
+``seg_bank`` names, and between those reads it sends random reads at 30 % of the cycles, to either bank, to the
+other bank only or to the bank in use, depending on the frame.
+
+Stimulus follows the ports as the top drives them. Beats change on the rising edge of ``smp_clk`` (16.02 ns, and
+14.4 ns in the second half of the frames run). Polarity words go out only while fewer than 4 have been sent since
+``pol_ready`` was last seen high, which is the most the interface allows, and a frame gets exactly its
+``4 * L / 32`` words. Reads are pipelined, at most 8 outstanding. Idle inputs carry random values, so a port that
+samples them without its valid fails.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - rule checked
+   * - windows
+     - every word read back equals the formula once its ``seg_done`` has come. A word of a segment whose writeback may
+       be running is either the old or the new word. After an abort or a core reset, taps further from the tail beat
+       than the cycles since that beat still hold the old word, because taps are written one per cycle in tap order
+   * - reads
+     - answers come in request order. A read that no writeback can hold and that waits behind no held read is answered
+       in exactly 4 cycles, whichever bank the writeback uses. A read of the bank in use issued between 56 and 8
+       cycles before ``seg_done`` waits for the writeback and returns the new word
+   * - segment events
+     - one ``seg_done`` per segment, in order, never before the segment's tail beat was sent and within 200 cycles
+       of it, with segment, bank and frame. Bank 0 for the first frame armed after ``core_rst_n``, then the other
+       bank on every arming, aborted frames included. ``seg_abort`` once per cause with its segment, bank and frame,
+       and no event after it
+   * - arming
+     - ``stat_armed`` within 12 cycles of an accepted timing and ``stat_frame`` equal to the frame while armed,
+       ``stat_armed`` high at ``seg_done`` of segments 0 to 2 and low at segment 3. ``pol_ready`` low whenever the
+       partition is unarmed, in reset and in core cycles 1 to 4 after it
+   * - counters
+     - ``stat_aborts``, ``stat_missed`` and ``stat_lost`` never above what the bench caused, never falling outside a
+       reset, one step at a time for the first two, and equal to the bench's count at checkpoints, saturating at
+       255, 255 and 65,535
+   * - aborts
+     - within 40 cycles of a sof or a reset. For an empty FIFO, never sooner than 64 cycles after the
+       timing or the last beat and within 104. A timing before the next sof is refused, except after an abort by sof
+   * - reset values
+     - every output at its reset value while ``core_rst_n`` is asserted
+
+Some outputs and cases are not fixed by the interface page, and the bench takes the following rules for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - rule the bench takes
+   * - ``seg_index``, ``seg_bank``, ``seg_frame`` between events
+     - held from the last event, 0 after ``core_rst_n``
+   * - ``stat_frame`` while unarmed
+     - held from the last armed frame, 0 after ``core_rst_n``
+   * - abort in the tail of segment ``s``, before its last tail beat is read
+     - names segment ``s``, whose window is not yet complete
+   * - abort after the tail beat of segment ``s`` (0 to 2) was read, during its writeback
+     - names segment ``s + 1`` and gives no ``seg_done`` for ``s``
+   * - ``smp_rst_n`` and the bank order
+     - only ``core_rst_n`` restarts the bank order at 0
+   * - latency of a read
+     - ``rd_valid`` is high in the fourth cycle after the one in which ``rd_req`` is high
+   * - core cycles after ``core_rst_n``
+     - the inputs sampled at the first rising edge that sees ``core_rst_n`` high are those of cycle 1
+   * - beats after ``core_rst_n``
+     - the cycle rule is given for ``smp_rst_n`` only, so no beat is sent in the first 20 core cycles after the
+       release
+
+Several figures come from the design's own numbers. A pause of 27 idle sample cycles puts two beats 62.8 core
+cycles apart, so the FIFO is never empty for 64 cycles and no abort may follow, while 100 idle cycles must abort.
+With ``core_clk`` held, the FIFO keeps exactly 8 beats and every later beat is lost, so ``stat_lost`` must grow by
+exactly the beats sent beyond 8. A partition stalled for polarity gets beats 12 sample cycles apart, so it must
+abort after exactly one lost beat.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - run
+     - drives
+     - checks
+   * - ``frames``
+     - eight frames twice, the second time at 14.4 ns: words 2, 3, 5, 12 and 17, gaps 40, 41, 57, 64, 83 and 200,
+       every shift and chip offset, ``S`` from 18 to 1,100, discarded polarity words before and after arming, a
+       first word 2 or 4 beats after ``S``, random idle beats and pauses before tail beats, a second timing while
+       armed
+     - windows, reads, events, a refused timing that leaves the frame alone
+   * - ``scale``
+     - words 34 (1,088 pulses) and 0 (4,096 pulses), full-scale samples with all-0 and all-1 polarity
+     - saturation at shift 0, the 18-bit sum at shift 2, the -32 clamp
+   * - ``aborts``
+     - sof before ``S``, in segment 1, in the tail of segment 1, in the gap after segment 1, in the writeback of
+       segment 2 and in place of the last tail beat of segment 3, each followed by the next frame. Pauses of 27 and
+       100 beats, an armed partition with no beats, a withheld polarity stream, ``smp_rst_n`` in segment 3,
+       ``core_rst_n`` in segment 1, timings at and below the beats read, 258 aborts in a row
+     - abort segment, bank and frame, no later event, refused timings before the next sof, one lost beat,
+       ``stat_aborts`` at 255
+   * - ``resets``
+     - ``smp_rst_n`` with sof beats during it and in cycles 1 and 2, a frame whose sof is in cycle 4 after another
+       ``smp_rst_n``, ``core_rst_n`` with beats during it and timings and reads in cycles 1, 2 and 4
+     - cycles 1 and 2 ignored and cycle 4 taken, one refused timing, bank 0 after ``core_rst_n``, bank words kept
+       over ``core_rst_n``
+   * - ``lost``
+     - ``core_clk`` held while 300, 40 and 65,560 beats arrive, ``smp_rst_n`` and ``core_rst_n`` after a loss, 262
+       refused timings
+     - ``stat_lost`` exact and saturating, cleared by either reset, a refused timing after a loss, ``stat_missed`` at
+       255
+   * - ``edges``
+     - sof in place of the last tail beat of segments 1 and 3, and a frame with ``S`` of 20 that follows an abort by
+       sof
+     - as above
+
+The runs take under a second together. ``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs
+them all, and each run writes ``build/corr_bench/<run>.log``. Sign-off runs all but ``edges`` as an extra bench of
+``stsv_corr``, for its mutant and coverage checks. The ``edges`` run fails on the RTL, as below, and stands in
+``signoff/pending`` as a listed miss until the partition is changed.
+
+With the ``edges`` run left out, sign-off's mutant check of ``stsv_corr`` finds the two benches together catching
+29 of 30 mutants over all modules and 18 of 20 in control logic (21 and 14 for the top-level bench alone). With the
+run in, the check stops before it draws a mutant, because every run must pass with no mutant on. Three mutants
+survive, named below as sign-off names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - what was tried
+   * - ``stsv_corr_ctrl``: ``abort`` stuck at 0 in the logic of ``tag3_last``
+     - a sof at every position from 2 beats before to 3 beats after the tail beat of segments 0 to 2, with and
+       without a backlog in the FIFO, and in place of the tail beat of segment 3. No output differs from the RTL's
+   * - ``stsv_corr_ctrl``: bit 3 of ``empty_count`` inverted where it is cleared
+     - an empty FIFO from arming, pauses in segment 1, in the tail of segment 3 and before ``S``. Every abort comes
+       after the same number of cycles as with the RTL
+   * - ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous``
+     - sign-off proved it equivalent in three of five runs, and ran out of time in the other two
+
+The ``edges`` run fails on the current RTL in three places. In the first two the partition names the next segment
+when the abort comes in place of the last tail beat, although it names the segment itself for a sof anywhere
+earlier in the tail. After segment 3 that next segment wraps to 0. The third case breaks the rule that a sof while
+armed lets the partition arm again at once, since the interface sets no least distance from that sof to ``S``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - expected
+     - seen
+   * - sof in place of the tail beat of segment 1 (frame 2, 3.94 us)
+     - ``seg_abort`` with ``seg_index`` 1, since the window of segment 1 is not complete
+     - ``seg_index`` 2
+   * - sof in place of the tail beat of segment 3 (frame 3, 11.74 us)
+     - ``seg_index`` 3, the segment in progress, since no segment follows
+     - ``seg_index`` 0
+   * - frame 5 with ``S`` of 20, whose sof ended frame 4 and whose timing came 128 ns after that abort
+     - ``seg_done`` of segment 0 in bank 1
+     - the partition takes 8 words, never uses them, loses a beat at 13.14 us and aborts. With ``S`` of 22 or
+       more, or 5 idle sample cycles after the sof, the frame passes

@@ -45,3 +45,39 @@ bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_DIR)/$(TEST).log
 	@last=$$(grep -v '^- ' $(BENCH_DIR)/$(TEST).log | tail -n 1); \
 		[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$(TEST).log
+
+# Partition testbench: stsv_corr at its own ports
+
+CORR_DIR := build/corr_bench
+CORR_TESTS := frames scale aborts resets lost edges
+CORR_PERIOD_NS := 7.14
+CORR_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CORR_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/stsv_corr.json'))['files']))")
+CORR_SOURCES := tb/cells/sg13g2_slgcp_1.v \
+	$(CORR_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CORR_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(CORR_RTL) tb/stsv_corr_tb.sv
+CORR_BINARY := $(CORR_DIR)/obj/stsv_corr_tb
+
+.PHONY: corr-bench
+
+$(CORR_BINARY): $(CORR_SOURCES) tb/bench.mk designs/stsv_corr.json
+	mkdir -p $(CORR_DIR)
+	verilator --binary --timing -j 4 --top-module stsv_corr_tb --timescale 1ns/1ps +define+FUNCTIONAL \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ZERODLY \
+		-Mdir $(CORR_DIR)/obj -o stsv_corr_tb $(CORR_SOURCES) > $(CORR_DIR)/build.log 2>&1 \
+		|| { tail -n 40 $(CORR_DIR)/build.log; exit 1; }
+
+corr-bench: $(CORR_BINARY)
+	@failed=""; \
+	for test in $(CORR_TESTS); do \
+		$(CORR_BINARY) +test=$$test +period_ns=$(CORR_PERIOD_NS) > $(CORR_DIR)/$$test.log 2>&1; \
+		last=$$(grep -v '^- ' $(CORR_DIR)/$$test.log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(CORR_DIR)/$$test.log; then \
+			verdict=pass; \
+		else \
+			verdict=FAIL; failed="$$failed $$test"; \
+		fi; \
+		printf '%-7s %-4s %s\n' $$test $$verdict "$$(grep '^run ' $(CORR_DIR)/$$test.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "corr-bench failed:$$failed"; exit 1; fi
