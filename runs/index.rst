@@ -64,4 +64,23 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - not routed
      - 54.4 %
 
-Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`.
+   * - r06
+     - stsv_corr
+     - routed, signed off
+     - -0.149 (sign-off)
+     - 
+     - -0.0023 (sign-off)
+     - 0
+     - 2 (NW.b1)
+     - 466,156 um2, 52.6 %
+   * - r07, r08
+     - stsv_corr
+     - routed, signed off
+     - +0.033 (sign-off)
+     - 0.00
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 470,322 um2, 53.0 %
+
+Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`.

@@ -17,9 +17,19 @@ module stsv_tb;
   logic core_clk = 1'b0;
   logic axi_aclk = 1'b0;
   logic rx_clk [4] = '{default: 1'b0};
-  logic core_rst_n = 1'b0;
-  logic axi_aresetn = 1'b0;
-  logic rx_rst_n [4] = '{default: 1'b0};
+  logic core_rst_n = 1'b1;
+  logic axi_aresetn = 1'b1;
+  logic rx_rst_n [4] = '{default: 1'b1};
+
+  // Power-on reset with a real falling edge before the first clock edge, so
+  // that every flop with an asynchronous reset is cleared at once rather than
+  // keeping its random start value until a clock edge finds the reset low
+  initial begin : power_on_reset
+    #0.001;
+    core_rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    rx_rst_n = '{default: 1'b0};
+  end
 
   // Front ends and preamble timing
   logic rx_valid [4] = '{default: 1'b0};
