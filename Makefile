@@ -18,12 +18,13 @@ results = $(build)/$(1)/results/ihp-sg13g2/$(1)/base
 corr := $(call results,stsv_corr)
 top := $(call results,stsv_top)
 
-.PHONY: ci synth floorplan place corr-synth corr-floorplan corr-place corr-abstract \
-	top-netlist top-synth top-floorplan top-place ci-flow report-paths early check-floorplan signoff FORCE
+.PHONY: ci synth floorplan place final corr-synth corr-floorplan corr-place corr-final corr-abstract \
+	top-netlist top-synth top-floorplan top-place top-final ci-flow report-paths early check-floorplan signoff FORCE
 
 synth: corr-synth top-synth
 floorplan: corr-floorplan top-floorplan
 place: corr-place top-place
+final: corr-final top-final
 
 # Partition
 corr-synth:
@@ -37,14 +38,25 @@ corr-place: $(corr)/3_place.odb
 $(corr)/3_place.odb: FORCE
 	$(call orfs,stsv_corr) place
 
-# Partition views for the top, each corner in a session of its own
+corr-final: $(corr)/6_final.gds
+
+# ORFS streams the GDS again on every call, so it is streamed here only when the
+# database is newer, which keeps the views and the top from rebuilding for nothing
+$(corr)/6_final.gds: FORCE
+	$(call orfs,stsv_corr) $(corr)/6_final.v $(corr)/6_final.sdc
+	if [ ! -e $@ ] || [ $(corr)/6_final.odb -nt $@ ]; then $(call orfs,stsv_corr) do-gds; fi
+
+# Partition views for the top, from the routed partition and each corner in a session
+# of its own. CI takes them from the placed partition (VIEW_STAGE=3_place).
+VIEW_STAGE ?= 6_final
+view_source := $(if $(filter 6_final,$(VIEW_STAGE)),$(corr)/6_final.gds,$(corr)/$(VIEW_STAGE).odb)
 partition_views := $(corr)/stsv_corr.lef $(foreach corner,slow fast typ,$(corr)/stsv_corr_$(corner).lib)
 
 corr-abstract: $(partition_views)
 
-$(partition_views) &: $(corr)/3_place.odb flow/lib/abstract.tcl constraints/stsv_corr.func.sdc
+$(partition_views) &: $(view_source) flow/lib/abstract.tcl constraints/stsv_corr.func.sdc
 	for corner in slow fast typ; do \
-	  ODB=$(corr)/3_place.odb SDC=constraints/stsv_corr.func.sdc CORNER=$$corner OUT=$(corr) \
+	  ODB=$(corr)/$(VIEW_STAGE).odb SDC=constraints/stsv_corr.func.sdc CORNER=$$corner OUT=$(corr) \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/lib/abstract.tcl \
 	    > $(build)/stsv_corr/abstract_$$corner.log 2>&1 || { tail -20 $(build)/stsv_corr/abstract_$$corner.log; exit 1; }; \
 	done
@@ -63,6 +75,12 @@ top-place: $(top)/3_place.odb
 
 $(top)/3_place.odb: corr-abstract FORCE
 	$(call orfs,stsv_top) place
+
+top-final: $(top)/6_final.gds
+
+$(top)/6_final.gds: corr-abstract FORCE
+	$(call orfs,stsv_top) $(top)/6_final.v $(top)/6_final.sdc
+	if [ ! -e $@ ] || [ $(top)/6_final.odb -nt $@ ]; then $(call orfs,stsv_top) do-gds; fi
 
 # CI: the partition through placement, then the flow's own checks in both modes. Detailed
 # placement is included because the keep-outs can only be measured on legal cells.
@@ -96,22 +114,59 @@ early:
 	test -n "$$top_db" || { echo "stsv_top has neither a placed database nor a netlist"; exit 1; }; \
 	signoff run signoff/stsv_top.toml --early $$top_db
 
+# Floorplan and scan targets on the latest database of each level, the routed one once it exists
 check-floorplan:
+	mkdir -p $(checks_dir)
 	status=0; \
-	openroad -python -no_splash scripts/check_floorplan.py --level stsv_corr \
-	  --floorplan $(corr)/2_floorplan.odb --placed $(corr)/3_place.odb || status=1; \
-	openroad -python -no_splash scripts/check_floorplan.py --level stsv_top \
-	  --floorplan $(top)/2_floorplan.odb --placed $(top)/3_place.odb || status=1; \
+	openroad -python -no_splash scripts/check_floorplan.py --level stsv_corr --floorplan $(corr)/2_floorplan.odb \
+	  --placed $(call newest,$(corr)/6_final.odb $(corr)/3_place.odb) | tee $(checks_dir)/floorplan_stsv_corr.log || status=1; \
+	openroad -python -no_splash scripts/check_floorplan.py --level stsv_top --floorplan $(top)/2_floorplan.odb \
+	  --placed $(call newest,$(top)/6_final.odb $(top)/3_place.odb) | tee $(checks_dir)/floorplan_stsv_top.log || status=1; \
 	exit $$status
 
-# CI: sign-off's function checks of both levels beside the flow through
-# placement, the early checks and the floorplan check
+# The project's own checks of what sign-off does not judge
+checks_dir := $(build)/checks
+corr_final := $(build)/signoff/stsv_corr/layout/final.v
+top_final := $(build)/signoff/stsv_top/layout/final.v
+
+.PHONY: xcheck xcheck-netlist scan-shift flat-timing targets
+
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-netlist:
+	scripts/xcheck.sh --netlist $(top_final) $(corr_final)
+
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_corr --netlist $(corr_final) --chains $(corr)/scan_chains.txt
+	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_top --netlist $(top_final) --chains $(top)/scan_chains.txt \
+	  --partition-netlist $(corr_final) --partition-chains $(corr)/scan_chains.txt
+
+flat-timing:
+	mkdir -p $(checks_dir)
+	status=0; \
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  CORNER=$$corner SDC=constraints/stsv_top.func.sdc \
+	  TOP_NETLIST=$(top_final) TOP_SPEF=$(build)/signoff/stsv_top/parasitics/$$spef \
+	  PARTITION_NETLIST=$(corr_final) PARTITION_SPEF=$(build)/signoff/stsv_corr/parasitics/$$spef \
+	    sta -no_init -no_splash -threads $(CHECK_CORES) -exit scripts/flat_timing.tcl \
+	    > $(checks_dir)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FLAT|note:|clock|partition|ports) ' $(checks_dir)/flat_timing_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+targets:
+	$(PYTHON_EXE) scripts/targets.py
+
+# CI: sign-off's function checks (coverage and mutants included) of both levels
+# beside the flow through placement, the early checks and the floorplan check
 ci:
 	mkdir -p $(build)/signoff
 	status=0; \
-	signoff run signoff/stsv_corr.toml --only lock,design,bench,mutants -j 3 --out $(build)/signoff/ci_corr \
+	signoff run signoff/stsv_corr.toml --only lock,design,bench,coverage,mutants -j 3 --out $(build)/signoff/ci_corr \
 	  > $(build)/ci_corr.log 2>&1 & corr_pid=$$!; \
-	signoff run signoff/stsv_top.toml --only lock,design,bench,mutants -j 3 --out $(build)/signoff/ci_top \
+	signoff run signoff/stsv_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(build)/signoff/ci_top \
 	  > $(build)/ci_top.log 2>&1 & top_pid=$$!; \
 	scripts/ci_flow.sh || status=1; \
 	wait $$corr_pid || status=1; \
@@ -119,11 +174,15 @@ ci:
 	cat $(build)/ci_corr.log $(build)/ci_top.log; \
 	exit $$status
 
-# Sign-off of what has been built so far; the routed databases come with the later stages
-signoff:
+# Every level rebuilt to GDS, then sign-off of the partition and the top, and the
+# project's own checks. A failure of one does not stop the others.
+signoff: final
 	status=0; \
 	signoff run signoff/stsv_corr.toml || status=1; \
 	signoff run signoff/stsv_top.toml || status=1; \
+	for check in check-floorplan xcheck xcheck-netlist scan-shift flat-timing targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 FORCE:

@@ -144,6 +144,47 @@ Every ``-min`` delay is 0, so each level holds its own side of a hop without cre
      - 29.8 ns
      - the clock of the chain
 
+Clock trees
+-----------
+
+Both levels build their trees with the tool's clustering, at most 8 sinks a cluster and a buffer every
+100 um on the trunks, since the kit's fanout limit of 8 holds on clock nets too. The port budgets count
+from the built tree, so the flow reads the SDC again once the tree is in and only then repairs setup and
+hold, at the slow and the fast corner together. Sign-off extracts the slow corner with 12 % more wire
+capacitance than the flow's estimate and the fast one with 12 % less. On the first routed partition that
+cost 0.11 ns of setup and 0.05 ns of hold, so the flow repairs to 0.1 ns of setup and 0.07 ns of hold
+margin and keeps slews 20 % under their limits.
+
+The partition has one tree for ``core_clk``, with the two SRAMs on its macro branch, and one for
+``smp_clk``. After the tree, at the slow corner with placement wires, the ``core_clk`` registers sit at
+1.45 to 1.85 ns and the SRAM clock pins at 1.88 ns, and the ``smp_clk`` registers at 1.05 to 1.47 ns. The
+registers on each port's paths lie within 0.05 ns of their mean, far inside the 300 ps window. With
+extracted wires the partition's timing view gives the top 0.98 to 1.30 ns from its ``core_clk`` pin to
+its registers.
+
+At the top the tree builder balances each clock port on its own. It hangs the partitions and the banks
+on one macro branch and balances the partitions by the clock-tree paths of their views, so the top's
+registers come out level with the partitions' registers. That leaves two things early: the AXI
+registers, whose ``axi_aclk`` tree is built separately from the core tree, and the bank clock pins,
+which have no inner delay of their own. We delay the root of the AXI tree and each bank clock pin with
+a chain of ``sg13g2_buf_2`` until they reach the mean of the top's core registers (17 buffers for
+``axi_aclk``, 8 and 9 for the banks). At the slow corner the top's core registers then sit at 1.99 to
+2.41 ns, the AXI registers at 2.25 to 2.51 ns, the bank clock pins at 2.37 and 2.39 ns, and the
+partitions' ``core_clk`` pins at 1.34 to 1.45 ns. With the view's 0.98 to 1.30 ns inside, the
+partitions' registers sit at 2.32 to 2.75 ns, so the flat spread over both levels is about 0.76 ns
+before routing. That is over the 0.7 ns target, and delaying the top's register tree by about 0.2 ns
+would centre the two levels. ``flow/lib/clock_report.tcl`` prints these figures for either level.
+
+Partition views
+---------------
+
+The top is timed against the routed partition. Each corner's Liberty view is written in an OpenROAD
+session of its own, from the routed database with extracted wires, because with several corners
+loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The
+views are written with ``PARTITION_VIEWS`` set, which leaves ``set_driving_cell`` out of the SDC, since
+the timing model would otherwise count the clock port's driver into every arc. CI writes its views
+from the placed partition instead, with a tree built only in that session.
+
 Exceptions
 ----------
 

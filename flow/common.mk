@@ -37,6 +37,7 @@ export PARTITION_HEIGHT := $(call calc,$(PARTITION_CORE_HEIGHT) + 2 * $(PARTITIO
 export SRAM_CHANNEL = 80
 export SRAM_CHANNEL_DENSITY = 35
 export MACRO_KEEPOUT = 2.88
+export MACRO_WELL_CLEARANCE = 2.5
 export TOP_SIDE_GAP = 7.68
 export TOP_SOUTH_GAP = 10.08
 export TOP_CHANNEL = 24.96
@@ -66,11 +67,20 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIBRARY)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off times the slow corner with 12 % more wire capacitance than the flow and the
+# fast corner with 12 % less, which cost the first routed partition 0.11 ns of setup,
+# 0.05 ns of hold and the slew at one SRAM pin. The margins below cover that.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.07
+export SLEW_MARGIN = 20
+
+# Routing and finishing (the kit's decap cells break M1.b)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Stage files that ORFS doesn't track
 stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(stage_results)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(project)/flow/common.mk $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(stage_results)/2_2_floorplan_macro.odb: $(PRE_MACRO_PLACE_TCL) $(FLOW_LIBRARY)/pins.tcl
+$(stage_results)/3_3_place_gp.odb: $(FLOW_LIBRARY)/scan_chains.tcl
 $(stage_results)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(stage_results)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

@@ -14,9 +14,9 @@ PLACED_UTILIZATION_MAX = 0.68
 SRAM_CHANNEL_MIN = 80.0
 PARTITION_CHANNEL_MAX = 25.0
 PARTITION_SOUTH_GAP = 10.0
+CHANNEL_CELLS_MAX = 0
 BANK_BAND_MIN = 70.0
 CHANNEL_UTILIZATION_MAX = 0.50
-RAIL_CLEARANCE = 0.4
 PARTITION_LAYERS = ("Metal5", "TopMetal1")
 TOP_LAYERS = ("TopMetal1", "TopMetal2")
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -106,7 +106,7 @@ def orientations(report, block):
         print(f"      {line}")
 
 
-def keepouts(report, block, keepout):
+def keepouts(report, block, keepout, clearance):
     """Nearest cell to each macro, beside it (x) and above or below it (y)."""
     cells = [box_um(block, c.getBBox()) for c in standard_cells(block)]
     for macro in macros(block, SRAM_MASTER) + macros(block, PARTITION_MASTER):
@@ -115,7 +115,7 @@ def keepouts(report, block, keepout):
         end = min([max(bottom - c[3], c[1] - top) for c in cells if c[0] < right and c[2] > left] + [1e9])
         name = macro.getName().replace("\\", "")
         report.figure(f"keep-out beside {name} (um)", f"{side:.2f}", f">= {keepout}", side >= keepout - 0.005)
-        report.figure(f"keep-out above/below {name} (um)", f"{end:.2f}", f">= {RAIL_CLEARANCE}", end >= RAIL_CLEARANCE - 0.005)
+        report.figure(f"keep-out above/below {name} (um)", f"{end:.2f}", f">= {clearance}", end >= clearance - 0.005)
 
 
 def pin_side(block, bterm):
@@ -184,12 +184,14 @@ def partition(report, block, tech):
     channel_area = (upper_box[2] - upper_box[0]) * (upper_box[1] - lower_box[3])
     report.figure("SRAM channel utilization", f"{100 * area(block, channel) / channel_area:.1f} %",
                   f"<= {100 * CHANNEL_UTILIZATION_MAX:.0f} %", area(block, channel) <= CHANNEL_UTILIZATION_MAX * channel_area)
+    hold = [c for c in channel if c.getName().startswith("hold")]
+    report.figure("hold buffers in the SRAM channel", str(len(hold)), "reported", True)
     report.figure("stack on the west core edge (um)", f"{upper_box[0] - core[0]:.2f}", "0",
                   abs(upper_box[0] - core[0]) < 0.005 and abs(lower_box[0] - core[0]) < 0.005)
     report.figure("stack top below the north core edge (um)", f"{core[3] - upper_box[3]:.2f}",
                   f"< {row_height}", core[3] - upper_box[3] < row_height)
     orientations(report, block)
-    keepouts(report, block, keepout)
+    keepouts(report, block, keepout, flow_setting("MACRO_WELL_CLEARANCE"))
 
     stack_east = max(upper_box[2], lower_box[2]) + keepout
     wrong = []
@@ -221,10 +223,17 @@ def top(report, block, tech):
         report.figure(f"{p.getName()} orientation", p.getOrient(), "R0", p.getOrient() == "R0")
         report.figure(f"{p.getName()} above the south edge (um)", f"{box[1] - die[1]:.2f}",
                       f"{PARTITION_SOUTH_GAP} +- 0.5", abs(box[1] - die[1] - PARTITION_SOUTH_GAP) <= 0.5)
+    cells = [(c, box_um(block, c.getBBox())) for c in standard_cells(block)]
     for left, right in zip(boxes, boxes[1:]):
         gap = right[0] - left[2]
         report.figure("channel between partitions (um)", f"{gap:.2f}", f"<= {PARTITION_CHANNEL_MAX}",
                       0 < gap <= PARTITION_CHANNEL_MAX)
+        inside = [c.getName() for c, box in cells
+                  if box[2] > left[2] + 0.005 and box[0] < right[0] - 0.005 and box[1] < max(left[3], right[3])]
+        report.figure(f"cells in the channel at x {left[2]:.2f} um", str(len(inside)),
+                      f"<= {CHANNEL_CELLS_MAX}", len(inside) <= CHANNEL_CELLS_MAX)
+        for name in inside[:5]:
+            print(f"      {name}")
 
     banks = macros(block, SRAM_MASTER)
     report.figure("top banks", str(len(banks)), "2", len(banks) == 2)
@@ -240,7 +249,7 @@ def top(report, block, tech):
         band = box[1] - under[3]
         report.figure(f"band under {bank.getName()} (um)", f"{band:.2f}", f">= {BANK_BAND_MIN}", band >= BANK_BAND_MIN)
     orientations(report, block)
-    keepouts(report, block, keepout)
+    keepouts(report, block, keepout, flow_setting("MACRO_WELL_CLEARANCE"))
 
     wrong = []
     for bterm in signal_ports(block):

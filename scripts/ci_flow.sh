@@ -23,7 +23,7 @@ if ! wait $top_netlist; then
   failed+=("top-netlist")
 fi
 
-step views make corr-abstract NUM_CORES=8
+step views make corr-abstract VIEW_STAGE=3_place NUM_CORES=8
 step early make early
 step floorplan openroad -python -no_splash scripts/check_floorplan.py --level stsv_corr \
   --floorplan build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/2_floorplan.odb \

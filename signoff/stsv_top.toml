@@ -1,6 +1,8 @@
 # Top level sign-off
 include = "signoff/stsv_top.limits.toml"
 design = "designs/stsv_top.json"
+# The top's decks and gate-level runs take about three times the tools' own time-outs
+patience = 3
 
 [files]
 synth = "build/stsv_top/results/ihp-sg13g2/stsv_top/base/1_2_yosys.v"
@@ -48,8 +50,16 @@ stage = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched in layout. test_mode only opens the clock gates and bypasses the reset synchronizers for the tester, and is left to the scan shift simulation, which needs the stitched chains"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+to = ["u_corr0.core_rst_n", "u_corr1.core_rst_n", "u_corr2.core_rst_n", "u_corr3.core_rst_n", "u_corr0.smp_rst_n", "u_corr1.smp_rst_n", "u_corr2.smp_rst_n", "u_corr3.smp_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes its own resets, which its own sign-off checks"
+
+# The sample resets reach only the partitions, which take them in the entry above
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "axi_aresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+from = ["core_rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous assert, release through a reset synchronizer in each domain that a reset clears"
 
@@ -58,3 +68,13 @@ scheme = "other"
 from = ["core_rst_n", "axi_aresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives the resets"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wstrb", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every access is a whole word at a word address, wstrb and the prot fields are not used, and no register has a field above bit 26"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"

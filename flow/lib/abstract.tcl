@@ -13,20 +13,27 @@ lassign [dict get $corner_names $corner] cell_corner sram_corner
 read_liberty $kit/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib
 
+# PARTITION_VIEWS leaves the port drivers out of the SDC
 read_db $::env(ODB)
+set ::env(PARTITION_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $kit/setRC.tcl
 
-# The placed partition has no clock tree yet, and the model would time every clock net
-# unbuffered (4 pF on core_clk). A tree built in this session alone, and not saved,
-# gives the top a realistic insertion delay until the partition has its own.
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
+# A routed partition is timed with its own tree and extracted wires. CI writes views
+# from the placed database, where a tree built in this session alone, and not saved,
+# stands in for the partition's own.
+if {[[ord::get_db_block] findNet clknet_0_core_clk] ne "NULL"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+} else {
+  repair_clock_inverters
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# The top adds its own drivers and clock source latency
-set_drive 0 [all_inputs]
+# The top adds its own clock source latency
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name stsv_corr_$corner $::env(OUT)/stsv_corr_$corner.lib

@@ -12,6 +12,9 @@ export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(project)/flow/stsv_corr/floorplan.tcl
 export PDN_TCL = $(project)/flow/stsv_corr/pdn.tcl
 
+# Scan: four core chains and the sample chain
+export SCAN_CHAINS = core_clk {0 1 2 3} smp_clk 4
+
 # Placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_corr/global_place.tcl

@@ -13,6 +13,7 @@ partition_views = $(project)/build/stsv_corr/results/$(PLATFORM)/stsv_corr/$(FLO
 export ADDITIONAL_LEFS += $(partition_views)/stsv_corr.lef
 export ADDITIONAL_SLOW_LIBS += $(partition_views)/stsv_corr_slow.lib
 export ADDITIONAL_FAST_LIBS += $(partition_views)/stsv_corr_fast.lib
+export ADDITIONAL_GDS += $(partition_views)/6_final.gds
 
 # Floorplan
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -21,9 +22,23 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_PLACEMENT_TCL = $(project)/flow/stsv_top/floorplan.tcl
 export PDN_TCL = $(project)/flow/stsv_top/pdn.tcl
 
+# Scan: two core chains and the AXI chain. The partitions' chains pass straight through.
+export SCAN_CHAINS = core_clk {20 21} axi_aclk 22
+
 # Placement
 export PLACE_DENSITY = 0.62
+export BANK_BAND_DENSITY = 40
+export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_top/global_place.tcl
+
+# Clock tree
+export POST_CTS_TCL = $(project)/flow/stsv_top/post_cts.tcl
+
+# Routing
+export FASTROUTE_TCL = $(project)/flow/stsv_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(project)/flow/stsv_top/global_route.tcl
 
 # Stage files that ORFS doesn't track
 $(stage_results)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(stage_results)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_LIBRARY)/post_cts.tcl
+$(stage_results)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(project)/flow/stsv_top/antennas.tcl
