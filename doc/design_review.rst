@@ -49,7 +49,7 @@ marked *open* has not passed yet, and the run records say why.
        of all after the kit update turns each hold cell into five or six buffers.
      - serious
      - The channel is 80 um (21 rows), and hold is sized from 0.96 ns at the slow corner.
-     - floorplan check and the partition's placement record
+     - floorplan check; run r06 after hold repair (channel 30.2 % full, 58 hold buffers)
    * - R6
      - The top's cells and banks in a 175 um strip start at 57.5 % instead of 52 %, and the band under the banks is
        too narrow.
@@ -87,7 +87,7 @@ marked *open* has not passed yet, and the run records say why.
      - Port registers spread over 0.7 ns meet the block skew but not the 300 ps window around their mean.
      - moderate
      - Port registers are kept within 300 ps of their mean (500 ps with macros on the path).
-     - open: clock tree and sign-off's clock check come with the first full pass
+     - sign-off's clock check: partition 0.135 ns (r09), top 0.154 ns (r10)
    * - S1
      - Late polarity stalls a partition, the FIFO drops one beat, and since the count of beats does not see the gap
        every later sample pairs with the next pulse's sign. All four segments then agree on a path 8 chips early and
@@ -108,7 +108,8 @@ marked *open* has not passed yet, and the run records say why.
        delay passes hold in sign-off and fails in silicon.
      - serious
      - The sample inputs are captured on the falling edge of ``smp_clk`` and timed from the clock pin.
-     - open: timing check of the sample ports against the pin in the first full pass
+     - the partition's sign-off times ``smp_*`` against the pin and passes (r09); the top's locked limits do not
+       allow that entry, and no top register takes the samples
    * - S4
      - A timeout that starts with ``pol_first`` releases words that were prepared early, and one that starts at the
        first arming never ends when no antenna sees a frame, so the next frame takes the old polarity.

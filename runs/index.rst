@@ -73,9 +73,9 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 2 (NW.b1)
      - 466,156 um2, 52.6 %
-   * - r07, r08
+   * - r07 to r09
      - stsv_corr
-     - routed, signed off
+     - routed, SIGNOFF PASS (r09)
      - +0.033 (sign-off)
      - 0.00
      - +0.026 (sign-off)
@@ -83,4 +83,15 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 470,322 um2, 53.0 %
 
-Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`.
+   * - r10
+     - stsv_top
+     - routed with overflow kept, sign-off run
+     - -1.877 (sign-off)
+     - -137.1 (sign-off)
+     - +0.046 (flow)
+     - 255 tracks
+     - not finished
+     - 429,884 um2, 54.8 % of the strip
+
+Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
+:doc:`r10_top_full_pass`.

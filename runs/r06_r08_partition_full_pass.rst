@@ -75,3 +75,20 @@ given a reset guard. The ``record`` row is removed, and ``runs/signoff.csv`` hol
 
 The mutant figures (29 of 30 and 18 of 20) count the partition bench. By the top-level bench alone they are 70 %,
 which is what a release run will judge.
+
+r09, sign-off of r07 after the testbench fix
+--------------------------------------------
+
+The same database, with the testbench's power-on reset edge and the assertion's reset guard, gave the partition's
+first ``SIGNOFF PASS`` (``signoff run signoff/stsv_corr.toml -j 4``):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 876 s
+   PASS  drc          3 of 3 items passed, 910 s
+   PASS  mutants      2 of 2 items passed, 1075 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS stsv_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not judged by this run: DRC density (the run notes that density was not checked), the inside of the kit's SRAM
+macros, flat timing with the top, and the release bars (its mutant figure by the top-level bench alone is 70 %).
