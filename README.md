@@ -59,8 +59,10 @@ The rows in `signoff/pending` are the misses of the last runs. Beyond them:
 
 - The top's global route does not converge under top bank 1, where the partitions' scan nets from the centre pins
   pass. The pins are moved above their own partitions in the floorplan script, not yet run.
-- From some random start states one antenna gives a wrong first verdict (gate-level runs of the top, and the RTL
-  under Verilator with random initial values). The cause is not found yet.
+- From some random start states one antenna gives a wrong first verdict in simulation (gate-level runs of the top,
+  and the RTL under Verilator with random initial values), because the partition's tap banks get neither a reset
+  edge nor a clock edge while in reset. Opening their clock gates in reset cures it in a trial copy; the change
+  waits for the partition's next run.
 - The partition bench's run `edges` fails in three places (a `sof` at the last tail beat, and a frame that starts
   right after an aborting `sof`). It stays in `make corr-bench` as a listed miss.
 - Flat timing, the scan shift simulation of the top and the four-state netlist run need the top's sign-off outputs,
