@@ -74,6 +74,7 @@ module stsv_corr #(
   logic [95:0]        aligned;
   logic               accumulate;
   logic               drain;
+  logic               flush;
   logic signed [17:0] head_i;
   logic signed [17:0] head_q;
 
@@ -136,6 +137,7 @@ module stsv_corr #(
     .align_offset  (align_offset),
     .accumulate    (accumulate),
     .drain         (drain),
+    .flush         (flush),
     .wb_valid      (wb_valid),
     .wb_bank       (wb_bank),
     .wb_address    (wb_address),
@@ -190,6 +192,7 @@ module stsv_corr #(
     .history_sign  (history_sign),
     .accumulate    (accumulate),
     .drain         (drain),
+    .flush         (flush),
     .head_i        (head_i),
     .head_q        (head_q)
   );

@@ -4,7 +4,8 @@
 // the preamble timing arms a frame, each read is placed as a pulse, a tail beat or a gap beat of the
 // current segment, and a pulse is read only when its polarity sign is there. Tags follow each beat
 // down the aligner and tap pipeline, and the last tail beat of a segment starts the 64-cycle
-// writeback. An abort kills the tags in flight and flushes the taps without writing.
+// writeback. An abort kills the tags in flight and clears the taps in one cycle, so that a frame
+// armed right after it finds them empty.
 
 module stsv_corr_ctrl (
   input  logic        clk,
@@ -35,6 +36,7 @@ module stsv_corr_ctrl (
   output logic [2:0]  align_offset,
   output logic        accumulate,
   output logic        drain,
+  output logic        flush,
 
   output logic        wb_valid,
   output logic        wb_bank,
@@ -325,14 +327,15 @@ module stsv_corr_ctrl (
   assign history_pulse = tag1_pulse;
   assign buffer_clear = abort | finish;
 
-  // Writeback, or a flush without writes after an abort
+  // Writeback, or a clear of the taps after an abort
   assign drain_start = tag4_last & ~abort;
   assign history_clear = abort | drain_start;
-  assign drain_next = abort | drain_start | (drain & (drain_count != 6'd63));
+  assign drain_next = drain_start | (drain & (drain_count != 6'd63));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= 1'b0;
+      flush <= 1'b0;
       drain_write <= 1'b0;
       drain_count <= '0;
       drain_segment <= '0;
@@ -340,7 +343,8 @@ module stsv_corr_ctrl (
       drain_frame <= '0;
       write_last <= 1'b0;
     end else begin
-      drain <= drain_next;
+      drain <= drain_next & ~abort;
+      flush <= abort;
       if (abort) begin
         drain_write <= 1'b0;
         drain_count <= '0;
@@ -374,9 +378,10 @@ module stsv_corr_ctrl (
       seg_bank <= 1'b0;
       seg_frame <= '0;
     end else begin
+      // A sof on the last tail beat of a segment ends that segment, whose count has already moved on
       if (abort) begin
         abort_pending <= 1'b1;
-        abort_segment <= segment;
+        abort_segment <= (beat_abort & tag1_last) ? pending_segment : segment;
         abort_bank <= bank;
         abort_frame <= frame;
       end else if (!write_last) begin

@@ -5,6 +5,7 @@
 // its signed chip, I in the first cycle of a beat and Q in the second, and one adder per tap serves
 // the I bank and then the Q bank, each bank behind its own clock gate. At the end of a segment both
 // banks shift towards tap 0, one tap per cycle, and fill with zeros behind, which also clears them.
+// After an abort both banks are cleared in one cycle.
 
 module stsv_tap_array #(
   parameter int TAPS = 64
@@ -17,6 +18,7 @@ module stsv_tap_array #(
   input  logic [7:0]         history_sign,
   input  logic               accumulate,
   input  logic               drain,
+  input  logic               flush,
   output logic signed [17:0] head_i,
   output logic signed [17:0] head_q
 );
@@ -40,8 +42,8 @@ module stsv_tap_array #(
       accumulate_q <= 1'b0;
     end else begin
       product_q <= accumulate;
-      accumulate_i <= accumulate;
-      accumulate_q <= accumulate_i;
+      accumulate_i <= accumulate & ~flush;
+      accumulate_q <= accumulate_i & ~flush;
     end
   end
 
@@ -66,17 +68,18 @@ module stsv_tap_array #(
     end
   end
 
-  // Bank clock gates
+  // Bank clock gates. They are also open in reset, so that a simulation whose reset synchronizer
+  // starts asserted, and so never has a reset edge, still clears the banks on the clock.
   stsv_icg u_gate_i (
     .clk         (clk),
-    .enable      (accumulate_i | drain),
+    .enable      (accumulate_i | drain | flush | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (clk_i)
   );
 
   stsv_icg u_gate_q (
     .clk         (clk),
-    .enable      (accumulate_q | drain),
+    .enable      (accumulate_q | drain | flush | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (clk_q)
   );
@@ -100,6 +103,8 @@ module stsv_tap_array #(
     always_ff @(posedge clk_i or negedge rst_n) begin
       if (!rst_n) begin
         bank_i[t] <= '0;
+      end else if (flush) begin
+        bank_i[t] <= '0;
       end else if (drain) begin
         bank_i[t] <= next_i;
       end else begin
@@ -109,6 +114,8 @@ module stsv_tap_array #(
 
     always_ff @(posedge clk_q or negedge rst_n) begin
       if (!rst_n) begin
+        bank_q[t] <= '0;
+      end else if (flush) begin
         bank_q[t] <= '0;
       end else if (drain) begin
         bank_q[t] <= next_q;

@@ -85,10 +85,7 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives the resets"
 
 # Partition testbench at the partition's own ports, for outputs that the top does not pass on.
-# Its run "edges" fails on the RTL and stands in signoff/pending as a miss. It is run by
-# make corr-bench, and left out here because the mutant check needs every listed run to pass
-# with no mutant on.
 [[extra_bench]]
 top = "stsv_corr_tb"
 files = ["tb/stsv_corr_tb.sv"]
-plusargs = ["+test=frames", "+test=scale", "+test=aborts", "+test=resets", "+test=lost"]
+plusargs = ["+test=frames", "+test=scale", "+test=aborts", "+test=resets", "+test=lost", "+test=edges"]
