@@ -301,7 +301,9 @@ wait to read the flagged beat, since a partition stalled for polarity never woul
 been empty for 64 consecutive cycles, and when ``smp_rst_n`` is asserted. The empty-FIFO count runs from arming until
 the last tail beat of segment 3 has been read, which is also when ``stat_armed`` falls. An abort during a writeback
 stops the writes and gives no ``seg_done`` for that segment. ``seg_index`` of an abort names the segment in progress,
-or in a gap the next one. It then raises ``seg_abort`` once with the
+or in a gap the next one. A ``sof`` that comes in place of the last tail beat of segment ``s`` names ``s``, since
+that window is not complete. The taps are cleared in the cycle after the abort, so a frame armed by the same ``sof``
+may start its STS at any later beat. It then raises ``seg_abort`` once with the
 frame number, disarms, discards the rest of the frame's beats and polarity, and needs a new ``sof`` before it can
 arm again. The top gives no verdict for an aborted frame.
 

@@ -72,7 +72,7 @@ Review findings are those of the design review (R rows, and S rows for the secon
    * - ``rate``
      - all four ``rxN_clk`` at 14.4 ns with a beat in every cycle, through whole full-size frames. Frame 0 follows
        a false start on every antenna (a ``sof``, a timing of frame 15 and 16 beats), and its STS starts at beat
-       29, so its first pulses arrive while the aborted window is still being flushed. Frame 1 has constant
+       29, so its first pulses arrive soon after the aborted window has been cleared. Frame 1 has constant
        polarity with full-scale negative samples and four full-scale accepted segments
      - no beat lost (``ANT_LOST`` unchanged), each false start counted as an aborted frame, verdicts, top-bank
        words, ``FIGURE beat_rate_mbeat_s``
@@ -330,14 +330,19 @@ Runs
      - as above
 
 The runs take under a second together. ``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs
-them all, and each run writes ``build/corr_bench/<run>.log``. Sign-off runs all but ``edges`` as an extra bench of
-``stsv_corr``, for its mutant and coverage checks. The ``edges`` run fails on the RTL, as below, and stands in
-``signoff/pending`` as a listed miss until the partition is changed.
+them all, and each run writes ``build/corr_bench/<run>.log``. Sign-off runs all six as an extra bench of
+``stsv_corr``, for its mutant and coverage checks.
 
-With the ``edges`` run left out, sign-off's mutant check of ``stsv_corr`` finds the two benches together catching
-29 of 30 mutants over all modules and 18 of 20 in control logic (21 and 14 for the top-level bench alone). With the
-run in, the check stops before it draws a mutant, because every run must pass with no mutant on. Three mutants
-survive, named below as sign-off names them.
+The ``edges`` run found three faults in the first partition RTL. A sof in place of the last tail beat of segment 1
+named segment 2 in ``seg_abort`` (and segment 0 after segment 3), because the segment count had already moved on
+when the beat was read. A frame whose STS started 20 beats after the sof that aborted the previous frame lost a
+beat, because the abort flushed the taps by shifting them out for 64 cycles and pulses waited behind the flush. The
+partition now names the segment of the aborting beat and clears the taps in the cycle after an abort, and the run
+passes.
+
+With all six runs, sign-off's mutant check of ``stsv_corr`` finds the two benches together catching 29 of 30
+mutants over all modules and 19 of 20 in control logic (21 and 14 for the top-level bench alone, run r11). Two
+mutants survive, named below as sign-off names them.
 
 .. list-table::
    :header-rows: 1
@@ -350,29 +355,6 @@ survive, named below as sign-off names them.
        without a backlog in the FIFO, and in place of the tail beat of segment 3. No output differs from the RTL's
    * - ``stsv_corr_ctrl``: bit 3 of ``empty_count`` inverted where it is cleared
      - an empty FIFO from arming, pauses in segment 1, in the tail of segment 3 and before ``S``. Every abort comes
-       after the same number of cycles as with the RTL
-   * - ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous``
-     - sign-off proved it equivalent in three of five runs, and ran out of time in the other two
-
-The ``edges`` run fails on the current RTL in three places. In the first two the partition names the next segment
-when the abort comes in place of the last tail beat, although it names the segment itself for a sof anywhere
-earlier in the tail. After segment 3 that next segment wraps to 0. The third case breaks the rule that a sof while
-armed lets the partition arm again at once, since the interface sets no least distance from that sof to ``S``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - case
-     - expected
-     - seen
-   * - sof in place of the tail beat of segment 1 (frame 2, 3.94 us)
-     - ``seg_abort`` with ``seg_index`` 1, since the window of segment 1 is not complete
-     - ``seg_index`` 2
-   * - sof in place of the tail beat of segment 3 (frame 3, 11.74 us)
-     - ``seg_index`` 3, the segment in progress, since no segment follows
-     - ``seg_index`` 0
-   * - frame 5 with ``S`` of 20, whose sof ended frame 4 and whose timing came 128 ns after that abort
-     - ``seg_done`` of segment 0 in bank 1
-     - the partition takes 8 words, never uses them, loses a beat at 13.14 us and aborts. With ``S`` of 22 or
-       more, or 5 idle sample cycles after the sof, the frame passes
+       after the same number of cycles as with the RTL. The mutant is equivalent: the inversion acts on the
+       register's next value in every cycle, so the count runs 8, 1, 10, 3 and so on, and reaches 63 after 63
+       steps as the true count does from 0. No input can tell the two apart

@@ -30,8 +30,10 @@ export PLACE_DENSITY = 0.62
 export BANK_BAND_DENSITY = 40
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_top/global_place.tcl
 
-# Clock tree
+# Clock tree. The allowance is what routing and the slew at the partitions' clock pins
+# added to their arrival in run r10, beyond the placement estimate after the tree.
 export POST_CTS_TCL = $(project)/flow/stsv_top/post_cts.tcl
+export PARTITION_PIN_ALLOWANCE = 0.22
 
 # Routing
 export FASTROUTE_TCL = $(project)/flow/stsv_top/fastroute.tcl
