@@ -303,7 +303,11 @@ the last tail beat of segment 3 has been read, which is also when ``stat_armed``
 stops the writes and gives no ``seg_done`` for that segment. ``seg_index`` of an abort names the segment in progress,
 or in a gap the next one. A ``sof`` that comes in place of the last tail beat of segment ``s`` names ``s``, since
 that window is not complete. The taps are cleared in the cycle after the abort, so a frame armed by the same ``sof``
-may start its STS at any later beat. It then raises ``seg_abort`` once with the
+may start its STS at any later beat. Words that a cut writeback had already written keep their new values, so
+after such an abort the bank holds new words from tap 0 up to some tap and old words above it. Once the last tail
+beat of segment 3 has been read the frame is complete and no later cause aborts it. A lost beat or a reset that is
+seen in the cycle right after that read still aborts the frame, and its ``seg_index`` is then 0, since the segment
+count has wrapped. It then raises ``seg_abort`` once with the
 frame number, disarms, discards the rest of the frame's beats and polarity, and needs a new ``sof`` before it can
 arm again. The top gives no verdict for an aborted frame.
 
@@ -445,7 +449,7 @@ Resets
        the configuration go on unchanged. Pending ``EVENT`` bits are kept
    * - ``rxN_rst_n``
      - the FIFO of partition N is cleared and takes no beat. A frame in progress on antenna N ends with no verdict
-       (``seg_abort``). The other antennas go on unchanged
+       (``seg_abort``). A frame whose last tail beat has been read is complete and keeps its verdict. The other antennas go on unchanged
 
 After any reset ends, the first accesses are as follows. The cycle in which the reset pin is first seen high at a
 rising edge is cycle 1. A beat in cycles 1 and 2 of ``rxN_clk`` is dropped without being counted, and beats from

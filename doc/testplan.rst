@@ -253,6 +253,11 @@ Checks
    * - aborts
      - within 40 cycles of a sof or a reset. For an empty FIFO, never sooner than 64 cycles after the
        timing or the last beat and within 104. A timing before the next sof is refused, except after an abort by sof
+   * - cut writebacks
+     - after an abort near the last tail beat of a segment, every word of the bank is read back. The segment holds
+       the new words in a run of taps from tap 0 and the old ones after it, no other word has changed, and the
+       segment has no ``seg_done``. Over cases that differ only in the time of the cause, the abort names the
+       segment and then the next one, and each cycle later leaves at most one more new word
    * - reset values
      - every output at its reset value while ``core_rst_n`` is asserted
 
@@ -272,6 +277,9 @@ Some outputs and cases are not fixed by the interface page, and the bench takes 
      - names segment ``s``, whose window is not yet complete
    * - abort after the tail beat of segment ``s`` (0 to 2) was read, during its writeback
      - names segment ``s + 1`` and gives no ``seg_done`` for ``s``
+   * - cause after the last tail beat of segment 3 was read
+     - the partition is no longer armed, so segment 3 is written and gets its ``seg_done``. A cause that is known
+       as that beat is read may still abort, naming segment 3 or 0, with no ``seg_done``
    * - ``smp_rst_n`` and the bank order
      - only ``core_rst_n`` restarts the bank order at 0
    * - latency of a read
@@ -287,6 +295,11 @@ cycles apart, so the FIFO is never empty for 64 cycles and no abort may follow, 
 With ``core_clk`` held, the FIFO keeps exactly 8 beats and every later beat is lost, so ``stat_lost`` must grow by
 exactly the beats sent beyond 8. A partition stalled for polarity gets beats 12 sample cycles apart, so it must
 abort after exactly one lost beat.
+
+At the standard periods the two clocks come back to one phase every 119 sample cycles (267 core cycles). Every case
+of a tail sweep sends its sof at that phase, so a case differs from the one before only in the cause, which comes
+exactly one core cycle later. The lost beat of a sweep is made by holding ``core_clk`` while 12 beats arrive, so at
+least 4 of them find the FIFO full.
 
 Runs
 ~~~~
@@ -328,9 +341,15 @@ Runs
      - sof in place of the last tail beat of segments 1 and 3, and a frame with ``S`` of 20 that follows an abort by
        sof
      - as above
+   * - ``tails``
+     - ``smp_rst_n``, and a beat lost while ``core_clk`` is held, at each core cycle from 0 to 15 after the beat two
+       before the last tail beat, in segments 0 to 3, one frame per case and 128 cases in all. Both banks hold known
+       words before the first case
+     - abort segment and frame, cut writebacks, the order of outcomes over each sweep, a sweep that starts before
+       the last tail beat is read and, for segments 0 to 2, ends inside the writeback
 
-The runs take under a second together. ``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs
-them all, and each run writes ``build/corr_bench/<run>.log``. Sign-off runs all six as an extra bench of
+The runs take about a second together. ``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs
+them all, and each run writes ``build/corr_bench/<run>.log``. Sign-off runs all seven as an extra bench of
 ``stsv_corr``, for its mutant and coverage checks.
 
 The ``edges`` run found three faults in the first partition RTL. A sof in place of the last tail beat of segment 1
@@ -340,9 +359,17 @@ beat, because the abort flushed the taps by shifting them out for 64 cycles and 
 partition now names the segment of the aborting beat and clears the taps in the cycle after an abort, and the run
 passes.
 
-With all six runs, sign-off's mutant check of ``stsv_corr`` finds the two benches together catching 29 of 30
-mutants over all modules and 19 of 20 in control logic (21 and 14 for the top-level bench alone, run r11). Two
-mutants survive, named below as sign-off names them.
+The ``tails`` run was added for the mutant ``stsv_corr_ctrl``: ``abort`` stuck at 0 in the logic of ``tag3_last``,
+which the six other runs left alive (run r11) and which a sof cannot reach, because the beat after the last tail
+beat is read too late. With that mutant, the lost beat at delay 7 of the segment 0 sweep, one cycle after the abort
+first names the next segment, leaves the writeback running, and the run fails on the ``seg_done`` that follows the
+abort. The ``smp_rst_n`` sweeps pass with the mutant in.
+
+With all seven runs, sign-off's mutant check of ``stsv_corr`` finds the two benches together catching 30 of 30
+mutants over all modules and 19 of 20 in control logic, and proves two more equivalent. The top-level bench alone
+catches 70 % of each. ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some
+runs, and in others is set aside by sign-off's own rule or left a survivor when its proof runs out of time. One
+mutant survives, named below as sign-off names it.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +377,6 @@ mutants survive, named below as sign-off names them.
 
    * - mutant
      - what was tried
-   * - ``stsv_corr_ctrl``: ``abort`` stuck at 0 in the logic of ``tag3_last``
-     - a sof at every position from 2 beats before to 3 beats after the tail beat of segments 0 to 2, with and
-       without a backlog in the FIFO, and in place of the tail beat of segment 3. No output differs from the RTL's
    * - ``stsv_corr_ctrl``: bit 3 of ``empty_count`` inverted where it is cleared
      - an empty FIFO from arming, pauses in segment 1, in the tail of segment 3 and before ``S``. Every abort comes
        after the same number of cycles as with the RTL. The mutant is equivalent: the inversion acts on the

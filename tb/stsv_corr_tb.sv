@@ -49,6 +49,12 @@ module stsv_corr_tb;
   localparam int EVENT_CORE_RESET = 5;
   localparam int EVENT_SECOND_TIMING = 6;
   localparam int EVENT_EMPTY_ARMED = 7;
+  localparam int EVENT_TAIL_RESET = 8;
+  localparam int EVENT_TAIL_HOLD = 9;
+
+  // Tail sweeps
+  localparam int HOLD_BEATS = 12;
+  localparam real ALIGN_NS = 1.0;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -208,8 +214,11 @@ module stsv_corr_tb;
   end
 
   int cycle = 0;
-  always @(posedge core_clk)
+  real core_rise_time = 0.0;
+  always @(posedge core_clk) begin
     cycle = cycle + 1;
+    core_rise_time = $realtime;
+  end
 
   // Frame under test and its expected windows
 
@@ -237,6 +246,8 @@ module stsv_corr_tb;
     int done_before;
     bit exact_timing;
     int smp_reset_first;
+    bit aligned;
+    int event_delay;
   } frame_t;
 
   // Loop bounds kept in variables, so the simulator does not unroll the window loops
@@ -362,6 +373,7 @@ module stsv_corr_tb;
   bit tail_driven [4];
   int tail_cycle [4];
   int cause_cycle = 0;
+  int abort_index_seen = 0;
   int timing_edge = 0;
   bit cause_is_pause = 1'b0;
   bit cause_timed = 1'b1;
@@ -539,6 +551,7 @@ module stsv_corr_tb;
   int most_outstanding = 0;
   int words_checked = 0;
   int windows_checked = 0;
+  logic [31:0] read_word [2][256];
 
   function automatic void drive_preamble();
     pre_valid = 1'b0;
@@ -653,6 +666,7 @@ module stsv_corr_tb;
     request = read_pending.pop_front();
     request.answer = cycle;
     request.data = rd_data;
+    read_word[request.bank][request.address] = rd_data;
     latency = cycle - request.issue;
     if (latency < READ_LATENCY)
       fail($sformatf("read of bank %0d address %0d answered after %0d cycles", request.bank, request.address,
@@ -770,6 +784,7 @@ module stsv_corr_tb;
     forget_window();
     frame_live = 1'b0;
     abort_allowed = 1'b0;
+    abort_index_seen = seg_index;
     abort_count++;
   endfunction
 
@@ -1060,6 +1075,8 @@ module stsv_corr_tb;
     f.done_before = -1;
     f.exact_timing = 1'b0;
     f.smp_reset_first = 0;
+    f.aligned = 1'b0;
+    f.event_delay = 0;
     return f;
   endfunction
 
@@ -1104,6 +1121,9 @@ module stsv_corr_tb;
       sample_reset(f.smp_reset_first);
       push_idle(3, MARK_NONE);
     end
+
+    if (f.aligned && !preceded)
+      align_clocks();
 
     // Beats up to the timing
     if (preceded) begin
@@ -1218,6 +1238,20 @@ module stsv_corr_tb;
         start_cause(1'b0);
         sample_reset(f.event_length);
       end
+      EVENT_TAIL_RESET: begin
+        abort_index_seen = -1;
+        wait_beats_driven(f.event_beat, "before the swept smp_rst_n");
+        wait_cycles(f.event_delay);
+        flush_stimulus();
+        start_cause(1'b0);
+        pulse_sample_reset(f.event_length);
+      end
+      EVENT_TAIL_HOLD: begin
+        abort_index_seen = -1;
+        wait_beats_driven(f.event_beat, "before the core clock is held");
+        wait_cycles(f.event_delay);
+        hold_core_clock();
+      end
       EVENT_CORE_RESET: begin
         wait_beats_driven(f.event_beat, "before core_rst_n");
         flush_stimulus();
@@ -1239,11 +1273,13 @@ module stsv_corr_tb;
     end else begin
       wait_disarmed("after the last segment");
     end
-    if (f.event_kind == EVENT_SMP_RESET)
+    if (f.event_kind == EVENT_SMP_RESET || f.event_kind == EVENT_TAIL_RESET)
       sample_settle();
     wait_beat_queue_empty();
     wait_reads_done();
     wait_cycles(20);
+    if (f.event_kind == EVENT_TAIL_RESET || f.event_kind == EVENT_TAIL_HOLD)
+      check_cut_bank(f);
   endtask
 
   // Resets
@@ -1292,6 +1328,11 @@ module stsv_corr_tb;
   task automatic sample_reset(input int length);
     @(negedge smp_clk);
     #(smp_period / 4.0);
+    pulse_sample_reset(length);
+  endtask
+
+  // Asserted now, released a quarter period before a rising edge of smp_clk
+  task automatic pulse_sample_reset(input int length);
     smp_rst_n = 1'b0;
     counters_may_drop = 1'b1;
     repeat (length) @(posedge smp_clk);
@@ -1306,6 +1347,149 @@ module stsv_corr_tb;
     wait_cycles(24);
     counters_may_drop = 1'b0;
   endtask
+
+  // The core clock stops low while 12 beats arrive, so at least 4 find the FIFO full. The frame's own beats
+  // go first, so the partition reads an intact tail whenever it gets that far.
+  task automatic hold_core_clock();
+    int target;
+    while (beat_queue.size() < HOLD_BEATS)
+      push_beat(make_beat(DATA_RANDOM), 1'b0, MARK_NONE);
+    lost_ceiling += HOLD_BEATS;
+    target = beats_driven + HOLD_BEATS;
+    core_running = 1'b0;
+    wait_beats_driven(target, "while the core clock is held");
+    wait_smp_cycles(4);
+    flush_stimulus();
+    core_running = 1'b1;
+    start_cause(1'b0);
+  endtask
+
+  // Wait for a rising edge of smp_clk at a set delay after one of core_clk. The standard clocks come back to
+  // one phase every 119 sample cycles, and their phases lie on a 0.06 ns grid, so a window that wide picks
+  // exactly one of them.
+  task automatic align_clocks();
+    int limit;
+    real phase;
+    limit = smp_edges + 1000;
+    do begin
+      @(posedge smp_clk);
+      phase = $realtime - core_rise_time;
+    end while ((phase < ALIGN_NS || phase >= ALIGN_NS + 0.06) && smp_edges < limit);
+    if (phase < ALIGN_NS || phase >= ALIGN_NS + 0.06)
+      fail("bench: the clocks never came back to the aligned phase");
+    @(negedge smp_clk);
+  endtask
+
+  // Sweep of an abort around the tail of one segment, one case per core cycle of delay
+  string sweep_cause = "";
+  int sweep_delay [$];
+  int sweep_index [$];
+  int sweep_written [$];
+
+  // Every word of the bank after an abort near the end of a segment. The writes of a cut writeback go in tap
+  // order, so the new words of the segment may only form a prefix of its taps, and no other word changes.
+  task automatic check_cut_bank(input frame_t f);
+    int segment;
+    int bank;
+    int address;
+    int written;
+    int first_old;
+    logic [31:0] word;
+    segment = f.abort_index;
+    bank = live_bank;
+
+    // The partition disarms once the last tail beat of segment 3 is read, so a later cause ends nothing
+    if (segment == 3 && abort_index_seen < 0 && live_next_segment == 4)
+      expected_aborts--;
+    for (int a = 0; a < bank_words; a++)
+      read_wanted.push_back('{bank: 1'(bank), address: a});
+    wait_reads_done();
+    written = 0;
+    first_old = window_words;
+    for (int t = 0; t < window_words; t++) begin
+      address = 64 * segment + t;
+      word = read_word[bank][address];
+      if (bank_old[bank][address] == expected_word[segment][t])
+        continue;
+      if (word == expected_word[segment][t])
+        written = t + 1;
+      else if (word != bank_old[bank][address])
+        fail($sformatf("tap %0d of segment %0d after the abort gave %08h, neither the old word %08h nor the new %08h",
+                       t, segment, word, bank_old[bank][address], expected_word[segment][t]));
+      else if (first_old == window_words)
+        first_old = t;
+    end
+    if (written > first_old)
+      fail($sformatf("segment %0d after the abort has a new word at tap %0d but the old one at tap %0d", segment,
+                     written - 1, first_old));
+    for (int a = 0; a < bank_words; a++) begin
+      bank_old[bank][a] = read_word[bank][a];
+      bank_new[bank][a] = read_word[bank][a];
+      bank_known[bank][a] = 1'b1;
+    end
+    if (abort_index_seen >= 0 && live_next_segment != segment)
+      fail($sformatf("seg_done of segment %0d although the abort came %0d cycles from its tail", segment,
+                     f.event_delay));
+    sweep_cause = f.event_kind == EVENT_TAIL_RESET ? "smp_rst_n" : "lost beat";
+    sweep_delay.push_back(f.event_delay);
+    sweep_index.push_back(abort_index_seen);
+    sweep_written.push_back(written);
+    if (trace)
+      $display("trace: %s, segment %0d, delay %0d: abort names %0d, %0d segments done, %0d taps written",
+               sweep_cause, segment, f.event_delay, abort_index_seen, live_next_segment, written);
+  endtask
+
+  // The cases of one sweep differ only in the delay, so their outcomes must come in order: the abort names
+  // the segment while its tail is being read, then the next one, and the writes that the abort cuts short
+  // grow by at most one tap per cycle. Segment 3 ends instead with its seg_done once the partition disarms.
+  // The sweep must cover both sides of the last tail beat and, for segments 0 to 2, reach the writeback.
+  function automatic void check_sweep(input int segment);
+    int stage;
+    int previous_stage;
+    int previous_written;
+    int first_after;
+    int last_stage;
+    stage = 0;
+    previous_stage = 0;
+    previous_written = 0;
+    first_after = -1;
+    last_stage = segment == 3 ? 2 : 1;
+    foreach (sweep_index[k]) begin
+      if (sweep_index[k] == segment)
+        stage = 0;
+      else if (sweep_index[k] >= 0)
+        stage = 1;
+      else
+        stage = 2;
+      if (stage < previous_stage)
+        fail($sformatf("%s sweep of segment %0d: delay %0d gives an earlier outcome than the delay before",
+                       sweep_cause, segment, sweep_delay[k]));
+      if (stage > 0 && first_after < 0)
+        first_after = sweep_delay[k];
+      if (stage < 2) begin
+        if (stage == 0 && sweep_written[k] != 0)
+          fail($sformatf("%s sweep of segment %0d: %0d taps written before the last tail beat was read",
+                         sweep_cause, segment, sweep_written[k]));
+        if (sweep_written[k] < previous_written || sweep_written[k] > previous_written + 1)
+          fail($sformatf("%s sweep of segment %0d: %0d taps written at delay %0d, %0d at the delay before",
+                         sweep_cause, segment, sweep_written[k], sweep_delay[k], previous_written));
+        previous_written = sweep_written[k];
+      end
+      previous_stage = stage;
+    end
+    if (sweep_index.size() == 0 || sweep_index[0] != segment)
+      fail($sformatf("%s sweep of segment %0d starts after the last tail beat was read", sweep_cause, segment));
+    if (stage != last_stage)
+      fail($sformatf("%s sweep of segment %0d ends before the partition is done with the tail", sweep_cause,
+                     segment));
+    if (segment < 3 && previous_written == 0)
+      fail($sformatf("%s sweep of segment %0d never reaches the writeback", sweep_cause, segment));
+    $display("sweep %s, segment %0d: %0d delays, the first after the tail beat is %0d, at most %0d taps written",
+             sweep_cause, segment, sweep_index.size(), first_after, previous_written);
+    sweep_delay.delete();
+    sweep_index.delete();
+    sweep_written.delete();
+  endfunction
 
   // Power-on
   task automatic power_on();
@@ -1483,6 +1667,7 @@ module stsv_corr_tb;
   localparam int STEP_CORE_RESET_CYCLES = 9;
   localparam int STEP_READ_BANKS = 10;
   localparam int STEP_FAST_BEATS = 11;
+  localparam int STEP_SWEEP_END = 12;
 
   typedef struct {
     int kind;
@@ -1772,6 +1957,38 @@ module stsv_corr_tb;
     plan_step(STEP_COUNTERS, 0);
   endfunction
 
+  function automatic void plan_tails();
+    frame_t f;
+
+    // Both banks full of known words
+    f = plain_frame(2, 64, 1, 30, 1, 1);
+    plan_frame(f);
+    f = plain_frame(2, 64, 1, 30, 2, 2);
+    plan_frame(f);
+
+    // Delays count in core cycles from the beat two before the last tail beat. A lost beat is made by holding
+    // the core clock, and the smp_rst_n after it clears stat_lost, which the bench cannot predict exactly.
+    for (int kind = EVENT_TAIL_RESET; kind <= EVENT_TAIL_HOLD; kind++) begin
+      for (int segment = 0; segment < 4; segment++) begin
+        for (int delay = 0; delay < 16; delay++) begin
+          f = plain_frame(2, 64, 1, 30, delay % 8, delay % 16);
+          f.aligned = 1'b1;
+          f.event_kind = kind;
+          f.event_beat = 30 + segment * 128 + 63 + 8 - 1;
+          f.event_delay = delay;
+          f.event_length = 5;
+          f.abort_index = segment;
+          f.abort_also = (segment + 1) % 4;
+          plan_frame(f);
+          if (kind == EVENT_TAIL_HOLD)
+            plan_step(STEP_SMP_RESET, 0);
+        end
+        plan_step(STEP_SWEEP_END, segment);
+      end
+    end
+    plan_step(STEP_COUNTERS, 0);
+  endfunction
+
   task automatic run_plan();
     step_t step;
     while (plan.size() > 0) begin
@@ -1788,6 +2005,7 @@ module stsv_corr_tb;
         STEP_CORE_RESET_CYCLES: core_reset_cycles();
         STEP_READ_BANKS: read_banks();
         STEP_FAST_BEATS: smp_period = 14.4;
+        STEP_SWEEP_END: check_sweep(step.count);
         default: fail($sformatf("bench: unknown step %0d", step.kind));
       endcase
     end
@@ -1836,6 +2054,11 @@ module stsv_corr_tb;
         watchdog_ns = 100000.0;
         random_state = 32'h4ea4a11;
         plan_edges();
+      end
+      "tails": begin
+        watchdog_ns = 2000000.0;
+        random_state = 32'h7a11ab07;
+        plan_tails();
       end
       "resets": begin
         watchdog_ns = 300000.0;
