@@ -16,6 +16,12 @@ lets the polarity generator run ahead, so the first word of a frame is normally 
 timing. It then waits for the verdicts and for the accepted-segment sums, and reads ``EVENT``, ``ANT_STAT``,
 ``ANT_COUNT``, ``ANT_LOST``, ``STATUS`` and every known word of the frame's top bank over AXI4-Lite.
 
+A case can mark a frame to follow the one before it. The frame before then ends at its last tail beat, the next
+``sof`` comes in the following ``rxN_clk`` cycle, and the bench takes the verdicts of the first frame while it sends
+the second. Both frames are checked after the second one, each against its own top bank. A case can also pace a
+frame's polarity by one antenna: every word after the first is held until that antenna sends the beat of the word's
+first pulse, so that its partition runs out of words and gets each one around the cycle in which it needs it.
+
 ``core_clk`` runs at the period that sign-off passes (``+period_ns``, 7.14 ns) and ``axi_aclk`` is made from it by
 division by two with aligned rising edges. The sample clocks run at 16.02 ns, each with its own phase and a period
 offset of +0.02 %, -0.01 %, +0.04 % and -0.03 % so that they drift against each other and against the core. A case
@@ -73,9 +79,11 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - all four ``rxN_clk`` at 14.4 ns with a beat in every cycle, through whole full-size frames. Frame 0 follows
        a false start on every antenna (a ``sof``, a timing of frame 15 and 16 beats), and its STS starts at beat
        29, so its first pulses arrive soon after the aborted window has been cleared. Frame 1 has constant
-       polarity with full-scale negative samples and four full-scale accepted segments
+       polarity with full-scale negative samples and four full-scale accepted segments. It follows frame 0 at
+       once, with its STS at beat 28, and antenna 0 sends the last tail beat of frame 0, so the first pulses of
+       frame 1 reach partition 0 while the last window of frame 0 is still being written back
      - no beat lost (``ANT_LOST`` unchanged), each false start counted as an aborted frame, verdicts, top-bank
-       words, ``FIGURE beat_rate_mbeat_s``
+       words, ``FIGURE beat_rate_mbeat_s``. A pulse taken into the taps during the writeback changes both windows
      - R8, R9
    * - ``offsets``
      - chip offsets 0 to 7 on every antenna (frames 0 to 7). In frames 8 and 9 every antenna has four paths of
@@ -113,13 +121,22 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - R7, S6
    * - ``silent``
      - an antenna without beats or timing, an antenna with beats but no timing, a frame whose polarity the
-       generator leaves out
+       generator leaves out. In frame 5 antenna 3 stops sending in the middle of segment 1, and in frame 6
+       antenna 1 gets its preamble timing 40 beats after its ``S``. The gap is 57 beats, the only one with bit 4
+       set
      - the other antennas pass, the top reads the bank that the partition names after a missed frame (frames 1
-       and 2), the frame after the missing polarity passes (frames 3 and 4)
+       and 2), the frame after the missing polarity passes (frames 3 and 4). Partition 3 aborts on its empty
+       FIFO, counts one aborted frame, is no longer armed after the frame and holds no other antenna back. The
+       late timing is refused and counted in ``ANT_COUNT``
      - R2, S2, S4
    * - ``polstall``
-     - ``pol_valid`` held high whenever a word is available, large ``sof`` skews that stall partitions
-     - exact verdicts and top-bank words, which fail if a word is lost or repeated
+     - ``pol_valid`` held high whenever a word is available, large ``sof`` skews that stall partitions. Frame 2 is
+       paced by antenna 1, whose STS comes first: its words arrive in the cycle in which the word before is used
+       up or one cycle later, and at each segment start after the pulse is due. Frame 3 follows frame 2
+       at once, with its STS 150 beats later than usual
+     - exact verdicts and top-bank words, which fail if a word is lost or repeated or a pulse takes a stale sign.
+       Frame 3 writes its windows while the sums of frame 2 still read theirs, so both frames' top-bank words
+       fail if the two frames share a partition bank
      - R4
    * - ``axi``
      - eight frames with random AXI reads and writes, with random ready delays. While a verdict is due, most
@@ -144,6 +161,11 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - ``rx2_rst_n`` pulsed during the preamble, before antenna 2's timing
      - no verdict from antenna 2, its timing refused, the other three pass without a stall
      - S5
+   * - ``backtoback``
+     - frames 0 and 1 fill both top banks. Frame 3 then follows frame 2 at once, with its STS 48 to 80 beats after
+       its ``sof``
+     - verdicts and the top-bank words of frames 2 and 3. Fails on the RTL, see Back to back frames below
+     -
 
 Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one
 per antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI
@@ -158,9 +180,8 @@ S3 is a timing check of the sample ports against the clock pin and R11 is a cloc
 item. ``$isunknown`` checks on ``pol_ready``, ``rngN_*`` and the AXI handshake are in the bench, but Verilator
 simulates two states and cannot raise them. The four-state simulation after reset covers unknown outputs.
 
-No run catches the mutants below, from sign-off's mutant check of ``stsv_top`` (the first one the check may set
-aside by itself). The first three change no output of ``stsv_top`` under any input, the fourth needs a
-``pol_first`` in the middle of a frame, and the last one needs frames closer together than the bench runs them.
+No run catches the mutants below, from sign-off's mutant check of ``stsv_top`` (run r17 of the frozen RTL). None of
+them changes an output of ``stsv_top`` under the inputs that the interface page allows.
 
 .. list-table::
    :header-rows: 1
@@ -171,31 +192,83 @@ aside by itself). The first three change no output of ``stsv_top`` under any inp
    * - ``stsv_pol_bcast``: ``armed`` not reset
      - ``armed`` loads ``stat_armed`` of the partitions in every cycle, and those are cleared by the same
        ``core_rst_n`` at once. The register differs only until the first clock edge in reset, while everything
-       that reads it is held in reset.
+       that reads it is held in reset, and ``STATUS`` is only read out through the register file, which takes no
+       command in that time.
    * - ``stsv_reset_sync`` of a partition's core side releases one cycle early
      - Everything the partition takes from the top (preamble timing, polarity words, reads) comes through
        registers that the top's own synchronizer holds in reset for the same two cycles, and the partition's FIFO
        has its own synchronizer. The extra cycle only sets the partition's accept flag early, and the timing and
-       reads that the flag gates cannot arrive before the top leaves reset.
+       reads that the flag gates cannot arrive before the top leaves reset. With ``test_mode`` at 1 both
+       synchronizers are bypassed.
    * - ``stsv_verify``: ``frame_bank`` loaded in the wrong cycles of the final tests
-     - It is then loaded with the same value a few cycles earlier. ``stsv_cir_acc`` reads it only in the cycle of
-       the verdict, when both are equal.
+     - It is then loaded in the cycles in which the tests are still running, which always come first, with the
+       same ``job_bank``, which does not change before the verdict. ``stsv_cir_acc`` reads it only in the cycle
+       of the verdict, when both are equal.
    * - ``stsv_pol_buf``: entry 6 kept when a word is used up
-     - The entry only matters when the buffer holds eight words. Behind the broadcast, which takes at most one word
-       every two cycles once its two-entry queue is empty, a partition holds six words at most while ``pol_first``
-       marks only the first word of each frame. Six is also the largest count measured in every run, ``polstall``
-       included.
-   * - ``stsv_corr_ctrl``: writeback always into bank 0
-     - The verifier and the sum read the bank that the partition names, so the words only go wrong when the next
-       frame's first writeback comes before the previous frame's sum has read that partition. That needs a frame
-       to start within about 1,000 core cycles of the previous verdicts, and the bench checks each frame's
-       registers and banks before it starts the next one.
+     - The entry only matters when the buffer holds eight words as a word is used up. A partition's ``pol_ready``
+       falls three cycles after the word that takes it past three, and the broadcast, which holds two words and
+       then takes one every two cycles, gets at most three more words to it in that time. So a partition holds
+       six words, or seven if it uses one up in those cycles. Six is the largest count in every run, the paced
+       frame of ``polstall`` included, which puts a word into the buffer in the cycle in which the one before is
+       used up.
+
+The partition's own mutant check (run r17) draws its mutants in ``stsv_corr`` alone and counts this bench as well as
+the partition testbench. The top-level bench catches all of them but the ones below, which only the partition
+testbench sees, and the mutant of ``empty_count`` named at the end of this page, which neither bench can see. Each
+of the ones below changes an output of ``stsv_corr`` that the top reads in no cycle in which it differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why the top-level bench cannot see it
+   * - ``stsv_corr_ctrl``: ``seg_frame`` not reset, or not loaded on an abort
+     - The verifier reads ``seg_frame`` only with ``seg_done``, in whose cycle it is loaded from the writeback.
+   * - ``stsv_corr_ctrl``: bit 0 of ``abort_segment`` stuck at 0
+     - The verifier drops the frame on any ``seg_abort`` and reads ``seg_index`` only with ``seg_done``.
+   * - ``stsv_corr_ctrl``: ``seg_abort`` never raised
+     - Every frame starts with segment 0, which the verifier takes as a new frame whatever it holds, and an
+       aborted frame never completes segment 3. The verifier only spends longer on segments that lead to no
+       verdict.
+   * - ``stsv_corr_ctrl``: bit 1 of ``frame`` inverted when the partition disarms
+     - The broadcast reads ``stat_frame`` only with ``stat_armed``, both registered in the same cycle, and the
+       segment events take the frame from registers loaded before the partition disarms.
+   * - ``stsv_corr_ctrl``: ``abort`` ignored in ``tag3_last``
+     - A lost beat or an ``smp_rst_n`` two cycles after a segment's last tail beat no longer stops its writeback
+       (a ``sof`` cannot come that early). The cleared taps are then written into the bank of the aborted frame,
+       which no frame reads before writing it again, and ``seg_done`` follows ``seg_abort``. For segments 1 and 2
+       the verifier has dropped the frame already, and for segment 0 it opens a frame that the next segment 0
+       replaces.
+   * - ``stsv_pol_buf``: ``pol_ready`` not cleared when the frame ends or aborts
+     - It stays high for one more cycle, in which the broadcast already sees the partition unarmed, since it
+       registers ``stat_armed`` in the same cycle.
+
+Back to back frames
+-------------------
+
+The ``backtoback`` run fails on the RTL, so sign-off's bench list leaves it out and ``make bench`` reports it as
+failing. Every verdict is right, but after frame 2 the area of antenna 0 in top bank 0 still holds the sum of frame
+0:
+
+.. code-block:: text
+
+   frame 2 (number 2) sent at 110759.250 ns, the next frame follows
+   ERROR 135713.550 ns: read 0x800 at 135706.410 ns: bank 0 word 0 (antenna 0 tap 0) is 0x00030001, expected 0xfffbffff
+   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 40
+
+The sums of frame 2 share each partition's read port with the verifier of frame 3, which goes first, so the sum of
+antenna 0 is still queued when antenna 0 gives its verdict for frame 3. ``stsv_cir_acc`` keeps one slot per antenna
+and that verdict replaces the queued one, so the sum of frame 2 is never written. The interface page (section
+Accepted-segment sum) asks for a sum after every verdict, so this is a fault of the design and not of the bench.
 
 Running
 -------
 
-``make bench`` builds the bench into ``build/bench/`` and runs all twelve runs, and ``make bench-one TEST=name``
-runs one. Each run writes ``build/bench/<run>.log``.
+``make bench`` builds the bench into ``build/bench/`` and runs all thirteen runs, and ``make bench-one TEST=name``
+runs one. Each run writes ``build/bench/<run>.log``. Sign-off's bench list (the bench plusargs in
+``designs/stsv_top.json`` and ``designs/stsv_corr.json``) holds every run but ``backtoback``, because its mutant
+check gives no figures while a run of the list fails on the RTL.
 
 Partition testbench
 -------------------
@@ -365,11 +438,15 @@ beat is read too late. With that mutant, the lost beat at delay 7 of the segment
 first names the next segment, leaves the writeback running, and the run fails on the ``seg_done`` that follows the
 abort. The ``smp_rst_n`` sweeps pass with the mutant in.
 
-With all seven runs, sign-off's mutant check of ``stsv_corr`` finds the two benches together catching 30 of 30
-mutants over all modules and 19 of 20 in control logic, and proves two more equivalent. The top-level bench alone
-catches 70 % of each. ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some
-runs, and in others is set aside by sign-off's own rule or left a survivor when its proof runs out of time. One
-mutant survives, named below as sign-off names it.
+In run r17, sign-off's mutant check of ``stsv_corr`` found the two benches together catching 30 of 30 mutants over
+all modules and 19 of 20 in control logic, and proved two more equivalent. The top-level bench alone then caught 21
+of 30 and 14 of 20. With the runs as they are now, the same check gives 30 of 30 and 19 of 20 again, and the
+top-level bench alone catches 25 of 30 (83.3 %) and 17 of 20 (85.0 %). Sign-off notes that these figures of the
+design's own bench are the ones that bind at a release, and 83.3 % is below the floor of 85 %. The check of
+``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors are the four mutants listed above. The
+mutants that only the partition testbench sees are listed above as well. ``stsv_align``: ``load`` stuck at 1 in the logic of
+``previous`` is proved equivalent in some runs, and in others is set aside by sign-off's own rule or left a survivor
+when its proof runs out of time. One mutant survives, named below as sign-off names it.
 
 .. list-table::
    :header-rows: 1

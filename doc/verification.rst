@@ -30,7 +30,8 @@ every sign is -1, for the full-scale case of the accumulator range. A foreign si
 built the same way from its own seed.
 
 **Samples.** The beats of antenna ``a`` are numbered from its ``sof`` (beat 0), and the frame sends beats 0 to
-``S + 3 * G + 4 * L + 15``. Chip ``k`` of beat ``b`` is chip ``n = 8b + k``. Its I sample is
+``S + 3 * G + 4 * L + 15``, or only to its last tail beat ``S + 3 * G + 4 * L + 7`` when the next frame follows it.
+Chip ``k`` of beat ``b`` is chip ``n = 8b + k``. Its I sample is
 
 .. code-block:: text
 
@@ -87,14 +88,21 @@ frame ``i`` starts at word ``16 + 512 i``. Unused words are 0.
    * - 3
      - frame number that the generator puts on ``pol_frame``
    * - 4
-     - event: 0 none, 1 ``rxN_rst_n`` of one antenna, 2 ``core_rst_n``, 3 ``axi_aresetn``, 4 polarity held back
+     - event: 0 none, 1 ``rxN_rst_n`` of one antenna, 2 ``core_rst_n``, 3 ``axi_aresetn``, 4 polarity held back,
+       5 beats of one antenna stop
    * - 5
-     - antenna of the event (for kind 1)
+     - antenna of the event (for kinds 1 and 5)
    * - 6
      - beat of antenna 0 at which the event starts
    * - 7
      - length of the event in cycles of the clock of that reset (for kind 4, the beats of antenna 0 for which the
        generator withholds the frame's first polarity word)
+   * - 8
+     - 1 when the frame follows the one before it: that frame ends at its last tail beat, and this frame's ``sof``
+       comes in the next ``rxN_clk`` cycle, without waiting for the verdicts and sums of the frame before
+   * - 9
+     - 0, or 1 plus the antenna that paces the polarity words: every word after the first is held until that
+       antenna sends the beat of the word's first pulse
    * - 16 + 120 a
      - block of antenna ``a``, below
 
@@ -140,13 +148,14 @@ and compares every word of the file with the model, with exit status 1 on a diff
 ``python3 tests/test_model.py`` runs the model's own checks.
 
 The model also decides which antennas give a verdict. An antenna gives none when it has no beats or no preamble
-timing, when its receive reset comes before its preamble timing (no ``sof`` has been read since) or while it is
-armed, when a core reset falls in the frame, and when the frame's first polarity word reaches it 12 beats or more
-after its ``S``, because its FIFO then overflows. A frame whose polarity the generator leaves out is the last of
-these cases. An AXI reset changes no verdict. For the broadcast wait we take the core clock period as 7,143 ps.
-The wait ends at the last arming when all four antennas arm, and after ``ARM_CFG.wait`` cycles otherwise. Every
-case keeps these times at least 16 core cycles from the boundary that decides the outcome, so that no result
-depends on a latency the implementation may choose, and the model refuses a case that does not.
+timing, when its timing comes 16 beats or more after its ``S`` (the timing is refused), when its receive reset comes
+before its preamble timing (no ``sof`` has been read since) or while it is armed, when its beats stop while it is
+armed (its FIFO stays empty), when a core reset falls in the frame, and when the frame's first polarity word reaches
+it 12 beats or more after its ``S``, because its FIFO then overflows. A frame whose polarity the generator leaves
+out is the last of these cases. An AXI reset changes no verdict. For the broadcast wait we take the core clock
+period as 7,143 ps. The wait ends at the last arming when all four antennas arm, and after ``ARM_CFG.wait`` cycles
+otherwise. Every case keeps these times at least 16 core cycles from the boundary that decides the outcome, so that
+no result depends on a latency the implementation may choose, and the model refuses a case that does not.
 
 A top bank area becomes known when a verdict of that antenna writes it, and stays known through later frames of the
 case. A core reset makes every area unknown again, because it may cut a sum short. Bit 2 of word 48 reports this,
@@ -163,7 +172,8 @@ and words 56 to 119 then hold the last value written.
      - full segments on all antennas with multipath and noise, the power activity
    * - ``rate``
      - 2
-     - ``rxN_clk`` at 14,400 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum
+     - ``rxN_clk`` at 14,400 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum.
+       Frame 1 follows frame 0 with its STS 28 beats after its ``sof``
    * - ``offsets``
      - 11
      - every chip offset on every antenna, first paths near tap 0 and tap 39, and one path on every antenna
@@ -178,11 +188,13 @@ and words 56 to 119 then hold the last value written.
      - each reset alone in the middle of a frame (frame 0, and frame 1 for the AXI reset, so that ``EVENT`` bits
        are pending)
    * - ``silent``
-     - 5
-     - a silent antenna, a missing preamble timing, and a frame without polarity
+     - 7
+     - a silent antenna, a missing preamble timing, a frame without polarity, an antenna whose beats stop in
+       segment 1, and a preamble timing 40 beats after ``S``, all with a gap of 57 beats
    * - ``polstall``
-     - 2
-     - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high
+     - 4
+     - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high, a frame paced by antenna 1, and
+       a frame that follows it
    * - ``axi``
      - 8
      - AXI4-Lite traffic against verdicts and bank writes
@@ -192,3 +204,6 @@ and words 56 to 119 then hold the last value written.
    * - ``prereset``
      - 2
      - a receive reset between ``sof`` and the preamble timing
+   * - ``backtoback``
+     - 4
+     - frame 3 following frame 2 at once, after two frames that fill both top banks

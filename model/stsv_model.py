@@ -21,6 +21,7 @@ EVENT_RX_RESET = 1
 EVENT_CORE_RESET = 2
 EVENT_AXI_RESET = 3
 EVENT_POLARITY_HELD = 4
+EVENT_BEATS_STOP = 5
 
 FLAG_BEATS = 1
 FLAG_TIMING = 2
@@ -122,6 +123,8 @@ class Frame:
     event_antenna: int = 0
     event_beat: int = 0
     event_length: int = 0
+    follow: int = 0
+    pace: int = 0
 
     def __post_init__(self):
         if self.pol_frame is None:
@@ -393,7 +396,12 @@ def verdict_antennas(frame, config):
         if antenna.flags & FLAG_TIMING == 0:
             reasons[index] = "no preamble timing"
             continue
-        if antenna.pre_beat < 4 or antenna.start < antenna.pre_beat + 24:
+        if antenna.pre_beat < 4:
+            raise TimingError(f"antenna {index}: preamble timing at beat {antenna.pre_beat}")
+        if antenna.start <= antenna.pre_beat - 16:
+            reasons[index] = "preamble timing after S, refused"
+            continue
+        if antenna.start < antenna.pre_beat + 24:
             raise TimingError(f"antenna {index}: preamble timing at beat {antenna.pre_beat} for S = {antenna.start}")
         if frame.event == EVENT_RX_RESET and frame.event_antenna == index:
             own_beat = frame.event_beat - antenna.skew
@@ -404,6 +412,10 @@ def verdict_antennas(frame, config):
             if own_beat < antenna.pre_beat:
                 reasons[index] = "reset before its preamble timing, no sof since"
                 continue
+        if frame.event == EVENT_BEATS_STOP and frame.event_antenna == index:
+            own_beat = frame.event_beat - antenna.skew
+            if own_beat < antenna.start or own_beat > antenna.start + last_beat - 16:
+                raise TimingError(f"antenna {index}: beats stop at its beat {own_beat}, outside its STS")
         armed.append(index)
 
     if frame.event == EVENT_CORE_RESET:
@@ -457,6 +469,8 @@ def verdict_antennas(frame, config):
 
     if frame.event == EVENT_RX_RESET and frame.event_antenna in running:
         reasons[frame.event_antenna] = "receive reset while armed"
+    if frame.event == EVENT_BEATS_STOP and frame.event_antenna in running:
+        reasons[frame.event_antenna] = "beats stop while armed, FIFO empty"
     return reasons
 
 
@@ -518,8 +532,9 @@ def case_words(case, expectations):
 
     for index, (frame, frame_expectations) in enumerate(zip(case.frames, expectations)):
         base = HEADER_WORDS + FRAME_WORDS * index
-        words[base:base + 8] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
-                                frame.event, frame.event_antenna, frame.event_beat, frame.event_length]
+        words[base:base + 10] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
+                                 frame.event, frame.event_antenna, frame.event_beat, frame.event_length,
+                                 frame.follow, frame.pace]
 
         for number, (antenna, expect) in enumerate(zip(frame.antennas, frame_expectations)):
             block = base + ANTENNA_BASE + ANTENNA_WORDS * number
@@ -581,7 +596,8 @@ def case_from_words(words):
                                     noise_amp=words[block + 5], pre_beat=words[block + 7], paths=paths))
         frames.append(Frame(number=words[base], pol_seed=words[base + 1], pol_sent=words[base + 2],
                             pol_frame=words[base + 3], event=words[base + 4], event_antenna=words[base + 5],
-                            event_beat=words[base + 6], event_length=words[base + 7], antennas=antennas))
+                            event_beat=words[base + 6], event_length=words[base + 7], follow=words[base + 8],
+                            pace=words[base + 9], antennas=antennas))
     return Case(config=config, frames=frames)
 
 

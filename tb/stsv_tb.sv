@@ -220,6 +220,20 @@ module stsv_tb;
     return int'(frame_word(frame, 4));
   endfunction
 
+  // A frame that follows starts right after the last tail beat of the frame before it
+  function automatic bit frame_follows(input int frame);
+    if (frame < 1 || frame >= frame_count)
+      return 1'b0;
+    return frame_word(frame, 8) != 0;
+  endfunction
+
+  // Antenna that releases the polarity words of a paced frame, or -1
+  function automatic int pace_antenna(input int frame);
+    if (frame < 0 || frame >= frame_count)
+      return -1;
+    return int'(frame_word(frame, 9)) - 1;
+  endfunction
+
   // Error reporting
 
   int error_count = 0;
@@ -342,6 +356,7 @@ module stsv_tb;
   bit antenna_sending [4] = '{default: 1'b0};
   bit antenna_done [4] = '{default: 1'b0};
   int antenna_0_beat = -1;
+  int antenna_beat [4] = '{default: -1};
   realtime first_beat_time [4] = '{default: 0.0};
   realtime last_beat_time [4] = '{default: 0.0};
   realtime take_time [4] = '{default: 0.0};
@@ -369,6 +384,10 @@ module stsv_tb;
   bit event_fired = 1'b0;
   realtime event_time = 0.0;
   bit event_finished = 1'b1;
+
+  function automatic bit beats_stopped(input int antenna);
+    return event_kind == EVENT_BEATS_STOP && event_antenna == antenna && event_fired;
+  endfunction
 
   // rx resets in mid-frame and before the next frame's sof
   bit rx_event_started [4] = '{default: 1'b0};
@@ -407,6 +426,7 @@ module stsv_tb;
     int frame;
     int start;
     int offset;
+    int beat;
     bit probe;
     bit decoy;
   } timing_t;
@@ -427,7 +447,7 @@ module stsv_tb;
       noise_amplitude[a] = int'(antenna_word(frame, a, 5));
       path_count[a] = int'(antenna_word(frame, a, 6));
       timing_beat[a] = int'(antenna_word(frame, a, 7));
-      beats_total[a] = sts_start[a] + 3 * seg_gap + 4 * seg_pulses + 16;
+      beats_total[a] = sts_start[a] + 3 * seg_gap + 4 * seg_pulses + (frame_follows(frame + 1) ? 8 : 16);
       last_pulse_beat[a] = sts_start[a] + 3 * (seg_pulses + seg_gap) + seg_pulses - 1;
       if (path_count[a] > 4) begin
         fail($sformatf("case frame %0d antenna %0d: %0d paths", frame, a, path_count[a]));
@@ -539,6 +559,7 @@ module stsv_tb;
           timing.frame = (frame_number(current_frame) + 15) % 16;
           timing.start = DECOY_START;
           timing.offset = random_state[RANDOM_IDLE] % 8;
+          timing.beat = beat;
           timing.probe = 1'b0;
           timing.decoy = 1'b1;
           timing_queue[a].push_back(timing);
@@ -563,7 +584,8 @@ module stsv_tb;
         beat = edge_index - sof_edge[a];
         if (a == 0)
           antenna_0_beat = beat;
-        if (antenna_flags[a][0]) begin
+        antenna_beat[a] = beat;
+        if (antenna_flags[a][0] && !beats_stopped(a)) begin
           drive_valid = 1'b1;
           drive_sof = beat == 0;
           drive_beat = make_beat(a, beat);
@@ -578,6 +600,7 @@ module stsv_tb;
           timing.frame = frame_number(current_frame);
           timing.start = sts_start[a];
           timing.offset = chip_offset[a];
+          timing.beat = beat;
           timing.probe = 1'b0;
           timing.decoy = 1'b0;
           timing_queue[a].push_back(timing);
@@ -614,6 +637,7 @@ module stsv_tb;
         timing.frame = frame_number(current_frame);
         timing.start = sts_start[a];
         timing.offset = chip_offset[a];
+        timing.beat = -1;
         timing.probe = 1'b1;
         timing.decoy = 1'b0;
         timing_queue[a].push_back(timing);
@@ -750,7 +774,7 @@ module stsv_tb;
         pre_frame[a] <= 4'(timing.frame);
         pre_start[a] <= 18'(timing.start);
         pre_offset[a] <= 3'(timing.offset);
-        if (timing.probe || !sof_since_reset[a] || !antenna_flags[a][0])
+        if (timing.probe || !sof_since_reset[a] || !antenna_flags[a][0] || timing.start <= timing.beat)
           expected_refused[a]++;
         else if (timing.decoy)
           expected_aborted[a]++;
@@ -768,8 +792,22 @@ module stsv_tb;
   bit generator_loaded = 1'b0;
   logic [31:0] generator_value = '0;
 
+  // In a paced frame each word after the first waits until the pacing antenna sends the beat of the
+  // word's first pulse, and then a few core cycles more, word by word from pace_delay. With no delay
+  // the word reaches that partition in the cycle in which it uses up the word before, or in the next
+  // one, as the phase of the two clocks falls.
+  localparam int PACE_STEPS = 4;
+  int pace_delay [PACE_STEPS] = '{1, 0, 2, 0};
+  int pace_word = -1;
+  int pace_edge = 0;
+
+  function automatic int pulse_beat(input int antenna, input int pulse);
+    return sts_start[antenna] + pulse / seg_pulses * (seg_pulses + seg_gap) + pulse % seg_pulses;
+  endfunction
+
   always @(posedge core_clk) begin
     bit hold;
+    int pacer;
     if (pol_valid && pol_ready) begin
       generator_word++;
       generator_value = xorshift(generator_value);
@@ -798,6 +836,22 @@ module stsv_tb;
                && antenna_0_beat < int'(frame_word(generator_frame, 6) + frame_word(generator_frame, 7)))
         hold = 1'b1;
     end
+
+    // Paced frame
+    pacer = pace_antenna(generator_frame);
+    if (generator_loaded && generator_word > 0 && pacer >= 0) begin
+      if (current_frame != generator_frame || !frame_live
+          || antenna_beat[pacer] < pulse_beat(pacer, 32 * generator_word)) begin
+        hold = 1'b1;
+      end else begin
+        if (pace_word != generator_word) begin
+          pace_word = generator_word;
+          pace_edge = core_edges;
+        end
+        if (core_edges < pace_edge + pace_delay[generator_word % PACE_STEPS])
+          hold = 1'b1;
+      end
+    end
     if (!hold && polarity_gaps && (!pol_valid || pol_ready) && random_below(RANDOM_POLARITY, 8) == 0)
       hold = 1'b1;
 
@@ -820,6 +874,14 @@ module stsv_tb;
 
   bit verdict_seen [4] = '{default: 1'b0};
   realtime verdict_time [4] = '{default: 0.0};
+
+  // Verdicts still due from the frame before, when this frame follows it
+  bit carry_open [4] = '{default: 1'b0};
+  bit carry_expected [4] = '{default: 1'b0};
+  int carry_frame [4] = '{default: -1};
+  realtime carry_take_time [4] = '{default: 0.0};
+  bit carry_take_known [4] = '{default: 1'b0};
+  realtime carry_verdict_time [4] = '{default: 0.0};
   realtime last_core_edge = 0.0;
   bit hold_known [4] = '{default: 1'b0};
   logic [26:0] held_fields [4];
@@ -865,7 +927,13 @@ module stsv_tb;
     int expected_phase;
     int expected_accepted;
     int latency;
-    frame = current_frame;
+    bit carried;
+    realtime taken;
+    bit taken_known;
+    carried = carry_open[a];
+    frame = carried ? carry_frame[a] : current_frame;
+    taken = carried ? carry_take_time[a] : take_time[a];
+    taken_known = carried ? carry_take_known[a] : take_known[a];
     if (frame < 0) begin
       fail($sformatf("antenna %0d: verdict before any frame", a));
       return;
@@ -879,12 +947,16 @@ module stsv_tb;
                      a, frame, rng_verdict[a], rng_index[a], rng_phase[a]));
       return;
     end
-    if (verdict_seen[a]) begin
+    if (carried) begin
+      carry_open[a] = 1'b0;
+      carry_verdict_time[a] = raised;
+    end else if (verdict_seen[a]) begin
       fail($sformatf("antenna %0d frame %0d: second verdict", a, frame));
       return;
+    end else begin
+      verdict_seen[a] = 1'b1;
+      verdict_time[a] = raised;
     end
-    verdict_seen[a] = 1'b1;
-    verdict_time[a] = raised;
     if (rng_frame[a] != 4'(frame_number(frame)) || rng_verdict[a] != expected[1]
         || rng_index[a] != 6'(expected_index) || rng_phase[a] != 16'(expected_phase))
       fail($sformatf("antenna %0d frame %0d: seen frame %0d verdict %0d index %0d phase %0d, expected frame %0d verdict %0d index %0d phase %0d",
@@ -892,8 +964,8 @@ module stsv_tb;
                      frame_number(frame), expected[1], expected_index, expected_phase));
 
     // Latency from the rx edge that takes the beat of the last pulse
-    if (take_known[a]) begin
-      latency = int'($ceil((raised - take_time[a]) / core_period - 1.0e-6));
+    if (taken_known) begin
+      latency = int'($ceil((raised - taken) / core_period - 1.0e-6));
       if (latency > max_latency)
         max_latency = latency;
       if (latency > VERDICT_DEADLINE)
@@ -1652,6 +1724,23 @@ module stsv_tb;
   task automatic start_frame(input int frame);
     int first_edge;
     realtime first_sof;
+    bit follows;
+
+    // The frame before this one may still owe its verdicts
+    follows = frame_follows(frame);
+    for (int a = 0; a < 4; a++) begin
+      logic [31:0] flags;
+      flags = follows ? expected_flags(frame - 1, a) : '0;
+      carry_expected[a] = follows && flags[0];
+      carry_open[a] = follows && flags[0] && !verdict_seen[a];
+      carry_frame[a] = frame - 1;
+      carry_take_time[a] = take_time[a];
+      carry_take_known[a] = take_known[a];
+      carry_verdict_time[a] = verdict_time[a];
+      if (follows && timing_accepted[a] && !flags[0])
+        expected_aborted[a]++;
+    end
+
     current_frame = frame;
     prepare_frame(frame);
     event_kind = frame_event(frame);
@@ -1659,13 +1748,14 @@ module stsv_tb;
     event_beat = int'(frame_word(frame, 6));
     event_length = int'(frame_word(frame, 7));
     event_fired = 1'b0;
-    event_finished = event_kind == EVENT_NONE || event_kind == EVENT_POL_HELD;
+    event_finished = event_kind == EVENT_NONE || event_kind == EVENT_POL_HELD || event_kind == EVENT_BEATS_STOP;
     core_event_state = 0;
     core_event_waited = 0;
     axi_event_state = 0;
     axi_event_waited = 0;
     core_reset_in_frame = 1'b0;
-    if (event_kind != EVENT_NONE && (event_kind > EVENT_POL_HELD || event_antenna > 3 || event_beat >= beats_total[0]))
+    if (event_kind != EVENT_NONE
+        && (event_kind > EVENT_BEATS_STOP || event_antenna > 3 || event_beat >= beats_total[0]))
       fail($sformatf("case frame %0d: event %0d on antenna %0d at beat %0d cannot be applied", frame, event_kind,
                      event_antenna, event_beat));
     for (int a = 0; a < 4; a++) begin
@@ -1678,13 +1768,14 @@ module stsv_tb;
       rx_reset_in_frame[a] = 1'b0;
       pulse_before_sof[a] = pulse_next_frame[a];
       pulse_next_frame[a] = 1'b0;
+      antenna_beat[a] = -1;
     end
     antenna_0_beat = -1;
 
-    // Antenna 0 starts 16 of its cycles from now, or after its false start, and the others follow
-    // by their skew
+    // Antenna 0 starts 16 of its cycles from now, or after its false start, or in its next cycle when the
+    // frame follows, and the others follow by their skew
     decoy_on = frame == decoy_frame;
-    first_edge = rx_edges[0] + 16 + (decoy_on ? DECOY_BEATS : 0);
+    first_edge = rx_edges[0] + (follows ? 1 : 16) + (decoy_on ? DECOY_BEATS : 0);
     first_sof = rx_rise_time(0, first_edge);
     sof_edge[0] = first_edge;
     for (int a = 1; a < 4; a++)
@@ -1696,12 +1787,16 @@ module stsv_tb;
     traffic_on = 1'b1;
   endtask
 
+  task automatic wait_beats_sent();
+    while (!(antenna_done[0] && antenna_done[1] && antenna_done[2] && antenna_done[3] && event_finished))
+      @(posedge core_clk);
+  endtask
+
   task automatic wait_frame_end(input int frame);
     realtime settle_end;
     realtime limit;
     bit expected_all;
-    while (!(antenna_done[0] && antenna_done[1] && antenna_done[2] && antenna_done[3] && event_finished))
-      @(posedge core_clk);
+    wait_beats_sent();
 
     // Verdicts are due VERDICT_DEADLINE cycles after the last pulse, we wait longer to catch late ones
     settle_end = 0.0;
@@ -1720,6 +1815,10 @@ module stsv_tb;
           else if (verdict_time[a] + SUM_SETTLE * core_period > settle_end)
             settle_end = verdict_time[a] + SUM_SETTLE * core_period;
         end
+        if (carry_open[a])
+          expected_all = 1'b0;
+        else if (carry_expected[a] && carry_verdict_time[a] + SUM_SETTLE * core_period > settle_end)
+          settle_end = carry_verdict_time[a] + SUM_SETTLE * core_period;
       end
       if ($realtime >= settle_end && (expected_all || $realtime >= limit))
         break;
@@ -1728,6 +1827,10 @@ module stsv_tb;
       if ((expected_flags(frame, a) & 1) && !verdict_seen[a])
         fail($sformatf("antenna %0d frame %0d: expected verdict %0d not given", a, frame,
                        expected_flags(frame, a) >> 1 & 1));
+      if (carry_open[a])
+        fail($sformatf("antenna %0d frame %0d: expected verdict %0d not given", a, carry_frame[a],
+                       expected_flags(carry_frame[a], a) >> 1 & 1));
+      carry_open[a] = 1'b0;
     end
     frame_live = 1'b0;
     traffic_on = 1'b0;
@@ -1737,11 +1840,9 @@ module stsv_tb;
 
   task automatic frame_checks(input int frame);
     logic [31:0] data;
-    int bank;
     int expected_count;
     bit clean;
     bit any_verdict;
-    bank = frame_number(frame) % 2;
 
     if (core_probe >= 0 || axi_probe >= 0)
       fail($sformatf("frame %0d: the read offered after a reset was not answered", frame));
@@ -1757,14 +1858,11 @@ module stsv_tb;
       write_config();
     end
 
-    // Bank contents after the frame
+    // Bank contents after the frame, and after the frame before it when this one follows
+    if (frame_follows(frame))
+      bank_after(frame - 1);
+    bank_after(frame);
     for (int a = 0; a < 4; a++) begin
-      logic [31:0] flags;
-      flags = expected_flags(frame, a);
-      for (int t = 0; t < 64; t++) begin
-        bank_known[bank][64 * a + t] = flags[2];
-        bank_word[bank][64 * a + t] = antenna_word(frame, a, 56 + t);
-      end
       if (pending_active[a] && sum_reads_old[a] > 0 && sum_reads_new[a] > 0)
         sums_read_both_ways++;
       pending_active[a] = 1'b0;
@@ -1838,12 +1936,32 @@ module stsv_tb;
       fail($sformatf("frame %0d: STATUS broadcast state %0d after the frame, expected idle", frame, data[9:8]));
 
     // Top bank readback
+    if (frame_follows(frame))
+      bank_readback(frame - 1);
+    bank_readback(frame);
+  endtask
+
+  function automatic void bank_after(input int frame);
+    int bank;
+    bank = frame_number(frame) % 2;
+    for (int a = 0; a < 4; a++) begin
+      logic [31:0] flags;
+      flags = expected_flags(frame, a);
+      for (int t = 0; t < 64; t++) begin
+        bank_known[bank][64 * a + t] = flags[2];
+        bank_word[bank][64 * a + t] = antenna_word(frame, a, 56 + t);
+      end
+    end
+  endfunction
+
+  task automatic bank_readback(input int frame);
+    logic [31:0] data;
     for (int a = 0; a < 4; a++) begin
       logic [31:0] flags;
       flags = expected_flags(frame, a);
       if (flags[2]) begin
         for (int t = 0; t < 64; t++)
-          register_read(bank_address(bank, a, t), data);
+          register_read(bank_address(frame_number(frame) % 2, a, t), data);
       end
     end
   endtask
@@ -2085,6 +2203,11 @@ module stsv_tb;
       if (frame_event(frame) == EVENT_CORE_RESET || frame_event(frame) == EVENT_AXI_RESET)
         make_transfer_count_odd();
       start_frame(frame);
+      if (frame_follows(frame + 1)) begin
+        wait_beats_sent();
+        $display("frame %0d (number %0d) sent at %t, the next frame follows", frame, frame_number(frame), $realtime);
+        continue;
+      end
       wait_frame_end(frame);
       frame_checks(frame);
       if (test_name == "axi")

@@ -15,6 +15,7 @@ package stsv_tb_pkg;
   localparam int EVENT_CORE_RESET = 2;
   localparam int EVENT_AXI_RESET = 3;
   localparam int EVENT_POL_HELD = 4;
+  localparam int EVENT_BEATS_STOP = 5;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;

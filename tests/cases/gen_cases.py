@@ -161,12 +161,15 @@ def case_rate():
 
     # The testbench puts a false start, ended by this frame's sof, ahead of frame 0. Its STS starts
     # as early as the preamble timing allows, so the first pulses come while the partitions still
-    # flush the aborted window.
+    # flush the aborted window. Antenna 0 starts two beats later than the others and so sends the last
+    # tail beat of the frame, right before the sof of frame 1.
     def build_first(d):
         frame = normal_frame(d, 0, noise=(6, 10))
         for antenna in frame.antennas:
             antenna.pre_beat = 4
             antenna.start = 29
+            antenna.skew = 0
+        frame.antennas[0].start = 31
         return frame
 
     first = settle(config, build_first, ["pass"] * 4, draw)
@@ -179,11 +182,17 @@ def case_rate():
         antenna(draw, [path(5, [(31, 31)] * 4)], (0, 0), skew=2),
     ]
 
+    # Frame 1 follows frame 0 at once, with its STS 28 beats after its sof, so its first pulses come
+    # while the last window of frame 0 is still being written back
     def build_second(d):
         others = [antenna(d, [steady(d.integer(1, 7), d.integer(14, 20), d.integer(0, 359))], (6, 10),
                           skew=d.integer(0, 3))
                   for _ in range(2)]
-        return model.Frame(number=1, pol_seed=0, antennas=full_scale + others)
+        frame = model.Frame(number=1, pol_seed=0, antennas=full_scale + others, follow=1)
+        for item in frame.antennas:
+            item.pre_beat = 4
+            item.start = 28
+        return frame
 
     second = settle(config, build_second, ["pass"] * 4, draw)
     return config, [first, second]
@@ -461,15 +470,35 @@ def with_flags(number, index, flags):
     return build
 
 
+# The gap of 57 beats has bit 4 set, which the gaps of the other cases do not.
 def case_silent():
-    config = short_config()
+    config = short_config(gap=57)
     draw = Draw(0x1008)
+    period = config.pulses + config.gap
+
+    # Antenna 3 stops sending in the middle of segment 1
+    def build_stop(d):
+        frame = normal_frame(d, 5)
+        target = frame.antennas[3]
+        frame.event = model.EVENT_BEATS_STOP
+        frame.event_antenna = 3
+        frame.event_beat = target.skew + target.start + period + config.pulses // 2
+        return frame
+
+    # Antenna 1 gets its preamble timing 40 beats after its S
+    def build_late(d):
+        frame = normal_frame(d, 6)
+        frame.antennas[1].pre_beat = frame.antennas[1].start + 40
+        return frame
+
     frames = [
         settle(config, with_flags(0, 2, 0), ["pass", "pass", "none", "pass"], draw),
         settle(config, with_flags(1, 1, model.FLAG_BEATS), ["pass", "none", "pass", "pass"], draw),
         settle_normal(config, draw, 2),
         settle_normal(config, draw, 3, wants=["none"] * 4, pol_sent=0),
         settle_normal(config, draw, 4),
+        settle(config, build_stop, ["pass", "pass", "pass", "none"], draw),
+        settle(config, build_late, ["pass", "none", "pass", "pass"], draw),
     ]
     return config, frames
 
@@ -490,6 +519,29 @@ def case_polstall():
                 antennas.append(antenna(d, paths, (3, 7), start=start, skew=skews[index], pre_beat=8))
             return model.Frame(number=number, pol_seed=d.seed(), antennas=antennas)
         frames.append(settle(config, build, ["pass"] * 4, draw))
+
+    # Frame 2 is paced by antenna 1, whose STS comes first, so its partition runs out of words and
+    # gets each one around the cycle in which it needs it. Frame 3 follows frame 2 at once, so it
+    # writes its windows while the sums of frame 2 still read theirs from the other partition bank.
+    # Its STS comes 150 beats later than usual, so that its verdicts come after the last sum of frame
+    # 2 has started (backtoback has the pair without that delay).
+    def build_paced(d):
+        antennas = []
+        for index in range(model.ANTENNAS):
+            paths = multipath(d, d.integer(2, 30), d.integer(1, 3))
+            skew = d.integer(0, 3) if index else 0
+            lead = 0 if index == 1 else d.integer(4, 20)
+            antennas.append(antenna(d, paths, (3, 7), start=56 + lead - skew, skew=skew))
+        return model.Frame(number=2, pol_seed=d.seed(), antennas=antennas, pace=2)
+    frames.append(settle(config, build_paced, ["pass"] * 4, draw))
+
+    def build_following(d):
+        frame = normal_frame(d, 3)
+        frame.follow = 1
+        for item in frame.antennas:
+            item.start += 150
+        return frame
+    frames.append(settle(config, build_following, ["pass"] * 4, draw))
     return config, frames
 
 
@@ -536,6 +588,24 @@ def case_prereset():
     return config, [first, settle_normal(config, draw, 1)]
 
 
+# 13 frames back to back
+
+# Frames 0 and 1 fill both top banks. Frame 3 follows frame 2 at once, and its verdicts come about
+# 1,000 core cycles after those of frame 2, while the four sums of frame 2, which share each
+# partition's read port with the verifier of frame 3, may still be waiting.
+def case_backtoback():
+    config = short_config()
+    draw = Draw(0x100C)
+
+    def build_following(d):
+        frame = normal_frame(d, 3)
+        frame.follow = 1
+        return frame
+    frames = [settle_normal(config, draw, number) for number in range(3)]
+    frames.append(settle(config, build_following, ["pass"] * 4, draw))
+    return config, frames
+
+
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -549,6 +619,7 @@ CASES = {
     "axi": case_axi,
     "loss": case_loss,
     "prereset": case_prereset,
+    "backtoback": case_backtoback,
 }
 
 
@@ -563,7 +634,7 @@ def summary(name, case, expectations):
                 cells.append("1")
             else:
                 cells.append("0 " + ",".join(expect.result.verdict.failed_tests))
-        lines.append(f"{name:9s} frame {frame.number:2d}  " + " | ".join(f"{c:12s}" for c in cells))
+        lines.append(f"{name:10s} frame {frame.number:2d}  " + " | ".join(f"{c:12s}" for c in cells))
     return lines
 
 
