@@ -232,6 +232,15 @@ The top routes on Metal1 to TopMetal1 and keeps TopMetal2 for power, joining eac
 supply pins run vertically on Metal4, so the macros are never turned by 90 degrees and Metal5 straps cross them. The
 static IR-drop limit of 3 % per rail is shared as 1.5 % to the top and 1.5 % to the partition.
 
+The partition's abstract has no antenna values, so the router's antenna check at the top can't see the partition's
+own wire behind a pin. That wire can reach its driver or gate only on Metal4 or Metal5, and then floats together with
+the top's wire on the pin while the lower metals are etched. Each north pin of a partition therefore gets an
+``sg13g2_antennanp`` just outside it, which the router joins on Metal1 or Metal2, and the flow adds one again
+wherever an ECO buffer takes a pin's net away from its diode. The sample pins on the south edge get one only on a net
+of 50 um or more. Sign-off runs the kit's antenna deck, which counts a diode for the whole net even where only a
+higher metal joins it, so ``make antenna-strict`` also runs a copy of that deck in which a diode counts for a layer
+only where it is joined at or below that layer.
+
 Timing
 ------
 

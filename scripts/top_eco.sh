@@ -3,8 +3,8 @@
 #   1. the routed top extracted at the slow and fast corners (flow/stsv_top/eco_extract.tcl,
 #      side by side), flow/stsv_top/eco.tcl in the functional mode on that extraction, then
 #      in shift (hold and removal only) with detailed routing of what changed;
-#   2. the result of step 1 extracted again and a last hold repair on that extraction
-#      (mode hold, setup kept), with detailed routing of what changed.
+#   2. the result of step 1 extracted again and a last setup and hold repair on that
+#      extraction (mode last), with detailed routing of what changed.
 # The routed database of the flow is kept as 5_2_route_pre_eco.odb and the result of step 2
 # takes the name 5_2_route.odb, which the flow's fill and finish steps read.
 #
@@ -66,7 +66,7 @@ run() {
   grep -A3 '^ECO ' "$logs/5_2_eco_$3.log"
 }
 
-scripts="flow/stsv_top/eco.tcl flow/stsv_top/eco_extract.tcl flow/stsv_top/layer_rc.tcl"
+scripts="flow/stsv_top/eco.tcl flow/stsv_top/eco_extract.tcl flow/stsv_top/antennas.tcl flow/stsv_top/layer_rc.tcl"
 inputs1=$(sum "$kept" $scripts constraints/stsv_top.shift.sdc)
 if up_to_date "$stamp1" "$inputs1" "$step1"; then
   echo "top_eco: step 1 up to date"
@@ -84,7 +84,7 @@ if up_to_date "$stamp2" "$inputs2" "$routed"; then
   exit 0
 fi
 extract 5_2_eco_shift.odb shift
-run 5_2_eco_shift.odb 5_2_eco_hold.odb hold 5_1_grt.sdc 1 eco_shift_slow.spef eco_shift_fast.spef
-cp $results/5_2_eco_hold.odb "$routed"
+run 5_2_eco_shift.odb 5_2_eco_last.odb last 5_1_grt.sdc 1 eco_shift_slow.spef eco_shift_fast.spef
+cp $results/5_2_eco_last.odb "$routed"
 printf '%s\n%s\n' "$inputs2" "$(md5 "$routed")" > "$stamp2"
 echo "top_eco: $routed written"

@@ -1,12 +1,18 @@
-# Antenna cells at the partitions' edges, ahead of global routing
-# The partition's abstract carries no antenna values, so check_antennas can't see a
-# long top wire into a partition input or out of a partition output. We put a diode
-# beside every partition input and beside every gate that a partition output drives,
-# on each net that spans 50 um or more. A shorter net carries at most about 10 um2 of
-# Metal2, half the limit over the smallest input's gate area (about 0.1 um2). That
-# leaves out the sample nets, whose port buffers sit just below the partitions in a
-# single row with no room for diodes.
+# Antenna cells at the partitions' edges, before global routing and again after each ECO
+# The partition's abstract carries no antenna values, so check_antennas can't see the
+# partition's own metal on a net that crosses its edge. Inside the partition a pin's wire
+# can reach its driver or its gate only over Metal4 or Metal5, so while the lower metals
+# are etched that wire and the top's wire on the pin float together. Run r17 had four
+# such nets at partition outputs and run r18, with a diode beside each gate instead, five
+# at inputs and outputs, with antenna ratios of 248 to 478 (make antenna-strict). So every
+# north pin gets a diode just outside it, close enough for the router to join it on Metal1
+# or Metal2.
+# South pins are sample inputs whose port buffers sit just below the partitions in a single
+# row, and get one only on a net of 50 um or more.
+# The script adds only what is missing, so the ECO runs it again after its repairs, whose
+# hold buffers can take a pin's net away from its diode.
 set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set ::antenna_cells 0
 
 proc ::net_span {net} {
@@ -25,19 +31,104 @@ proc ::net_span {net} {
   return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
 }
 
-proc ::add_diode {net x y} {
-  set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], $y))}]
-  set cell [odb::dbInst_create $block $diode "partition_antenna_$::antenna_cells"]
-  [$cell findITerm A] connect $net
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  incr ::antenna_cells
+proc ::net_diodes {net} {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes [$iterm getInst]
+    }
+  }
+  return $diodes
 }
 
+# A diode of the net within 10 um of the point counts as the pin's own
+proc ::has_diode_near {net x y} {
+  foreach diode [::net_diodes $net] {
+    lassign [$diode getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) < 10000} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Diodes are put on legal sites in the rows next to the pin and set FIRM, so that
+# legalizing moves the standard cells around them and not the diodes away from the pin
+proc ::slot_free {row x width} {
+  foreach span [dict get $::antenna_slots $row] {
+    lassign $span from to
+    if {$x < $to && $x + $width > $from} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ::add_diode {net x rows} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$diode getWidth]
+  foreach row $rows {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set base [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      set left [expr {$base + $step * $site}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax] || ![::slot_free $row $left $width]} {
+        continue
+      }
+      while {[$block findInst "partition_antenna_$::antenna_cells"] ne "NULL"} {
+        incr ::antenna_cells
+      }
+      set cell [odb::dbInst_create $block $diode "partition_antenna_$::antenna_cells"]
+      [$cell findITerm A] connect $net
+      $cell setOrient [$row getOrient]
+      $cell setLocation $left [$box yMin]
+      $cell setPlacementStatus FIRM
+      dict lappend ::antenna_slots $row [list $left [expr {$left + $width}]]
+      incr ::antenna_cells
+      incr ::antenna_added
+      return $cell
+    }
+  }
+  error "antennas: no free site for a diode of [$net getName] near x [expr {$x / 1000.0}] um"
+}
+
+# Rows that start above the edge, nearest first, or end below it
+proc ::rows_beside {x edge_y above} {
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    if {$above && [$box yMin] >= $edge_y} {
+      lappend found [list [expr {[$box yMin] - $edge_y}] $row]
+    } elseif {!$above && [$box yMax] <= $edge_y} {
+      lappend found [list [expr {$edge_y - [$box yMax]}] $row]
+    }
+  }
+  return [lmap entry [lrange [lsort -integer -index 0 $found] 0 3] { lindex $entry 1 }]
+}
+
+# Sites taken by diodes from earlier runs of this script
+set ::antenna_slots [dict create]
+foreach row [$block getRows] {
+  dict set ::antenna_slots $row {}
+}
+foreach cell [$block getInsts] {
+  if {[$cell getMaster] ne $diode_master || [$cell getPlacementStatus] ne "FIRM"} {
+    continue
+  }
+  set box [$cell getBBox]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == [$box yMin] && [[$row getBBox] xMin] <= [$box xMin] && [[$row getBBox] xMax] >= [$box xMax]} {
+      dict lappend ::antenna_slots $row [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+set ::antenna_added 0
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "stsv_corr"} {
     continue
@@ -45,31 +136,23 @@ foreach partition [$block getInsts] {
   set edge [$partition getBBox]
   foreach pin [$partition getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND} || [::net_span $net] < 50} {
+    if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND} || !([$pin isInputSignal] || [$pin isOutputSignal])} {
       continue
     }
-    if {[$pin isInputSignal]} {
-      # Just outside the partition, above a north pin or below a south one
-      set box [$pin getBBox]
-      if {[$box yMin] > ([$edge yMin] + [$edge yMax]) / 2} {
-        ::add_diode $net [$box xMin] [expr {[$edge yMax] + 1}]
-      } else {
-        ::add_diode $net [$box xMin] [expr {[$edge yMin] - 5000}]
-      }
-    } elseif {[$pin isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        set gate [$sink getInst]
-        if {$gate eq $partition || ![$sink isInputSignal] || [[$gate getMaster] isBlock]} {
-          continue
-        }
-        lassign [$gate getLocation] x y
-        ::add_diode $net $x $y
-      }
+    set box [$pin getBBox]
+    if {[$box yMin] > ([$edge yMin] + [$edge yMax]) / 2} {
+      set rows [::rows_beside [$box xMin] [$edge yMax] 1]
+    } elseif {[$pin isInputSignal] && [::net_span $net] >= 50} {
+      set rows [::rows_beside [$box xMin] [$edge yMin] 0]
+    } else {
+      continue
+    }
+    if {![llength $rows]} {
+      error "antennas: no row beside [$partition getName]/[[$pin getMTerm] getName]"
+    }
+    if {![::has_diode_near $net [$box xMin] [[[lindex $rows 0] getBBox] yMin]]} {
+      ::add_diode $net [$box xMin] $rows
     }
   }
 }
-utl::info FLW 905 "Placed $::antenna_cells antenna cells at the partitions' pins and the gates that they drive."
-
-global_connect
-detailed_placement
-check_placement
+utl::info FLW 905 "Placed $::antenna_added antenna cells at the partitions' pins."

@@ -2,7 +2,7 @@
 # then route what changed. Run by scripts/top_eco.sh through the flow's `run` target.
 #   ECO_IN, ECO_OUT  databases under RESULTS_DIR
 #   ECO_MODE         func: slew, capacitance, setup and hold; shift: hold and removal only;
-#                    hold: hold only, with ECO_HOLD_MARGIN and setup kept (the last session)
+#                    last: setup and hold, with ECO_HOLD_MARGIN (the last session)
 #   ECO_SDC          the mode's SDC, under RESULTS_DIR
 #   ECO_ROUTE        1 to run detailed routing on what changed (the last session)
 #   ECO_SPEF_SLOW, ECO_SPEF_FAST
@@ -17,6 +17,7 @@
 # estimate also reads hold at the fast corner too well: in run r16 one path read +0.02 ns
 # on its global routes and -0.012 ns at sign-off, and -0.01 ns on the extraction here.
 # Hence the last session, on the extraction of the routed result of the other two.
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 # The shift SDC sets its port budgets against the mean clock arrival of the layout, which
 # it measures on propagated clocks, so it is read again once parasitics are estimated.
@@ -62,11 +63,16 @@ if { $::env(ECO_MODE) == "func" } {
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 } elseif { $::env(ECO_MODE) == "shift" } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-} elseif { $::env(ECO_MODE) == "hold" } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} elseif { $::env(ECO_MODE) == "last" } {
+  # Run r18 read -0.196 ns of setup here, on paths that the functional session had met on
+  # its estimate, so setup is repaired too
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 } else {
   error "ECO: unknown mode $::env(ECO_MODE)"
 }
+# Hold buffers on the partitions' outputs need their diodes too
+source [file join $eco_dir antennas.tcl]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_MODE).rpt
