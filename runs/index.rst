@@ -165,7 +165,34 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0
      - 460,823 um2, 64.6 % of the strip
+   * - r18
+     - stsv_top, diodes beside the gates on partition outputs
+     - routed, sign-off run
+     - -0.2263 (sign-off)
+     - -1.688 (sign-off)
+     - +0.0711 (sign-off)
+     - 0
+     - 0; strict antenna deck: 5 nets over the bar
+     - 462,630 um2
+   * - r19
+     - stsv_top, diodes at the partitions' north pins
+     - routed, sign-off run
+     - -0.3955 (sign-off)
+     - -0.396 (sign-off)
+     - +0.0793 (sign-off)
+     - 0
+     - 0; strict antenna deck passes
+     - 463,900 um2
+   * - r20
+     - stsv_corr, r16's layout, stronger top bench
+     - SIGNOFF PASS
+     - +0.0425 (sign-off)
+     - 0.00
+     - +0.0263 (sign-off)
+     - 0
+     - 0
+     - 473,540 um2
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
-:doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`.
+:doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r20_partition_edge_antennas`.

@@ -11,7 +11,11 @@ reports first path, phase and verdict per antenna. Configuration and channel rea
 The partition `stsv_corr` is signed off: `SIGNOFF PASS` (runs r11 and r16, the same layout). The top `stsv_top` is
 routed to GDS and its sign-off run (r17) passes every check but one, `sdc`, which stays open on a row of
 `signoff/pending` that names a fault of the sign-off command itself (see Sign-off below). So the top gives
-`SIGNOFF OPEN` and the design as a whole is **not signed off**. The RTL is frozen at commit `7269055` (see below).
+`SIGNOFF OPEN` and the design as a whole is **not signed off**. The project's own antenna check with diodes counted
+layer by layer (`make antenna-strict`) fails r17's GDS on four nets at partition outputs. The flow now puts a diode at
+every north pin of the partitions: run r19 passed that check but missed setup by 0.396 ns, and the next run is not
+yet judged (see `runs/r18_r20_partition_edge_antennas.rst`). The partition was signed off again with the stronger top
+bench (r20). The RTL is frozen at commit `7269055` (see below).
 
 ## Targets and results
 
@@ -33,6 +37,7 @@ routed to GDS and its sign-off run (r17) passes every check but one, `sdc`, whic
 | SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | r16 |
 | outline | about 2.4:1 | 3,354.24 x 1,474.20 um, 2.28:1 | r05 |
 | DRC, LVS, antennas | clean | both levels clean at sign-off | r16, r17 |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | r17: 4 nets at 250 to 331; r19: worst 205.6, inside partition 0 | r17, r19 |
 | scan | every chain shifts | 5 chains of the partition, 23 of the top | r17 |
 | kit update ECO | no banned cell, targets held | not started | |
 
@@ -68,7 +73,8 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | `make place` | synthesis, floorplan, power grid and placement of the partition, its views, then the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`), runs `signoff run` on each, then the floorplan, four-state, scan shift, flat timing and targets checks |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`), runs `signoff run` on each, then the floorplan, four-state, scan shift, flat timing, strict antenna and targets checks |
+| `make antenna-strict` | the top's GDS, partitions included, through a copy of the kit's antenna deck in which a diode counts for a layer only where it is joined at or below it; fails above 110 % of the rule and lists every gate over it |
 | `make flat-timing` | setup, hold, insertion delay and skew across the hierarchy at the slow and fast corners, each partition copy with its own parasitics |
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
 | `make corr-bench` | the partition-level testbench |
@@ -90,7 +96,12 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
   still waits for the partition's read port, because `stsv_cir_acc` keeps one slot per antenna. The interface page
   asks for a sum after every verdict. The bench run `backtoback` (frames back to back) fails on it and stays out of
   sign-off's bench list.
-- The top's bench alone kills 86.7 % of sign-off's mutants (90 % of the control mutants); the rest survive it.
+- Mutants (run r20): the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 25 of the
+  partition's 30 (83.3 %, 17 of 20 in control logic). A release counts the design's own bench alone, and for the
+  partition that is 1.7 points under the 85 % bar. The partition mutants that it misses change only outputs that the
+  top never reads; with the partition's own bench all 30 are caught. The testplan gives each survivor's reason.
+- The rows next to the partitions' north edges are crowded, so the top's cells there are displaced by up to 30 um
+  when the pin diodes go in after the clock tree.
 
 ## Documents
 
