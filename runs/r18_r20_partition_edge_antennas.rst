@@ -83,6 +83,9 @@ the AXI read multiplexer. The strict deck passed this layout:
    FIGURE antenna_strict_worst_ratio_of_rule 1.028
    ANTENNA-STRICT PASS
 
+.. image:: img/r19_stsv_top_routed.png
+   :width: 100 %
+
 The only gate over the rule is the input hold buffer inside partition 0 on ``pol_data[12]``, whose own Metal4
 inside the partition is 200.1 times its gate area.
 
