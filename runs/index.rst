@@ -192,7 +192,16 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0
      - 473,540 um2
+   * - r21
+     - stsv_top, diodes on fixed sites at the north pins
+     - routed, sign-off run
+     - +0.1058 (sign-off); -0.205 (flat)
+     - 0.00 (sign-off)
+     - +0.0448 (sign-off)
+     - 0
+     - 0; strict antenna deck passes; 1 pin over capacitance
+     - 461,690 um2, 64.8 % of the strip
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
-:doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r20_partition_edge_antennas`.
+:doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`.

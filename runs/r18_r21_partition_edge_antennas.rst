@@ -1,4 +1,4 @@
-r18 to r20: antenna diodes at the partitions' pins, and a stronger top bench
+r18 to r21: antenna diodes at the partitions' pins, and a stronger top bench
 ===========================================================================
 
 Sign-off's antenna check runs the kit's deck, which counts a net as protected when any diffusion joins it, through
@@ -108,10 +108,33 @@ while its previous sum still waits for the partition's read port, ``stsv_cir_acc
 frame's 64 words of the top bank keep the older frame's sum. The row ``bench-backtoback`` of ``signoff/pending`` has
 the cause.
 
-What follows
-------------
+r21: diodes on fixed sites in the rows next to the pins
+-------------------------------------------------------
 
-The flow now puts each pin's diode FIRM on a legal site in one of the four rows next to the pin, so that legalizing
-moves the standard cells and not the diode, and a second pass of the script adds none (740 diodes, 6,551 um of
-displacement at global route against r19's 15,909 um). Its first run, r21, had reached detailed routing at global
-route setup -0.06 ns and no overflow when this record was written, and is not judged here.
+Each pin's diode now stands FIRM on a legal site in one of the four rows next to the pin, so legalizing moves the
+standard cells and not the diode, and a second pass of the script adds none. 740 diodes went in at global route
+(6,551 um of displacement, against r19's 15,909 um), global route read setup -0.06 ns with no overflow, and the ECO
+sessions added 3, 0 and 0 diodes. Detailed routing needed three rounds of antenna repair (44, then 5 nets), about
+70 minutes. The last ECO session read setup -0.144 ns on its extraction and resized 3 cells. Sign-off
+(``signoff run signoff/stsv_top.toml --record -j 8``, about 25 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cir_acc.u_bank0.u_macro/A_DOUT[13]
+                      66.59 fF (at most 64), and the same in shift
+   PASS  slack        42 of 42; setup +0.10577 ns (func, slow), hold +0.0448 ns
+   OPEN  sdc          the tool row (mean clock arrival 2.978 ns here against the helper's 0)
+   PASS  drc, lvs, antenna, routing, ir, power, gatesim, mutants and the rest
+   SIGNOFF FAIL stsv_top (not signed off): 28 passed; failed: electrical; open: sdc
+   power 216.47 mW, cell area 461,690 um2, wire 1,867,000 um
+
+``make antenna-strict`` passes, with one top gate at 200.3 against the rule of 200 (worst 1.001 of the rule).
+``make check-floorplan`` has no miss (top 64.8 % of its strip after placement). The partition's scan chains shift.
+``make flat-timing`` fails at the slow corner: setup -0.205 ns at ``u_verify1.rng_phase[6]``, which sign-off, with the
+partition's Liberty views, reads as met. Hold +0.015 ns at the fast corner; core_clk insertion 3.441 ns and skew
+0.639 ns at the slow corner, partition insertion 1.653 ns after the port, port spread 0.072 ns. The capacitance miss
+is an SRAM output wire of a top bank and needs a buffer at the macro pin by ECO; the flat setup miss has not been
+traced. Both are in ``signoff/pending``, and the top's scan shift and the netlist four-state run were not run on r21.
+
+.. image:: img/r21_stsv_top_routed.png
+   :width: 100 %

@@ -12,10 +12,11 @@ The partition `stsv_corr` is signed off: `SIGNOFF PASS` (runs r11 and r16, the s
 routed to GDS and its sign-off run (r17) passes every check but one, `sdc`, which stays open on a row of
 `signoff/pending` that names a fault of the sign-off command itself (see Sign-off below). So the top gives
 `SIGNOFF OPEN` and the design as a whole is **not signed off**. The project's own antenna check with diodes counted
-layer by layer (`make antenna-strict`) fails r17's GDS on four nets at partition outputs. The flow now puts a diode at
-every north pin of the partitions: run r19 passed that check but missed setup by 0.396 ns, and the next run is not
-yet judged (see `runs/r18_r20_partition_edge_antennas.rst`). The partition was signed off again with the stronger top
-bench (r20). The RTL is frozen at commit `7269055` (see below).
+layer by layer (`make antenna-strict`) fails r17's GDS on four nets at partition outputs. The flow now puts a diode on
+a fixed site at every north pin of the partitions. Its first run, r21, passes that check and sign-off's slack, but
+fails sign-off's electrical check on one SRAM output pin (66.59 fF against 64) and the project's flat timing (setup
+-0.205 ns), so the top's latest layout is `SIGNOFF FAIL` (see `runs/r18_r21_partition_edge_antennas.rst`). The
+partition was signed off again with the stronger top bench (r20). The RTL is frozen at commit `7269055` (see below).
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ bench (r20). The RTL is frozen at commit `7269055` (see below).
 | SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | r16 |
 | outline | about 2.4:1 | 3,354.24 x 1,474.20 um, 2.28:1 | r05 |
 | DRC, LVS, antennas | clean | both levels clean at sign-off | r16, r17 |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | r17: 4 nets at 250 to 331; r19: worst 205.6, inside partition 0 | r17, r19 |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | r17: 4 nets at 250 to 331; r21: worst 200.3 | r17, r21 |
 | scan | every chain shifts | 5 chains of the partition, 23 of the top | r17 |
 | kit update ECO | no banned cell, targets held | not started | |
 
