@@ -34,13 +34,16 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
+# Each front end forwards its own clock with the samples, and only the partitions
+# register them, so these inputs count from the clock pin
 [[timing.port]]
 name = ["rx*_valid", "rx*_sof", "rx*_beat"]
 modes = ["func"]
 input_ns = [0.0, 6.4]
+against = "pin"
 
 [[timing.port]]
-name = ["pol_valid", "pol_first", "pol_data"]
+name = ["pol_valid", "pol_first", "pol_frame", "pol_data"]
 modes = ["func"]
 input_ns = [0.0, 3.6]
 
@@ -65,6 +68,15 @@ modes = ["func"]
 input_ns = [0.0, 7.1]
 output_ns = [0.0, 7.1]
 
+# In shift the tester clocks each sample chain on its rxN_clk pin, and the chain's
+# registers and the front-end inputs lie only inside the partitions
+[[timing.port]]
+name = ["rx*_valid", "rx*_sof", "rx*_beat", "rx*_rst_n", "scan_in[4]", "scan_in[9]", "scan_in[14]", "scan_in[19]", "scan_out[4]", "scan_out[9]", "scan_out[14]", "scan_out[19]"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -79,3 +91,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_max_verdict_latency_cycles"
 max = 360
+
+# Outline at RTL freeze: 3,354.24 x 1,474.20 um at a starting utilization of 52 %
+[[goal]]
+figure = "die_area_um2"
+max = 4945000

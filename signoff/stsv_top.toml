@@ -26,12 +26,6 @@ sdc = ["constraints/stsv_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/stsv_top.shift.sdc"]
 
-# pol_frame travels with pol_first, so it takes the polarity budget
-[[timing.port]]
-name = ["pol_frame"]
-modes = ["func"]
-input_ns = [0.0, 3.6]
-
 # Scan ports in functional mode, as at the partition's boundary
 [[timing.port]]
 name = ["scan_in"]
