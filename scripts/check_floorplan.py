@@ -20,6 +20,8 @@ CHANNEL_UTILIZATION_MAX = 0.50
 PARTITION_LAYERS = ("Metal5", "TopMetal1")
 TOP_LAYERS = ("TopMetal1", "TopMetal2")
 SRAM_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# Longest SRAM read net, pin to load: 150 um is about 38 fF at the slow corner against 64
+SRAM_OUTPUT_NET_MAX = 150.0
 PARTITION_MASTER = "stsv_corr"
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
 
@@ -164,6 +166,30 @@ def scan(report, block):
         print(f"      {name}")
 
 
+def sram_outputs(report, block):
+    """Each SRAM read pin should drive only a short net to its register."""
+    worst, where = 0.0, "none"
+    for macro in macros(block, SRAM_MASTER):
+        for pin in macro.getITerms():
+            if not pin.getMTerm().getName().startswith("A_DOUT"):
+                continue
+            net = pin.getNet()
+            if net is None:
+                continue
+            _, px, py = pin.getAvgXY()
+            for load in net.getITerms():
+                if load.getInst().getName() == macro.getName():
+                    continue
+                _, lx, ly = load.getAvgXY()
+                distance = um(block, abs(lx - px) + abs(ly - py))
+                if distance > worst:
+                    worst = distance
+                    where = f"{macro.getName()}/{pin.getMTerm().getName()}".replace("\\", "")
+    report.figure("longest SRAM read net, pin to load (um)", f"{worst:.1f}", f"<= {SRAM_OUTPUT_NET_MAX:.0f}",
+                  worst <= SRAM_OUTPUT_NET_MAX)
+    print(f"      {where}")
+
+
 def partition(report, block, tech):
     keepout = flow_setting("MACRO_KEEPOUT")
     core = box_um(block, block.getCoreArea())
@@ -292,6 +318,7 @@ def main():
         partition(report, block, database.getTech())
     else:
         top(report, block, database.getTech())
+    sram_outputs(report, block)
     scan(report, block)
 
     print(f"{arguments.level}: {report.misses} misses")

@@ -54,6 +54,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(project)/flow/stsv_top/global_route.tcl
 
 # Stage files that ORFS doesn't track
 $(stage_results)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
-$(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIBRARY)/sram_registers.tcl
 $(stage_results)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_LIBRARY)/post_cts.tcl
 $(stage_results)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(project)/flow/stsv_top/antennas.tcl $(fitted_rc)

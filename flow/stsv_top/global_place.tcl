@@ -1,9 +1,10 @@
-# Band density limits off again before legalization, the scan chains, then the
-# supplies of the new cells
+# Band density limits off again before legalization, the SRAM read registers to
+# their pins, the scan chains, then the supplies of the new cells
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
 }
+source $::env(FLOW_LIBRARY)/sram_registers.tcl
 source $::env(FLOW_LIBRARY)/scan_chains.tcl
 global_connect
