@@ -149,14 +149,16 @@ scan-shift:
 flat-timing:
 	mkdir -p $(checks_dir)
 	status=0; \
-	for corner in slow fast; do \
-	  spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
-	  CORNER=$$corner SDC=constraints/stsv_top.func.sdc \
-	  TOP_NETLIST=$(top_final) TOP_SPEF=$(build)/signoff/stsv_top/parasitics/$$spef \
-	  PARTITION_NETLIST=$(corr_final) PARTITION_SPEF=$(build)/signoff/stsv_corr/parasitics/$$spef \
-	    sta -no_init -no_splash -threads $(CHECK_CORES) -exit scripts/flat_timing.tcl \
-	    > $(checks_dir)/flat_timing_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FIGURE|FLAT|note:|clock|partition|ports) ' $(checks_dir)/flat_timing_$$corner.log || status=1; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	    MODE=$$mode CORNER=$$corner SDC=constraints/stsv_top.$$mode.sdc \
+	    TOP_NETLIST=$(top_final) TOP_SPEF=$(build)/signoff/stsv_top/parasitics/$$spef \
+	    PARTITION_NETLIST=$(corr_final) PARTITION_SPEF=$(build)/signoff/stsv_corr/parasitics/$$spef \
+	      sta -no_init -no_splash -threads $(CHECK_CORES) -exit scripts/flat_timing.tcl \
+	      > $(checks_dir)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|FLAT|note:|clock|partition|ports) ' $(checks_dir)/flat_timing_$${mode}_$$corner.log || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-# Flat timing of stsv_top with its four partitions at one corner, and the clock tree across both levels
+# Flat timing of stsv_top with its four partitions in one mode at one corner, and the clock tree across both levels
 
 proc need {path what} {
   if {![file isfile $path]} {
@@ -54,21 +54,55 @@ if {$with_parasitics} {
   puts "note: no parasitics read, wire delays are zero"
 }
 
+# Port budgets count from the mean clock arrival at the top's own registers, as in
+# the top's sign-off, where the partitions are macros. Sign-off's SDC helper would take
+# the mean over every register of the flat netlist, most of them inside the partitions,
+# which put the core_clk reference 0.2 ns early at the slow corner in run r21.
+rename source ::flat_source
+proc source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    catch {rename ::clock_arrival::every_latency ""}
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::every_latency $skip] {
+        dict for {pin corners} $pins {
+          if {![string match u_corr* [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+    puts "note: port budgets count from the top's own registers"
+  }
+  return $result
+}
+
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "FLAT FAIL mode $mode is neither func nor shift"
+  exit 1
+}
 set ::clock_tree_built 1
 read_sdc [need_file SDC]
 set_propagated_clock [all_clocks]
 
-# The partition's reset and beat FIFO exceptions, as its own constraints set them, for each
-# copy. The flat design reads only the top's constraints, whose exceptions to the partition's
-# reset pins name hierarchical pins that are no endpoint here.
+# The partition's reset (functional mode only) and beat FIFO exceptions, as its own
+# constraints set them, for each copy. The flat design reads only the top's constraints,
+# whose exceptions to the partition's reset pins name hierarchical pins that are no
+# endpoint here.
 foreach partition $partitions {
   set reset_pins [get_pins "$partition/core_rst_n $partition/smp_rst_n"]
   if {[llength $reset_pins] != 2} {
     puts "FLAT FAIL no reset pins on $partition"
     exit 1
   }
-  set_max_delay -ignore_clock_latency 7.14 -through $reset_pins
-  set_false_path -hold -through $reset_pins
+  if {$mode eq "func"} {
+    set_max_delay -ignore_clock_latency 7.14 -through $reset_pins
+    set_false_path -hold -through $reset_pins
+  }
 
   set sample_launch [get_cells "$partition/u_fifo.write_gray* $partition/u_fifo.lost_gray* $partition/u_fifo.loss_pending*"]
   set core_capture [get_cells "$partition/u_fifo.g_write_pointer_sync*first_stage* $partition/u_fifo.g_lost_sync*first_stage* $partition/u_fifo.u_loss_sync.first_stage*"]
@@ -86,22 +120,18 @@ foreach partition $partitions {
   }
 }
 
-# Worst paths
+# Worst paths, setup and hold at either corner
 set failures {}
-if {$corner eq "slow"} {
-  set kind setup
-  set slack [worst_slack -max]
-  report_checks -path_delay max -group_path_count 3 -format end
-  report_tns
-} else {
-  set kind hold
-  set slack [worst_slack -min]
-  report_checks -path_delay min -group_path_count 3 -format end
+foreach {kind delay} {setup max hold min} {
+  set slack [worst_slack -$delay]
+  report_checks -path_delay $delay -group_path_count 3 -format end
+  report_checks -path_delay $delay -format full_clock_expanded -fields {cap slew} -digits 3
+  puts [format "FIGURE flat_%s_%s_%s_wns_ns %.3f" $kind $mode $corner $slack]
+  if {$slack < 0} {
+    lappend failures "$kind slack $slack ns"
+  }
 }
-puts [format "FIGURE flat_%s_wns_ns %.3f" $kind $slack]
-if {$slack < 0} {
-  lappend failures "$kind slack $slack ns"
-}
+report_tns
 
 # Latency of a register's clock pin. A falling-edge flop is a rising-edge one behind an
 # inverter, so its pin rises after the clock falls and we take half a period off.
@@ -269,9 +299,9 @@ puts [format "FIGURE flat_port_spread_ns %.3f" $worst_deviation]
 
 if {[llength $failures]} {
   foreach failure $failures {
-    puts "FLAT FAIL $corner: $failure"
+    puts "FLAT FAIL $mode $corner: $failure"
   }
   exit 1
 }
-puts "FLAT PASS $corner"
+puts "FLAT PASS $mode $corner"
 exit 0

@@ -9,6 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("stsv_corr", "stsv_top")
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
 
 START_UTILIZATION_PCT = 52.0
 START_TOLERANCE_PCT = 4.0
@@ -95,9 +97,9 @@ def main():
                         help="sign-off's report.json, build/signoff/LEVEL/report.json by default")
     parser.add_argument("--floorplan", action="append", metavar="LEVEL=PATH",
                         help="output of check_floorplan.py, build/checks/floorplan_LEVEL.log by default")
-    parser.add_argument("--flat", nargs="+", default=[str(ROOT / f"build/checks/flat_timing_{corner}.log")
-                                                        for corner in ("slow", "fast")],
-                        help="output of flat_timing.tcl at each corner")
+    parser.add_argument("--flat", nargs="+", default=[str(ROOT / f"build/checks/flat_timing_{mode}_{corner}.log")
+                                                        for mode in MODES for corner in CORNERS],
+                        help="output of flat_timing.tcl in each mode at each corner")
     args = parser.parse_args()
 
     reports = {level: report_figures(path)
@@ -144,13 +146,13 @@ def main():
 
     # Flat clock tree and timing
     flat = flat_figures(args.flat)
-    for name, limit, good in (
-            ("flat_setup_wns_ns", ">= 0 ns", lambda value: value >= 0),
-            ("flat_hold_wns_ns", ">= 0 ns", lambda value: value >= 0),
+    slacks = [(f"flat_{kind}_{mode}_{corner}_wns_ns", ">= 0 ns", lambda value: value >= 0)
+              for mode in MODES for corner in CORNERS for kind in ("setup", "hold")]
+    for name, limit, good in slacks + [
             ("flat_insertion_ns", f"<= {INSERTION_MAX_NS:g} ns", lambda value: value <= INSERTION_MAX_NS),
             ("flat_partition_insertion_ns", f"<= {PARTITION_INSERTION_MAX_NS:g} ns",
              lambda value: value <= PARTITION_INSERTION_MAX_NS),
-            ("flat_skew_ns", f"<= {SKEW_MAX_NS:g} ns", lambda value: value <= SKEW_MAX_NS)):
+            ("flat_skew_ns", f"<= {SKEW_MAX_NS:g} ns", lambda value: value <= SKEW_MAX_NS)]:
         value = flat.get(name)
         table.row(name, value, limit, value is not None and good(value))
 

@@ -20,12 +20,34 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $kit/setRC.tcl
 
-# A routed partition is timed with its own tree and extracted wires. CI writes views
-# from the placed database, where a tree built in this session alone, and not saved,
-# stands in for the partition's own.
+# A routed partition is timed with its own tree and the wires that the flow extracted
+# at the end (6_final.spef), with their capacitance scaled as sign-off scales it at this
+# corner. OpenRCX run again in this session left the port nets without wires, so the
+# views missed the 0.1 pF between the clock port and the tree's root (run r21: the top
+# met setup with these views and missed it by 0.205 ns flat). CI writes views from the
+# placed database, where a tree built in this session alone, and not saved, stands in
+# for the partition's own.
+set flow_spef [file join [file dirname $::env(ODB)] 6_final.spef]
 if {[[ord::get_db_block] findNet clknet_0_core_clk] ne "NULL"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  if {![file exists $flow_spef]} {
+    error "abstract: no extraction of the routed partition at $flow_spef"
+  }
+  set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set source [open $flow_spef]
+  set spef [read $source]
+  close $source
+  if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $capacitance_scale PF" spef]} {
+    error "abstract: $flow_spef has no line '*C_UNIT 1 PF'"
+  }
+  set corner_spef $::env(OUT)/stsv_corr_$corner.spef
+  set target [open $corner_spef w]
+  puts -nonewline $target $spef
+  close $target
+  read_spef $corner_spef
+
+  # The arcs of the view take no input slew, so the clock edge at core_clk is the one
+  # that the top's tree drives into the partitions: the worst of run r21, read flat.
+  set_input_transition [dict get {slow 0.24 typ 0.12 fast 0.04} $corner] [get_ports core_clk]
 } else {
   repair_clock_inverters
   clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
