@@ -206,3 +206,5 @@ FORCE:
 
 # Testbench
 include tb/bench.mk
+
+include flow/kit.mk

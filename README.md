@@ -79,6 +79,8 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | `make flat-timing` | setup, hold, insertion delay and skew across the hierarchy at the slow and fast corners, each partition copy with its own parasitics |
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
 | `make corr-bench` | the partition-level testbench |
+| `make kit-update` | applies the late kit release (`eco/kit_update.toml`) to a copy of the flow's platform in `build/kit_update/ihp-sg13g2`, with sign-off's extraction rules and the top's layer values raised beside it, and lists every change in `build/kit_update/summary.txt` |
+| `make banned-cells` | counts the cells that the release bans in the final netlists of both levels; the closed layouts are counted for reference and the ECO's decide |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
 `build/` holds every result and is not committed.
