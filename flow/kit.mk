@@ -4,8 +4,17 @@
 
 # The platform copy for PLATFORM_DIR, sign-off's raised rules and the top's raised
 # layer values, with summary.txt beside them
-kit-update:
-	$(PYTHON_EXE) scripts/kit_update.py --out $(build)/kit_update
+kit_update := $(build)/kit_update
+kit_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_inputs := eco/kit_update.toml scripts/kit_update.py flow/common.mk flow/stsv_top/layer_rc.tcl \
+	$(addprefix $(kit_platform)/,config.mk setRC.tcl IHP_rcx_patterns.rules lef/sg13g2_tech.lef) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+kit-update: $(kit_update)/summary.txt
+
+$(kit_update)/summary.txt $(kit_update)/ihp-sg13g2/config.mk $(kit_update)/layer_rc.tcl \
+	$(kit_update)/openrcx/IHP_rcx_patterns.rules &: $(kit_inputs)
+	$(PYTHON_EXE) scripts/kit_update.py --out $(kit_update)
 
 # The closed netlists hold banned cells by design, so their counts are printed for
 # reference and only the ECO's netlists decide. An unreadable netlist fails either way.
