@@ -208,3 +208,5 @@ FORCE:
 
 # Testbench
 include tb/bench.mk
+
+include flow/kit.mk
