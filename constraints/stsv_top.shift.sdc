@@ -53,3 +53,11 @@ foreach index {0 1 2 3} {
   set_output_delay {*}$sample_tester -max 10.0 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$sample_tester -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Sample resets
+# The partitions bypass their reset synchronizers in shift, so each smp_rst_n meets a
+# removal check at core_clk registers inside the partition, which the partition's views
+# (written in functional mode) do not carry. Timed flat from the pin, run r21 missed it by
+# 1.64 ns at the slow corner and 0.94 ns at the fast one. We hold every sample reset at
+# least 1.2 ns from its pin to the partition, which the shift session of the ECO builds.
+set_min_delay 1.2 -from [get_ports {rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}] -to [get_pins {u_corr*/smp_rst_n}]
