@@ -30,10 +30,13 @@ export PLACE_DENSITY = 0.62
 export BANK_BAND_DENSITY = 40
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_top/global_place.tcl
 
-# Clock tree. The allowance is what routing and the slew at the partitions' clock pins
-# added to their arrival in run r10, beyond the placement estimate after the tree.
+# Clock tree. The allowance is what the partitions' registers arrive later than the
+# placement estimate after the tree and their slow view say. It was 0.22 ns while the
+# views missed the wire behind the clock port (run r10). The views now carry it and the
+# tree's slew, and for r21's tree they put the registers at 3.07 ns, where flat timing
+# reads their mean at 3.062 ns, so nothing is left to allow for.
 export POST_CTS_TCL = $(project)/flow/stsv_top/post_cts.tcl
-export PARTITION_PIN_ALLOWANCE = 0.22
+export PARTITION_PIN_ALLOWANCE = 0
 
 # Wire parasitics. The kit's per-layer values gave Metal5 a third of the capacitance that
 # sign-off extracts on the top, where long nets run on Metal5 beside the partitions: run

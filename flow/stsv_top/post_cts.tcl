@@ -85,8 +85,7 @@ proc ::view_latency {lib_file pin} {
 set partition_lib [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */stsv_corr_slow.lib]
 set inner [expr {1.05 * [::view_latency $partition_lib core_clk]}]
 set partition_pins [get_pins u_corr*/core_clk]
-# Routing and the slew at the partitions' pins added 0.22 ns to their arrival from
-# this estimate to the routed top (r10: 1.34 to 1.45 ns here, 1.56 to 1.68 flat)
+# Whatever the view and this estimate leave out (PARTITION_PIN_ALLOWANCE)
 set target [expr {[::mean_latency $partition_pins] + $inner + $::env(PARTITION_PIN_ALLOWANCE)}]
 utl::info FLW 907 [format "partition registers expected at %.3f ns (inner %.3f ns)" $target $inner]
 
