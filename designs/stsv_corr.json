@@ -44,6 +44,7 @@
       "rtl/stsv_pol_bcast.sv",
       "rtl/stsv_cordic.sv",
       "rtl/stsv_verify.sv",
+      "rtl/stsv_cir_sum.sv",
       "rtl/stsv_cir_acc.sv",
       "rtl/stsv_axi_regs.sv",
       "rtl/stsv_axi.sv",

@@ -124,12 +124,21 @@ module stsv_axi_regs (
     end
   end
 
+  // SEG_CFG writes whose frames come too close for the accepted-segment sum
+  // are refused. Only one- and two-word segments are that short: 4L + 3G must
+  // reach 376 beats, so one word needs a gap of 83 and two words of 40.
+  logic seg_refused;
+
+  assign seg_refused = low_page && cmd_addr[6:2] == 5'h01
+                       && (cmd_wdata[6:0] == 7'd1 && cmd_wdata[15:8] < 8'd83
+                           || cmd_wdata[6:0] == 7'd2 && cmd_wdata[15:8] < 8'd40);
+
   // Command execution. Register commands finish in one cycle, bank reads
   // when the top bank returns the word.
   logic bank_wait;
   logic apply;
 
-  assign apply = pending && cmd_write && !bank_wait;
+  assign apply = pending && cmd_write && !bank_wait && !seg_refused;
   assign host_req = bank_wait;
 
   always_ff @(posedge clk or negedge link_rst_n) begin
@@ -159,7 +168,7 @@ module stsv_axi_regs (
         rsp_data <= host_data;
       end
     end else if (pending && cmd_write) begin
-      rsp_error <= !writable;
+      rsp_error <= !writable || seg_refused;
       rsp_data <= 32'd0;
     end else if (pending && !is_bank) begin
       rsp_error <= !mapped;

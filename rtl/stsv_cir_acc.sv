@@ -1,8 +1,8 @@
-// Accepted-segment sum. After each verdict we read that antenna's accepted
-// segments tap by tap from its partition, add them, and write the rounded
-// quarter of the sum into top bank (frame % 2) at antenna * 64 + tap. Verdicts
-// wait in an order queue and are served one antenna at a time. AXI reads of a
-// bank are held off while a sum writes that bank.
+// Accepted-segment sums of the four antennas and the two top banks. Each
+// antenna has its own sum engine, so a verdict never waits for another
+// antenna's sum. The engines share one write port into the banks, granted
+// round robin, one word per cycle. An AXI read of an antenna's area is held
+// off while that antenna's engine writes the bank.
 
 module stsv_cir_acc (
   input  logic             clk,
@@ -16,8 +16,8 @@ module stsv_cir_acc (
 
   // Partition reads through each verifier
   output logic [3:0]       rd_req,
-  output logic             rd_bank,
-  output logic [7:0]       rd_addr,
+  output logic [3:0]       rd_bank,
+  output logic [3:0][7:0]  rd_addr,
   input  logic [3:0]       rd_take,
   input  logic [3:0]       rd_valid,
   input  logic [3:0][31:0] rd_data,
@@ -29,219 +29,92 @@ module stsv_cir_acc (
   output logic [31:0]      host_data
 );
 
-  function automatic logic [1:0] lowest(input logic [3:0] bits);
-    lowest = 2'd0;
-    for (int k = 3; k >= 0; k--) begin
-      if (bits[k]) begin
-        lowest = 2'(k);
-      end
-    end
-  endfunction
+  // Engines
+  logic [3:0]       sum_valid;
+  logic [3:0]       sum_bank;
+  logic [3:0][5:0]  sum_tap;
+  logic [3:0][31:0] sum_data;
+  logic [3:0]       sum_grant;
+  logic [3:0]       sum_writing;
 
-  function automatic logic [1:0] highest(input logic [3:0] bits);
-    highest = 2'd0;
-    for (int k = 0; k < 4; k++) begin
-      if (bits[k]) begin
-        highest = 2'(k);
-      end
-    end
-  endfunction
+  for (genvar n = 0; n < 4; n++) begin : g_sum
+    stsv_cir_sum u_sum (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .verdict      (verdict[n]),
+      .verdict_bank (verdict_bank[n]),
+      .part_bank    (part_bank[n]),
+      .accepted     (accepted[n]),
+      .rd_req       (rd_req[n]),
+      .rd_bank      (rd_bank[n]),
+      .rd_addr      (rd_addr[n]),
+      .rd_take      (rd_take[n]),
+      .rd_valid     (rd_valid[n]),
+      .rd_data      (rd_data[n]),
+      .wr_valid     (sum_valid[n]),
+      .wr_bank      (sum_bank[n]),
+      .wr_tap       (sum_tap[n]),
+      .wr_data      (sum_data[n]),
+      .wr_grant     (sum_grant[n]),
+      .writing      (sum_writing[n])
+    );
+  end
 
-  // Segment after s in the mask, s not being the highest
-  function automatic logic [1:0] following(input logic [3:0] bits, input logic [1:0] s);
-    following = lowest(bits & (4'b1110 << s));
-  endfunction
+  // Round-robin grant, starting after the engine served last
+  logic [1:0] last_grant;
+  logic [1:0] winner;
+  logic       any_valid;
 
-  // One slot per antenna. A verdict that finds its antenna's slot still
-  // queued replaces it, so every antenna is in the order queue once at most.
-  logic [3:0]      slot_valid;
-  logic [3:0]      slot_top;
-  logic [3:0]      slot_part;
-  logic [3:0][3:0] slot_mask;
-  logic [3:0][1:0] order;
-  logic [2:0]      order_count;
-  logic [3:0][1:0] order_next;
-  logic [2:0]      count_next;
-  logic            job_active;
-  logic            job_start;
-  logic [1:0]      head;
-  logic [3:0]      starting;
-  logic [3:0]      push;
-
-  assign head = order[0];
-  assign job_start = !job_active && order_count != 3'd0;
+  assign any_valid = |sum_valid;
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      starting[n] = job_start && head == 2'(n);
-      push[n] = verdict[n] && (!slot_valid[n] || starting[n]);
-    end
-  end
-
-  // Pop first, then append in antenna order
-  always_comb begin
-    order_next = order;
-    count_next = order_count;
-    if (job_start) begin
-      order_next[0] = order[1];
-      order_next[1] = order[2];
-      order_next[2] = order[3];
-      count_next = order_count - 3'd1;
-    end
-    for (int n = 0; n < 4; n++) begin
-      if (push[n]) begin
-        order_next[count_next[1:0]] = 2'(n);
-        count_next = count_next + 3'd1;
+    winner = last_grant;
+    for (int step = 3; step >= 1; step--) begin
+      if (sum_valid[2'(last_grant + 2'(step))]) begin
+        winner = 2'(last_grant + 2'(step));
       end
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_valid <= 4'd0;
-      order_count <= 3'd0;
-    end else begin
-      slot_valid <= verdict | (slot_valid & ~starting);
-      order_count <= count_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    order <= order_next;
     for (int n = 0; n < 4; n++) begin
-      if (verdict[n]) begin
-        slot_top[n] <= verdict_bank[n];
-        slot_part[n] <= part_bank[n];
-        slot_mask[n] <= accepted[n];
-      end
+      sum_grant[n] = any_valid && winner == 2'(n);
     end
   end
 
-  // Job
-  logic [1:0] job_antenna;
-  logic       job_top;
-  logic       job_part;
-  logic [3:0] job_mask;
-  logic       zero_fill;
-  logic [1:0] first_seg;
-  logic [1:0] last_seg;
-  logic       req_valid;
-  logic [1:0] req_seg;
-  logic [5:0] req_tap;
-  logic       req_take;
-  logic       wr_valid;
-  logic [7:0] wr_addr;
+  // Write stage. The granted word is registered here, beside the banks,
+  // before it reaches their launch registers.
+  logic        wr_valid;
+  logic        wr_top;
+  logic [7:0]  wr_addr;
   logic [31:0] wr_data;
-  logic       job_last_write;
-
-  assign first_seg = lowest(job_mask);
-  assign last_seg = highest(job_mask);
-  assign req_take = req_valid && rd_take[job_antenna];
-  assign job_last_write = wr_valid && wr_addr[5:0] == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_active <= 1'b0;
-      zero_fill <= 1'b0;
-      req_valid <= 1'b0;
-    end else begin
-      if (job_start) begin
-        job_active <= 1'b1;
-        zero_fill <= slot_mask[head] == 4'd0;
-        req_valid <= slot_mask[head] != 4'd0;
-      end else begin
-        if (job_last_write) begin
-          job_active <= 1'b0;
-          zero_fill <= 1'b0;
-        end
-        if (req_take && req_seg == last_seg && req_tap == 6'd63) begin
-          req_valid <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_start) begin
-      job_antenna <= head;
-      job_top <= slot_top[head];
-      job_part <= slot_part[head];
-      job_mask <= slot_mask[head];
-      req_seg <= lowest(slot_mask[head]);
-      req_tap <= 6'd0;
-    end else if (req_take) begin
-      if (req_seg == last_seg) begin
-        req_seg <= first_seg;
-        req_tap <= req_tap + 6'd1;
-      end else begin
-        req_seg <= following(job_mask, req_seg);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      rd_req[n] = req_valid && job_antenna == 2'(n);
-    end
-  end
-
-  assign rd_bank = job_part;
-  assign rd_addr = {req_seg, req_tap};
-
-  // Responses, summed with 2 added up front so that the top 16 bits of the sum
-  // are the rounded quarter. Four 16-bit values plus 2 lie within -131,070 and
-  // 131,070, so the quarter always fits 16 bits and the clip never acts.
-  logic               rsp_valid;
-  logic [31:0]        rsp_data;
-  logic [1:0]         rsp_seg;
-  logic [5:0]         rsp_tap;
-  logic signed [17:0] sum_i;
-  logic signed [17:0] sum_q;
-  logic signed [17:0] sum_i_next;
-  logic signed [17:0] sum_q_next;
-  logic               rsp_first;
-  logic               rsp_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
+      last_grant <= 2'd0;
       wr_valid <= 1'b0;
     end else begin
-      rsp_valid <= job_active && rd_valid[job_antenna];
-      wr_valid <= zero_fill ? !job_last_write : rsp_valid && rsp_last;
+      if (any_valid) begin
+        last_grant <= winner;
+      end
+      wr_valid <= any_valid;
     end
   end
-
-  assign rsp_first = rsp_seg == first_seg;
-  assign rsp_last = rsp_seg == last_seg;
-  assign sum_i_next = (rsp_first ? 18'sd2 : sum_i) + 18'(signed'(rsp_data[31:16]));
-  assign sum_q_next = (rsp_first ? 18'sd2 : sum_q) + 18'(signed'(rsp_data[15:0]));
 
   always_ff @(posedge clk) begin
-    rsp_data <= rd_data[job_antenna];
-
-    if (job_start) begin
-      rsp_seg <= lowest(slot_mask[head]);
-      rsp_tap <= 6'd0;
-    end else if (zero_fill) begin
-      rsp_tap <= rsp_tap + 6'd1;
-    end else if (rsp_valid) begin
-      sum_i <= sum_i_next;
-      sum_q <= sum_q_next;
-      if (rsp_last) begin
-        rsp_seg <= first_seg;
-        rsp_tap <= rsp_tap + 6'd1;
-      end else begin
-        rsp_seg <= following(job_mask, rsp_seg);
-      end
-    end
-
-    wr_addr <= {job_antenna, rsp_tap};
-    wr_data <= zero_fill ? 32'd0 : {sum_i_next[17:2], sum_q_next[17:2]};
+    wr_top <= sum_bank[winner];
+    wr_addr <= {winner, sum_tap[winner]};
+    wr_data <= sum_data[winner];
   end
 
-  // Top banks. A bank is locked from the start of a sum to its last write,
-  // and an AXI read of it waits.
+  // An AXI read of an antenna's area waits from that engine's first queued
+  // word to its last write, and any read waits for a write to its bank in the
+  // same cycle, since the write stage has the port.
+  logic [1:0] host_antenna;
+  logic       host_blocked;
+
+  assign host_antenna = host_addr[7:6];
+  assign host_blocked = sum_writing[host_antenna] && sum_bank[host_antenna] == host_addr[8]
+                        || wr_valid && wr_top == host_addr[8];
+
+  // Top banks
   logic       host_issue;
   logic [2:0] host_stage;
   logic [1:0] bank_write;
@@ -249,7 +122,7 @@ module stsv_cir_acc (
   logic [1:0][7:0] bank_address;
   logic [1:0][31:0] bank_read;
 
-  assign host_issue = host_req && host_stage == 3'd0 && !(job_active && job_top == host_addr[8]);
+  assign host_issue = host_req && host_stage == 3'd0 && !host_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,7 +137,7 @@ module stsv_cir_acc (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write[b] = wr_valid && job_top == 1'(b);
+      bank_write[b] = wr_valid && wr_top == 1'(b);
       bank_enable[b] = bank_write[b] || (host_issue && host_addr[8] == 1'(b));
       bank_address[b] = bank_write[b] ? wr_addr : host_addr[7:0];
     end

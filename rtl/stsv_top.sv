@@ -414,8 +414,8 @@ module stsv_top (
 
   // Verifiers
   logic [3:0]        sum_req;
-  logic              sum_bank;
-  logic [7:0]        sum_addr;
+  logic [3:0]        sum_bank;
+  logic [3:0][7:0]   sum_addr;
   logic [3:0]        sum_take;
   logic [3:0]        sum_valid;
   logic [3:0][31:0]  sum_data;
@@ -441,8 +441,8 @@ module stsv_top (
     .rd_valid    (rd_valid[0]),
     .rd_data     (rd_data[0]),
     .sum_req     (sum_req[0]),
-    .sum_bank    (sum_bank),
-    .sum_addr    (sum_addr),
+    .sum_bank    (sum_bank[0]),
+    .sum_addr    (sum_addr[0]),
     .sum_take    (sum_take[0]),
     .sum_valid   (sum_valid[0]),
     .sum_data    (sum_data[0]),
@@ -474,8 +474,8 @@ module stsv_top (
     .rd_valid    (rd_valid[1]),
     .rd_data     (rd_data[1]),
     .sum_req     (sum_req[1]),
-    .sum_bank    (sum_bank),
-    .sum_addr    (sum_addr),
+    .sum_bank    (sum_bank[1]),
+    .sum_addr    (sum_addr[1]),
     .sum_take    (sum_take[1]),
     .sum_valid   (sum_valid[1]),
     .sum_data    (sum_data[1]),
@@ -507,8 +507,8 @@ module stsv_top (
     .rd_valid    (rd_valid[2]),
     .rd_data     (rd_data[2]),
     .sum_req     (sum_req[2]),
-    .sum_bank    (sum_bank),
-    .sum_addr    (sum_addr),
+    .sum_bank    (sum_bank[2]),
+    .sum_addr    (sum_addr[2]),
     .sum_take    (sum_take[2]),
     .sum_valid   (sum_valid[2]),
     .sum_data    (sum_data[2]),
@@ -540,8 +540,8 @@ module stsv_top (
     .rd_valid    (rd_valid[3]),
     .rd_data     (rd_data[3]),
     .sum_req     (sum_req[3]),
-    .sum_bank    (sum_bank),
-    .sum_addr    (sum_addr),
+    .sum_bank    (sum_bank[3]),
+    .sum_addr    (sum_addr[3]),
     .sum_take    (sum_take[3]),
     .sum_valid   (sum_valid[3]),
     .sum_data    (sum_data[3]),
