@@ -4,7 +4,8 @@ Hatfield-STSV design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a second
 reading of the plan added cases 1 to 6 (the S rows). Each row gives the failing case, its severity, the fix that the
 design carries, and the testbench run or flow report that covers it. Run names are those of the test plan. A cover
-marked *open* has not passed yet, and the run records say why.
+marked *open* has not passed yet, and the run records say why. Row B1 is a fault that a testbench run found after RTL freeze.
+Its fix changes the top's architecture and has not been reviewed yet.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,14 @@ marked *open* has not passed yet, and the run records say why.
      - moderate
      - Both ends of every pair are reset when either reset is asserted, and pending core events are kept.
      - runs ``rst_axi`` and ``rst_core``
+   * - B1
+     - Frames that follow each other at once with two-word segments and a gap of 40 beats (run ``backtoback``)
+       bring an antenna's next verdict while its previous accepted-segment sum still waits for the partition's
+       read port. The sum unit kept one slot per antenna and served the antennas one at a time, about 1,060 cycles
+       for four sums against a frame about every 900, so the new verdict replaced the waiting sum. Antenna 0's area of
+       the top bank then kept the sum of the frame before (40 word errors).
+     - serious
+     - One sum engine per antenna on its own partition's read port, with a shared round-robin write port into the
+       top banks. A sum ends at most 782 cycles after its verdict, and ``SEG_CFG`` refuses the segment and gap
+       settings (``4 * L + 3 * G`` under 376 beats) whose verdicts could come closer than 847 cycles.
+     - run ``backtoback``

@@ -39,7 +39,10 @@ so the default segment is 4,096 pulses), and consecutive segments are ``G`` beat
 ``p`` of segment ``s`` (``p`` from 0) is beat ``B(s, p) = S + s * (L + G) + p`` and uses polarity bit ``s * L + p`` of
 the frame. ``G`` must be at least 40. With a smaller gap the behaviour is undefined. A segment and its gap must also last at
 least 220 core cycles (``L + G`` of 100 beats or more at 62.4 Mbeat/s), because the verifier needs about 150 cycles
-for one segment and the next segment's writeback blocks that bank for 68. The standard segment and gap span 4,160
+for one segment and the next segment's writeback blocks that bank for 68. The segments and gaps of a frame must
+further reach ``4 * L + 3 * G >= 376`` beats, so that each accepted-segment sum ends before the next verdict of its
+antenna. Given the two rules before, this only excludes one-word segments with a gap below 83 and two-word segments
+with a gap below 40, and ``SEG_CFG`` refuses exactly those (see Registers). The standard segment and gap span 4,160
 beats.
 
 Chips are numbered through the frame, chip ``8b + k`` being chip ``k`` of beat ``b``. The window of segment ``s``
@@ -131,6 +134,12 @@ After each verdict of antenna N, whatever its value, the top sums the accepted s
 in 18 bits, and writes ``{sat16((sum_I + 2) >>> 2), sat16((sum_Q + 2) >>> 2)}`` into its own bank ``f % 2`` at
 address ``N * 64 + t``, where ``f`` is the frame number. A frame with no accepted segment writes zeros. An antenna
 that gives no verdict for a frame leaves its 64 words of that bank as they were.
+
+Every antenna has its own sum, which starts in the cycle after the verdict. The last of its 64 words is in the bank
+at most 782 cycles after the cycle in which ``rngN_valid`` is high, whatever the other antennas do. With beats at
+62.4 Mbeat/s and the frame rules above, two verdicts of one antenna are at least 847 cycles apart, so each sum is
+complete before the next verdict of its antenna. The specification derives both figures (section Accepted-segment
+sum).
 
 Ports of ``stsv_top``
 ---------------------
@@ -365,7 +374,8 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
    * - 0x004
      - ``SEG_CFG``
      - RW
-     - ``[6:0]`` words (0), ``[15:8]`` gap (64), ``[17:16]`` shift (2)
+     - ``[6:0]`` words (0), ``[15:8]`` gap (64), ``[17:16]`` shift (2). A write of words 1 with a gap below 83, or
+       of words 2 with a gap below 40, is refused
    * - 0x008
      - ``TEST_CFG``
      - RW
@@ -408,7 +418,8 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
      - top bank 1
 
 A read of an unmapped address returns 0 with ``SLVERR``. A write to a read-only or unmapped address changes nothing
-and returns ``SLVERR``. Changing ``SEG_CFG`` while any partition is armed is not allowed, and its effect is undefined.
+and returns ``SLVERR``, and so does a refused ``SEG_CFG`` write, which leaves every field as it was. Changing
+``SEG_CFG`` while any partition is armed is not allowed, and its effect is undefined.
 
 Where requests meet
 -------------------
@@ -421,8 +432,10 @@ Where requests meet
    * - partition read and writeback on one bank
      - the read waits until the writeback of that segment ends and returns the new words, and later reads wait
        behind it
-   * - AXI read of a top bank and the sum writing it
-     - the read waits until the sum for that antenna ends and returns the words as they stand then
+   * - AXI read of antenna N's area of a top bank and N's sum writing it
+     - a read that reaches the bank before the sum has its first word ready (12 cycles after the verdict at the
+       earliest) returns the old words. A later read waits until the sum for that antenna ends and returns the new words.
+       A read of another antenna's area waits only in the cycles in which a sum word is written to that bank
    * - AXI write and read in the same cycle
      - the slave serves one transaction at a time, the write first, so the read returns the new value
    * - verdict and ``EVENT`` clear in the same cycle
@@ -430,7 +443,13 @@ Where requests meet
    * - AXI read of ``ANT_STAT`` in the verdict's cycle
      - either the whole old or the whole new value, never a mix
    * - two antennas' sums
-     - served one after the other in verdict order, antenna number first for verdicts in one cycle
+     - run at the same time, each on its own partition's read port. They share one write port into the top banks,
+       granted round robin, so the order of their writes is free and has no effect on the words
+   * - a sum and the next frame of its antenna to arm
+     - the next frame writes the other partition bank. When that frame is aborted, the frame armed after it uses
+       the bank of the sum again, and if its first writeback comes before the sum is done (about 270 cycles after
+       the verdict while the verifier is idle), the 64 words of the sum are undefined. With the standard segment
+       length a segment lasts over 9,000 cycles, so this cannot happen
 
 Resets
 ------

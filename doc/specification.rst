@@ -77,7 +77,10 @@ Levels and units
      - phase of the summed first-path value
    * - top
      - ``stsv_cir_acc``
-     - accepted-segment sum into the top banks
+     - the four sum engines, their shared write port, the top banks and the lock of AXI reads
+   * - top
+     - ``stsv_cir_sum`` (four)
+     - accepted-segment sum of one antenna, reading through that antenna's verifier
    * - top
      - ``stsv_axi``
      - AXI4-Lite slave, registers, bank readback
@@ -154,6 +157,74 @@ Segments 1 to 3 are judged while the frame is still arriving, so only segment 4 
      - 266 of 360
 
 The testbench reports the worst latency that it sees as ``verdict_latency_cycles``.
+
+Accepted-segment sum
+--------------------
+
+Each antenna has its own sum engine ``stsv_cir_sum`` inside ``stsv_cir_acc``. A verdict loads the engine's waiting
+slot with the verdict's top bank, its partition bank and the mask of accepted segments, and the job starts in the
+next cycle when the engine is free. The job reads all four segments of the window tap by tap (segment 0 to 3 of tap
+0, then of tap 1, and so on) through the verifier of its antenna, which gives its own reads priority and passes the
+sum's reads in the cycles that it leaves free. The engine adds the accepted segments and adds the others as zero, so
+every tap takes exactly four answers and a job takes 256 reads whatever the mask. The answers come at most one per
+cycle, so a tap's sum is ready at most every fourth cycle. The four engines share one write port into the two top
+banks, granted round robin, so a ready word waits at most three cycles while the other three engines write. One
+write register per engine is therefore enough, and an engine never has to stop its reads. The granted word passes a
+register beside the banks before it reaches their launch registers.
+
+An AXI read of antenna N's area waits from the first word that N's engine has ready to its last write, so it
+returns either all old or all new words. It also waits for any sum word that the write stage puts into the same
+bank in that cycle, since the write has the port.
+
+We count the time from the cycle in which ``rngN_valid`` is high to the cycle in which the sum's last word reaches
+the bank. The verifier of the same antenna reads the next frame while the sum runs, and at most its four segments
+of two passes each fall into the sum's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the verdict
+     - core cycles
+   * - job start
+     - 1
+   * - 256 reads, one in each cycle that the verifier leaves free
+     - 256
+   * - the verifier's own reads of the next frame, 4 segments of 2 x 64
+     - at most 512
+   * - last answer through the verifier's request and data registers and the partition, into the write register
+     - 8
+   * - wait for the write port
+     - at most 3
+   * - write stage and the bank's launch register
+     - 2
+   * - total
+     - at most 782
+
+The next verdict of the antenna comes after the next frame's last pulse. Its ``sof`` can come at the earliest on
+the beat after the 8 tail beats of frame ``f``, and its STS starts at beat 2 or later, because the partition arms
+only after reading the ``sof`` and ``S`` must exceed the beats read. The last pulse of frame ``f + 1`` is then at
+least ``9 + 2 + 4 * L + 3 * G - 1 = 4 * L + 3 * G + 10`` beats after that of frame ``f``. The sample clock gives at
+most one beat per 16.02 ns, so with the rule ``4 * L + 3 * G >= 376`` that is 386 beats or 866 cycles. The latency
+from the last pulse to the verdict is fixed by the pipeline up to the phase of the sample clock. It was 264 to 267
+cycles for every verdict of the bench runs, and a FIFO that still holds 8 beats at the end of frame ``f`` delays
+that frame's verdict by at most 16 cycles more (8 beats read at one every two cycles). So two verdicts of one antenna
+are at least 866 - 19 = 847 cycles apart. The sum thus ends 65 cycles before the next verdict, and the engine is
+free again when that verdict loads its slot.
+
+The rule ``4 * L + 3 * G >= 376`` is set where the short test configuration lies (two-word segments, gap 40), to
+keep that margin at every accepted spacing. The bound alone would accept one-word segments from a gap of 73, with no
+margin left. Shorter frames cannot be served by any sum that reads through the partition's one read port,
+since the next frame's verification alone takes 512 of its cycles. ``SEG_CFG`` therefore refuses one-word segments
+with a gap below 83 and two-word segments with a gap below 40. The bound holds only up to the sample clock's 62.4
+Mbeat/s. At the partition's own limit of 70 Mbeat/s the 386 beats take 778 cycles, less than the sum needs.
+
+The worst time from a verdict to the grant of its sum's last word in the bench runs is 520 cycles, in run
+``backtoback``, where the verdicts of one antenna come 1,017 cycles apart at the closest. A sum alone takes 265 to
+267 cycles.
+
+When the frame after ``f`` is aborted, the next frame to arm uses the partition bank of ``f`` again, and with short
+segments its first writeback can come before the sum of ``f`` has read that bank. The interface page states the
+outcome. There is then no verdict of the aborted frame, and the next one is at least a whole frame later.
 
 Memories
 --------
@@ -290,6 +361,24 @@ netlists:
 
 The partition's figures are from runs r11 and r16 (the same layout), the top's from run r17; the floorplan check
 (``make check-floorplan``) gives the utilizations.
+
+The accepted-segment sum was changed after the freeze, because the testbench run ``backtoback`` lost a sum (design
+review row B1). The figures above are for the frozen netlists, and no layout has been built from the change yet. In
+the top's synthesis (``make top-netlist``, and the same synthesis with ``stsv_cir_acc`` kept as its own module) it
+adds the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - frozen RTL
+     - per-antenna sums
+   * - ``stsv_cir_acc``, standard cells (SRAMs aside)
+     - 1,222 cells, 295 flops, 23,000 um2
+     - 3,155 cells, 563 flops, 51,005 um2
+   * - ``stsv_top``, all cells with the two SRAMs
+     - 22,878 cells, 414,580 um2
+     - 24,257 cells, 443,561 um2
 
 Kit update
 ----------

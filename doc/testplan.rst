@@ -141,7 +141,7 @@ Review findings are those of the design review (R rows, and S rows for the secon
    * - ``axi``
      - eight frames with random AXI reads and writes, with random ready delays. While a verdict is due, most
        accesses read ``ANT_STAT`` and ``EVENT`` of that antenna or clear its ``EVENT`` bit. After the verdicts
-       most of them read the area of the antenna whose verdict came last, whose sum runs after the others. At
+       most of them read the area of the antenna whose verdict came last. At
        each quiet point a write and a read offered in the same cycle, ``wstrb`` other than 0xF, and ``awvalid``
        and ``wvalid`` in either order
      - one ``EVENT`` bit per verdict, ``ANT_STAT`` old or new and never a mix, bank words old or new, and once a
@@ -164,7 +164,7 @@ Review findings are those of the design review (R rows, and S rows for the secon
    * - ``backtoback``
      - frames 0 and 1 fill both top banks. Frame 3 then follows frame 2 at once, with its STS 48 to 80 beats after
        its ``sof``
-     - verdicts and the top-bank words of frames 2 and 3. Fails on the RTL, see Back to back frames below
+     - verdicts and the top-bank words of frames 2 and 3, see Back to back frames below
      -
 
 Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one
@@ -202,8 +202,8 @@ them changes an output of ``stsv_top`` under the inputs that the interface page 
        synchronizers are bypassed.
    * - ``stsv_verify``: ``frame_bank`` loaded in the wrong cycles of the final tests
      - It is then loaded in the cycles in which the tests are still running, which always come first, with the
-       same ``job_bank``, which does not change before the verdict. ``stsv_cir_acc`` reads it only in the cycle
-       of the verdict, when both are equal.
+       same ``job_bank``, which does not change before the verdict. The sum engine of the antenna reads it only in
+       the cycle of the verdict, when both are equal.
    * - ``stsv_pol_buf``: entry 6 kept when a word is used up
      - The entry only matters when the buffer holds eight words as a word is used up. A partition's ``pol_ready``
        falls three cycles after the word that takes it past three, and the broadcast, which holds two words and
@@ -247,20 +247,41 @@ of the ones below changes an output of ``stsv_corr`` that the top reads in no cy
 Back to back frames
 -------------------
 
-The ``backtoback`` run fails on the RTL, so sign-off's bench list leaves it out and ``make bench`` reports it as
-failing. Every verdict is right, but after frame 2 the area of antenna 0 in top bank 0 still holds the sum of frame
-0:
+In ``backtoback`` frame 3 follows frame 2 at once with two-word segments and a gap of 40 beats, the shortest
+spacing that ``SEG_CFG`` accepts. The run failed on the frozen RTL, whose sum unit kept one slot per antenna and
+served the antennas one at a time. The sums of frame 2 then shared each partition's read port with the verifier of
+frame 3, which goes first, and antenna 0's verdict for frame 3 replaced its sum of frame 2 while it still waited:
+
+.. code-block:: text
+
+   ERROR 135713.550 ns: read 0x800 at 135706.410 ns: bank 0 word 0 (antenna 0 tap 0) is 0x00030001, expected 0xfffbffff
+   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 40
+
+Each antenna now has its own sum engine, which ends before the antenna's next verdict at every spacing that
+``SEG_CFG`` accepts (the specification, section Accepted-segment sum, derives the bound). The run passes:
 
 .. code-block:: text
 
    frame 2 (number 2) sent at 110759.250 ns, the next frame follows
-   ERROR 135713.550 ns: read 0x800 at 135706.410 ns: bank 0 word 0 (antenna 0 tap 0) is 0x00030001, expected 0xfffbffff
-   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 40
+   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 0
 
-The sums of frame 2 share each partition's read port with the verifier of frame 3, which goes first, so the sum of
-antenna 0 is still queued when antenna 0 gives its verdict for frame 3. ``stsv_cir_acc`` keeps one slot per antenna
-and that verdict replaces the queued one, so the sum of frame 2 is never written. The interface page (section
-Accepted-segment sum) asks for a sum after every verdict, so this is a fault of the design and not of the bench.
+No run writes a ``SEG_CFG`` value that is refused, so the bench does not check the refusal yet.
+
+Sums read both before and after
+-------------------------------
+
+The ``axi`` run fails since the change. Its register and bank checks pass, but it ends on the rule that at least one
+sum must be read both before and after it:
+
+.. code-block:: text
+
+   traffic: 12 ANT_STAT reads within 16 cycles of a verdict, 4 EVENT bits read while open, 329 reads of a bank being summed, 0 sums read both before and after
+   ERROR 422655.870 ns: no sum had its area read both before it and after it
+
+The run aims its reads at the area of the antenna whose verdict came last, which found the old words while that
+sum waited behind the others. A sum now starts in the cycle after its verdict and holds reads of its area from 12
+cycles after the verdict, so a read finds the old words only in that window, and none of the run's reads falls
+into it. The rule can only be met by a read that reaches the bank within those 12 cycles.
 
 Running
 -------
@@ -268,7 +289,8 @@ Running
 ``make bench`` builds the bench into ``build/bench/`` and runs all thirteen runs, and ``make bench-one TEST=name``
 runs one. Each run writes ``build/bench/<run>.log``. Sign-off's bench list (the bench plusargs in
 ``designs/stsv_top.json`` and ``designs/stsv_corr.json``) holds every run but ``backtoback``, because its mutant
-check gives no figures while a run of the list fails on the RTL.
+check gives no figures while a run of the list fails. ``backtoback`` passes now, but ``axi``, which is in the list,
+fails.
 
 Partition testbench
 -------------------

@@ -16,7 +16,8 @@ layer by layer (`make antenna-strict`) fails r17's GDS on four nets at partition
 a fixed site at every north pin of the partitions. Its first run, r21, passes that check and sign-off's slack, but
 fails sign-off's electrical check on one SRAM output pin (66.59 fF against 64) and the project's flat timing (setup
 -0.205 ns), so the top's latest layout is `SIGNOFF FAIL` (see `runs/r18_r21_partition_edge_antennas.rst`). The
-partition was signed off again with the stronger top bench (r20). The RTL is frozen at commit `7269055` (see below).
+partition was signed off again with the stronger top bench (r20). The RTL is frozen at commit `7269055` (see below),
+and the top's accepted-segment sum has been changed since (see Open items).
 
 ## Targets and results
 
@@ -47,7 +48,8 @@ partition was signed off again with the stronger top bench (r20). The RTL is fro
 ## RTL freeze
 
 The RTL (`rtl/` and `designs/`) is frozen at commit `7269055`. A later change to it needs a reason from a report, a
-review or a failing test, named in its commit. The die is 3,354.24 x 1,474.20 um (4,944,821 um2), the top's core
+review or a failing test, named in its commit. The one change so far is the per-antenna accepted-segment sum, for
+the failing bench run `backtoback`. The die is 3,354.24 x 1,474.20 um (4,944,821 um2), the top's core
 3,338.88 x 1,466.64 um (4,896,935 um2) and the partition's core 815.04 x 1,209.60 um (985,872 um2). The Hatfield-STSV
 specification, section RTL freeze, gives the utilization of each level on the frozen netlists.
 
@@ -70,7 +72,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition's flow through placement with its constraint, macro and supply checks, `signoff run --early` on both levels and the floorplan check |
-| `make bench` | builds the top-level testbench with Verilator and runs its thirteen runs, of which `backtoback` fails on the RTL (see Open items) |
+| `make bench` | builds the top-level testbench with Verilator and runs its thirteen runs, of which `axi` fails on its coverage rule (see Open items) |
 | `make place` | synthesis, floorplan, power grid and placement of the partition, its views, then the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
@@ -93,10 +95,16 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 - The locked limits of the top name no budget for `pol_frame`, a port that the frame-number fix of the second
   review added, so `signoff/stsv_top.toml` gives it the polarity budget of 3.6 ns. The locked planned sizes (34,000
   and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
-- A frame's accepted-segment sum is lost when the same antenna's verdict for the next frame comes while the sum
-  still waits for the partition's read port, because `stsv_cir_acc` keeps one slot per antenna. The interface page
-  asks for a sum after every verdict. The bench run `backtoback` (frames back to back) fails on it and stays out of
-  sign-off's bench list.
+- The accepted-segment sum was changed after the freeze: each antenna has its own sum engine, and `SEG_CFG` refuses
+  the one- and two-word segment settings whose frames come too close (4L + 3G under 376 beats). A sum now ends at
+  most 782 core cycles after its verdict, before the antenna's next verdict at every accepted spacing, and the bench
+  run `backtoback` passes (worst 520 cycles from a verdict to the grant of its last write). No layout has been built from the
+  change. Its synthesis adds 268 flops and 29,000 um2 of cells to the top (443,561 um2 with the two SRAMs, from
+  414,580), so the results above are for the frozen RTL. No bench run writes a refused `SEG_CFG` value yet.
+- The bench run `axi` fails since that change on its coverage rule that one sum's area is read both before and
+  after the sum. A sum now starts in the cycle after its verdict, so only a read within 12 cycles of the verdict finds
+  the old words, and the run offers none there. The run is in sign-off's bench list, so sign-off's bench check
+  fails until the testbench reads an area at its verdict.
 - Mutants (run r20): the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 25 of the
   partition's 30 (83.3 %, 17 of 20 in control logic). A release counts the design's own bench alone, and for the
   partition that is 1.7 points under the 85 % bar. The partition mutants that it misses change only outputs that the
