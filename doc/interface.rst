@@ -135,8 +135,9 @@ in 18 bits, and writes ``{sat16((sum_I + 2) >>> 2), sat16((sum_Q + 2) >>> 2)}`` 
 address ``N * 64 + t``, where ``f`` is the frame number. A frame with no accepted segment writes zeros. An antenna
 that gives no verdict for a frame leaves its 64 words of that bank as they were.
 
-Every antenna has its own sum, which starts in the cycle after the verdict. The last of its 64 words is in the bank
-at most 782 cycles after the cycle in which ``rngN_valid`` is high, whatever the other antennas do. With beats at
+Every antenna has its own sum, which starts in the cycle after the verdict. Unless the antenna's next frame is
+aborted (see Where requests meet), the last of its 64 words is in the bank at most 782 cycles after the cycle in
+which ``rngN_valid`` is high, whatever the other antennas do. With beats at
 62.4 Mbeat/s and the frame rules above, two verdicts of one antenna are at least 847 cycles apart, so each sum is
 complete before the next verdict of its antenna. The specification derives both figures (section Accepted-segment
 sum).

@@ -178,7 +178,8 @@ bank in that cycle, since the write has the port.
 
 We count the time from the cycle in which ``rngN_valid`` is high to the cycle in which the sum's last word reaches
 the bank. The verifier of the same antenna reads the next frame while the sum runs, and at most its four segments
-of two passes each fall into the sum's time.
+of two passes each fall into the sum's time. The partition answers every read in 4 cycles here, since the next
+frame writes its other bank.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +220,8 @@ with a gap below 83 and two-word segments with a gap below 40. The bound holds o
 Mbeat/s. At the partition's own limit of 70 Mbeat/s the 386 beats take 778 cycles, less than the sum needs.
 
 The worst time from a verdict to the grant of its sum's last word in the bench runs is 520 cycles, in run
-``backtoback``, where the verdicts of one antenna come 1,017 cycles apart at the closest. A sum alone takes 265 to
-267 cycles.
+``backtoback``, where the verdicts of one antenna come 1,017 cycles apart at the closest. A sum that meets no read
+of the verifier takes 265 to 267 cycles to the same point.
 
 When the frame after ``f`` is aborted, the next frame to arm uses the partition bank of ``f`` again, and with short
 segments its first writeback can come before the sum of ``f`` has read that bank. The interface page states the
