@@ -124,14 +124,14 @@ module stsv_axi_regs (
     end
   end
 
-  // SEG_CFG writes whose frames come too close for the accepted-segment sum
-  // are refused. Only one- and two-word segments are that short: 4L + 3G must
-  // reach 376 beats, so one word needs a gap of 83 and two words of 40.
+  // SEG_CFG writes that the design can't serve are refused: any gap under 40
+  // beats, and one-word segments with a gap under 100, whose next frame but one
+  // writes the summed partition bank before the sum has read it all.
   logic seg_refused;
 
   assign seg_refused = low_page && cmd_addr[6:2] == 5'h01
-                       && (cmd_wdata[6:0] == 7'd1 && cmd_wdata[15:8] < 8'd83
-                           || cmd_wdata[6:0] == 7'd2 && cmd_wdata[15:8] < 8'd40);
+                       && (cmd_wdata[15:8] < 8'd40
+                           || cmd_wdata[6:0] == 7'd1 && cmd_wdata[15:8] < 8'd100);
 
   // Command execution. Register commands finish in one cycle, bank reads
   // when the top bank returns the word.

@@ -2,7 +2,7 @@
 // antenna has its own sum engine, so a verdict never waits for another
 // antenna's sum. The engines share one write port into the banks, granted
 // round robin, one word per cycle. An AXI read of an antenna's area is held
-// off while that antenna's engine writes the bank.
+// off from that antenna's verdict to the last write of its sum.
 
 module stsv_cir_acc (
   input  logic             clk,
@@ -35,7 +35,7 @@ module stsv_cir_acc (
   logic [3:0][5:0]  sum_tap;
   logic [3:0][31:0] sum_data;
   logic [3:0]       sum_grant;
-  logic [3:0]       sum_writing;
+  logic [3:0][1:0]  sum_locked;
 
   for (genvar n = 0; n < 4; n++) begin : g_sum
     stsv_cir_sum u_sum (
@@ -56,7 +56,7 @@ module stsv_cir_acc (
       .wr_tap       (sum_tap[n]),
       .wr_data      (sum_data[n]),
       .wr_grant     (sum_grant[n]),
-      .writing      (sum_writing[n])
+      .locked       (sum_locked[n])
     );
   end
 
@@ -104,14 +104,14 @@ module stsv_cir_acc (
     wr_data <= sum_data[winner];
   end
 
-  // An AXI read of an antenna's area waits from that engine's first queued
-  // word to its last write, and any read waits for a write to its bank in the
+  // An AXI read of an antenna's area waits from that antenna's verdict to the
+  // last write of its sum, and any read waits for a write to its bank in the
   // same cycle, since the write stage has the port.
   logic [1:0] host_antenna;
   logic       host_blocked;
 
   assign host_antenna = host_addr[7:6];
-  assign host_blocked = sum_writing[host_antenna] && sum_bank[host_antenna] == host_addr[8]
+  assign host_blocked = sum_locked[host_antenna][host_addr[8]]
                         || wr_valid && wr_top == host_addr[8];
 
   // Top banks

@@ -31,7 +31,7 @@ module stsv_cir_sum (
   output logic [5:0]  wr_tap,
   output logic [31:0] wr_data,
   input  logic        wr_grant,
-  output logic        writing
+  output logic [1:0]  locked
 );
 
   // Waiting slot. A verdict that finds the slot still waiting replaces it.
@@ -165,8 +165,14 @@ module stsv_cir_sum (
 
   assign wr_bank = job_top;
 
-  // The bank lock runs from the first finished tap to the last write
-  assign writing = job_active && (wr_valid || wr_tap != 6'd0);
+  // Each top bank is locked for this antenna's area from the verdict, while it
+  // waits in the slot, to the job's last write, so that a read after the
+  // verdict always returns the new sum
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      locked[b] = slot_valid && slot_top == 1'(b) || job_active && job_top == 1'(b);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
