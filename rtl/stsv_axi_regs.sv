@@ -125,13 +125,13 @@ module stsv_axi_regs (
   end
 
   // SEG_CFG writes that the design can't serve are refused: any gap under 40
-  // beats, and one-word segments with a gap under 100, whose next frame but one
+  // beats, and one-word segments with a gap under 104, whose next frame but one
   // writes the summed partition bank before the sum has read it all.
   logic seg_refused;
 
   assign seg_refused = low_page && cmd_addr[6:2] == 5'h01
                        && (cmd_wdata[15:8] < 8'd40
-                           || cmd_wdata[6:0] == 7'd1 && cmd_wdata[15:8] < 8'd100);
+                           || cmd_wdata[6:0] == 7'd1 && cmd_wdata[15:8] < 8'd104);
 
   // Command execution. Register commands finish in one cycle, bank reads
   // when the top bank returns the word.
