@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the requirement
 reading of the plan added cases 1 to 6 (the S rows). Each row gives the failing case, its severity, the fix that the
 design carries, and the testbench run or flow report that covers it. Run names are those of the test plan. A cover
 marked *open* has not passed yet, and the run records say why. Row B1 is a fault that a testbench run found after RTL freeze.
-Its fix changes the top's architecture and has not been reviewed yet.
+Its fix changed the top's architecture, and the C rows below come from the review of that change.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +139,71 @@ Its fix changes the top's architecture and has not been reviewed yet.
        the top bank then kept the sum of the frame before (40 word errors).
      - serious
      - One sum engine per antenna on its own partition's read port, with a shared round-robin write port into the
-       top banks. A sum ends at most 782 cycles after its verdict, and ``SEG_CFG`` refuses the segment and gap
-       settings (``4 * L + 3 * G`` under 376 beats) whose verdicts could come closer than 847 cycles.
+       top banks, and ``SEG_CFG`` refuses the settings that the sum can't serve (rows C1 and C2).
      - run ``backtoback``
+
+Review of the accepted-segment sum change
+-----------------------------------------
+
+The change of row B1 was reviewed after RTL freeze by two readers who had only the requirements and the changed
+specification and interface pages. Each wrote a cycle model of the rules on those pages and worked the cases below
+through it. The findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - One-word segments with a gap of 83 (``4 * L + 3 * G`` = 377, accepted), frames back to back: frame
+       ``f + 2`` writes the partition bank of frame ``f`` 710 to 727 cycles after the verdict of ``f``, while the
+       budget lets the sum of ``f`` issue its last reads up to 769 cycles after it. The sum was checked against the
+       next verdict, the wrong event.
+     - serious
+     - ``SEG_CFG`` refuses one-word segments with a gap under 104. Both models hold from a gap of 100 and 102.
+     - *open*: no bench run uses one-word segments at the shortest gap
+   * - C2
+     - The same setting: the verifier's reads of frame ``f + 1`` wait 64 to 68 cycles behind that frame's
+       segment-1 writeback, and the sum's reads wait behind them, so the sum of ``f`` took 809 cycles and read three
+       words of frame ``f + 2``. The budget counted every read at 4 cycles.
+     - serious
+     - The specification now counts the stall and rests the accepted settings on the models, together with C1.
+       Two-word segments with a gap of 40 keep at least 136 cycles before frame ``f + 2`` writes.
+     - run ``backtoback`` (two words, gap 40, verdicts 1,017 cycles apart at the closest)
+   * - C3
+     - Two-word segments with a gap of 40: frame ``f + 1`` arms and is aborted by a ``sof`` at once, and frame
+       ``f + 2`` arms on the bank of ``f``. Its writebacks land in the sum of ``f``, which then runs past the verdict of
+       ``f + 2``, and the sums of up to five later frames are late and take words of later frames (27 in the sum of
+       ``f + 2``). An ``rxN_rst_n`` pulse has the same effect.
+     - serious
+     - None in the design: the fix is a partition that changes bank only after a completed frame, and the partition
+       is frozen and signed off. The interface page states the outcome.
+     - *open*, listed in ``signoff/pending``
+   * - C4
+     - A software readout of antenna N's area started on ``EVENT`` got old words for about 75 cycles after the
+       verdict and new words after, since the lock began only when the sum had its first word.
+     - moderate
+     - The lock of N's area starts in the cycle after the verdict.
+     - *open*: run ``axi`` checks each word against the model, but its rule that some sum is read both before and
+       after fails since the change
+   * - C5
+     - Every gap under 40 beats with segments of three words or more was accepted and undefined.
+     - minor
+     - ``SEG_CFG`` refuses every gap under 40.
+     - *open*: no bench run writes a refused value
+   * - C6
+     - The page gave 778 cycles for 386 beats at 70 Mbeat/s (it is 772).
+     - minor
+     - The figure is gone with the bound it served.
+     - none needed
+   * - C7
+     - Open questions: whether every frame must bring its own ``sof``, whether ``rxN_rst_n`` alone resets the
+       partition's bank choice, the order in which the verifier takes a waiting segment against its 24 test cycles,
+       and how long a waiting AXI bank read can hold the slave.
+     - minor
+     - Not answered yet in the specification.
+     - *open*

@@ -37,13 +37,11 @@ STS start beat ``S`` (``pre_start``), the chip offset ``c`` (``pre_offset``, 0 t
 A frame has four segments. Each segment has ``L = 32 * W`` pulses, where ``W`` is ``SEG_CFG.words`` (0 means 128,
 so the default segment is 4,096 pulses), and consecutive segments are ``G`` beats apart (``SEG_CFG.gap``). Pulse
 ``p`` of segment ``s`` (``p`` from 0) is beat ``B(s, p) = S + s * (L + G) + p`` and uses polarity bit ``s * L + p`` of
-the frame. ``G`` must be at least 40. With a smaller gap the behaviour is undefined. A segment and its gap must also last at
-least 220 core cycles (``L + G`` of 100 beats or more at 62.4 Mbeat/s), because the verifier needs about 150 cycles
-for one segment and the next segment's writeback blocks that bank for 68. The segments and gaps of a frame must
-further reach ``4 * L + 3 * G >= 376`` beats, so that each accepted-segment sum ends before the next verdict of its
-antenna. Given the two rules before, this only excludes one-word segments with a gap below 83 and two-word segments
-with a gap below 40, and ``SEG_CFG`` refuses exactly those (see Registers). The standard segment and gap span 4,160
-beats.
+the frame. ``G`` must be at least 40. A segment and its gap must also last at least 220 core cycles (``L + G`` of
+100 beats or more at 62.4 Mbeat/s), because the verifier needs about 150 cycles for one segment and the next
+segment's writeback blocks that bank for 68, and one-word segments need a gap of 104 beats or more, so that each
+accepted-segment sum has read its partition bank before the next frame but one writes it. ``SEG_CFG`` refuses a gap
+below 40 and one-word segments with a gap below 104 (see Registers). The standard segment and gap span 4,160 beats.
 
 Chips are numbered through the frame, chip ``8b + k`` being chip ``k`` of beat ``b``. The window of segment ``s``
 has ``TAPS`` taps, where ``TAPS`` is the partition's sizing parameter (40 in this design, set at the first synthesis
@@ -135,12 +133,12 @@ in 18 bits, and writes ``{sat16((sum_I + 2) >>> 2), sat16((sum_Q + 2) >>> 2)}`` 
 address ``N * 64 + t``, where ``f`` is the frame number. A frame with no accepted segment writes zeros. An antenna
 that gives no verdict for a frame leaves its 64 words of that bank as they were.
 
-Every antenna has its own sum, which starts in the cycle after the verdict. Unless the antenna's next frame is
-aborted (see Where requests meet), the last of its 64 words is in the bank at most 782 cycles after the cycle in
-which ``rngN_valid`` is high, whatever the other antennas do. With beats at
-62.4 Mbeat/s and the frame rules above, two verdicts of one antenna are at least 847 cycles apart, so each sum is
-complete before the next verdict of its antenna. The specification derives both figures (section Accepted-segment
-sum).
+Every antenna has its own sum, which starts in the cycle after the verdict unless the antenna's sum of the frame
+before still runs. For every accepted ``SEG_CFG`` value, beats at 62.4 Mbeat/s or less, and frames that are not
+aborted, each sum has read its partition bank before a later frame writes it and is complete before the next verdict
+of its antenna. A verdict that finds the previous one still waiting replaces it. When a frame is aborted and the next
+one arms at once with short segments, the sums of the following frames may take words of a later frame (see the
+specification, section Accepted-segment sum). With the standard segments this cannot happen.
 
 Ports of ``stsv_top``
 ---------------------
@@ -375,8 +373,8 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
    * - 0x004
      - ``SEG_CFG``
      - RW
-     - ``[6:0]`` words (0), ``[15:8]`` gap (64), ``[17:16]`` shift (2). A write of words 1 with a gap below 83, or
-       of words 2 with a gap below 40, is refused
+     - ``[6:0]`` words (0), ``[15:8]`` gap (64), ``[17:16]`` shift (2). A write with a gap below 40, or of words 1
+       with a gap below 104, is refused
    * - 0x008
      - ``TEST_CFG``
      - RW
@@ -434,9 +432,9 @@ Where requests meet
      - the read waits until the writeback of that segment ends and returns the new words, and later reads wait
        behind it
    * - AXI read of antenna N's area of a top bank and N's sum writing it
-     - a read that reaches the bank before the sum has its first word ready (12 cycles after the verdict at the
-       earliest) returns the old words. A later read waits until the sum for that antenna ends and returns the new words.
-       A read of another antenna's area waits only in the cycles in which a sum word is written to that bank
+     - a read that reaches the bank in or before the cycle of N's verdict returns the old word. A later read waits
+       until the sum for that antenna ends and returns the new word. A read of another antenna's area waits only in
+       the cycles in which a sum word is written to that bank
    * - AXI write and read in the same cycle
      - the slave serves one transaction at a time, the write first, so the read returns the new value
    * - verdict and ``EVENT`` clear in the same cycle

@@ -172,14 +172,15 @@ banks, granted round robin, so a ready word waits at most three cycles while the
 write register per engine is therefore enough, and an engine never has to stop its reads. The granted word passes a
 register beside the banks before it reaches their launch registers.
 
-An AXI read of antenna N's area waits from the first word that N's engine has ready to its last write, so it
-returns either all old or all new words. It also waits for any sum word that the write stage puts into the same
-bank in that cycle, since the write has the port.
+An AXI read of antenna N's area waits from the cycle after N's verdict, while the verdict waits in the slot and
+while the job runs, to the job's last write, so a read that reaches the bank after the verdict returns the new sum.
+It also waits for any sum word that the write stage puts into the same bank in that cycle, since the write has the
+port.
 
-We count the time from the cycle in which ``rngN_valid`` is high to the cycle in which the sum's last word reaches
-the bank. The verifier of the same antenna reads the next frame while the sum runs, and at most its four segments
-of two passes each fall into the sum's time. The partition answers every read in 4 cycles here, since the next
-frame writes its other bank.
+The sum of frame ``f`` reads partition bank ``b``, which frame ``f + 1`` leaves alone and frame ``f + 2`` writes
+again. So the sum must have read the whole bank before the first writeback of frame ``f + 2``, and must be done
+before the next verdict of its antenna, which loads the slot again. We count from the cycle in which ``rngN_valid``
+is high.
 
 .. list-table::
    :header-rows: 1
@@ -201,31 +202,33 @@ frame writes its other bank.
    * - total
      - at most 782
 
-The next verdict of the antenna comes after the next frame's last pulse. Its ``sof`` can come at the earliest on
-the beat after the 8 tail beats of frame ``f``, and its STS starts at beat 2 or later, because the partition arms
-only after reading the ``sof`` and ``S`` must exceed the beats read. The last pulse of frame ``f + 1`` is then at
-least ``9 + 2 + 4 * L + 3 * G - 1 = 4 * L + 3 * G + 10`` beats after that of frame ``f``. The sample clock gives at
-most one beat per 16.02 ns, so with the rule ``4 * L + 3 * G >= 376`` that is 386 beats or 866 cycles. The latency
-from the last pulse to the verdict is fixed by the pipeline up to the phase of the sample clock. It was 264 to 267
-cycles for every verdict of the bench runs, and a FIFO that still holds 8 beats at the end of frame ``f`` delays
-that frame's verdict by at most 16 cycles more (8 beats read at one every two cycles). So two verdicts of one antenna
-are at least 866 - 19 = 847 cycles apart. The sum thus ends 65 cycles before the next verdict, and the engine is
-free again when that verdict loads its slot.
+The table counts every read as answered in 4 cycles. That holds for the sum's reads, since frame ``f + 1`` writes
+the other bank, but the verifier's reads of frame ``f + 1`` can wait up to 68 cycles behind a writeback of that
+frame, and the sum's reads then wait behind them, so the table is not a bound in every case. The next frame's
+``sof`` can come at the earliest on the beat after the 8 tail beats of frame ``f``, and its STS starts at beat 2 or
+later, so the last pulse of frame ``f + 1`` is at least ``4 * L + 3 * G + 10`` beats after that of frame ``f``
+(386 beats, 866 cycles, at the shortest accepted setting), and the first writeback of frame ``f + 2`` comes about
+``5 * L + 3 * G + 28`` beats after it. The verdict latency was 264 to 267 cycles in every bench run, and a FIFO that
+still holds 8 beats at the end of frame ``f`` adds up to 16.
 
-The rule ``4 * L + 3 * G >= 376`` is set where the short test configuration lies (two-word segments, gap 40), to
-keep that margin at every accepted spacing. The bound alone would accept one-word segments from a gap of 73, with no
-margin left. Shorter frames cannot be served by any sum that reads through the partition's one read port,
-since the next frame's verification alone takes 512 of its cycles. ``SEG_CFG`` therefore refuses one-word segments
-with a gap below 83 and two-word segments with a gap below 40. The bound holds only up to the sample clock's 62.4
-Mbeat/s. At the partition's own limit of 70 Mbeat/s the 386 beats take 778 cycles, less than the sum needs.
+The accepted settings were found with two cycle models of the rules on this page and the interface page, written
+for the design's review, not by a proof. At two-word segments with a gap of 40, frames back to back, the worst sum
+read its last word 643 cycles after the verdict, against the first writeback of frame ``f + 2`` at least 779 cycles
+after it. With one-word segments the verifier's reads meet the next frame's writebacks, and the sum holds from a gap
+of 102 beats (the models differ by 2). ``SEG_CFG`` therefore refuses every gap under 40 beats and one-word segments
+with a gap under 104. The standard segment takes 269 cycles for its sum and nothing overlaps. These figures hold up
+to the sample clock's 62.4 Mbeat/s.
 
 The worst time from a verdict to the grant of its sum's last word in the bench runs is 520 cycles, in run
-``backtoback``, where the verdicts of one antenna come 1,017 cycles apart at the closest. A sum that meets no read
-of the verifier takes 265 to 267 cycles to the same point.
+``backtoback``, where the verdicts of one antenna come 1,017 cycles apart at the closest, so the bench does not
+reach the shortest accepted spacing.
 
-When the frame after ``f`` is aborted, the next frame to arm uses the partition bank of ``f`` again, and with short
-segments its first writeback can come before the sum of ``f`` has read that bank. The interface page states the
-outcome. There is then no verdict of the aborted frame, and the next one is at least a whole frame later.
+An abort breaks this. When the frame after ``f`` is aborted and another frame arms at once, that frame uses the
+partition bank of ``f`` again, since a partition changes bank each time it arms, and with short segments it writes
+the bank before the sum of ``f`` has read it. Both cycle models then found the sums of up to five later frames
+delayed, each reading some words of a later frame (two-word segments with a gap of 40: 27 wrong reads in the sum of
+frame ``f + 2``). The fix is a partition that changes bank only after a completed frame, a change of the frozen
+partition that has not been made. At the standard segment length none of this can happen.
 
 Memories
 --------
