@@ -113,6 +113,23 @@ module stsv_cir_sum (
   assign rd_bank = job_part;
   assign rd_addr = {req_seg, req_tap};
 
+  // Answers are registered on arrival, since the verifier's data registers sit
+  // above their partition, up to 1.5 mm from the engine
+  logic        rsp_valid;
+  logic [31:0] rsp_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_data <= rd_data;
+  end
+
   // Responses, summed with 2 added up front so that the top 16 bits of the sum
   // are the rounded quarter. Four 16-bit values plus 2 lie within -131,070 and
   // 131,070, so the quarter always fits 16 bits and the clip never acts.
@@ -125,20 +142,20 @@ module stsv_cir_sum (
   logic signed [17:0] sum_q_next;
 
   assign rsp_keep = job_mask[rsp_seg];
-  assign tap_done = rd_valid && rsp_seg == 2'd3;
-  assign sum_i_next = (rsp_seg == 2'd0 ? 18'sd2 : sum_i) + (rsp_keep ? 18'(signed'(rd_data[31:16])) : 18'sd0);
-  assign sum_q_next = (rsp_seg == 2'd0 ? 18'sd2 : sum_q) + (rsp_keep ? 18'(signed'(rd_data[15:0])) : 18'sd0);
+  assign tap_done = rsp_valid && rsp_seg == 2'd3;
+  assign sum_i_next = (rsp_seg == 2'd0 ? 18'sd2 : sum_i) + (rsp_keep ? 18'(signed'(rsp_data[31:16])) : 18'sd0);
+  assign sum_q_next = (rsp_seg == 2'd0 ? 18'sd2 : sum_q) + (rsp_keep ? 18'(signed'(rsp_data[15:0])) : 18'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_seg <= 2'd0;
-    end else if (rd_valid) begin
+    end else if (rsp_valid) begin
       rsp_seg <= rsp_seg + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_valid) begin
+    if (rsp_valid) begin
       sum_i <= sum_i_next;
       sum_q <= sum_q_next;
     end
