@@ -25,7 +25,11 @@ if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists ::env(PARTITION_VIEWS)]} {
+  # The block's timing model for the chip leaves the drivers out, as the partition's
+  # views do, since write_timing_model would count the clock port's driver into every arc.
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -183,7 +183,8 @@ session of its own, from the routed database with extracted wires, because with 
 loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top. The
 views are written with ``PARTITION_VIEWS`` set, which leaves ``set_driving_cell`` out of the SDC, since
 the timing model would otherwise count the clock port's driver into every arc. CI writes its views
-from the placed partition instead, with a tree built only in that session.
+from the placed partition instead, with a tree built only in that session. The block's own timing model for the
+chip is written by the same script from the top's SDC, which drops its drivers under the same variable.
 
 Exceptions
 ----------

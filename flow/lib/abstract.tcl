@@ -1,4 +1,4 @@
-# Partition views at one corner, written in a session of its own
+# Timing and abstract views of a level at one corner, written in a session of its own
 set corner $::env(CORNER)
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -13,8 +13,16 @@ lassign [dict get $corner_names $corner] cell_corner sram_corner
 read_liberty $kit/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib
 
+# The top is timed with the partition's own views at this corner
+if {[info exists ::env(MACRO_LIBS)]} {
+  foreach library $::env(MACRO_LIBS) {
+    read_liberty $library
+  }
+}
+
 # PARTITION_VIEWS leaves the port drivers out of the SDC
 read_db $::env(ODB)
+set design [[ord::get_db_block] getName]
 set ::env(PARTITION_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -30,7 +38,7 @@ source $kit/setRC.tcl
 set flow_spef [file join [file dirname $::env(ODB)] 6_final.spef]
 if {[[ord::get_db_block] findNet clknet_0_core_clk] ne "NULL"} {
   if {![file exists $flow_spef]} {
-    error "abstract: no extraction of the routed partition at $flow_spef"
+    error "abstract: no extraction of the routed $design at $flow_spef"
   }
   set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
   set source [open $flow_spef]
@@ -39,7 +47,7 @@ if {[[ord::get_db_block] findNet clknet_0_core_clk] ne "NULL"} {
   if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $capacitance_scale PF" spef]} {
     error "abstract: $flow_spef has no line '*C_UNIT 1 PF'"
   }
-  set corner_spef $::env(OUT)/stsv_corr_$corner.spef
+  set corner_spef $::env(OUT)/${design}_$corner.spef
   set target [open $corner_spef w]
   puts -nonewline $target $spef
   close $target
@@ -47,7 +55,10 @@ if {[[ord::get_db_block] findNet clknet_0_core_clk] ne "NULL"} {
 
   # The arcs of the view take no input slew, so the clock edge at core_clk is the one
   # that the top's tree drives into the partitions: the worst of run r21, read flat.
-  set_input_transition [dict get {slow 0.24 typ 0.12 fast 0.04} $corner] [get_ports core_clk]
+  # The top's own ports stay ideal, since the chip's drivers are not known here.
+  if {$design eq "stsv_corr"} {
+    set_input_transition [dict get {slow 0.24 typ 0.12 fast 0.04} $corner] [get_ports core_clk]
+  }
 } else {
   repair_clock_inverters
   clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
@@ -55,8 +66,8 @@ if {[[ord::get_db_block] findNet clknet_0_core_clk] ne "NULL"} {
 }
 set_propagated_clock [all_clocks]
 
-# The top adds its own clock source latency
+# The level above adds its own clock source latency
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name stsv_corr_$corner $::env(OUT)/stsv_corr_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(OUT)/stsv_corr.lef
+write_timing_model -library_name ${design}_$corner $::env(OUT)/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design.lef
