@@ -210,3 +210,4 @@ FORCE:
 include tb/bench.mk
 
 include flow/kit.mk
+include flow/handoff.mk
