@@ -52,6 +52,42 @@ pins are on the south edge under partition N, and every other pin is on the nort
 pins at the centre. The block routes up to TopMetal1 and uses TopMetal2 for its supply straps, which are its supply
 pins. The chip must feed VDD and VSS on TopMetal2 and keep its own signals off TopMetal2 over the block.
 
+Supply
+------
+
+Sign-off's static IR-drop check feeds each supply over the level's own supply pins on their highest layer, at the
+ideal voltage along the whole length of every pin shape, since ``signoff/`` names no other sources. At the top these
+are 19 VDD and 21 VSS straps on TopMetal2 (each VDD strap 4 um wide and 3,338.88 um long, 75.6 um apart), and in the partition
+its 11 VDD and 11 VSS stripes on TopMetal1, which run its full height. The top's analysis draws each partition's
+power through the top's grid to the partition's pins, so the two figures add: 0.278 % on VDD at the top (run r21)
+and 0.155 % in the partition (run r16), 0.43 % of the 3 % allowed for a rail.
+
+Neither figure contains the drop along a strap, because the strap itself is the source. TopMetal2 is the kit's top
+metal, so the chip can reach the straps only at the block's east and west edges or through pads or bumps placed on
+them, and that drop comes on top. We estimate it from run r21's power at the typical corner, 216.5 mW (180 mA at
+1.2 V), shared evenly by the 19 VDD straps (9.5 mA each, drawn evenly along the strap), and the kit's 0.0145 ohm per
+square on TopMetal2, which gives 12.1 ohm for a whole strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where every strap is fed
+     - worst drop along the strap
+     - of 1.2 V
+   * - at one end
+     - 57.4 mV
+     - 4.79 %
+   * - at both ends
+     - 14.4 mV
+     - 1.20 %
+   * - at both ends and the middle
+     - 3.6 mV
+     - 0.30 %
+
+Fed at both ends alone, the top's share comes to 0.28 % + 1.20 % = 1.48 % of its 1.5 %, so the chip should join
+every strap at both edges and also near the middle (x about 1,677 um). This estimate has not been checked by an
+analysis with the chip's feed points, which would go in ``power.sources`` of the top's sign-off configuration.
+
 Scan
 ----
 
@@ -60,8 +96,135 @@ The block has 23 scan chains, each shifted by the clock of its domain at up to 2
 and 21 are the top's ``core_clk`` chains and 22 its ``axi_aclk`` chain. ``test_mode`` opens the clock gates and
 hands the resets to the tester, so it must be 0 in function.
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off views are built by the Makefile from the closed databases: GDS, LEF, Liberty at the slow, typical and
-fast corners, the netlist, SPEF and the SDC of each mode. They do not exist yet, because the block is not routed.
+The views for the chip are written from the routed databases of both levels by ``make handoff`` into
+``build/handoff``. The closed design is the set ``closed`` (flow variant ``base``) and its kit-update ECO is the set
+``eco`` (flow variant ``eco``). ``make handoff-closed`` and ``make handoff-eco`` build one set alone. Nothing is
+rebuilt on the way, so ``make signoff`` and the ECO must come first, and a set whose databases are missing stops the
+target with the paths it looked for. ``build/handoff/MANIFEST.txt`` lists every file with its size, SHA-256 checksum,
+corner and source, and names the repository commit and the folders that the databases came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files in each set
+     - written from
+   * - GDS of the block, partitions included
+     - ``stsv_top.gds``
+     - the top's ``6_final.gds``
+   * - LEF abstracts
+     - ``stsv_corr.lef``, ``stsv_top.lef``
+     - each level's ``6_final.odb`` (``write_abstract_lef -bloat_occupied_layers``)
+   * - Liberty of the partition
+     - ``stsv_corr_slow.lib``, ``_typ``, ``_fast``
+     - the partition's ``6_final.odb`` and SPEF of the corner (``write_timing_model``)
+   * - timing model of the block
+     - ``stsv_top_slow.lib``, ``_typ``, ``_fast``
+     - the top's ``6_final.odb`` and SPEF of the corner, with the partition's Liberty of the same corner
+   * - netlists
+     - ``stsv_corr.v``, ``stsv_top.v``
+     - each level's ``6_final.v``
+   * - parasitics
+     - ``stsv_corr_slow.spef``, ``stsv_top_slow.spef`` and so on
+     - each level's ``6_final.spef``, scaled to the corner
+   * - constraints
+     - ``stsv_corr.func.sdc``, ``stsv_corr.shift.sdc``, ``stsv_top.func.sdc``, ``stsv_top.shift.sdc``
+     - ``constraints/``
+   * - kit update
+     - ``kit_update/kit_update.py`` and ``kit_update.toml``, once for both sets
+     - ``scripts/`` and ``eco/``
+
+The corners are sign-off's. The parasitics are the flow's own extraction with its capacitance unit set to the factor
+with which sign-off's extraction takes the nominal rules to each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - wire capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - x 1.12
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - x 1
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - x 0.88
+
+Both timing models are written by ``flow/lib/abstract.tcl``, one corner in each OpenROAD session, because with
+several corners loaded the fast view takes the slow corner's clock-to-output. They cover the functional mode, read
+with ``PARTITION_VIEWS`` set, which leaves ``set_driving_cell`` out of the SDC, since ``write_timing_model`` would
+count the clock port's driver into every arc. The arcs therefore start from an ideal edge at every pin, except that
+the partition's ``core_clk`` takes the edge of the top's tree (0.24 ns slow, 0.12 ns typical, 0.04 ns fast). The
+arcs carry no OCV, so the chip applies its own derate to them as to any cell (our sign-off uses 5 %). Scan timing at
+the chip needs the netlists, the parasitics and the ``shift`` SDC, since no model of that mode is written.
+
+The SDC files of both levels source ``/opt/signoff/sdc.tcl``, a helper of our sign-off tool. Its ``at_mean_arrival
+CLOCK`` returns ``-clock CLOCK -reference_pin PIN`` for the register nearest the mean clock arrival, which is where
+the port budgets count from. Without that file, each such budget can be written with ``-clock CLOCK`` alone and
+that register's clock arrival added to its delay. Two environment variables change the files: ``SCAN_CONTROLS_FREE`` leaves ``scan_en`` and
+``test_mode`` free for the flow's repair, and ``PARTITION_VIEWS`` drops the drivers for the views. With neither set
+they are the constraints that sign-off reads.
+
+The kit-update script runs from a checkout of this repository (``make kit-update``), since it also reads the flow's
+own settings. The copy in the hand-off records what the ECO applied, and run alone it stops on the missing
+``flow/common.mk``.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` checks each set as it writes it, and fails on any miss:
+
+* every GDS is no older than its database;
+* the top's GDS places four ``stsv_corr``, and their geometry equals the partition's own ``6_final.gds`` layer by
+  layer (merged polygons compared by exclusive OR);
+* every timing view was written on the routed database with the flow's extraction;
+* the clock-to-output of twelve outputs (``rngN_valid``, ``rngN_verdict``, ``pol_ready``, ``s_axi_rvalid``,
+  ``s_axi_arready`` and ``s_axi_bvalid``) in the block's model agrees within 5 ps with the routed top timed in
+  OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
+  corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
+
+On the closed databases of runs r16 (partition) and r21 (top), ``make handoff-closed`` gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition geometry in the top's GDS
+     - equal on all 34 layers
+   * - clock-to-output, slow corner
+     - within 1.0 ps (``rng0_valid``: 4.430 ns routed, 4.429 ns model)
+   * - clock-to-output, fast corner
+     - within 0.4 ps (``rng0_valid``: 1.760 ns routed, 1.760 ns model)
+   * - a model written with sign-off's drivers, as a wrong input
+     - 193.8 ps off at the slow corner, fails
+
+The top's GDS is the file whose DRC and LVS passed in run r21's sign-off (the same checksum). Its library cells (the
+standard cells, and the SRAM with its sub-cells, 191 in all) carry every shape twice, because the flow's merge reads
+each of them from the kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts
+shapes will see the doubles.
+
+These points were not checked:
+
+* The block's model has not been compared against flat timing of both netlists with their own parasitics, and its
+  input setup and hold arcs have not been compared at all.
+* The model's clock pins are ideal. With sign-off's ``sg13g2_buf_4`` on ``core_clk`` (0.118 pF on the pin), the
+  routed top's clock-to-output at the slow corner is 194 ps later. Of that, 173 ps are the driver itself, which the
+  chip's own timing counts, and about 21 ps come from the 0.20 ns edge inside the top, which the model leaves out.
+* The model holds no internal path. With these partition views the r21 top reads setup -0.203 ns at
+  ``u_verify1.rng_phase[6]`` at the slow corner (flat timing: -0.205 ns at the same register), which the model does
+  not show. Run r21 was signed off against partition views written before they took the flow's extraction, and with
+  those the same session reads +0.106 ns.
+* The LEF abstracts have not been read back into a placement, and the SPEF copies have not been compared with
+  sign-off's own extraction.
+* The ECO set has not been built, because the ECO databases do not exist yet.

@@ -80,6 +80,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
 | `make corr-bench` | the partition-level testbench |
 | `make kit-update` | applies the late kit release (`eco/kit_update.toml`) to a copy of the flow's platform in `build/kit_update/ihp-sg13g2`, with sign-off's extraction rules and the top's layer values raised beside it, and lists every change in `build/kit_update/summary.txt` |
+| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed and the ECO databases; `make handoff-closed` and `make handoff-eco` write one set |
 | `make banned-cells` | counts the cells that the release bans in the final netlists of both levels; the closed layouts are counted for reference and the ECO's decide |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
@@ -87,8 +88,10 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The kit-update ECO and the hand-off views for chip integration have not been started.
-- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps.
+- The kit-update ECO has not been run, so `make handoff` stops at its set of views. `make handoff-closed` wrote the
+  closed set from runs r16 and r21, with the checks and their results listed in the integration notes.
+- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
+  notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
 - The partition's flow still estimates wires with the kit's layer values; only the top uses values fitted to
   sign-off's extraction, and those are the slow corner's, applied at every corner. The ECO stage therefore repairs
   on an extraction of the routed top.
