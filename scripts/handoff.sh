@@ -124,7 +124,7 @@ kit() {
 # Each file with its size, checksum, corner and source
 manifest() {
   local partial=$handoff/MANIFEST.txt.partial
-  trap 'rm -f "$partial"' EXIT
+  trap "rm -f $partial" EXIT
   local commit count=0
   commit=$(git rev-parse --short HEAD)
   git diff --quiet HEAD || commit="$commit with uncommitted changes"
