@@ -214,3 +214,4 @@ FORCE:
 include tb/bench.mk
 
 include flow/kit.mk
+include flow/handoff.mk
