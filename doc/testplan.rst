@@ -22,6 +22,14 @@ the second. Both frames are checked after the second one, each against its own t
 frame's polarity by one antenna: every word after the first is held until that antenna sends the beat of the word's
 first pulse, so that its partition runs out of words and gets each one around the cycle in which it needs it.
 
+A case can also cut a frame right after the last tail beat of its segment 0 and start the next frame at once. From
+the edge that stores that tail beat, antenna ``a`` sends ten beats at eight per ``a + 1`` core cycles, far faster
+than a partition reads, so that its FIFO overflows about ``a + 1`` core cycles after it has stored the tail beat.
+Four ``rxN_clk`` cycles without beats follow, in which the partition reads what its FIFO still holds, and then the
+``sof`` of the next frame. The cut frame must give no verdict and count as aborted, and ``ANT_LOST`` must have grown
+by 1 to 10 when the next frame has been checked. Like the burst of the ``loss`` run, these beats are faster than any
+front end and serve only to lose a beat at a chosen time.
+
 ``core_clk`` runs at the period that sign-off passes (``+period_ns``, 7.14 ns) and ``axi_aclk`` is made from it by
 division by two with aligned rising edges. The sample clocks run at 16.02 ns, each with its own phase and a period
 offset of +0.02 %, -0.01 %, +0.04 % and -0.03 % so that they drift against each other and against the core. A case
@@ -150,12 +158,16 @@ Review findings are those of the design review (R rows, and S rows for the secon
        and data 0 for unmapped reads, SLVERR for writes to read-only or unmapped addresses, reserved bits 0
      - R7
    * - ``loss``
-     - the first polarity word of a frame held back so long that every FIFO overflows. After frame 1, antenna 3
-       sends beats without ``sof`` at 2.5 ns, 480 of them and then 82,000 while ``ANT_LOST`` 3 is read
-     - no verdict at all, ``ANT_LOST`` grows on every antenna, the next frame passes. After ``n`` beats sent in a
-       time that allows at most ``r`` reads of the FIFO, ``ANT_LOST`` 3 has grown by at least ``n - r - 8`` and at
-       most ``n``, and it is above 255 after the first 480. It never falls, reaches 65,535 and stays there. The
-       other antennas lose nothing
+     - the first polarity word of a frame held back so long that every FIFO overflows. Frame 2 is cut right after
+       the last tail beat of its segment 0 (see Operation), and frame 3 follows with its STS at beat 13 and its
+       timing after beat 4. After frame 3, antenna 3 sends beats without ``sof`` at 2.5 ns, 480 of them and then
+       82,000 while ``ANT_LOST`` 3 is read
+     - no verdict in frames 0 and 2, ``ANT_LOST`` grows on every antenna, frames 1 and 3 pass. The first pulses of
+       frame 3 arrive about 45 core cycles after the loss, so a writeback of segment 0 that the loss failed to stop
+       would still hold the partition, whose FIFO would then overflow. After ``n`` beats sent in a time that allows
+       at most ``r`` reads of the FIFO, ``ANT_LOST`` 3 has grown by at least ``n - r - 8`` and at most ``n``, and it
+       is above 255 after the first 480. It never falls, reaches 65,535 and stays there. The other antennas lose
+       nothing
      - S1
    * - ``prereset``
      - ``rx2_rst_n`` pulsed during the preamble, before antenna 2's timing
@@ -234,15 +246,18 @@ of the ones below changes an output of ``stsv_corr`` that the top reads in no cy
    * - ``stsv_corr_ctrl``: bit 1 of ``frame`` inverted when the partition disarms
      - The broadcast reads ``stat_frame`` only with ``stat_armed``, both registered in the same cycle, and the
        segment events take the frame from registers loaded before the partition disarms.
-   * - ``stsv_corr_ctrl``: ``abort`` ignored in ``tag3_last``
-     - A lost beat or an ``smp_rst_n`` two cycles after a segment's last tail beat no longer stops its writeback
-       (a ``sof`` cannot come that early). The cleared taps are then written into the bank of the aborted frame,
-       which no frame reads before writing it again, and ``seg_done`` follows ``seg_abort``. For segments 1 and 2
-       the verifier has dropped the frame already, and for segment 0 it opens a frame that the next segment 0
-       replaces.
    * - ``stsv_pol_buf``: ``pol_ready`` not cleared when the frame ends or aborts
      - It stays high for one more cycle, in which the broadcast already sees the partition unarmed, since it
        registers ``stat_armed`` in the same cycle.
+
+The ``loss`` run catches ``stsv_corr_ctrl``: ``abort`` ignored in ``tag3_last``, which only the partition testbench
+saw before. The mutant lets the writeback of a segment run when the abort comes two cycles after the partition has
+read the segment's last tail beat. A receive reset cannot abort in that cycle, because it empties the FIFO at once and
+reaches the control two cycles later, so either the tail beat is not read or the abort comes a cycle later. A lost
+beat can, and the cut of frame 2 aborts the frame of antenna 1 exactly then. The writeback that the mutant keeps
+running still holds partition 1 when the first pulses of frame 3 arrive, its FIFO overflows and antenna 1 gives no
+verdict for frame 3. In simulation of the RTL the cut aborts antennas 0, 2 and 3 one, four and five cycles after
+that read, which is before the writeback, in the cycle that would start it and in its first cycle.
 
 Back to back frames
 -------------------
@@ -441,8 +456,8 @@ abort. The ``smp_rst_n`` sweeps pass with the mutant in.
 In run r17, sign-off's mutant check of ``stsv_corr`` found the two benches together catching 30 of 30 mutants over
 all modules and 19 of 20 in control logic, and proved two more equivalent. The top-level bench alone then caught 21
 of 30 and 14 of 20. With the runs as they are now, the same check gives 30 of 30 and 19 of 20 again, and the
-top-level bench alone catches 25 of 30 (83.3 %) and 17 of 20 (85.0 %). Sign-off notes that these figures of the
-design's own bench are the ones that bind at a release, and 83.3 % is below the floor of 85 %. The check of
+top-level bench alone catches 26 of 30 (86.7 %) and 17 of 20 (85.0 %). Sign-off notes that these figures of the
+design's own bench are the ones that bind at a release, and both reach the floor of 85 %. The check of
 ``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors are the four mutants listed above. The
 mutants that only the partition testbench sees are listed above as well. ``stsv_align``: ``load`` stuck at 1 in the logic of
 ``previous`` is proved equivalent in some runs, and in others is set aside by sign-off's own rule or left a survivor

@@ -99,7 +99,9 @@ frame ``i`` starts at word ``16 + 512 i``. Unused words are 0.
        generator withholds the frame's first polarity word)
    * - 8
      - 1 when the frame follows the one before it: that frame ends at its last tail beat, and this frame's ``sof``
-       comes in the next ``rxN_clk`` cycle, without waiting for the verdicts and sums of the frame before
+       comes in the next ``rxN_clk`` cycle, without waiting for the verdicts and sums of the frame before. 2 when
+       the frame before is cut right after the last tail beat of its segment 0 by beats that overflow its FIFO (the
+       test plan gives their timing), and this frame's ``sof`` comes right after the cut
    * - 9
      - 0, or 1 plus the antenna that paces the polarity words: every word after the first is held until that
        antenna sends the beat of the word's first pulse
@@ -150,12 +152,14 @@ and compares every word of the file with the model, with exit status 1 on a diff
 The model also decides which antennas give a verdict. An antenna gives none when it has no beats or no preamble
 timing, when its timing comes 16 beats or more after its ``S`` (the timing is refused), when its receive reset comes
 before its preamble timing (no ``sof`` has been read since) or while it is armed, when its beats stop while it is
-armed (its FIFO stays empty), when a core reset falls in the frame, and when the frame's first polarity word reaches
-it 12 beats or more after its ``S``, because its FIFO then overflows. A frame whose polarity the generator leaves
-out is the last of these cases. An AXI reset changes no verdict. For the broadcast wait we take the core clock
-period as 7,143 ps. The wait ends at the last arming when all four antennas arm, and after ``ARM_CFG.wait`` cycles
-otherwise. Every case keeps these times at least 16 core cycles from the boundary that decides the outcome, so that
-no result depends on a latency the implementation may choose, and the model refuses a case that does not.
+armed (its FIFO stays empty), when a core reset falls in the frame, when the next frame cuts it after segment 0, and
+when the frame's first polarity word reaches it 12 beats or more after its ``S``, because its FIFO then overflows. A
+frame whose polarity the generator leaves out is the last of these cases. An AXI reset changes no verdict. For the
+broadcast wait we take the core clock period as 7,143 ps. The wait ends at the last arming when all four antennas
+arm, and after ``ARM_CFG.wait`` cycles otherwise. Every case keeps these times at least 16 core cycles from the
+boundary that decides the outcome, so that no result depends on a latency the implementation may choose, and the
+model refuses a case that does not. For the preamble timing this means an ``S`` at least 9 beats after the timing's
+own beat.
 
 A top bank area becomes known when a verdict of that antenna writes it, and stays known through later frames of the
 case. A core reset makes every area unknown again, because it may cut a sum short. Bit 2 of word 48 reports this,
@@ -199,8 +203,9 @@ and words 56 to 119 then hold the last value written.
      - 8
      - AXI4-Lite traffic against verdicts and bank writes
    * - ``loss``
-     - 2
-     - a held first polarity word, so every FIFO overflows in frame 0
+     - 4
+     - a held first polarity word, so every FIFO overflows in frame 0, and frame 2 cut by lost beats after its
+       segment 0, with frame 3 right after it
    * - ``prereset``
      - 2
      - a receive reset between ``sof`` and the preamble timing

@@ -26,6 +26,10 @@ EVENT_BEATS_STOP = 5
 FLAG_BEATS = 1
 FLAG_TIMING = 2
 
+FOLLOW_NONE = 0
+FOLLOW_TAIL = 1
+FOLLOW_CUT = 2
+
 CASE_MAGIC = 0x53545343
 CASE_VERSION = 1
 HEADER_WORDS = 16
@@ -401,7 +405,9 @@ def verdict_antennas(frame, config):
         if antenna.start <= antenna.pre_beat - 16:
             reasons[index] = "preamble timing after S, refused"
             continue
-        if antenna.start < antenna.pre_beat + 24:
+        # The timing arms the partition about two core cycles after the beat that follows its own, when
+        # at most pre_beat + 1 beats have been read. Eight more beats keep 16 cycles from refusal.
+        if antenna.start < antenna.pre_beat + 9:
             raise TimingError(f"antenna {index}: preamble timing at beat {antenna.pre_beat} for S = {antenna.start}")
         if frame.event == EVENT_RX_RESET and frame.event_antenna == index:
             own_beat = frame.event_beat - antenna.skew
@@ -486,12 +492,25 @@ class FrameExpectation:
         return self.reason is None
 
 
+def check_cut(frame, config):
+    """A frame cut after its segment 0 must have armed well before the cut, and carries no event."""
+    if frame.event != EVENT_NONE:
+        raise ValueError("a frame cut after its segment 0 carries no event")
+    for index, antenna in enumerate(frame.antennas):
+        if antenna.flags & FLAG_TIMING and antenna.pre_beat + 16 > antenna.start + config.pulses:
+            raise TimingError(f"antenna {index}: preamble timing too close to the cut")
+
+
 def run_case(case):
     """Run every frame of a case and track what the top banks hold."""
     banks = {}
     expectations = []
-    for frame in case.frames:
+    for position, frame in enumerate(case.frames):
         reasons = verdict_antennas(frame, case.config)
+        following = case.frames[position + 1] if position + 1 < len(case.frames) else None
+        if following is not None and following.follow == FOLLOW_CUT:
+            check_cut(frame, case.config)
+            reasons = ["beats lost after segment 0" if reason is None else reason for reason in reasons]
         if frame.event == EVENT_CORE_RESET:
             banks.clear()
         bank = frame.number % 2

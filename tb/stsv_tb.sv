@@ -220,11 +220,18 @@ module stsv_tb;
     return int'(frame_word(frame, 4));
   endfunction
 
-  // A frame that follows starts right after the last tail beat of the frame before it
+  // A frame that follows starts right after the last beat of the frame before it, which is either its
+  // last tail beat or the end of a cut after its segment 0
   function automatic bit frame_follows(input int frame);
     if (frame < 1 || frame >= frame_count)
       return 1'b0;
-    return frame_word(frame, 8) != 0;
+    return frame_word(frame, 8) != FOLLOW_NONE;
+  endfunction
+
+  function automatic bit frame_cut_before(input int frame);
+    if (frame < 1 || frame >= frame_count)
+      return 1'b0;
+    return frame_word(frame, 8) == FOLLOW_CUT;
   endfunction
 
   // Antenna that releases the polarity words of a paced frame, or -1
@@ -397,6 +404,18 @@ module stsv_tb;
   int release_edge [4] = '{default: -100};
   bit rx_reset_in_frame [4] = '{default: 1'b0};
 
+  // Cut of a frame right after the last tail beat of its segment 0. The next CUT_BURST beats come
+  // eight to every a + 1 core cycles on antenna a, far faster than a partition reads, so that the
+  // FIFO, which holds eight beats, overflows from about a + 1 cycles after it has stored that tail
+  // beat. CUT_IDLE cycles without beats follow, in which the partition reads what the FIFO holds.
+  localparam int CUT_BURST = 10;
+  localparam int CUT_IDLE = 4;
+  real cut_saved_period [4] = '{default: 0.0};
+
+  function automatic int cut_beat(input int antenna);
+    return sts_start[antenna] + seg_pulses + 7;
+  endfunction
+
   // A false start on every antenna ahead of the frame: a sof, a preamble timing of the frame
   // before it and beats up to the frame's own sof, which ends it early
   localparam int DECOY_BEATS = 16;
@@ -448,6 +467,8 @@ module stsv_tb;
       path_count[a] = int'(antenna_word(frame, a, 6));
       timing_beat[a] = int'(antenna_word(frame, a, 7));
       beats_total[a] = sts_start[a] + 3 * seg_gap + 4 * seg_pulses + (frame_follows(frame + 1) ? 8 : 16);
+      if (frame_cut_before(frame + 1))
+        beats_total[a] = sts_start[a] + seg_pulses + 8 + CUT_BURST + CUT_IDLE;
       last_pulse_beat[a] = sts_start[a] + 3 * (seg_pulses + seg_gap) + seg_pulses - 1;
       if (path_count[a] > 4) begin
         fail($sformatf("case frame %0d antenna %0d: %0d paths", frame, a, path_count[a]));
@@ -519,9 +540,11 @@ module stsv_tb;
       int since_release;
       bit drive_valid;
       bit drive_sof;
+      bit cut_now;
       logic [95:0] drive_beat;
       timing_t timing;
       edge_index = rx_edges[a];
+      cut_now = frame_live && frame_cut_before(current_frame + 1);
       drive_valid = 1'b0;
       drive_sof = random_below(RANDOM_IDLE, 4) == 0;
       drive_beat = {random_state[RANDOM_IDLE], xorshift(random_state[RANDOM_IDLE]), ~random_state[RANDOM_IDLE]};
@@ -585,13 +608,22 @@ module stsv_tb;
         if (a == 0)
           antenna_0_beat = beat;
         antenna_beat[a] = beat;
-        if (antenna_flags[a][0] && !beats_stopped(a)) begin
+        if (antenna_flags[a][0] && !beats_stopped(a) && !(cut_now && beat > cut_beat(a) + CUT_BURST)) begin
           drive_valid = 1'b1;
           drive_sof = beat == 0;
           drive_beat = make_beat(a, beat);
           if (beat == 0 && rx_rst_n[a] && core_rst_n)
             sof_since_reset[a] = 1'b1;
         end
+
+        // Fast beats of a cut, from the rx edge that stores its tail beat, and back to the own period
+        // at the edge that stores the last of them
+        if (cut_now && beat == cut_beat(a)) begin
+          cut_saved_period[a] = rx_period[a];
+          rx_new_period[a] = ((a + 1) * core_period + 0.01) / 8.0;
+        end
+        if (cut_now && beat == cut_beat(a) + CUT_BURST)
+          rx_new_period[a] = cut_saved_period[a];
         if (beat == 0)
           first_beat_time[a] = $realtime;
         last_beat_time[a] = $realtime;
@@ -1905,6 +1937,10 @@ module stsv_tb;
         if (data != 0 && !lost_unchanged)
           fail($sformatf("antenna %0d frame %0d: ANT_LOST %0d after a reset, expected %0d or 0", a, frame, data,
                          lost_base[a]));
+      end else if (flags[0] && frame_cut_before(frame)) begin
+        if (data <= 32'(lost_base[a]) || data > 32'(lost_base[a] + CUT_BURST))
+          fail($sformatf("antenna %0d frame %0d: ANT_LOST went from %0d to %0d over a cut of %0d fast beats and a frame with a verdict",
+                         a, frame, lost_base[a], data, CUT_BURST));
       end else if (flags[0]) begin
         if (!lost_unchanged)
           fail($sformatf("antenna %0d frame %0d: ANT_LOST went from %0d to %0d in a frame with a verdict", a, frame,

@@ -17,6 +17,10 @@ package stsv_tb_pkg;
   localparam int EVENT_POL_HELD = 4;
   localparam int EVENT_BEATS_STOP = 5;
 
+  localparam int FOLLOW_NONE = 0;
+  localparam int FOLLOW_TAIL = 1;
+  localparam int FOLLOW_CUT = 2;
+
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_SEG_CFG = 12'h004;

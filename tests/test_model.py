@@ -261,6 +261,24 @@ def test_late_timing_and_stopped_beats():
         raise AssertionError("the model must refuse beats that stop before S")
 
 
+def test_cut_after_segment_0():
+    config, frame, antenna = small_frame()
+    early = model.Antenna(**{**antenna.__dict__, "start": 13, "pre_beat": 4})
+    after = model.Frame(number=4, pol_seed=6, antennas=[early] * 4, follow=model.FOLLOW_CUT)
+    expectations = model.run_case(model.Case(config=config, frames=[frame, after]))
+    assert [e.reason for e in expectations[0]] == ["beats lost after segment 0"] * 4
+    assert not any(e.bank_known for e in expectations[0])
+    assert all(e.gives_verdict and e.bank_known for e in expectations[1])
+
+    after.antennas = [model.Antenna(**{**early.__dict__, "start": 12})] * 4
+    try:
+        model.verdict_antennas(after, config)
+    except model.TimingError:
+        pass
+    else:
+        raise AssertionError("the model must refuse an STS start fewer than 9 beats after the timing")
+
+
 def test_case_file_round_trip():
     config, frame, _ = small_frame()
     case = model.Case(config=config, frames=[frame, model.Frame(number=4, pol_seed=6, antennas=frame.antennas,

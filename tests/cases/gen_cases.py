@@ -566,7 +566,29 @@ def case_loss():
         frame.event_length = frame.antennas[0].start + 120
         return frame
     first = settle(config, build, ["none"] * 4, draw)
-    return config, [first, settle_normal(config, draw, 1)]
+
+    # Frame 2 is cut right after the last tail beat of its segment 0 by a burst of beats that
+    # overflows every FIFO as the partition is about to write that window back. Frame 3 follows with
+    # its STS as early as its preamble timing allows, so its first pulses come while a writeback that
+    # the abort failed to stop would still hold the partition.
+    def build_cut(d):
+        frame = normal_frame(d, 2)
+        start = d.integer(48, 80)
+        for item in frame.antennas:
+            item.start = start
+            item.skew = 0
+        return frame
+
+    def build_after_cut(d):
+        frame = normal_frame(d, 3, follow=model.FOLLOW_CUT)
+        for item in frame.antennas:
+            item.pre_beat = 4
+            item.start = 13
+            item.skew = 0
+        return frame
+
+    return config, [first, settle_normal(config, draw, 1), settle(config, build_cut, ["pass"] * 4, draw),
+                    settle(config, build_after_cut, ["pass"] * 4, draw)]
 
 
 # 12 receive reset before the preamble timing

@@ -97,10 +97,11 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
   still waits for the partition's read port, because `stsv_cir_acc` keeps one slot per antenna. The interface page
   asks for a sum after every verdict. The bench run `backtoback` (frames back to back) fails on it and stays out of
   sign-off's bench list.
-- Mutants (run r20): the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 25 of the
-  partition's 30 (83.3 %, 17 of 20 in control logic). A release counts the design's own bench alone, and for the
-  partition that is 1.7 points under the 85 % bar. The partition mutants that it misses change only outputs that the
-  top never reads; with the partition's own bench all 30 are caught. The testplan gives each survivor's reason.
+- Mutants: the top bench catches 27 of the top's 30 (19 of 20 in control logic, run r20) and, alone, 26 of the
+  partition's 30 (86.7 %, 17 of 20 in control logic) since the `loss` run cuts a frame with lost beats right after
+  a segment's last tail beat. A release counts the design's own bench alone, and both partition figures reach the
+  85 % bar. The four partition mutants that it misses change only outputs that the top never reads; with the
+  partition's own bench all 30 are caught. The testplan gives each survivor's reason.
 - The rows next to the partitions' north edges are crowded, so the top's cells there are displaced by up to 30 um
   when the pin diodes go in after the clock tree.
 
