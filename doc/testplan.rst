@@ -18,9 +18,18 @@ timing. It then waits for the verdicts and for the accepted-segment sums, and re
 
 A case can mark a frame to follow the one before it. The frame before then ends at its last tail beat, the next
 ``sof`` comes in the following ``rxN_clk`` cycle, and the bench takes the verdicts of the first frame while it sends
-the second. Both frames are checked after the second one, each against its own top bank. A case can also pace a
-frame's polarity by one antenna: every word after the first is held until that antenna sends the beat of the word's
-first pulse, so that its partition runs out of words and gets each one around the cycle in which it needs it.
+the second. Frames that follow one another are checked after the last of them, and the last two each against its own
+top bank. A case can also pace a frame's polarity by one antenna: every word after the first is held until that
+antenna sends the beat of the word's first pulse, so that its partition runs out of words and gets each one around
+the cycle in which it needs it.
+
+While frames follow one another, the sum of a frame is overwritten by that of the frame two later, so the
+readback after the last frame cannot show a sum that was left out. The bench therefore polls the top banks while
+such frames run, one word at a time from each area whose next sum it has not seen yet, at a tap where that sum
+differs from the words before it and from the sum after it. Each area must show the sums of its frames in verdict
+order. A read that returns a later frame's sum first fails, and so does one that returns neither the expected sum
+nor the words before it. After the frames every sum of an area but the last must have been seen, and the readback
+checks the last one in full.
 
 A case can also cut a frame right after the last tail beat of its segment 0 and start the next frame at once. From
 the edge that stores that tail beat, antenna ``a`` sends ten beats at eight per ``a + 1`` core cycles, far faster
@@ -141,10 +150,13 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - ``pol_valid`` held high whenever a word is available, large ``sof`` skews that stall partitions. Frame 2 is
        paced by antenna 1, whose STS comes first: its words arrive in the cycle in which the word before is used
        up or one cycle later, and at each segment start after the pulse is due. Frame 3 follows frame 2
-       at once, with its STS 150 beats later than usual
+       at once, with its STS 150 beats later than usual. Frames 4 to 8 then follow one another at once, with
+       the shortest segments and gaps (64 pulses and 40 beats) and their STS 28 beats after the ``sof``, so that a
+       frame's verdicts come about 930 core cycles after those of the frame before
      - exact verdicts and top-bank words, which fail if a word is lost or repeated or a pulse takes a stale sign.
        Frame 3 writes its windows while the sums of frame 2 still read theirs, so both frames' top-bank words
-       fail if the two frames share a partition bank
+       fail if the two frames share a partition bank. Every sum of frames 4 to 8 must reach its top-bank area
+       before the sum of the frame two later. Fails on the RTL, see Back to back frames below
      - R4
    * - ``axi``
      - eight frames with random AXI reads and writes, with random ready delays. While a verdict is due, most
@@ -173,11 +185,6 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - ``rx2_rst_n`` pulsed during the preamble, before antenna 2's timing
      - no verdict from antenna 2, its timing refused, the other three pass without a stall
      - S5
-   * - ``backtoback``
-     - frames 0 and 1 fill both top banks. Frame 3 then follows frame 2 at once, with its STS 48 to 80 beats after
-       its ``sof``
-     - verdicts and the top-bank words of frames 2 and 3. Fails on the RTL, see Back to back frames below
-     -
 
 Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one
 per antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI
@@ -262,28 +269,33 @@ that read, which is before the writeback, in the cycle that would start it and i
 Back to back frames
 -------------------
 
-The ``backtoback`` run fails on the RTL, so sign-off's bench list leaves it out and ``make bench`` reports it as
-failing. Every verdict is right, but after frame 2 the area of antenna 0 in top bank 0 still holds the sum of frame
-0:
+The ``polstall`` run fails on the RTL in frames 4 to 8. Every verdict is right, but sums are missing from the top
+banks, and some words hold no frame's sum:
 
 .. code-block:: text
 
-   frame 2 (number 2) sent at 110759.250 ns, the next frame follows
-   ERROR 135713.550 ns: read 0x800 at 135706.410 ns: bank 0 word 0 (antenna 0 tap 0) is 0x00030001, expected 0xfffbffff
-   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 40
+   frame 7 (number 7) sent at 217937.790 ns, the next frame follows
+   ERROR 228933.390 ns: top bank 0, antenna 1: tap 9 is 0xfffd0000, expected 0x00010000 of frame 4 or 0x00000002 before it
+   ERROR 230832.630 ns: top bank 0, antenna 2: tap 10 shows the sum of frame 8 before that of frame 6
+   ERROR 241014.270 ns: top bank 1, antenna 0: the sum of frame 5 was never read back
+   frame 8 (number 8) done at 293336.190 ns, verdicts 1111, errors so far 172
 
-The sums of frame 2 share each partition's read port with the verifier of frame 3, which goes first, so the sum of
-antenna 0 is still queued when antenna 0 gives its verdict for frame 3. ``stsv_cir_acc`` keeps one slot per antenna
-and that verdict replaces the queued one, so the sum of frame 2 is never written. The interface page (section
-Accepted-segment sum) asks for a sum after every verdict, so this is a fault of the design and not of the bench.
+The sums of a frame share each partition's read port with the verifier of the next frame, which goes first. In
+simulation of the RTL one antenna's sum takes about 265 core cycles with the port free and 520 to 1,160 while that
+verifier uses it, so four sums need far longer than the 930 cycles between frames. ``stsv_cir_acc`` keeps one slot
+per antenna, and a verdict that finds its antenna's sum still queued replaces it, so that sum is never written. A sum
+that runs this late can also read windows that the frame two later has already written into the partition bank. The
+interface page (section Accepted-segment sum) asks for a sum after every verdict, so this is a fault of the design
+and not of the bench. With the STS of frames 4 to 8 moved 700 beats later in a copy of the case, the sums keep up
+and the run passes, so the polls accept sums that come in time.
 
 Running
 -------
 
-``make bench`` builds the bench into ``build/bench/`` and runs all thirteen runs, and ``make bench-one TEST=name``
-runs one. Each run writes ``build/bench/<run>.log``. Sign-off's bench list (the bench plusargs in
-``designs/stsv_top.json`` and ``designs/stsv_corr.json``) holds every run but ``backtoback``, because its mutant
-check gives no figures while a run of the list fails on the RTL.
+``make bench`` builds the bench into ``build/bench/`` and runs the twelve runs of sign-off's bench list (the bench
+plusargs in ``designs/stsv_top.json`` and ``designs/stsv_corr.json``), and ``make bench-one TEST=name`` runs one.
+Each run writes ``build/bench/<run>.log``. While ``polstall`` fails on the RTL, sign-off's mutant checks of both
+levels stop at their first step, which runs every run without a mutant, and give no figures.
 
 Partition testbench
 -------------------
@@ -455,13 +467,14 @@ abort. The ``smp_rst_n`` sweeps pass with the mutant in.
 
 In run r17, sign-off's mutant check of ``stsv_corr`` found the two benches together catching 30 of 30 mutants over
 all modules and 19 of 20 in control logic, and proved two more equivalent. The top-level bench alone then caught 21
-of 30 and 14 of 20. With the runs as they are now, the same check gives 30 of 30 and 19 of 20 again, and the
-top-level bench alone catches 26 of 30 (86.7 %) and 17 of 20 (85.0 %). Sign-off notes that these figures of the
-design's own bench are the ones that bind at a release, and both reach the floor of 85 %. The check of
-``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors are the four mutants listed above. The
-mutants that only the partition testbench sees are listed above as well. ``stsv_align``: ``load`` stuck at 1 in the logic of
-``previous`` is proved equivalent in some runs, and in others is set aside by sign-off's own rule or left a survivor
-when its proof runs out of time. One mutant survives, named below as sign-off names it.
+of 30 and 14 of 20. With the cut of the ``loss`` run, and before frames 4 to 8 of ``polstall`` were added, the same
+check gave 30 of 30 and 19 of 20 again, and the top-level bench alone caught 26 of 30 (86.7 %) and 17 of 20
+(85.0 %). Sign-off notes that these figures of the design's own bench are the ones that bind at a release, and both
+reach the floor of 85 %. The check of ``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors
+are the four mutants listed above. The mutants that only the partition testbench sees are listed above as well.
+``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
+set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named
+below as sign-off names it.
 
 .. list-table::
    :header-rows: 1

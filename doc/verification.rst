@@ -196,9 +196,9 @@ and words 56 to 119 then hold the last value written.
      - a silent antenna, a missing preamble timing, a frame without polarity, an antenna whose beats stop in
        segment 1, and a preamble timing 40 beats after ``S``, all with a gap of 57 beats
    * - ``polstall``
-     - 4
-     - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high, a frame paced by antenna 1, and
-       a frame that follows it
+     - 9
+     - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high, a frame paced by antenna 1, a
+       frame that follows it, and five frames back to back with the shortest segments and gaps
    * - ``axi``
      - 8
      - AXI4-Lite traffic against verdicts and bank writes
@@ -209,6 +209,3 @@ and words 56 to 119 then hold the last value written.
    * - ``prereset``
      - 2
      - a receive reset between ``sof`` and the preamble timing
-   * - ``backtoback``
-     - 4
-     - frame 3 following frame 2 at once, after two frames that fill both top banks

@@ -1025,6 +1025,8 @@ module stsv_tb;
     pending_known[a] = expected[2];
     for (int t = 0; t < 64; t++)
       pending_word[a][t] = antenna_word(frame, a, 56 + t);
+    if (watch_on)
+      watch_add(a, frame);
   endfunction
 
   always @(posedge core_clk) begin
@@ -1753,6 +1755,162 @@ module stsv_tb;
       @(posedge core_clk);
   endtask
 
+  // Sums of frames that follow one another. Two frames later the sum of a frame is overwritten, so
+  // while such frames run the bench polls one word at a time from every area of the top banks. Each
+  // area must show the sums of its frames in verdict order and leave none out. Entry 0 of an area is
+  // what it held before the frames, and the other entries are the frames whose sums it must show.
+  localparam int WATCH_ENTRIES = 32;
+  bit watch_on = 1'b0;
+  bit watch_busy = 1'b0;
+  int watch_frame [2][4][WATCH_ENTRIES];
+  int watch_count [2][4];
+  int watch_seen [2][4];
+  int watch_next_area = 0;
+  int watch_reads = 0;
+
+  function automatic logic [31:0] watch_value(input int bank, input int a, input int entry, input int tap);
+    if (watch_frame[bank][a][entry] < 0)
+      return bank_word[bank][64 * a + tap];
+    return antenna_word(watch_frame[bank][a][entry], a, 56 + tap);
+  endfunction
+
+  function automatic bit watch_known(input int bank, input int a, input int entry);
+    return watch_frame[bank][a][entry] >= 0 || bank_known[bank][64 * a];
+  endfunction
+
+  function automatic void watch_begin();
+    for (int b = 0; b < 2; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        watch_frame[b][a][0] = -1;
+        watch_count[b][a] = 1;
+        watch_seen[b][a] = 0;
+      end
+    end
+    watch_on = 1'b1;
+  endfunction
+
+  function automatic void watch_add(input int a, input int frame);
+    int bank;
+    bank = frame_number(frame) % 2;
+    if (watch_count[bank][a] == WATCH_ENTRIES) begin
+      fail($sformatf("more than %0d sums in a row in top bank %0d, antenna %0d", WATCH_ENTRIES - 1, bank, a));
+      return;
+    end
+    watch_frame[bank][a][watch_count[bank][a]] = frame;
+    watch_count[bank][a]++;
+  endfunction
+
+  // A tap at which the next sum differs from the words before it and from the sum after it
+  function automatic int watch_tap(input int bank, input int a, input int entry);
+    int tap;
+    int fallback;
+    fallback = -1;
+    for (int k = 0; k < 64; k++) begin
+      tap = (watch_reads + 17 * k) % 64;
+      if (watch_known(bank, a, entry) && watch_value(bank, a, entry + 1, tap) == watch_value(bank, a, entry, tap))
+        continue;
+      if (fallback < 0)
+        fallback = tap;
+      if (entry + 2 < watch_count[bank][a]
+          && watch_value(bank, a, entry + 1, tap) == watch_value(bank, a, entry + 2, tap))
+        continue;
+      return tap;
+    end
+    return fallback;
+  endfunction
+
+  task automatic watch_poll();
+    int area;
+    int bank;
+    int a;
+    int entry;
+    int tap;
+    int id;
+    int later;
+    logic [31:0] data;
+    area = -1;
+    for (int k = 0; k < 8 && area < 0; k++) begin
+      if (watch_seen[(watch_next_area + k) % 8 / 4][(watch_next_area + k) % 4]
+          < watch_count[(watch_next_area + k) % 8 / 4][(watch_next_area + k) % 4] - 1)
+        area = (watch_next_area + k) % 8;
+    end
+    if (area < 0) begin
+      @(negedge axi_aclk);
+      return;
+    end
+    watch_next_area = (area + 1) % 8;
+    bank = area / 4;
+    a = area % 4;
+    entry = watch_seen[bank][a];
+    tap = watch_tap(bank, a, entry);
+
+    // Words that no tap tells apart count as seen
+    if (tap < 0) begin
+      watch_seen[bank][a] = entry + 1;
+      return;
+    end
+    id = new_transfer(1'b0, bank_address(bank, a, tap), '0, '0, 0, 0, 0);
+    read_queue.push_back(id);
+    wait_transfer(id);
+    watch_reads++;
+    if (transfers[id].dropped)
+      return;
+    data = transfers[id].rdata;
+    if (transfers[id].resp != RESP_OKAY) begin
+      fail($sformatf("read of bank %0d word %0d: resp %0d, expected OKAY", bank, 64 * a + tap, transfers[id].resp));
+      return;
+    end
+    if (data == watch_value(bank, a, entry + 1, tap)) begin
+      watch_seen[bank][a] = entry + 1;
+      return;
+    end
+    if (!watch_known(bank, a, entry) || data == watch_value(bank, a, entry, tap))
+      return;
+    later = -1;
+    for (int j = entry + 2; j < watch_count[bank][a] && later < 0; j++) begin
+      if (data == watch_value(bank, a, j, tap))
+        later = j;
+    end
+    if (later >= 0) begin
+      fail($sformatf("top bank %0d, antenna %0d: tap %0d shows the sum of frame %0d before that of frame %0d",
+                     bank, a, tap, watch_frame[bank][a][later], watch_frame[bank][a][entry + 1]));
+      watch_seen[bank][a] = later;
+    end else begin
+      fail($sformatf("top bank %0d, antenna %0d: tap %0d is 0x%08h, expected 0x%08h of frame %0d or 0x%08h before it",
+                     bank, a, tap, data, watch_value(bank, a, entry + 1, tap), watch_frame[bank][a][entry + 1],
+                     watch_value(bank, a, entry, tap)));
+    end
+  endtask
+
+  initial begin : sum_watch
+    forever begin
+      if (!watch_on) begin
+        watch_busy = 1'b0;
+        @(negedge axi_aclk);
+      end else begin
+        watch_busy = 1'b1;
+        watch_poll();
+      end
+    end
+  end
+
+  // The readback after the frames checks the last sum of each area, and the polls must have seen all
+  // the others
+  task automatic watch_end();
+    watch_on = 1'b0;
+    while (watch_busy)
+      @(negedge axi_aclk);
+    for (int b = 0; b < 2; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (watch_seen[b][a] < watch_count[b][a] - 2)
+          fail($sformatf("top bank %0d, antenna %0d: the sum of frame %0d was never read back", b, a,
+                         watch_frame[b][a][watch_seen[b][a] + 1]));
+      end
+    end
+    $display("note %t: %0d polls of the top banks while frames followed one another", $realtime, watch_reads);
+    watch_reads = 0;
+  endtask
+
   task automatic start_frame(input int frame);
     int first_edge;
     realtime first_sof;
@@ -1817,6 +1975,8 @@ module stsv_tb;
     frame_started_edge = core_edges;
     frame_live = 1'b1;
     traffic_on = 1'b1;
+    if (frame_follows(frame + 1) && !follows)
+      watch_begin();
   endtask
 
   task automatic wait_beats_sent();
@@ -1868,6 +2028,8 @@ module stsv_tb;
     traffic_on = 1'b0;
     while (traffic_busy)
       @(negedge axi_aclk);
+    if (watch_on)
+      watch_end();
   endtask
 
   task automatic frame_checks(input int frame);

@@ -524,7 +524,7 @@ def case_polstall():
     # gets each one around the cycle in which it needs it. Frame 3 follows frame 2 at once, so it
     # writes its windows while the sums of frame 2 still read theirs from the other partition bank.
     # Its STS comes 150 beats later than usual, so that its verdicts come after the last sum of frame
-    # 2 has started (backtoback has the pair without that delay).
+    # 2 has started.
     def build_paced(d):
         antennas = []
         for index in range(model.ANTENNAS):
@@ -542,6 +542,18 @@ def case_polstall():
             item.start += 150
         return frame
     frames.append(settle(config, build_following, ["pass"] * 4, draw))
+
+    # Frames 4 to 8 come back to back, with the shortest segments and gaps and their STS 28 beats
+    # after the sof, as in the rate case. The verdicts of each frame then come about 930 core cycles
+    # after those of the frame before, and every antenna's sum has to keep up with them.
+    def build_row(d, number):
+        frame = normal_frame(d, number, follow=model.FOLLOW_TAIL if number > 4 else model.FOLLOW_NONE)
+        for item in frame.antennas:
+            item.start = 28
+        return frame
+
+    for number in range(4, 9):
+        frames.append(settle(config, lambda d, number=number: build_row(d, number), ["pass"] * 4, draw))
     return config, frames
 
 
@@ -610,24 +622,6 @@ def case_prereset():
     return config, [first, settle_normal(config, draw, 1)]
 
 
-# 13 frames back to back
-
-# Frames 0 and 1 fill both top banks. Frame 3 follows frame 2 at once, and its verdicts come about
-# 1,000 core cycles after those of frame 2, while the four sums of frame 2, which share each
-# partition's read port with the verifier of frame 3, may still be waiting.
-def case_backtoback():
-    config = short_config()
-    draw = Draw(0x100C)
-
-    def build_following(d):
-        frame = normal_frame(d, 3)
-        frame.follow = 1
-        return frame
-    frames = [settle_normal(config, draw, number) for number in range(3)]
-    frames.append(settle(config, build_following, ["pass"] * 4, draw))
-    return config, frames
-
-
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -641,7 +635,6 @@ CASES = {
     "axi": case_axi,
     "loss": case_loss,
     "prereset": case_prereset,
-    "backtoback": case_backtoback,
 }
 
 
