@@ -18,9 +18,26 @@ timing. It then waits for the verdicts and for the accepted-segment sums, and re
 
 A case can mark a frame to follow the one before it. The frame before then ends at its last tail beat, the next
 ``sof`` comes in the following ``rxN_clk`` cycle, and the bench takes the verdicts of the first frame while it sends
-the second. Both frames are checked after the second one, each against its own top bank. A case can also pace a
-frame's polarity by one antenna: every word after the first is held until that antenna sends the beat of the word's
-first pulse, so that its partition runs out of words and gets each one around the cycle in which it needs it.
+the second. Frames that follow one another are checked after the last of them, and the last two each against its own
+top bank. A case can also pace a frame's polarity by one antenna: every word after the first is held until that
+antenna sends the beat of the word's first pulse, so that its partition runs out of words and gets each one around
+the cycle in which it needs it.
+
+While frames follow one another, the sum of a frame is overwritten by that of the frame two later, so the
+readback after the last frame cannot show a sum that was left out. The bench therefore polls the top banks while
+such frames run, one word at a time from each area whose next sum it has not seen yet, at a tap where that sum
+differs from the words before it and from the sum after it. Each area must show the sums of its frames in verdict
+order. A read that returns a later frame's sum first fails, and so does one that returns neither the expected sum
+nor the words before it. After the frames every sum of an area but the last must have been seen, and the readback
+checks the last one in full.
+
+A case can also cut a frame right after the last tail beat of its segment 0 and start the next frame at once. From
+the edge that stores that tail beat, antenna ``a`` sends ten beats at eight per ``a + 1`` core cycles, far faster
+than a partition reads, so that its FIFO overflows about ``a + 1`` core cycles after it has stored the tail beat.
+Four ``rxN_clk`` cycles without beats follow, in which the partition reads what its FIFO still holds, and then the
+``sof`` of the next frame. The cut frame must give no verdict and count as aborted, and ``ANT_LOST`` must have grown
+by 1 to 10 when the next frame has been checked. Like the burst of the ``loss`` run, these beats are faster than any
+front end and serve only to lose a beat at a chosen time.
 
 ``core_clk`` runs at the period that sign-off passes (``+period_ns``, 7.14 ns) and ``axi_aclk`` is made from it by
 division by two with aligned rising edges. The sample clocks run at 16.02 ns, each with its own phase and a period
@@ -133,15 +150,18 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - ``pol_valid`` held high whenever a word is available, large ``sof`` skews that stall partitions. Frame 2 is
        paced by antenna 1, whose STS comes first: its words arrive in the cycle in which the word before is used
        up or one cycle later, and at each segment start after the pulse is due. Frame 3 follows frame 2
-       at once, with its STS 150 beats later than usual
+       at once, with its STS 150 beats later than usual. Frames 4 to 8 then follow one another at once, with
+       the shortest segments and gaps (64 pulses and 40 beats) and their STS 28 beats after the ``sof``, so that a
+       frame's verdicts come about 930 core cycles after those of the frame before
      - exact verdicts and top-bank words, which fail if a word is lost or repeated or a pulse takes a stale sign.
        Frame 3 writes its windows while the sums of frame 2 still read theirs, so both frames' top-bank words
-       fail if the two frames share a partition bank
+       fail if the two frames share a partition bank. Every sum of frames 4 to 8 must reach its top-bank area
+       before the sum of the frame two later. Fails on the RTL, see Back to back frames below
      - R4
    * - ``axi``
      - eight frames with random AXI reads and writes, with random ready delays. While a verdict is due, most
        accesses read ``ANT_STAT`` and ``EVENT`` of that antenna or clear its ``EVENT`` bit. After the verdicts
-       most of them read the area of the antenna whose verdict came last. At
+       most of them read the area of the antenna whose verdict came last, whose sum runs after the others. At
        each quiet point a write and a read offered in the same cycle, ``wstrb`` other than 0xF, and ``awvalid``
        and ``wvalid`` in either order
      - one ``EVENT`` bit per verdict, ``ANT_STAT`` old or new and never a mix, bank words old or new, and once a
@@ -150,22 +170,21 @@ Review findings are those of the design review (R rows, and S rows for the secon
        and data 0 for unmapped reads, SLVERR for writes to read-only or unmapped addresses, reserved bits 0
      - R7
    * - ``loss``
-     - the first polarity word of a frame held back so long that every FIFO overflows. After frame 1, antenna 3
-       sends beats without ``sof`` at 2.5 ns, 480 of them and then 82,000 while ``ANT_LOST`` 3 is read
-     - no verdict at all, ``ANT_LOST`` grows on every antenna, the next frame passes. After ``n`` beats sent in a
-       time that allows at most ``r`` reads of the FIFO, ``ANT_LOST`` 3 has grown by at least ``n - r - 8`` and at
-       most ``n``, and it is above 255 after the first 480. It never falls, reaches 65,535 and stays there. The
-       other antennas lose nothing
+     - the first polarity word of a frame held back so long that every FIFO overflows. Frame 2 is cut right after
+       the last tail beat of its segment 0 (see Operation), and frame 3 follows with its STS at beat 13 and its
+       timing after beat 4. After frame 3, antenna 3 sends beats without ``sof`` at 2.5 ns, 480 of them and then
+       82,000 while ``ANT_LOST`` 3 is read
+     - no verdict in frames 0 and 2, ``ANT_LOST`` grows on every antenna, frames 1 and 3 pass. The first pulses of
+       frame 3 arrive about 45 core cycles after the loss, so a writeback of segment 0 that the loss failed to stop
+       would still hold the partition, whose FIFO would then overflow. After ``n`` beats sent in a time that allows
+       at most ``r`` reads of the FIFO, ``ANT_LOST`` 3 has grown by at least ``n - r - 8`` and at most ``n``, and it
+       is above 255 after the first 480. It never falls, reaches 65,535 and stays there. The other antennas lose
+       nothing
      - S1
    * - ``prereset``
      - ``rx2_rst_n`` pulsed during the preamble, before antenna 2's timing
      - no verdict from antenna 2, its timing refused, the other three pass without a stall
      - S5
-   * - ``backtoback``
-     - frames 0 and 1 fill both top banks. Frame 3 then follows frame 2 at once, with its STS 48 to 80 beats after
-       its ``sof``
-     - verdicts and the top-bank words of frames 2 and 3, see Back to back frames below
-     -
 
 Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one
 per antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI
@@ -202,8 +221,8 @@ them changes an output of ``stsv_top`` under the inputs that the interface page 
        synchronizers are bypassed.
    * - ``stsv_verify``: ``frame_bank`` loaded in the wrong cycles of the final tests
      - It is then loaded in the cycles in which the tests are still running, which always come first, with the
-       same ``job_bank``, which does not change before the verdict. The sum engine of the antenna reads it only in
-       the cycle of the verdict, when both are equal.
+       same ``job_bank``, which does not change before the verdict. ``stsv_cir_acc`` reads it only in the cycle
+       of the verdict, when both are equal.
    * - ``stsv_pol_buf``: entry 6 kept when a word is used up
      - The entry only matters when the buffer holds eight words as a word is used up. A partition's ``pol_ready``
        falls three cycles after the word that takes it past three, and the broadcast, which holds two words and
@@ -234,63 +253,49 @@ of the ones below changes an output of ``stsv_corr`` that the top reads in no cy
    * - ``stsv_corr_ctrl``: bit 1 of ``frame`` inverted when the partition disarms
      - The broadcast reads ``stat_frame`` only with ``stat_armed``, both registered in the same cycle, and the
        segment events take the frame from registers loaded before the partition disarms.
-   * - ``stsv_corr_ctrl``: ``abort`` ignored in ``tag3_last``
-     - A lost beat or an ``smp_rst_n`` two cycles after a segment's last tail beat no longer stops its writeback
-       (a ``sof`` cannot come that early). The cleared taps are then written into the bank of the aborted frame,
-       which no frame reads before writing it again, and ``seg_done`` follows ``seg_abort``. For segments 1 and 2
-       the verifier has dropped the frame already, and for segment 0 it opens a frame that the next segment 0
-       replaces.
    * - ``stsv_pol_buf``: ``pol_ready`` not cleared when the frame ends or aborts
      - It stays high for one more cycle, in which the broadcast already sees the partition unarmed, since it
        registers ``stat_armed`` in the same cycle.
 
+The ``loss`` run catches ``stsv_corr_ctrl``: ``abort`` ignored in ``tag3_last``, which only the partition testbench
+saw before. The mutant lets the writeback of a segment run when the abort comes two cycles after the partition has
+read the segment's last tail beat. A receive reset cannot abort in that cycle, because it empties the FIFO at once and
+reaches the control two cycles later, so either the tail beat is not read or the abort comes a cycle later. A lost
+beat can, and the cut of frame 2 aborts the frame of antenna 1 exactly then. The writeback that the mutant keeps
+running still holds partition 1 when the first pulses of frame 3 arrive, its FIFO overflows and antenna 1 gives no
+verdict for frame 3. In simulation of the RTL the cut aborts antennas 0, 2 and 3 one, four and five cycles after
+that read, which is before the writeback, in the cycle that would start it and in its first cycle.
+
 Back to back frames
 -------------------
 
-In ``backtoback`` frame 3 follows frame 2 at once with two-word segments and a gap of 40 beats, the shortest
-spacing that ``SEG_CFG`` accepts. The run failed on the frozen RTL, whose sum unit kept one slot per antenna and
-served the antennas one at a time. The sums of frame 2 then shared each partition's read port with the verifier of
-frame 3, which goes first, and antenna 0's verdict for frame 3 replaced its sum of frame 2 while it still waited:
+The ``polstall`` run fails on the RTL in frames 4 to 8. Every verdict is right, but sums are missing from the top
+banks, and some words hold no frame's sum:
 
 .. code-block:: text
 
-   ERROR 135713.550 ns: read 0x800 at 135706.410 ns: bank 0 word 0 (antenna 0 tap 0) is 0x00030001, expected 0xfffbffff
-   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 40
+   frame 7 (number 7) sent at 217937.790 ns, the next frame follows
+   ERROR 228933.390 ns: top bank 0, antenna 1: tap 9 is 0xfffd0000, expected 0x00010000 of frame 4 or 0x00000002 before it
+   ERROR 230832.630 ns: top bank 0, antenna 2: tap 10 shows the sum of frame 8 before that of frame 6
+   ERROR 241014.270 ns: top bank 1, antenna 0: the sum of frame 5 was never read back
+   frame 8 (number 8) done at 293336.190 ns, verdicts 1111, errors so far 172
 
-Each antenna now has its own sum engine, which ends before the antenna's next verdict at every spacing that
-``SEG_CFG`` accepts (the specification, section Accepted-segment sum, derives the bound). The run passes:
-
-.. code-block:: text
-
-   frame 2 (number 2) sent at 110759.250 ns, the next frame follows
-   frame 3 (number 3) done at 186793.110 ns, verdicts 1111, errors so far 0
-
-No run writes a ``SEG_CFG`` value that is refused, so the bench does not check the refusal yet.
-
-Sums read both before and after
--------------------------------
-
-The ``axi`` run fails since the change. Its register and bank checks pass, but it ends on the rule that at least one
-sum must be read both before and after it:
-
-.. code-block:: text
-
-   traffic: 12 ANT_STAT reads within 16 cycles of a verdict, 4 EVENT bits read while open, 329 reads of a bank being summed, 0 sums read both before and after
-   ERROR 422655.870 ns: no sum had its area read both before it and after it
-
-The run aims its reads at the area of the antenna whose verdict came last, which found the old words while that
-sum waited behind the others. A sum now starts in the cycle after its verdict and holds reads of its area from 12
-cycles after the verdict, so a read finds the old words only in that window, and none of the run's reads falls
-into it. The rule can only be met by a read that reaches the bank within those 12 cycles.
+The sums of a frame share each partition's read port with the verifier of the next frame, which goes first. In
+simulation of the RTL one antenna's sum takes about 265 core cycles with the port free and 520 to 1,160 while that
+verifier uses it, so four sums need far longer than the 930 cycles between frames. ``stsv_cir_acc`` keeps one slot
+per antenna, and a verdict that finds its antenna's sum still queued replaces it, so that sum is never written. A sum
+that runs this late can also read windows that the frame two later has already written into the partition bank. The
+interface page (section Accepted-segment sum) asks for a sum after every verdict, so this is a fault of the design
+and not of the bench. With the STS of frames 4 to 8 moved 700 beats later in a copy of the case, the sums keep up
+and the run passes, so the polls accept sums that come in time.
 
 Running
 -------
 
-``make bench`` builds the bench into ``build/bench/`` and runs all thirteen runs, and ``make bench-one TEST=name``
-runs one. Each run writes ``build/bench/<run>.log``. Sign-off's bench list (the bench plusargs in
-``designs/stsv_top.json`` and ``designs/stsv_corr.json``) holds every run but ``backtoback``, because its mutant
-check gives no figures while a run of the list fails. ``backtoback`` passes now, but ``axi``, which is in the list,
-fails.
+``make bench`` builds the bench into ``build/bench/`` and runs the twelve runs of sign-off's bench list (the bench
+plusargs in ``designs/stsv_top.json`` and ``designs/stsv_corr.json``), and ``make bench-one TEST=name`` runs one.
+Each run writes ``build/bench/<run>.log``. While ``polstall`` fails on the RTL, sign-off's mutant checks of both
+levels stop at their first step, which runs every run without a mutant, and give no figures.
 
 Partition testbench
 -------------------
@@ -462,13 +467,14 @@ abort. The ``smp_rst_n`` sweeps pass with the mutant in.
 
 In run r17, sign-off's mutant check of ``stsv_corr`` found the two benches together catching 30 of 30 mutants over
 all modules and 19 of 20 in control logic, and proved two more equivalent. The top-level bench alone then caught 21
-of 30 and 14 of 20. With the runs as they are now, the same check gives 30 of 30 and 19 of 20 again, and the
-top-level bench alone catches 25 of 30 (83.3 %) and 17 of 20 (85.0 %). Sign-off notes that these figures of the
-design's own bench are the ones that bind at a release, and 83.3 % is below the floor of 85 %. The check of
-``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors are the four mutants listed above. The
-mutants that only the partition testbench sees are listed above as well. ``stsv_align``: ``load`` stuck at 1 in the logic of
-``previous`` is proved equivalent in some runs, and in others is set aside by sign-off's own rule or left a survivor
-when its proof runs out of time. One mutant survives, named below as sign-off names it.
+of 30 and 14 of 20. With the cut of the ``loss`` run, and before frames 4 to 8 of ``polstall`` were added, the same
+check gave 30 of 30 and 19 of 20 again, and the top-level bench alone caught 26 of 30 (86.7 %) and 17 of 20
+(85.0 %). Sign-off notes that these figures of the design's own bench are the ones that bind at a release, and both
+reach the floor of 85 %. The check of ``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors
+are the four mutants listed above. The mutants that only the partition testbench sees are listed above as well.
+``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
+set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named
+below as sign-off names it.
 
 .. list-table::
    :header-rows: 1

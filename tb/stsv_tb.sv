@@ -220,11 +220,18 @@ module stsv_tb;
     return int'(frame_word(frame, 4));
   endfunction
 
-  // A frame that follows starts right after the last tail beat of the frame before it
+  // A frame that follows starts right after the last beat of the frame before it, which is either its
+  // last tail beat or the end of a cut after its segment 0
   function automatic bit frame_follows(input int frame);
     if (frame < 1 || frame >= frame_count)
       return 1'b0;
-    return frame_word(frame, 8) != 0;
+    return frame_word(frame, 8) != FOLLOW_NONE;
+  endfunction
+
+  function automatic bit frame_cut_before(input int frame);
+    if (frame < 1 || frame >= frame_count)
+      return 1'b0;
+    return frame_word(frame, 8) == FOLLOW_CUT;
   endfunction
 
   // Antenna that releases the polarity words of a paced frame, or -1
@@ -397,6 +404,18 @@ module stsv_tb;
   int release_edge [4] = '{default: -100};
   bit rx_reset_in_frame [4] = '{default: 1'b0};
 
+  // Cut of a frame right after the last tail beat of its segment 0. The next CUT_BURST beats come
+  // eight to every a + 1 core cycles on antenna a, far faster than a partition reads, so that the
+  // FIFO, which holds eight beats, overflows from about a + 1 cycles after it has stored that tail
+  // beat. CUT_IDLE cycles without beats follow, in which the partition reads what the FIFO holds.
+  localparam int CUT_BURST = 10;
+  localparam int CUT_IDLE = 4;
+  real cut_saved_period [4] = '{default: 0.0};
+
+  function automatic int cut_beat(input int antenna);
+    return sts_start[antenna] + seg_pulses + 7;
+  endfunction
+
   // A false start on every antenna ahead of the frame: a sof, a preamble timing of the frame
   // before it and beats up to the frame's own sof, which ends it early
   localparam int DECOY_BEATS = 16;
@@ -448,6 +467,8 @@ module stsv_tb;
       path_count[a] = int'(antenna_word(frame, a, 6));
       timing_beat[a] = int'(antenna_word(frame, a, 7));
       beats_total[a] = sts_start[a] + 3 * seg_gap + 4 * seg_pulses + (frame_follows(frame + 1) ? 8 : 16);
+      if (frame_cut_before(frame + 1))
+        beats_total[a] = sts_start[a] + seg_pulses + 8 + CUT_BURST + CUT_IDLE;
       last_pulse_beat[a] = sts_start[a] + 3 * (seg_pulses + seg_gap) + seg_pulses - 1;
       if (path_count[a] > 4) begin
         fail($sformatf("case frame %0d antenna %0d: %0d paths", frame, a, path_count[a]));
@@ -519,9 +540,11 @@ module stsv_tb;
       int since_release;
       bit drive_valid;
       bit drive_sof;
+      bit cut_now;
       logic [95:0] drive_beat;
       timing_t timing;
       edge_index = rx_edges[a];
+      cut_now = frame_live && frame_cut_before(current_frame + 1);
       drive_valid = 1'b0;
       drive_sof = random_below(RANDOM_IDLE, 4) == 0;
       drive_beat = {random_state[RANDOM_IDLE], xorshift(random_state[RANDOM_IDLE]), ~random_state[RANDOM_IDLE]};
@@ -585,13 +608,22 @@ module stsv_tb;
         if (a == 0)
           antenna_0_beat = beat;
         antenna_beat[a] = beat;
-        if (antenna_flags[a][0] && !beats_stopped(a)) begin
+        if (antenna_flags[a][0] && !beats_stopped(a) && !(cut_now && beat > cut_beat(a) + CUT_BURST)) begin
           drive_valid = 1'b1;
           drive_sof = beat == 0;
           drive_beat = make_beat(a, beat);
           if (beat == 0 && rx_rst_n[a] && core_rst_n)
             sof_since_reset[a] = 1'b1;
         end
+
+        // Fast beats of a cut, from the rx edge that stores its tail beat, and back to the own period
+        // at the edge that stores the last of them
+        if (cut_now && beat == cut_beat(a)) begin
+          cut_saved_period[a] = rx_period[a];
+          rx_new_period[a] = ((a + 1) * core_period + 0.01) / 8.0;
+        end
+        if (cut_now && beat == cut_beat(a) + CUT_BURST)
+          rx_new_period[a] = cut_saved_period[a];
         if (beat == 0)
           first_beat_time[a] = $realtime;
         last_beat_time[a] = $realtime;
@@ -993,6 +1025,8 @@ module stsv_tb;
     pending_known[a] = expected[2];
     for (int t = 0; t < 64; t++)
       pending_word[a][t] = antenna_word(frame, a, 56 + t);
+    if (watch_on)
+      watch_add(a, frame);
   endfunction
 
   always @(posedge core_clk) begin
@@ -1721,6 +1755,162 @@ module stsv_tb;
       @(posedge core_clk);
   endtask
 
+  // Sums of frames that follow one another. Two frames later the sum of a frame is overwritten, so
+  // while such frames run the bench polls one word at a time from every area of the top banks. Each
+  // area must show the sums of its frames in verdict order and leave none out. Entry 0 of an area is
+  // what it held before the frames, and the other entries are the frames whose sums it must show.
+  localparam int WATCH_ENTRIES = 32;
+  bit watch_on = 1'b0;
+  bit watch_busy = 1'b0;
+  int watch_frame [2][4][WATCH_ENTRIES];
+  int watch_count [2][4];
+  int watch_seen [2][4];
+  int watch_next_area = 0;
+  int watch_reads = 0;
+
+  function automatic logic [31:0] watch_value(input int bank, input int a, input int entry, input int tap);
+    if (watch_frame[bank][a][entry] < 0)
+      return bank_word[bank][64 * a + tap];
+    return antenna_word(watch_frame[bank][a][entry], a, 56 + tap);
+  endfunction
+
+  function automatic bit watch_known(input int bank, input int a, input int entry);
+    return watch_frame[bank][a][entry] >= 0 || bank_known[bank][64 * a];
+  endfunction
+
+  function automatic void watch_begin();
+    for (int b = 0; b < 2; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        watch_frame[b][a][0] = -1;
+        watch_count[b][a] = 1;
+        watch_seen[b][a] = 0;
+      end
+    end
+    watch_on = 1'b1;
+  endfunction
+
+  function automatic void watch_add(input int a, input int frame);
+    int bank;
+    bank = frame_number(frame) % 2;
+    if (watch_count[bank][a] == WATCH_ENTRIES) begin
+      fail($sformatf("more than %0d sums in a row in top bank %0d, antenna %0d", WATCH_ENTRIES - 1, bank, a));
+      return;
+    end
+    watch_frame[bank][a][watch_count[bank][a]] = frame;
+    watch_count[bank][a]++;
+  endfunction
+
+  // A tap at which the next sum differs from the words before it and from the sum after it
+  function automatic int watch_tap(input int bank, input int a, input int entry);
+    int tap;
+    int fallback;
+    fallback = -1;
+    for (int k = 0; k < 64; k++) begin
+      tap = (watch_reads + 17 * k) % 64;
+      if (watch_known(bank, a, entry) && watch_value(bank, a, entry + 1, tap) == watch_value(bank, a, entry, tap))
+        continue;
+      if (fallback < 0)
+        fallback = tap;
+      if (entry + 2 < watch_count[bank][a]
+          && watch_value(bank, a, entry + 1, tap) == watch_value(bank, a, entry + 2, tap))
+        continue;
+      return tap;
+    end
+    return fallback;
+  endfunction
+
+  task automatic watch_poll();
+    int area;
+    int bank;
+    int a;
+    int entry;
+    int tap;
+    int id;
+    int later;
+    logic [31:0] data;
+    area = -1;
+    for (int k = 0; k < 8 && area < 0; k++) begin
+      if (watch_seen[(watch_next_area + k) % 8 / 4][(watch_next_area + k) % 4]
+          < watch_count[(watch_next_area + k) % 8 / 4][(watch_next_area + k) % 4] - 1)
+        area = (watch_next_area + k) % 8;
+    end
+    if (area < 0) begin
+      @(negedge axi_aclk);
+      return;
+    end
+    watch_next_area = (area + 1) % 8;
+    bank = area / 4;
+    a = area % 4;
+    entry = watch_seen[bank][a];
+    tap = watch_tap(bank, a, entry);
+
+    // Words that no tap tells apart count as seen
+    if (tap < 0) begin
+      watch_seen[bank][a] = entry + 1;
+      return;
+    end
+    id = new_transfer(1'b0, bank_address(bank, a, tap), '0, '0, 0, 0, 0);
+    read_queue.push_back(id);
+    wait_transfer(id);
+    watch_reads++;
+    if (transfers[id].dropped)
+      return;
+    data = transfers[id].rdata;
+    if (transfers[id].resp != RESP_OKAY) begin
+      fail($sformatf("read of bank %0d word %0d: resp %0d, expected OKAY", bank, 64 * a + tap, transfers[id].resp));
+      return;
+    end
+    if (data == watch_value(bank, a, entry + 1, tap)) begin
+      watch_seen[bank][a] = entry + 1;
+      return;
+    end
+    if (!watch_known(bank, a, entry) || data == watch_value(bank, a, entry, tap))
+      return;
+    later = -1;
+    for (int j = entry + 2; j < watch_count[bank][a] && later < 0; j++) begin
+      if (data == watch_value(bank, a, j, tap))
+        later = j;
+    end
+    if (later >= 0) begin
+      fail($sformatf("top bank %0d, antenna %0d: tap %0d shows the sum of frame %0d before that of frame %0d",
+                     bank, a, tap, watch_frame[bank][a][later], watch_frame[bank][a][entry + 1]));
+      watch_seen[bank][a] = later;
+    end else begin
+      fail($sformatf("top bank %0d, antenna %0d: tap %0d is 0x%08h, expected 0x%08h of frame %0d or 0x%08h before it",
+                     bank, a, tap, data, watch_value(bank, a, entry + 1, tap), watch_frame[bank][a][entry + 1],
+                     watch_value(bank, a, entry, tap)));
+    end
+  endtask
+
+  initial begin : sum_watch
+    forever begin
+      if (!watch_on) begin
+        watch_busy = 1'b0;
+        @(negedge axi_aclk);
+      end else begin
+        watch_busy = 1'b1;
+        watch_poll();
+      end
+    end
+  end
+
+  // The readback after the frames checks the last sum of each area, and the polls must have seen all
+  // the others
+  task automatic watch_end();
+    watch_on = 1'b0;
+    while (watch_busy)
+      @(negedge axi_aclk);
+    for (int b = 0; b < 2; b++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (watch_seen[b][a] < watch_count[b][a] - 2)
+          fail($sformatf("top bank %0d, antenna %0d: the sum of frame %0d was never read back", b, a,
+                         watch_frame[b][a][watch_seen[b][a] + 1]));
+      end
+    end
+    $display("note %t: %0d polls of the top banks while frames followed one another", $realtime, watch_reads);
+    watch_reads = 0;
+  endtask
+
   task automatic start_frame(input int frame);
     int first_edge;
     realtime first_sof;
@@ -1785,6 +1975,8 @@ module stsv_tb;
     frame_started_edge = core_edges;
     frame_live = 1'b1;
     traffic_on = 1'b1;
+    if (frame_follows(frame + 1) && !follows)
+      watch_begin();
   endtask
 
   task automatic wait_beats_sent();
@@ -1836,6 +2028,8 @@ module stsv_tb;
     traffic_on = 1'b0;
     while (traffic_busy)
       @(negedge axi_aclk);
+    if (watch_on)
+      watch_end();
   endtask
 
   task automatic frame_checks(input int frame);
@@ -1905,6 +2099,10 @@ module stsv_tb;
         if (data != 0 && !lost_unchanged)
           fail($sformatf("antenna %0d frame %0d: ANT_LOST %0d after a reset, expected %0d or 0", a, frame, data,
                          lost_base[a]));
+      end else if (flags[0] && frame_cut_before(frame)) begin
+        if (data <= 32'(lost_base[a]) || data > 32'(lost_base[a] + CUT_BURST))
+          fail($sformatf("antenna %0d frame %0d: ANT_LOST went from %0d to %0d over a cut of %0d fast beats and a frame with a verdict",
+                         a, frame, lost_base[a], data, CUT_BURST));
       end else if (flags[0]) begin
         if (!lost_unchanged)
           fail($sformatf("antenna %0d frame %0d: ANT_LOST went from %0d to %0d in a frame with a verdict", a, frame,

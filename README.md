@@ -16,8 +16,7 @@ layer by layer (`make antenna-strict`) fails r17's GDS on four nets at partition
 a fixed site at every north pin of the partitions. Its first run, r21, passes that check and sign-off's slack, but
 fails sign-off's electrical check on one SRAM output pin (66.59 fF against 64) and the project's flat timing (setup
 -0.205 ns), so the top's latest layout is `SIGNOFF FAIL` (see `runs/r18_r21_partition_edge_antennas.rst`). The
-partition was signed off again with the stronger top bench (r20). The RTL is frozen at commit `7269055` (see below),
-and the top's accepted-segment sum has been changed since (see Open items).
+partition was signed off again with the stronger top bench (r20). The RTL is frozen at commit `7269055` (see below).
 
 ## Targets and results
 
@@ -48,8 +47,7 @@ and the top's accepted-segment sum has been changed since (see Open items).
 ## RTL freeze
 
 The RTL (`rtl/` and `designs/`) is frozen at commit `7269055`. A later change to it needs a reason from a report, a
-review or a failing test, named in its commit. The one change so far is the per-antenna accepted-segment sum, for
-the failing bench run `backtoback`. The die is 3,354.24 x 1,474.20 um (4,944,821 um2), the top's core
+review or a failing test, named in its commit. The die is 3,354.24 x 1,474.20 um (4,944,821 um2), the top's core
 3,338.88 x 1,466.64 um (4,896,935 um2) and the partition's core 815.04 x 1,209.60 um (985,872 um2). The Hatfield-STSV
 specification, section RTL freeze, gives the utilization of each level on the frozen netlists.
 
@@ -72,7 +70,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition's flow through placement with its constraint, macro and supply checks, `signoff run --early` on both levels and the floorplan check |
-| `make bench` | builds the top-level testbench with Verilator and runs its thirteen runs, of which `axi` fails on its coverage rule (see Open items) |
+| `make bench` | builds the top-level testbench with Verilator and runs its twelve runs, of which `polstall` fails on the RTL (see Open items) |
 | `make place` | synthesis, floorplan, power grid and placement of the partition, its views, then the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
@@ -81,39 +79,30 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | `make flat-timing` | setup, hold, insertion delay and skew across the hierarchy at the slow and fast corners, each partition copy with its own parasitics |
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
 | `make corr-bench` | the partition-level testbench |
-| `make kit-update` | applies the late kit release (`eco/kit_update.toml`) to a copy of the flow's platform in `build/kit_update/ihp-sg13g2`, with sign-off's extraction rules and the top's layer values raised beside it, and lists every change in `build/kit_update/summary.txt` |
-| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed and the ECO databases; `make handoff-closed` and `make handoff-eco` write one set |
-| `make banned-cells` | counts the cells that the release bans in the final netlists of both levels; the closed layouts are counted for reference and the ECO's decide |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
 `build/` holds every result and is not committed.
 
 ## Open items
 
-- The kit-update ECO has not been run, so `make handoff` stops at its set of views. `make handoff-closed` wrote the
-  closed set from runs r16 and r21, with the checks and their results listed in the integration notes.
-- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
-  notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
+- The kit-update ECO and the hand-off views for chip integration have not been started.
+- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps.
 - The partition's flow still estimates wires with the kit's layer values; only the top uses values fitted to
   sign-off's extraction, and those are the slow corner's, applied at every corner. The ECO stage therefore repairs
   on an extraction of the routed top.
 - The locked limits of the top name no budget for `pol_frame`, a port that the frame-number fix of the second
   review added, so `signoff/stsv_top.toml` gives it the polarity budget of 3.6 ns. The locked planned sizes (34,000
   and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
-- The accepted-segment sum was changed after the freeze: each antenna has its own sum engine, and `SEG_CFG` refuses
-  the one- and two-word segment settings whose frames come too close (4L + 3G under 376 beats). A sum now ends at
-  most 782 core cycles after its verdict, before the antenna's next verdict at every accepted spacing, and the bench
-  run `backtoback` passes (worst 520 cycles from a verdict to the grant of its last write). No layout has been built from the
-  change. Its synthesis adds 268 flops and 29,000 um2 of cells to the top (443,561 um2 with the two SRAMs, from
-  414,580), so the results above are for the frozen RTL. No bench run writes a refused `SEG_CFG` value yet.
-- The bench run `axi` fails since that change on its coverage rule that one sum's area is read both before and
-  after the sum. A sum now starts in the cycle after its verdict, so only a read within 12 cycles of the verdict finds
-  the old words, and the run offers none there. The run is in sign-off's bench list, so sign-off's bench check
-  fails until the testbench reads an area at its verdict.
-- Mutants (run r20): the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 25 of the
-  partition's 30 (83.3 %, 17 of 20 in control logic). A release counts the design's own bench alone, and for the
-  partition that is 1.7 points under the 85 % bar. The partition mutants that it misses change only outputs that the
-  top never reads; with the partition's own bench all 30 are caught. The testplan gives each survivor's reason.
+- A frame's accepted-segment sum is lost when the same antenna's verdict for the next frame comes while the sum
+  still waits for the partition's read port, because `stsv_cir_acc` keeps one slot per antenna. The interface page
+  asks for a sum after every verdict. The bench run `polstall` fails on it in its five frames back to back, and
+  while it fails sign-off's bench and mutant checks of both levels fail too (rows in `signoff/pending`).
+- Mutants: the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 26 of the partition's
+  30 (86.7 %, 17 of 20 in control logic) since the `loss` run cuts a frame with lost beats right after a segment's
+  last tail beat. A release counts the design's own bench alone, and both partition figures reach the 85 % bar.
+  The four partition mutants that it misses change only outputs that the top never reads; with the partition's own
+  bench all 30 are caught. The testplan gives each survivor's reason. These figures were taken before `polstall`
+  got its frames back to back, and while that run fails the mutant checks give none.
 - The rows next to the partitions' north edges are crowded, so the top's cells there are displaced by up to 30 um
   when the pin diodes go in after the clock tree.
 
