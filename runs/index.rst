@@ -201,7 +201,17 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0; strict antenna deck passes; 1 pin over capacitance
      - 461,690 um2, 64.8 % of the strip
+   * - r22
+     - stsv_top r21 and stsv_corr r16 read again: new views, flat timing in both modes
+     - analysis, no layout
+     - -0.203 (top with the new views); -0.205 (flat)
+     - 
+     - -1.641 (flat, shift, removal)
+     - 
+     - 
+     - 
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
-:doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`.
+:doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
+:doc:`r22_views_flat_timing_sram_registers`.
