@@ -65,6 +65,10 @@ class Config:
         return 32 * (self.words or 128)
 
     @property
+    def refused(self):
+        return self.gap < 40 or (self.words == 1 and self.gap < 104)
+
+    @property
     def seg_cfg(self):
         return self.words | (self.gap << 8) | (self.shift << 16)
 
@@ -129,6 +133,7 @@ class Frame:
     event_length: int = 0
     follow: int = 0
     pace: int = 0
+    seg_cfg: int = 0
 
     def __post_init__(self):
         if self.pol_frame is None:
@@ -139,6 +144,16 @@ class Frame:
 class Case:
     config: Config
     frames: list
+
+
+def frame_config(config, frame):
+    """The configuration of one frame: the case's, with the frame's own SEG_CFG when it has one."""
+    if not frame.seg_cfg:
+        return config
+    return dataclasses.replace(config,
+                               words=frame.seg_cfg & 0x7F,
+                               gap=(frame.seg_cfg >> 8) & 0xFF,
+                               shift=(frame.seg_cfg >> 16) & 0x3)
 
 
 # random numbers
@@ -505,18 +520,26 @@ def run_case(case):
     """Run every frame of a case and track what the top banks hold."""
     banks = {}
     expectations = []
+    if case.config.refused:
+        raise ValueError(f"SEG_CFG 0x{case.config.seg_cfg:05x} of the case is refused by the register")
     for position, frame in enumerate(case.frames):
-        reasons = verdict_antennas(frame, case.config)
+        config = frame_config(case.config, frame)
+        if config.refused:
+            raise ValueError(f"frame {position}: SEG_CFG 0x{config.seg_cfg:05x} is refused by the register")
+        if frame.follow and position > 0 and frame_config(case.config, case.frames[position - 1]) != config:
+            raise ValueError(f"frame {position} follows a frame of another SEG_CFG, which cannot be written "
+                             "while a partition is armed")
+        reasons = verdict_antennas(frame, config)
         following = case.frames[position + 1] if position + 1 < len(case.frames) else None
         if following is not None and following.follow == FOLLOW_CUT:
-            check_cut(frame, case.config)
+            check_cut(frame, config)
             reasons = ["beats lost after segment 0" if reason is None else reason for reason in reasons]
         if frame.event == EVENT_CORE_RESET:
             banks.clear()
         bank = frame.number % 2
         frame_expectations = []
         for index, antenna in enumerate(frame.antennas):
-            result = run_antenna(frame, antenna, case.config)
+            result = run_antenna(frame, antenna, config)
             if reasons[index] is None:
                 banks[(bank, index)] = result.sum_words
             words = banks.get((bank, index))
@@ -551,9 +574,9 @@ def case_words(case, expectations):
 
     for index, (frame, frame_expectations) in enumerate(zip(case.frames, expectations)):
         base = HEADER_WORDS + FRAME_WORDS * index
-        words[base:base + 10] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
+        words[base:base + 11] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
                                  frame.event, frame.event_antenna, frame.event_beat, frame.event_length,
-                                 frame.follow, frame.pace]
+                                 frame.follow, frame.pace, frame.seg_cfg]
 
         for number, (antenna, expect) in enumerate(zip(frame.antennas, frame_expectations)):
             block = base + ANTENNA_BASE + ANTENNA_WORDS * number
@@ -616,7 +639,7 @@ def case_from_words(words):
         frames.append(Frame(number=words[base], pol_seed=words[base + 1], pol_sent=words[base + 2],
                             pol_frame=words[base + 3], event=words[base + 4], event_antenna=words[base + 5],
                             event_beat=words[base + 6], event_length=words[base + 7], follow=words[base + 8],
-                            pace=words[base + 9], antennas=antennas))
+                            pace=words[base + 9], seg_cfg=words[base + 10], antennas=antennas))
     return Case(config=config, frames=frames)
 
 

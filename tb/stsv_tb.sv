@@ -234,6 +234,25 @@ module stsv_tb;
     return frame_word(frame, 8) == FOLLOW_CUT;
   endfunction
 
+  // A frame's own SEG_CFG, or that of the case header
+  function automatic logic [31:0] frame_seg_cfg(input int frame);
+    if (frame >= 0 && frame < frame_count && frame_word(frame, 10) != 0)
+      return frame_word(frame, 10);
+    return seg_cfg_case;
+  endfunction
+
+  function automatic int frame_pulses(input int frame);
+    logic [31:0] value;
+    value = frame_seg_cfg(frame);
+    return 32 * (value[6:0] == 0 ? 128 : int'(value[6:0]));
+  endfunction
+
+  function automatic int frame_gap(input int frame);
+    logic [31:0] value;
+    value = frame_seg_cfg(frame);
+    return int'(value[15:8]);
+  endfunction
+
   // Antenna that releases the polarity words of a paced frame, or -1
   function automatic int pace_antenna(input int frame);
     if (frame < 0 || frame >= frame_count)
@@ -258,8 +277,9 @@ module stsv_tb;
 
   function automatic void finish_run();
     if (traffic_mode != TRAFFIC_NONE)
-      $display("traffic: %0d ANT_STAT reads within %0d cycles of a verdict, %0d EVENT bits read while open, %0d reads of a bank being summed, %0d sums read both before and after",
-               reads_near_verdict, EVENT_WINDOW, event_reads_open, reads_of_bank_in_write, sums_read_both_ways);
+      $display("traffic: %0d ANT_STAT reads within %0d cycles of a verdict, %0d EVENT bits read while open, %0d reads of a bank being summed, %0d sums read within %0d cycles before their verdict, %0d of them also after",
+               reads_near_verdict, EVENT_WINDOW, event_reads_open, reads_of_bank_in_write, sums_read_before,
+               SUM_BEFORE, sums_read_both_ways);
     if (traffic_mode == TRAFFIC_ALL && sums_read_both_ways == 0)
       fail("no sum had its area read both before it and after it");
     if (max_latency >= 0)
@@ -457,6 +477,9 @@ module stsv_tb;
   function automatic void prepare_frame(input int frame);
     logic [31:0] seed;
     logic [31:0] value;
+    seg_pulses = frame_pulses(frame);
+    seg_gap = frame_gap(frame);
+    frame_words = 4 * seg_pulses / 32;
     for (int a = 0; a < 4; a++) begin
       antenna_flags[a] = int'(antenna_word(frame, a, 0));
       sts_start[a] = int'(antenna_word(frame, a, 1));
@@ -843,7 +866,7 @@ module stsv_tb;
     if (pol_valid && pol_ready) begin
       generator_word++;
       generator_value = xorshift(generator_value);
-      if (generator_word == frame_words) begin
+      if (generator_word == 4 * frame_pulses(generator_frame) / 32) begin
         generator_loaded = 1'b0;
         generator_frame++;
       end
@@ -1017,9 +1040,6 @@ module stsv_tb;
     status_new_known[a] = 1'b1;
     status_time[a] = raised;
     pending_active[a] = 1'b1;
-    sum_new_seen[a] = 1'b0;
-    sum_reads_old[a] = 0;
-    sum_reads_new[a] = 0;
     pending_bank[a] = frame_number(frame) % 2;
     pending_time[a] = raised;
     pending_known[a] = expected[2];
@@ -1129,7 +1149,10 @@ module stsv_tb;
     address = transfers[id].address;
     data = transfers[id].wdata;
     case (address)
-      REG_SEG_CFG: config_shadow[0] = data & SEG_CFG_MASK;
+      REG_SEG_CFG: begin
+        if (!seg_cfg_refused(data))
+          config_shadow[0] = data & SEG_CFG_MASK;
+      end
       REG_TEST_CFG: config_shadow[1] = data & TEST_CFG_MASK;
       REG_ARM_CFG: config_shadow[2] = data & ARM_CFG_MASK;
       REG_EVENT: begin
@@ -1472,15 +1495,30 @@ module stsv_tb;
     return any_unsure ? 2 : 0;
   endfunction
 
-  // Reads that met a verdict or a bank write, for the run's summary
+  // Reads that met a verdict or a bank write, for the run's summary. A sum counts as read both ways
+  // when its area returned an old word that differs from the sum, taken at most SUM_BEFORE cycles
+  // before the verdict, and a new word after it.
+  localparam int SUM_BEFORE = 32;
   int reads_near_verdict = 0;
   int reads_of_bank_in_write = 0;
   int event_reads_open = 0;
-  bit sum_new_seen [4] = '{default: 1'b0};
-  realtime sum_new_time [4] = '{default: 0.0};
-  int sum_reads_old [4] = '{default: 0};
+  bit sum_old_seen [4] = '{default: 1'b0};
+  realtime sum_old_last [4] = '{default: 0.0};
   int sum_reads_new [4] = '{default: 0};
   int sums_read_both_ways = 0;
+  int sums_read_before = 0;
+
+  // The area of antenna a in this bank is about to be written by the sum of the current frame
+  function automatic bit sum_coming(input int a, input int bank);
+    return current_frame >= 0 && frame_live && !verdict_seen[a] && (expected_flags(current_frame, a) & 1) != 0
+           && bank == frame_number(current_frame) % 2;
+  endfunction
+
+  function automatic void note_old_read(input int a, input realtime accepted);
+    if (!sum_old_seen[a] || accepted > sum_old_last[a])
+      sum_old_last[a] = accepted;
+    sum_old_seen[a] = 1'b1;
+  endfunction
 
   function automatic void check_read(input transfer_t transfer);
     logic [11:0] address;
@@ -1491,7 +1529,10 @@ module stsv_tb;
     int high;
     int bank;
     int index;
+    int tap;
     int expected_bit;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
     address = transfer.address;
     data = transfer.rdata;
     name = $sformatf("read 0x%03h at %t", address, transfer.responded);
@@ -1558,49 +1599,52 @@ module stsv_tb;
       bank = address >= REG_BANK1 ? 1 : 0;
       index = int'((address - (bank == 1 ? REG_BANK1 : REG_BANK0)) / 4);
       a = index / 64;
+      tap = index % 64;
+      old_word = bank_word[bank][index];
       if (pending_active[a] && pending_bank[a] == bank) begin
-        if (transfer.accepted >= pending_time[a] + SUM_SETTLE * core_period) begin
-          if (pending_known[a] && data != pending_word[a][index % 64])
-            fail($sformatf("%s: bank %0d word %0d is 0x%08h, expected 0x%08h", name, bank, index, data,
-                           pending_word[a][index % 64]));
-        end else if (pending_known[a] && bank_known[bank][index]) begin
-          reads_of_bank_in_write++;
-          if (data != pending_word[a][index % 64] && data != bank_word[bank][index])
-            fail($sformatf("%s: bank %0d word %0d is 0x%08h, neither the old 0x%08h nor the new 0x%08h", name,
-                           bank, index, data, bank_word[bank][index], pending_word[a][index % 64]));
+        reads_of_bank_in_write++;
+        new_word = pending_word[a][tap];
 
-          // A read taken while the sum writes the bank waits for the whole sum, so once a new word
-          // has come back, every later read of that area is new
-          if (pending_word[a][index % 64] != bank_word[bank][index]) begin
-            if (data == pending_word[a][index % 64]) begin
-              if (!sum_new_seen[a])
-                sum_new_time[a] = transfer.responded;
-              sum_new_seen[a] = 1'b1;
-              sum_reads_new[a]++;
-            end else if (data == bank_word[bank][index]) begin
-              sum_reads_old[a]++;
-              if (sum_new_seen[a] && transfer.accepted > sum_new_time[a])
-                fail($sformatf("%s: bank %0d word %0d is the old 0x%08h after a read of that area returned new words",
-                               name, bank, index, data));
-            end
-          end
+        // Taken after the verdict cycle, so it reaches the bank after it, waits for the sum and
+        // returns the new word. One taken earlier and answered after it may return either.
+        if (transfer.accepted > pending_time[a] + 0.25 * core_period) begin
+          if (pending_known[a] && data != new_word)
+            fail($sformatf("%s: bank %0d word %0d is 0x%08h, expected the new 0x%08h, taken %0d cycles after the verdict",
+                           name, bank, index, data, new_word,
+                           int'((transfer.accepted - pending_time[a]) / core_period + 0.5)));
+        end else if (pending_known[a] && bank_known[bank][index] && data != new_word && data != old_word) begin
+          fail($sformatf("%s: bank %0d word %0d is 0x%08h, neither the old 0x%08h nor the new 0x%08h", name,
+                         bank, index, data, old_word, new_word));
         end
-      end else if (bank_known[bank][index] && data != bank_word[bank][index]) begin
-        fail($sformatf("%s: bank %0d word %0d (antenna %0d tap %0d) is 0x%08h, expected 0x%08h", name, bank, index,
-                       a, index % 64, data, bank_word[bank][index]));
+        if (pending_known[a] && bank_known[bank][index] && new_word != old_word) begin
+          if (data == new_word)
+            sum_reads_new[a]++;
+          else if (data == old_word)
+            note_old_read(a, transfer.accepted);
+        end
+      end else if (bank_known[bank][index]) begin
+        if (data != old_word)
+          fail($sformatf("%s: bank %0d word %0d (antenna %0d tap %0d) is 0x%08h, expected 0x%08h", name, bank, index,
+                         a, tap, data, old_word));
+        else if (sum_coming(a, bank) && antenna_word(current_frame, a, 56 + tap) != old_word)
+          note_old_read(a, transfer.accepted);
       end
     end
   endfunction
 
   function automatic void check_write(input transfer_t transfer);
+    bit taken;
     if (transfer.dropped)
       return;
     if (core_reset_during(transfer.accepted, transfer.responded) && transfer.resp == RESP_SLVERR)
       return;
-    if (is_writable(transfer.address) && transfer.resp != RESP_OKAY)
-      fail($sformatf("write 0x%03h: resp %0d, expected OKAY", transfer.address, transfer.resp));
-    if (!is_writable(transfer.address) && transfer.resp != RESP_SLVERR)
-      fail($sformatf("write 0x%03h: resp %0d, expected SLVERR", transfer.address, transfer.resp));
+    taken = is_writable(transfer.address) && !(transfer.address == REG_SEG_CFG && seg_cfg_refused(transfer.wdata));
+    if (taken && transfer.resp != RESP_OKAY)
+      fail($sformatf("write 0x%08h to 0x%03h: resp %0d, expected OKAY", transfer.wdata, transfer.address,
+                     transfer.resp));
+    if (!taken && transfer.resp != RESP_SLVERR)
+      fail($sformatf("write 0x%08h to 0x%03h: resp %0d, expected SLVERR", transfer.wdata, transfer.address,
+                     transfer.resp));
   endfunction
 
   // Register access for the sequences
@@ -1641,12 +1685,32 @@ module stsv_tb;
   // Background traffic during frames
   bit traffic_on = 1'b0;
   bit traffic_busy = 1'b0;
+  bit traffic_pause = 1'b1;
+  int aim_frame = -1;
+
+  // A tap of antenna a's area in the current frame's bank at which its coming sum differs from the
+  // words there now, or any tap when the bank is not known
+  function automatic int sum_tap(input int a);
+    int bank;
+    int tap;
+    bank = frame_number(current_frame) % 2;
+    for (int k = 0; k < 64; k++) begin
+      tap = (random_state[RANDOM_TRAFFIC] + 7 * k) % 64;
+      if (bank_known[bank][64 * a + tap] && antenna_word(current_frame, a, 56 + tap) != bank_word[bank][64 * a + tap])
+        return tap;
+    end
+    return random_below(RANDOM_TRAFFIC, 64);
+  endfunction
 
   task automatic traffic_access();
     int choice;
     int target;
     int a;
     int bank;
+    int aim;
+    int sum_bank;
+    bit settled;
+    bit after;
     logic [31:0] data;
     logic [11:0] address;
     choice = random_below(RANDOM_TRAFFIC, 100);
@@ -1666,8 +1730,30 @@ module stsv_tb;
       return;
     end
 
-    // Around a verdict, most accesses go to the registers of the antenna whose verdict is due next, and
-    // after it to that antenna's area of the bank being summed
+    // In even frames one antenna, in turn, has its area read while its verdict is due, at taps where
+    // the sum changes the word. Reads taken up to the verdict cycle return the old word. From shortly
+    // before the verdict, which comes about 265 cycles after the last pulse, they follow one another
+    // without a pause up to the first read that starts after it, so that one read is taken within a
+    // few cycles of the verdict on either side. Odd frames leave the verdicts to the registers.
+    aim = current_frame / 2 % 4;
+    sum_bank = frame_number(current_frame) % 2;
+    if (current_frame % 2 == 0 && frame_live && (expected_flags(current_frame, aim) & 1) != 0 && take_known[aim]
+        && $realtime > take_time[aim] + 150 * core_period && aim_frame != current_frame) begin
+      if ($realtime > take_time[aim] + 230 * core_period) begin
+        after = verdict_seen[aim];
+        register_read(bank_address(sum_bank, aim, sum_tap(aim)), data);
+        if (after)
+          aim_frame = current_frame;
+        traffic_pause = 1'b0;
+        return;
+      end
+      if (random_below(RANDOM_TRAFFIC, 2) == 0) begin
+        register_read(bank_address(sum_bank, aim, sum_tap(aim)), data);
+        return;
+      end
+    end
+
+    // Around a verdict, most accesses go to the registers of the antenna whose verdict is due next
     target = -1;
     for (int n = 0; n < 4; n++) begin
       if (take_known[n] && !verdict_seen[n] && $realtime > take_time[n] + 150 * core_period
@@ -1690,16 +1776,20 @@ module stsv_tb;
       end
     end
 
-    // The sums run one after the other in verdict order, so the area of the last verdict can be read
-    // both before and after its own sum
+    // After the verdicts, the areas whose sums have started, that of the aimed antenna first. A read
+    // of an area taken after its verdict waits for the sum and returns the new word, so it holds the
+    // port for most of the sum and comes only once the registers of every verdict have been read.
     target = -1;
+    settled = 1'b1;
     for (int n = 0; n < 4; n++) begin
-      if (verdict_seen[n] && $realtime < verdict_time[n] + 1200 * core_period
-          && (target < 0 || verdict_time[n] > verdict_time[target]))
+      if (verdict_seen[n] && $realtime < verdict_time[n] + 40 * core_period)
+        settled = 1'b0;
+      if (verdict_seen[n] && $realtime < verdict_time[n] + 1200 * core_period && target != aim
+          && (target < 0 || n == aim || random_below(RANDOM_TRAFFIC, 2) == 0))
         target = n;
     end
-    if (target >= 0 && random_below(RANDOM_TRAFFIC, 4) != 0) begin
-      register_read(bank_address(frame_number(current_frame) % 2, target, random_below(RANDOM_TRAFFIC, 64)), data);
+    if (settled && target >= 0 && random_below(RANDOM_TRAFFIC, 4) != 0) begin
+      register_read(bank_address(sum_bank, target, sum_tap(target)), data);
       return;
     end
 
@@ -1738,9 +1828,11 @@ module stsv_tb;
         @(negedge axi_aclk);
       end else begin
         traffic_busy = 1'b1;
+        traffic_pause = 1'b1;
         traffic_access();
-        repeat (random_below(RANDOM_TRAFFIC, traffic_mode == TRAFFIC_ALL ? 3 : 6))
-          @(negedge axi_aclk);
+        if (traffic_pause)
+          repeat (random_below(RANDOM_TRAFFIC, traffic_mode == TRAFFIC_ALL ? 3 : 6))
+            @(negedge axi_aclk);
       end
     end
   end
@@ -2057,9 +2149,14 @@ module stsv_tb;
       bank_after(frame - 1);
     bank_after(frame);
     for (int a = 0; a < 4; a++) begin
-      if (pending_active[a] && sum_reads_old[a] > 0 && sum_reads_new[a] > 0)
-        sums_read_both_ways++;
+      if (pending_active[a] && sum_old_seen[a] && sum_old_last[a] >= pending_time[a] - SUM_BEFORE * core_period) begin
+        sums_read_before++;
+        if (sum_reads_new[a] > 0)
+          sums_read_both_ways++;
+      end
       pending_active[a] = 1'b0;
+      sum_old_seen[a] = 1'b0;
+      sum_reads_new[a] = 0;
     end
 
     // EVENT, cleared unless the next frame resets the AXI side with the bits pending
@@ -2165,6 +2262,19 @@ module stsv_tb;
   endtask
 
   // AXI cases at a quiet point: write and read in one cycle, wstrb, reserved bits, SLVERR
+  localparam logic [31:0] SEG_CFG_EDGES [10] = '{
+    32'h0002_2702,   // two words, gap 39
+    32'h0002_2802,   // two words, gap 40
+    32'h0001_6701,   // one word, gap 103
+    32'h0003_6801,   // one word, gap 104
+    32'h0000_0000,   // 128 words, gap 0
+    32'h0002_6781,   // one word and reserved bit 7, gap 103
+    32'h0000_2700,   // 128 words, gap 39
+    32'h0003_2803,   // three words, gap 40
+    32'h0002_2701,   // one word, gap 39
+    32'h0001_FF01    // one word, gap 255
+  };
+
   task automatic axi_quiet_cases(input int frame);
     logic [31:0] data;
     logic [31:0] value;
@@ -2194,6 +2304,23 @@ module stsv_tb;
       register_read(REG_TEST_CFG, data);
       register_write(REG_ARM_CFG, 32'hFFFF_FFFF);
       register_read(REG_ARM_CFG, data);
+    end
+
+    // SEG_CFG values on both sides of each refusal rule, every one read back. A refused write answers
+    // SLVERR and leaves the register as it was.
+    if (frame == 0) begin
+      foreach (SEG_CFG_EDGES[i]) begin
+        register_write(REG_SEG_CFG, SEG_CFG_EDGES[i]);
+        register_read(REG_SEG_CFG, data);
+      end
+    end else begin
+      value = random_state[RANDOM_TRAFFIC] & 32'h0003_FFFF;
+      if (frame % 2 == 1)
+        value[15:8] = 8'(random_below(RANDOM_TRAFFIC, 40));
+      else
+        value = {value[31:16], 8'(40 + random_below(RANDOM_TRAFFIC, 64)), value[7], 7'd1};
+      register_write(REG_SEG_CFG, value, 4'(random_below(RANDOM_TRAFFIC, 16)));
+      register_read(REG_SEG_CFG, data);
     end
     register_write(REG_SEG_CFG, seg_cfg_case);
     register_write(REG_TEST_CFG, test_cfg_case);
@@ -2400,6 +2527,13 @@ module stsv_tb;
     for (int frame = 0; frame < frame_count; frame++) begin
       if (frame_event(frame) == EVENT_CORE_RESET || frame_event(frame) == EVENT_AXI_RESET)
         make_transfer_count_odd();
+
+      // A frame of its own SEG_CFG gets it while no partition is armed
+      if (!frame_follows(frame) && frame_seg_cfg(frame) != config_shadow[0]) begin
+        $display("note %t: SEG_CFG 0x%05h from frame %0d", $realtime, frame_seg_cfg(frame), frame);
+        register_write(REG_SEG_CFG, frame_seg_cfg(frame));
+        register_read(REG_SEG_CFG, data);
+      end
       start_frame(frame);
       if (frame_follows(frame + 1)) begin
         wait_beats_sent();
@@ -2431,7 +2565,7 @@ module stsv_tb;
         if (antenna_word(frame, a, 1) + antenna_word(frame, a, 3) > longest)
           longest = int'(antenna_word(frame, a, 1) + antenna_word(frame, a, 3));
       end
-      limit += 1.5 * (longest + 3 * seg_gap + 4 * seg_pulses + 64) * rx_period[0] + 150000.0;
+      limit += 1.5 * (longest + 3 * frame_gap(frame) + 4 * frame_pulses(frame) + 64) * rx_period[0] + 150000.0;
     end
     if (test_name == "loss")
       limit += 1.5 * (BURST_FIRST + BURST_SECOND) * BURST_PERIOD + 100000.0;

@@ -109,6 +109,11 @@ package stsv_tb_pkg;
     return ANT_STAT_MASK;
   endfunction
 
+  // SEG_CFG refuses a gap under 40 beats, and one-word segments with a gap under 104
+  function automatic bit seg_cfg_refused(input logic [31:0] value);
+    return value[15:8] < 8'd40 || (value[6:0] == 7'd1 && value[15:8] < 8'd104);
+  endfunction
+
   function automatic logic [11:0] bank_address(input int bank, input int antenna, input int tap);
     return (bank[0] ? REG_BANK1 : REG_BANK0) + 12'(4 * (antenna * 64 + tap));
   endfunction

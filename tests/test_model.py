@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-checks of the reference model."""
 
+import dataclasses
 import math
 import pathlib
 import re
@@ -299,6 +300,40 @@ def test_case_file_round_trip():
     bank = words[16 + 16 + 56:16 + 16 + 120]
     assert words[16 + 16 + 48] & 4 and bank[7] != 0
     assert not any(bank[model.TAPS:])
+
+
+def test_frame_seg_cfg():
+    config, frame, antenna = small_frame()
+    single = model.Config(words=1, gap=104, shift=1)
+    own = model.Frame(number=1, pol_seed=7, antennas=[antenna] * 4, seg_cfg=single.seg_cfg)
+    case = model.Case(config=config, frames=[frame, own])
+    expectations = model.run_case(case)
+    assert model.frame_config(config, own).pulses == 32 and model.frame_config(config, frame) == config
+    assert expectations[1][0].result.bank_i.shape == (4, 64)
+    direct = model.run_antenna(own, antenna, dataclasses.replace(config, words=1, gap=104, shift=1))
+    assert expectations[1][0].bank_words == direct.sum_words
+    words = model.case_words(case, expectations)
+    assert words[16 + 512 + 10] == 0x16801 and words[16 + 10] == 0
+    assert model.case_from_words(words) == case
+
+    for refused in (model.Config(words=1, gap=103), model.Config(words=2, gap=39), model.Config(words=0, gap=0)):
+        assert refused.refused
+        try:
+            model.run_case(model.Case(config=config, frames=[
+                model.Frame(number=0, pol_seed=7, antennas=[antenna] * 4, seg_cfg=refused.seg_cfg)]))
+        except ValueError:
+            pass
+        else:
+            raise AssertionError(f"the model must refuse SEG_CFG 0x{refused.seg_cfg:05x}")
+    assert not model.Config(words=1, gap=104).refused and not model.Config(words=2, gap=40).refused
+
+    own.follow = model.FOLLOW_TAIL
+    try:
+        model.run_case(case)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a frame that follows must keep the SEG_CFG of the frame before")
 
 
 def main():

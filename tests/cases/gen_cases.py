@@ -2,6 +2,7 @@
 """Writes the testbench's case files from the reference model."""
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import sys
@@ -554,6 +555,20 @@ def case_polstall():
 
     for number in range(4, 9):
         frames.append(settle(config, lambda d, number=number: build_row(d, number), ["pass"] * 4, draw))
+
+    # Frames 9 to 13 come back to back with one-word segments at the shortest gap that SEG_CFG takes
+    # for them, which the bench writes before frame 9. The verifier's reads of each frame then meet
+    # the writebacks of the next one, and the sums have least room before the frame two later.
+    single = dataclasses.replace(config, words=1, gap=104)
+
+    def build_single(d, number):
+        frame = build_row(d, number)
+        frame.follow = model.FOLLOW_TAIL if number > 9 else model.FOLLOW_NONE
+        frame.seg_cfg = single.seg_cfg
+        return frame
+
+    for number in range(9, 14):
+        frames.append(settle(single, lambda d, number=number: build_single(d, number), ["pass"] * 4, draw))
     return config, frames
 
 
