@@ -140,7 +140,7 @@ Its fix changed the top's architecture, and the C rows below come from the revie
      - serious
      - One sum engine per antenna on its own partition's read port, with a shared round-robin write port into the
        top banks, and ``SEG_CFG`` refuses the settings that the sum can't serve (rows C1 and C2).
-     - run ``backtoback``
+     - run ``polstall``, frames 4 to 8 (run ``backtoback`` before it was folded in)
 
 Review of the accepted-segment sum change
 -----------------------------------------
@@ -165,7 +165,7 @@ through it. The findings and what was done:
        next verdict, the wrong event.
      - serious
      - ``SEG_CFG`` refuses one-word segments with a gap under 104. Both models hold from a gap of 100 and 102.
-     - *open*: no bench run uses one-word segments at the shortest gap
+     - run ``polstall``, frames 9 to 13 (one word, gap 104, verdicts 1,070 cycles apart at the closest)
    * - C2
      - The same setting: the verifier's reads of frame ``f + 1`` wait 64 to 68 cycles behind that frame's
        segment-1 writeback, and the sum's reads wait behind them, so the sum of ``f`` took 809 cycles and read three
@@ -173,7 +173,7 @@ through it. The findings and what was done:
      - serious
      - The specification now counts the stall and rests the accepted settings on the models, together with C1.
        Two-word segments with a gap of 40 keep at least 136 cycles before frame ``f + 2`` writes.
-     - run ``backtoback`` (two words, gap 40, verdicts 1,017 cycles apart at the closest)
+     - run ``polstall``, frames 4 to 8 (two words, gap 40, verdicts 924 cycles apart at the closest) and 9 to 13
    * - C3
      - Two-word segments with a gap of 40: frame ``f + 1`` arms and is aborted by a ``sof`` at once, and frame
        ``f + 2`` arms on the bank of ``f``. Its writebacks land in the sum of ``f``, which then runs past the verdict of
@@ -188,13 +188,13 @@ through it. The findings and what was done:
        verdict and new words after, since the lock began only when the sum had its first word.
      - moderate
      - The lock of N's area starts in the cycle after the verdict.
-     - *open*: run ``axi`` checks each word against the model, but its rule that some sum is read both before and
-       after fails since the change
+     - run ``axi``: every read of the area taken after the verdict returns the new sum, and three sums are read
+       both right before their verdict and after it
    * - C5
      - Every gap under 40 beats with segments of three words or more was accepted and undefined.
      - minor
      - ``SEG_CFG`` refuses every gap under 40.
-     - *open*: no bench run writes a refused value
+     - run ``axi``: refused values answer SLVERR and read back unchanged, values at each limit are taken
    * - C6
      - The page gave 778 cycles for 386 beats at 70 Mbeat/s (it is 772).
      - minor

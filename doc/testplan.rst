@@ -31,6 +31,10 @@ order. A read that returns a later frame's sum first fails, and so does one that
 nor the words before it. After the frames every sum of an area but the last must have been seen, and the readback
 checks the last one in full.
 
+A frame can carry its own ``SEG_CFG``. The bench writes it before that frame, while no partition is armed, and
+reads it back. A frame that follows another keeps the value of the one before, since the register must not change
+while a partition is armed.
+
 A case can also cut a frame right after the last tail beat of its segment 0 and start the next frame at once. From
 the edge that stores that tail beat, antenna ``a`` sends ten beats at eight per ``a + 1`` core cycles, far faster
 than a partition reads, so that its FIFO overflows about ``a + 1`` core cycles after it has stored the tail beat.
@@ -63,10 +67,17 @@ new value passes:
      - window
    * - ``rngN_valid`` to ``EVENT``, ``ANT_STAT`` and ``ANT_COUNT``
      - 16 core cycles
-   * - ``rngN_valid`` to the new words in the top bank
+   * - ``rngN_valid`` to the readback of the frame's top bank
      - 2,048 core cycles
    * - longest wait for a verdict after the last pulse
      - 1,500 core cycles (the deadline check itself is 360)
+
+Reads of a top bank while a sum runs need no window, because the interface page states their outcome by the cycle
+of the verdict. A read of antenna N's area taken after the cycle in which ``rngN_valid`` is high (its ``arvalid`` and
+``arready`` meet at a later edge) reaches the bank after that cycle, so it must return N's new word. A read answered
+before that cycle must return the old word. The page does not give the cycles from the handshake to the bank, so a
+read taken up to that cycle and answered after it may return either word. Reads of an area whose sum does not run
+must return the words that the bench expects there.
 
 The verdict latency is counted in ``core_clk`` rising edges from the falling ``rxN_clk`` edge that captures the
 beat of the frame's last pulse to the edge that raises ``rngN_valid``. Every run prints the worst one as
@@ -150,25 +161,28 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - ``pol_valid`` held high whenever a word is available, large ``sof`` skews that stall partitions. Frame 2 is
        paced by antenna 1, whose STS comes first: its words arrive in the cycle in which the word before is used
        up or one cycle later, and at each segment start after the pulse is due. Frame 3 follows frame 2
-       at once, with its STS 150 beats later than usual. Frames 4 to 8 then follow one another at once, with
-       the shortest segments and gaps (64 pulses and 40 beats) and their STS 28 beats after the ``sof``, so that a
-       frame's verdicts come about 930 core cycles after those of the frame before
+       at once, with its STS 150 beats later than usual. Frames 4 to 8 then follow one another at once with
+       two-word segments and a gap of 40 beats, and frames 9 to 13 with one-word segments and a gap of 104, the
+       shortest settings that ``SEG_CFG`` takes. Their STS comes 28 beats after the ``sof``
      - exact verdicts and top-bank words, which fail if a word is lost or repeated or a pulse takes a stale sign.
        Frame 3 writes its windows while the sums of frame 2 still read theirs, so both frames' top-bank words
-       fail if the two frames share a partition bank. Every sum of frames 4 to 8 must reach its top-bank area
-       before the sum of the frame two later. Fails on the RTL, see Back to back frames below
-     - R4
+       fail if the two frames share a partition bank. Every sum of frames 4 to 13 must reach its top-bank area,
+       equal to the model, before the sum of the frame two later (see Back to back frames below)
+     - R4, C1, C2
    * - ``axi``
      - eight frames with random AXI reads and writes, with random ready delays. While a verdict is due, most
-       accesses read ``ANT_STAT`` and ``EVENT`` of that antenna or clear its ``EVENT`` bit. After the verdicts
-       most of them read the area of the antenna whose verdict came last, whose sum runs after the others. At
-       each quiet point a write and a read offered in the same cycle, ``wstrb`` other than 0xF, and ``awvalid``
-       and ``wvalid`` in either order
-     - one ``EVENT`` bit per verdict, ``ANT_STAT`` old or new and never a mix, bank words old or new, and once a
-       read of an area has returned the new sum no later read of it returns the old one. At least one sum must
-       be read both before and after it. The read after a write in the same cycle returns the new value, SLVERR
-       and data 0 for unmapped reads, SLVERR for writes to read-only or unmapped addresses, reserved bits 0
-     - R7
+       accesses read ``ANT_STAT`` and ``EVENT`` of that antenna or clear its ``EVENT`` bit. In frames 0, 2, 4 and
+       6 antennas 0 to 3 in turn have their area read right up to their verdict and right after it (see Reads
+       around a verdict below). After the verdicts most accesses read the areas whose sums run. At each quiet
+       point a write and a read offered in the same cycle, ``wstrb`` other than 0xF, ``awvalid`` and ``wvalid``
+       in either order, and ``SEG_CFG`` values on both sides of each of its refusal rules (ten values after frame
+       0, one refused value after each later frame)
+     - one ``EVENT`` bit per verdict, ``ANT_STAT`` old or new and never a mix, bank words as the interface page
+       gives them around a verdict. At least one sum must be read both before and after it. The read after a
+       write in the same cycle returns the new value, SLVERR and data 0 for unmapped reads, SLVERR for writes to
+       read-only or unmapped addresses and for refused ``SEG_CFG`` values, which must read back unchanged,
+       reserved bits 0
+     - R7, C4, C5
    * - ``loss``
      - the first polarity word of a frame held back so long that every FIFO overflows. Frame 2 is cut right after
        the last tail beat of its segment 0 (see Operation), and frame 3 follows with its STS at beat 13 and its
@@ -198,6 +212,11 @@ Not covered by the bench
 S3 is a timing check of the sample ports against the clock pin and R11 is a clock-tree check, so neither is a bench
 item. ``$isunknown`` checks on ``pol_ready``, ``rngN_*`` and the AXI handshake are in the bench, but Verilator
 simulates two states and cannot raise them. The four-state simulation after reset covers unknown outputs.
+
+The interface page gives the outcome of a top-bank read during a sum by the cycle in which the read reaches the
+bank, which the ports do not show, and the bench bounds that cycle only by the handshake and the response. A lock
+of N's area that starts one cycle late therefore passes. With the lock taken from the start of the sum job alone,
+and not from the verdict waiting in its slot, a copy of the RTL passes the ``axi`` run.
 
 No run catches the mutants below, from sign-off's mutant check of ``stsv_top`` (run r17 of the frozen RTL). None of
 them changes an output of ``stsv_top`` under the inputs that the interface page allows.
@@ -269,33 +288,56 @@ that read, which is before the writeback, in the cycle that would start it and i
 Back to back frames
 -------------------
 
-The ``polstall`` run fails on the RTL in frames 4 to 8. Every verdict is right, but sums are missing from the top
-banks, and some words hold no frame's sum:
+The ``polstall`` run has two rows of frames that follow one another at once. Frames 4 to 8 have two-word segments
+and a gap of 40 beats, and the verdicts of one antenna come 924 to 938 core cycles apart. Frames 9 to 13 have
+one-word segments and a gap of 104 beats, the setting of review row C1, and their verdicts come 1,070 to 1,083
+cycles apart. In both rows every sum must appear in its area in verdict order and equal to the model, so a sum that
+is left out, or that reads windows which the frame two later has already written into the partition bank, fails
+the run. The run passes on the RTL with one sum engine per antenna, with 20 polls of the top banks in each row:
 
 .. code-block:: text
 
-   frame 7 (number 7) sent at 217937.790 ns, the next frame follows
-   ERROR 228933.390 ns: top bank 0, antenna 1: tap 9 is 0xfffd0000, expected 0x00010000 of frame 4 or 0x00000002 before it
-   ERROR 230832.630 ns: top bank 0, antenna 2: tap 10 shows the sum of frame 8 before that of frame 6
-   ERROR 241014.270 ns: top bank 1, antenna 0: the sum of frame 5 was never read back
-   frame 8 (number 8) done at 293336.190 ns, verdicts 1111, errors so far 172
+   note 240985.710 ns: 20 polls of the top banks while frames followed one another
+   frame 8 (number 8) done at 293307.630 ns, verdicts 1111, errors so far 0
+   note 293307.630 ns: SEG_CFG 0x26801 from frame 9
+   note 348456.990 ns: 20 polls of the top banks while frames followed one another
+   frame 13 (number 13) done at 400778.910 ns, verdicts 1111, errors so far 0
 
-The sums of a frame share each partition's read port with the verifier of the next frame, which goes first. In
-simulation of the RTL one antenna's sum takes about 265 core cycles with the port free and 520 to 1,160 while that
-verifier uses it, so four sums need far longer than the 930 cycles between frames. ``stsv_cir_acc`` keeps one slot
-per antenna, and a verdict that finds its antenna's sum still queued replaces it, so that sum is never written. A sum
-that runs this late can also read windows that the frame two later has already written into the partition bank. The
-interface page (section Accepted-segment sum) asks for a sum after every verdict, so this is a fault of the design
-and not of the bench. With the STS of frames 4 to 8 moved 700 beats later in a copy of the case, the sums keep up
-and the run passes, so the polls accept sums that come in time.
+Frames 4 to 8 failed on the earlier RTL, whose sum unit served the antennas one after the other from one slot per
+antenna. A verdict that found its antenna's sum still queued replaced it, so sums were missing and some words held
+no frame's sum (172 errors). With the expected sum of frame 11 on antenna 2 changed by one in a copy of the case,
+the run fails at the first poll of that area (``top bank 1, antenna 2: tap 10 is 0x0001fffd, expected 0x0001fffc of
+frame 11 or 0x00020006 before it``).
+
+Reads around a verdict
+----------------------
+
+In frames 0, 2, 4 and 6 of the ``axi`` run, antennas 0 to 3 in turn have their area read while their verdict is
+due. From 150 core cycles after the antenna's last pulse half the accesses read its area, at taps where the coming
+sum changes the word. From 230 cycles on the reads follow one another without a pause, one every 16 cycles, up to
+the first read that starts after the verdict. The verdict comes 264 to 267 cycles after the last pulse, so one read
+is taken shortly before it and one 1 to 8 cycles after it, and that one is answered about 275 cycles after the
+verdict, when the sum ends. A sum counts as read both ways when its area returned an old word, taken at most 32
+cycles before the verdict, and later a new word. Frame 0 has no known old words, so frames 2, 4 and 6 can meet the
+rule, and all three do:
+
+.. code-block:: text
+
+   traffic: 4 ANT_STAT reads within 16 cycles of a verdict, 4 EVENT bits read while open, 444 reads of a bank being summed, 3 sums read within 32 cycles before their verdict, 3 of them also after
+
+Odd frames keep the accesses to ``ANT_STAT`` and ``EVENT`` around their verdicts. The rule could not be met
+before, since it was written for sums served one after the other (0 sums read both ways, 329 reads of a bank being
+summed). In copies of the RTL, the run fails when the lock of an area is removed (``bank 0 word 152 is 0x00020001,
+expected the new 0x000d0003, taken 2 cycles after the verdict``) and when ``SEG_CFG`` takes one-word segments with a
+gap of 103 (``write 0x00016701 to 0x004: resp 0, expected SLVERR``).
 
 Running
 -------
 
 ``make bench`` builds the bench into ``build/bench/`` and runs the twelve runs of sign-off's bench list (the bench
 plusargs in ``designs/stsv_top.json`` and ``designs/stsv_corr.json``), and ``make bench-one TEST=name`` runs one.
-Each run writes ``build/bench/<run>.log``. While ``polstall`` fails on the RTL, sign-off's mutant checks of both
-levels stop at their first step, which runs every run without a mutant, and give no figures.
+Each run writes ``build/bench/<run>.log``. The twelve runs take about 6 s together, ``polstall`` and ``axi`` well
+under a second each.
 
 Partition testbench
 -------------------

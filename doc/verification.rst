@@ -105,6 +105,9 @@ frame ``i`` starts at word ``16 + 512 i``. Unused words are 0.
    * - 9
      - 0, or 1 plus the antenna that paces the polarity words: every word after the first is held until that
        antenna sends the beat of the word's first pulse
+   * - 10
+     - 0, or the frame's own ``SEG_CFG``, which the testbench writes before the frame. A frame that follows the
+       one before it has the same value
    * - 16 + 120 a
      - block of antenna ``a``, below
 
@@ -161,6 +164,10 @@ boundary that decides the outcome, so that no result depends on a latency the im
 model refuses a case that does not. For the preamble timing this means an ``S`` at least 9 beats after the timing's
 own beat.
 
+Each frame is computed with its own ``SEG_CFG`` where it has one. The model refuses a case whose ``SEG_CFG`` the
+register would refuse (a gap under 40 beats, or one-word segments with a gap under 104) and a frame that follows
+one of another ``SEG_CFG``.
+
 A top bank area becomes known when a verdict of that antenna writes it, and stays known through later frames of the
 case. A core reset makes every area unknown again, because it may cut a sum short. Bit 2 of word 48 reports this,
 and words 56 to 119 then hold the last value written.
@@ -196,9 +203,10 @@ and words 56 to 119 then hold the last value written.
      - a silent antenna, a missing preamble timing, a frame without polarity, an antenna whose beats stop in
        segment 1, and a preamble timing 40 beats after ``S``, all with a gap of 57 beats
    * - ``polstall``
-     - 9
+     - 14
      - ``sof`` of the antennas up to 60 cycles apart while ``pol_valid`` stays high, a frame paced by antenna 1, a
-       frame that follows it, and five frames back to back with the shortest segments and gaps
+       frame that follows it, five frames back to back with two-word segments and a gap of 40, and five with
+       one-word segments and a gap of 104 (frames 9 to 13, with their own ``SEG_CFG``)
    * - ``axi``
      - 8
      - AXI4-Lite traffic against verdicts and bank writes

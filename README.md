@@ -70,7 +70,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition's flow through placement with its constraint, macro and supply checks, `signoff run --early` on both levels and the floorplan check |
-| `make bench` | builds the top-level testbench with Verilator and runs its twelve runs, of which `polstall` fails on the RTL (see Open items) |
+| `make bench` | builds the top-level testbench with Verilator and runs its twelve runs |
 | `make place` | synthesis, floorplan, power grid and placement of the partition, its views, then the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
@@ -93,16 +93,12 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 - The locked limits of the top name no budget for `pol_frame`, a port that the frame-number fix of the second
   review added, so `signoff/stsv_top.toml` gives it the polarity budget of 3.6 ns. The locked planned sizes (34,000
   and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
-- A frame's accepted-segment sum is lost when the same antenna's verdict for the next frame comes while the sum
-  still waits for the partition's read port, because `stsv_cir_acc` keeps one slot per antenna. The interface page
-  asks for a sum after every verdict. The bench run `polstall` fails on it in its five frames back to back, and
-  while it fails sign-off's bench and mutant checks of both levels fail too (rows in `signoff/pending`).
 - Mutants: the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 26 of the partition's
   30 (86.7 %, 17 of 20 in control logic) since the `loss` run cuts a frame with lost beats right after a segment's
   last tail beat. A release counts the design's own bench alone, and both partition figures reach the 85 % bar.
   The four partition mutants that it misses change only outputs that the top never reads; with the partition's own
   bench all 30 are caught. The testplan gives each survivor's reason. These figures were taken before `polstall`
-  got its frames back to back, and while that run fails the mutant checks give none.
+  got its frames back to back and the `axi` run its reads around a verdict.
 - The rows next to the partitions' north edges are crowded, so the top's cells there are displaced by up to 30 um
   when the pin diodes go in after the clock tree.
 
