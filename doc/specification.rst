@@ -219,9 +219,9 @@ of 102 beats (the models differ by 2). ``SEG_CFG`` therefore refuses every gap u
 with a gap under 104. The standard segment takes 269 cycles for its sum and nothing overlaps. These figures hold up
 to the sample clock's 62.4 Mbeat/s.
 
-The worst time from a verdict to the grant of its sum's last word in the bench runs is 520 cycles, in run
-``backtoback``, where the verdicts of one antenna come 1,017 cycles apart at the closest, so the bench does not
-reach the shortest accepted spacing.
+The bench's run ``polstall`` has frames back to back at two-word segments with a gap of 40, one antenna's verdicts
+924 to 938 cycles apart, and at one-word segments with a gap of 104, 1,070 to 1,083 cycles apart, and every sum that
+it polls in the top banks matches the model.
 
 An abort breaks this. When the frame after ``f`` is aborted and another frame arms at once, that frame uses the
 partition bank of ``f`` again, since a partition changes bank each time it arms, and with short segments it writes
