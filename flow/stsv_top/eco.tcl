@@ -65,9 +65,11 @@ if { $::env(ECO_MODE) == "func" } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 } elseif { $::env(ECO_MODE) == "last" } {
   # Run r18 read -0.196 ns of setup here, on paths that the functional session had met on
-  # its estimate, so setup is repaired too
+  # its estimate, so setup is repaired too. The resizer's buffer removal crashed in this
+  # session of run r23 (signal 11 in stitchTrees, on nets whose routes the earlier
+  # sessions had changed), so it is left out here.
   repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
+    -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 } else {
   error "ECO: unknown mode $::env(ECO_MODE)"
 }
