@@ -218,8 +218,11 @@ bank, which the ports do not show, and the bench bounds that cycle only by the h
 of N's area that starts one cycle late therefore passes. With the lock taken from the start of the sum job alone,
 and not from the verdict waiting in its slot, a copy of the RTL passes the ``axi`` run.
 
-No run catches the mutants below, from sign-off's mutant check of ``stsv_top`` (run r17 of the frozen RTL). None of
-them changes an output of ``stsv_top`` under the inputs that the interface page allows.
+No run catches the mutants below, from sign-off's mutant checks of ``stsv_top`` on the frozen RTL (run r17) and on
+the present RTL, where the second and third rows are survivors 13 and 25. None of them changes an output of
+``stsv_top`` under the inputs that the interface page allows. We tried each of those two survivors in a copy of the
+RTL, with the mutant in the one instance that sign-off names, against a copy of the bench that prints every output of
+``stsv_top`` whenever it changes at a ``core_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -232,16 +235,25 @@ them changes an output of ``stsv_top`` under the inputs that the interface page 
        ``core_rst_n`` at once. The register differs only until the first clock edge in reset, while everything
        that reads it is held in reset, and ``STATUS`` is only read out through the register file, which takes no
        command in that time.
-   * - ``stsv_reset_sync`` of a partition's core side releases one cycle early
-     - Everything the partition takes from the top (preamble timing, polarity words, reads) comes through
-       registers that the top's own synchronizer holds in reset for the same two cycles, and the partition's FIFO
-       has its own synchronizer. The extra cycle only sets the partition's accept flag early, and the timing and
-       reads that the flag gates cannot arrive before the top leaves reset. With ``test_mode`` at 1 both
-       synchronizers are bypassed.
-   * - ``stsv_verify``: ``frame_bank`` loaded in the wrong cycles of the final tests
-     - It is then loaded in the cycles in which the tests are still running, which always come first, with the
-       same ``job_bank``, which does not change before the verdict. ``stsv_cir_acc`` reads it only in the cycle
-       of the verdict, when both are equal.
+   * - ``stsv_reset_sync``: ``first_stage`` of a partition's core reset stuck at 1 (``u_corr3``), so the
+       partition leaves reset one core cycle before the top
+     - The partition then runs one cycle while the top is still in reset, up to the second rising edge that sees
+       ``core_rst_n`` high. Every valid and request that it takes in that cycle is 0. Preamble timing, polarity
+       words and reads come from top registers that the top's own synchronizer releases only after that edge, and
+       the beat FIFO's read side has its own synchronizer and reads as empty. Only the partition's accept flag
+       rises early. It gates the preamble timing, but the top's timing register is still 0 at the one edge where
+       the flag differs, so from the third edge on the partition holds the same state as with the RTL. With
+       ``test_mode`` at 1 both synchronizers are bypassed. With the mutant in partition 3, its reset and accept
+       flag rose 7.14 ns early after each ``core_rst_n``, and in all twelve runs every output of ``stsv_top``
+       changed in the same cycles to the same values as with the RTL. Every run passed.
+   * - ``stsv_verify``: the end condition of the final tests inverted for ``frame_bank`` (``u_verify1``)
+     - ``frame_bank`` is then loaded in the cycles in which the tests are still running, and not in the one in
+       which they end. The tests are always running in their first cycle, because both shift-and-add engines
+       start in ``S_FINAL``, so ``frame_bank`` takes ``job_bank`` at least one cycle before the verdict.
+       ``job_bank`` changes only when a job starts from idle. ``stsv_cir_acc`` reads ``frame_bank`` only in the
+       cycle of the verdict, when both hold the same bank. With the mutant, ``frame_bank`` of antenna 1 changed
+       28 cycles before it does in the RTL, the sum engine took the same partition bank at every verdict, and all
+       twelve runs passed with the same outputs as the RTL.
    * - ``stsv_pol_buf``: entry 6 kept when a word is used up
      - The entry only matters when the buffer holds eight words as a word is used up. A partition's ``pol_ready``
        falls three cycles after the word that takes it past three, and the broadcast, which holds two words and
@@ -336,8 +348,8 @@ Running
 
 ``make bench`` builds the bench into ``build/bench/`` and runs the twelve runs of sign-off's bench list (the bench
 plusargs in ``designs/stsv_top.json`` and ``designs/stsv_corr.json``), and ``make bench-one TEST=name`` runs one.
-Each run writes ``build/bench/<run>.log``. The twelve runs take about 6 s together, ``polstall`` and ``axi`` well
-under a second each.
+Each run writes ``build/bench/<run>.log``. The twelve runs take about 8 s together, and none takes more than
+about 1.1 s. Sign-off's bench check, with its own build, takes 34 s.
 
 Partition testbench
 -------------------
@@ -512,8 +524,11 @@ all modules and 19 of 20 in control logic, and proved two more equivalent. The t
 of 30 and 14 of 20. With the cut of the ``loss`` run, and before frames 4 to 8 of ``polstall`` were added, the same
 check gave 30 of 30 and 19 of 20 again, and the top-level bench alone caught 26 of 30 (86.7 %) and 17 of 20
 (85.0 %). Sign-off notes that these figures of the design's own bench are the ones that bind at a release, and both
-reach the floor of 85 %. The check of ``stsv_top`` catches 27 of 30 (90 %) and 19 of 20 (95 %), and its survivors
-are the four mutants listed above. The mutants that only the partition testbench sees are listed above as well.
+reach the floor of 85 %. The check of ``stsv_top`` caught 27 of 30 (90 %) and 19 of 20 (95 %) on the frozen RTL.
+On the present RTL it catches 28 of 30 (93.3 %) and 20 of 20 (100 %). It proves one more mutant equivalent over
+all modules and two more in control logic, sets aside two by its own rule (``armed`` not reset, and a clock gate's
+test pin), and its survivors are rows two and three of the table above. The mutants that only the partition
+testbench sees are listed above as well.
 ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
 set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named
 below as sign-off names it.

@@ -93,12 +93,13 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 - The locked limits of the top name no budget for `pol_frame`, a port that the frame-number fix of the second
   review added, so `signoff/stsv_top.toml` gives it the polarity budget of 3.6 ns. The locked planned sizes (34,000
   and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
-- Mutants: the top bench catches 27 of the top's 30 (19 of 20 in control logic) and, alone, 26 of the partition's
+- Mutants: the top bench catches 28 of the top's 30 (20 of 20 in control logic) and, alone, 26 of the partition's
   30 (86.7 %, 17 of 20 in control logic) since the `loss` run cuts a frame with lost beats right after a segment's
   last tail beat. A release counts the design's own bench alone, and both partition figures reach the 85 % bar.
   The four partition mutants that it misses change only outputs that the top never reads; with the partition's own
-  bench all 30 are caught. The testplan gives each survivor's reason. These figures were taken before `polstall`
-  got its frames back to back and the `axi` run its reads around a verdict.
+  bench all 30 are caught. The testplan gives each survivor's reason. The two survivors of the top change no output
+  of `stsv_top`. The partition figures were taken before `polstall` got its frames back to back and the `axi` run
+  its reads around a verdict.
 - The rows next to the partitions' north edges are crowded, so the top's cells there are displaced by up to 30 um
   when the pin diodes go in after the clock tree.
 
