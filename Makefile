@@ -197,23 +197,20 @@ ci:
 	cat $(build)/ci_corr.log $(build)/ci_top.log; \
 	exit $$status
 
-# Every level rebuilt to GDS, then sign-off of the partition and the top side by side,
-# with the checks that read only the layout, and then the checks that read sign-off's
-# netlists and parasitics. A failure of one does not stop the others.
+# Every level rebuilt to GDS, then sign-off of the partition, then of the top beside the
+# checks that read only the layout (the top's LVS takes the partition's own sign-off), and
+# then the checks that read sign-off's netlists and parasitics. A failure of one does not
+# stop the others.
 SIGNOFF_JOBS ?= 4
 signoff: final
 	status=0; \
-	for level in stsv_corr stsv_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(build)/signoff_$$level.log 2>&1 & \
-	  eval "pid_$$level=$$!"; \
-	done; \
+	signoff run signoff/stsv_corr.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/stsv_top.toml -j $(SIGNOFF_JOBS) > $(build)/signoff_stsv_top.log 2>&1 & top_pid=$$!; \
 	for check in check-floorplan antenna-strict xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	for level in stsv_corr stsv_top; do \
-	  eval "wait \$$pid_$$level" || status=1; \
-	  cat $(build)/signoff_$$level.log; \
-	done; \
+	wait $$top_pid || status=1; \
+	cat $(build)/signoff_stsv_top.log; \
 	for check in xcheck-netlist scan-shift flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
