@@ -366,10 +366,11 @@ netlists:
 The partition's figures are from runs r11 and r16 (the same layout), the top's from run r17; the floorplan check
 (``make check-floorplan``) gives the utilizations.
 
-The accepted-segment sum was changed after the freeze, because the testbench run ``backtoback`` lost a sum (design
-review row B1). The figures above are for the frozen netlists, and no layout has been built from the change yet. In
-the top's synthesis (``make top-netlist``, and the same synthesis with ``stsv_cir_acc`` kept as its own module) it
-adds the following:
+The accepted-segment sum was changed after the freeze, because a testbench run with frames back to back lost a sum
+(design review row B1). The figures above are for the frozen netlists. In the top's synthesis (``make top-netlist``,
+and the same synthesis with ``stsv_cir_acc`` kept as its own module) the change adds the following, and in run r23,
+the first layout with it, the top's routed standard-cell area is 498,330 um2 (461,690 in run r21) and its routed
+utilization 69.9 % of the free strip:
 
 .. list-table::
    :header-rows: 1

@@ -210,8 +210,18 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - 
      - 
+   * - r23
+     - both levels from an empty build folder, per-antenna sums, closure run
+     - stsv_corr SIGNOFF PASS; stsv_top routed, sign-off run
+     - stsv_corr +0.0425; stsv_top -0.1357 (sign-off), -0.136 (flat)
+     - stsv_top -0.136 (sign-off)
+     - stsv_corr +0.0263; stsv_top +0.0777 (sign-off); -1.395 (flat, shift, removal)
+     - 0
+     - 0 routed; sign-off DRC 4,096 off-grid marks at the partitions' SRAM pins
+     - stsv_top 498,329 um2, 69.9 % of the strip
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
-:doc:`r22_views_flat_timing_sram_registers`.
+:doc:`r22_views_flat_timing_sram_registers`,
+:doc:`r23_closure`.

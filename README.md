@@ -3,63 +3,61 @@
 Hatfield-STSV is the STS segment-consistency verifier of a UWB secure-ranging radio, on IHP SG13G2 at 140 MHz. Four
 copies of the correlator partition `stsv_corr`, one per receive antenna, correlate each of a frame's four STS segments
 over a 40-tap window and store the windows in SRAM. The top `stsv_top` broadcasts the polarity stream, finds each
-segment's first path, checks that the four segments agree in delay, amplitude, phase and early-tap energy, and
-reports first path, phase and verdict per antenna. Configuration and channel readback are on AXI4-Lite.
+segment's first path, checks that the four segments agree in delay, amplitude, phase and early-tap energy, sums the
+accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
+readback are on AXI4-Lite.
 
-![Routed top level (run r17): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r17_stsv_top_routed.png)
+![Routed top level, run r23, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r23_stsv_top_gds.png)
 
-The partition `stsv_corr` is signed off: `SIGNOFF PASS` (runs r11 and r16, the same layout). The top `stsv_top` is
-routed to GDS and its sign-off run (r17) passes every check but one, `sdc`, which stays open on a row of
-`signoff/pending` that names a fault of the sign-off command itself (see Sign-off below). So the top gives
-`SIGNOFF OPEN` and the design as a whole is **not signed off**. The project's own antenna check with diodes counted
-layer by layer (`make antenna-strict`) fails r17's GDS on four nets at partition outputs. The flow now puts a diode on
-a fixed site at every north pin of the partitions. Its first run, r21, passes that check and sign-off's slack, but
-fails sign-off's electrical check on one SRAM output pin (66.59 fF against 64) and the project's flat timing (setup
--0.205 ns), so the top's latest layout is `SIGNOFF FAIL` (see `runs/r18_r21_partition_edge_antennas.rst`). The
-partition was signed off again with the stronger top bench (r20). The RTL is frozen at commit `7269055` (see below).
+The figures below are from run r23, the closure run: an empty build folder, the partition built at commit `65537c5`
+and the top at `106015c` with its last ECO session at `8c701fe`, then `make signoff` at `dbb4050`, whose flow steps
+rebuilt nothing (`runs/r23_closure.rst`). The partition gives `SIGNOFF PASS`. The top gives `SIGNOFF FAIL` on three
+small misses (one setup path by 0.136 ns, one clock pin's slew at the typical corner, one SRAM pin's slew at the fast
+corner), on off-grid marks that its DRC finds at the pin rows of the SRAMs inside the partitions, and on LVS, levels and
+record items that the run's order caused (LVS and levels pass when run after the partition's sign-off). The project's
+own flat timing, floorplan and RTL four-state checks each miss once. So the design is **not signed off**. Each miss is a row of `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | r16 |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0676 ns, sign-off; flat +0.068 ns | r17 |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns; top +0.0306 ns, sign-off; flat +0.011 ns | r16, r17 |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.674 ns after the port, flat (partition alone 1.602 ns) | r17 |
-| insertion delay from a block pin | at most 5.1 ns | 3.374 ns, flat, slow corner | r17 |
-| skew over all registers, flat | at most 0.7 ns | 0.626 ns at the slow corner, 0.251 ns at the fast corner | r17 |
-| port registers around their mean | 300 ps (500 with macros) | partition 0.164 ns (sign-off); top 0.080 ns (flat) | r16, r17 |
-| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.277 %, with supplies fed over every pin shape | r16, r17 |
-| verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the top bench's runs (sign-off bench) | r17 |
-| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | r17 |
-| starting utilization | 52 % | partition 50.3 %, top 51.0 % of its free strip | r17 |
-| utilization routed | | partition 58.1 % with its SRAMs (53.4 % standard cells over the free core), top 64.6 % of its free strip | r16, r17 |
-| channels between partitions | at most 25 um | 24.96 um, no cells in them | r17 |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | r16 |
-| outline | about 2.4:1 | 3,354.24 x 1,474.20 um, 2.28:1 | r05 |
-| DRC, LVS, antennas | clean | both levels clean at sign-off | r16, r17 |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | r17: 4 nets at 250 to 331; r21: worst 200.3 | r17, r21 |
-| scan | every chain shifts | 5 chains of the partition, 23 of the top | r17 |
-| kit update ECO | no banned cell, targets held | not started | |
+| target | limit | measured, run r23 |
+|---|---|---|
+| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | **setup -0.136 ns**, sign-off and flat alike (1 endpoint, `u_axi_regs.rsp_data[6]`) |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns (sign-off); top +0.0777 ns (sign-off); flat, functional mode +0.015 ns; **flat, shift -1.395 ns** (sample reset removal) |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.657 ns after the port, flat |
+| insertion delay from a block pin | at most 5.1 ns | 3.323 ns (`axi_aclk`; `core_clk` 3.220 ns), flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.685 ns at the slow corner, 0.293 ns at the fast corner |
+| port registers around their mean | 300 ps (500 with macros) | partition 0.164 ns (sign-off); top 0.178 ns (flat) |
+| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.322 %, with supplies fed over every pin shape |
+| verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the top bench's runs |
+| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost |
+| starting utilization | 52 % | partition 50.3 %, top 55.4 % of its free strip |
+| utilization routed | at most 68 % (floorplan check) | partition 58.1 % with its SRAMs, **top 69.9 %** of its free strip |
+| channels between partitions | at most 25 um | 24.96 um, no cells in them |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers |
+| SRAM read nets | at most 150 um from pin to register (floorplan check) | partition 129.0 um, top 40.7 um (34.7 um placed) |
+| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) |
+| DRC, LVS, antennas | clean | partition clean; top: LVS clean (run after the partition), antennas clean, **DRC: 4,096 off-grid marks** at the pin rows of the SRAMs inside the partitions |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | no gate over the rule |
+| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top with the partitions' chains inside (4,867 cycles) |
+| four-state after reset | no control output unknown | routed netlists 7,041 cycles, none unknown; **the RTL run does not build** (Icarus) |
+| kit update ECO | no banned cell, targets held | the update script, the banned-cell check and the ECO's sign-off configurations are in; the ECO stage is not, and nothing has run |
 
 `make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
 
 ## RTL freeze
 
-The RTL (`rtl/` and `designs/`) is frozen at commit `7269055`. A later change to it needs a reason from a report, a
-review or a failing test, named in its commit. The die is 3,354.24 x 1,474.20 um (4,944,821 um2), the top's core
-3,338.88 x 1,466.64 um (4,896,935 um2) and the partition's core 815.04 x 1,209.60 um (985,872 um2). The Hatfield-STSV
-specification, section RTL freeze, gives the utilization of each level on the frozen netlists.
+The RTL (`rtl/` and `designs/`) was frozen at commit `7269055`. Since then one change went in, with its reason: the
+accepted-segment sum lost a sum when frames came back to back (design review row B1), so each antenna now has its own
+sum engine, `SEG_CFG` refuses the settings that the sum can't serve, and AXI reads of an antenna's area wait from its
+verdict. That change was reviewed (rows C1 to C7 of the design review). The die is 3,354.24 x 1,474.20 um and the
+partition's 816.00 x 1,217.16 um, both sign-off goals since the freeze.
 
 ## Sign-off
 
-`signoff run signoff/NAME.toml` is the sign-off, and only `SIGNOFF PASS` is signed off. The one open row:
-
-- `stsv_top:sdc:*` is a fault of the command. In shift, the top's SDC sets the budgets of the `rxN_*` inputs and of
-  `scan_out[4,9,14,19]` against `at_mean_arrival rxN_clk` of the command's own SDC helper, which finds no `rxN_clk`
-  register at the top and returns the clock's edge, while the command's `sdc` check reads the same budgets against a
-  mean clock arrival of its own (3.074 ns in run r17). In its place stand the partition's own `sdc` check, which
-  passes the same budgets against its sample registers' mean, and the top's `slack` check in shift, which passes.
+`signoff run signoff/NAME.toml` is the sign-off, and only `SIGNOFF PASS` is signed off. Every miss stands in
+`signoff/pending` with its figure; no row there names a fault of the command.
 
 ## Using the repository
 
@@ -74,10 +72,14 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | `make place` | synthesis, floorplan, power grid and placement of the partition, its views, then the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`), runs `signoff run` on each, then the floorplan, four-state, scan shift, flat timing, strict antenna and targets checks |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`), runs `signoff run` on the partition and then the top, and the floorplan, four-state (RTL and netlist), scan shift, flat timing, strict antenna and targets checks |
 | `make antenna-strict` | the top's GDS, partitions included, through a copy of the kit's antenna deck in which a diode counts for a layer only where it is joined at or below it; fails above 110 % of the rule and lists every gate over it |
-| `make flat-timing` | setup, hold, insertion delay and skew across the hierarchy at the slow and fast corners, each partition copy with its own parasitics |
+| `make flat-timing` | setup and hold in both modes at the slow and fast corners, insertion delay and skew across the hierarchy, each partition copy with its own parasitics, port budgets from the top's own registers |
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
+| `make kit-update` | applies the late kit release (`eco/kit_update.toml`) to a copy of the flow's platform in `build/kit_update/ihp-sg13g2`, with sign-off's extraction rules and the top's layer values raised beside it, and lists every change in `build/kit_update/summary.txt` |
+| `make banned-cells` | counts the cells that the release bans in the final netlists of both levels; the closed layouts are counted for reference and the ECO's decide |
+| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed and the ECO databases; `make handoff-closed` and `make handoff-eco` write one set |
+| `make layout-png` | renders the routed top's GDS, metal layers only, to `build/layout/stsv_top.png` |
 | `make corr-bench` | the partition-level testbench |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's case files from the reference model |
 
@@ -85,23 +87,32 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The kit-update ECO and the hand-off views for chip integration have not been started.
-- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps.
-- The partition's flow still estimates wires with the kit's layer values; only the top uses values fitted to
-  sign-off's extraction, and those are the slow corner's, applied at every corner. The ECO stage therefore repairs
-  on an extraction of the routed top.
-- The locked limits of the top name no budget for `pol_frame`, a port that the frame-number fix of the second
-  review added, so `signoff/stsv_top.toml` gives it the polarity budget of 3.6 ns. The locked planned sizes (34,000
-  and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
-- Mutants: the top bench catches 28 of the top's 30 (20 of 20 in control logic) and, alone, 26 of the partition's
-  30 (86.7 %, 17 of 20 in control logic) since the `loss` run cuts a frame with lost beats right after a segment's
-  last tail beat. A release counts the design's own bench alone, and both partition figures reach the 85 % bar.
-  The four partition mutants that it misses change only outputs that the top never reads; with the partition's own
-  bench all 30 are caught. The testplan gives each survivor's reason. The two survivors of the top change no output
-  of `stsv_top`. The partition figures were taken before `polstall` got its frames back to back and the `axi` run
-  its reads around a verdict.
-- The rows next to the partitions' north edges are crowded, so the top's cells there are displaced by up to 30 um
-  when the pin diodes go in after the clock tree.
+- Top, sign-off (run r23): setup -0.136 ns on one AXI register read path, the clock pin of `u_axi.cmd_addr[8]` at
+  158.85 ps of slew at the typical corner (at most 150), and `u_cir_acc.u_bank0.u_macro/A_BM[28]` at 0.3827 ns at the
+  fast corner (at most 0.38). The ECO stage's last session read the setup path at +0.082 ns on its own extraction. The
+  next step is one more scripted ECO session on an extraction scaled as sign-off scales it.
+- The top's LVS in run r23 stopped on the partition, whose own sign-off was still running beside it; `make signoff`
+  now signs off the partition first.
+- Flat timing in shift: the removal check from each `rxN_rst_n` to the core side's reset synchronizer inside the
+  partitions misses by 1.395 ns (slow) and 0.838 ns (fast). The 1.2 ns floor that the top's shift SDC sets on those
+  nets to the partition pins is not acted on, since the partition's view has no check at `smp_rst_n` in that mode,
+  and neither the ECO's hold repair nor sign-off treats it as an endpoint.
+- The RTL four-state run (`make xcheck`) no longer builds: Icarus rejects the variable index into a packed 2-D array
+  in `stsv_cir_acc` (the AXI read lock). The same run on the routed netlist (`make xcheck-netlist`) stands for it.
+  The RTL wants the index written as a multiplexer with the next rebuild.
+- The floorplan check's bar of 68 % for the top's routed utilization is exceeded (69.9 %), since the per-antenna sums
+  added 28,000 um2 of cells after the outline was frozen. The top routed with no violation.
+- Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
+  partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
+  after a completed frame.
+- The kit-update ECO has not been run, so `make handoff` stops at its set of views. The kit-update script, the
+  banned-cell check and the ECO sign-off configurations are in; the ECO stage scripts are not yet.
+- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
+  notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
+- Mutants (CI at the present RTL and bench): the top bench catches 28 of the top's 30 (20 of 20 in control logic),
+  and alone 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r23), which meets the release bar. The
+  testplan gives each survivor's reason, and the top's two survivors were shown to change no output of `stsv_top`.
+- The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
 
