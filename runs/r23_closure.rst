@@ -4,8 +4,8 @@ r23: the closure run
 Both levels were built again into an empty build folder (``/var/cache`` on the build machine, linked as ``build/``),
 from the committed files, 8 threads. The partition was built at commit ``65537c5`` and came out bit for bit equal to
 run r16 (``6_final.v`` and ``6_final.def``); none of its inputs changed afterwards. Its views were written again with
-the new ``flow/lib/abstract.tcl`` (run r22). The top started at commit ``65537c5`` too and was restarted three times
-as the RTL changed after the review of the accepted-segment sum, then once in its ECO stage:
+the new ``flow/lib/abstract.tcl`` (run r22). The top was started at commit ``a95705f`` and restarted three times as
+the RTL changed after the review of the accepted-segment sum, then once in its ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ as the RTL changed after the review of the accepted-segment sum, then once in it
      - ran to detailed routing and the ECO stage, whose last session crashed in the resizer's buffer removal
        (signal 11 in ``stitchTrees``); that session now repairs without it (``8c701fe``)
 
-What the partition's inputs did not change was kept: ``make top-final`` and ``make signoff`` called its flow, which
-found every stage up to date. ``make signoff NUM_CORES=8`` then ran at commit ``dbb4050`` (tests, model and documents
+The partition's inputs did not change after ``65537c5``: ``make top-final`` and ``make signoff`` called its flow,
+which found every stage up to date. ``make signoff NUM_CORES=8`` then ran at commit ``dbb4050`` (tests, model and documents
 changed since ``106015c``, no flow input), and every flow step was up to date (``top_eco: up to date``).
 
 The top's flow
