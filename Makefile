@@ -206,3 +206,6 @@ FORCE:
 
 # Testbench
 include tb/bench.mk
+
+# Kit-update ECO
+include flow/eco.mk

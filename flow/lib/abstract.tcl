@@ -1,6 +1,11 @@
 # Partition views at one corner, written in a session of its own
 set corner $::env(CORNER)
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The kit-update ECO names its updated copy of the platform in PLATFORM_DIR
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set kit $::env(PLATFORM_DIR)
+} else {
+  set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Liberty of the corner (the SRAMs' fast view is characterised at -55 C)

@@ -1,0 +1,298 @@
+# Kit-update ECO on a closed database, one mode per session. Run by scripts/kit_eco.sh
+# through the flow's `run` target, with the updated platform as PLATFORM_DIR.
+#   ECO_IN, ECO_OUT  databases under RESULTS_DIR
+#   ECO_SDC          the mode's SDC, under RESULTS_DIR
+#   ECO_MODE         func: slew, capacitance, setup and hold; shift: hold only;
+#                    last: setup and hold
+#   ECO_HOLD_MARGIN  optional hold margin in place of the flow's
+#   ECO_SWAP         1 to replace the banned cells first (the first session)
+#   ECO_ROUTE        1 to route what changed, repair antennas and put the fillers back
+#   ECO_SPEF_SLOW, ECO_SPEF_FAST
+#                    optional extractions of ECO_IN (flow/eco/extract.tcl), under RESULTS_DIR
+#   ECO_POST_REPAIR_TCL
+#                    optional script sourced after the repairs (the top's diodes)
+#   KIT_BANNED_CELLS the cells that the kit update bans
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design $::env(ECO_IN) $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc eco_figure { name value } {
+  puts "FIGURE eco_${name} $value"
+}
+
+proc eco_report { tag } {
+  puts "ECO $::env(ECO_MODE) $tag"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  eco_figure "$::env(ECO_MODE)_${tag}_setup_ns" [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  eco_figure "$::env(ECO_MODE)_${tag}_hold_ns" [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+# Fillers
+remove_fillers
+
+# Start state, to find what the ECO moves and which nets it touches
+array set start_cell {}
+array set start_pins {}
+foreach inst [$block getInsts] {
+  set start_cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    set start_pins([$net getName]) [net_pins $net]
+  }
+}
+
+if { [info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) == 1 } {
+  set banned_cells {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master in $::env(KIT_BANNED_CELLS) } {
+      dict lappend banned_cells $master [$inst getName]
+    }
+  }
+
+  # Delay cells go, and hold is repaired below with the allowed buffers. remove_buffers
+  # strips every buffer of the design when it is given no instance.
+  set delays {}
+  foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    if { [dict exists $banned_cells $master] } {
+      lappend delays {*}[dict get $banned_cells $master]
+    }
+    eco_figure "removed_${master}" [expr {[dict exists $banned_cells $master] ? [llength [dict get $banned_cells $master]] : 0}]
+  }
+  if { [llength $delays] > 0 } {
+    remove_buffers {*}[get_cells $delays]
+  }
+
+  # Same function, next size up or down
+  set equivalents {
+    sg13g2_buf_1 sg13g2_buf_2
+    sg13g2_inv_1 sg13g2_inv_2
+    sg13g2_a21oi_2 sg13g2_a21oi_1
+  }
+  dict for {banned allowed} $equivalents {
+    set names [expr {[dict exists $banned_cells $banned] ? [dict get $banned_cells $banned] : {}}]
+    foreach name $names {
+      replace_cell [get_cells $name] $allowed
+    }
+    eco_figure "swapped_${banned}" [llength $names]
+  }
+
+  # The kit has no other a221oi, so each becomes an a22oi that feeds a nor2b with C1.
+  # The a22oi keeps the instance name and place.
+  set and_or_master [[ord::get_db] findMaster sg13g2_a22oi_1]
+  set nor_master [[ord::get_db] findMaster sg13g2_nor2b_1]
+  set names [expr {[dict exists $banned_cells sg13g2_a221oi_1] ? [dict get $banned_cells sg13g2_a221oi_1] : {}}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin {A1 A2 B1 B2 C1 Y} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set and_or [odb::dbInst_create $block $and_or_master $name]
+    foreach pin {A1 A2 B1 B2} {
+      [$and_or findITerm $pin] connect [dict get $nets $pin]
+    }
+    set middle [odb::dbNet_create $block "${name}_and_or"]
+    [$and_or findITerm Y] connect $middle
+    set nor [odb::dbInst_create $block $nor_master "${name}_nor"]
+    [$nor findITerm B_N] connect $middle
+    [$nor findITerm A] connect [dict get $nets C1]
+    [$nor findITerm Y] connect [dict get $nets Y]
+    $and_or setOrient $orient
+    $and_or setLocation $x $y
+    $and_or setPlacementStatus PLACED
+    $nor setOrient $orient
+    $nor setLocation [expr {$x + [$and_or_master getWidth]}] $y
+    $nor setPlacementStatus PLACED
+  }
+  eco_figure swapped_sg13g2_a221oi_1 [llength $names]
+
+  set left 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $::env(KIT_BANNED_CELLS) } {
+      puts "ECO: banned cell left [$inst getName] [[$inst getMaster] getName]"
+      incr left
+    }
+  }
+  if { $left > 0 } {
+    error "ECO: $left banned cells are left"
+  }
+}
+
+# Parasitics: the extraction where it is given, and the flow's layer values over Steiner
+# trees for the rest and for every net that changes. On a routed database the global
+# router keeps each routed net's stored guides, and estimates on them failed in the first
+# partition runs: hold repair stopped at -0.43 ns on the SRAM address pins, and stale
+# guides stopped the resizer (RSZ-0074). The router still runs here, since without it its
+# callbacks crash the resizer's pin swaps (signal 11 in GlobalRouter::addDirtyNet).
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set key ECO_SPEF_[string toupper $corner]
+  if { [info exists ::env($key)] && $::env($key) != "" } {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env($key)
+    puts "ECO read $::env($key) for the $corner corner"
+  }
+}
+# Nets whose pins the swaps changed are estimated again over their stale extraction
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && (![info exists start_pins([$net getName])] || [net_pins $net] != $start_pins([$net getName])) } {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+if { $::env(ECO_MODE) == "shift" } {
+  # The shift SDC measures the mean clock arrival on propagated clocks, so it is
+  # read again once parasitics are there
+  read_sdc $::env(RESULTS_DIR)/$::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+eco_report start
+
+# Repair at the updated capacitance, with the flow's margins. The capacitance margin and
+# wire length limit are the top's closure ECO values.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) != "" } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if { $::env(ECO_MODE) == "func" } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 500 -verbose
+}
+if { $::env(ECO_MODE) in {func last} } {
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin \
+    -repair_tns 100 -verbose
+} elseif { $::env(ECO_MODE) == "shift" } {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+} else {
+  error "ECO: unknown mode $::env(ECO_MODE)"
+}
+if { [info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) != "" } {
+  source $::env(ECO_POST_REPAIR_TCL)
+}
+
+# Legalize only what is new or resized: every other cell is locked in its place. New
+# diodes come FIRM from the top's script, and are legalized too, since a site that it
+# finds free of diodes can hold a locked cell.
+set locked {}
+set new_firm {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  if { [info exists start_cell($name)] && [lindex $start_cell($name) 0] == [[$inst getMaster] getName]
+       && $status == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif { ![info exists start_cell($name)] && $status == "FIRM" } {
+    $inst setPlacementStatus PLACED
+    lappend new_firm $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_firm {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+global_connect
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set changed_cells 0
+set moved_cells 0
+set added_cells 0
+array set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { ![info exists start_cell($name)] } {
+    incr added_cells
+    set changed($name) 1
+  } elseif { $now != $start_cell($name) } {
+    incr changed_cells
+    if { [lrange $now 1 end] != [lrange $start_cell($name) 1 end] } {
+      incr moved_cells
+    }
+    set changed($name) 1
+  }
+}
+set touched_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set touched [expr {![info exists start_pins([$net getName])] || [net_pins $net] != $start_pins([$net getName])}]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [info exists changed([[$iterm getInst] getName])] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  if { !$touched } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  incr touched_nets
+}
+eco_figure "$::env(ECO_MODE)_cells_added" $added_cells
+eco_figure "$::env(ECO_MODE)_cells_changed" $changed_cells
+eco_figure "$::env(ECO_MODE)_cells_moved" $moved_cells
+eco_figure "$::env(ECO_MODE)_nets_to_route" $touched_nets
+eco_report repaired
+
+# Global routes of the nets without wires, beside the stored guides of the others
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_MODE).rpt
+
+if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 1 } {
+  # Routed nets are kept, the unwired and new ones are routed
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+  # Rerouted long nets can break the antenna rule again, so up to three rounds
+  set round 1
+  if { [repair_antennas] } {
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+  while { [check_antennas] && $round < 3 } {
+    repair_antennas
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    incr round
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if { ![design_is_routed] } {
+    error "ECO: the design has unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

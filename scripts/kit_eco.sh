@@ -1,0 +1,116 @@
+#!/bin/bash
+# Kit-update ECO of one level on its closed database, into the flow variant eco
+# Usage: scripts/kit_eco.sh stsv_corr|stsv_top NUM_CORES
+set -euo pipefail
+cd "$(dirname "$0")/.."
+level=${1:?usage: kit_eco.sh LEVEL NUM_CORES}
+cores=${2:?usage: kit_eco.sh LEVEL NUM_CORES}
+kit=${KIT_PLATFORM:?KIT_PLATFORM is not set}
+base=build/$level/results/ihp-sg13g2/$level/base
+results=build/$level/results/ihp-sg13g2/$level/eco
+logs=build/$level/logs/ihp-sg13g2/$level/eco
+
+test -d "$kit" || { echo "kit_eco: no updated platform at $kit" >&2; exit 1; }
+for file in 6_final.odb 6_final.sdc; do
+  test -e "$base/$file" || { echo "kit_eco: no closed database $base/$file" >&2; exit 1; }
+done
+case $level in
+  stsv_corr) layer_rc= ;;
+  stsv_top)
+    layer_rc=${KIT_LAYER_RC:?KIT_LAYER_RC is not set}
+    test -e "$layer_rc" || { echo "kit_eco: no updated layer values $layer_rc" >&2; exit 1; } ;;
+  *) echo "kit_eco: unknown level $level" >&2; exit 1 ;;
+esac
+
+rm -rf "$results" "$logs"
+mkdir -p "$results" "$logs"
+cp "$base/6_final.odb" "$results/5_eco_start.odb"
+cp "$base/6_final.sdc" "$results/5_eco_start.sdc"
+start=$(date +%s)
+
+# flow CORES TARGET...: the flow's make in the eco variant on the updated platform. The
+# top's fitted layer values are replaced by their updated copy.
+flow() {
+  local threads=$1
+  shift
+  make --no-print-directory -f "$FLOW_HOME/Makefile" NUM_CORES="$threads" WORK_HOME="$PWD/build/$level" \
+    DESIGN_CONFIG="$PWD/flow/$level/config.mk" FLOW_VARIANT=eco PLATFORM_DIR="$(realpath "$kit")" \
+    ${layer_rc:+LAYER_PARASITICS_FILE="$(realpath "$layer_rc")"} KIT_BANNED_CELLS="$KIT_BANNED_CELLS" "$@"
+}
+# session CORES SCRIPT LOG: one OpenROAD session of flow/eco
+session() {
+  flow "$1" run RUN_SCRIPT="$PWD/flow/eco/$2" RUN_LOG_NAME_STEM="$3" > /dev/null \
+    || { tail -30 "$logs/$3.log"; exit 1; }
+}
+# extract DATABASE TAG: both corners side by side, on half the threads each. OpenROAD once
+# crashed on leaving after a complete extraction (status 139), so a failed one runs again.
+extract() {
+  local pids=() corner
+  for corner in slow fast; do
+    (
+      run_extract() {
+        rm -f "$results/eco_$2_$corner.spef"
+        ECO_IN=$1 ECO_SDC=5_eco_start.sdc ECO_CORNER=$corner ECO_SPEF=eco_$2_$corner.spef \
+          session $(( (cores + 1) / 2 )) extract.tcl "eco_extract_$2_$corner"
+      }
+      ( run_extract "$@" ) || { echo "kit_eco: extraction of $1 at $corner failed, once more"; run_extract "$@"; }
+      grep -q "^extract: eco_$2_$corner.spef written" "$logs/eco_extract_$2_$corner.log" \
+        && test -s "$results/eco_$2_$corner.spef" || { tail -20 "$logs/eco_extract_$2_$corner.log"; exit 1; }
+    ) & pids+=($!)
+  done
+  for pid in "${pids[@]}"; do wait "$pid" || exit 1; done
+}
+# report DATABASE SPEF_TAG TAG [START]
+report() {
+  ECO_IN=$1 ECO_SDC=5_eco_start.sdc ECO_SPEF_SLOW=eco_$2_slow.spef ECO_SPEF_FAST=eco_$2_fast.spef \
+    ECO_TAG=$3 ECO_START=${4:-} session "$cores" report.tcl "eco_report_$3"
+  grep '^FIGURE' "$logs/eco_report_$3.log"
+}
+# eco IN OUT MODE SDC SWAP ROUTE [SPEF_TAG [HOLD_MARGIN]]
+eco() {
+  ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_SWAP=$5 ECO_ROUTE=$6 \
+    ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
+    ECO_POST_REPAIR_TCL=$post_repair session "$cores" eco.tcl "eco_$3"
+  grep -q "^write_db .*/$2\$" "$logs/eco_$3.log" || { tail -20 "$logs/eco_$3.log"; exit 1; }
+  grep -E '^(ECO|FIGURE) ' "$logs/eco_$3.log"
+}
+
+# Closed database at the updated kit
+extract 5_eco_start.odb start
+report 5_eco_start.odb start before
+
+# The partition's functional session repairs on the flow's estimate and routes. The top's
+# reads the extraction and leaves routing to its shift session (hold only), as in the
+# top's closure ECO, with its diodes again after each repair. Both levels end with setup
+# and hold on the extraction of the routed result (last).
+case $level in
+  stsv_corr)
+    post_repair=
+    eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 1
+    extract 5_eco_func.odb func
+    eco 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
+    ;;
+  stsv_top)
+    # The last session's hold margin is the top's closure value, where the extraction
+    # read hold within 0.01 ns of sign-off
+    post_repair=$PWD/flow/stsv_top/antennas.tcl
+    cp constraints/stsv_top.shift.sdc "$results/eco_shift.sdc"
+    eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 0 start
+    eco 5_eco_func.odb 5_eco_shift.odb shift eco_shift.sdc 0 1
+    extract 5_eco_shift.odb shift
+    eco 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
+    ;;
+esac
+
+# Finishing as in the flow: the final database, DEF, netlist and SPEF, then the GDS
+cp "$results/5_eco_start.sdc" "$results/5_route.sdc"
+cp "$results/5_eco_start.sdc" "$results/6_1_fill.sdc"
+flow "$cores" do-6_report do-6_final.sdc do-gds > "$logs/eco_finish.log" 2>&1 || { tail -30 "$logs/eco_finish.log"; exit 1; }
+for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do
+  test -s "$results/$file" || { echo "kit_eco: $results/$file was not written" >&2; exit 1; }
+done
+
+extract 6_final.odb final
+report 6_final.odb final after "$PWD/$results/5_eco_start.odb"
+echo "FIGURE eco_run_minutes $(( ($(date +%s) - start + 59) / 60 ))"
+echo "kit_eco: $results/6_final.gds written"
