@@ -223,3 +223,5 @@ include tb/bench.mk
 
 include flow/kit.mk
 include flow/handoff.mk
+# Kit-update ECO
+include flow/eco.mk

@@ -42,7 +42,7 @@ with its figure and cause.
 | antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | no gate over the rule |
 | scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top with the partitions' chains inside (4,867 cycles) |
 | four-state after reset | no control output unknown | routed netlists 7,041 cycles, none unknown; **the RTL run does not build** (Icarus) |
-| kit update ECO | no banned cell, targets held | the update script, the banned-cell check and the ECO's sign-off configurations are in; the ECO stage is not, and nothing has run |
+| kit update ECO | no banned cell, targets held | not run on r23's databases; the partition's ECO on a copy of r16's layout left no banned cell (see Open items) |
 
 `make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
 
@@ -105,8 +105,12 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
-- The kit-update ECO has not been run, so `make handoff` stops at its set of views. The kit-update script, the
-  banned-cell check and the ECO sign-off configurations are in; the ECO stage scripts are not yet.
+- The kit-update ECO stage (`make corr-eco corr-eco-abstract top-eco`, `scripts/kit_eco.sh`, `flow/eco/`) is in, and
+  the partition's ECO ran once end to end on a copy of run r16's database, the same layout as r23's partition, in 27
+  minutes: no banned cell left, setup +0.129 ns and hold +0.045 ns on the flow's own extraction at the updated kit
+  (-0.150 ns and +0.029 ns before its repair). Neither level's ECO has run on the closure's databases or been
+  signed off (`signoff/stsv_corr_eco.toml`, `signoff/stsv_top_eco.toml`), and `make signoff` does not run the ECO
+  yet, so `make handoff` stops at its set of views.
 - The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
   notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
 - Mutants (CI at the present RTL and bench): the top bench catches 28 of the top's 30 (20 of 20 in control logic),
