@@ -55,9 +55,7 @@ foreach index {0 1 2 3} {
 }
 
 # Sample resets
-# The partitions bypass their reset synchronizers in shift, so each smp_rst_n meets a
-# removal check at core_clk registers inside the partition, which the partition's views
-# (written in functional mode) do not carry. Timed flat from the pin, run r21 missed it by
-# 1.64 ns at the slow corner and 0.94 ns at the fast one. We hold every sample reset at
-# least 1.2 ns from its pin to the partition, which the shift session of the ECO builds.
-set_min_delay 1.2 -from [get_ports {rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}] -to [get_pins {u_corr*/smp_rst_n}]
+# The partitions bypass their reset synchronizers in shift, so each rxN_rst_n meets a
+# removal check at core_clk registers inside its partition, which the partition's view
+# (written in the functional mode) does not carry. The top's clock tree step puts a fixed
+# buffer chain on each of these nets, and flat timing checks the result.

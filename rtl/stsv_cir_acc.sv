@@ -108,10 +108,21 @@ module stsv_cir_acc (
   // last write of its sum, and any read waits for a write to its bank in the
   // same cycle, since the write stage has the port.
   logic [1:0] host_antenna;
+  logic [1:0] host_locks;
   logic       host_blocked;
 
   assign host_antenna = host_addr[7:6];
-  assign host_blocked = sum_locked[host_antenna][host_addr[8]]
+
+  always_comb begin
+    case (host_antenna)
+      2'd0: host_locks = sum_locked[0];
+      2'd1: host_locks = sum_locked[1];
+      2'd2: host_locks = sum_locked[2];
+      default: host_locks = sum_locked[3];
+    endcase
+  end
+
+  assign host_blocked = host_locks[host_addr[8]]
                         || wr_valid && wr_top == host_addr[8];
 
   // Top banks

@@ -3,8 +3,11 @@
 #   1. the routed top extracted at the slow and fast corners (flow/stsv_top/eco_extract.tcl,
 #      side by side), flow/stsv_top/eco.tcl in the functional mode on that extraction, then
 #      in shift (hold and removal only) with detailed routing of what changed;
-#   2. the result of step 1 extracted again and a last setup and hold repair on that
-#      extraction (mode last), with detailed routing of what changed.
+#   2. the result of step 1 extracted again and a setup and hold repair on that
+#      extraction (mode last), with detailed routing of what changed, then the same once
+#      more on the extraction of that result. The nets that a session changes are timed on
+#      their global routes, which read run r23's worst setup path 0.22 ns better than
+#      sign-off, so the second pass repairs what the first one's estimate missed.
 # The routed database of the flow is kept as 5_2_route_pre_eco.odb and the result of step 2
 # takes the name 5_2_route.odb, which the flow's fill and finish steps read.
 #
@@ -58,12 +61,13 @@ extract() {
   done
   for pid in "${pids[@]}"; do wait "$pid" || exit 1; done
 }
-# run IN OUT MODE SDC ROUTE [SPEF_SLOW SPEF_FAST]
+# run IN OUT MODE SDC ROUTE [SPEF_SLOW SPEF_FAST [LOG_TAG]]
 run() {
+  local tag=${8:-$3}
   ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
-    ECO_HOLD_MARGIN=$hold_margin flow "$cores" eco.tcl "5_2_eco_$3"
-  grep -q "^write_db .*/$2\$" "$logs/5_2_eco_$3.log" || { tail -20 "$logs/5_2_eco_$3.log"; exit 1; }
-  grep -A3 '^ECO ' "$logs/5_2_eco_$3.log"
+    ECO_HOLD_MARGIN=$hold_margin flow "$cores" eco.tcl "5_2_eco_$tag"
+  grep -q "^write_db .*/$2\$" "$logs/5_2_eco_$tag.log" || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
+  grep -A3 '^ECO ' "$logs/5_2_eco_$tag.log"
 }
 
 scripts="flow/stsv_top/eco.tcl flow/stsv_top/eco_extract.tcl flow/stsv_top/antennas.tcl flow/stsv_top/layer_rc.tcl"
@@ -85,6 +89,8 @@ if up_to_date "$stamp2" "$inputs2" "$routed"; then
 fi
 extract 5_2_eco_shift.odb shift
 run 5_2_eco_shift.odb 5_2_eco_last.odb last 5_1_grt.sdc 1 eco_shift_slow.spef eco_shift_fast.spef
-cp $results/5_2_eco_last.odb "$routed"
+extract 5_2_eco_last.odb last
+run 5_2_eco_last.odb 5_2_eco_final.odb last 5_1_grt.sdc 1 eco_last_slow.spef eco_last_fast.spef final
+cp $results/5_2_eco_final.odb "$routed"
 printf '%s\n%s\n' "$inputs2" "$(md5 "$routed")" > "$stamp2"
 echo "top_eco: $routed written"

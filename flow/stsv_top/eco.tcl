@@ -2,7 +2,7 @@
 # then route what changed. Run by scripts/top_eco.sh through the flow's `run` target.
 #   ECO_IN, ECO_OUT  databases under RESULTS_DIR
 #   ECO_MODE         func: slew, capacitance, setup and hold; shift: hold and removal only;
-#                    last: setup and hold, with ECO_HOLD_MARGIN (the last session)
+#                    last: setup and hold, with ECO_HOLD_MARGIN (the last two sessions)
 #   ECO_SDC          the mode's SDC, under RESULTS_DIR
 #   ECO_ROUTE        1 to run detailed routing on what changed (the last session)
 #   ECO_SPEF_SLOW, ECO_SPEF_FAST
@@ -51,6 +51,11 @@ if { $::env(ECO_MODE) == "shift" } {
   set_propagated_clock [all_clocks]
 }
 eco_report "$::env(ECO_MODE) before"
+
+# Registers keep their size, so that the clock tree's leaves keep the loads it was built
+# for: run r23's last session upsized u_axi.cmd_addr[8], whose clock pin then read
+# 158.85 ps of slew at the typical corner, over sign-off's 150 ps.
+set_dont_touch [all_registers -cells]
 
 global_route -start_incremental
 if { $::env(ECO_MODE) == "func" } {

@@ -108,4 +108,23 @@ foreach pin [get_pins */A_CLK] {
   ::delay_to [get_full_name $pin] [list $pin] $target [list $pin]
 }
 
+# Sample resets
+# Test mode bypasses the partitions' reset synchronizers, so in shift each rxN_rst_n meets
+# a removal check at core_clk registers inside its partition. The partition's view, written
+# in the functional mode, has no check at smp_rst_n, so no repair here sees it. Flat timing
+# missed it by 1.395 ns at the slow corner and 0.838 ns at the fast one (run r23), and a
+# set_min_delay on the net was not acted on. A buf_2 stage with a short wire takes about
+# 0.116 ns slow and 0.050 ns fast, so 24 stages give about 2.8 ns and 1.2 ns. They are
+# kept from every later repair and ECO.
+set reset_stages 24
+foreach index {0 1 2 3} {
+  set reset_pin [get_pins u_corr$index/smp_rst_n]
+  for {set stage 0} {$stage < $reset_stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $reset_pin \
+      -buffer_name rx${index}_rst_delay_$stage -net_name rx${index}_rst_delay_net_$stage
+  }
+  set_dont_touch [get_cells rx${index}_rst_delay_*]
+}
+utl::info FLW 908 "sample resets: $reset_stages buffers on each of the four nets"
+
 source $::env(FLOW_LIBRARY)/post_cts.tcl
