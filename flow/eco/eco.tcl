@@ -276,13 +276,15 @@ if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 1 } {
   set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
-  # Rerouted long nets can break the antenna rule again, so up to three rounds
+  # Rerouted long nets can break the antenna rule again, so up to three rounds. The top's
+  # global routes keep a few cells of overflow, and without -allow_congestion the guides
+  # of the antenna repair's reroute stopped detailed routing there (DRT-0352).
   set round 1
-  if { [repair_antennas] } {
+  if { [repair_antennas -allow_congestion] } {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   }
   while { [check_antennas] && $round < 3 } {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     incr round
   }
