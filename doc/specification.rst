@@ -392,3 +392,52 @@ A late kit release bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg
 ``sg13g2_buf_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_2`` and ``sg13g2_a221oi_1``, and raises the wire capacitance per
 unit length by 10 % on Metal1 to Metal5. A script applies it at build time to a copy of the platform, and the closed
 partition and top take it by ECO without moving the outline, pins or macros.
+
+Kit-update ECO
+--------------
+
+The ECO starts from each level's closed database, ``6_final.odb`` of the flow variant ``base``, and writes its
+results to the flow variant ``eco`` beside it. The frozen design's RTL, constraints and scripts are not touched, so
+``make final`` still rebuilds the closed databases. Every ECO session reads the updated copy of the platform as
+``PLATFORM_DIR``, so the banned cells are dont-use there and the layer values and extraction rules are the raised
+ones. The partition goes first. Its LEF and Liberty views are then written again from its ECO database, one corner a
+session as for the closed partition, and the top's ECO runs on the top's closed database with those views.
+
+Each banned cell is replaced by an allowed cell of the same function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned cell
+     - replacement
+   * - ``sg13g2_buf_1``
+     - ``sg13g2_buf_2``
+   * - ``sg13g2_inv_1``
+     - ``sg13g2_inv_2``
+   * - ``sg13g2_a21oi_2``
+     - ``sg13g2_a21oi_1``
+   * - ``sg13g2_a221oi_1``
+     - ``sg13g2_a22oi_1`` under the same name and in the same place, driving ``B_N`` of a new ``sg13g2_nor2b_1``
+       whose ``A`` takes ``C1``
+   * - ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``
+     - removed, and hold repaired with allowed buffers
+
+The kit has no other a221oi. The a22oi gives the inverse of A1 A2 + B1 B2, and the nor2b passes it on while ``C1``
+is low and gives 0 while it is high, which is the a221oi's function. The delay cells are the hold fixes in front of
+the SRAM inputs, where the macro needs up to 0.96 ns of hold at the slow corner. Hold repair rebuilds that delay from
+``sg13g2_buf_2`` chains in the SRAM channel.
+
+Slew, capacitance, setup and hold are then repaired at the raised capacitance with the flow's margins (20 % of slew,
+0.1 ns of setup, 0.07 ns of hold in the partition and 0.1 ns at the top), and with the top closure ECO's 10 % of
+capacitance and 500 um of wire length. Detailed placement
+moves only new and resized cells, because every other cell is locked in place while it runs, and the outline, pins
+and macros never move. A net whose pins changed or moved loses its wires and is routed again, globally and in
+detail, and every other net keeps its wires. Antennas get up to three rounds of repair, and the fillers go back in.
+A last session repairs setup and hold again on the extraction of the routed result (scaled by 1.11 at the slow
+corner and 0.89 at the fast one, as for the top's closure ECO) and routes what it changed. The flow's own finishing
+steps then write ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.gds``.
+
+At the top, the first session reads the extraction of the closed top, as its closure ECO does, and a second session
+repairs hold in the ``shift`` mode and routes. The diodes at the partitions' pins are added again after each repair,
+and the last session keeps the closure ECO's hold margin of 0.05 ns on the extraction. Run record r24 has the
+figures of both levels.

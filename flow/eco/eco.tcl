@@ -169,6 +169,11 @@ if { $::env(ECO_MODE) == "shift" } {
 }
 eco_report start
 
+# Registers keep their size, so that the clock tree's leaves keep the loads it was built
+# for (an upsized register of the top's closure ECO gave its clock pin 158.85 ps of slew
+# at the typical corner, over sign-off's 150 ps, in run r23)
+set_dont_touch [all_registers -cells]
+
 # Repair at the updated capacitance, with the flow's margins. The capacitance margin and
 # wire length limit are the top's closure ECO values.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
