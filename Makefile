@@ -118,34 +118,42 @@ early:
 	test -n "$$top_db" || { echo "stsv_top has neither a placed database nor a netlist"; exit 1; }; \
 	signoff run signoff/stsv_top.toml --early $$top_db
 
-# Floorplan and scan targets on the latest database of each level, the routed one once it exists
+# The project's own checks of what sign-off does not judge. They read the closed design,
+# or its kit-update ECO with VARIANT=eco, each from its own sign-off folder.
+VARIANT ?= base
+so := $(if $(filter eco,$(VARIANT)),_eco)
+checks_dir := $(build)/checks$(if $(so),/eco)
+corr_db := $(build)/stsv_corr/results/ihp-sg13g2/stsv_corr/$(VARIANT)
+top_db := $(build)/stsv_top/results/ihp-sg13g2/stsv_top/$(VARIANT)
+corr_final := $(build)/signoff/stsv_corr$(so)/layout/final.v
+top_final := $(build)/signoff/stsv_top$(so)/layout/final.v
+
+.PHONY: xcheck xcheck-netlist scan-shift flat-timing targets fit-layer-rc antenna-strict layout-png
+
+# Floorplan and scan targets on the latest database of each level, the routed one once it
+# exists (the ECO's routed database with VARIANT=eco)
+placed = $(if $(so),$(2)/6_final.odb,$(call newest,$(1)/6_final.odb $(1)/3_place.odb))
 check-floorplan:
 	mkdir -p $(checks_dir)
 	status=0; \
 	openroad -python -no_splash scripts/check_floorplan.py --level stsv_corr --floorplan $(corr)/2_floorplan.odb \
-	  --placed $(call newest,$(corr)/6_final.odb $(corr)/3_place.odb) | tee $(checks_dir)/floorplan_stsv_corr.log || status=1; \
+	  --placed $(call placed,$(corr),$(corr_db)) | tee $(checks_dir)/floorplan_stsv_corr.log || status=1; \
 	openroad -python -no_splash scripts/check_floorplan.py --level stsv_top --floorplan $(top)/2_floorplan.odb \
-	  --placed $(call newest,$(top)/6_final.odb $(top)/3_place.odb) | tee $(checks_dir)/floorplan_stsv_top.log || status=1; \
+	  --placed $(call placed,$(top),$(top_db)) | tee $(checks_dir)/floorplan_stsv_top.log || status=1; \
 	exit $$status
-
-# The project's own checks of what sign-off does not judge
-checks_dir := $(build)/checks
-corr_final := $(build)/signoff/stsv_corr/layout/final.v
-top_final := $(build)/signoff/stsv_top/layout/final.v
-
-.PHONY: xcheck xcheck-netlist scan-shift flat-timing targets fit-layer-rc antenna-strict layout-png
 
 xcheck:
 	scripts/xcheck.sh
 
 xcheck-netlist:
-	scripts/xcheck.sh --netlist $(top_final) $(corr_final)
+	XCHECK_DIR=$(checks_dir)/xcheck scripts/xcheck.sh --netlist $(top_final) $(corr_final)
 
 scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_corr --netlist $(corr_final) --chains $(corr)/scan_chains.txt
 	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_top --netlist $(top_final) --chains $(top)/scan_chains.txt \
 	  --partition-netlist $(corr_final) --partition-chains $(corr)/scan_chains.txt
 
+# With VARIANT=eco the parasitics are sign-off's extraction with the update's capacitance
 flat-timing:
 	mkdir -p $(checks_dir)
 	status=0; \
@@ -153,8 +161,8 @@ flat-timing:
 	  for corner in slow fast; do \
 	    spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
 	    MODE=$$mode CORNER=$$corner SDC=constraints/stsv_top.$$mode.sdc \
-	    TOP_NETLIST=$(top_final) TOP_SPEF=$(build)/signoff/stsv_top/parasitics/$$spef \
-	    PARTITION_NETLIST=$(corr_final) PARTITION_SPEF=$(build)/signoff/stsv_corr/parasitics/$$spef \
+	    TOP_NETLIST=$(top_final) TOP_SPEF=$(build)/signoff/stsv_top$(so)/parasitics/$$spef \
+	    PARTITION_NETLIST=$(corr_final) PARTITION_SPEF=$(build)/signoff/stsv_corr$(so)/parasitics/$$spef \
 	      sta -no_init -no_splash -threads $(CHECK_CORES) -exit scripts/flat_timing.tcl \
 	      > $(checks_dir)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|FLAT|note:|clock|partition|ports) ' $(checks_dir)/flat_timing_$${mode}_$$corner.log || status=1; \
@@ -163,12 +171,15 @@ flat-timing:
 	exit $$status
 
 targets:
-	$(PYTHON_EXE) scripts/targets.py
+	$(PYTHON_EXE) scripts/targets.py \
+	  $(foreach level,stsv_corr stsv_top,--report $(level)=$(build)/signoff/$(level)$(so)/report.json \
+	    --floorplan $(level)=$(checks_dir)/floorplan_$(level).log) \
+	  --flat $(foreach mode,func shift,$(foreach corner,slow fast,$(checks_dir)/flat_timing_$(mode)_$(corner).log))
 
 # Antenna ratios of the top's GDS, partitions included, with diodes counted layer by layer
 antenna-strict:
 	mkdir -p $(checks_dir)
-	python3 scripts/antenna_strict.py --gds $(top)/6_final.gds --top stsv_top --out $(checks_dir)/antenna_strict \
+	python3 scripts/antenna_strict.py --gds $(top_db)/6_final.gds --top stsv_top --out $(checks_dir)/antenna_strict \
 	  | tee $(checks_dir)/antenna_strict.log
 
 # Picture of the routed top for the README, partitions included
@@ -197,22 +208,37 @@ ci:
 	cat $(build)/ci_corr.log $(build)/ci_top.log; \
 	exit $$status
 
-# Every level rebuilt to GDS, then sign-off of the partition, then of the top beside the
-# checks that read only the layout (the top's LVS takes the partition's own sign-off), and
-# then the checks that read sign-off's netlists and parasitics. A failure of one does not
-# stop the others.
+# Every level rebuilt to GDS, the kit-update ECO built beside the closed design's
+# sign-off, then the ECO's sign-off. At each stage the partition is signed off before the
+# top, whose LVS takes the partition's own sign-off, and the checks that read only the
+# layout run beside the top's sign-off, those that read sign-off's netlists and
+# parasitics after it. A failure of one does not stop the others.
 SIGNOFF_JOBS ?= 4
+layout_checks := check-floorplan antenna-strict
+netlist_checks := xcheck-netlist scan-shift flat-timing targets
 signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory eco > $(build)/eco_build.log 2>&1 & eco_pid=$$!; \
 	signoff run signoff/stsv_corr.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/stsv_top.toml -j $(SIGNOFF_JOBS) > $(build)/signoff_stsv_top.log 2>&1 & top_pid=$$!; \
-	for check in check-floorplan antenna-strict xcheck; do \
+	for check in $(layout_checks) xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	wait $$top_pid || status=1; \
 	cat $(build)/signoff_stsv_top.log; \
-	for check in xcheck-netlist scan-shift flat-timing targets; do \
+	for check in $(netlist_checks); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	wait $$eco_pid || { status=1; tail -40 $(build)/eco_build.log; }; \
+	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
+	for check in $(layout_checks) banned-cells; do \
+	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
+	done; \
+	wait $$top_pid || status=1; \
+	cat $(build)/signoff_stsv_top_eco.log; \
+	for check in $(netlist_checks); do \
+	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
 	done; \
 	exit $$status
 
