@@ -214,13 +214,15 @@ ci:
 # layout run beside the top's sign-off, those that read sign-off's netlists and
 # parasitics after it. A failure of one does not stop the others.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record records runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 layout_checks := check-floorplan antenna-strict
 netlist_checks := xcheck-netlist scan-shift flat-timing targets
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory eco > $(build)/eco_build.log 2>&1 & eco_pid=$$!; \
-	signoff run signoff/stsv_corr.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/stsv_top.toml -j $(SIGNOFF_JOBS) > $(build)/signoff_stsv_top.log 2>&1 & top_pid=$$!; \
+	signoff run signoff/stsv_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/stsv_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -230,8 +232,8 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	wait $$eco_pid || { status=1; tail -40 $(build)/eco_build.log; }; \
-	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
+	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) banned-cells; do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
 	done; \

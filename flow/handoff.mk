@@ -3,10 +3,10 @@
 
 .PHONY: handoff handoff-closed handoff-eco
 
-# Neither set rebuilds a database: make signoff and make eco come first
+# Each set builds its databases first when they are not up to date
 HANDOFF_SETS ?= closed eco
 
-handoff:
+handoff: final $(if $(filter eco,$(HANDOFF_SETS)),eco)
 	for set in $(HANDOFF_SETS); do scripts/handoff.sh views $$set $(NUM_CORES); done
 	scripts/handoff.sh kit
 	scripts/handoff.sh manifest $(HANDOFF_SETS) kit_update
