@@ -5,8 +5,11 @@ KIT_PLATFORM ?= $(build)/kit_update/ihp-sg13g2
 KIT_LAYER_RC ?= $(build)/kit_update/layer_rc.tcl
 kit_banned_cells := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
 	sg13g2_buf_1 sg13g2_inv_1 sg13g2_a21oi_2 sg13g2_a221oi_1
+# Pinned like the flow's own count, and half of it, since make signoff builds the ECO beside
+# the closed design's sign-off
+ECO_CORES ?= 4
 kit_eco = KIT_PLATFORM=$(KIT_PLATFORM) KIT_LAYER_RC=$(KIT_LAYER_RC) KIT_BANNED_CELLS="$(kit_banned_cells)" \
-	scripts/kit_eco.sh $(1) $(NUM_CORES) 2>&1 | tee $(build)/$(1)/eco.log
+	scripts/kit_eco.sh $(1) $(ECO_CORES) 2>&1 | tee $(build)/$(1)/eco.log
 
 eco_results = $(build)/$(1)/results/ihp-sg13g2/$(1)/eco
 corr_eco := $(call eco_results,stsv_corr)
