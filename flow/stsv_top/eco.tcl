@@ -52,10 +52,11 @@ if { $::env(ECO_MODE) == "shift" } {
 }
 eco_report "$::env(ECO_MODE) before"
 
-# Registers keep their size, so that the clock tree's leaves keep the loads it was built
-# for: run r23's last session upsized u_axi.cmd_addr[8], whose clock pin then read
-# 158.85 ps of slew at the typical corner, over sign-off's 150 ps.
-set_dont_touch [all_registers -cells]
+# No register is upsized, so that the clock tree's leaves keep about the loads they were
+# built for: run r23's last top session upsized u_axi.cmd_addr[8], whose clock pin then
+# read 158.85 ps of slew at the typical corner, over sign-off's 150 ps. The registers
+# themselves stay open to the repair, since hold buffers go in at their pins.
+set_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 
 global_route -start_incremental
 if { $::env(ECO_MODE) == "func" } {
