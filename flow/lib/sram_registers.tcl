@@ -40,9 +40,12 @@ foreach macro [$block getInsts] {
         utl::warn FLW 911 "[$macro getName]/$pin_name drives [$cell getName], not a register"
         continue
       }
-    } elseif {[$pin isInputSignal] && [llength $others] == 1 \
-                && [string match "sg13g2_tie*" [[[lindex $others 0] getInst] getMaster] getName]]} {
+    } elseif {[$pin isInputSignal] && [llength $others] == 1} {
+      # A tie that drives this pin alone
       set cell [[lindex $others 0] getInst]
+      if {![string match "sg13g2_tie*" [[$cell getMaster] getName]]} {
+        continue
+      }
       incr ties
     } else {
       continue
