@@ -208,19 +208,29 @@ ci:
 	cat $(build)/ci_corr.log $(build)/ci_top.log; \
 	exit $$status
 
-# Every level rebuilt to GDS, the kit-update ECO built beside the closed design's
-# sign-off, then the ECO's sign-off. At each stage the partition is signed off before the
-# top, whose LVS takes the partition's own sign-off, and the checks that read only the
-# layout run beside the top's sign-off, those that read sign-off's netlists and
-# parasitics after it. A failure of one does not stop the others.
+# Every level rebuilt to GDS, then the closed design's sign-off beside the kit-update ECO's
+# build and sign-off. In each, the partition is signed off before the top, whose LVS takes
+# the partition's own sign-off, the checks that read only the layout run beside the top's
+# sign-off, and those that read sign-off's netlists and parasitics after it. A failure of
+# one does not stop the others.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 layout_checks := check-floorplan antenna-strict
 netlist_checks := xcheck-netlist scan-shift flat-timing targets
+
+.PHONY: signoff-closed signoff-eco
+
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory eco > $(build)/eco_build.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(build)/signoff_eco.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-closed || status=1; \
+	wait $$eco_pid || status=1; \
+	cat $(build)/signoff_eco.log; \
+	exit $$status
+
+signoff-closed:
+	status=0; \
 	signoff run signoff/stsv_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/stsv_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) xcheck; do \
@@ -231,8 +241,15 @@ signoff: final
 	for check in $(netlist_checks); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	wait $$eco_pid || { status=1; tail -40 $(build)/eco_build.log; }; \
-	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# The partition's ECO is signed off while the top's is built
+signoff-eco: corr-eco-abstract
+	status=0; \
+	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1 & corr_pid=$$!; \
+	$(MAKE) --no-print-directory top-eco > $(build)/eco_build.log 2>&1 || { status=1; tail -40 $(build)/eco_build.log; }; \
+	wait $$corr_pid || status=1; \
+	cat $(build)/signoff_stsv_corr_eco.log; \
 	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) banned-cells; do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
