@@ -114,45 +114,46 @@ module stsv_cir_sum (
   assign rd_addr = {req_seg, req_tap};
 
   // Answers are registered on arrival, since the verifier's data registers sit
-  // above their partition, up to 1.5 mm from the engine
+  // above their partition, up to 1.5 mm from the engine. The segment's mask is
+  // applied on the way in, so that the adder below starts from registers only.
   logic        rsp_valid;
-  logic [31:0] rsp_data;
+  logic [1:0]  arrive_seg;
+  logic        rsp_first;
+  logic        rsp_last;
+  logic [15:0] rsp_term_i;
+  logic [15:0] rsp_term_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      arrive_seg <= 2'd0;
     end else begin
       rsp_valid <= rd_valid;
+      if (rd_valid) begin
+        arrive_seg <= arrive_seg + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    rsp_data <= rd_data;
+    rsp_first <= arrive_seg == 2'd0;
+    rsp_last <= arrive_seg == 2'd3;
+    rsp_term_i <= job_mask[arrive_seg] ? rd_data[31:16] : 16'd0;
+    rsp_term_q <= job_mask[arrive_seg] ? rd_data[15:0] : 16'd0;
   end
 
   // Responses, summed with 2 added up front so that the top 16 bits of the sum
   // are the rounded quarter. Four 16-bit values plus 2 lie within -131,070 and
   // 131,070, so the quarter always fits 16 bits and the clip never acts.
-  logic [1:0]         rsp_seg;
-  logic               rsp_keep;
   logic               tap_done;
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
   logic signed [17:0] sum_i_next;
   logic signed [17:0] sum_q_next;
 
-  assign rsp_keep = job_mask[rsp_seg];
-  assign tap_done = rsp_valid && rsp_seg == 2'd3;
-  assign sum_i_next = (rsp_seg == 2'd0 ? 18'sd2 : sum_i) + (rsp_keep ? 18'(signed'(rsp_data[31:16])) : 18'sd0);
-  assign sum_q_next = (rsp_seg == 2'd0 ? 18'sd2 : sum_q) + (rsp_keep ? 18'(signed'(rsp_data[15:0])) : 18'sd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_seg <= 2'd0;
-    end else if (rsp_valid) begin
-      rsp_seg <= rsp_seg + 2'd1;
-    end
-  end
+  assign tap_done = rsp_valid && rsp_last;
+  assign sum_i_next = (rsp_first ? 18'sd2 : sum_i) + 18'(signed'(rsp_term_i));
+  assign sum_q_next = (rsp_first ? 18'sd2 : sum_q) + 18'(signed'(rsp_term_q));
 
   always_ff @(posedge clk) begin
     if (rsp_valid) begin

@@ -62,10 +62,20 @@ extract() {
   for pid in "${pids[@]}"; do wait "$pid" || exit 1; done
 }
 # run IN OUT MODE SDC ROUTE [SPEF_SLOW SPEF_FAST [LOG_TAG]]
+# The resizer has crashed in these sessions (signal 11 in buffer removal in run r23, and
+# in the router's update of changed nets during setup repair in the closure run's second
+# build), so a session that dies on a signal runs once more without buffer removal.
 run() {
   local tag=${8:-$3}
-  ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
-    ECO_HOLD_MARGIN=$hold_margin flow "$cores" eco.tcl "5_2_eco_$tag"
+  if ! ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
+      ECO_HOLD_MARGIN=$hold_margin flow "$cores" eco.tcl "5_2_eco_$tag"; then
+    grep -q "^Signal 11 received" "$logs/5_2_eco_$tag.log" || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
+    echo "top_eco: session $tag crashed, run again without buffer removal"
+    tag=${tag}_again
+    ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
+      ECO_HOLD_MARGIN=$hold_margin ECO_SEQUENCE=sizeup,swap,clone,split flow "$cores" eco.tcl "5_2_eco_$tag" \
+      || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
+  fi
   grep -q "^write_db .*/$2\$" "$logs/5_2_eco_$tag.log" || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
   grep -A3 '^ECO ' "$logs/5_2_eco_$tag.log"
 }
