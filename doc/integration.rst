@@ -101,9 +101,10 @@ Hand-off views
 
 The views for the chip are written from the routed databases of both levels by ``make handoff`` into
 ``build/handoff``. The closed design is the set ``closed`` (flow variant ``base``) and its kit-update ECO is the set
-``eco`` (flow variant ``eco``). ``make handoff-closed`` and ``make handoff-eco`` build one set alone. Nothing is
-rebuilt on the way, so ``make signoff`` and the ECO must come first, and a set whose databases are missing stops the
-target with the paths it looked for. ``build/handoff/MANIFEST.txt`` lists every file with its size, SHA-256 checksum,
+``eco`` (flow variant ``eco``). ``make handoff-closed`` and ``make handoff-eco`` build one set alone. Each set first
+brings its databases up to date through the flow (``make final``, and ``make eco`` for the ECO's set), so a clean
+checkout builds every level before its views are written. The views are not signed off by this target; ``make
+signoff`` judges the same databases. ``build/handoff/MANIFEST.txt`` lists every file with its size, SHA-256 checksum,
 corner and source, and names the repository commit and the folders that the databases came from.
 
 .. list-table::

@@ -169,7 +169,8 @@ sum's reads in the cycles that it leaves free. The engine adds the accepted segm
 every tap takes exactly four answers and a job takes 256 reads whatever the mask. The answers come at most one per
 cycle, so a tap's sum is ready at most every fourth cycle. The four engines share one write port into the two top
 banks, granted round robin, so a ready word waits at most three cycles while the other three engines write. One
-write register per engine is therefore enough, and an engine never has to stop its reads. The granted word passes a
+write register per engine is therefore enough, and an engine never has to stop its reads. A tap's sum is taken into
+the write register from the engine's sum registers a cycle after its last answer, and the granted word passes a
 register beside the banks before it reaches their launch registers.
 
 An AXI read of antenna N's area waits from the cycle after N's verdict, while the verdict waits in the slot and
@@ -193,14 +194,16 @@ is high.
      - 256
    * - the verifier's own reads of the next frame, 4 segments of 2 x 64
      - at most 512
-   * - last answer through the verifier's request and data registers and the partition, into the write register
+   * - last answer through the verifier's request and data registers and the partition, into the sum registers
      - 8
+   * - sum registers to the write register, which sits by the top banks
+     - 1
    * - wait for the write port
      - at most 3
    * - write stage and the bank's launch register
      - 2
    * - total
-     - at most 782
+     - at most 783
 
 The table counts every read as answered in 4 cycles. That holds for the sum's reads, since frame ``f + 1`` writes
 the other bank, but the verifier's reads of frame ``f + 1`` can wait up to 68 cycles behind a writeback of that
@@ -216,7 +219,7 @@ for the design's review, not by a proof. At two-word segments with a gap of 40, 
 read its last word 643 cycles after the verdict, against the first writeback of frame ``f + 2`` at least 779 cycles
 after it. With one-word segments the verifier's reads meet the next frame's writebacks, and the sum holds from a gap
 of 102 beats (the models differ by 2). ``SEG_CFG`` therefore refuses every gap under 40 beats and one-word segments
-with a gap under 104. The standard segment takes 269 cycles for its sum and nothing overlaps. These figures hold up
+with a gap under 104. The standard segment takes about 270 cycles for its sum and nothing overlaps. These figures hold up
 to the sample clock's 62.4 Mbeat/s.
 
 The bench's run ``polstall`` has frames back to back at two-word segments with a gap of 40, one antenna's verdicts

@@ -162,13 +162,20 @@ module stsv_cir_sum (
     end
   end
 
-  // Write register, one tap
+  // Write register, one tap. It takes the finished sum from the sum registers a
+  // cycle after the last answer, since it sits by the top banks, far from the
+  // adder. The sum registers hold the tap for that cycle even when the next
+  // tap's first answer comes at once.
+  logic sum_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_done <= 1'b0;
       wr_valid <= 1'b0;
       wr_tap <= 6'd0;
     end else begin
-      wr_valid <= tap_done || (wr_valid && !wr_grant);
+      sum_done <= tap_done;
+      wr_valid <= sum_done || (wr_valid && !wr_grant);
       if (wr_grant) begin
         wr_tap <= wr_tap + 6'd1;
       end
@@ -176,8 +183,8 @@ module stsv_cir_sum (
   end
 
   always_ff @(posedge clk) begin
-    if (tap_done) begin
-      wr_data <= {sum_i_next[17:2], sum_q_next[17:2]};
+    if (sum_done) begin
+      wr_data <= {sum_i[17:2], sum_q[17:2]};
     end
   end
 
@@ -194,7 +201,7 @@ module stsv_cir_sum (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(tap_done && wr_valid && !wr_grant))
+      assert (!(sum_done && wr_valid && !wr_grant))
         else $error("accepted-segment sum overran its write register");
     end
   end
