@@ -219,9 +219,18 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0 routed; sign-off DRC 4,096 off-grid marks at the partitions' SRAM pins
      - stsv_top 498,329 um2, 69.9 % of the strip
+   * - r24
+     - kit-update ECO on copies: stsv_corr of r16, stsv_top of r21
+     - routed ECO databases; this flow's extraction at the updated kit, no sign-off
+     - stsv_corr +0.129; stsv_top +0.117 (flow)
+     - 0.00 (flow)
+     - stsv_corr +0.045; stsv_top +0.072 (flow)
+     - 0
+     - 0 routing and antenna violations; no banned cell
+     - stsv_corr 486,588 um2
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
 :doc:`r22_views_flat_timing_sram_registers`,
-:doc:`r23_closure`.
+:doc:`r23_closure`, :doc:`r24_kit_eco_trial`.
