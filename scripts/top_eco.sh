@@ -73,7 +73,7 @@ run() {
     echo "top_eco: session $tag crashed, run again without buffer removal"
     tag=${tag}_again
     ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
-      ECO_HOLD_MARGIN=$hold_margin ECO_SEQUENCE=sizeup,swap,clone,split flow "$cores" eco.tcl "5_2_eco_$tag" \
+      ECO_HOLD_MARGIN=$hold_margin ECO_SEQUENCE=sizeup,swap,buffer,clone,split flow "$cores" eco.tcl "5_2_eco_$tag" \
       || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
   fi
   grep -q "^write_db .*/$2\$" "$logs/5_2_eco_$tag.log" || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }

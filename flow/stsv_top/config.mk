@@ -38,13 +38,6 @@ export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_top/global_place.tcl
 export POST_CTS_TCL = $(project)/flow/stsv_top/post_cts.tcl
 export PARTITION_PIN_ALLOWANCE = 0
 
-# Setup repair without the resizer's rebuffering move. In the clock tree step of the
-# closure run's second build it hung serial chains of 19 to 33 buffers on four
-# single-fanout nets of the sum engines and verifiers, all within 20 um, and global route
-# read the worst of those paths at -0.907 ns; the same step without the move read -0.673.
-# Long wires are still buffered by repair_design.
-export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
-
 # Wire parasitics. The kit's per-layer values gave Metal5 a third of the capacitance that
 # sign-off extracts on the top, where long nets run on Metal5 beside the partitions: run
 # r13 met setup by 0.07 ns at global route and missed it by 0.76 ns at sign-off, with 46

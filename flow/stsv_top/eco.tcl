@@ -58,10 +58,10 @@ eco_report "$::env(ECO_MODE) before"
 # themselves stay open to the repair, since hold buffers go in at their pins.
 set_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 
-# The flow's setup moves, or fewer when top_eco.sh runs a session again after a crash
-set sequence $::env(SETUP_MOVE_SEQUENCE)
+# The resizer's own setup moves, or fewer when top_eco.sh runs a session again after a crash
+set sequence {}
 if { [info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) != "" } {
-  set sequence $::env(ECO_SEQUENCE)
+  set sequence [list -sequence $::env(ECO_SEQUENCE)]
 }
 
 global_route -start_incremental
@@ -71,7 +71,7 @@ if { $::env(ECO_MODE) == "func" } {
   # 700 um of Metal5, which the resizer had left alone: hence a capacitance margin and a
   # wire length limit, both measured on the estimate.
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 500 -verbose
-  repair_timing -setup -hold -sequence $sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -hold {*}$sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 } elseif { $::env(ECO_MODE) == "shift" } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
@@ -80,7 +80,7 @@ if { $::env(ECO_MODE) == "func" } {
   # its estimate, so setup is repaired too. The resizer's buffer removal crashed in this
   # session of run r23 (signal 11 in stitchTrees, on nets whose routes the earlier
   # sessions had changed), so it is left out here.
-  repair_timing -setup -hold -sequence $sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -hold {*}$sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 } else {
   error "ECO: unknown mode $::env(ECO_MODE)"
