@@ -8,13 +8,16 @@
 #      more on the extraction of that result. The nets that a session changes are timed on
 #      their global routes, which read run r23's worst setup path 0.22 ns better than
 #      sign-off, so the second pass repairs what the first one's estimate missed.
-# The routed database of the flow is kept as 5_2_route_pre_eco.odb and the result of step 2
+#   3. flow/stsv_top/eco_finish.tcl on that result: the supplies of the sample reset chains
+#      and the fanout of the AXI tree's root, with detailed routing of what changed.
+# The routed database of the flow is kept as 5_2_route_pre_eco.odb and the result of step 3
 # takes the name 5_2_route.odb, which the flow's fill and finish steps read.
 #
 # Each step runs again only when the content of its inputs changes. Their checksums and
 # that of the step's result are kept beside it: 5_2_eco_shift.eco for step 1 (the routed
-# database, the ECO and extraction scripts, the shift SDC and the layer values) and
-# 5_2_route.eco for step 2 (the result of step 1, the same scripts and the layer values).
+# database, the ECO and extraction scripts, the shift SDC and the layer values),
+# 5_2_eco_final.eco for step 2 (the result of step 1, the same scripts and the layer
+# values) and 5_2_route.eco for step 3 (the result of step 2 and its script).
 #
 # Usage: scripts/top_eco.sh NUM_CORES
 set -euo pipefail
@@ -26,6 +29,8 @@ routed=$results/5_2_route.odb
 kept=$results/5_2_route_pre_eco.odb
 step1=$results/5_2_eco_shift.odb
 stamp1=$results/5_2_eco_shift.eco
+step2=$results/5_2_eco_final.odb
+stamp_step2=$results/5_2_eco_final.eco
 stamp2=$results/5_2_route.eco
 # Hold margin of the last session: the extraction here read the worst hold path of run r16
 # within 0.01 ns of sign-off
@@ -93,14 +98,26 @@ else
 fi
 
 inputs2=$(sum "$step1" $scripts)
-if up_to_date "$stamp2" "$inputs2" "$routed"; then
-  echo "top_eco: up to date"
-  exit 0
-fi
+if up_to_date "$stamp_step2" "$inputs2" "$step2"; then
+  echo "top_eco: step 2 up to date"
+else
 extract 5_2_eco_shift.odb shift
 run 5_2_eco_shift.odb 5_2_eco_last.odb last 5_1_grt.sdc 1 eco_shift_slow.spef eco_shift_fast.spef
 extract 5_2_eco_last.odb last
 run 5_2_eco_last.odb 5_2_eco_final.odb last 5_1_grt.sdc 1 eco_last_slow.spef eco_last_fast.spef final
-cp $results/5_2_eco_final.odb "$routed"
-printf '%s\n%s\n' "$inputs2" "$(md5 "$routed")" > "$stamp2"
+printf '%s\n%s\n' "$inputs2" "$(md5 "$step2")" > "$stamp_step2"
+fi
+
+# Step 3: supplies and fanout that the repairs do not see
+inputs3=$(sum "$step2" flow/stsv_top/eco_finish.tcl)
+if up_to_date "$stamp2" "$inputs3" "$routed"; then
+  echo "top_eco: up to date"
+  exit 0
+fi
+ECO_IN=5_2_eco_final.odb ECO_OUT=5_2_eco_finish.odb flow "$cores" eco_finish.tcl 5_2_eco_finish \
+  || { tail -20 "$logs/5_2_eco_finish.log"; exit 1; }
+grep -q "^write_db .*/5_2_eco_finish.odb\$" "$logs/5_2_eco_finish.log" || { tail -20 "$logs/5_2_eco_finish.log"; exit 1; }
+grep 'FLW-092' "$logs/5_2_eco_finish.log"
+cp $results/5_2_eco_finish.odb "$routed"
+printf '%s\n%s\n' "$inputs3" "$(md5 "$routed")" > "$stamp2"
 echo "top_eco: $routed written"
