@@ -22,10 +22,14 @@ case $level in
   *) echo "kit_eco: unknown level $level" >&2; exit 1 ;;
 esac
 
-rm -rf "$results" "$logs"
-mkdir -p "$results" "$logs"
-cp "$base/6_final.odb" "$results/5_eco_start.odb"
-cp "$base/6_final.sdc" "$results/5_eco_start.sdc"
+if [ "${KIT_ECO_RESUME:-}" = last ]; then
+  test -s "$results/5_eco_shift.odb" || { echo "kit_eco: nothing to resume in $results" >&2; exit 1; }
+else
+  rm -rf "$results" "$logs"
+  mkdir -p "$results" "$logs"
+  cp "$base/6_final.odb" "$results/5_eco_start.odb"
+  cp "$base/6_final.sdc" "$results/5_eco_start.sdc"
+fi
 start=$(date +%s)
 
 # flow CORES TARGET...: the flow's make in the eco variant on the updated platform. The
@@ -70,14 +74,25 @@ report() {
 eco() {
   ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_SWAP=$5 ECO_ROUTE=$6 \
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
-    ECO_POST_REPAIR_TCL=$post_repair session "$cores" eco.tcl "eco_$3"
+    ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} session "$cores" eco.tcl "eco_$3"
   grep -q "^write_db .*/$2\$" "$logs/eco_$3.log" || { tail -20 "$logs/eco_$3.log"; exit 1; }
   grep -E '^(ECO|FIGURE) ' "$logs/eco_$3.log"
 }
+# The resizer can fail to rebuild a net's tree from its global routes while it rebuffers
+# (RSZ-0074, the top's last session in run r25), so such a session runs once more without
+# rebuffering
+eco_again() {
+  ( eco "$@" ) && return 0
+  grep -q "RSZ-0074" "$logs/eco_$3.log" || exit 1
+  echo "kit_eco: session $3 stopped at RSZ-0074, once more without rebuffering"
+  ECO_SKIP_BUFFERING=1 eco "$@"
+}
 
 # Closed database at the updated kit
-extract 5_eco_start.odb start
-report 5_eco_start.odb start before
+if [ "${KIT_ECO_RESUME:-}" != last ]; then
+  extract 5_eco_start.odb start
+  report 5_eco_start.odb start before
+fi
 
 # The partition's functional session repairs on the flow's estimate and routes. The top's
 # reads the extraction and leaves routing to its shift session (hold only), as in the
@@ -88,17 +103,20 @@ case $level in
     post_repair=
     eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 1
     extract 5_eco_func.odb func
-    eco 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
+    eco_again 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
     ;;
   stsv_top)
     # The last session's hold margin is the top's closure value, where the extraction
     # read hold within 0.01 ns of sign-off
     post_repair=$PWD/flow/stsv_top/antennas.tcl
-    cp constraints/stsv_top.shift.sdc "$results/eco_shift.sdc"
-    eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 0 start
-    eco 5_eco_func.odb 5_eco_shift.odb shift eco_shift.sdc 0 1
-    extract 5_eco_shift.odb shift
-    eco 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
+    # KIT_ECO_RESUME=last starts from the shift session's result of an earlier run
+    if [ "${KIT_ECO_RESUME:-}" != last ]; then
+      cp constraints/stsv_top.shift.sdc "$results/eco_shift.sdc"
+      eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 0 start
+      eco 5_eco_func.odb 5_eco_shift.odb shift eco_shift.sdc 0 1
+      extract 5_eco_shift.odb shift
+    fi
+    eco_again 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
     ;;
 esac
 

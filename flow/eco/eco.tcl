@@ -184,9 +184,15 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) != "" } {
 if { $::env(ECO_MODE) == "func" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 500 -verbose
 }
+# ECO_SKIP_BUFFERING is set when kit_eco.sh runs a session again after the resizer failed
+# to rebuild a net's tree from its global routes (RSZ-0074)
+set buffering {}
+if { [info exists ::env(ECO_SKIP_BUFFERING)] && $::env(ECO_SKIP_BUFFERING) == 1 } {
+  set buffering -skip_buffering
+}
 if { $::env(ECO_MODE) in {func last} } {
   repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin \
-    -repair_tns 100 -verbose
+    -repair_tns 100 {*}$buffering -verbose
 } elseif { $::env(ECO_MODE) == "shift" } {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 } else {
