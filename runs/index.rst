@@ -228,9 +228,18 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0 routing and antenna violations; no banned cell
      - stsv_corr 486,588 um2
+   * - r25
+     - both levels rebuilt on a new machine, four top builds, closure run, kit-update ECO
+     - stsv_corr, stsv_top and stsv_corr_eco SIGNOFF PASS; stsv_top_eco not built
+     - stsv_corr +0.0425; stsv_top +0.1170 (sign-off), +0.117 (flat); stsv_corr_eco +0.1243
+     - 0.00
+     - stsv_corr +0.0263; stsv_top +0.0641 (sign-off), +0.015 (flat, fast); stsv_corr_eco +0.0405
+     - 0
+     - 0 routed; sign-off DRC and LVS clean; strict antenna deck passes
+     - stsv_top 506,731 um2, 71.1 % of the strip
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
 :doc:`r22_views_flat_timing_sram_registers`,
-:doc:`r23_closure`, :doc:`r24_kit_eco_trial`.
+:doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`.

@@ -80,7 +80,7 @@ eco() {
 }
 # The resizer can fail to rebuild a net's tree from its global routes while it rebuffers
 # (RSZ-0074, the top's last session in run r25), so such a session runs once more without
-# rebuffering
+# rebuffering or buffer removal (whose crash, signal 11 in stitchTrees, followed the first retry)
 eco_again() {
   ( eco "$@" ) && return 0
   grep -q "RSZ-0074" "$logs/eco_$3.log" || exit 1

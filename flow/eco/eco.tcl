@@ -188,7 +188,7 @@ if { $::env(ECO_MODE) == "func" } {
 # to rebuild a net's tree from its global routes (RSZ-0074)
 set buffering {}
 if { [info exists ::env(ECO_SKIP_BUFFERING)] && $::env(ECO_SKIP_BUFFERING) == 1 } {
-  set buffering -skip_buffering
+  set buffering {-skip_buffering -skip_buffer_removal}
 }
 if { $::env(ECO_MODE) in {func last} } {
   repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin \
