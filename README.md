@@ -7,42 +7,42 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, run r23, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r23_stsv_top_gds.png)
+![Routed top level, run r25, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r25_stsv_top_gds.png)
 
-The figures below are from run r23, the closure run: an empty build folder, the partition built at commit `65537c5`
-and the top at `106015c` with its last ECO session at `8c701fe`, then `make signoff` at `dbb4050`, whose flow steps
-rebuilt nothing (`runs/r23_closure.rst`). The partition gives `SIGNOFF PASS`. The top gives `SIGNOFF FAIL` on three
-small misses (one setup path by 0.136 ns, one clock pin's slew at the typical corner, one SRAM pin's slew at the fast
-corner), on off-grid marks that its DRC finds at the pin rows of the SRAMs inside the partitions, and on LVS, levels and
-record items that the run's order caused (LVS and levels pass when run after the partition's sign-off). The project's
-own flat timing, floorplan and RTL four-state checks each miss once. So the design is **not signed off**. Each miss is a row of `signoff/pending`
-with its figure and cause.
+The figures below are from run r25 (`runs/r25_closure_rebuild.rst`): every level built into an empty build folder
+on a new machine, then `make signoff SIGNOFF_FLAGS=--record` at commit `e2ee375`, whose flow steps were all up to
+date. The closed design gives `SIGNOFF PASS` on both levels, `stsv_corr` and `stsv_top`, and the kit-update ECO of
+the partition gives `SIGNOFF PASS` on `stsv_corr_eco`. The closed design is signed off. Three of the project's own
+checks still miss: the flat clock skew (0.814 ns against 0.7), the top's utilization against the floorplan check's
+bars, and the top's kit-update ECO, which did not finish, so `stsv_top_eco` is not signed off. `signoff run
+--release` passed on both partition configurations and was not run on the top's, so this commit is not release 1.0.
+Each miss is a row of `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-| target | limit | measured, run r23 |
-|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | **setup -0.136 ns**, sign-off and flat alike (1 endpoint, `u_axi_regs.rsp_data[6]`) |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns (sign-off); top +0.0777 ns (sign-off); flat, functional mode +0.015 ns; **flat, shift -1.395 ns** (sample reset removal) |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.657 ns after the port, flat |
-| insertion delay from a block pin | at most 5.1 ns | 3.323 ns (`axi_aclk`; `core_clk` 3.220 ns), flat, slow corner |
-| skew over all registers, flat | at most 0.7 ns | 0.685 ns at the slow corner, 0.293 ns at the fast corner |
-| port registers around their mean | 300 ps (500 with macros) | partition 0.164 ns (sign-off); top 0.178 ns (flat) |
-| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.322 %, with supplies fed over every pin shape |
-| verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the top bench's runs |
-| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost |
-| starting utilization | 52 % | partition 50.3 %, top 55.4 % of its free strip |
-| utilization routed | at most 68 % (floorplan check) | partition 58.1 % with its SRAMs, **top 69.9 %** of its free strip |
-| channels between partitions | at most 25 um | 24.96 um, no cells in them |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers |
-| SRAM read nets | at most 150 um from pin to register (floorplan check) | partition 129.0 um, top 40.7 um (34.7 um placed) |
-| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) |
-| DRC, LVS, antennas | clean | partition clean; top: LVS clean (run after the partition), antennas clean, **DRC: 4,096 off-grid marks** at the pin rows of the SRAMs inside the partitions |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | no gate over the rule |
-| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top with the partitions' chains inside (4,867 cycles) |
-| four-state after reset | no control output unknown | routed netlists 7,041 cycles, none unknown; **the RTL run does not build** (Icarus) |
-| kit update ECO | no banned cell, targets held | not run on r23's databases; the partition's ECO on a copy of r16's layout left no banned cell (see Open items) |
+| target | limit | closed design, run r25 | kit-update ECO, run r25 |
+|---|---|---|---|
+| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | not built |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0641 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns (sign-off) |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | not run |
+| insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.266 ns), flat, slow corner | not run |
+| skew over all registers, flat | at most 0.7 ns | **0.814 ns** at the slow corner, 0.276 ns at the fast corner | not run |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.107 ns (flat) | partition within sign-off's check |
+| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.317 %, with supplies fed over every pin shape | partition within sign-off's check |
+| verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
+| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
+| starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip | outline unchanged |
+| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip | partition: floorplan check 0 misses |
+| channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers |
+| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 34.0 um | partition within the check |
+| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check |
+| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: worst 1.000 of the rule | not run |
+| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,077 cycles) | partition's 5 chains shift |
+| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | not run on the top |
+| banned cells of the kit update | none | (the closed design holds them) | partition: none |
 
 `make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
 
@@ -51,8 +51,11 @@ with its figure and cause.
 The RTL (`rtl/` and `designs/`) was frozen at commit `7269055`. Since then one change went in, with its reason: the
 accepted-segment sum lost a sum when frames came back to back (design review row B1), so each antenna now has its own
 sum engine, `SEG_CFG` refuses the settings that the sum can't serve, and AXI reads of an antenna's area wait from its
-verdict. That change was reviewed (rows C1 to C7 of the design review). The die is 3,354.24 x 1,474.20 um and the
-partition's 816.00 x 1,217.16 um, both sign-off goals since the freeze.
+verdict. That change was reviewed (rows C1 to C7 of the design review). For run r25 the sum engine was pipelined
+without changing what it computes: the segment mask acts as each answer is registered, and the write register takes
+the finished sum from the sum registers one cycle later (the specification's table of the sum counts that cycle).
+The AXI read lock is written as a multiplexer, so that Icarus builds the RTL. The die is 3,354.24 x 1,474.20 um and
+the partition's 816.00 x 1,217.16 um, both sign-off goals since the freeze.
 
 ## Sign-off
 
@@ -89,35 +92,25 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- Top, sign-off (run r23): setup -0.136 ns on one AXI register read path, the clock pin of `u_axi.cmd_addr[8]` at
-  158.85 ps of slew at the typical corner (at most 150), and `u_cir_acc.u_bank0.u_macro/A_BM[28]` at 0.3827 ns at the
-  fast corner (at most 0.38). The ECO stage's last session read the setup path at +0.082 ns on its own extraction. The
-  next step is one more scripted ECO session on an extraction scaled as sign-off scales it.
-- The top's LVS in run r23 stopped on the partition, whose own sign-off was still running beside it; `make signoff`
-  now signs off the partition first.
-- Flat timing in shift: the removal check from each `rxN_rst_n` to the core side's reset synchronizer inside the
-  partitions misses by 1.395 ns (slow) and 0.838 ns (fast). The 1.2 ns floor that the top's shift SDC sets on those
-  nets to the partition pins is not acted on, since the partition's view has no check at `smp_rst_n` in that mode,
-  and neither the ECO's hold repair nor sign-off treats it as an endpoint.
-- The RTL four-state run (`make xcheck`) no longer builds: Icarus rejects the variable index into a packed 2-D array
-  in `stsv_cir_acc` (the AXI read lock). The same run on the routed netlist (`make xcheck-netlist`) stands for it.
-  The RTL wants the index written as a multiplexer with the next rebuild.
-- The floorplan check's bar of 68 % for the top's routed utilization is exceeded (69.9 %), since the per-antenna sums
-  added 28,000 um2 of cells after the outline was frozen. The top routed with no violation.
+- The top's kit-update ECO (run r25) did not finish: its last session stopped at RSZ-0074 in the resizer's
+  rebuffering, and the retry without rebuffering crashed in buffer removal. `scripts/kit_eco.sh` now retries without
+  both, which had not run to its end when run r25 closed. `stsv_top_eco` is neither built nor signed off, so the
+  hand-off's ECO set and the ECO's checks on the top are open too.
+- Flat skew 0.814 ns against 0.7 (run r25; r23 read 0.685 ns on the earlier tree). Every flat setup and hold slack
+  passes. It wants the top's register tree and partition 1's clock port balanced again in a new clock tree.
+- The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed), since the
+  per-antenna sums and their pipeline registers were added to an outline frozen before them. The top routed with no
+  violation.
+- `signoff run --release` was run on `stsv_corr` and `stsv_corr_eco` (both pass) and not on the top's
+  configurations, so this commit is not release 1.0. The hand-off views were not built from the r25 databases.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
-- The kit-update ECO stage (`make corr-eco corr-eco-abstract top-eco`, `scripts/kit_eco.sh`, `flow/eco/`) is in, and
-  the partition's ECO ran once end to end on a copy of run r16's database, the same layout as r23's partition, in 27
-  minutes: no banned cell left, setup +0.129 ns and hold +0.045 ns on the flow's own extraction at the updated kit
-  (-0.150 ns and +0.029 ns before its repair). Neither level's ECO has run on the closure's databases or been
-  signed off (`signoff/stsv_corr_eco.toml`, `signoff/stsv_top_eco.toml`), and `make signoff` does not run the ECO
-  yet, so `make handoff` stops at its set of views.
 - The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
   notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
-- Mutants (CI at the present RTL and bench): the top bench catches 28 of the top's 30 (20 of 20 in control logic),
-  and alone 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r23), which meets the release bar. The
-  testplan gives each survivor's reason, and the top's two survivors were shown to change no output of `stsv_top`.
+- Mutants (run r25): the top's mutant check passes, with survivors 7, 13 and 25; 13 and 25 have their reasons in the
+  test plan, and 7 (`u_pol_bcast.armed` never reset) does not yet. The top bench alone catches 26 of the partition's
+  30 (86.7 %, 85.0 % in control logic), which meets the release bar.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
