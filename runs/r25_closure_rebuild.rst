@@ -140,8 +140,8 @@ the listed exception, and the listed ``clkload*`` went, since the check does not
    SIGNOFF PASS stsv_corr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    setup +0.1243 ns   hold +0.040497 ns   cell area 486,588 um2   power 45.77 mW
 
-The top's ECO did not finish. Its functional and shift sessions ran on the r25 top, and the last session read
-setup -0.330 ns on the extraction, repaired to -0.066 ns, and stopped:
+The top's ECO needed two retries of its last session. Its functional and shift sessions ran on the r25 top, and the
+last session read setup -0.330 ns on the extraction, repaired to -0.066 ns, and stopped:
 
 .. code-block:: text
 
@@ -149,9 +149,25 @@ setup -0.330 ns on the extraction, repaired to -0.066 ns, and stopped:
    (54000, 1364400): found route to 1 pins, expected 2
 
 A retry without rebuffering crashed in buffer removal (signal 11 in ``rsz::Resizer::stitchTrees``), as the top's
-closure ECO had in run r23. The retry now skips both. ``stsv_top_eco`` was therefore neither built nor signed off
-in this run, and the ECO's own checks (``VARIANT=eco``) ran only on the partition: floorplan 0 misses and scan
-shift through its five chains.
+closure ECO had in run r23. ``scripts/kit_eco.sh`` now retries without both and can resume from the shift session's
+result (``KIT_ECO_RESUME=last``, used here after the crash). That retry finished, on sizing and pin swaps alone:
+
+.. code-block:: text
+
+   FIGURE eco_after_setup_ns -0.022
+   FIGURE eco_after_hold_ns 0.075
+   FIGURE eco_after_fanout_violations 1
+   FIGURE eco_after_banned_cells 0
+   FIGURE eco_after_band_utilization_pct_u_cir_acc_u_bank0_u_macro 36.8
+   FIGURE eco_after_band_utilization_pct_u_cir_acc_u_bank1_u_macro 31.3
+   FIGURE eco_after_hold_buffers_added 987
+   FIGURE eco_after_cells_moved 3277
+   FIGURE eco_after_nets_rerouted 11325
+
+It replaced 2,937 ``sg13g2_buf_1``, 2,579 ``sg13g2_inv_1``, 99 ``sg13g2_a21oi_2`` and 192 ``sg13g2_a221oi_1``, and
+removed 477 ``sg13g2_dlygate4sd3_1``. ``make banned-cells`` finds none in either ECO netlist (and 6,284 in the
+closed netlists, which it counts for reference). The ECO top misses setup by 0.022 ns on the flow's extraction and
+has one fanout miss, so it is not closed; its sign-off was started at the end of the session (below).
 
 Release
 -------

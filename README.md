@@ -12,9 +12,10 @@ readback are on AXI4-Lite.
 The figures below are from run r25 (`runs/r25_closure_rebuild.rst`): every level built into an empty build folder
 on a new machine, then `make signoff SIGNOFF_FLAGS=--record` at commit `e2ee375`, whose flow steps were all up to
 date. The closed design gives `SIGNOFF PASS` on both levels, `stsv_corr` and `stsv_top`, and the kit-update ECO of
-the partition gives `SIGNOFF PASS` on `stsv_corr_eco`. The closed design is signed off. Three of the project's own
-checks still miss: the flat clock skew (0.814 ns against 0.7), the top's utilization against the floorplan check's
-bars, and the top's kit-update ECO, which did not finish, so `stsv_top_eco` is not signed off. `signoff run
+the partition gives `SIGNOFF PASS` on `stsv_corr_eco`. The closed design is signed off. Two of the project's own
+checks still miss, the flat clock skew (0.814 ns against 0.7) and the top's utilization against the floorplan
+check's bars. The top's kit-update ECO was built but misses setup by 0.022 ns on the flow's extraction, and its
+sign-off is not complete, so `stsv_top_eco` is not signed off. `signoff run
 --release` passed on both partition configurations and was not run on the top's, so this commit is not release 1.0.
 Each miss is a row of `signoff/pending` with its figure and cause.
 
@@ -23,8 +24,8 @@ Each miss is a row of `signoff/pending` with its figure and cause.
 | target | limit | closed design, run r25 | kit-update ECO, run r25 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | not built |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0641 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns (sign-off) |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.022 ns** on the flow's extraction at the updated kit; sign-off not complete |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0641 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns (sign-off); top +0.075 ns (flow's extraction) |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | not run |
 | insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.266 ns), flat, slow corner | not run |
 | skew over all registers, flat | at most 0.7 ns | **0.814 ns** at the slow corner, 0.276 ns at the fast corner | not run |
@@ -35,14 +36,14 @@ Each miss is a row of `signoff/pending` with its figure and cause.
 | starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip | outline unchanged |
 | utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip | partition: floorplan check 0 misses |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 36.8 % and 31.3 % |
 | SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 34.0 um | partition within the check |
 | outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check |
 | DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean |
 | antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: worst 1.000 of the rule | not run |
 | scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,077 cycles) | partition's 5 chains shift |
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | not run on the top |
-| banned cells of the kit update | none | (the closed design holds them) | partition: none |
+| banned cells of the kit update | none | (the closed design holds them) | none in either ECO netlist (`make banned-cells`) |
 
 `make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
 
@@ -92,10 +93,10 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's kit-update ECO (run r25) did not finish: its last session stopped at RSZ-0074 in the resizer's
-  rebuffering, and the retry without rebuffering crashed in buffer removal. `scripts/kit_eco.sh` now retries without
-  both, which had not run to its end when run r25 closed. `stsv_top_eco` is neither built nor signed off, so the
-  hand-off's ECO set and the ECO's checks on the top are open too.
+- The top's kit-update ECO (run r25) misses setup by 0.022 ns and has one fanout miss on the flow's extraction. Its
+  last session stopped at RSZ-0074 in the resizer's rebuffering and then crashed in buffer removal, and the retry
+  without both (now in `scripts/kit_eco.sh`) repaired by sizing alone. No banned cell is left. `stsv_top_eco` is
+  not signed off, and the ECO's own checks on the top and the hand-off's ECO set are open.
 - Flat skew 0.814 ns against 0.7 (run r25; r23 read 0.685 ns on the earlier tree). Every flat setup and hold slack
   passes. It wants the top's register tree and partition 1's clock port balanced again in a new clock tree.
 - The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed), since the
