@@ -166,8 +166,18 @@ result (``KIT_ECO_RESUME=last``, used here after the crash). That retry finished
 
 It replaced 2,937 ``sg13g2_buf_1``, 2,579 ``sg13g2_inv_1``, 99 ``sg13g2_a21oi_2`` and 192 ``sg13g2_a221oi_1``, and
 removed 477 ``sg13g2_dlygate4sd3_1``. ``make banned-cells`` finds none in either ECO netlist (and 6,284 in the
-closed netlists, which it counts for reference). The ECO top misses setup by 0.022 ns on the flow's extraction and
-has one fanout miss, so it is not closed; its sign-off was started at the end of the session (below).
+closed netlists, which it counts for reference). Its sign-off, ``signoff run signoff/stsv_top_eco.toml --record`` at commit ``324bbed`` (run by hand after the
+build, not inside ``make signoff``):
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.055593 ns (at least 0), u_axi.cmd_addr[2]$_DFFE_PP_/Q to
+                      u_axi_regs.rsp_data[18]$_DFFE_PP_/D; 1 of 7635 endpoints miss
+   SIGNOFF FAIL stsv_top_eco (not signed off): 30 passed; failed: slack
+   hold +0.069422 ns   cell area 522,130 um2   wire 2,029,300 um   power 225.68 mW
+
+Frozen, DRC, LVS, electrical and clocks pass. The flow's fanout miss is not one at sign-off. The ECO's own checks
+with ``VARIANT=eco`` were not run on the top.
 
 Release
 -------

@@ -14,8 +14,8 @@ on a new machine, then `make signoff SIGNOFF_FLAGS=--record` at commit `e2ee375`
 date. The closed design gives `SIGNOFF PASS` on both levels, `stsv_corr` and `stsv_top`, and the kit-update ECO of
 the partition gives `SIGNOFF PASS` on `stsv_corr_eco`. The closed design is signed off. Two of the project's own
 checks still miss, the flat clock skew (0.814 ns against 0.7) and the top's utilization against the floorplan
-check's bars. The top's kit-update ECO was built but misses setup by 0.022 ns on the flow's extraction, and its
-sign-off is not complete, so `stsv_top_eco` is not signed off. `signoff run
+check's bars. The top's kit-update ECO gives `SIGNOFF FAIL` on one setup path
+alone (-0.0556 ns, every other check passes, no banned cell left), so `stsv_top_eco` is not signed off. `signoff run
 --release` passed on both partition configurations and was not run on the top's, so this commit is not release 1.0.
 Each miss is a row of `signoff/pending` with its figure and cause.
 
@@ -24,8 +24,8 @@ Each miss is a row of `signoff/pending` with its figure and cause.
 | target | limit | closed design, run r25 | kit-update ECO, run r25 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.022 ns** on the flow's extraction at the updated kit; sign-off not complete |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0641 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns (sign-off); top +0.075 ns (flow's extraction) |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.0556 ns**, sign-off (1 endpoint, `u_axi_regs.rsp_data[18]`) |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0641 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns (sign-off); top +0.0694 ns (sign-off) |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | not run |
 | insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.266 ns), flat, slow corner | not run |
 | skew over all registers, flat | at most 0.7 ns | **0.814 ns** at the slow corner, 0.276 ns at the fast corner | not run |
@@ -93,10 +93,11 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's kit-update ECO (run r25) misses setup by 0.022 ns and has one fanout miss on the flow's extraction. Its
-  last session stopped at RSZ-0074 in the resizer's rebuffering and then crashed in buffer removal, and the retry
-  without both (now in `scripts/kit_eco.sh`) repaired by sizing alone. No banned cell is left. `stsv_top_eco` is
-  not signed off, and the ECO's own checks on the top and the hand-off's ECO set are open.
+- The top's kit-update ECO (run r25) fails sign-off on one setup path, -0.0556 ns from `u_axi.cmd_addr[2]` to
+  `u_axi_regs.rsp_data[18]`; its 30 other checks pass, DRC, LVS and the frozen layout among them. Its last session
+  stopped at RSZ-0074 in the resizer's rebuffering and then crashed in buffer removal, and the retry without both
+  (now in `scripts/kit_eco.sh`) repaired by sizing alone. No banned cell is left. The ECO's own checks on the top
+  and the hand-off's ECO set are open.
 - Flat skew 0.814 ns against 0.7 (run r25; r23 read 0.685 ns on the earlier tree). Every flat setup and hold slack
   passes. It wants the top's register tree and partition 1's clock port balanced again in a new clock tree.
 - The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed), since the
