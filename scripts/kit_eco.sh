@@ -70,21 +70,22 @@ report() {
     ECO_TAG=$3 ECO_START=${4:-} session "$cores" report.tcl "eco_report_$3"
   grep '^FIGURE' "$logs/eco_report_$3.log"
 }
-# eco IN OUT MODE SDC SWAP ROUTE [SPEF_TAG [HOLD_MARGIN]]
+# eco IN OUT MODE SDC SWAP ROUTE [SPEF_TAG [HOLD_MARGIN [LOG_TAG]]]
 eco() {
+  local log=eco_${9:-$3}
   ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_SWAP=$5 ECO_ROUTE=$6 \
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
-    ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} session "$cores" eco.tcl "eco_$3"
-  grep -q "^write_db .*/$2\$" "$logs/eco_$3.log" || { tail -20 "$logs/eco_$3.log"; exit 1; }
-  grep -E '^(ECO|FIGURE) ' "$logs/eco_$3.log"
+    ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} session "$cores" eco.tcl "$log"
+  grep -q "^write_db .*/$2\$" "$logs/$log.log" || { tail -20 "$logs/$log.log"; exit 1; }
+  grep -E '^(ECO|FIGURE) ' "$logs/$log.log"
 }
 # The resizer can fail to rebuild a net's tree from its global routes while it rebuffers
 # (RSZ-0074, the top's last session in run r25), so such a session runs once more without
 # rebuffering or buffer removal (whose crash, signal 11 in stitchTrees, followed the first retry)
 eco_again() {
   ( eco "$@" ) && return 0
-  grep -q "RSZ-0074" "$logs/eco_$3.log" || exit 1
-  echo "kit_eco: session $3 stopped at RSZ-0074, once more without rebuffering"
+  grep -q "RSZ-0074" "$logs/eco_${9:-$3}.log" || exit 1
+  echo "kit_eco: session ${9:-$3} stopped at RSZ-0074, once more without rebuffering"
   ECO_SKIP_BUFFERING=1 eco "$@"
 }
 
@@ -116,7 +117,12 @@ case $level in
       eco 5_eco_func.odb 5_eco_shift.odb shift eco_shift.sdc 0 1
       extract 5_eco_shift.odb shift
     fi
-    eco_again 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
+    # A second last session on the extraction of the first, as in the top's closure ECO:
+    # the first repaired on the global routes of what it changed and read +0.104 ns,
+    # where its routed extraction read -0.022 ns and sign-off -0.0556 ns (run r25)
+    eco_again 5_eco_shift.odb 5_eco_last.odb last 5_eco_start.sdc 0 1 shift 0.05
+    extract 5_eco_last.odb last
+    eco_again 5_eco_last.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 last 0.05 last_again
     ;;
 esac
 

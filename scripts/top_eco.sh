@@ -8,8 +8,9 @@
 #      more on the extraction of that result. The nets that a session changes are timed on
 #      their global routes, which read run r23's worst setup path 0.22 ns better than
 #      sign-off, so the second pass repairs what the first one's estimate missed.
-#   3. flow/stsv_top/eco_finish.tcl on that result: the supplies of the sample reset chains
-#      and the fanout of the AXI tree's root, with detailed routing of what changed.
+#   3. flow/stsv_top/eco_finish.tcl on that result and its extraction: the supplies of the
+#      sample reset chains, the fanout of the AXI tree's root and the bank clock chains,
+#      with detailed routing of what changed.
 # The routed database of the flow is kept as 5_2_route_pre_eco.odb and the result of step 3
 # takes the name 5_2_route.odb, which the flow's fill and finish steps read.
 #
@@ -109,12 +110,14 @@ printf '%s\n%s\n' "$inputs2" "$(md5 "$step2")" > "$stamp_step2"
 fi
 
 # Step 3: supplies and fanout that the repairs do not see
-inputs3=$(sum "$step2" flow/stsv_top/eco_finish.tcl)
+inputs3=$(sum "$step2" flow/stsv_top/eco_finish.tcl flow/stsv_top/eco_extract.tcl)
 if up_to_date "$stamp2" "$inputs3" "$routed"; then
   echo "top_eco: up to date"
   exit 0
 fi
-ECO_IN=5_2_eco_final.odb ECO_OUT=5_2_eco_finish.odb flow "$cores" eco_finish.tcl 5_2_eco_finish \
+extract 5_2_eco_final.odb final
+ECO_IN=5_2_eco_final.odb ECO_OUT=5_2_eco_finish.odb ECO_SPEF_SLOW=eco_final_slow.spef ECO_SPEF_FAST=eco_final_fast.spef \
+  flow "$cores" eco_finish.tcl 5_2_eco_finish \
   || { tail -20 "$logs/5_2_eco_finish.log"; exit 1; }
 grep -q "^write_db .*/5_2_eco_finish.odb\$" "$logs/5_2_eco_finish.log" || { tail -20 "$logs/5_2_eco_finish.log"; exit 1; }
 grep 'FLW-092' "$logs/5_2_eco_finish.log"

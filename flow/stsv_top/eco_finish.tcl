@@ -1,9 +1,55 @@
-# Last ECO session on the routed top: supplies of the sample reset chains and the AXI
-# tree's root fanout, then detailed routing of what changed. Run by scripts/top_eco.sh.
+# Last ECO session on the routed top: supplies of the sample reset chains, the AXI tree's
+# root fanout and the bank clock chains, then detailed routing of what changed. Run by
+# scripts/top_eco.sh.
 #   ECO_IN, ECO_OUT  databases under RESULTS_DIR
+#   ECO_SPEF_SLOW, ECO_SPEF_FAST
+#                    extractions of ECO_IN, under RESULTS_DIR
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_1_grt.sdc
 set block [ord::get_db_block]
+
+# Bank clock arrivals on the extraction
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_SPEF_FAST)
+set_propagated_clock [all_clocks]
+set top_latest 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![regexp {/(A_CLK|core_clk|smp_clk)$} [get_full_name $pin]]} {
+    set top_latest [expr {max($top_latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+
+# The clock tree step delays each bank's clock pin with a chain of buf_2 until the pin
+# reaches the partitions' registers on placement estimates. Routed, bank 0's pin arrived
+# 0.19 ns after the top's latest register and set the flat skew over both levels (0.814 ns
+# against 0.7, run r25). Stages next to the pin are taken out until the pin arrives no
+# later than the top's latest register. That moves no other clock pin, and the banks'
+# inputs had about 5 ns of setup slack.
+set bank_trims {}
+foreach pin [get_pins */A_CLK] {
+  set name [get_full_name $pin]
+  set chain {}
+  set iterm [$block findITerm $name]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "*_A_CLK_delay_*" [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set iterm [[lindex $chain end] findITerm A]
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![llength $chain]} {
+    error "eco_finish: $name has no delay chain"
+  }
+  set chain_start [get_property [get_pins "[[lindex $chain end] getName]/A"] arrival_max_rise]
+  set stage [expr {($arrival - $chain_start) / [llength $chain]}]
+  set excess [expr {$arrival - $top_latest}]
+  set count [expr {$excess > 0 ? min([llength $chain] - 1, int(ceil($excess / $stage))) : 0}]
+  utl::info FLW 922 [format "%s at %.3f ns, top registers up to %.3f ns, %d of %d stages of %.3f ns out" \
+    $name $arrival $top_latest $count [llength $chain] $stage]
+  dict set bank_trims $name [lrange $chain 0 [expr {$count - 1}]]
+}
 
 # Sample reset chains
 # The clock tree step marks them dont-touch before its global_connect, which then leaves
@@ -67,6 +113,23 @@ if {[llength $sinks] > 8} {
   $twin setPlacementStatus PLACED
   global_connect
   utl::info FLW 921 "AXI tree root: [llength $west] of [llength $sinks] buffers moved to [$twin getName]"
+}
+
+# Bank clock chains, each stage next to the pin at a time: the pin moves to the stage's
+# input net, which then loses its wires and is routed again
+dict for {name stages} $bank_trims {
+  set pin_iterm [$block findITerm $name]
+  foreach inst $stages {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    $pin_iterm disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    $pin_iterm connect $input_net
+    if {[$input_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input_net getWire]
+    }
+  }
 }
 
 # Only the new cell is legalized: every other cell is locked where it is
