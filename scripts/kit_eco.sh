@@ -22,8 +22,18 @@ case $level in
   *) echo "kit_eco: unknown level $level" >&2; exit 1 ;;
 esac
 
-if [ "${KIT_ECO_RESUME:-}" = last ]; then
-  test -s "$results/5_eco_shift.odb" || { echo "kit_eco: nothing to resume in $results" >&2; exit 1; }
+# KIT_ECO_RESUME=1 (the top only) starts from the last session of an earlier run, whose input
+# database and extraction are kept
+resume=${KIT_ECO_RESUME:-}
+case $resume in
+  "") ;;
+  1) resume_files="5_eco_shift.odb eco_shift_slow.spef eco_shift_fast.spef" ;;
+  *) echo "kit_eco: KIT_ECO_RESUME is 1 or unset" >&2; exit 1 ;;
+esac
+if [ -n "$resume" ]; then
+  for file in $resume_files; do
+    test -s "$results/$file" || { echo "kit_eco: nothing to resume in $results ($file)" >&2; exit 1; }
+  done
 else
   rm -rf "$results" "$logs"
   mkdir -p "$results" "$logs"
@@ -75,7 +85,8 @@ eco() {
   local log=eco_${9:-$3}
   ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_SWAP=$5 ECO_ROUTE=$6 \
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
-    ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} session "$cores" eco.tcl "$log"
+    ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} \
+    ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} session "$cores" eco.tcl "$log"
   grep -q "^write_db .*/$2\$" "$logs/$log.log" || { tail -20 "$logs/$log.log"; exit 1; }
   grep -E '^(ECO|FIGURE) ' "$logs/$log.log"
 }
@@ -90,7 +101,7 @@ eco_again() {
 }
 
 # Closed database at the updated kit
-if [ "${KIT_ECO_RESUME:-}" != last ]; then
+if [ -z "$resume" ]; then
   extract 5_eco_start.odb start
   report 5_eco_start.odb start before
 fi
@@ -110,19 +121,23 @@ case $level in
     # The last session's hold margin is the top's closure value, where the extraction
     # read hold within 0.01 ns of sign-off
     post_repair=$PWD/flow/stsv_top/antennas.tcl
-    # KIT_ECO_RESUME=last starts from the shift session's result of an earlier run
-    if [ "${KIT_ECO_RESUME:-}" != last ]; then
+    if [ -z "$resume" ]; then
       cp constraints/stsv_top.shift.sdc "$results/eco_shift.sdc"
       eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 0 start
       eco 5_eco_func.odb 5_eco_shift.odb shift eco_shift.sdc 0 1
       extract 5_eco_shift.odb shift
     fi
-    # A second last session on the extraction of the first, as in the top's closure ECO:
-    # the first repaired on the global routes of what it changed and read +0.104 ns,
-    # where its routed extraction read -0.022 ns and sign-off -0.0556 ns (run r25)
-    eco_again 5_eco_shift.odb 5_eco_last.odb last 5_eco_start.sdc 0 1 shift 0.05
-    extract 5_eco_last.odb last
-    eco_again 5_eco_last.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 last 0.05 last_again
+
+    # One last session on the shift session's extraction. Rebuffering stopped at RSZ-0074 in
+    # every such session so far (runs r25 and r26, once after 18 minutes), so it is left out,
+    # and repair_design first buffers the slow nets under a session slew limit of 0.7 ns
+    # (flow/eco/eco.tcl). Further sessions on the extraction of the one before made setup
+    # worse in run r26 (-0.079, -0.522 and -0.699 ns), since the nets that each one changes
+    # came out of routing much slower than their estimates.
+    if [ -z "$resume" ] || [ "$resume" = 1 ]; then
+      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 \
+        eco 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
+    fi
     ;;
 esac
 

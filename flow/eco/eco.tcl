@@ -11,6 +11,8 @@
 #                    optional extractions of ECO_IN (flow/eco/extract.tcl), under RESULTS_DIR
 #   ECO_POST_REPAIR_TCL
 #                    optional script sourced after the repairs (the top's diodes)
+#   ECO_MAX_TRANSITION
+#                    optional slew limit in ns for this session's repairs
 #   KIT_BANNED_CELLS the cells that the kit update bans
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -189,6 +191,16 @@ if { $::env(ECO_MODE) == "func" } {
 set buffering {}
 if { [info exists ::env(ECO_SKIP_BUFFERING)] && $::env(ECO_SKIP_BUFFERING) == 1 } {
   set buffering {-skip_buffering -skip_buffer_removal}
+}
+# ECO_MAX_TRANSITION tightens the slew limit for this session alone (the top's last
+# sessions). The update bans a21oi_2, and its a21oi_1 replacements and other one-size
+# drivers were left on long wires: 285 nets over 0.7 ns of slew, up to 1.96 ns, on the
+# extraction of run r26's first last session. Sizing could not mend them and rebuffering
+# stopped at RSZ-0074, so repair_design buffers them first. The limit is not written out.
+if { [info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) != "" } {
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+  repair_design -slew_margin 0 -cap_margin 10 -max_wire_length 500 -verbose
+  eco_report slew_limited
 }
 if { $::env(ECO_MODE) in {func last} } {
   repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin \
