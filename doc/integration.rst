@@ -59,8 +59,8 @@ Sign-off's static IR-drop check feeds each supply over the level's own supply pi
 ideal voltage along the whole length of every pin shape, since ``signoff/`` names no other sources. At the top these
 are 19 VDD and 21 VSS straps on TopMetal2 (each VDD strap 4 um wide and 3,338.88 um long, 75.6 um apart), and in the partition
 its 11 VDD and 11 VSS stripes on TopMetal1, which run its full height. The top's analysis draws each partition's
-power through the top's grid to the partition's pins, so the two figures add: 0.278 % on VDD at the top (run r21)
-and 0.155 % in the partition (run r16), 0.43 % of the 3 % allowed for a rail.
+power through the top's grid to the partition's pins, so the two figures add: 0.317 % at the top and 0.155 % in
+the partition (run r26), 0.47 % of the 3 % allowed for a rail.
 
 Neither figure contains the drop along a strap, because the strap itself is the source. TopMetal2 is the kit's top
 metal, so the chip can reach the straps only at the block's east and west edges or through pads or bumps placed on
@@ -194,7 +194,8 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-On the closed databases of runs r16 (partition) and r21 (top), ``make handoff-closed`` gave these results.
+On the closed databases of run r26 (the partition as built in run r25, the top with run r26's ECO step),
+``make handoff-closed`` gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -204,28 +205,31 @@ On the closed databases of runs r16 (partition) and r21 (top), ``make handoff-cl
    * - partition geometry in the top's GDS
      - equal on all 34 layers
    * - clock-to-output, slow corner
-     - within 1.0 ps (``rng0_valid``: 4.430 ns routed, 4.429 ns model)
+     - within 1.0 ps (``pol_ready``: 3.4108 ns routed, 3.4097 ns model)
    * - clock-to-output, fast corner
-     - within 0.4 ps (``rng0_valid``: 1.760 ns routed, 1.760 ns model)
-   * - a model written with sign-off's drivers, as a wrong input
+     - within 1.0 ps (``pol_ready``: 1.4657 ns routed, 1.4647 ns model)
+   * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
 
-The top's GDS is the file whose DRC and LVS passed in run r21's sign-off (the same checksum). Its library cells (the
-standard cells, and the SRAM with its sub-cells, 191 in all) carry every shape twice, because the flow's merge reads
+The top's GDS in the closed set is the file whose DRC and LVS passed in run r26's sign-off (the same checksum,
+``a47f6dfb``). Its library cells (the standard cells, and the SRAM with its sub-cells, 191 in all) carry every
+shape twice, because the flow's merge reads
 each of them from the kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts
 shapes will see the doubles.
+
+The ECO set of run r26 passed the same checks. The partition's ECO geometry is equal in the top's ECO GDS on all 34
+layers, and the model is within 2.3 ps of the routed top at the slow corner (``rng1_verdict``: 3.7828 ns routed,
+3.7805 ns model) and within 1.7 ps at the fast corner. The top's ECO database behind it fails sign-off on setup and
+on one capacitance limit (see the README), so the ECO set is not a signed-off view.
 
 These points were not checked:
 
 * The block's model has not been compared against flat timing of both netlists with their own parasitics, and its
   input setup and hold arcs have not been compared at all.
 * The model's clock pins are ideal. With sign-off's ``sg13g2_buf_4`` on ``core_clk`` (0.118 pF on the pin), the
-  routed top's clock-to-output at the slow corner is 194 ps later. Of that, 173 ps are the driver itself, which the
+  routed top's clock-to-output at the slow corner was 194 ps later in run r21. Of that, 173 ps are the driver itself, which the
   chip's own timing counts, and about 21 ps come from the 0.20 ns edge inside the top, which the model leaves out.
-* The model holds no internal path. With these partition views the r21 top reads setup -0.203 ns at
-  ``u_verify1.rng_phase[6]`` at the slow corner (flat timing: -0.205 ns at the same register), which the model does
-  not show. Run r21 was signed off against partition views written before they took the flow's extraction, and with
-  those the same session reads +0.106 ns.
+* The model holds no internal path. The top's own worst setup path (+0.117 ns at the slow corner in run r26, at
+  sign-off and in flat timing alike) does not show in it.
 * The LEF abstracts have not been read back into a placement, and the SPEF copies have not been compared with
   sign-off's own extraction.
-* The ECO set has not been built, because the ECO databases do not exist yet.

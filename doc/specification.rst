@@ -442,5 +442,7 @@ steps then write ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc`` and ``.g
 
 At the top, the first session reads the extraction of the closed top, as its closure ECO does, and a second session
 repairs hold in the ``shift`` mode and routes. The diodes at the partitions' pins are added again after each repair,
-and the last session keeps the closure ECO's hold margin of 0.05 ns on the extraction. Run record r24 has the
-figures of both levels.
+and the last session keeps the closure ECO's hold margin of 0.05 ns on the extraction. The top's last session leaves
+out rebuffering, which stopped at RSZ-0074 in every top session that tried it, and first buffers the nets that have
+more than 0.7 ns of slew, a session limit below the Liberty's. Run records r24 to r26 have the figures of both
+levels.

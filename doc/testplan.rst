@@ -219,7 +219,7 @@ of N's area that starts one cycle late therefore passes. With the lock taken fro
 and not from the verdict waiting in its slot, a copy of the RTL passes the ``axi`` run.
 
 No run catches the mutants below, from sign-off's mutant checks of ``stsv_top`` on the frozen RTL (run r17) and on
-the present RTL, where the second and third rows are survivors 13 and 25. None of them changes an output of
+the present RTL, where the first three rows are survivors 7, 13 and 25. None of them changes an output of
 ``stsv_top`` under the inputs that the interface page allows. We tried each of those two survivors in a copy of the
 RTL, with the mutant in the one instance that sign-off names, against a copy of the bench that prints every output of
 ``stsv_top`` whenever it changes at a ``core_clk`` edge.

@@ -175,6 +175,13 @@ partitions' registers sit at 2.32 to 2.75 ns, so the flat spread over both level
 before routing. That is over the 0.7 ns target, and delaying the top's register tree by about 0.2 ns
 would centre the two levels. ``flow/lib/clock_report.tcl`` prints these figures for either level.
 
+The bank chains are sized on placement estimates, and routed they came out late. In run r25 bank 0's pin
+arrived at 3.266 ns, 0.16 ns after the latest top register, and set the flat skew at 0.814 ns. The top's
+last ECO step (``flow/stsv_top/eco_finish.tcl``) reads an extraction of the routed top and takes out the
+chain stages next to each bank's pin until the pin arrives no later than the latest top register. In run
+r26 that took 2 of bank 0's 17 stages and 1 of bank 1's 16, and the flat skew at the slow corner was
+0.651 ns (2.452 to 3.103 ns, partition 1's registers the earliest).
+
 Partition views
 ---------------
 

@@ -237,9 +237,19 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0 routed; sign-off DRC and LVS clean; strict antenna deck passes
      - stsv_top 506,731 um2, 71.1 % of the strip
+   * - r26
+     - bank clock chains trimmed in the top's ECO step; top kit-update ECO, three forms of its last session
+     - stsv_corr, stsv_top, stsv_corr_eco SIGNOFF PASS (and --release); stsv_top_eco SIGNOFF FAIL (setup, one
+       capacitance limit)
+     - stsv_corr +0.0425; stsv_top +0.1170 (sign-off), +0.117 (flat); stsv_corr_eco +0.1243; stsv_top_eco -0.0923
+     - stsv_top_eco -0.63
+     - stsv_top +0.0642 (sign-off), +0.015 (flat, fast); stsv_top_eco +0.0728
+     - 0
+     - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
+     - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 529,980 um2, 74.3 %
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
 :doc:`r22_views_flat_timing_sram_registers`,
-:doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`.
+:doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`.

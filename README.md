@@ -7,43 +7,46 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, run r25, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r25_stsv_top_gds.png)
+![Routed top level, run r26, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
 
-The figures below are from run r25 (`runs/r25_closure_rebuild.rst`): every level built into an empty build folder
-on a new machine, then `make signoff SIGNOFF_FLAGS=--record` at commit `e2ee375`, whose flow steps were all up to
-date. The closed design gives `SIGNOFF PASS` on both levels, `stsv_corr` and `stsv_top`, and the kit-update ECO of
-the partition gives `SIGNOFF PASS` on `stsv_corr_eco`. The closed design is signed off. Two of the project's own
-checks still miss, the flat clock skew (0.814 ns against 0.7) and the top's utilization against the floorplan
-check's bars. The top's kit-update ECO gives `SIGNOFF FAIL` on one setup path
-alone (-0.0556 ns, every other check passes, no banned cell left), so `stsv_top_eco` is not signed off. `signoff run
---release` passed on both partition configurations and was not run on the top's, so this commit is not release 1.0.
-Each miss is a row of `signoff/pending` with its figure and cause.
+The figures below are from run r26 (`runs/r26_bank_clocks_and_top_eco.rst`). The closed design's come from
+`make signoff SIGNOFF_FLAGS=--record` at commit `6b36303`, whose flow steps were up to date after `make top-final`
+there. The top's kit-update ECO was built at commit `ae013bb` and signed off with `signoff run
+signoff/stsv_top_eco.toml --record`, with its project checks after it. The closed design gives `SIGNOFF PASS` on
+both levels, `stsv_corr` and `stsv_top`, and passes every project check except the top's utilization against the
+floorplan check's bars, so the closed design is signed off. The partition's kit-update ECO gives `SIGNOFF PASS` on
+`stsv_corr_eco`. The top's kit-update ECO gives `SIGNOFF FAIL` on setup (-0.0923 ns on 10 endpoints of the AXI register read logic) and on one
+capacitance limit, so `stsv_top_eco` is
+not signed off. `signoff run --release` passed on `stsv_corr`, `stsv_top` and `stsv_corr_eco`, and was not run on
+`stsv_top_eco`, which fails sign-off. This commit is therefore not release 1.0. Each miss is a row of
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-| target | limit | closed design, run r25 | kit-update ECO, run r25 |
+| target | limit | closed design, run r26 | kit-update ECO, run r26 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.0556 ns**, sign-off (1 endpoint, `u_axi_regs.rsp_data[18]`) |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0641 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns (sign-off); top +0.0694 ns (sign-off) |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | not run |
-| insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.266 ns), flat, slow corner | not run |
-| skew over all registers, flat | at most 0.7 ns | **0.814 ns** at the slow corner, 0.276 ns at the fast corner | not run |
-| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.107 ns (flat) | partition within sign-off's check |
-| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.317 %, with supplies fed over every pin shape | partition within sign-off's check |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.0923 ns**, sign-off (10 endpoints, `u_axi_regs.rsp_data[11]`); **-0.092 ns** flat |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0642 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns, top +0.0728 ns (sign-off); flat +0.028 ns (fast, both modes) |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | 1.666 ns after the port, flat |
+| insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.103 ns), flat, slow corner | 3.617 ns (`axi_aclk`; `core_clk` 3.171 ns), flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.651 ns at the slow corner, 0.276 ns at the fast corner | 0.639 ns at the slow corner, 0.266 ns at the fast corner |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.107 ns (flat) | top 0.105 ns (flat) |
+| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.317 %, with supplies fed over every pin shape | partition within sign-off's check; top 0.405 % |
+| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within; **top: `u_verify1.rng_phase[2]` drives 330.6 fF (at most 300)** |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
 | beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
 | starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip | partition: floorplan check 0 misses |
-| channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 36.8 % and 31.3 % |
-| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 34.0 um | partition within the check |
-| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check |
-| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: worst 1.000 of the rule | not run |
-| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,077 cycles) | partition's 5 chains shift |
-| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | not run on the top |
-| banned cells of the kit update | none | (the closed design holds them) | none in either ECO netlist (`make banned-cells`) |
+| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip | partition 59.4 %, **top 74.3 %** |
+| channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 39.3 % and 33.3 % |
+| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 34.0 um | top 34.0 um, partition within the check |
+| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes at both levels |
+| DRC, LVS, antennas | clean | both levels clean at sign-off | both levels clean at sign-off |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: worst 1.000 of the rule | top: no gate over the rule |
+| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,077 cycles) | 5 chains of the partition, 23 of the top (5,077 cycles) |
+| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
+| banned cells of the kit update | none | (the closed design holds them, 6,284 in the top) | none in either ECO netlist (`make banned-cells`) |
 
 `make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
 
@@ -93,26 +96,25 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's kit-update ECO (run r25) fails sign-off on one setup path, -0.0556 ns from `u_axi.cmd_addr[2]` to
-  `u_axi_regs.rsp_data[18]`; its 30 other checks pass, DRC, LVS and the frozen layout among them. Its last session
-  stopped at RSZ-0074 in the resizer's rebuffering and then crashed in buffer removal, and the retry without both
-  (now in `scripts/kit_eco.sh`) repaired by sizing alone. No banned cell is left. The ECO's own checks on the top
-  and the hand-off's ECO set are open.
-- Flat skew 0.814 ns against 0.7 (run r25; r23 read 0.685 ns on the earlier tree). Every flat setup and hold slack
-  passes. It wants the top's register tree and partition 1's clock port balanced again in a new clock tree.
-- The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed), since the
-  per-antenna sums and their pipeline registers were added to an outline frozen before them. The top routed with no
-  violation.
-- `signoff run --release` was run on `stsv_corr` and `stsv_corr_eco` (both pass) and not on the top's
-  configurations, so this commit is not release 1.0. The hand-off views were not built from the r25 databases.
+- The top's kit-update ECO (run r26) fails sign-off on setup, -0.0923 ns from `u_axi.cmd_toggle` to
+  `u_axi_regs.rsp_data[11]` (10 endpoints, the AXI register read logic), and on one capacitance limit
+  (`u_verify1.rng_phase[2]`, 330.6 fF against 300). Its other 29 checks pass, DRC, LVS and the frozen layout among
+  them, and no banned cell is left. Three different forms of its last repair session missed (run r25 and run r26):
+  each session's estimate of the nets that it changes came out of routing 0.13 to 0.63 ns slower, and the resizer's
+  rebuffering stops at RSZ-0074 on this database. The cause of the estimate error was not found. The hand-off's ECO
+  set is built from this database and is not a signed-off view.
+- The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed, 74.3 % after
+  the ECO), since the per-antenna sums and their pipeline registers were added to an outline frozen before them. The
+  top routed with no violation at both stages.
+- `signoff run --release` passed on `stsv_corr`, `stsv_top` and `stsv_corr_eco` (run r26), and was not run on
+  `stsv_top_eco`, so this commit is not release 1.0.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
 - The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
   notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
-- Mutants (run r25): the top's mutant check passes, with survivors 7, 13 and 25; 13 and 25 have their reasons in the
-  test plan, and 7 (`u_pol_bcast.armed` never reset) does not yet. The top bench alone catches 26 of the partition's
-  30 (86.7 %, 85.0 % in control logic), which meets the release bar.
+- Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
+  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic), which meets the release bar.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
