@@ -60,7 +60,7 @@ ideal voltage along the whole length of every pin shape, since ``signoff/`` name
 are 19 VDD and 21 VSS straps on TopMetal2 (each VDD strap 4 um wide and 3,338.88 um long, 75.6 um apart), and in the partition
 its 11 VDD and 11 VSS stripes on TopMetal1, which run its full height. The top's analysis draws each partition's
 power through the top's grid to the partition's pins, so the two figures add: 0.317 % at the top and 0.155 % in
-the partition (run r26), 0.47 % of the 3 % allowed for a rail.
+the partition (runs r26 and r27), 0.47 % of the 3 % allowed for a rail.
 
 Neither figure contains the drop along a strap, because the strap itself is the source. TopMetal2 is the kit's top
 metal, so the chip can reach the straps only at the block's east and west edges or through pads or bumps placed on
@@ -194,8 +194,8 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-On the closed databases of run r26 (the partition as built in run r25, the top with run r26's ECO step),
-``make handoff-closed`` gave these results.
+On the closed databases of run r27 (every level rebuilt from an empty build folder), ``make handoff`` gave these
+results, the same as on run r26's databases.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +211,13 @@ On the closed databases of run r26 (the partition as built in run r25, the top w
    * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
 
-The top's GDS in the closed set is the file whose DRC and LVS passed in run r26's sign-off (the same checksum,
-``a47f6dfb``). Its library cells (the standard cells, and the SRAM with its sub-cells, 191 in all) carry every
+The top's GDS in the closed set is the file whose DRC and LVS passed in run r27's sign-off (the same SHA-256,
+``222f44400ace``). Its library cells (the standard cells, and the SRAM with its sub-cells, 191 in all) carry every
 shape twice, because the flow's merge reads
 each of them from the kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts
 shapes will see the doubles.
 
-The ECO set of run r26 passed the same checks. The partition's ECO geometry is equal in the top's ECO GDS on all 34
+The ECO set of run r27 passed the same checks. The partition's ECO geometry is equal in the top's ECO GDS on all 34
 layers, and the model is within 2.3 ps of the routed top at the slow corner (``rng1_verdict``: 3.7828 ns routed,
 3.7805 ns model) and within 1.7 ps at the fast corner. The top's ECO database behind it fails sign-off on setup and
 on one capacitance limit (see the README), so the ECO set is not a signed-off view.
@@ -229,7 +229,7 @@ These points were not checked:
 * The model's clock pins are ideal. With sign-off's ``sg13g2_buf_4`` on ``core_clk`` (0.118 pF on the pin), the
   routed top's clock-to-output at the slow corner was 194 ps later in run r21. Of that, 173 ps are the driver itself, which the
   chip's own timing counts, and about 21 ps come from the 0.20 ns edge inside the top, which the model leaves out.
-* The model holds no internal path. The top's own worst setup path (+0.117 ns at the slow corner in run r26, at
+* The model holds no internal path. The top's own worst setup path (+0.117 ns at the slow corner in run r27, at
   sign-off and in flat timing alike) does not show in it.
 * The LEF abstracts have not been read back into a placement, and the SPEF copies have not been compared with
   sign-off's own extraction.

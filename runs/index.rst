@@ -247,9 +247,20 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
      - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 529,980 um2, 74.3 %
+   * - r27
+     - every level and both ECOs rebuilt from an empty build folder (``make signoff`` at ``6039a6c``); release runs;
+       two more forms of the top ECO's last session on copies
+     - stsv_corr, stsv_top, stsv_corr_eco SIGNOFF PASS and --release PASS; stsv_top_eco SIGNOFF FAIL (as r26)
+     - as r26; attempts: -0.133 (wire factor), -0.179 (global-route repair) on the flow's extraction
+     - stsv_top_eco -0.63
+     - as r26
+     - 0
+     - 0 routed; sign-off DRC and LVS clean at every level
+     - as r26
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
 :doc:`r22_views_flat_timing_sram_registers`,
-:doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`.
+:doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
+:doc:`r27_rebuild_and_release`.

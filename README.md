@@ -7,23 +7,21 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, run r26, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
+![Routed top level, runs r26 and r27 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
 
-The figures below are from run r26 (`runs/r26_bank_clocks_and_top_eco.rst`). The closed design's come from
-`make signoff SIGNOFF_FLAGS=--record` at commit `6b36303`, whose flow steps were up to date after `make top-final`
-there. The top's kit-update ECO was built at commit `ae013bb` and signed off with `signoff run
-signoff/stsv_top_eco.toml --record`, with its project checks after it. The closed design gives `SIGNOFF PASS` on
-both levels, `stsv_corr` and `stsv_top`, and passes every project check except the top's utilization against the
-floorplan check's bars, so the closed design is signed off. The partition's kit-update ECO gives `SIGNOFF PASS` on
-`stsv_corr_eco`. The top's kit-update ECO gives `SIGNOFF FAIL` on setup (-0.0923 ns on 10 endpoints of the AXI register read logic) and on one
-capacitance limit, so `stsv_top_eco` is
-not signed off. `signoff run --release` passed on `stsv_corr`, `stsv_top` and `stsv_corr_eco`, and was not run on
-`stsv_top_eco`, which fails sign-off. This commit is therefore not release 1.0. Each miss is a row of
-`signoff/pending` with its figure and cause.
+This commit is release 1.0. Its figures are from run r27 (`runs/r27_rebuild_and_release.rst`): `make signoff
+SIGNOFF_FLAGS=--record` at commit `6039a6c`, started from an empty build folder, rebuilt both levels, both kit-update
+ECOs and every check. The commits after `6039a6c` change only documents, run records and `signoff/pending`. The
+closed design gives `SIGNOFF PASS` on both levels, `stsv_corr` and `stsv_top`, and passes every project check except
+the top's utilization against the floorplan check's bars, which stays open. The partition's
+kit-update ECO gives `SIGNOFF PASS` on `stsv_corr_eco`. The top's kit-update ECO gives `SIGNOFF FAIL` on setup
+(-0.0923 ns on 10 endpoints of the AXI register read logic) and on one capacitance limit, so `stsv_top_eco` is not
+signed off. `signoff run --release` passed on `stsv_corr`, `stsv_top` and `stsv_corr_eco`, and fails on
+`stsv_top_eco` for the same two items. Each miss is a row of `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-| target | limit | closed design, run r26 | kit-update ECO, run r26 |
+| target | limit | closed design, run r27 | kit-update ECO, run r27 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
 | core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.0923 ns**, sign-off (10 endpoints, `u_axi_regs.rsp_data[11]`); **-0.092 ns** flat |
@@ -96,18 +94,19 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's kit-update ECO (run r26) fails sign-off on setup, -0.0923 ns from `u_axi.cmd_toggle` to
+- The top's kit-update ECO (runs r26 and r27) fails sign-off on setup, -0.0923 ns from `u_axi.cmd_toggle` to
   `u_axi_regs.rsp_data[11]` (10 endpoints, the AXI register read logic), and on one capacitance limit
   (`u_verify1.rng_phase[2]`, 330.6 fF against 300). Its other 29 checks pass, DRC, LVS and the frozen layout among
-  them, and no banned cell is left. Three different forms of its last repair session missed (run r25 and run r26):
-  each session's estimate of the nets that it changes came out of routing 0.13 to 0.63 ns slower, and the resizer's
-  rebuffering stops at RSZ-0074 on this database. The cause of the estimate error was not found. The hand-off's ECO
-  set is built from this database and is not a signed-off view.
+  them, and no banned cell is left. Five different forms of its last repair session missed (runs r25 to r27). The
+  cause was traced in run r27: the nets that the last session reroutes through the crowded north centre of the
+  strip detour, and come out of extraction 1.22 times their estimate in sum, up to 5.3 times for single nets,
+  where the earlier sessions' nets come out 1.05 times. The hand-off's ECO set is built from this database and is
+  not a signed-off view.
 - The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed, 74.3 % after
   the ECO), since the per-antenna sums and their pipeline registers were added to an outline frozen before them. The
   top routed with no violation at both stages.
-- `signoff run --release` passed on `stsv_corr`, `stsv_top` and `stsv_corr_eco` (run r26), and was not run on
-  `stsv_top_eco`, so this commit is not release 1.0.
+- Release 1.0 meets every release bar on `stsv_corr`, `stsv_top` and `stsv_corr_eco` (run r27). It does not meet
+  them on `stsv_top_eco`, whose release run fails on the two sign-off misses above.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
