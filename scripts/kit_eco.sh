@@ -86,7 +86,8 @@ eco() {
   ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_SWAP=$5 ECO_ROUTE=$6 \
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
     ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} \
-    ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} session "$cores" eco.tcl "$log"
+    ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} ECO_REROUTE_WINDOW=${ECO_REROUTE_WINDOW:-} \
+    session "$cores" eco.tcl "$log"
   grep -q "^write_db .*/$2\$" "$logs/$log.log" || { tail -20 "$logs/$log.log"; exit 1; }
   grep -E '^(ECO|FIGURE) ' "$logs/$log.log"
 }
@@ -131,11 +132,13 @@ case $level in
     # One last session on the shift session's extraction. Rebuffering stopped at RSZ-0074 in
     # every such session so far (runs r25 and r26, once after 18 minutes), so it is left out,
     # and repair_design first buffers the slow nets under a session slew limit of 0.7 ns
-    # (flow/eco/eco.tcl). Further sessions on the extraction of the one before made setup
-    # worse in run r26 (-0.079, -0.522 and -0.699 ns), since the nets that each one changes
-    # came out of routing much slower than their estimates.
+    # (flow/eco/eco.tcl). Every net with a pin in the strip's crowded north centre is routed
+    # again with the changed ones: rerouted alone among the wires that stayed, the changed
+    # nets there detoured and missed setup by 0.092 ns at sign-off (runs r26 and r27). The
+    # window holds the cells of the last session's global routing overflow in run r27 (x 1,238
+    # to 1,678 um, y 1,224 to 1,397 um) with some margin, up to the north edge.
     if [ -z "$resume" ] || [ "$resume" = 1 ]; then
-      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 \
+      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_REROUTE_WINDOW="1200 1180 1720 1474" \
         eco 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
     fi
     ;;

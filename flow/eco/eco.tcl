@@ -13,6 +13,8 @@
 #                    optional script sourced after the repairs (the top's diodes)
 #   ECO_MAX_TRANSITION
 #                    optional slew limit in ns for this session's repairs
+#   ECO_REROUTE_WINDOW
+#                    optional box (x1 y1 x2 y2, um) whose nets are all routed again
 #   KIT_BANNED_CELLS the cells that the kit update bans
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -285,6 +287,32 @@ foreach net [$block getNets] {
   est::estimate_parasitic_net [get_nets [$net getName]]
   incr touched_nets
 }
+# ECO_REROUTE_WINDOW (x1 y1 x2 y2 in um) also takes the wires off every net with a pin on
+# a cell in that window, so that global routing plans that area's nets together again.
+# In run r27 the nets that the top's last session rerouted through its crowded north
+# centre, among wires that stayed, came out of extraction 1.22 times their estimate in
+# sum and up to 5.3 times alone, where the earlier sessions' nets, routed in bulk, came
+# out 1.05 times.
+set window_nets 0
+if { [info exists ::env(ECO_REROUTE_WINDOW)] && $::env(ECO_REROUTE_WINDOW) != "" } {
+  lassign [lmap value $::env(ECO_REROUTE_WINDOW) { expr {round($value * 1000)} }] left bottom right top
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if { $x >= $left && $x <= $right && $y >= $bottom && $y <= $top } {
+        odb::dbWire_destroy [$net getWire]
+        $net clearGuides
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        incr window_nets
+        break
+      }
+    }
+  }
+}
+eco_figure "$::env(ECO_MODE)_window_nets_to_route" $window_nets
 eco_figure "$::env(ECO_MODE)_cells_added" $added_cells
 eco_figure "$::env(ECO_MODE)_cells_changed" $changed_cells
 eco_figure "$::env(ECO_MODE)_cells_moved" $moved_cells
