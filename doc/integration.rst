@@ -218,9 +218,10 @@ each of them from the kit's GDS and again from the partition's GDS. The geometry
 shapes will see the doubles.
 
 The ECO set of run r27 passed the same checks. The partition's ECO geometry is equal in the top's ECO GDS on all 34
-layers, and the model is within 2.3 ps of the routed top at the slow corner (``rng1_verdict``: 3.7828 ns routed,
-3.7805 ns model) and within 1.7 ps at the fast corner. The top's ECO database behind it fails sign-off on setup and
-on one capacitance limit (see the README), so the ECO set is not a signed-off view.
+layers, and the model is within 2.0 ps of the routed top at the slow corner (``s_axi_bvalid``: 4.3299 ns routed,
+4.3279 ns model) and within 2.6 ps at the fast corner (``s_axi_bvalid``: 1.7473 ns routed, 1.7447 ns model). The
+top's ECO database behind it is the one of commit ``fd24e41``, whose last session routes the strip's north centre
+again (see the README for its sign-off).
 
 These points were not checked:
 

@@ -445,6 +445,7 @@ repairs hold in the ``shift`` mode and routes. The diodes at the partitions' pin
 and the last session keeps the closure ECO's hold margin of 0.05 ns on the extraction. The top's last session leaves
 out rebuffering, which stopped at RSZ-0074 in every top session that tried it, and first buffers the nets that have
 more than 0.7 ns of slew, a session limit below the Liberty's. Run records r24 to r27 have the figures of both
-levels. The top's last session misses setup by 0.092 ns, because the nets that it reroutes through the strip's
-crowded north centre detour around wires that stay, and come out of extraction 1.22 times their estimate in sum
-(run r27).
+levels. The top's last session also routes again every net with a pin in the strip's north centre (x 1,200 to
+1,720 um, from y 1,180 um to the north edge). That area is the most crowded of the strip, and nets that the session
+changed there, rerouted alone around wires that stayed, detoured and came out of extraction 1.22 times their
+estimate in sum (run r27).

@@ -248,15 +248,17 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
      - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 529,980 um2, 74.3 %
    * - r27
-     - every level and both ECOs rebuilt from an empty build folder (``make signoff`` at ``6039a6c``); release runs;
-       two more forms of the top ECO's last session on copies
-     - stsv_corr, stsv_top, stsv_corr_eco SIGNOFF PASS and --release PASS; stsv_top_eco SIGNOFF FAIL (as r26)
-     - as r26; attempts: -0.133 (wire factor), -0.179 (global-route repair) on the flow's extraction
-     - stsv_top_eco -0.63
-     - as r26
+     - every level and both ECOs rebuilt from an empty build folder (``make signoff`` at ``6039a6c``); three more
+       forms of the top ECO's last session, the third kept (``fd24e41``: the crowded north centre routed again);
+       release runs
+     - stsv_corr, stsv_top, stsv_corr_eco, stsv_top_eco SIGNOFF PASS
+     - stsv_corr +0.0425; stsv_top +0.1170; stsv_corr_eco +0.1243; stsv_top_eco +0.0566 (sign-off), +0.057 (flat);
+       attempts 4 and 5: -0.133 and -0.179 on the flow's extraction
      - 0
-     - 0 routed; sign-off DRC and LVS clean at every level
-     - as r26
+     - stsv_top +0.0642; stsv_top_eco +0.0733 (sign-off); flat +0.015 (closed) and +0.028 (ECO), fast
+     - 0
+     - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
+     - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 530,090 um2, 74.3 %
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,

@@ -46,16 +46,16 @@ stsv_top,timed_endpoints,16729
 stsv_top,wire_length_um,1.93555e+06
 stsv_top_eco,bench_beat_rate_mbeat_s,69.44
 stsv_top_eco,bench_verdict_latency_cycles,267
-stsv_top_eco,cell_area_um2,529983
+stsv_top_eco,cell_area_um2,530086
 stsv_top_eco,core_area_um2,4.89693e+06
 stsv_top_eco,die_area_um2,4.94482e+06
 stsv_top_eco,excepted_endpoints,62
 stsv_top_eco,exceptions,6
-stsv_top_eco,hold_slack_ns,0.072804
+stsv_top_eco,hold_slack_ns,0.07329
 stsv_top_eco,max_delays_ns,7.14
 stsv_top_eco,period_ns,7.14
-stsv_top_eco,power_mw,225.704
-stsv_top_eco,setup_slack_ns,-0.092271
+stsv_top_eco,power_mw,225.713
+stsv_top_eco,setup_slack_ns,0.056596
 stsv_top_eco,synth_cells,24267
 stsv_top_eco,timed_endpoints,16729
-stsv_top_eco,wire_length_um,2.06928e+06
+stsv_top_eco,wire_length_um,2.04165e+06

@@ -9,29 +9,33 @@ readback are on AXI4-Lite.
 
 ![Routed top level, runs r26 and r27 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
 
-This commit is release 1.0. Its figures are from run r27 (`runs/r27_rebuild_and_release.rst`): `make signoff
+This commit is release 1.0. Its figures are from run r27 (`runs/r27_rebuild_and_release.rst`). `make signoff
 SIGNOFF_FLAGS=--record` at commit `6039a6c`, started from an empty build folder, rebuilt both levels, both kit-update
-ECOs and every check. The commits after `6039a6c` change only documents, run records and `signoff/pending`. The
-closed design gives `SIGNOFF PASS` on both levels, `stsv_corr` and `stsv_top`, and passes every project check except
-the top's utilization against the floorplan check's bars, which stays open. The partition's
-kit-update ECO gives `SIGNOFF PASS` on `stsv_corr_eco`. The top's kit-update ECO gives `SIGNOFF FAIL` on setup
-(-0.0923 ns on 10 endpoints of the AXI register read logic) and on one capacitance limit, so `stsv_top_eco` is not
-signed off. `signoff run --release` passed on `stsv_corr`, `stsv_top` and `stsv_corr_eco`, and fails on
-`stsv_top_eco` for the same two items. Each miss is a row of `signoff/pending` with its figure and cause.
+ECOs and every check, and gave the closed design's and the partition ECO's figures. The top's kit-update ECO then
+changed at commit `fd24e41`: its last session routes again every net in the strip's crowded north centre. That ECO
+was built in a build folder of its own from the same shift session, copied in, and signed off with `signoff run
+signoff/stsv_top_eco.toml --record` and its project checks at `fd24e41`. The commits after it change only
+documents, run records and `signoff/pending`.
+
+`SIGNOFF PASS` on all four configurations: `stsv_corr`, `stsv_top`, `stsv_corr_eco` and `stsv_top_eco`, and
+`signoff run --release` passes on all four, each in a run of its own. Every project check passes on the closed design and on the ECO
+except the top's utilization against the floorplan check's bars, which stays open (`signoff/pending`). Because of
+that miss, and because the top ECO's figures come from a run of its own rather than from the same `make signoff`,
+the design is not signed off by the project's rule of one `make signoff` in which everything passes.
 
 ## Targets and results
 
 | target | limit | closed design, run r27 | kit-update ECO, run r27 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | **setup -0.0923 ns**, sign-off (10 endpoints, `u_axi_regs.rsp_data[11]`); **-0.092 ns** flat |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0642 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns, top +0.0728 ns (sign-off); flat +0.028 ns (fast, both modes) |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | setup +0.0566 ns, sign-off; +0.057 ns flat |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0642 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns, top +0.0733 ns (sign-off); flat +0.028 ns (fast, both modes) |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | 1.666 ns after the port, flat |
-| insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.103 ns), flat, slow corner | 3.617 ns (`axi_aclk`; `core_clk` 3.171 ns), flat, slow corner |
-| skew over all registers, flat | at most 0.7 ns | 0.651 ns at the slow corner, 0.276 ns at the fast corner | 0.639 ns at the slow corner, 0.266 ns at the fast corner |
-| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.107 ns (flat) | top 0.105 ns (flat) |
+| insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.103 ns), flat, slow corner | 3.622 ns (`axi_aclk`; `core_clk` 3.172 ns), flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.651 ns at the slow corner, 0.276 ns at the fast corner | 0.646 ns at the slow corner, 0.264 ns at the fast corner |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.107 ns (flat) | top 0.106 ns (flat) |
 | static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.317 %, with supplies fed over every pin shape | partition within sign-off's check; top 0.405 % |
-| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within; **top: `u_verify1.rng_phase[2]` drives 330.6 fF (at most 300)** |
+| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
 | beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
 | starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip | outline unchanged |
@@ -94,19 +98,14 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's kit-update ECO (runs r26 and r27) fails sign-off on setup, -0.0923 ns from `u_axi.cmd_toggle` to
-  `u_axi_regs.rsp_data[11]` (10 endpoints, the AXI register read logic), and on one capacitance limit
-  (`u_verify1.rng_phase[2]`, 330.6 fF against 300). Its other 29 checks pass, DRC, LVS and the frozen layout among
-  them, and no banned cell is left. Five different forms of its last repair session missed (runs r25 to r27). The
-  cause was traced in run r27: the nets that the last session reroutes through the crowded north centre of the
-  strip detour, and come out of extraction 1.22 times their estimate in sum, up to 5.3 times for single nets,
-  where the earlier sessions' nets come out 1.05 times. The hand-off's ECO set is built from this database and is
-  not a signed-off view.
 - The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed, 74.3 % after
   the ECO), since the per-antenna sums and their pipeline registers were added to an outline frozen before them. The
   top routed with no violation at both stages.
-- Release 1.0 meets every release bar on `stsv_corr`, `stsv_top` and `stsv_corr_eco` (run r27). It does not meet
-  them on `stsv_top_eco`, whose release run fails on the two sign-off misses above.
+- `make signoff` has not been run at `fd24e41` or later. It would rebuild both ECOs, since their scripts changed,
+  and should give the figures of run r27, since the change leaves the partition's ECO and the top's first two
+  sessions as they were.
+- The top ECO's last session routes again a fixed window of the strip (x 1,200 to 1,720 um, from y 1,180 um to
+  the north edge), the crowded area of run r27. A later layout may crowd another area.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
