@@ -258,7 +258,7 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - stsv_top +0.0642; stsv_top_eco +0.0733 (sign-off); flat +0.015 (closed) and +0.028 (ECO), fast
      - 0
      - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
-     - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 530,090 um2, 74.3 %
+     - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 530,086 um2, 74.3 %
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,

@@ -187,7 +187,7 @@ Attempt 6's files in the build folder, at commit ``fd24e41`` with its two ``sign
 
    signoff run signoff/stsv_top_eco.toml -j 4 --record
    SIGNOFF PASS stsv_top_eco: 31 passed    setup +0.056596 ns   hold +0.07329 ns   power 225.71 mW
-                                           cell area 530,090 um2   wire 2,041,700 um
+                                           cell area 530,086 um2   wire 2,041,650 um
    check-floorplan  stsv_top 2 misses (56.7 % at the floorplan, 74.3 % routed)
    antenna-strict   0 gate shapes over the rule; ANTENNA-STRICT PASS
    banned-cells     no banned cell in either ECO netlist
