@@ -15,8 +15,11 @@ for file in 6_final.odb 6_final.sdc; do
   test -e "$base/$file" || { echo "kit_eco: no closed database $base/$file" >&2; exit 1; }
 done
 case $level in
-  stsv_corr) layer_rc= ;;
+  stsv_corr)
+    layer_rc=
+    wire_limit=500 ;;
   stsv_top)
+    wire_limit=
     layer_rc=${KIT_LAYER_RC:?KIT_LAYER_RC is not set}
     test -e "$layer_rc" || { echo "kit_eco: no updated layer values $layer_rc" >&2; exit 1; } ;;
   *) echo "kit_eco: unknown level $level" >&2; exit 1 ;;
@@ -87,6 +90,7 @@ eco() {
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
     ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} \
     ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} ECO_REROUTE_WINDOW=${ECO_REROUTE_WINDOW:-} \
+    ECO_MAX_WIRE_LENGTH=$wire_limit \
     session "$cores" eco.tcl "$log"
   grep -q "^write_db .*/$2\$" "$logs/$log.log" || { tail -20 "$logs/$log.log"; exit 1; }
   grep -E '^(ECO|FIGURE) ' "$logs/$log.log"

@@ -179,14 +179,19 @@ eco_report start
 # themselves stay open to the repair, since hold buffers go in at their pins.
 set_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 
-# Repair at the updated capacitance, with the flow's margins. The capacitance margin and
-# wire length limit are the top's closure ECO values.
+# Repair at the updated capacitance, with the flow's margins. The capacitance margin is the
+# top's closure ECO value. ECO_MAX_WIRE_LENGTH, where set, buffers every longer net whatever
+# its slack (the partition's ECO keeps the 500 um that it was signed off with).
+set wire_limit {}
+if { [info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) != "" } {
+  set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+}
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if { [info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) != "" } {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 if { $::env(ECO_MODE) == "func" } {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 500 -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 {*}$wire_limit -verbose
 }
 # ECO_SKIP_BUFFERING is set when kit_eco.sh runs a session again after the resizer failed
 # to rebuild a net's tree from its global routes (RSZ-0074)
@@ -201,7 +206,7 @@ if { [info exists ::env(ECO_SKIP_BUFFERING)] && $::env(ECO_SKIP_BUFFERING) == 1 
 # stopped at RSZ-0074, so repair_design buffers them first. The limit is not written out.
 if { [info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) != "" } {
   set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
-  repair_design -slew_margin 0 -cap_margin 10 -max_wire_length 500 -verbose
+  repair_design -slew_margin 0 -cap_margin 10 {*}$wire_limit -verbose
   eco_report slew_limited
 }
 if { $::env(ECO_MODE) in {func last} } {

@@ -22,6 +22,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_PLACEMENT_TCL = $(project)/flow/stsv_top/floorplan.tcl
 export PDN_TCL = $(project)/flow/stsv_top/pdn.tcl
 
+# Every register without a reset ties its reset pin high. One tie cell for each such pin,
+# the flow's default, was 22,150 um2 of the top's cells at the floorplan (run r29).
+export SKIP_REPAIR_TIE_FANOUT = 1
+export FOOTPRINT_TCL = $(project)/flow/stsv_top/ties.tcl
+
 # Scan: two core chains and the AXI chain. The partitions' chains pass straight through.
 export SCAN_CHAINS = core_clk {20 21} axi_aclk 22
 
@@ -29,6 +34,10 @@ export SCAN_CHAINS = core_clk {20 21} axi_aclk 22
 export PLACE_DENSITY = 0.62
 export BANK_BAND_DENSITY = 40
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_top/global_place.tcl
+# The banks' launch registers go to their pins like the read registers. Left to placement,
+# bank 0's data registers stood 900 um east of its pins, and only the ECO stage's buffers
+# for wire length held its hold time (run r29).
+export SRAM_LAUNCH_AT_PINS = 1
 
 # Clock tree. The allowance is what the partitions' registers arrive later than the
 # placement estimate after the tree and their slow view say. It was 0.22 ns while the
@@ -57,6 +66,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(project)/flow/stsv_top/global_route.tcl
 
 # Stage files that ORFS doesn't track
 $(stage_results)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
+$(stage_results)/2_1_floorplan.odb: $(FOOTPRINT_TCL)
 $(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIBRARY)/sram_registers.tcl
 $(stage_results)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_LIBRARY)/post_cts.tcl
 $(stage_results)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(project)/flow/stsv_top/antennas.tcl $(fitted_rc)

@@ -67,10 +67,12 @@ if { [info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) != "" } {
 global_route -start_incremental
 if { $::env(ECO_MODE) == "func" } {
   # Run r14 at sign-off: 6 pins up to 12 fF over the capacitance limit that the estimate
-  # put under it, and its worst setup path through a 1x NAND driving 165 fF over about
-  # 700 um of Metal5, which the resizer had left alone: hence a capacitance margin and a
-  # wire length limit, both measured on the estimate.
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 500 -verbose
+  # put under it, hence a capacitance margin. Its worst setup path ran through a 1x NAND
+  # driving 165 fF over about 700 um of Metal5, which the resizer had left alone on the
+  # estimate. This session reads the extraction since run r15, so the repair sees such
+  # wires by their delay. A wire length limit of 500 um had buffered 768 nets here (1,244
+  # buffers, 26,000 um2) whatever their slack.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -verbose
   repair_timing -setup -hold {*}$sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 } elseif { $::env(ECO_MODE) == "shift" } {
@@ -79,7 +81,10 @@ if { $::env(ECO_MODE) == "func" } {
   # Run r18 read -0.196 ns of setup here, on paths that the functional session had met on
   # its estimate, so setup is repaired too. The resizer's buffer removal crashed in this
   # session of run r23 (signal 11 in stitchTrees, on nets whose routes the earlier
-  # sessions had changed), so it is left out here.
+  # sessions had changed), so it is left out here. Capacitance is repaired on the
+  # extraction too: in run r29 the last sessions read u_verify1.sum_data[3] at 307 fF
+  # (300 allowed), which the functional session had put under the limit on its estimate.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -verbose
   repair_timing -setup -hold {*}$sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 } else {
