@@ -259,10 +259,30 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0
      - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
      - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 530,086 um2, 74.3 %
+   * - r28
+     - all levels, both ECOs, from an empty build folder (``make signoff`` at ``ba2b60d``)
+     - stsv_corr, stsv_top, stsv_corr_eco, stsv_top_eco SIGNOFF PASS
+     - stsv_corr +0.0425; stsv_top +0.1170 (sign-off), +0.117 (flat); stsv_corr_eco +0.1243; stsv_top_eco +0.0566 (sign-off), +0.057 (flat)
+     - 0
+     - stsv_top +0.0642 (sign-off), +0.015 (flat, fast); stsv_top_eco +0.0733 (sign-off), +0.028 (flat, fast)
+     - 0
+     - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
+     - stsv_top 506,704 um2, 71.1 % of the strip; stsv_top_eco 530,086 um2, 74.3 %
+   * - r29
+     - stsv_top from synthesis on copies of r28's build: shared ties, own launch registers at the bank pins, no
+       wire length limit in the ECO stage (attempt 3; attempts 1 and 2 stopped earlier)
+     - routed, SIGNOFF FAIL (equivalence and bench from the tie step, one capacitance pin)
+     - +0.0962 (sign-off); attempt 1 -0.45 at global route
+     - 
+     - +0.1048 (sign-off)
+     - 
+     - 0 routed
+     - 466,693 um2, 54.6 % at the floorplan, 65.5 % routed
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
 :doc:`r22_views_flat_timing_sram_registers`,
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
-:doc:`r27_rebuild_and_release`.
+:doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
+:doc:`r29_top_utilization`.

@@ -7,25 +7,26 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, runs r26 and r27 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
+![Routed top level, runs r26 to r28 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
 
-This commit is release 1.0. Its figures are from run r27 (`runs/r27_rebuild_and_release.rst`). `make signoff
-SIGNOFF_FLAGS=--record` at commit `6039a6c`, started from an empty build folder, rebuilt both levels, both kit-update
-ECOs and every check, and gave the closed design's and the partition ECO's figures. The top's kit-update ECO then
-changed at commit `fd24e41`: its last session routes again every net in the strip's crowded north centre. That ECO
-was built in a build folder of its own from the same shift session, copied in, and signed off with `signoff run
-signoff/stsv_top_eco.toml --record` and its project checks at `fd24e41`. The commits after it change only
-documents, run records and `signoff/pending`.
+Release 1.0 is commit `ba2b60d`. Run r28 (`runs/r28_closure_run.rst`) is its closure run: `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone and an empty build folder rebuilt both levels, both kit-update ECOs and
+every check in one run. It gives `SIGNOFF PASS` on all four configurations, `stsv_corr`, `stsv_top`, `stsv_corr_eco`
+and `stsv_top_eco`, with the figures of run r27, where `signoff run --release` passed on all four. Every project
+check passes on the closed design and on the ECO except the top's utilization against the floorplan check's bars,
+which stays open in `signoff/pending`. Because of that miss the design is not signed off by the project's rule.
 
-`SIGNOFF PASS` on all four configurations: `stsv_corr`, `stsv_top`, `stsv_corr_eco` and `stsv_top_eco`, and
-`signoff run --release` passes on all four, each in a run of its own. Every project check passes on the closed design and on the ECO
-except the top's utilization against the floorplan check's bars, which stays open (`signoff/pending`). Because of
-that miss, and because the top ECO's figures come from a run of its own rather than from the same `make signoff`,
-the design is not signed off by the project's rule of one `make signoff` in which everything passes.
+The commits after `ba2b60d` change the top's flow to cut its cell area (run r29, `runs/r29_top_utilization.rst`):
+shared tie cells, each bank's own launch registers at its pins, and no wire length limit in the top's ECO stages.
+A trial of these changes on copies of the build reached 54.6 % at the floorplan and 65.5 % routed (71.7 % after the
+kit ECO, still over 68 %) but failed sign-off
+on a fault of its tie step and on one pin's capacitance. Both are corrected here, the tie step tried to the floorplan
+and the capacitance repair not at all. `make signoff` has not been run with them, so this commit is not signed off,
+and the figures below are those of `ba2b60d`.
 
 ## Targets and results
 
-| target | limit | closed design, run r27 | kit-update ECO, run r27 |
+| target | limit | closed design, run r28 | kit-update ECO, run r28 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
 | core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | setup +0.0566 ns, sign-off; +0.057 ns flat |
@@ -98,14 +99,11 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's utilization is over the floorplan check's bars (56.7 % at the floorplan, 71.1 % routed, 74.3 % after
-  the ECO), since the per-antenna sums and their pipeline registers were added to an outline frozen before them. The
-  top routed with no violation at both stages.
-- `make signoff` has not been run at `fd24e41` or later. It would rebuild both ECOs, since their scripts changed,
-  and should give the figures of run r27, since the change leaves the partition's ECO and the top's first two
-  sessions as they were.
+- The top's utilization is over the floorplan check's bars in run r28 (56.7 % at the floorplan, 71.1 % routed,
+  74.3 % after the ECO). The flow changes of run r29 bring the closed top inside the bars in a trial and wait for
+  a `make signoff` run. The kit ECO stays over 68 % with them (71.7 % in the trial).
 - The top ECO's last session routes again a fixed window of the strip (x 1,200 to 1,720 um, from y 1,180 um to
-  the north edge), the crowded area of run r27. A later layout may crowd another area.
+  the north edge), the crowded area of run r27. The layout of run r29's changes may crowd another area.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
