@@ -58,6 +58,40 @@ eco_report "$::env(ECO_MODE) before"
 # themselves stay open to the repair, since hold buffers go in at their pins.
 set_dont_use {sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2}
 
+# Capacitance on the extraction. In run r29 the last sessions read u_verify1.sum_data[3] at
+# 307 fF (300 allowed), which the functional session had put under the limit on its
+# estimate. repair_design is not used here: in run r30 it stopped at RSZ-0074 on a net whose
+# stored guides miss the diode that the antenna repair added, so each driver over its limit
+# gets a buffer of its own at its output instead.
+proc buffer_capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set report [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set per_micron [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> cell pin] } {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+    if { $inst == "NULL" } {
+      error "ECO: no instance for capacitance violator $cell/$pin"
+    }
+    # The resizer legalizes the buffer with the detailed placer, which needs its grid
+    if { $buffered == 0 } {
+      detailed_placement
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[sta::find_pin $cell/$pin] net] \
+      -location [list [expr {double($x) / $per_micron}] [expr {double($y) / $per_micron}]] \
+      -buffer_name eco_capacitance_[file rootname $::env(ECO_OUT)]_$buffered
+    puts "ECO: buffered $cell/$pin"
+    incr buffered
+  }
+  puts "ECO: $buffered capacitance violators buffered"
+}
+
 # The resizer's own setup moves, or fewer when top_eco.sh runs a session again after a crash
 set sequence {}
 if { [info exists ::env(ECO_SEQUENCE)] && $::env(ECO_SEQUENCE) != "" } {
@@ -81,10 +115,8 @@ if { $::env(ECO_MODE) == "func" } {
   # Run r18 read -0.196 ns of setup here, on paths that the functional session had met on
   # its estimate, so setup is repaired too. The resizer's buffer removal crashed in this
   # session of run r23 (signal 11 in stitchTrees, on nets whose routes the earlier
-  # sessions had changed), so it is left out here. Capacitance is repaired on the
-  # extraction too: in run r29 the last sessions read u_verify1.sum_data[3] at 307 fF
-  # (300 allowed), which the functional session had put under the limit on its estimate.
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -verbose
+  # sessions had changed), so it is left out here.
+  buffer_capacitance_violators
   repair_timing -setup -hold {*}$sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 } else {
