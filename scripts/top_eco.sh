@@ -74,12 +74,12 @@ extract() {
 run() {
   local tag=${8:-$3}
   if ! ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
-      ECO_HOLD_MARGIN=$hold_margin flow "$cores" eco.tcl "5_2_eco_$tag"; then
+      ECO_HOLD_MARGIN=$hold_margin ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} flow "$cores" eco.tcl "5_2_eco_$tag"; then
     grep -q "^Signal 11 received" "$logs/5_2_eco_$tag.log" || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
     echo "top_eco: session $tag crashed, run again without buffer removal"
     tag=${tag}_again
     ECO_IN=$1 ECO_OUT=$2 ECO_MODE=$3 ECO_SDC=$4 ECO_ROUTE=$5 ECO_SPEF_SLOW=${6:-} ECO_SPEF_FAST=${7:-} \
-      ECO_HOLD_MARGIN=$hold_margin ECO_SEQUENCE=sizeup,swap,buffer,clone,split flow "$cores" eco.tcl "5_2_eco_$tag" \
+      ECO_HOLD_MARGIN=$hold_margin ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} ECO_SEQUENCE=sizeup,swap,buffer,clone,split flow "$cores" eco.tcl "5_2_eco_$tag" \
       || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
   fi
   grep -q "^write_db .*/$2\$" "$logs/5_2_eco_$tag.log" || { tail -20 "$logs/5_2_eco_$tag.log"; exit 1; }
@@ -93,7 +93,11 @@ if up_to_date "$stamp1" "$inputs1" "$step1"; then
 else
   cp constraints/stsv_top.shift.sdc $results/eco_shift.sdc
   extract 5_2_route_pre_eco.odb routed
-  run 5_2_route_pre_eco.odb 5_2_eco_func.odb func 5_1_grt.sdc 0 eco_routed_slow.spef eco_routed_fast.spef
+  # The functional session also buffers every net slower than 1.2 ns. Run r30's worst path
+  # ended in a one-size a21oi driving 560 um (200 fF, 1.3 ns of slew), which setup repair
+  # did not rebuffer: -0.058 ns after this session and -0.004 ns after the last one. With
+  # the limit the session put 279 buffers on 250 nets and read +0.115 ns; 1.0 ns took 531.
+  ECO_MAX_TRANSITION=1.2 run 5_2_route_pre_eco.odb 5_2_eco_func.odb func 5_1_grt.sdc 0 eco_routed_slow.spef eco_routed_fast.spef
   run 5_2_eco_func.odb 5_2_eco_shift.odb shift eco_shift.sdc 1
   printf '%s\n%s\n' "$inputs1" "$(md5 "$step1")" > "$stamp1"
 fi

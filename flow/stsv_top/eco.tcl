@@ -8,6 +8,9 @@
 #   ECO_SPEF_SLOW, ECO_SPEF_FAST
 #                    optional: extractions of ECO_IN (flow/stsv_top/eco_extract.tcl),
 #                    under RESULTS_DIR, read over the estimate of each corner
+#   ECO_MAX_TRANSITION
+#                    optional slew limit in ns for the functional session's repair_design,
+#                    not written out
 #
 # Nets that the ECO changes, and every net when no extraction is given, are timed on
 # their global routes with the fitted layer values (flow/stsv_top/layer_rc.tcl). In run
@@ -107,6 +110,11 @@ if { $::env(ECO_MODE) == "func" } {
   # wires by their delay. A wire length limit of 500 um had buffered 768 nets here (1,244
   # buffers, 26,000 um2) whatever their slack.
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -verbose
+  if { [info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) != "" } {
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+    repair_design -slew_margin 0 -cap_margin 10 -verbose
+    eco_report "$::env(ECO_MODE) slew limited"
+  }
   repair_timing -setup -hold {*}$sequence -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 } elseif { $::env(ECO_MODE) == "shift" } {
