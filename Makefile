@@ -208,11 +208,11 @@ ci:
 	cat $(build)/ci_corr.log $(build)/ci_top.log; \
 	exit $$status
 
-# Every level rebuilt to GDS, then the closed design's sign-off beside the kit-update ECO's
-# build and sign-off. In each, the partition is signed off before the top, whose LVS takes
-# the partition's own sign-off, the checks that read only the layout run beside the top's
-# sign-off, and those that read sign-off's netlists and parasitics after it. A failure of
-# one does not stop the others.
+# Every level rebuilt to GDS, the partition's kit-update ECO beside the top's flow, then the
+# closed design's sign-off beside the top's kit-update ECO and the ECO's sign-off. In each,
+# the partition is signed off before the top, whose LVS takes the partition's own sign-off,
+# the checks that read only the layout run beside the top's sign-off, and those that read
+# sign-off's netlists and parasitics after it. A failure of one does not stop the others.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
@@ -221,8 +221,12 @@ netlist_checks := xcheck-netlist scan-shift flat-timing targets
 
 .PHONY: signoff-closed signoff-eco
 
-signoff: final
+signoff: corr-abstract
 	status=0; \
+	$(MAKE) --no-print-directory corr-eco-abstract > $(build)/corr_eco_build.log 2>&1 & corr_eco_pid=$$!; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	wait $$corr_eco_pid || { status=1; tail -40 $(build)/corr_eco_build.log; }; \
+	[ $$status -eq 0 ] || exit $$status; \
 	$(MAKE) --no-print-directory signoff-eco > $(build)/signoff_eco.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
 	wait $$eco_pid || status=1; \

@@ -5,11 +5,12 @@ KIT_PLATFORM ?= $(build)/kit_update/ihp-sg13g2
 KIT_LAYER_RC ?= $(build)/kit_update/layer_rc.tcl
 kit_banned_cells := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
 	sg13g2_buf_1 sg13g2_inv_1 sg13g2_a21oi_2 sg13g2_a221oi_1
-# Pinned like the flow's own count, and half of it, since make signoff builds the ECO beside
-# the closed design's sign-off
-ECO_CORES ?= 4
+# Pinned like the flow's own count. make signoff builds the partition's ECO beside the top's
+# flow, and the top's beside the closed design's sign-off.
+CORR_ECO_CORES ?= 4
+TOP_ECO_CORES ?= 8
 kit_eco = KIT_PLATFORM=$(KIT_PLATFORM) KIT_LAYER_RC=$(KIT_LAYER_RC) KIT_BANNED_CELLS="$(kit_banned_cells)" \
-	scripts/kit_eco.sh $(1) $(ECO_CORES) 2>&1 | tee $(build)/$(1)/eco.log
+	scripts/kit_eco.sh $(1) $(2) 2>&1 | tee $(build)/$(1)/eco.log
 
 eco_results = $(build)/$(1)/results/ihp-sg13g2/$(1)/eco
 corr_eco := $(call eco_results,stsv_corr)
@@ -24,7 +25,7 @@ eco: top-eco
 corr-eco: $(corr_eco)/6_final.gds
 
 $(corr_eco)/6_final.gds: $(corr)/6_final.odb $(eco_scripts) $(KIT_PLATFORM)/config.mk
-	$(call kit_eco,stsv_corr)
+	$(call kit_eco,stsv_corr,$(CORR_ECO_CORES))
 
 # Partition views from the ECO database, one corner a session, as in corr-abstract
 corr_eco_views := $(corr_eco)/stsv_corr.lef $(foreach corner,slow fast typ,$(corr_eco)/stsv_corr_$(corner).lib)
@@ -44,4 +45,4 @@ $(corr_eco_views) &: $(corr_eco)/6_final.gds flow/lib/abstract.tcl constraints/s
 top-eco: $(top_eco)/6_final.gds
 
 $(top_eco)/6_final.gds: $(top)/6_final.odb $(corr_eco_views) $(eco_scripts) $(KIT_PLATFORM)/config.mk $(KIT_LAYER_RC)
-	$(call kit_eco,stsv_top)
+	$(call kit_eco,stsv_top,$(TOP_ECO_CORES))
