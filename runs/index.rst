@@ -278,6 +278,17 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - 0 routed
      - 466,693 um2, 54.6 % at the floorplan, 65.5 % routed
+   * - r30
+     - make signoff from an empty build, twice: at ``f34b3cd`` (stopped in the top's ECO stage, RSZ-0074) and at
+       ``98551e9`` (closed design built; kit ECO half stopped unbuilt at the end of the session)
+     - routed and filled, closed sign-off as in the record
+     - -0.058 after the ECO stage's functional session (first run); +0.112 after the last session (second run,
+       flow estimate)
+     - 
+     - +0.110 (flow estimate)
+     - 0 at global route
+     - 0 routed
+     - 54.6 % at the floorplan, 64.8 % routed before the ECO stage, 66.2 % after it
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -285,4 +296,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r22_views_flat_timing_sram_registers`,
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
-:doc:`r29_top_utilization`.
+:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`.

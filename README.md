@@ -18,11 +18,11 @@ which stays open in `signoff/pending`. Because of that miss the design is not si
 
 The commits after `ba2b60d` change the top's flow to cut its cell area (run r29, `runs/r29_top_utilization.rst`):
 shared tie cells, each bank's own launch registers at its pins, and no wire length limit in the top's ECO stages.
-A trial of these changes on copies of the build reached 54.6 % at the floorplan and 65.5 % routed (71.7 % after the
-kit ECO, still over 68 %) but failed sign-off
-on a fault of its tie step and on one pin's capacitance. Both are corrected here, the tie step tried to the floorplan
-and the capacitance repair not at all. `make signoff` has not been run with them, so this commit is not signed off,
-and the figures below are those of `ba2b60d`.
+Run r30 (`runs/r30_closure_attempts.rst`) took them through `make signoff` from an empty build folder. Its first
+run stopped in the top's ECO stage (RSZ-0074 in a capacitance repair), and its second, at commit `98551e9`, brought
+the closed top to 54.6 % at the floorplan and 66.2 % routed, inside the floorplan check's bars. That run's kit ECO
+half was stopped unfinished when the session ended, so no commit after `ba2b60d` is signed off, and the table below
+gives the figures of `ba2b60d` except where it names run r30.
 
 ## Targets and results
 
@@ -39,8 +39,8 @@ and the figures below are those of `ba2b60d`.
 | capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
 | beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
-| starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip | partition 59.4 %, **top 74.3 %** |
+| starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip; top 54.6 % in run r30 | outline unchanged |
+| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip; top 66.2 % in run r30 | partition 59.4 %, **top 74.3 %** |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them |
 | SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 39.3 % and 33.3 % |
 | SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 34.0 um | top 34.0 um, partition within the check |
@@ -83,7 +83,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
 | `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and its sign-off folders: `check-floorplan`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance) and `targets` |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`), then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, strict antenna, four-state (RTL and netlist), scan shift, flat timing and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run` |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, strict antenna, four-state (RTL and netlist), scan shift, flat timing and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run` |
 | `make antenna-strict` | the top's GDS, partitions included, through a copy of the kit's antenna deck in which a diode counts for a layer only where it is joined at or below it; fails above 110 % of the rule and lists every gate over it |
 | `make flat-timing` | setup and hold in both modes at the slow and fast corners, insertion delay and skew across the hierarchy, each partition copy with its own parasitics, port budgets from the top's own registers |
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
@@ -99,11 +99,12 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's utilization is over the floorplan check's bars in run r28 (56.7 % at the floorplan, 71.1 % routed,
-  74.3 % after the ECO). The flow changes of run r29 bring the closed top inside the bars in a trial and wait for
-  a `make signoff` run. The kit ECO stays over 68 % with them (71.7 % in the trial).
+- The top's utilization: run r30 brought the closed top inside the floorplan check's bars (54.6 % and 66.2 %
+  routed), but its kit ECO was not built in that run. The kit ECO adds about six points (74.3 % in r28, 71.7 % in
+  r29's trial) and stays over 68 % unless its own growth is cut, mostly the hold buffers that replace the delay
+  cells and the buffers of its last session's 0.7 ns slew limit (`runs/r30_closure_attempts.rst`).
 - The top ECO's last session routes again a fixed window of the strip (x 1,200 to 1,720 um, from y 1,180 um to
-  the north edge), the crowded area of run r27. The layout of run r29's changes may crowd another area.
+  the north edge), the crowded area of run r27. The layout of run r30 may crowd another area.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
