@@ -4,8 +4,7 @@ r30: closure runs with run r29's flow changes, and the kit ECO's area
 Run r29 changed the top's flow to bring its utilization inside the floorplan check's bars (shared tie cells, each
 bank's launch registers at its pins, no wire length limit in the ECO stages), tried on copies of r28's build but
 not through ``make signoff``. This run is the next ``make signoff SIGNOFF_FLAGS=--record``, each time from a fresh
-clone and a new empty build folder at the pinned thread counts. It ran twice, and neither run finished in this
-session.
+clone and a new empty build folder at the pinned thread counts. It ran twice, and neither run finished.
 
 First run, commit ``f34b3cd``
 -----------------------------
@@ -92,7 +91,42 @@ Second run, commit ``98551e9``
 ------------------------------
 
 The second run started at 16:31 with both fixes. It repeated the first run's layout up to the ECO stage, and its
-functional session read +0.115 ns as in the trial above.
+functional session read +0.115 ns as in the trial above. On the extraction of the shift session's result the first
+last session read -0.249 ns and one capacitance miss, which the new step mended:
+
+.. code-block:: text
+
+   u_axi_regs.amp_ratio[5]$_DFFE_PN0P_/Q    0.300    0.314   -0.014 (VIOLATED)
+   ECO: buffered u_axi_regs.amp_ratio[5]$_DFFE_PN0P_/Q
+   ECO last after    setup +0.112 ns   hold +0.110 ns       (flow estimate)
+   ECO last before   setup +0.064 ns   hold +0.110 ns       (second last session, on the extraction)
+   ECO last after    setup +0.112 ns   hold +0.110 ns
+   top_eco: build/stsv_top/results/ihp-sg13g2/stsv_top/base/5_2_route.odb written     (19:05)
+
+The shift session took 70 minutes, most of them in the detailed router's third antenna round (17 violations left
+after four iterations, then slow guide iterations), against 33 minutes in the first run. The closed design's
+checks, in the order that ``make signoff`` ran them:
+
+.. code-block:: text
+
+   SIGNOFF PASS stsv_corr: 29 passed     setup and hold as in run r28 (hold +0.026349 ns), power 44.76 mW
+   check-floorplan   stsv_corr: 0 misses; stsv_top: 0 misses (54.6 % at the floorplan, 66.2 % routed)
+   antenna-strict    ANTENNA-STRICT PASS
+   xcheck            XCHECK PASS
+
+Then, at 20:02:
+
+.. code-block:: text
+
+   SIGNOFF PASS stsv_top: 30 passed      setup +0.054552 ns   hold +0.10887 ns   power 220.94 mW
+                                         cell area 471,680 um2 (r28 506,704)   wire 1,960,400 um
+
+The partition's figures equal run r28's, since nothing of the partition changed. The netlist checks that follow the
+top's sign-off (four-state netlist run, scan shift, flat timing, targets) did not run before the session ended, and
+the run's ``runs/signoff.csv`` was not copied in, since its kit ECO rows would have stayed r28's. The run's kit ECO half was stopped by hand in the partition's kit ECO, to give
+the closed sign-off the cores; at the pinned 4 threads it could not have ended in the session. The commit after
+this run builds the partition's kit ECO beside the top's flow and the top's kit ECO on 8 threads, so that the next
+``make signoff`` ends sooner.
 
 Kit ECO's area
 --------------
@@ -114,3 +148,15 @@ the partition's ECO views built for it, at 4 threads. The first session, by mast
 The size-up of 2,937 ``buf_1`` and 2,619 ``inv_1`` costs 10,100 um2 (1.4 points). The 549 delay cells came back as
 about 1,640 ``sg13g2_buf_2`` hold buffers, 14,900 um2 for 9,000 removed. The rest of the ECO's growth comes in its
 last session, which buffers every net slower than 0.7 ns.
+
+Two sessions of the kit ECO were then run side by side on copies of the stand-in, the flow's (last session at a
+0.7 ns slew limit) and one with a 1.2 ns limit there. Both were still in their shift sessions when the session
+ended, so the last session's share of the growth is not measured.
+
+Not checked
+-----------
+
+The second run's netlist checks and its whole kit ECO half did not run to the end, so nothing after
+``ba2b60d`` is signed off. The kit ECO figures above come from a stand-in database at 4 threads, not from
+``make signoff``. The capacitance step ran twice in the flow (one pin each time) and was not tried on a port or on a
+driver with several violating pins.

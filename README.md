@@ -20,8 +20,9 @@ The commits after `ba2b60d` change the top's flow to cut its cell area (run r29,
 shared tie cells, each bank's own launch registers at its pins, and no wire length limit in the top's ECO stages.
 Run r30 (`runs/r30_closure_attempts.rst`) took them through `make signoff` from an empty build folder. Its first
 run stopped in the top's ECO stage (RSZ-0074 in a capacitance repair), and its second, at commit `98551e9`, brought
-the closed top to 54.6 % at the floorplan and 66.2 % routed, inside the floorplan check's bars. That run's kit ECO
-half was stopped unfinished when the session ended, so no commit after `ba2b60d` is signed off, and the table below
+the closed top to 54.6 % at the floorplan and 66.2 % routed, inside the floorplan check's bars, with `SIGNOFF PASS`
+on `stsv_corr` and `stsv_top` (setup +0.0546 ns, hold +0.1089 ns). Its netlist checks and kit ECO half did not run
+to the end, so no commit after `ba2b60d` is signed off, and the table below
 gives the figures of `ba2b60d` except where it names run r30.
 
 ## Targets and results
