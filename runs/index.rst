@@ -289,6 +289,20 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0 at global route
      - 0 routed
      - 54.6 % at the floorplan, 64.8 % routed before the ECO stage, 66.2 % after it
+   * - r31
+     - make signoff from an empty build at ``6e9d662``, both levels and both kit ECOs; beside it on copies of r30's
+       build: the kit ECO at hold margin 0.05 ns and a 1.2 ns last slew limit, and a clock tree of ``buf_8``
+     - stsv_corr, stsv_top, stsv_corr_eco SIGNOFF PASS, every closed-design check passes; stsv_top_eco SIGNOFF FAIL
+       (slew at 5 pins, setup)
+     - stsv_corr +0.0425; stsv_top +0.0546 (sign-off), +0.055 (flat); stsv_corr_eco +0.1243; stsv_top_eco -0.0300;
+       trials -0.160 (kit ECO) and +0.176 (clock tree, after the ECO stage's functional session), flow estimates
+     - stsv_top_eco -0.035
+     - stsv_top +0.1089 (sign-off), +0.016 (flat, fast); stsv_corr_eco +0.0405
+     - 0 closed; overflow in the kit ECO's last session (GRT-0115) and in the clock tree trial's ECO stage
+       (GRT-0116)
+     - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
+     - stsv_top 471,680 um2, 54.6 % at the floorplan, 66.2 % routed; stsv_top_eco 70.7 %; trials 68.4 % (kit ECO)
+       and 62.7 % routed (clock tree)
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -296,4 +310,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r22_views_flat_timing_sram_registers`,
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
-:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`.
+:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`.

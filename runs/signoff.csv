@@ -31,31 +31,31 @@ stsv_corr_eco,timed_endpoints,19182
 stsv_corr_eco,wire_length_um,1.0769e+06
 stsv_top,bench_beat_rate_mbeat_s,69.44
 stsv_top,bench_verdict_latency_cycles,267
-stsv_top,cell_area_um2,506704
+stsv_top,cell_area_um2,471680
 stsv_top,core_area_um2,4.89693e+06
 stsv_top,die_area_um2,4.94482e+06
 stsv_top,excepted_endpoints,62
 stsv_top,exceptions,6
-stsv_top,hold_slack_ns,0.064164
+stsv_top,hold_slack_ns,0.108869
 stsv_top,max_delays_ns,7.14
 stsv_top,period_ns,7.14
-stsv_top,power_mw,220.902
-stsv_top,setup_slack_ns,0.116976
-stsv_top,synth_cells,24267
-stsv_top,timed_endpoints,16729
-stsv_top,wire_length_um,1.93555e+06
+stsv_top,power_mw,220.938
+stsv_top,setup_slack_ns,0.054552
+stsv_top,synth_cells,24407
+stsv_top,timed_endpoints,16857
+stsv_top,wire_length_um,1.9604e+06
 stsv_top_eco,bench_beat_rate_mbeat_s,69.44
 stsv_top_eco,bench_verdict_latency_cycles,267
-stsv_top_eco,cell_area_um2,530086
+stsv_top_eco,cell_area_um2,504000
 stsv_top_eco,core_area_um2,4.89693e+06
 stsv_top_eco,die_area_um2,4.94482e+06
 stsv_top_eco,excepted_endpoints,62
 stsv_top_eco,exceptions,6
-stsv_top_eco,hold_slack_ns,0.07329
+stsv_top_eco,hold_slack_ns,0.055059
 stsv_top_eco,max_delays_ns,7.14
 stsv_top_eco,period_ns,7.14
-stsv_top_eco,power_mw,225.713
-stsv_top_eco,setup_slack_ns,0.056596
-stsv_top_eco,synth_cells,24267
-stsv_top_eco,timed_endpoints,16729
-stsv_top_eco,wire_length_um,2.04165e+06
+stsv_top_eco,power_mw,225.728
+stsv_top_eco,setup_slack_ns,-0.029999
+stsv_top_eco,synth_cells,24407
+stsv_top_eco,timed_endpoints,16857
+stsv_top_eco,wire_length_um,2.04084e+06

@@ -7,50 +7,45 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, runs r26 to r28 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r26_stsv_top_gds.png)
+![Routed top level, runs r30 and r31 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
 
-Release 1.0 is commit `ba2b60d`. Run r28 (`runs/r28_closure_run.rst`) is its closure run: `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone and an empty build folder rebuilt both levels, both kit-update ECOs and
-every check in one run. It gives `SIGNOFF PASS` on all four configurations, `stsv_corr`, `stsv_top`, `stsv_corr_eco`
-and `stsv_top_eco`, with the figures of run r27, where `signoff run --release` passed on all four. Every project
-check passes on the closed design and on the ECO except the top's utilization against the floorplan check's bars,
-which stays open in `signoff/pending`. Because of that miss the design is not signed off by the project's rule.
+Release 1.0 is commit `ba2b60d` (run r28, `runs/r28_closure_run.rst`), with the top's utilization over the
+floorplan check's bars as its one open item.
 
-The commits after `ba2b60d` change the top's flow to cut its cell area (run r29, `runs/r29_top_utilization.rst`):
-shared tie cells, each bank's own launch registers at its pins, and no wire length limit in the top's ECO stages.
-Run r30 (`runs/r30_closure_attempts.rst`) took them through `make signoff` from an empty build folder. Its first
-run stopped in the top's ECO stage (RSZ-0074 in a capacitance repair), and its second, at commit `98551e9`, brought
-the closed top to 54.6 % at the floorplan and 66.2 % routed, inside the floorplan check's bars, with `SIGNOFF PASS`
-on `stsv_corr` and `stsv_top` (setup +0.0546 ns, hold +0.1089 ns). Its netlist checks and kit ECO half did not run
-to the end, so no commit after `ba2b60d` is signed off, and the table below
-gives the figures of `ba2b60d` except where it names run r30.
+Run r31 (`runs/r31_closure_run.rst`) is `make signoff SIGNOFF_FLAGS=--record` of commit `6e9d662` from a fresh clone
+and an empty build folder; `runs/signoff.csv` comes from it. The closed design passes: `SIGNOFF PASS` on `stsv_corr`
+and `stsv_top`, and every project check (floorplan, strict antenna, four-state on RTL and netlists, scan shift, flat
+timing in both modes at both corners, targets), the top's utilization now inside the bars (54.6 % at the floorplan,
+66.2 % routed). The kit-update ECO does not: `stsv_corr_eco` passes, but `stsv_top_eco` fails sign-off on slew at
+five pins and on setup (-0.030 ns), because its last session rerouted two long nets round a partition, and its
+utilization is 70.7 %. These misses stand in `signoff/pending`. `6e9d662` is therefore not a release.
 
 ## Targets and results
 
-| target | limit | closed design, run r28 | kit-update ECO, run r28 |
+| target | limit | closed design, run r31 | kit-update ECO, run r31 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.1170 ns, sign-off; +0.117 ns flat | setup +0.0566 ns, sign-off; +0.057 ns flat |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.0642 ns (sign-off); flat +0.015 ns (fast, both modes) | partition +0.0405 ns, top +0.0733 ns (sign-off); flat +0.028 ns (fast, both modes) |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.656 ns after the port, flat | 1.666 ns after the port, flat |
-| insertion delay from a block pin | at most 5.1 ns | 3.512 ns (`axi_aclk`; `core_clk` 3.103 ns), flat, slow corner | 3.622 ns (`axi_aclk`; `core_clk` 3.172 ns), flat, slow corner |
-| skew over all registers, flat | at most 0.7 ns | 0.651 ns at the slow corner, 0.276 ns at the fast corner | 0.646 ns at the slow corner, 0.264 ns at the fast corner |
-| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.107 ns (flat) | top 0.106 ns (flat) |
-| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.317 %, with supplies fed over every pin shape | partition within sign-off's check; top 0.405 % |
-| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | **setup -0.0300 ns, sign-off** (2 endpoints, through one rerouted net); **-0.030 ns flat** |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0551 ns (sign-off); flat +0.030 ns (fast, both modes) |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.652 ns after the port, flat | 1.661 ns after the port, flat |
+| insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.509 ns (`axi_aclk`; `core_clk` 3.183 ns), flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.685 ns at the slow corner, 0.283 ns at the fast corner |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.116 ns (flat) | top 0.136 ns (flat) |
+| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.315 %, with supplies fed over every pin shape | partition 0.165 %, top 0.405 % |
+| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within; **top: 5 pins over the slew limit**, worst 3.306 ns against 2.507 ns |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
 | beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
-| starting utilization | 52 % | partition 50.3 %, **top 56.7 %** of its free strip; top 54.6 % in run r30 | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, **top 71.1 %** of its free strip; top 66.2 % in run r30 | partition 59.4 %, **top 74.3 %** |
+| starting utilization | 52 % | partition 50.3 %, top 54.6 % of its free strip | outline unchanged |
+| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, top 66.2 % of its free strip | partition 59.4 %, **top 70.7 %** |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 39.3 % and 33.3 % |
-| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 34.0 um | top 34.0 um, partition within the check |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 40.2 % and 35.9 % |
+| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 38.9 um | partition 129.0 um, top 38.9 um |
 | outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes at both levels |
 | DRC, LVS, antennas | clean | both levels clean at sign-off | both levels clean at sign-off |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: worst 1.000 of the rule | top: no gate over the rule |
-| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,077 cycles) | 5 chains of the partition, 23 of the top (5,077 cycles) |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | top: no gate over the rule |
+| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) |
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
-| banned cells of the kit update | none | (the closed design holds them, 6,284 in the top) | none in either ECO netlist (`make banned-cells`) |
+| banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) |
 
 `make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
 
@@ -100,12 +95,16 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 
 ## Open items
 
-- The top's utilization: run r30 brought the closed top inside the floorplan check's bars (54.6 % and 66.2 %
-  routed), but its kit ECO was not built in that run. The kit ECO adds about six points (74.3 % in r28, 71.7 % in
-  r29's trial) and stays over 68 % unless its own growth is cut, mostly the hold buffers that replace the delay
-  cells and the buffers of its last session's 0.7 ns slew limit (`runs/r30_closure_attempts.rst`).
-- The top ECO's last session routes again a fixed window of the strip (x 1,200 to 1,720 um, from y 1,180 um to
-  the north edge), the crowded area of run r27. The layout of run r30 may crowd another area.
+- The top kit ECO's sign-off (run r31): its last session routes again a fixed window of the strip (x 1,200 to
+  1,720 um, from y 1,180 um to the north edge), drawn from run r27's crowded area. On this layout its global route
+  ended over capacity, and two long nets came back round partition `u_corr0`, six times their length: five pins
+  over the slew limit and a setup miss of 0.030 ns. Not yet mended; the window and a check of grown routes after
+  the session are the next step (`runs/r31_closure_run.rst`).
+- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (run r31). The update's bans
+  alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
+  66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
+  closed top saves two points at global route, but its trial stopped in the top's ECO stage on global routing
+  congestion and it is not in the flow.
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
