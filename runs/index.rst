@@ -293,7 +293,8 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - make signoff from an empty build at ``6e9d662``, both levels and both kit ECOs; beside it on copies of r30's
        build: the kit ECO at hold margin 0.05 ns and a 1.2 ns last slew limit, and a clock tree of ``buf_8``
      - stsv_corr, stsv_top, stsv_corr_eco SIGNOFF PASS, every closed-design check passes; stsv_top_eco SIGNOFF FAIL
-       (slew at 5 pins, setup)
+       (slew at 5 pins, setup); its last session resumed without the reroute window: setup +0.0913, hold +0.0595,
+       every sign-off check but the record comparison passes
      - stsv_corr +0.0425; stsv_top +0.0546 (sign-off), +0.055 (flat); stsv_corr_eco +0.1243; stsv_top_eco -0.0300;
        trials -0.160 (kit ECO) and +0.176 (clock tree, after the ECO stage's functional session), flow estimates
      - stsv_top_eco -0.035

@@ -80,8 +80,8 @@ routed them again. Their wire, from the databases (``odb`` wire decoder) and the
    net1636   1,613 um, x 1,149-2,735, y 1,238-1,245    7,150 um, x 7-2,735, y 3-1,313     0.464 -> 0.964 pF
    net4225     954 um, x 1,263-2,195, y 1,298-1,304    6,953 um, x 7-2,521, y 7-1,342     0.268 -> 0.832 pF
 
-Rerouted, both nets run down the west side of partition ``u_corr0`` to the die's south-west corner and back, six
-times their length. The session's global route had ended over capacity (``[WARNING GRT-0115] Global routing
+Rerouted, both nets run down the west side of partition ``u_corr0`` to the die's south-west corner and back, 4.4
+and 7.3 times their length. The session's global route had ended over capacity (``[WARNING GRT-0115] Global routing
 finished with congestion``, which the ECO allows there), and its rip-up iterations take such detours. The detailed
 router then cleared every violation and sign-off's DRC and LVS pass, so nothing but timing and slew sees them. The window was drawn for run r27's crowded area; on this layout it sends two long nets around the
 partitions. The path of the setup miss runs through ``net1636``. No fix was tried in this run; the kit ECO's next
@@ -103,6 +103,46 @@ After the ECO's sign-off:
 
 ``make signoff`` stopped at 00:48, 4 h 30 min after its start, with ``make: *** [Makefile:225: signoff] Error 1`` from ``signoff-eco``. The ECO's flat
 skew, 0.685 ns, is 0.015 ns inside its limit.
+
+The kit ECO's last session without the window
+---------------------------------------------
+
+After the run, the top's kit ECO was resumed at its last session (``KIT_ECO_RESUME=1``) on a copy of this run's
+build, at 6 threads, with the window taken out and nothing else changed: only the nets that the session changed
+were routed again. 22 minutes:
+
+.. code-block:: text
+
+   last  start  setup -1.590 ns  hold +0.071 ns   (the same input as in the run)
+         0.7 ns slew limit: setup +0.061 ns       625 cells added
+         window nets rerouted: 0; nets rerouted: 1,284
+         after  setup +0.111 ns  hold +0.071 ns
+   after (extraction of the routed result)  setup +0.103 ns  hold +0.071 ns  no slew or capacitance miss
+   net1636   1,613 um, x 1,149-2,735, y 1,238-1,245
+   net4225     956 um, x 1,263-2,195, y 1,297-1,304
+   utilization 70.7 % of the strip (as in the run)
+
+Its global route still ended over capacity (``GRT-0115``), but no net went round a partition. Sign-off of this
+resumed ECO, ``signoff run signoff/stsv_top_eco.toml -j 8`` (not ``--record``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed      setup +0.091275 ns   hold +0.05954 ns
+   PASS  drc, lvs, routing, antenna, ir (0.405 %), gatesim, mutants, and the rest: 31 passed
+   FAIL  record       16 of 17 items passed
+         fail cell_area_um2: 5.0375e+05, recorded as 5.3009e+05 (within 1.06e+04)
+   SIGNOFF FAIL stsv_top_eco (not signed off): 31 passed; failed: record
+
+   strict antenna deck on its GDS: ANTENNA-STRICT PASS, no gate shape over the rule
+
+The one failed check compares the figures with ``runs/signoff.csv``, and the copy that ran still held run r28's
+ECO cell area (530,090 um2); this run recorded 504,000 um2, and the resumed ECO has 503,750 um2. A second sign-off
+with this run's ``runs/signoff.csv`` was started and had not ended when this record was written. The ECO's flat
+timing, scan shift and four-state netlist checks were not run on the resumed ECO.
+
+The commit after this record takes the window out of ``scripts/kit_eco.sh``. This is one session of the kit ECO
+run again on this run's build, not a ``make signoff`` of that commit.
 
 Utilization, third attempt: the kit ECO's hold margin and last slew limit
 -------------------------------------------------------------------------

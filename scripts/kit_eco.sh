@@ -136,13 +136,17 @@ case $level in
     # One last session on the shift session's extraction. Rebuffering stopped at RSZ-0074 in
     # every such session so far (runs r25 and r26, once after 18 minutes), so it is left out,
     # and repair_design first buffers the slow nets under a session slew limit of 0.7 ns
-    # (flow/eco/eco.tcl). Every net with a pin in the strip's crowded north centre is routed
-    # again with the changed ones: rerouted alone among the wires that stayed, the changed
-    # nets there detoured and missed setup by 0.092 ns at sign-off (runs r26 and r27). The
-    # window holds the cells of the last session's global routing overflow in run r27 (x 1,238
-    # to 1,678 um, y 1,224 to 1,397 um) with some margin, up to the north edge.
+    # (flow/eco/eco.tcl). Only the changed nets are routed again. Runs r27 to r31 also
+    # rerouted every net with a pin in a window of the strip (x 1,200 to 1,720 um, y 1,180 um
+    # to the north edge), the crowded area of run r27's layout, where changed nets rerouted
+    # alone had detoured (setup -0.092 ns at sign-off, runs r26 and r27). On run r31's layout
+    # that window's global route ended over capacity and sent two long nets round partition
+    # u_corr0, 4.4 and 7.3 times their length (slew 3.306 ns, setup -0.030 ns at sign-off);
+    # the same session without it kept both at their length and read setup +0.103 ns and no
+    # slew miss on the extraction (run r31). ECO_REROUTE_WINDOW stays in flow/eco/eco.tcl for
+    # a layout that needs one.
     if [ -z "$resume" ] || [ "$resume" = 1 ]; then
-      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_REROUTE_WINDOW="1200 1180 1720 1474" \
+      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 \
         eco 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
     fi
     ;;
