@@ -138,10 +138,19 @@ resumed ECO, ``signoff run signoff/stsv_top_eco.toml -j 8`` (not ``--record``):
 
 The one failed check compares the figures with ``runs/signoff.csv``, and the copy that ran still held run r28's
 ECO cell area (530,090 um2); this run recorded 504,000 um2, and the resumed ECO has 503,750 um2. A second sign-off
-with this run's ``runs/signoff.csv`` was started and had not ended when this record was written. The ECO's flat
-timing, scan shift and four-state netlist checks were not run on the resumed ECO.
+with this run's ``runs/signoff.csv`` was started and had not ended when this record was written. Flat timing on
+that sign-off's extraction (``make flat-timing VARIANT=eco``):
 
-The commit after this record takes the window out of ``scripts/kit_eco.sh``. This is one session of the kit ECO
+.. code-block:: text
+
+   FLAT PASS func slow    setup +0.091 ns   hold +0.219 ns   skew 0.655 ns
+   FLAT PASS func fast    setup +1.680 ns   hold +0.031 ns   skew 0.288 ns
+   FLAT PASS shift slow   setup +3.999 ns   hold +0.219 ns
+   FLAT PASS shift fast   setup +6.143 ns   hold +0.031 ns
+
+The ECO's scan shift and four-state netlist checks were not run on the resumed ECO.
+
+The commit that adds this section takes the window out of ``scripts/kit_eco.sh``. This is one session of the kit ECO
 run again on this run's build, not a ``make signoff`` of that commit.
 
 Utilization, third attempt: the kit ECO's hold margin and last slew limit

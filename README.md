@@ -103,8 +103,8 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
   1,720 um, from y 1,180 um to the north edge), drawn from run r27's crowded area; its global route ended over
   capacity and two long nets came back round partition `u_corr0`, 4.4 and 7.3 times their length (five pins over the
   slew limit, setup -0.030 ns). The window is now out of the flow; the resumed session passed sign-off's timing and
-  electrical checks, but no `make signoff` of the change has run, and its flat timing, scan shift and four-state
-  checks were not run (`runs/r31_closure_run.rst`).
+  electrical checks and flat timing (setup +0.091 ns, hold +0.031 ns, skew 0.655 ns), but no `make signoff` of the
+  change has run, and its scan shift and four-state checks were not run (`runs/r31_closure_run.rst`).
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (run r31). The update's bans
   alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
   66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
