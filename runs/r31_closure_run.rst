@@ -138,7 +138,8 @@ resumed ECO, ``signoff run signoff/stsv_top_eco.toml -j 8`` (not ``--record``):
 
 The one failed check compares the figures with ``runs/signoff.csv``, and the copy that ran still held run r28's
 ECO cell area (530,090 um2); this run recorded 504,000 um2, and the resumed ECO has 503,750 um2. A second sign-off
-with this run's ``runs/signoff.csv`` was started and had not ended when this record was written. Flat timing on
+with this run's ``runs/signoff.csv`` (``signoff run signoff/stsv_top_eco.toml -j 8``, same layout) then gave
+``SIGNOFF PASS stsv_top_eco: 32 passed; not applicable: rebuilt, faults`` (record 17 of 17). Flat timing on
 that sign-off's extraction (``make flat-timing VARIANT=eco``):
 
 .. code-block:: text

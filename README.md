@@ -20,8 +20,7 @@ timing in both modes at both corners, targets), the top's utilization now inside
 five pins and on setup (-0.030 ns), because its last session rerouted two long nets round a partition, and its
 utilization is 70.7 %. `6e9d662` is therefore not a release. The commit after the run record takes that window
 out of the kit ECO; its last session, resumed on run r31's build, kept both nets at their length, and sign-off of
-the resumed ECO passed every check but the record comparison, which read an old copy of `runs/signoff.csv` (setup
-+0.0913 ns, hold +0.0595 ns; `runs/r31_closure_run.rst`). No `make signoff` of that commit has run. The
+the resumed ECO gave `SIGNOFF PASS` (setup +0.0913 ns, hold +0.0595 ns; `runs/r31_closure_run.rst`). No `make signoff` of that commit has run. The
 utilization miss stands in `signoff/pending`.
 
 ## Targets and results
@@ -102,8 +101,8 @@ the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
 - The top kit ECO's sign-off: in run r31 its last session rerouted a fixed window of the strip (x 1,200 to
   1,720 um, from y 1,180 um to the north edge), drawn from run r27's crowded area; its global route ended over
   capacity and two long nets came back round partition `u_corr0`, 4.4 and 7.3 times their length (five pins over the
-  slew limit, setup -0.030 ns). The window is now out of the flow; the resumed session passed sign-off's timing and
-  electrical checks and flat timing (setup +0.091 ns, hold +0.031 ns, skew 0.655 ns), but no `make signoff` of the
+  slew limit, setup -0.030 ns). The window is now out of the flow; the resumed session passed sign-off (`SIGNOFF PASS`)
+  and flat timing (setup +0.091 ns, hold +0.031 ns, skew 0.655 ns), but no `make signoff` of the
   change has run, and its scan shift and four-state checks were not run (`runs/r31_closure_run.rst`).
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (run r31). The update's bans
   alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
