@@ -431,8 +431,9 @@ the SRAM inputs, where the macro needs up to 0.96 ns of hold at the slow corner.
 ``sg13g2_buf_2`` chains in the SRAM channel.
 
 Slew, capacitance, setup and hold are then repaired at the raised capacitance with the flow's margins (20 % of slew,
-0.1 ns of setup, 0.07 ns of hold in the partition and 0.1 ns at the top), and with the top closure ECO's 10 % of
-capacitance and 500 um of wire length. Detailed placement
+0.1 ns of setup, 0.07 ns of hold in the partition and 0.1 ns at the top) and 10 % of capacitance. The partition's
+ECO also buffers every net longer than 500 um, as it was signed off; the top's has no such limit since run r29,
+because in the closed top's ECO stage that limit had buffered 768 nets whatever their slack. Detailed placement
 moves only new and resized cells, because every other cell is locked in place while it runs, and the outline, pins
 and macros never move. A net whose pins changed or moved loses its wires and is routed again, globally and in
 detail, and every other net keeps its wires. Antennas get up to three rounds of repair, and the fillers go back in.
@@ -444,8 +445,8 @@ At the top, the first session reads the extraction of the closed top, as its clo
 repairs hold in the ``shift`` mode and routes. The diodes at the partitions' pins are added again after each repair,
 and the last session keeps the closure ECO's hold margin of 0.05 ns on the extraction. The top's last session leaves
 out rebuffering, which stopped at RSZ-0074 in every top session that tried it, and first buffers the nets that have
-more than 0.7 ns of slew, a session limit below the Liberty's. Run records r24 to r27 have the figures of both
-levels. The top's last session also routes again every net with a pin in the strip's north centre (x 1,200 to
-1,720 um, from y 1,180 um to the north edge). That area is the most crowded of the strip, and nets that the session
-changed there, rerouted alone around wires that stayed, detoured and came out of extraction 1.22 times their
-estimate in sum (run r27).
+more than 0.7 ns of slew, a session limit below the Liberty's. Run records r24 to r31 have the figures of both
+levels. Like every other session, the top's last session routes again only the nets that it changed. From run r27
+to run r31 it also rerouted every net with a pin in a fixed window of the strip's north centre, where changed nets
+rerouted alone had detoured on run r27's layout. On run r31's layout that window's global route ended over capacity
+and sent two long nets round a partition, so the window was taken out (run record r31).
