@@ -59,8 +59,8 @@ Sign-off's static IR-drop check feeds each supply over the level's own supply pi
 ideal voltage along the whole length of every pin shape, since ``signoff/`` names no other sources. At the top these
 are 19 VDD and 21 VSS straps on TopMetal2 (each VDD strap 4 um wide and 3,338.88 um long, 75.6 um apart), and in the partition
 its 11 VDD and 11 VSS stripes on TopMetal1, which run its full height. The top's analysis draws each partition's
-power through the top's grid to the partition's pins, so the two figures add: 0.317 % at the top and 0.155 % in
-the partition (runs r26 and r27), 0.47 % of the 3 % allowed for a rail.
+power through the top's grid to the partition's pins, so the two figures add: 0.315 % at the top and 0.155 % in
+the partition (run r31), 0.47 % of the 3 % allowed for a rail. After the kit ECO they are 0.405 % and 0.165 %.
 
 Neither figure contains the drop along a strap, because the strap itself is the source. TopMetal2 is the kit's top
 metal, so the chip can reach the straps only at the block's east and west edges or through pads or bumps placed on
@@ -84,8 +84,9 @@ square on TopMetal2, which gives 12.1 ohm for a whole strap.
      - 3.6 mV
      - 0.30 %
 
-Fed at both ends alone, the top's share comes to 0.28 % + 1.20 % = 1.48 % of its 1.5 %, so the chip should join
-every strap at both edges and also near the middle (x about 1,677 um). This estimate has not been checked by an
+Fed at both ends alone, the top's share would come to 0.315 % + 1.20 % = 1.52 %, over its 1.5 % (1.61 % after the
+kit ECO), so the chip must join every strap at both edges and also near the middle (x about 1,677 um), which gives
+0.62 % (0.71 % after the kit ECO). This estimate has not been checked by an
 analysis with the chip's feed points, which would go in ``power.sources`` of the top's sign-off configuration.
 
 Scan
@@ -169,7 +170,7 @@ the partition's ``core_clk`` takes the edge of the top's tree (0.24 ns slow, 0.1
 arcs carry no OCV, so the chip applies its own derate to them as to any cell (our sign-off uses 5 %). Scan timing at
 the chip needs the netlists, the parasitics and the ``shift`` SDC, since no model of that mode is written.
 
-The SDC files of both levels source ``/opt/signoff/sdc.tcl``, a helper of our sign-off tool. Its ``at_mean_arrival
+The SDC files of both levels source ``/opt/signoff/sdc.tcl``, a Tcl file that comes with our sign-off tool. Its ``at_mean_arrival
 CLOCK`` returns ``-clock CLOCK -reference_pin PIN`` for the register nearest the mean clock arrival, which is where
 the port budgets count from. Without that file, each such budget can be written with ``-clock CLOCK`` alone and
 that register's clock arrival added to its delay. Two environment variables change the files: ``SCAN_CONTROLS_FREE`` leaves ``scan_en`` and

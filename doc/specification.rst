@@ -5,7 +5,7 @@ Hatfield-STSV checks the scrambled timestamp sequence (STS) of IEEE 802.15.4z HR
 antennas of a secure-ranging UWB radio. It is built hierarchically on IHP SG13G2 at 140 MHz. Each antenna has its own
 correlator partition ``stsv_corr``, hardened once and placed four times (``u_corr0`` to ``u_corr3``) along the south
 edge of the top level ``stsv_top``. A partition correlates each of a frame's four STS segments against that
-segment's polarity bits over a 64-tap window and stores the window in one of its two SRAM banks. The top broadcasts
+segment's polarity bits over a 40-tap window and stores the window in one of its two SRAM banks. The top broadcasts
 the polarity stream, reads the windows back, decides per antenna whether the four segments agree, sums the accepted
 segments into its own banks and serves configuration and readback over AXI4-Lite.
 
@@ -18,7 +18,7 @@ Function
 
 A beat is one pulse period of 8 chips of 6-bit I and Q. Front end N delivers beats on ``rxN_clk`` (62.4 MHz) with no
 back-pressure. Each partition takes them through an 8-entry asynchronous FIFO, aligns the stream to the chip offset
-given by preamble acquisition, and accumulates 64 complex taps of 18 bits, one beat every two core cycles (I in the
+given by preamble acquisition, and accumulates 40 complex taps (``TAPS``) of 18 bits, one beat every two core cycles (I in the
 first cycle, Q in the second, one adder per tap). That is 70 Mbeat/s, above the front end's 62.4 Mbeat/s.
 
 The partition ends a segment 8 beats after its last pulse, because tap 63 of the last pulse reads a chip up to 70
@@ -56,7 +56,7 @@ Levels and units
      - sample clamp (-32 to -31) and rotation by the chip offset
    * - partition
      - ``stsv_tap_array``
-     - 64 complex 18-bit accumulators in 8 groups, I and Q banks behind their own clock gates
+     - 40 complex 18-bit accumulators in five groups of eight, I and Q banks behind their own clock gates
    * - partition
      - ``stsv_pol_buf``
      - 8-word polarity buffer, signs of the last 8 pulses, credit-based ``pol_ready``
@@ -286,10 +286,10 @@ area. The plan's estimates stand beside the first synthesis below (run records r
 
 The four partitions, 816 by 1,217 um each with their margins, stand in a row 10 um above the south edge with 25 um
 channels, 3,354 um in all. Their core was kept at the plan's size, where the TAPS 40 partition starts at 49.8 % and
-ends placement at 52.2 %. The top's logic gets its own strip above them, sized for the top alone. With the measured
-area and about 43,000 um2 more for scan flops, that is (358,000 / 0.52 + 99,000) / 3,354 = 235 um, rounded up to
-whole rows as 243.18 um. The plan's 190 um strip, sized from 280,000 um2, started at 67.8 % and missed timing by
-3.33 ns. The block is 3,354.24 by 1,474.20 um (2.28:1). The channels carry
+ends placement at 52.2 % (run r03). The top's logic gets its own strip above them, sized for the top alone. The
+flow derives it from the 364,000 um2 of the top's first synthesis over the core width, as (364,000 / 0.52 +
+99,000) / 3,339 = 239 um (``TOP_STRIP`` is 240 um), and whole rows make it 243.18 um. The plan's 190 um strip,
+sized from 280,000 um2, started at 67.8 % and missed timing by 3.33 ns. The block is 3,354.24 by 1,474.20 um (2.28:1). The channels carry
 wires and a few buffers only. The top's utilization is counted over its free strip, since the tool counts the
 partitions as macros.
 

@@ -211,7 +211,9 @@ Not covered by the bench
 
 S3 is a timing check of the sample ports against the clock pin and R11 is a clock-tree check, so neither is a bench
 item. ``$isunknown`` checks on ``pol_ready``, ``rngN_*`` and the AXI handshake are in the bench, but Verilator
-simulates two states and cannot raise them. The four-state simulation after reset covers unknown outputs.
+simulates two states and cannot raise them. The four-state simulation after reset checks the control outputs for
+unknowns (``pol_ready``, ``rngN_valid``, ``rngN_verdict``, the AXI handshake and five outputs of each partition).
+It does not sample the data outputs ``rngN_frame``, ``rngN_index`` and ``rngN_phase``.
 
 The interface page gives the outcome of a top-bank read during a sum by the cycle in which the read reaches the
 bank, which the ports do not show, and the bench bounds that cycle only by the handshake and the response. A lock
@@ -220,7 +222,7 @@ and not from the verdict waiting in its slot, a copy of the RTL passes the ``axi
 
 No run catches the mutants below, from sign-off's mutant checks of ``stsv_top`` on the frozen RTL (run r17) and on
 the present RTL, where the first three rows are survivors 7, 13 and 25. None of them changes an output of
-``stsv_top`` under the inputs that the interface page allows. We tried each of those two survivors in a copy of the
+``stsv_top`` under the inputs that the interface page allows. We tried survivors 13 and 25 in a copy of the
 RTL, with the mutant in the one instance that sign-off names, against a copy of the bench that prints every output of
 ``stsv_top`` whenever it changes at a ``core_clk`` edge.
 
@@ -525,9 +527,9 @@ of 30 and 14 of 20. With the cut of the ``loss`` run, and before frames 4 to 8 o
 check gave 30 of 30 and 19 of 20 again, and the top-level bench alone caught 26 of 30 (86.7 %) and 17 of 20
 (85.0 %). Sign-off notes that these figures of the design's own bench are the ones that bind at a release, and both
 reach the floor of 85 %. The check of ``stsv_top`` caught 27 of 30 (90 %) and 19 of 20 (95 %) on the frozen RTL.
-On the present RTL it catches 28 of 30 (93.3 %) and 20 of 20 (100 %). It proves one more mutant equivalent over
-all modules and two more in control logic, sets aside two by its own rule (``armed`` not reset, and a clock gate's
-test pin), and its survivors are rows two and three of the table above. The mutants that only the partition
+On the present RTL it catches 27 of 30 (90 %) and 20 of 20 (100 %) in run r31. It proves one more mutant equivalent
+over all modules and two more in control logic, sets aside one by its own rule (a clock gate's test pin), and its
+survivors are 7, 13 and 25, the first three rows of the table above. The mutants that only the partition
 testbench sees are listed above as well.
 ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
 set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named

@@ -152,28 +152,22 @@ Both levels build their trees with the tool's clustering, at most 8 sinks a clus
 from the built tree, so the flow reads the SDC again once the tree is in and only then repairs setup and
 hold, at the slow and the fast corner together. Sign-off extracts the slow corner with 12 % more wire
 capacitance than the flow's estimate and the fast one with 12 % less. On the first routed partition that
-cost 0.11 ns of setup and 0.05 ns of hold, so the flow repairs to 0.1 ns of setup and 0.07 ns of hold
-margin and keeps slews 20 % under their limits.
+cost 0.11 ns of setup and 0.05 ns of hold, so the flow repairs to 0.1 ns of setup margin and 0.07 ns of
+hold margin in the partition (0.1 ns at the top) and keeps slews 20 % under their limits.
 
 The partition has one tree for ``core_clk``, with the two SRAMs on its macro branch, and one for
-``smp_clk``. After the tree, at the slow corner with placement wires, the ``core_clk`` registers sit at
-1.45 to 1.85 ns and the SRAM clock pins at 1.88 ns, and the ``smp_clk`` registers at 1.05 to 1.47 ns. The
-registers on each port's paths lie within 0.05 ns of their mean, far inside the 300 ps window. With
-extracted wires the partition's timing view gives the top 0.98 to 1.30 ns from its ``core_clk`` pin to
-its registers.
+``smp_clk``. The registers on each port's paths are held within the 300 ps window around their mean by
+sign-off's clock check. In run r31's flat timing the partition's registers sat up to 1.652 ns after its
+``core_clk`` port at the slow corner (0.750 ns at the fast corner), against the 2.7 ns limit.
 
 At the top the tree builder balances each clock port on its own. It hangs the partitions and the banks
-on one macro branch and balances the partitions by the clock-tree paths of their views, so the top's
-registers come out level with the partitions' registers. That leaves two things early: the AXI
-registers, whose ``axi_aclk`` tree is built separately from the core tree, and the bank clock pins,
-which have no inner delay of their own. We delay the root of the AXI tree and each bank clock pin with
-a chain of ``sg13g2_buf_2`` until they reach the mean of the top's core registers (17 buffers for
-``axi_aclk``, 8 and 9 for the banks). At the slow corner the top's core registers then sit at 1.99 to
-2.41 ns, the AXI registers at 2.25 to 2.51 ns, the bank clock pins at 2.37 and 2.39 ns, and the
-partitions' ``core_clk`` pins at 1.34 to 1.45 ns. With the view's 0.98 to 1.30 ns inside, the
-partitions' registers sit at 2.32 to 2.75 ns, so the flat spread over both levels is about 0.76 ns
-before routing. That is over the 0.7 ns target, and delaying the top's register tree by about 0.2 ns
-would centre the two levels. ``flow/lib/clock_report.tcl`` prints these figures for either level.
+on one macro branch and places the partitions' clock pins by the shortest inner path of their views, so
+the partitions' registers would arrive about 0.5 ns after the top's own (0.955 ns of flat skew in run
+r10). The clock tree step (``flow/stsv_top/post_cts.tcl``) therefore delays the top's register tree, the
+root of the AXI tree and each bank clock pin with chains of ``sg13g2_buf_2`` until they reach the
+partitions' registers. ``flow/lib/clock_report.tcl`` prints the arrivals for either level. In run r31
+the insertion delay was 3.431 ns from ``axi_aclk`` and 3.111 ns from ``core_clk`` at the slow corner,
+and the skew over all registers of both levels 0.649 ns (0.279 ns at the fast corner).
 
 The bank chains are sized on placement estimates, and routed they came out late. In run r25 bank 0's pin
 arrived at 3.266 ns, 0.16 ns after the latest top register, and set the flat skew at 0.814 ns. The top's

@@ -2,7 +2,7 @@ Hatfield-STSV verification
 ==========================
 
 The design is verified against a reference model in Python (``model/stsv_model.py``), which computes the windows,
-first paths, phases, verdicts and accepted-segment sums of ``doc/interface.rst`` from a compact description of each
+first paths, phases, verdicts and accepted-segment sums of the interface page from a compact description of each
 frame. The generator ``tests/cases/gen_cases.py`` writes those descriptions, with the model's expected results, into
 the case files under ``tests/cases/``. The self-checking testbench ``tb/stsv_tb.sv`` reads a case file, builds the
 beats and the polarity stream of every frame from the same description, drives the block and compares what it sees
