@@ -50,7 +50,7 @@ utilization miss stands in `signoff/pending`.
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
 | banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) |
 
-`make targets` checks the rows that sign-off does not judge. Run records and the run table are in `runs/index.rst`.
+`make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift and banned-cell checks judge the other rows that sign-off does not. Run records and the run table are in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -72,13 +72,13 @@ the partition's 816.00 x 1,217.16 um, both sign-off goals since the freeze.
 
 Tools needed, as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout's Python module (`PYTHON_EXE`),
-the IHP SG13G2 PDK (`PDK_ROOT`) and Python 3 with NumPy.
+the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state checks, and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition's flow through placement with its constraint, macro and supply checks, `signoff run --early` on both levels and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition's flow through placement with its constraint, macro and supply checks, the top's synthesis, the partition's views from its placed database, `signoff run --early` on both levels and the partition's floorplan check |
 | `make bench` | builds the top-level testbench with Verilator and runs its twelve runs |
-| `make place` | synthesis, floorplan, power grid and placement of the partition, its views, then the top |
+| `make place` | the partition's flow to GDS and its views (with `VIEW_STAGE=3_place`, views of the placed partition instead), then synthesis, floorplan, power grid and placement of the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
 | `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and its sign-off folders: `check-floorplan`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance) and `targets` |
