@@ -60,7 +60,7 @@ ideal voltage along the whole length of every pin shape, since ``signoff/`` name
 are 19 VDD and 21 VSS straps on TopMetal2 (each VDD strap 4 um wide and 3,338.88 um long, 75.6 um apart), and in the partition
 its 11 VDD and 11 VSS stripes on TopMetal1, which run its full height. The top's analysis draws each partition's
 power through the top's grid to the partition's pins, so the two figures add: 0.315 % at the top and 0.155 % in
-the partition (run r31), 0.47 % of the 3 % allowed for a rail. After the kit ECO they are 0.405 % and 0.165 %.
+the partition (runs r31 and r32), 0.47 % of the 3 % allowed for a rail. After the kit ECO they are 0.405 % and 0.165 %.
 
 Neither figure contains the drop along a strap, because the strap itself is the source. TopMetal2 is the kit's top
 metal, so the chip can reach the straps only at the block's east and west edges or through pads or bumps placed on
@@ -195,34 +195,33 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-On the closed databases of run r27 (every level rebuilt from an empty build folder), ``make handoff`` gave these
-results, the same as on run r26's databases.
+On the databases of run r32 (every level and both ECOs rebuilt from an empty build folder by ``make signoff``),
+``make handoff`` gave these results for the two sets.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - closed set
+     - ECO set
    * - partition geometry in the top's GDS
      - equal on all 34 layers
+     - equal on all 34 layers
    * - clock-to-output, slow corner
-     - within 1.0 ps (``pol_ready``: 3.4108 ns routed, 3.4097 ns model)
+     - within 0.7 ps (``rng1_verdict``: 3.6530 ns routed, 3.6523 ns model)
+     - within 0.9 ps (``s_axi_rvalid``: 3.8421 ns routed, 3.8413 ns model)
    * - clock-to-output, fast corner
-     - within 1.0 ps (``pol_ready``: 1.4657 ns routed, 1.4647 ns model)
+     - within 0.5 ps (``s_axi_rvalid``: 1.5691 ns routed, 1.5686 ns model)
+     - within 0.5 ps (``s_axi_rvalid``: 1.5924 ns routed, 1.5920 ns model)
    * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
+     -
 
-The top's GDS in the closed set is the file whose DRC and LVS passed in run r27's sign-off (the same SHA-256,
-``222f44400ace``). Its library cells (the standard cells, and the SRAM with its sub-cells, 191 in all) carry every
-shape twice, because the flow's merge reads
-each of them from the kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts
-shapes will see the doubles.
-
-The ECO set of run r27 passed the same checks. The partition's ECO geometry is equal in the top's ECO GDS on all 34
-layers, and the model is within 2.0 ps of the routed top at the slow corner (``s_axi_bvalid``: 4.3299 ns routed,
-4.3279 ns model) and within 2.6 ps at the fast corner (``s_axi_bvalid``: 1.7473 ns routed, 1.7447 ns model). The
-top's ECO database behind it is the one of commit ``fd24e41``, whose last session routes the strip's north centre
-again (see the README for its sign-off).
+The top's GDS in each set is the file whose DRC and LVS passed in run r32's sign-off of that configuration (the
+same SHA-256, ``2135322cd57b`` closed and ``409c30d00d02`` ECO). Its library cells (the standard cells, and the SRAM
+with its sub-cells, 191 in all) carry every shape twice, because the flow's merge reads each of them from the
+kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the
+doubles.
 
 These points were not checked:
 
@@ -231,7 +230,7 @@ These points were not checked:
 * The model's clock pins are ideal. With sign-off's ``sg13g2_buf_4`` on ``core_clk`` (0.118 pF on the pin), the
   routed top's clock-to-output at the slow corner was 194 ps later in run r21. Of that, 173 ps are the driver itself, which the
   chip's own timing counts, and about 21 ps come from the 0.20 ns edge inside the top, which the model leaves out.
-* The model holds no internal path. The top's own worst setup path (+0.117 ns at the slow corner in run r27, at
+* The model holds no internal path. The top's own worst setup path (+0.055 ns at the slow corner in run r32, at
   sign-off and in flat timing alike) does not show in it.
 * The LEF abstracts have not been read back into a placement, and the SPEF copies have not been compared with
   sign-off's own extraction.

@@ -304,6 +304,20 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
      - stsv_top 471,680 um2, 54.6 % at the floorplan, 66.2 % routed; stsv_top_eco 70.7 %; trials 68.4 % (kit ECO)
        and 62.7 % routed (clock tree)
+   * - r32
+     - make signoff from an empty build at ``e37e43b``, both levels and both kit ECOs, then ``signoff run --release``
+       on each configuration and ``make handoff``
+     - stsv_corr, stsv_top, stsv_corr_eco, stsv_top_eco SIGNOFF PASS, release runs pass; every project check passes
+       but the kit ECO's floorplan check (utilization)
+     - stsv_corr +0.0425; stsv_top +0.0546 (sign-off), +0.055 (flat); stsv_corr_eco +0.1243; stsv_top_eco +0.0913
+       (sign-off), +0.091 (flat)
+     - 0
+     - stsv_top +0.1089 (sign-off), +0.016 (flat, fast); stsv_corr_eco +0.0405; stsv_top_eco +0.0595 (sign-off),
+       +0.031 (flat, fast)
+     - 0 closed; overflow in the kit ECO sessions' global routes (GRT-0115, which the ECO allows); run r31's two
+       detoured nets at their length
+     - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
+     - stsv_top 471,680 um2, 54.6 % at the floorplan, 66.2 % routed; stsv_top_eco 503,750 um2, 70.7 %
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -311,4 +325,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r22_views_flat_timing_sram_registers`,
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
-:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`.
+:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`.

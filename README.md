@@ -7,41 +7,39 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, runs r30 and r31 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
+![Routed top level, runs r30 to r32 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
 
-Release 1.0 is commit `ba2b60d` (run r28, `runs/r28_closure_run.rst`), with the top's utilization over the
-floorplan check's bars as its one open item.
+Run r32 (run record r32) is `make signoff SIGNOFF_FLAGS=--record` of commit `e37e43b` from a fresh clone and an
+empty build folder, and `runs/signoff.csv` comes from it. All four sign-off configurations give `SIGNOFF PASS`:
+`stsv_corr` and `stsv_top` for the closed design, `stsv_corr_eco` and `stsv_top_eco` for the kit-update ECO. Every
+project check passes on both (floorplan, strict antenna, four-state on RTL and netlists, scan shift through every
+chain, flat timing in both modes at both corners, banned cells, targets) except one. After the kit ECO the top's
+cells fill 70.7 % of its free strip, against the floorplan check's 68 %. That miss stands in `signoff/pending` with
+three attempts, so the design is not fully signed off. `signoff run --release` passes on all four configurations
+on run r32's build, and `make handoff` wrote both sets of views from it.
 
-Run r31 (`runs/r31_closure_run.rst`) is `make signoff SIGNOFF_FLAGS=--record` of commit `6e9d662` from a fresh clone
-and an empty build folder; `runs/signoff.csv` comes from it. The closed design passes: `SIGNOFF PASS` on `stsv_corr`
-and `stsv_top`, and every project check (floorplan, strict antenna, four-state on RTL and netlists, scan shift, flat
-timing in both modes at both corners, targets), the top's utilization now inside the bars (54.6 % at the floorplan,
-66.2 % routed). The kit-update ECO does not: `stsv_corr_eco` passes, but `stsv_top_eco` fails sign-off on slew at
-five pins and on setup (-0.030 ns), because its last session rerouted two long nets round a partition, and its
-utilization is 70.7 %. `6e9d662` is therefore not a release. The commit after the run record takes that window
-out of the kit ECO; its last session, resumed on run r31's build, kept both nets at their length, and sign-off of
-the resumed ECO gave `SIGNOFF PASS` (setup +0.0913 ns, hold +0.0595 ns; `runs/r31_closure_run.rst`). No `make signoff` of that commit has run. The
-utilization miss stands in `signoff/pending`.
+Release 1.1 is commit `e37e43b`, the commit of run r32, with two open items, the ECO's utilization and the design review's row C3
+(both under Open items below). The commits after it change documents and run records only. Release 1.0 was commit `ba2b60d` (run r28).
 
 ## Targets and results
 
-| target | limit | closed design, run r31 | kit-update ECO, run r31 |
+| target | limit | closed design, run r32 | kit-update ECO, run r32 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | **setup -0.0300 ns, sign-off** (2 endpoints, through one rerouted net); **-0.030 ns flat** |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0551 ns (sign-off); flat +0.030 ns (fast, both modes) |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.652 ns after the port, flat | 1.661 ns after the port, flat |
-| insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.509 ns (`axi_aclk`; `core_clk` 3.183 ns), flat, slow corner |
-| skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.685 ns at the slow corner, 0.283 ns at the fast corner |
-| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.116 ns (flat) | top 0.136 ns (flat) |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.652 ns after the port, flat | 1.655 ns after the port, flat |
+| insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.506 ns (`axi_aclk`; `core_clk` 3.202 ns), flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.116 ns (flat) | top 0.143 ns (flat) |
 | static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.315 %, with supplies fed over every pin shape | partition 0.165 %, top 0.405 % |
-| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within; **top: 5 pins over the slew limit**, worst 3.306 ns against 2.507 ns |
+| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
 | beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
-| starting utilization | 52 % | partition 50.3 %, top 54.6 % of its free strip | outline unchanged |
+| starting utilization | 52 %, within 4 points | partition 50.3 %, top 54.6 % of its free strip | outline unchanged |
 | utilization routed | at most 68 % (floorplan check) | partition 58.1 %, top 66.2 % of its free strip | partition 59.4 %, **top 70.7 %** |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 40.2 % and 35.9 % |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 40.1 % and 35.7 % |
 | SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 38.9 um | partition 129.0 um, top 38.9 um |
 | outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes at both levels |
 | DRC, LVS, antennas | clean | both levels clean at sign-off | both levels clean at sign-off |
@@ -50,7 +48,7 @@ utilization miss stands in `signoff/pending`.
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
 | banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) |
 
-`make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift and banned-cell checks judge the other rows that sign-off does not. Run records and the run table are in `runs/index.rst`.
+Every figure in the table is from run r32. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift and banned-cell checks judge the other rows that sign-off does not.
 
 ## RTL freeze
 
@@ -98,13 +96,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top kit ECO's sign-off: in run r31 its last session rerouted a fixed window of the strip (x 1,200 to
-  1,720 um, from y 1,180 um to the north edge), drawn from run r27's crowded area; its global route ended over
-  capacity and two long nets came back round partition `u_corr0`, 4.4 and 7.3 times their length (five pins over the
-  slew limit, setup -0.030 ns). The window is now out of the flow; the resumed session passed sign-off (`SIGNOFF PASS`)
-  and flat timing (setup +0.091 ns, hold +0.031 ns, skew 0.655 ns), but no `make signoff` of the
-  change has run, and its scan shift and four-state checks were not run (`runs/r31_closure_run.rst`).
-- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (run r31). The update's bans
+- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (runs r31 and r32). The update's bans
   alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
   66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
   closed top saves two points at global route, but its trial stopped in the top's ECO stage on global routing
@@ -113,13 +105,17 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
 - The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
-  notes estimate the drop along the top's TopMetal2 straps for the feeds that the chip can give them.
+  notes estimate the drop along the top's TopMetal2 straps: fed at both ends alone, the top would take 1.52 % of its
+  1.5 % share, so the chip must also feed each strap near its middle. No analysis with the chip's feed points has
+  been run.
 - Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
-  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic), which meets the release bar.
+  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r32's release run), which meets
+  the release bar.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
 
-`doc/specification.rst` (structure, clocks, floorplan and sizes), `doc/interface.rst` (ports, registers and
-behaviour), `doc/timing.rst` (constraints and budgets), `doc/verification.rst` and `doc/testplan.rst` (model, case
-files and runs), `doc/design_review.rst` (review findings and what covers them).
+The documents in `doc/` are the specification (structure, clocks, floorplan and sizes), the interface page (ports,
+registers and behaviour), the timing page (constraints and budgets), the verification page and the test plan
+(model, case files and runs), the design review (its findings and what covers them) and the integration notes. The
+run records and the table of runs are in `runs/`.
