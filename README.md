@@ -13,13 +13,15 @@ Run r32 (run record r32) is `make signoff SIGNOFF_FLAGS=--record` of commit `e37
 empty build folder, and `runs/signoff.csv` comes from it. All four sign-off configurations give `SIGNOFF PASS`:
 `stsv_corr` and `stsv_top` for the closed design, `stsv_corr_eco` and `stsv_top_eco` for the kit-update ECO. Every
 project check passes on both (floorplan, strict antenna, four-state on RTL and netlists, scan shift through every
-chain, flat timing in both modes at both corners, banned cells, targets) except one. After the kit ECO the top's
+chain, flat timing in both modes at both corners, targets, and on the ECO the banned-cell count) except one. After the kit ECO the top's
 cells fill 70.7 % of its free strip, against the floorplan check's 68 %. That miss stands in `signoff/pending` with
 three attempts, so the design is not fully signed off. `signoff run --release` passes on all four configurations
 on run r32's build, and `make handoff` wrote both sets of views from it.
 
-Release 1.1 is commit `e37e43b`, the commit of run r32, with two open items, the ECO's utilization and the design review's row C3
-(both under Open items below). The commits after it change documents and run records only. Release 1.0 was commit `ba2b60d` (run r28).
+Release 1.1 is commit `e37e43b`, the commit of run r32, with two open items, the ECO's utilization and the design
+review's row C3 (both under Open items below). The commits after it change only documents, run records and the
+wording of a pending row.
+Release 1.0 was commit `ba2b60d` (run r28).
 
 ## Targets and results
 
