@@ -128,7 +128,8 @@ top_db := $(build)/stsv_top/results/ihp-sg13g2/stsv_top/$(VARIANT)
 corr_final := $(build)/signoff/stsv_corr$(so)/layout/final.v
 top_final := $(build)/signoff/stsv_top$(so)/layout/final.v
 
-.PHONY: xcheck xcheck-netlist scan-shift flat-timing targets fit-layer-rc antenna-strict layout-png
+.PHONY: xcheck xcheck-netlist scan-shift flat-timing targets fit-layer-rc antenna-strict layout-png \
+	power-sources check-power-sources ir-report
 
 # Floorplan and scan targets on the latest database of each level, the routed one once it
 # exists (the ECO's routed database with VARIANT=eco)
@@ -176,6 +177,37 @@ targets:
 	    --floorplan $(level)=$(checks_dir)/floorplan_$(level).log) \
 	  --flat $(foreach mode,func shift,$(foreach corner,slow fast,$(checks_dir)/flat_timing_$(mode)_$(corner).log))
 
+# Feed points of sign-off's IR check: both ends of each TopMetal2 strap of the top, and the
+# top's TopVia2 arrays on each partition's supply pins. power-sources writes the committed
+# files from the routed top; check-power-sources fails when the layout gives other points.
+sources_files := signoff/stsv_top.sources.toml signoff/stsv_corr.sources.toml
+power-sources:
+	openroad -python -no_splash scripts/power_sources.py $(top)/6_final.odb $(sources_files)
+
+check-power-sources:
+	mkdir -p $(checks_dir)/power_sources
+	openroad -python -no_splash scripts/power_sources.py $(top_db)/6_final.odb \
+	  $(addprefix $(checks_dir)/power_sources/,$(notdir $(sources_files)))
+	for file in $(sources_files); do \
+	  diff -u $$file $(checks_dir)/power_sources/$$(basename $$file) \
+	    || { echo "check-power-sources: $$file differs from the layout's feed points"; exit 1; }; \
+	done
+	echo "POWER-SOURCES PASS"
+
+# Drop, worst point and grid current density against the technology LEF, from sign-off's
+# IR analysis of each level, at the typical corner's supply
+supply_volts := 1.2
+ir-report:
+	mkdir -p $(checks_dir)
+	status=0; \
+	for level in stsv_corr stsv_top; do \
+	  openroad -python -no_splash scripts/ir_report.py $(build)/signoff/$$level$(so) signoff/$$level.sources.toml \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(supply_volts) \
+	    > $(checks_dir)/ir_report_$$level.log 2>&1 || status=1; \
+	  grep -v '^\[WARNING ORD-0039\]' $(checks_dir)/ir_report_$$level.log | grep -v ' feed .*(' ; \
+	done; \
+	exit $$status
+
 # Antenna ratios of the top's GDS, partitions included, with diodes counted layer by layer
 antenna-strict:
 	mkdir -p $(checks_dir)
@@ -216,8 +248,8 @@ ci:
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-layout_checks := check-floorplan antenna-strict
-netlist_checks := xcheck-netlist scan-shift flat-timing targets
+layout_checks := check-floorplan check-power-sources antenna-strict
+netlist_checks := xcheck-netlist scan-shift flat-timing ir-report targets
 
 .PHONY: signoff-closed signoff-eco
 

@@ -1,5 +1,5 @@
 # Correlator partition sign-off after the kit-update ECO
-include = "signoff/stsv_corr.limits.toml"
+include = ["signoff/stsv_corr.limits.toml", "signoff/stsv_corr.sources.toml"]
 design = "designs/stsv_corr.json"
 
 [files]

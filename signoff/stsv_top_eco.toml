@@ -1,5 +1,5 @@
 # Top level sign-off after the kit-update ECO, on the partition's ECO
-include = "signoff/stsv_top.limits.toml"
+include = ["signoff/stsv_top.limits.toml", "signoff/stsv_top.sources.toml"]
 design = "designs/stsv_top.json"
 # The top's decks and gate-level runs take about three times the tools' own time-outs
 patience = 3
