@@ -2,7 +2,7 @@
 
 Reads the worst point of each supply from ir/NET.voltage.csv and the current of every grid
 resistor from ir/NET.current.csv in a sign-off folder, takes wire widths and via cut counts
-from that folder's database, and judges the current density on the upper grid layers
+from that folder's database, gives the drop along each strap of the top metal, and judges the current density on the upper grid layers
 against the technology LEF's DCCURRENTDENSITY. For a cut layer the LEF value is read as mA
 per square micron of cut, the stricter of its two readings. Each feed point of the
 configuration's power.sources is reported with the current that it delivers.
@@ -48,9 +48,11 @@ def miss(message):
     print(f"MISS {message}")
 
 
-def dc_limits(path):
-    """DCCURRENTDENSITY AVERAGE of each layer, mA per um (wires) or per um2 (cuts)."""
+def lef_values(path):
+    """DCCURRENTDENSITY AVERAGE of each layer, mA per um (wires) or per um2 (cuts), and
+    RESISTANCE RPERSQ of each routing layer."""
     limits = {}
+    resistances = {}
     layer = None
     with open(path) as lef:
         for line in lef:
@@ -61,7 +63,9 @@ def dc_limits(path):
                 layer = None
             elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
                 limits[layer] = float(words[2])
-    return limits
+            elif layer and words[:2] == ["RESISTANCE", "RPERSQ"]:
+                resistances[layer] = float(words[2])
+    return limits, resistances
 
 
 def read_csv(path, columns):
@@ -78,7 +82,7 @@ def main():
     if len(sys.argv) != 5:
         fail("usage: ir_report.py SIGNOFF_DIR SOURCES_TOML TECH_LEF VOLTS")
     folder, sources_toml, tech_lef, volts = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
-    limits = dc_limits(tech_lef)
+    limits, resistances = lef_values(tech_lef)
     for layer in list(WIRE_LAYERS) + list(CUT_LAYERS):
         if layer not in limits:
             fail(f"{tech_lef} gives no DCCURRENTDENSITY for {layer}")
@@ -189,6 +193,32 @@ def main():
                 continue
             if key not in worst_density or density > worst_density[key][0]:
                 worst_density[key] = (density, unit, where, current_ma)
+        # Drop along each strap of the top metal: from each end to the point of least current,
+        # where the currents from the two ends meet
+        strap_layer = WIRE_LAYERS[-1]
+        straps = collections.defaultdict(list)
+        for row in segments:
+            if row["Node0 Layer"] == strap_layer == row["Node1 Layer"] \
+                    and row["Node0 Y location"] == row["Node1 Y location"]:
+                x0, x1 = sorted((float(row["Node0 X location"]), float(row["Node1 X location"])))
+                straps[float(row["Node0 Y location"])].append((x0, x1, abs(float(row["Current"]))))
+        strap_drops = []
+        for y, pieces in straps.items():
+            pieces.sort()
+            width = width_at(strap_layer, pieces[0][0], y, pieces[-1][1], y)
+            if width is None:
+                fail(f"{supply} {strap_layer} strap at y {y} um lies on no wire of the database")
+            meet = min(range(len(pieces)), key=lambda index: pieces[index][2])
+            ohms = resistances[strap_layer] / width
+            west = sum(current * ohms * (x1 - x0) for x0, x1, current in pieces[:meet])
+            east = sum(current * ohms * (x1 - x0) for x0, x1, current in pieces[meet + 1:])
+            strap_drops.append((max(west, east), y, pieces[meet][0]))
+        if strap_drops:
+            low = min(strap_drops)
+            high = max(strap_drops)
+            print(f"{supply} {strap_layer} straps drop {low[0] * 1000:.2f} to {high[0] * 1000:.2f} mV from their ends, "
+                  f"worst at y {high[1]:.2f} um, x {high[2]:.0f} um ({len(strap_drops)} straps)")
+
         for layer in list(WIRE_LAYERS) + list(CUT_LAYERS):
             if layer not in worst_density:
                 print(f"{supply} {layer}: no grid resistor on this layer")
