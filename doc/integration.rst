@@ -55,39 +55,316 @@ pins. The chip must feed VDD and VSS on TopMetal2 and keep its own signals off T
 Supply
 ------
 
-Sign-off's static IR-drop check feeds each supply over the level's own supply pins on their highest layer, at the
-ideal voltage along the whole length of every pin shape, since ``signoff/`` names no other sources. At the top these
-are 19 VDD and 21 VSS straps on TopMetal2 (each VDD strap 4 um wide and 3,338.88 um long, 75.6 um apart), and in the partition
-its 11 VDD and 11 VSS stripes on TopMetal1, which run its full height. The top's analysis draws each partition's
-power through the top's grid to the partition's pins, so the two figures add: 0.315 % at the top and 0.155 % in
-the partition (runs r31 and r32), 0.47 % of the 3 % allowed for a rail. After the kit ECO they are 0.405 % and 0.165 %.
+The block is signed off with the feed that the chip gives it. The chip's core ring must join every TopMetal2 strap
+of the top at the block's west and east edges, where each strap ends at the core's edge (x 7.68 um and 3,346.56 um).
+Nothing else feeds the block, because TopMetal2 is the kit's top metal and no pad or bump lands on it. There are 19
+VDD and 20 VSS straps of 4 um, 3,338.88 um long, in pairs 75.6 um apart (VSS centres at y 17.38 + 75.6k um, VDD at
+55.18 + 75.6k um), and one VSS strap of 2 um along the south edge at y 6.0 um. Every strap is a supply pin of the
+block's LEF. The ring must reach each strap end with at least the strap's width.
 
-Neither figure contains the drop along a strap, because the strap itself is the source. TopMetal2 is the kit's top
-metal, so the chip can reach the straps only at the block's east and west edges or through pads or bumps placed on
-them, and that drop comes on top. We estimate it from run r21's power at the typical corner, 216.5 mW (180 mA at
-1.2 V), shared evenly by the 19 VDD straps (9.5 mA each, drawn evenly along the strap), and the kit's 0.0145 ohm per
-square on TopMetal2, which gives 12.1 ohm for a whole strap.
+Sign-off's IR check takes one source at each end of each strap (``signoff/stsv_top.sources.toml``), and each
+partition is fed where the top's TopVia2 arrays land on its TopMetal1 supply pins, 176 points per supply
+(``signoff/stsv_corr.sources.toml``). Both files are written from the routed top by ``scripts/power_sources.py``
+(``make power-sources``), and ``make check-power-sources`` compares them with the layout in every ``make signoff``.
+The power is sign-off's default, the typical corner at 1.2 V with the sustained workload's activity (221.0 mW for
+the whole block, 226.0 mW after the kit ECO). The ten SRAMs' part rests on their typical Liberty view (0.065 mW
+each), so every figure below is an estimate at the typical corner.
+
+.. list-table:: Worst static drop of each rail, run r33 (sign-off's IR check on run r32's databases)
+   :header-rows: 1
+
+   * - level
+     - rail
+     - closed design
+     - kit-update ECO
+     - share
+   * - top
+     - VDD
+     - 1.106 % (13.27 mV)
+     - 1.128 % (13.54 mV)
+     - 1.5 %
+   * - top
+     - VSS
+     - 1.056 % (12.67 mV)
+     - 1.062 % (12.75 mV)
+     - 1.5 %
+   * - partition
+     - VDD
+     - 0.157 % (1.89 mV)
+     - 0.165 % (1.98 mV)
+     - 1.5 %
+   * - partition
+     - VSS
+     - 0.134 % (1.61 mV)
+     - 0.125 % (1.49 mV)
+     - 1.5 %
+
+The two levels add, so a cell in a partition sees at most 1.26 % on VDD (1.29 % after the kit ECO) of the 3 %
+allowed. Nearly all of the top's drop lies along the straps. The TopMetal1 stripes tie the straps together every 70
+um, so the 19 VDD straps act as one sheet that is fed at its west and east edges, and each strap drops 9.7 to 12.6
+mV to a point near the middle of the block (x 1,540 to 1,740 um). The worst cell, in the top's strip at (1,361,
+1,383) um, sees 1.5 mV more through TopMetal1 and the rails. The earlier estimate of these notes, 14.4 mV along a
+strap that carries an even 1/19 of the current, was close to the 12.6 mV found. Its sum of 1.52 % was not, since it
+added the drop found with every pin shape as a source (0.315 %, at the block's south-west corner) to the strap's.
+
+The current that each strap end must take from the ring is listed below (VDD and VSS each take 184.2 mA in all,
+188.3 mA after the kit ECO). The largest, 13.24 mA into a 4 um strap (13.54 mA after the kit ECO), is 3.3 mA/um,
+21 % of TopMetal2's DC limit of 16 mA/um in the technology LEF. The worst TopVia2 array carries 2.54 mA a cut (2.60
+mA after the kit ECO), 31 % of the LEF's 10 mA taken per um2 of cut, and the worst TopMetal1 stripe 3.1 mA/um (21 %
+of 15). ``make ir-report`` gives these figures for each level from sign-off's ``ir/NET.current.csv`` and fails where
+a limit is passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - where every strap is fed
-     - worst drop along the strap
-     - of 1.2 V
-   * - at one end
-     - 57.4 mV
-     - 4.79 %
-   * - at both ends
-     - 14.4 mV
-     - 1.20 %
-   * - at both ends and the middle
-     - 3.6 mV
-     - 0.30 %
+   * - strap centre y (um)
+     - supply
+     - west end (mA)
+     - east end (mA)
+     - west end, ECO (mA)
+     - east end, ECO (mA)
+   * - 6.00
+     - VSS
+     - 0.81
+     - 0.82
+     - 0.83
+     - 0.84
+   * - 17.38
+     - VSS
+     - 2.42
+     - 2.48
+     - 2.47
+     - 2.53
+   * - 55.18
+     - VDD
+     - 2.83
+     - 2.74
+     - 2.89
+     - 2.81
+   * - 92.98
+     - VSS
+     - 2.49
+     - 2.55
+     - 2.54
+     - 2.61
+   * - 130.78
+     - VDD
+     - 2.91
+     - 2.83
+     - 2.98
+     - 2.89
+   * - 168.58
+     - VSS
+     - 2.64
+     - 2.71
+     - 2.70
+     - 2.77
+   * - 206.38
+     - VDD
+     - 3.11
+     - 3.02
+     - 3.18
+     - 3.08
+   * - 244.18
+     - VSS
+     - 2.92
+     - 2.99
+     - 2.98
+     - 3.06
+   * - 281.98
+     - VDD
+     - 3.45
+     - 3.37
+     - 3.53
+     - 3.44
+   * - 319.78
+     - VSS
+     - 3.38
+     - 3.45
+     - 3.46
+     - 3.52
+   * - 357.58
+     - VDD
+     - 4.03
+     - 3.98
+     - 4.12
+     - 4.07
+   * - 395.38
+     - VSS
+     - 4.20
+     - 4.21
+     - 4.29
+     - 4.30
+   * - 433.18
+     - VDD
+     - 5.00
+     - 5.08
+     - 5.11
+     - 5.20
+   * - 470.98
+     - VSS
+     - 5.65
+     - 5.50
+     - 5.77
+     - 5.62
+   * - 508.78
+     - VDD
+     - 6.67
+     - 7.12
+     - 6.82
+     - 7.28
+   * - 546.58
+     - VSS
+     - 8.34
+     - 7.77
+     - 8.53
+     - 7.94
+   * - 584.38
+     - VDD
+     - 9.62
+     - 11.01
+     - 9.84
+     - 11.26
+   * - 622.18
+     - VSS
+     - 13.24
+     - 11.69
+     - 13.54
+     - 11.95
+   * - 659.98
+     - VDD
+     - 9.28
+     - 10.56
+     - 9.49
+     - 10.79
+   * - 697.78
+     - VSS
+     - 8.11
+     - 7.60
+     - 8.29
+     - 7.77
+   * - 735.58
+     - VDD
+     - 6.49
+     - 6.90
+     - 6.64
+     - 7.05
+   * - 773.38
+     - VSS
+     - 5.57
+     - 5.45
+     - 5.69
+     - 5.57
+   * - 811.18
+     - VDD
+     - 4.91
+     - 4.99
+     - 5.02
+     - 5.10
+   * - 848.98
+     - VSS
+     - 4.21
+     - 4.24
+     - 4.30
+     - 4.33
+   * - 886.78
+     - VDD
+     - 4.00
+     - 3.95
+     - 4.08
+     - 4.04
+   * - 924.58
+     - VSS
+     - 3.46
+     - 3.54
+     - 3.54
+     - 3.62
+   * - 962.38
+     - VDD
+     - 3.45
+     - 3.38
+     - 3.53
+     - 3.46
+   * - 1,000.18
+     - VSS
+     - 3.05
+     - 3.14
+     - 3.11
+     - 3.21
+   * - 1,037.98
+     - VDD
+     - 3.13
+     - 3.06
+     - 3.20
+     - 3.13
+   * - 1,075.78
+     - VSS
+     - 2.83
+     - 2.92
+     - 2.89
+     - 2.98
+   * - 1,113.58
+     - VDD
+     - 2.96
+     - 2.89
+     - 3.02
+     - 2.95
+   * - 1,151.38
+     - VSS
+     - 2.73
+     - 2.82
+     - 2.79
+     - 2.88
+   * - 1,189.18
+     - VDD
+     - 2.88
+     - 2.82
+     - 2.94
+     - 2.88
+   * - 1,226.98
+     - VSS
+     - 1.96
+     - 2.04
+     - 1.98
+     - 2.06
+   * - 1,264.78
+     - VDD
+     - 4.92
+     - 5.63
+     - 5.00
+     - 5.74
+   * - 1,302.58
+     - VSS
+     - 4.86
+     - 5.58
+     - 4.97
+     - 5.69
+   * - 1,340.38
+     - VDD
+     - 4.94
+     - 5.56
+     - 5.02
+     - 5.67
+   * - 1,378.18
+     - VSS
+     - 4.71
+     - 5.29
+     - 4.81
+     - 5.39
+   * - 1,415.98
+     - VDD
+     - 5.02
+     - 5.61
+     - 5.10
+     - 5.73
+   * - 1,453.78
+     - VSS
+     - 4.61
+     - 5.16
+     - 4.70
+     - 5.26
 
-Fed at both ends alone, the top's share would come to 0.315 % + 1.20 % = 1.52 %, over its 1.5 % (1.61 % after the
-kit ECO), so the chip must join every strap at both edges and also near the middle (x about 1,677 um), which gives
-0.62 % (0.71 % after the kit ECO). This estimate has not been checked by an
-analysis with the chip's feed points, which would go in ``power.sources`` of the top's sign-off configuration.
+In the partition the largest feed point takes 0.59 mA, and its TopMetal1 pins carry at most 0.18 mA/um.
 
 Scan
 ----

@@ -319,6 +319,60 @@ of 50 um or more. Sign-off runs the kit's antenna deck, which counts a diode for
 higher metal joins it, so ``make antenna-strict`` also runs a copy of that deck in which a diode counts for a layer
 only where it is joined at or below that layer.
 
+Supply
+------
+
+The chip feeds the block from its core ring, which joins every TopMetal2 strap of the top at the block's west and
+east edges and nowhere else. TopMetal2 is the kit's top metal and no pad or bump lands on the block, so every
+milliampere enters at a strap end. The grid below the straps is built to spread that current evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - shapes
+     - width, pitch
+   * - top
+     - TopMetal2
+     - 19 VDD and 20 VSS straps from the core's west edge to its east edge, and a VSS strap along the south edge
+     - 4 um, 75.6 um a pair (2 um for the edge strap)
+   * - top
+     - TopMetal1
+     - VDD and VSS stripe pairs, north to south, one pair down the middle of every channel
+     - 2.2 um, a twelfth of the partition pitch (70.1 um)
+   * - top and partition
+     - Metal5
+     - straps across each SRAM's Metal4 supply pins, joined to TopMetal1
+     - 3 um, 20 um
+   * - partition
+     - TopMetal1
+     - 11 VDD and 11 VSS stripes over its full height, its supply pins
+     - 2.2 um, 75.6 um a pair
+   * - both
+     - Metal1
+     - cell rails
+     - 0.44 um, every row
+
+Sign-off's IR check is fed as the chip feeds the block. The top's sources are the two ends of each strap. A
+partition's sources are the points where the top's TopVia2 arrays land on its TopMetal1 pins, 176 for each supply,
+and they are the same in all four copies. ``scripts/power_sources.py`` finds both sets by query in the routed top,
+and ``make check-power-sources`` holds the committed sets to the layout. Power is taken at the typical corner with
+the sustained workload's activity.
+
+The TopMetal1 stripes tie the straps together every 70 um, so the 19 VDD straps act as one sheet of 4/75.6 of
+TopMetal2 that is fed along its west and east edges. For a load spread evenly over the block the drop to the middle
+is I R / 8, with R the parallel resistance of the straps over their full length (0.0145 ohm per square, 3,338.88 by
+4 um, 12.1 ohm a strap, 0.64 ohm for 19). With the block's 184 mA that is 14.6 mV, or 1.22 % of 1.2 V. The
+analysis (run r33) finds 9.7 to 12.6 mV along the straps, a little under that, and 13.27 mV (1.106 %) at the worst
+cell, in the top's strip near the middle of the block. That leaves 0.39 points of the top's 1.5 % share. With the
+partition's own 0.157 % a rail loses at most 1.26 % of the 3 % (1.29 % after the kit ECO, whose top reads 1.128 %).
+
+The drop along the straps scales with their resistance, so a later rise in power would be met by wider straps on
+TopMetal2, which holds nothing but the grid, with fuller TopVia2 arrays under them. The current is far from the
+kit's DC limits. The largest strap end
+takes 13.2 mA, 3.3 mA/um against 16, and the busiest TopVia2 array 2.5 mA a cut.
+
 Timing
 ------
 

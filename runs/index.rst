@@ -318,6 +318,17 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
        detoured nets at their length
      - 0 routed; sign-off DRC and LVS clean at every level; strict antenna deck passes on both tops
      - stsv_top 471,680 um2, 54.6 % at the floorplan, 66.2 % routed; stsv_top_eco 503,750 um2, 70.7 %
+   * - r33
+     - sign-off's IR check alone on run r32's databases, fed at both ends of each TopMetal2 strap (top) and at the
+       top's TopVia2 arrays (partition), all four configurations
+     - IR passes at every level: top 1.106 % (ECO 1.128 %), partition 0.157 % (ECO 0.165 %); worst current density
+       32 % of the LEF's limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -325,4 +336,5 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r22_views_flat_timing_sram_registers`,
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
-:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`.
+:doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
+:doc:`r33_ir_feed_points`.

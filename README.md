@@ -34,7 +34,8 @@ Release 1.0 was commit `ba2b60d` (run r28).
 | insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.506 ns (`axi_aclk`; `core_clk` 3.202 ns), flat, slow corner |
 | skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner |
 | port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.116 ns (flat) | top 0.143 ns (flat) |
-| static IR drop | 1.5 % per level, 3 % in all | partition 0.155 %, top 0.315 %, with supplies fed over every pin shape | partition 0.165 %, top 0.405 % |
+| static IR drop, fed at both ends of each TopMetal2 strap | 1.5 % per level, 3 % in all | partition 0.157 %, top 1.106 % (VDD; VSS 0.134 % and 1.056 %), typical corner | partition 0.165 %, top 1.128 % (VDD; VSS 0.125 % and 1.062 %) |
+| grid current density | the technology LEF's DC limits | worst strap end 3.3 mA/um (21 % of 16), TopVia2 2.54 mA a cut (31 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) |
 | capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
 | beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
@@ -50,7 +51,7 @@ Release 1.0 was commit `ba2b60d` (run r28).
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
 | banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) |
 
-Every figure in the table is from run r32. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift and banned-cell checks judge the other rows that sign-off does not.
+Every figure in the table is from run r32. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
 
 ## RTL freeze
 
@@ -81,8 +82,11 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | `make place` | the partition's flow to GDS and its views (with `VIEW_STAGE=3_place`, views of the placed partition instead), then synthesis, floorplan, power grid and placement of the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
-| `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and its sign-off folders: `check-floorplan`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance) and `targets` |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, strict antenna, four-state (RTL and netlist), scan shift, flat timing and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run` |
+| `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and its sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report` and `targets` |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run` |
+| `make power-sources` | writes the feed points of sign-off's IR check (`signoff/stsv_top.sources.toml`, `signoff/stsv_corr.sources.toml`, generated and committed) from the routed top: both ends of every TopMetal2 strap, and the TopVia2 arrays on each partition's supply pins |
+| `make check-power-sources` | fails when the routed top (`VARIANT=eco`: its ECO) gives other feed points than the committed files |
+| `make ir-report` | per level and rail, from sign-off's IR analysis: the worst drop and where it lies, the drop along each TopMetal2 strap, the current at each feed point, and the worst current density on TopMetal1, TopMetal2 and TopVia2 against the technology LEF's DC limits, which it fails above |
 | `make antenna-strict` | the top's GDS, partitions included, through a copy of the kit's antenna deck in which a diode counts for a layer only where it is joined at or below it; fails above 110 % of the rule and lists every gate over it |
 | `make flat-timing` | setup and hold in both modes at the slow and fast corners, insertion delay and skew across the hierarchy, each partition copy with its own parasitics, port budgets from the top's own registers |
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
@@ -106,10 +110,6 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 - Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
-- The supplies are fed over every pin shape in the IR-drop analysis, not at the chip's real bumps. The integration
-  notes estimate the drop along the top's TopMetal2 straps: fed at both ends alone, the top would take 1.52 % of its
-  1.5 % share, so the chip must also feed each strap near its middle. No analysis with the chip's feed points has
-  been run.
 - Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
   bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r32's release run), which meets
   the release bar.
