@@ -443,7 +443,8 @@ Both timing models are written by ``flow/lib/abstract.tcl``, one corner in each 
 several corners loaded the fast view takes the slow corner's clock-to-output. They cover the functional mode, read
 with ``PARTITION_VIEWS`` set, which leaves ``set_driving_cell`` out of the SDC, since ``write_timing_model`` would
 count the clock port's driver into every arc. The arcs therefore start from an ideal edge at every pin, except that
-the partition's ``core_clk`` takes the edge of the top's tree (0.24 ns slow, 0.12 ns typical, 0.04 ns fast). The
+the partition's ``core_clk`` takes the slew of the top's tree at that pin, the worst that run r21 read flat (0.24 ns
+slow, 0.12 ns typical, 0.04 ns fast). The
 arcs carry no OCV, so the chip applies its own derate to them as to any cell (our sign-off uses 5 %). Scan timing at
 the chip needs the netlists, the parasitics and the ``shift`` SDC, since no model of that mode is written.
 

@@ -211,7 +211,7 @@ frame, and the sum's reads then wait behind them, so the table is not a bound in
 ``sof`` can come at the earliest on the beat after the 8 tail beats of frame ``f``, and its STS starts at beat 2 or
 later, so the last pulse of frame ``f + 1`` is at least ``4 * L + 3 * G + 10`` beats after that of frame ``f``
 (386 beats, 866 cycles, at the shortest accepted setting), and the first writeback of frame ``f + 2`` comes about
-``5 * L + 3 * G + 28`` beats after it. The verdict latency was 264 to 267 cycles in every bench run, and a FIFO that
+``5 * L + 3 * G + 28`` beats after it. The verdict latency was 265 to 267 cycles in each bench run of run r32, and a FIFO that
 still holds 8 beats at the end of frame ``f`` adds up to 16.
 
 The accepted settings were found with two cycle models of the rules on this page and the interface page, written

@@ -329,7 +329,7 @@ Reads around a verdict
 In frames 0, 2, 4 and 6 of the ``axi`` run, antennas 0 to 3 in turn have their area read while their verdict is
 due. From 150 core cycles after the antenna's last pulse half the accesses read its area, at taps where the coming
 sum changes the word. From 230 cycles on the reads follow one another without a pause, one every 16 cycles, up to
-the first read that starts after the verdict. The verdict comes 264 to 267 cycles after the last pulse, so one read
+the first read that starts after the verdict. The verdict comes 265 to 267 cycles after the last pulse (run r32's bench runs), so one read
 is taken shortly before it and one 1 to 8 cycles after it, and that one is answered about 275 cycles after the
 verdict, when the sum ends. A sum counts as read both ways when its area returned an old word, taken at most 32
 cycles before the verdict, and later a new word. Frame 0 has no known old words, so frames 2, 4 and 6 can meet the
@@ -350,8 +350,9 @@ Running
 
 ``make bench`` builds the bench into ``build/bench/`` and runs the twelve runs of sign-off's bench list (the bench
 plusargs in ``designs/stsv_top.json`` and ``designs/stsv_corr.json``), and ``make bench-one TEST=name`` runs one.
-Each run writes ``build/bench/<run>.log``. The twelve runs take about 8 s together, and none takes more than
-about 1.1 s. Sign-off's bench check, with its own build, takes 34 s.
+Each run writes ``build/bench/<run>.log``. On the build machine the twelve runs took 8.9 s together at commit
+``8a3a5fd``, none more than 1.4 s, after a Verilator build of about a minute. Sign-off's bench check builds and
+runs its own copy.
 
 Partition testbench
 -------------------
