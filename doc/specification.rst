@@ -21,8 +21,8 @@ back-pressure. Each partition takes them through an 8-entry asynchronous FIFO, a
 given by preamble acquisition, and accumulates 40 complex taps (``TAPS``) of 18 bits, one beat every two core cycles (I in the
 first cycle, Q in the second, one adder per tap). That is 70 Mbeat/s, above the front end's 62.4 Mbeat/s.
 
-The partition ends a segment 8 beats after its last pulse, because tap 63 of the last pulse reads a chip up to 70
-chips later. It then shifts the taps out, one per cycle, scales them to 16 bits and writes them into bank
+The partition ends a segment 8 beats after its last pulse, because the bank layout spans 64 taps and tap 63 of the
+last pulse reads a chip up to 70 chips later. With 40 taps the tail is longer than the window needs. It then shifts the taps out, one per cycle, scales them to 16 bits and writes them into bank
 ``b`` at ``segment * 64 + tap``, where ``b`` alternates per armed frame and is reported with every segment. One frame
 of four segments fills one 256x32 bank.
 
