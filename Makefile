@@ -201,7 +201,7 @@ ir-report:
 	mkdir -p $(checks_dir)
 	status=0; \
 	for level in stsv_corr stsv_top; do \
-	  openroad -python -no_splash scripts/ir_report.py $(build)/signoff/$$level$(so) signoff/$$level.sources.toml \
+	  openroad -python -no_splash scripts/ir_report.py $(build)/signoff/$${level}$(so) signoff/$${level}.sources.toml \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(supply_volts) \
 	    > $(checks_dir)/ir_report_$$level.log 2>&1 || status=1; \
 	  grep -v '^\[WARNING ORD-0039\]' $(checks_dir)/ir_report_$$level.log | grep -v ' feed .*(' ; \
