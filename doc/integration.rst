@@ -70,7 +70,7 @@ The power is sign-off's default, the typical corner at 1.2 V with the sustained 
 the whole block, 226.0 mW after the kit ECO). The ten SRAMs' part rests on their typical Liberty view (0.065 mW
 each), so every figure below is an estimate at the typical corner.
 
-.. list-table:: Worst static drop of each rail, run r33 (sign-off's IR check on run r32's databases)
+.. list-table:: Worst static drop of each rail, run r33 (sign-off's IR check on run r32's databases) and run r34 (its sign-off)
    :header-rows: 1
 
    * - level
@@ -473,8 +473,8 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-On the databases of run r32 (every level and both ECOs rebuilt from an empty build folder by ``make signoff``),
-``make handoff`` gave these results for the two sets.
+On the databases of run r34 (every level and both ECOs rebuilt from an empty build folder by ``make signoff``),
+``make handoff`` gave these results for the two sets, the same as on run r32's.
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +495,8 @@ On the databases of run r32 (every level and both ECOs rebuilt from an empty bui
      - 193.8 ps off at the slow corner, fails
      -
 
-The top's GDS in each set is the file whose DRC and LVS passed in run r32's sign-off of that configuration (the
-same SHA-256, ``2135322cd57b`` closed and ``409c30d00d02`` ECO). Its library cells (the standard cells, and the SRAM
+The top's GDS in each set is the file whose DRC and LVS passed in run r34's sign-off of that configuration (the
+same SHA-256, ``46944540fef4`` closed and ``4f4e8f3fcde6`` ECO). Its library cells (the standard cells, and the SRAM
 with its sub-cells, 191 in all) carry every shape twice, because the flow's merge reads each of them from the
 kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the
 doubles.
@@ -508,7 +508,7 @@ These points were not checked:
 * The model's clock pins are ideal. With sign-off's ``sg13g2_buf_4`` on ``core_clk`` (0.118 pF on the pin), the
   routed top's clock-to-output at the slow corner was 194 ps later in run r21. Of that, 173 ps are the driver itself, which the
   chip's own timing counts, and about 21 ps come from the 0.20 ns edge inside the top, which the model leaves out.
-* The model holds no internal path. The top's own worst setup path (+0.055 ns at the slow corner in run r32, at
+* The model holds no internal path. The top's own worst setup path (+0.055 ns at the slow corner in runs r32 and r34, at
   sign-off and in flat timing alike) does not show in it.
 * The LEF abstracts have not been read back into a placement, and the SPEF copies have not been compared with
   sign-off's own extraction.

@@ -364,7 +364,7 @@ The TopMetal1 stripes tie the straps together every 70 um, so the 19 VDD straps 
 TopMetal2 that is fed along its west and east edges. For a load spread evenly over the block the drop to the middle
 is I R / 8, with R the parallel resistance of the straps over their full length (0.0145 ohm per square, 3,338.88 by
 4 um, 12.1 ohm a strap, 0.64 ohm for 19). With the block's 184 mA that is 14.6 mV, or 1.22 % of 1.2 V. The
-analysis (run r33) finds 9.7 to 12.6 mV along the straps, a little under that, and 13.27 mV (1.106 %) at the worst
+analysis (runs r33 and r34) finds 9.7 to 12.6 mV along the straps, a little under that, and 13.27 mV (1.106 %) at the worst
 cell, in the top's strip near the middle of the block. That leaves 0.39 points of the top's 1.5 % share. With the
 partition's own 0.157 % a rail loses at most 1.26 % of the 3 % (1.29 % after the kit ECO, whose top reads 1.128 %).
 

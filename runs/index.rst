@@ -329,6 +329,18 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - 
      - 
+   * - r34
+     - make signoff from an empty build at ``d138a57``, IR fed at the chip's feed points, then ``signoff run
+       --release`` on each configuration and ``make handoff``
+     - stsv_corr, stsv_top, stsv_corr_eco, stsv_top_eco SIGNOFF PASS, release runs pass; every project check passes
+       but the kit ECO's utilization, and the ECO's IR report after its target was corrected (``346f62f``)
+     - as run r32: stsv_corr +0.0425; stsv_top +0.0546 (sign-off), +0.055 (flat); stsv_corr_eco +0.1243;
+       stsv_top_eco +0.0913
+     - 0
+     - as run r32: stsv_top +0.1089 (sign-off), +0.016 (flat, fast); stsv_top_eco +0.0595
+     - as run r32
+     - 0 routed; sign-off DRC and LVS clean at every level
+     - as run r32; IR top 1.106 % (ECO 1.128 %), partition 0.157 % (ECO 0.165 %)
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -337,4 +349,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
-:doc:`r33_ir_feed_points`.
+:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`.

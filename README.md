@@ -7,25 +7,31 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, runs r30 to r32 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
+![Routed top level, runs r30 to r34 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
 
-Run r32 (run record r32) is `make signoff SIGNOFF_FLAGS=--record` of commit `e37e43b` from a fresh clone and an
-empty build folder, and `runs/signoff.csv` comes from it. All four sign-off configurations give `SIGNOFF PASS`:
-`stsv_corr` and `stsv_top` for the closed design, `stsv_corr_eco` and `stsv_top_eco` for the kit-update ECO. Every
-project check passes on both (floorplan, strict antenna, four-state on RTL and netlists, scan shift through every
-chain, flat timing in both modes at both corners, targets, and on the ECO the banned-cell count) except one. After the kit ECO the top's
-cells fill 70.7 % of its free strip, against the floorplan check's 68 %. That miss stands in `signoff/pending` with
-three attempts, so the design is not fully signed off. `signoff run --release` passes on all four configurations
-on run r32's build, and `make handoff` wrote both sets of views from it.
+Run r34 (run record r34) is `make signoff SIGNOFF_FLAGS=--record` of commit `d138a57` from a fresh clone and an
+empty build folder, and `runs/signoff.csv` comes from it. Static IR drop is analysed with the supplies fed where
+the chip feeds the block, at both ends of each TopMetal2 strap of the top and, for a partition, where the top's
+TopVia2 arrays land on its supply pins (the specification's supply section). All four sign-off configurations
+give `SIGNOFF PASS`: `stsv_corr` and `stsv_top` for the closed design, `stsv_corr_eco` and `stsv_top_eco` for the
+kit-update ECO. Every project check passes on both (floorplan, feed points, strict antenna, four-state on RTL and
+netlists, scan shift through every chain, flat timing in both modes at both corners, IR report, targets, and on the
+ECO the banned-cell count) except one. After the kit ECO the top's cells fill 70.7 % of its free strip, against
+the floorplan check's 68 %. That miss stands in `signoff/pending` with three attempts, so the design is not fully
+signed off. In run r34 the ECO's IR report also failed, on a fault of its make target that `346f62f` corrects, and
+it passed when run again at that commit on run r34's build. `signoff run --release` passes on all four
+configurations on run r34's build, and `make handoff` wrote both sets of views from it.
 
-Release 1.1 is commit `e37e43b`, the commit of run r32, with two open items, the ECO's utilization and the design
-review's row C3 (both under Open items below). The commits after it change only documents, run records and the
-wording of a pending row.
-Release 1.0 was commit `ba2b60d` (run r28).
+Release 1.2 is commit `346f62f`. Its flow, constraints and sign-off configurations are those of `d138a57`, the
+commit of run r34, and it corrects only the `ir-report` target. The commits after it change only documents and
+run records. It has two open items, the ECO's utilization and
+the design review's row C3 (both under Open items below).
+Release 1.1 was commit `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit
+`ba2b60d` (run r28).
 
 ## Targets and results
 
-| target | limit | closed design, run r32 | kit-update ECO, run r32 |
+| target | limit | closed design, run r34 | kit-update ECO, run r34 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
 | core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat |
@@ -51,7 +57,7 @@ Release 1.0 was commit `ba2b60d` (run r28).
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
 | banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) |
 
-Every figure in the table is from run r32. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
+Every figure in the table is from run r34, whose layouts and figures repeat run r32's, and the IR rows repeat run r33's analysis of run r32's databases. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
 
 ## RTL freeze
 
@@ -102,7 +108,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (runs r31 and r32). The update's bans
+- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (runs r31, r32 and r34). The update's bans
   alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
   66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
   closed top saves two points at global route, but its trial stopped in the top's ECO stage on global routing
@@ -111,7 +117,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
   after a completed frame.
 - Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
-  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r32's release run), which meets
+  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r34's release run), which meets
   the release bar.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
