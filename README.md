@@ -23,9 +23,9 @@ it passed when run again at that commit on run r34's build. `signoff run --relea
 configurations on run r34's build, and `make handoff` wrote both sets of views from it.
 
 Release 1.2 is commit `346f62f`. Its flow, constraints and sign-off configurations are those of `d138a57`, the
-commit of run r34, and it corrects only the `ir-report` target. The commits after it change only documents and
-run records. It has two open items, the ECO's utilization and
-the design review's row C3 (both under Open items below).
+commit of run r34, and it corrects only the `ir-report` target. The commits after it change only documents, run
+records and the wording of a pending row. It has two open items, the ECO's utilization and the design review's row
+C3 (both under Open items below).
 Release 1.1 was commit `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit
 `ba2b60d` (run r28).
 
