@@ -1,0 +1,133 @@
+{
+  "top": "stsv_top",
+  "files": [
+    "build/eco2/src/rtl/stsv_sync.sv",
+    "build/eco2/src/rtl/stsv_reset_sync.sv",
+    "build/eco2/src/rtl/stsv_icg.sv",
+    "build/eco2/src/rtl/stsv_sram_256x32.sv",
+    "build/eco2/src/rtl/stsv_beat_fifo.sv",
+    "build/eco2/src/rtl/stsv_align.sv",
+    "build/eco2/src/rtl/stsv_pol_buf.sv",
+    "build/eco2/src/rtl/stsv_corr_ctrl.sv",
+    "build/eco2/src/rtl/stsv_tap_array.sv",
+    "build/eco2/src/rtl/stsv_corr_bank.sv",
+    "build/eco2/src/rtl/stsv_corr.sv",
+    "build/eco2/src/rtl/stsv_pol_bcast.sv",
+    "build/eco2/src/rtl/stsv_cordic.sv",
+    "build/eco2/src/rtl/stsv_verify.sv",
+    "build/eco2/src/rtl/stsv_cir_sum.sv",
+    "build/eco2/src/rtl/stsv_cir_acc.sv",
+    "build/eco2/src/rtl/stsv_axi_regs.sv",
+    "build/eco2/src/rtl/stsv_axi.sv",
+    "build/eco2/src/rtl/stsv_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 14.28,
+      "target_ns": 14.28
+    },
+    {
+      "port": "rx0_clk",
+      "period_ns": 16.02,
+      "target_ns": 16.02
+    },
+    {
+      "port": "rx1_clk",
+      "period_ns": 16.02,
+      "target_ns": 16.02
+    },
+    {
+      "port": "rx2_clk",
+      "period_ns": 16.02,
+      "target_ns": 16.02
+    },
+    {
+      "port": "rx3_clk",
+      "period_ns": 16.02,
+      "target_ns": 16.02
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stsv_tb",
+    "files": [
+      "build/eco2/src/tb/stsv_tb_pkg.sv",
+      "build/eco2/src/tb/stsv_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco2/src/tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=offsets",
+      "+test=attacks",
+      "+test=rx_resets",
+      "+test=rst_core",
+      "+test=rst_axi",
+      "+test=silent",
+      "+test=polstall",
+      "+test=axi",
+      "+test=loss",
+      "+test=abort_bank"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco2/src/model/stsv_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "stsv_corr"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/stsv_top/config.mk",
+    "sdc": [
+      "constraints/stsv_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
