@@ -119,10 +119,11 @@ early:
 	signoff run signoff/stsv_top.toml --early $$top_db
 
 # The project's own checks of what sign-off does not judge. They read the closed design,
-# or its kit-update ECO with VARIANT=eco, each from its own sign-off folder.
+# its kit-update ECO with VARIANT=eco or its functional ECO 2 with VARIANT=eco2, each from
+# its own sign-off folder.
 VARIANT ?= base
-so := $(if $(filter eco,$(VARIANT)),_eco)
-checks_dir := $(build)/checks$(if $(so),/eco)
+so := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+checks_dir := $(build)/checks$(if $(so),/$(VARIANT))
 corr_db := $(build)/stsv_corr/results/ihp-sg13g2/stsv_corr/$(VARIANT)
 top_db := $(build)/stsv_top/results/ihp-sg13g2/stsv_top/$(VARIANT)
 corr_final := $(build)/signoff/stsv_corr$(so)/layout/final.v
@@ -225,8 +226,9 @@ fit-layer-rc:
 	  --spef $(build)/signoff/stsv_top/parasitics/slow_1p08V_125C.spef --out flow/stsv_top/layer_rc.tcl \
 	  --note "$(FIT_NOTE)"
 
-# CI: sign-off's function checks (coverage and mutants included) of both levels
-# beside the flow through placement, the early checks and the floorplan check
+# CI: sign-off's function checks (coverage and mutants included) of both levels and the
+# bench of ECO 2's patched sources, beside the flow through placement, the early checks and
+# the floorplan check
 ci:
 	mkdir -p $(build)/signoff
 	status=0; \
@@ -234,28 +236,34 @@ ci:
 	  > $(build)/ci_corr.log 2>&1 & corr_pid=$$!; \
 	signoff run signoff/stsv_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(build)/signoff/ci_top \
 	  > $(build)/ci_top.log 2>&1 & top_pid=$$!; \
+	{ $(MAKE) --no-print-directory eco2-sources && \
+	  signoff run signoff/stsv_corr_eco2.toml --only lock,design,bench -j 2 --out $(build)/signoff/ci_corr_eco2; } \
+	  > $(build)/ci_corr_eco2.log 2>&1 & eco2_pid=$$!; \
 	scripts/ci_flow.sh || status=1; \
 	wait $$corr_pid || status=1; \
 	wait $$top_pid || status=1; \
-	cat $(build)/ci_corr.log $(build)/ci_top.log; \
+	wait $$eco2_pid || status=1; \
+	cat $(build)/ci_corr.log $(build)/ci_top.log $(build)/ci_corr_eco2.log; \
 	exit $$status
 
-# Every level rebuilt to GDS, the partition's kit-update ECO beside the top's flow, then the
-# closed design's sign-off beside the top's kit-update ECO and the ECO's sign-off. In each,
-# the partition is signed off before the top, whose LVS takes the partition's own sign-off,
-# the checks that read only the layout run beside the top's sign-off, and those that read
-# sign-off's netlists and parasitics after it. A failure of one does not stop the others.
+# Every level rebuilt to GDS, the partition's kit-update ECO and its ECO 2 beside the top's
+# flow, then the closed design's sign-off beside the top's kit-update ECO, ECO 2 and their
+# sign-off. In each, the partition is signed off before the top, whose LVS takes the
+# partition's own sign-off, the checks that read only the layout run beside the top's
+# sign-off, and those that read sign-off's netlists and parasitics after it. A failure of
+# one does not stop the others.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 layout_checks := check-floorplan check-power-sources antenna-strict
 netlist_checks := xcheck-netlist scan-shift flat-timing ir-report targets
 
-.PHONY: signoff-closed signoff-eco
+.PHONY: signoff-closed signoff-eco signoff-eco2 signoff-eco2-corr signoff-eco2-top
 
 signoff: corr-abstract
 	status=0; \
-	$(MAKE) --no-print-directory corr-eco-abstract > $(build)/corr_eco_build.log 2>&1 & corr_eco_pid=$$!; \
+	{ $(MAKE) --no-print-directory corr-eco-abstract && $(MAKE) --no-print-directory corr-eco2-abstract; } \
+	  > $(build)/corr_eco_build.log 2>&1 & corr_eco_pid=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	wait $$corr_eco_pid || { status=1; tail -40 $(build)/corr_eco_build.log; }; \
 	[ $$status -eq 0 ] || exit $$status; \
@@ -279,13 +287,19 @@ signoff-closed:
 	done; \
 	exit $$status
 
-# The partition's ECO is signed off while the top's is built
-signoff-eco: corr-eco-abstract
+# The partition's ECO and ECO 2 are signed off while the top's ECO is built. The top's ECO 2
+# then goes beside the top's ECO sign-off.
+signoff-eco: corr-eco-abstract corr-eco2-abstract
 	status=0; \
-	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1 & corr_pid=$$!; \
+	{ signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1; \
+	  echo $$? > $(build)/signoff_stsv_corr_eco.status; \
+	  $(MAKE) --no-print-directory signoff-eco2-corr > $(build)/signoff_eco2_corr.log 2>&1; \
+	  echo $$? > $(build)/signoff_eco2_corr.status; } & corr_pid=$$!; \
 	$(MAKE) --no-print-directory top-eco > $(build)/eco_build.log 2>&1 || { status=1; tail -40 $(build)/eco_build.log; }; \
-	wait $$corr_pid || status=1; \
+	wait $$corr_pid; \
 	cat $(build)/signoff_stsv_corr_eco.log; \
+	[ "$$(cat $(build)/signoff_stsv_corr_eco.status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2-top > $(build)/signoff_eco2_top.log 2>&1 & eco2_pid=$$!; \
 	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) banned-cells; do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
@@ -294,6 +308,29 @@ signoff-eco: corr-eco-abstract
 	cat $(build)/signoff_stsv_top_eco.log; \
 	for check in $(netlist_checks); do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
+	done; \
+	wait $$eco2_pid || status=1; \
+	cat $(build)/signoff_eco2_corr.log $(build)/signoff_eco2_top.log; \
+	[ "$$(cat $(build)/signoff_eco2_corr.status)" = 0 ] || status=1; \
+	exit $$status
+
+# ECO 2 alone, on a build that holds the kit-update ECO
+signoff-eco2: signoff-eco2-corr
+	$(MAKE) --no-print-directory signoff-eco2-top
+
+signoff-eco2-corr: corr-eco2-abstract
+	signoff run signoff/stsv_corr_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco2-top: top-eco2
+	status=0; \
+	signoff run signoff/stsv_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco2.log 2>&1 & top_pid=$$!; \
+	for check in $(layout_checks) banned-cells; do \
+	  $(MAKE) --no-print-directory VARIANT=eco2 $$check || status=1; \
+	done; \
+	wait $$top_pid || status=1; \
+	cat $(build)/signoff_stsv_top_eco2.log; \
+	for check in $(netlist_checks); do \
+	  $(MAKE) --no-print-directory VARIANT=eco2 $$check || status=1; \
 	done; \
 	exit $$status
 
@@ -306,3 +343,5 @@ include flow/kit.mk
 include flow/handoff.mk
 # Kit-update ECO
 include flow/eco.mk
+# Functional ECO 2
+include flow/eco2.mk

@@ -20,7 +20,8 @@ $(kit_update)/summary.txt $(kit_update)/ihp-sg13g2/config.mk $(kit_update)/layer
 # reference and only the ECO's netlists decide. An unreadable netlist fails either way.
 final_netlist = $(wildcard $(build)/$(1)/results/ihp-sg13g2/$(1)/$(2)/6_final.v)
 closed_netlists = $(call final_netlist,stsv_corr,base) $(call final_netlist,stsv_top,base)
-eco_netlists = $(call final_netlist,stsv_corr,eco) $(call final_netlist,stsv_top,eco)
+eco_variant := $(if $(filter eco2,$(VARIANT)),eco2,eco)
+eco_netlists = $(call final_netlist,stsv_corr,$(eco_variant)) $(call final_netlist,stsv_top,$(eco_variant))
 
 banned-cells:
 	mkdir -p $(checks_dir)

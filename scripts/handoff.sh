@@ -1,6 +1,6 @@
 #!/bin/bash
 # Hand-off views for chip integration, into build/handoff
-# Usage: scripts/handoff.sh views closed|eco NUM_CORES
+# Usage: scripts/handoff.sh views closed|eco|eco2 NUM_CORES
 #        scripts/handoff.sh kit
 #        scripts/handoff.sh manifest NAME...
 set -euo pipefail
@@ -29,7 +29,8 @@ views() {
   case $name in
     closed) variant=base ;;
     eco) variant=eco ;;
-    *) fail "unknown set $name, expected closed or eco" ;;
+    eco2) variant=eco2 ;;
+    *) fail "unknown set $name, expected closed, eco or eco2" ;;
   esac
   local corr=build/stsv_corr/results/ihp-sg13g2/stsv_corr/$variant
   local top=build/stsv_top/results/ihp-sg13g2/stsv_top/$variant
@@ -46,6 +47,7 @@ views() {
   done
   if [ ${#missing[@]} -gt 0 ]; then
     [ "$name" = eco ] && echo "handoff: the eco set needs the ECO databases, which make eco builds" >&2
+    [ "$name" = eco2 ] && echo "handoff: the eco2 set needs the ECO 2 databases, which make eco2 builds" >&2
     fail "the $name set has no ${missing[*]}"
   fi
   for results in "$corr" "$top"; do
@@ -106,6 +108,12 @@ views() {
       || fail "the top's $corner model differs from its layout"
   done
 
+  # ECO 2's functional patch, which its netlists carry
+  if [ "$name" = eco2 ]; then
+    cp eco/stsv_corr_eco2.patch "$staging/"
+    printf '%s\t-\t%s\n' "$name/stsv_corr_eco2.patch" "eco/stsv_corr_eco2.patch" >> "$sources"
+  fi
+
   mv "$staging" "$out"
   echo "handoff: $out written"
 }
@@ -135,6 +143,7 @@ manifest() {
       case $name in
         closed) variant=base ;;
         eco) variant=eco ;;
+        eco2) variant=eco2 ;;
         *) continue ;;
       esac
       for level in stsv_corr stsv_top; do

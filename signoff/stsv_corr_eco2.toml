@@ -1,0 +1,113 @@
+# Correlator partition sign-off after functional ECO 2 on the kit-update database
+include = ["signoff/stsv_corr.limits.toml", "signoff/stsv_corr.sources.toml"]
+design = "designs/stsv_corr_eco2.json"
+
+[files]
+synth = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/1_2_yosys.v"
+odb = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/6_final.odb"
+gds = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/6_final.gds"
+
+# Corners of the kit update: the kit's Liberty, with extraction rules whose Metal1 to
+# Metal5 capacitance is raised by 10 % (make kit-update)
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
+
+# The kit-update database is the start
+[frozen]
+start = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["_35738_"]
+reason = "the XOR gate that fed u_ctrl.next_bank computed the released bank toggle and is dead after the change, so the ECO removes it. TopMetal1 carries only the partition's grid and supply pins"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stsv_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stsv_corr.shift.sdc"]
+
+# Port budgets, derived from the top's in Hatfield-STSV timing, Partition port budgets
+[[timing.port]]
+name = ["smp_valid", "smp_sof", "smp_beat"]
+modes = ["func"]
+input_ns = [0.0, 6.4]
+against = "pin"
+
+[[timing.port]]
+name = ["pre_*", "pol_valid", "pol_first", "pol_frame", "pol_data", "rd_req", "rd_bank", "rd_addr", "cfg_*", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["rd_valid", "rd_data", "seg_*", "stat_*", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["pol_ready"]
+modes = ["func"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis and the chains are stitched in layout. test_mode only opens the clock gates and bypasses the reset synchronizers for the tester, and is left to the scan shift simulation, which needs the stitched chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.lost_gray", "u_fifo.loss_pending"]
+reason = "beat FIFO write pointer and lost-beat count, both Gray coded, and the loss level, into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray"]
+reason = "beat FIFO read pointer, Gray coded, back into the sample domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+reason = "a FIFO word is read only after its write pointer has crossed through the synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "smp_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, release through a reset synchronizer in each domain that a reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "smp_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives the resets"
+
+# Partition testbench at the partition's own ports, for outputs that the top does not pass on.
+[[extra_bench]]
+top = "stsv_corr_tb"
+files = ["build/eco2/src/tb/stsv_corr_tb.sv"]
+plusargs = ["+test=frames", "+test=scale", "+test=aborts", "+test=resets", "+test=lost", "+test=edges", "+test=tails"]

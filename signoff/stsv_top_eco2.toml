@@ -1,0 +1,96 @@
+# Top level sign-off after functional ECO 2, on the partition's ECO 2
+include = ["signoff/stsv_top.limits.toml", "signoff/stsv_top.sources.toml"]
+design = "designs/stsv_top_eco2.json"
+# The top's decks and gate-level runs take about three times the tools' own time-outs
+patience = 3
+
+[files]
+synth = "build/stsv_top/results/ihp-sg13g2/stsv_top/base/1_2_yosys.v"
+odb = "build/stsv_top/results/ihp-sg13g2/stsv_top/eco2/6_final.odb"
+gds = "build/stsv_top/results/ihp-sg13g2/stsv_top/eco2/6_final.gds"
+
+# Corners of the kit update: the kit's Liberty, with extraction rules whose Metal1 to
+# Metal5 capacitance is raised by 10 % (make kit-update)
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
+
+# The kit-update database is the start. The top changes no cell and no wire: it takes the
+# partition's ECO 2 views and GDS, whose pins and outline are those of the kit update's.
+[frozen]
+start = "build/stsv_top/results/ihp-sg13g2/stsv_top/eco/6_final.odb"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "functional ECO 2 changes logic inside the partition only, and the partition's ports, pins and timing arcs stay, so the top keeps its kit-update layout"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "stsv_corr"
+lef = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/stsv_corr.lef"
+gds = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/6_final.gds"
+lib = { slow = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/stsv_corr_slow.lib", typical = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/stsv_corr_typ.lib", fast = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/eco2/stsv_corr_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stsv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stsv_top.shift.sdc"]
+
+# Scan ports in functional mode, as at the partition's boundary
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis and the chains are stitched in layout. test_mode only opens the clock gates and bypasses the reset synchronizers for the tester, and is left to the scan shift simulation, which needs the stitched chains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+to = ["u_corr0.core_rst_n", "u_corr1.core_rst_n", "u_corr2.core_rst_n", "u_corr3.core_rst_n", "u_corr0.smp_rst_n", "u_corr1.smp_rst_n", "u_corr2.smp_rst_n", "u_corr3.smp_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes its own resets, which its own sign-off checks"
+
+# The sample resets reach only the partitions, which take them in the entry above
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous assert, release through a reset synchronizer in each domain that a reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_aresetn", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives the resets"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot", "s_axi_wstrb", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every access is a whole word at a word address, wstrb and the prot fields are not used, and no register has a field above bit 26"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
