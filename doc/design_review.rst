@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the requirement
 reading of the plan added cases 1 to 6 (the S rows). Each row gives the failing case, its severity, the fix that the
 design carries, and the testbench run or flow report that covers it. Run names are those of the test plan. A cover
 marked *open* has not passed yet, and the run records say why. Row B1 is a fault that a testbench run found after RTL freeze.
-Its fix changed the top's architecture, and the C rows below come from the review of that change.
+Its fix changed the top's architecture, and the C rows below come from the review of that change. The E rows come from
+the review of functional ECO 2.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +181,10 @@ through it. The findings and what was done:
        ``f + 2``, and the sums of up to five later frames are late and take words of later frames (27 in the sum of
        ``f + 2``). An ``rxN_rst_n`` pulse has the same effect.
      - serious
-     - None in the design: the fix is a partition that changes bank only after a completed frame, and the partition
-       is frozen and signed off. The interface page states the outcome.
-     - *open*, listed in ``signoff/pending``
+     - Functional ECO 2: the partition changes bank only after a complete frame. The closed and kit-update
+       databases keep the fault, and the interface page states its outcome there.
+     - ECO 2: run ``abort_bank`` of ECO 2's testbench, which fails on the released RTL (run record r35). Closed
+       and kit-update databases: *open*, listed in ``signoff/pending``
    * - C4
      - A software readout of antenna N's area started on ``EVENT`` got old words for about 75 cycles after the
        verdict and new words after, since the lock began only when the sum had its first word.
@@ -205,5 +207,66 @@ through it. The findings and what was done:
        partition's bank choice, the order in which the verifier takes a waiting segment against its 24 test cycles,
        and how long a waiting AXI bank read can hold the slave.
      - minor
-     - Not answered yet in the specification.
-     - *open*
+     - Answered in the specification, section Frame boundaries and waits: no frame needs its own ``sof``, a sample
+       reset leaves the bank choice alone, a waiting segment starts in the cycle of the running segment's verdict
+       after the 31 cycles of phase and tests, and a waiting read holds the slave for at most about 660 core cycles
+       without aborts. Answering found rows E2 and E5 below.
+     - none needed
+
+Review of functional ECO 2
+--------------------------
+
+ECO 2 (specification, section Functional ECO 2) changes when the partition changes bank. It was reviewed by a reader
+who had only the requirements, the specification with the interface page, and the RTL change, and who worked aborts
+at every point of a frame and in every writeback, each reset alone at each phase, and frames back to back at the
+accepted ``SEG_CFG`` limits with one or more aborted frames between them, in a cycle model of the pages. No fault of
+the change was found. In the model the released design gave a wrong sum in 144 of 361 pairs of abort points at two
+words and a gap of 40, and ECO 2 in none of 511 sequences. The rows below are the findings, with two that came from
+answering row C7 (E2 and E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A lost beat or a sample reset seen in the cycle right after the last tail beat of segment 3 is read aborts the
+       frame and leaves the bank, but the pages called the frame complete at that read, which would give the next
+       frame the other bank.
+     - minor
+     - The pages define completion once, at the end of the cycle after that read unless such an abort comes in it,
+       and the bank changes there.
+     - none needed (text)
+   * - E2
+     - Two-word segments, gap 40: frame ``f`` completes, frame ``f + 1`` arms two beats after its tail and is
+       aborted (a ``sof``, a lost beat or ``rxN_rst_n``) within about 70 cycles. The abort also stops the segment 3
+       writeback of ``f``, and the verifier drops ``f`` on the ``seg_abort``, so a complete frame gets no verdict and
+       its bank holds a cut window. This is the released design's behaviour in every database, and ECO 2 neither
+       causes nor fixes it.
+     - moderate
+     - None yet: an abort should act only on the armed frame, which needs the partition to finish a complete
+       frame's last writeback and the verifier to drop only the frame that ``seg_frame`` names, a change of both
+       levels. The interface page states the outcome.
+     - *open*, listed in ``signoff/pending``
+   * - E3
+     - The interface page still said, for every database, that the sums after an aborted frame may take words of a
+       later frame, so a testbench written from it could accept the wrong sums that ECO 2 removes.
+     - moderate
+     - The sentence names the closed and kit-update databases, and ECO 2's guarantee covers aborted frames.
+     - run ``abort_bank`` compares every sum word for word
+   * - E4
+     - Several sentences still described a bank that changes at every arming.
+     - minor
+     - Reworded, or named as the behaviour of the closed and kit-update databases.
+     - none needed (text)
+   * - E5
+     - A segment 0 that completes while segment 3 of the frame before still waits in the verifier is ignored with
+       the rest of its frame, with no abort and no count. It needs segments closer together than 145 cycles.
+     - minor
+     - None needed: the accepted settings keep segments at least 208 cycles apart. The specification states it.
+     - none needed
+

@@ -378,9 +378,10 @@ Hand-off views
 --------------
 
 The views for the chip are written from the routed databases of both levels by ``make handoff`` into
-``build/handoff``. The closed design is the set ``closed`` (flow variant ``base``) and its kit-update ECO is the set
-``eco`` (flow variant ``eco``). ``make handoff-closed`` and ``make handoff-eco`` build one set alone. Each set first
-brings its databases up to date through the flow (``make final``, and ``make eco`` for the ECO's set), so a clean
+``build/handoff``. The closed design is the set ``closed`` (flow variant ``base``), its kit-update ECO is the set
+``eco`` (flow variant ``eco``) and functional ECO 2 on the kit-update databases is the set ``eco2`` (flow variant
+``eco2``). ``make handoff-closed``, ``make handoff-eco`` and ``make handoff-eco2`` build one set alone. Each set first
+brings its databases up to date through the flow (``make final``, ``make eco`` and ``make eco2``), so a clean
 checkout builds every level before its views are written. The views are not signed off by this target; ``make
 signoff`` judges the same databases. ``build/handoff/MANIFEST.txt`` lists every file with its size, SHA-256 checksum,
 corner and source, and names the repository commit and the folders that the databases came from.
@@ -413,8 +414,11 @@ corner and source, and names the repository commit and the folders that the data
      - ``stsv_corr.func.sdc``, ``stsv_corr.shift.sdc``, ``stsv_top.func.sdc``, ``stsv_top.shift.sdc``
      - ``constraints/``
    * - kit update
-     - ``kit_update/kit_update.py`` and ``kit_update.toml``, once for both sets
+     - ``kit_update/kit_update.py`` and ``kit_update.toml``, once for all sets
      - ``scripts/`` and ``eco/``
+   * - functional patch, set ``eco2`` only
+     - ``stsv_corr_eco2.patch``
+     - ``eco/``
 
 The corners are sign-off's. The parasitics are the flow's own extraction with its capacitance unit set to the factor
 with which sign-off's extraction takes the nominal rules to each corner.
@@ -458,6 +462,14 @@ they are the constraints that sign-off reads.
 The kit-update script runs from a checkout of this repository (``make kit-update``), since it also reads the flow's
 own settings. The copy in the hand-off records what the ECO applied, and run alone it stops on the missing
 ``flow/common.mk``.
+
+ECO 2 changes the function inside the partition and nothing else that the chip sees. The partition changes bank
+only after a complete frame, so design review row C3 (the sums after an aborted frame taking words of later frames
+when segments are short) is fixed in the set ``eco2`` and only there; the sets ``closed`` and ``eco`` keep the
+released behaviour, whose outcome the interface page states. Ports, pins, the outline and the LEF abstracts of both
+levels are those of the set ``eco``, and the top's own layout is unchanged. The netlists, the parasitics of the
+partition and the timing models of both levels are new, and the chip should take the set's own Liberty files. The
+set carries the patch that the netlists implement.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~

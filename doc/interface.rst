@@ -40,7 +40,7 @@ so the default segment is 4,096 pulses), and consecutive segments are ``G`` beat
 the frame. ``G`` must be at least 40. A segment and its gap must also last at least 220 core cycles (``L + G`` of
 100 beats or more at 62.4 Mbeat/s), because the verifier needs about 150 cycles for one segment and the next
 segment's writeback blocks that bank for 68, and one-word segments need a gap of 104 beats or more, so that each
-accepted-segment sum has read its partition bank before the next frame but one writes it. ``SEG_CFG`` refuses a gap
+accepted-segment sum has read its partition bank before the next frame to write that bank does. ``SEG_CFG`` refuses a gap
 below 40 and one-word segments with a gap below 104 (see Registers). The standard segment and gap span 4,160 beats.
 
 Chips are numbered through the frame, chip ``8b + k`` being chip ``k`` of beat ``b``. The window of segment ``s``
@@ -136,9 +136,11 @@ that gives no verdict for a frame leaves its 64 words of that bank as they were.
 Every antenna has its own sum, which starts in the cycle after the verdict unless the antenna's sum of the frame
 before still runs. For every accepted ``SEG_CFG`` value, beats at 62.4 Mbeat/s or less, and frames that are not
 aborted, each sum has read its partition bank before a later frame writes it and is complete before the next verdict
-of its antenna. A verdict that finds the previous one still waiting replaces it. When a frame is aborted and the next
-one arms at once with short segments, the sums of the following frames may take words of a later frame (see the
-specification, section Accepted-segment sum). With the standard segments this cannot happen.
+of its antenna. A verdict that finds the previous one still waiting replaces it. In ECO 2 this also holds when
+frames are aborted, since an aborted frame leaves the partition's bank choice. In the closed and kit-update databases,
+when a frame is aborted and the next one arms at once with short segments, the sums of the following frames may take
+words of a later frame (see the specification, section Accepted-segment sum). With the standard segments this cannot
+happen in any of them.
 
 Ports of ``stsv_top``
 ---------------------
@@ -286,8 +288,10 @@ the partition is armed ends that frame early (abort), starts a new count and let
 
 **Arming.** ``pre_valid`` arms the partition for frame ``pre_frame`` when all of these hold: the partition is not
 armed, a ``sof`` has been read since its last reset (of either domain), lost beat or abort, and ``pre_start`` is
-greater than the number of beats read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. Arming selects the bank:
-the first frame after reset uses bank 0 and each later armed frame the other one.
+greater than the number of beats read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. The first frame
+after a core reset uses bank 0. In the closed and kit-update databases each later armed frame uses the other bank
+from the frame before, whether that frame completed or was aborted. In ECO 2 the bank changes only when a frame
+completes (see Ending early), so a frame armed after an aborted one uses the aborted frame's bank.
 
 **Skew between antennas.** A partition can hold polarity for 128 pulses beyond the one it is correlating, so a
 frame's STS must reach every antenna within 64 beats of the first one. Sample clocks of different frequency would
@@ -312,10 +316,13 @@ stops the writes and gives no ``seg_done`` for that segment. ``seg_index`` of an
 or in a gap the next one. A ``sof`` that comes in place of the last tail beat of segment ``s`` names ``s``, since
 that window is not complete. The taps are cleared in the cycle after the abort, so a frame armed by the same ``sof``
 may start its STS at any later beat. Words that a cut writeback had already written keep their new values, so
-after such an abort the bank holds new words from tap 0 up to some tap and old words above it. Once the last tail
-beat of segment 3 has been read the frame is complete and no later cause aborts it. A lost beat or a reset that is
-seen in the cycle right after that read still aborts the frame, and its ``seg_index`` is then 0, since the segment
-count has wrapped. It then raises ``seg_abort`` once with the
+after such an abort the bank holds new words from tap 0 up to some tap and old words above it. A lost beat or a
+reset that is seen in the cycle right after the last tail beat of segment 3 is read still aborts the frame, and its
+``seg_index`` is then 0, since the segment count has wrapped. Otherwise the frame is complete at the end of that
+cycle, and no later cause of its own aborts it. A complete frame can still lose its verdict in one case, in every
+database: when a frame that armed during its segment 3 writeback (about 70 cycles from completion) is aborted in that
+time, the abort also stops that writeback, and the verifier drops the complete frame on the ``seg_abort`` (design
+review row E2, open). It then raises ``seg_abort`` once with the
 frame number, disarms, discards the rest of the frame's beats and polarity, and needs a new ``sof`` before it can
 arm again. The top gives no verdict for an aborted frame.
 
@@ -444,11 +451,15 @@ Where requests meet
    * - two antennas' sums
      - run at the same time, each on its own partition's read port. They share one write port into the top banks,
        granted round robin, so the order of their writes is free and has no effect on the words
-   * - a sum and the next frame of its antenna to arm
+   * - a sum and the next frame of its antenna to arm (ECO 2)
+     - the next frame writes the other partition bank, and so does every frame armed after an aborted one, until a
+       frame completes. The sum's bank is not written while the sum reads it
+   * - a sum and the next frame of its antenna to arm (closed and kit-update databases)
      - the next frame writes the other partition bank. When that frame is aborted, the frame armed after it uses
        the bank of the sum again, and if its first writeback comes before the sum is done (about 270 cycles after
-       the verdict while the verifier is idle), the 64 words of the sum are undefined. With the standard segment
-       length a segment lasts over 9,000 cycles, so this cannot happen
+       the verdict while the verifier is idle), the 64 words of the sum are undefined, and the sums of later frames
+       can run late and take words of later frames. With the standard segment length a segment lasts over 9,000
+       cycles, so this cannot happen
 
 Resets
 ------
@@ -467,7 +478,10 @@ Resets
        the configuration go on unchanged. Pending ``EVENT`` bits are kept
    * - ``rxN_rst_n``
      - the FIFO of partition N is cleared and takes no beat. A frame in progress on antenna N ends with no verdict
-       (``seg_abort``). A frame whose last tail beat has been read is complete and keeps its verdict. The other antennas go on unchanged
+       (``seg_abort``). A frame that is complete (see Ending early) keeps its verdict, but for the case of design review row E2. The other antennas go on unchanged.
+       The bank choice is in the core domain and is not reset. In ECO 2 the next frame therefore writes the aborted
+       frame's bank. In the closed and kit-update databases it writes the bank of the last frame before the aborted
+       one, as after any abort
 
 After any reset ends, the first accesses are as follows. The cycle in which the reset pin is first seen high at a
 rising edge is cycle 1. A beat in cycles 1 and 2 of ``rxN_clk`` is dropped without being counted, and beats from

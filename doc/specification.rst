@@ -23,7 +23,7 @@ first cycle, Q in the second, one adder per tap). That is 70 Mbeat/s, above the 
 
 The partition ends a segment 8 beats after its last pulse, because the bank layout spans 64 taps and tap 63 of the
 last pulse reads a chip up to 70 chips later. With 40 taps the tail is longer than the window needs. It then shifts the taps out, one per cycle, scales them to 16 bits and writes them into bank
-``b`` at ``segment * 64 + tap``, where ``b`` alternates per armed frame and is reported with every segment. One frame
+``b`` at ``segment * 64 + tap``, where ``b`` is chosen per frame and reported with every segment. One frame
 of four segments fills one 256x32 bank.
 
 For each segment, the top's verifier of that antenna reads the window twice. The first pass finds the peak, the
@@ -152,9 +152,9 @@ Segments 1 to 3 are judged while the frame is still arriving, so only segment 4 
    * - verify pass 2, first path, early taps, first-path value
      - 72
    * - phase and tests across segments
-     - 24
+     - 31
    * - total
-     - 266 of 360
+     - 273 of 360
 
 The testbench reports the worst latency that it sees as ``verdict_latency_cycles``.
 
@@ -179,7 +179,7 @@ It also waits for any sum word that the write stage puts into the same bank in t
 port.
 
 The sum of frame ``f`` reads partition bank ``b``, which frame ``f + 1`` leaves alone and frame ``f + 2`` writes
-again. So the sum must have read the whole bank before the first writeback of frame ``f + 2``, and must be done
+again when no frame is aborted. So the sum must have read the whole bank before the first writeback of frame ``f + 2``, and must be done
 before the next verdict of its antenna, which loads the slot again. We count from the cycle in which ``rngN_valid``
 is high.
 
@@ -227,11 +227,46 @@ The bench's run ``polstall`` has frames back to back at two-word segments with a
 it polls in the top banks matches the model.
 
 An abort breaks this. When the frame after ``f`` is aborted and another frame arms at once, that frame uses the
-partition bank of ``f`` again, since a partition changes bank each time it arms, and with short segments it writes
+partition bank of ``f`` again, since the released partition changes bank each time it arms, and with short segments it writes
 the bank before the sum of ``f`` has read it. Both cycle models then found the sums of up to five later frames
 delayed, each reading some words of a later frame (two-word segments with a gap of 40: 27 wrong reads in the sum of
-frame ``f + 2``). The fix is a partition that changes bank only after a completed frame, a change of the frozen
-partition that has not been made. At the standard segment length none of this can happen.
+frame ``f + 2``). At the standard segment length none of this can happen. The closed and kit-update databases keep
+this behaviour. Functional ECO 2 (below) fixes it with a partition that changes bank only after a complete frame.
+
+Frame boundaries and waits
+--------------------------
+
+These answer the open questions of design review row C7, from the RTL and, for the bank choice, from ECO 2.
+
+A frame need not bring its own ``sof``. The partition counts beats from the last ``sof`` that it read, and a later
+frame arms on that count, so its ``pre_start`` must then be given in the numbering of the frame that carried the
+``sof``, counting every beat delivered since. The count stops at 262,143 beats, and from there every timing is refused
+until the next ``sof``. A ``sof`` that comes while the partition is not armed only restarts the count. The preamble
+timing of a frame with its own ``sof`` must come after that ``sof`` has been read from the FIFO, about 5 core cycles
+after the beat plus 2 cycles for every beat waiting ahead of it. A timing that comes earlier arms on the old count,
+and the ``sof`` then aborts that frame.
+
+A sample reset leaves the partition's bank choice alone, since the choice is in the core domain, and only a core
+reset returns it to bank 0. In the closed and kit-update databases the partition changes bank each time it arms, so
+the frame after an aborted one writes the bank of the last complete frame. In ECO 2 it writes the aborted frame's
+bank (section Functional ECO 2).
+
+Each verifier holds one waiting segment. A segment that completes while the verifier is busy waits until both
+passes of the running segment are done and, after segment 3, until the 31 cycles of phase and tests have given the
+verdict, and it starts in the verdict's cycle. At the accepted settings only segment 0 of the next frame ever waits,
+for at most about 27 cycles (21 in run ``polstall``). A second segment of the same frame that completes while one
+waits drops that frame, though never a segment 3 already taken. A segment 0 that completes while segment 3 of the
+frame before still waits is ignored with the rest of its frame, which needs segments closer together than 145
+cycles, and the accepted settings keep them at least 208 cycles apart.
+
+The AXI slave serves one transaction at a time, so a bank read that waits holds every other AXI transaction too. A
+read of antenna N's area waits from the cycle after N's verdict until N's sum has written its last word, and any bank
+read also waits in each cycle in which a sum word is written to its bank. The response comes 3 AXI cycles after the
+read is accepted, plus half the core cycles that it waited. Without aborts a read waits at most about 660 core cycles,
+at the shortest accepted segments with frames back to back, and is answered within about 330 AXI cycles (4.7 us).
+Run ``polstall`` held one read for 520 core cycles. ECO 2 keeps that bound when frames are aborted. In the closed and
+kit-update databases the sums after an aborted frame can run late one after the other on the same bank, and a read
+can then wait through several of them.
 
 Memories
 --------
@@ -504,3 +539,49 @@ levels. Like every other session, the top's last session routes again only the n
 to run r31 it also rerouted every net with a pin in a fixed window of the strip's north centre, where changed nets
 rerouted alone had detoured on run r27's layout. On run r31's layout that window's global route ended over capacity
 and sent two long nets round a partition, so the window was taken out (run record r31).
+
+Functional ECO 2
+----------------
+
+ECO 2 changes how the partition chooses its bank, on the kit-update databases. In the released partition, and in
+the closed and kit-update databases built from it, the bank changes each time the partition arms, so an aborted
+frame uses up a bank and the frame after it writes the bank that the last complete frame's sum may still be reading
+(design review row C3). In ECO 2 the bank changes only when a frame completes, at the end of the cycle after the
+last tail beat of segment 3 is read unless a lost beat or a sample reset aborts the frame in that cycle (interface
+page, Ending early). An aborted frame leaves the choice where it was, so the next frame writes the bank that the
+aborted frame wrote, and the bank of the last complete frame is not written again before another frame completes.
+For example, frame ``f`` completes in bank 0, so the next frame gets bank 1. Frame ``f + 1`` arms in bank 1 and a
+``sof`` aborts it after its first segment. Frame ``f + 2`` then arms in bank 1 too and overwrites what ``f + 1``
+wrote, while the sum of ``f`` reads bank 0. Once ``f + 2`` completes, the next frame gets bank 0 again.
+
+The bank choice is held in the partition's core domain. A sample reset of partition N (``rxN_rst_n``) aborts a frame
+in progress like any other abort and leaves the choice alone, so it can never send the next frame into a bank that a
+running sum reads. A core reset returns the choice to bank 0 at both levels, and the top's sum engines are reset
+with it, so no sum is left running. ``seg_bank`` still names the bank of each event, and the top follows it, so
+nothing changes at the top.
+
+The change is one register's next state, ``u_ctrl.next_bank``, which now toggles on a complete frame instead of on
+every arming. It is a patch in ``eco/`` to a copy of the RTL, together with the testbench's new run, the model and
+the case files, and the released sources stay as they are. The ECO starts from each level's kit-update database
+(flow variant ``eco``) and writes the flow variant ``eco2``:
+
+#. The patched RTL goes through the closed design's own synthesis (``make corr-eco2-synth``).
+#. Synthesis restructures logic far from a change, so the released and patched netlists are compared by random
+   simulation rather than by shape. Every register, clock gate, macro and input takes the same 2,048 random patterns
+   in both, and a register whose inputs then differ is changed. Its new fan-in cone is copied from the patched
+   netlist until it reaches nets whose patterns equal, or are the inverse of, those of a released net that the
+   routed database still has by name. Banned cells in a copied cone take the kit-update ECO's replacements.
+   Sign-off's equivalence check of the result against the patched netlist is the proof.
+#. The changed register's input moves to the copied cone, and cells that then drive nothing are removed, their
+   own drivers in turn.
+#. Each new cell starts at the middle of the cells that it connects to, the fillers within 20 um and three rows of
+   that point are taken out, and detailed placement legalizes the new cells while every other cell is locked.
+#. The nets whose pins changed lose their wires and are routed again, globally and in detail, antennas are checked
+   and repaired, and the fillers go back in.
+#. The flow's finishing steps write the final views, and the partition's LEF and Liberty are written again, one
+   corner a session.
+
+The top keeps its kit-update database, since ECO 2 changes neither the partition's pins nor its timing arcs, and
+takes the partition's new views and GDS. Run record r35 gives the cells and nets that the ECO changed and the margins
+before and after it.
+

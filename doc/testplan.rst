@@ -354,6 +354,52 @@ Each run writes ``build/bench/<run>.log``. On the build machine the twelve runs 
 ``8a3a5fd``, none more than 1.4 s, after a Verilator build of about a minute. Sign-off's bench check builds and
 runs its own copy.
 
+ECO 2 testbench
+---------------
+
+Functional ECO 2 (specification, section Functional ECO 2) comes with its own copy of both testbenches, the model and
+the case files, written by ``make eco2-sources`` into ``build/eco2/src`` from the patch in ``eco/``, and the released
+ones stay as they are. Sign-off takes at most twelve runs, so ECO 2's list keeps every released run's frames and
+checks in eleven runs and adds one. ``rst_rx`` and ``prereset`` both reset ``rx2_rst_n`` under one configuration with
+two frames each, so they run one after the other as ``rx_resets``, whose case holds both frame lists word for word.
+On the released RTL the joined run prints the same lines for each frame as the two runs did, and its counters are
+checked as running totals. The patched bench reads its cases from ``build/eco2/src/tests/cases`` unless
+``+cases=DIR`` names another folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``abort_bank``
+     - 25 frames at two-word segments and a gap of 40, in rows: frame ``f``, then ``f + 1`` right after it, armed
+       at its beat 36 and ended 8 beats later by the ``sof`` of ``f + 2``, then two more frames back to back. In four
+       rows every antenna arms ``f + 1``; in one row only antenna 1 arms it and a 3-cycle ``rx1_rst_n`` pulse ends it
+       at the same beat, followed by ``sof`` beats in sample cycles 1 and 2 after the reset and a timing that must be
+       refused
+     - every accepted-segment sum of one antenna per row read back over AXI while the frames run (taps 0 to 39,
+       since taps 40 to 63 are 0) and compared word for word with the model, the other antennas by the usual polls,
+       the last two frames of each row read back whole, no verdict for an aborted frame, and a verdict that is due
+       across an aborted frame kept
+     - C3, E3
+
+``abort_bank`` fails on the released RTL, where the sum of ``f`` is still running at the verdict of ``f + 2`` and takes
+words of ``f + 2`` (21 errors, run record r35). The partition testbench follows ECO 2's rule too: the bank changes only
+when a frame completes, and is 0 after ``core_rst_n``. The first event of every frame after an abort must name the
+aborted frame's bank (267 such checks in ``aborts``, 111 in ``tails`` and 5 in ``edges``), and ``edges`` also ends a
+frame two beats after arming by a ``sof``, by ``smp_rst_n`` and by an empty FIFO, reads both banks back whole after
+each, and checks that ``core_rst_n`` returns the choice from 1 to 0. ``aborts``, ``edges`` and ``tails`` fail on the
+released RTL.
+
+Row E2 of the design review (an abort during a complete frame's last writeback) is not covered: the model refuses a
+case whose abort falls in that writeback, and ``abort_bank`` ends ``f + 1`` after its beat 44 for that reason. The
+readback in ``abort_bank`` has about 120 cycles to spare: the sum of ``f`` ends 396 cycles after its verdict and the
+next verdict of that antenna comes 1,040 cycles after it, so a sum that is slower but still inside the
+specification's 783-cycle budget would fail the run.
+
 Partition testbench
 -------------------
 

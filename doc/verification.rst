@@ -217,3 +217,20 @@ and words 56 to 119 then hold the last value written.
    * - ``prereset``
      - 2
      - a receive reset between ``sof`` and the preamble timing
+
+ECO 2's copy of the case files (``make eco2-sources``) holds the same twelve files, byte for byte, and two more that
+its run list uses in place of ``rst_rx`` and ``prereset`` (test plan, ECO 2 testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - what it covers
+   * - ``rx_resets``
+     - 4
+     - the frames of ``rst_rx`` and then those of ``prereset``, word for word
+   * - ``abort_bank``
+     - 25
+     - two-word segments with a gap of 40, rows of a frame, a frame that arms and is cut by the next ``sof`` eight
+       beats after arming, and two more frames back to back, once with an ``rx1_rst_n`` pulse in place of the ``sof``
