@@ -25,8 +25,10 @@ rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
 
 # The kit-update database is the start. The top changes no cell and no wire: it takes the
 # partition's ECO 2 views and GDS, whose pins and outline are those of the kit update's.
+# Its database is therefore the kit update's byte for byte, and sign-off takes no layout as
+# its own start, so the start is the DEF that the flow wrote with that database.
 [frozen]
-start = "build/stsv_top/results/ihp-sg13g2/stsv_top/eco/6_final.odb"
+start = "build/stsv_top/results/ihp-sg13g2/stsv_top/eco/6_final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "functional ECO 2 changes logic inside the partition only, and the partition's ports, pins and timing arcs stay, so the top keeps its kit-update layout"
