@@ -341,6 +341,18 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - as run r32
      - 0 routed; sign-off DRC and LVS clean at every level
      - as run r32; IR top 1.106 % (ECO 1.128 %), partition 0.157 % (ECO 0.165 %)
+   * - r35
+     - functional ECO 2 on a copy of run r34's build: ``stsv_corr`` kit-update database patched (2 cells added, 1
+       removed), ``stsv_top`` kit-update database with the new views; sign-off, project checks and release runs of
+       ``stsv_corr_eco2`` and ``stsv_top_eco2``, hand-off set ``eco2``
+     - stsv_corr_eco2 and stsv_top_eco2 SIGNOFF PASS, release runs pass; project checks as run r34's ECO (the top's
+       utilization 70.7 % the one miss)
+     - stsv_corr_eco2 +0.1220; stsv_top_eco2 +0.0913 (sign-off), +0.091 (flat)
+     - 0
+     - stsv_corr_eco2 +0.0406; stsv_top_eco2 +0.0595 (sign-off), +0.031 (flat, fast)
+     - 
+     - 0 routed; sign-off DRC and LVS clean at both levels
+     - stsv_corr_eco2 486,595 um2; IR top 1.128 %, partition 0.165 %
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -349,4 +361,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
-:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`.
+:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`.

@@ -22,42 +22,52 @@ signed off. In run r34 the ECO's IR report also failed, on a fault of its make t
 it passed when run again at that commit on run r34's build. `signoff run --release` passes on all four
 configurations on run r34's build, and `make handoff` wrote both sets of views from it.
 
+Run r35 (run record r35) is functional ECO 2, which fixes the design review's row C3 in a third set of databases:
+the partition changes bank only after a complete frame (specification, section Functional ECO 2). The patch in
+`eco/` changes one register's next state, and the ECO copies its new cone into the partition's kit-update database
+(two cells added, one removed, none moved), while the top keeps its kit-update database and takes the partition's
+new views. Run r35 ran on a copy of run r34's build. `stsv_corr_eco2` and `stsv_top_eco2` give `SIGNOFF PASS`,
+ECO 2's new testbench run `abort_bank` fails on the released RTL and passes on ECO 2's, and the project checks give
+the same results as on the kit-update ECO, its utilization miss included. ECO 2 is not in a release yet: release
+1.3 needs one `make signoff` of one commit that rebuilds the closed design, the kit-update ECO and ECO 2 together,
+then the release runs and `make handoff`. The closed and kit-update databases keep row C3, as released.
+
 Release 1.2 is commit `346f62f`. Its flow, constraints and sign-off configurations are those of `d138a57`, the
 commit of run r34, and it corrects only the `ir-report` target. The commits after it change only documents, run
 records and the wording of a pending row. It has two open items, the ECO's utilization and the design review's row
-C3 (both under Open items below).
+C3.
 Release 1.1 was commit `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit
 `ba2b60d` (run r28).
 
 ## Targets and results
 
-| target | limit | closed design, run r34 | kit-update ECO, run r34 |
-|---|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.652 ns after the port, flat | 1.655 ns after the port, flat |
-| insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.506 ns (`axi_aclk`; `core_clk` 3.202 ns), flat, slow corner |
-| skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner |
-| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.116 ns (flat) | top 0.143 ns (flat) |
-| static IR drop, fed at both ends of each TopMetal2 strap | 1.5 % per level, 3 % in all | partition 0.157 %, top 1.106 % (VDD; VSS 0.134 % and 1.056 %), typical corner | partition 0.165 %, top 1.128 % (VDD; VSS 0.125 % and 1.062 %) |
-| grid current density | the technology LEF's DC limits | worst strap end 3.3 mA/um (21 % of 16), TopVia2 2.54 mA a cut (31 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) |
-| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
-| verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL |
-| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL |
-| starting utilization | 52 %, within 4 points | partition 50.3 %, top 54.6 % of its free strip | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, top 66.2 % of its free strip | partition 59.4 %, **top 70.7 %** |
-| channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them |
-| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 40.1 % and 35.7 % |
-| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 38.9 um | partition 129.0 um, top 38.9 um |
-| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes at both levels |
-| DRC, LVS, antennas | clean | both levels clean at sign-off | both levels clean at sign-off |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | top: no gate over the rule |
-| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) |
-| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown |
-| banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) |
+| target | limit | closed design, run r34 | kit-update ECO, run r34 | ECO 2, run r35 |
+|---|---|---|---|---|
+| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off | setup +0.1220 ns, sign-off |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) | partition +0.0406 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.652 ns after the port, flat | 1.655 ns after the port, flat | 1.655 ns after the port, flat |
+| insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.506 ns (`axi_aclk`; `core_clk` 3.202 ns), flat, slow corner | 3.506 ns, flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.116 ns (flat) | top 0.143 ns (flat) | top 0.143 ns (flat) |
+| static IR drop, fed at both ends of each TopMetal2 strap | 1.5 % per level, 3 % in all | partition 0.157 %, top 1.106 % (VDD; VSS 0.134 % and 1.056 %), typical corner | partition 0.165 %, top 1.128 % (VDD; VSS 0.125 % and 1.062 %) | partition 0.165 %, top 1.128 % (VDD; VSS 0.125 % and 1.062 %) |
+| grid current density | the technology LEF's DC limits | worst strap end 3.3 mA/um (21 % of 16), TopVia2 2.54 mA a cut (31 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) |
+| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks | both levels within sign-off's checks |
+| verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL | 267 cycles, ECO 2's bench |
+| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL | 69.44 Mbeat/s with no beat lost |
+| starting utilization | 52 %, within 4 points | partition 50.3 %, top 54.6 % of its free strip | outline unchanged | outline unchanged |
+| utilization routed | at most 68 % (floorplan check) | partition 58.1 %, top 66.2 % of its free strip | partition 59.4 %, **top 70.7 %** | partition 59.4 %, **top 70.7 %** |
+| channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them | unchanged, no cells in them |
+| SRAM channel of a partition | at most 50 % used | 26.7 %, 56 hold buffers | 31.8 %, 257 hold buffers; the top's bank bands 40.1 % and 35.7 % | 31.8 %, 257 hold buffers |
+| SRAM read nets | at most 150 um (floorplan check) | partition 129.0 um, top 38.9 um | partition 129.0 um, top 38.9 um | partition 129.0 um, top 38.9 um |
+| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes at both levels | sign-off's frozen check passes at both levels |
+| DRC, LVS, antennas | clean | both levels clean at sign-off | both levels clean at sign-off | both levels clean at sign-off |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | top: no gate over the rule | top: no gate over the rule |
+| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) | 5 chains of the partition (2,926 cycles), 23 of the top (5,125 cycles) |
+| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown | routed ECO 2 netlists, none unknown |
+| banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) | none in either ECO 2 netlist |
 
-Every figure in the table is from run r34, whose layouts and figures repeat run r32's, and the IR rows repeat run r33's analysis of run r32's databases. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
+Every figure of the first two columns is from run r34, whose layouts and figures repeat run r32's, and the IR rows repeat run r33's analysis of run r32's databases. The ECO 2 column is from run r35, on a copy of run r34's build. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
 
 ## RTL freeze
 
@@ -83,12 +93,12 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, the partition's flow through placement with its constraint, macro and supply checks, the top's synthesis, the partition's views from its placed database, `signoff run --early` on both levels and the partition's floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, sign-off's lock, design and bench checks of ECO 2's patched sources, the partition's flow through placement with its constraint, macro and supply checks, the top's synthesis, the partition's views from its placed database, `signoff run --early` on both levels and the partition's floorplan check |
 | `make bench` | builds the top-level testbench with Verilator and runs its twelve runs |
 | `make place` | the partition's flow to GDS and its views (with `VIEW_STAGE=3_place`, views of the placed partition instead), then synthesis, floorplan, power grid and placement of the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
-| `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and its sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report` and `targets` |
+| `make ... VARIANT=eco`, `VARIANT=eco2` | the same checks on the kit-update ECO's or ECO 2's layouts and sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report`, `targets` and `banned-cells` |
 | `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run` |
 | `make power-sources` | writes the feed points of sign-off's IR check (`signoff/stsv_top.sources.toml`, `signoff/stsv_corr.sources.toml`, generated and committed) from the routed top: both ends of every TopMetal2 strap, and the TopVia2 arrays on each partition's supply pins |
 | `make check-power-sources` | fails when the routed top (`VARIANT=eco`: its ECO) gives other feed points than the committed files |
@@ -98,8 +108,10 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
 | `make kit-update` | applies the late kit release (`eco/kit_update.toml`) to a copy of the flow's platform in `build/kit_update/ihp-sg13g2`, with sign-off's extraction rules and the top's layer values raised beside it, and lists every change in `build/kit_update/summary.txt` |
 | `make eco` | the kit-update ECO into the flow variant `eco`: the partition on its closed database (`make corr-eco`), its views again (`make corr-eco-abstract`), then the top with them (`make top-eco`) |
+| `make eco2` | functional ECO 2 into the flow variant `eco2`: the patched sources (`make eco2-sources`, the released `rtl/`, `tb/`, `model/` and `tests/` with `eco/stsv_corr_eco2.patch` applied, in `build/eco2/src`), their synthesis (`make corr-eco2-synth`), the partition's ECO on its kit-update database (`make corr-eco2`, `scripts/eco2.sh`), its views (`make corr-eco2-abstract`), then the top's kit-update database with them (`make top-eco2`) |
+| `make signoff-eco2` | ECO 2's sign-off on a build that holds the kit-update ECO: `stsv_corr_eco2`, then `stsv_top_eco2` with the project's checks at `VARIANT=eco2` |
 | `make banned-cells` | counts the cells that the release bans in the final netlists of both levels; the closed layouts are counted for reference and the ECO's decide |
-| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed and the ECO databases, building them first where they are out of date; `make handoff-closed` and `make handoff-eco` write one set |
+| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed, the kit-update ECO and the ECO 2 databases, building them first where they are out of date; `make handoff-closed`, `make handoff-eco` and `make handoff-eco2` write one set |
 | `make layout-png` | renders the routed top's GDS, metal layers only, to `build/layout/stsv_top.png` |
 | `make corr-bench` | the partition-level testbench |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's case files from the reference model |
@@ -113,9 +125,14 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
   closed top saves two points at global route, but its trial stopped in the top's ECO stage on global routing
   congestion and it is not in the flow.
-- Review row C3: an aborted frame followed at once by a new one, with short segments, makes the new frame write the
-  partition bank that the previous frame's sum still reads. The fix needs the frozen partition to change bank only
-  after a completed frame.
+- Review row C3 in the closed and kit-update databases: an aborted frame followed at once by a new one, with short
+  segments, makes the new frame write the partition bank that the previous frame's sum still reads. ECO 2 fixes it
+  (run r35), and release 1.3 is to carry ECO 2.
+- Review row E2 in all three databases: a frame that arms during a complete frame's last writeback and is aborted
+  within about 70 cycles stops that writeback, and the complete frame gets no verdict. The fix needs both levels.
+- ECO 2's detailed routing also reworked the pin wires of 24 nets far from the change, 21 of them in the clock tree,
+  as it does on this database with no change at all (run r35). Sign-off passes on the result, but the ECO does not
+  route only the nets that it changes.
 - Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
   bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r34's release run), which meets
   the release bar.
