@@ -291,14 +291,15 @@ signoff-closed:
 # then goes beside the top's ECO sign-off.
 signoff-eco: corr-eco-abstract corr-eco2-abstract
 	status=0; \
-	{ signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1; \
-	  echo $$? > $(build)/signoff_stsv_corr_eco.status; \
-	  $(MAKE) --no-print-directory signoff-eco2-corr > $(build)/signoff_eco2_corr.log 2>&1; \
-	  echo $$? > $(build)/signoff_eco2_corr.status; } & corr_pid=$$!; \
+	rm -f $(build)/signoff_stsv_corr_eco.status $(build)/signoff_eco2_corr.status; \
+	{ signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1 \
+	    && echo 0 > $(build)/signoff_stsv_corr_eco.status || echo 1 > $(build)/signoff_stsv_corr_eco.status; \
+	  $(MAKE) --no-print-directory signoff-eco2-corr > $(build)/signoff_eco2_corr.log 2>&1 \
+	    && echo 0 > $(build)/signoff_eco2_corr.status || echo 1 > $(build)/signoff_eco2_corr.status; } & corr_pid=$$!; \
 	$(MAKE) --no-print-directory top-eco > $(build)/eco_build.log 2>&1 || { status=1; tail -40 $(build)/eco_build.log; }; \
 	wait $$corr_pid; \
 	cat $(build)/signoff_stsv_corr_eco.log; \
-	[ "$$(cat $(build)/signoff_stsv_corr_eco.status)" = 0 ] || status=1; \
+	[ "$$(cat $(build)/signoff_stsv_corr_eco.status 2>/dev/null)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2-top > $(build)/signoff_eco2_top.log 2>&1 & eco2_pid=$$!; \
 	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) banned-cells; do \
@@ -311,7 +312,7 @@ signoff-eco: corr-eco-abstract corr-eco2-abstract
 	done; \
 	wait $$eco2_pid || status=1; \
 	cat $(build)/signoff_eco2_corr.log $(build)/signoff_eco2_top.log; \
-	[ "$$(cat $(build)/signoff_eco2_corr.status)" = 0 ] || status=1; \
+	[ "$$(cat $(build)/signoff_eco2_corr.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
 
 # ECO 2 alone, on a build that holds the kit-update ECO
