@@ -236,7 +236,7 @@ ci:
 	  > $(build)/ci_corr.log 2>&1 & corr_pid=$$!; \
 	signoff run signoff/stsv_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(build)/signoff/ci_top \
 	  > $(build)/ci_top.log 2>&1 & top_pid=$$!; \
-	{ $(MAKE) --no-print-directory eco2-sources && \
+	{ $(MAKE) --no-print-directory eco2-sources kit-update && \
 	  signoff run signoff/stsv_corr_eco2.toml --only lock,design,bench -j 2 --out $(build)/signoff/ci_corr_eco2; } \
 	  > $(build)/ci_corr_eco2.log 2>&1 & eco2_pid=$$!; \
 	scripts/ci_flow.sh || status=1; \
