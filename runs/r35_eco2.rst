@@ -94,11 +94,12 @@ The partition's DEF has 40 nets whose wires differ from the start: the 6 whose p
 removed net of the swept XOR, 9 beside the new cells that lost or gained a stretch so that the new wires fit, and
 24 far from the change, 21 nets of the clock tree (3 of them its delay nets) and 3 signal nets, whose pin wires the
 router reworks on every run over this database. Sign-off counts 38 of the 40 as rerouted. Its own checker reads 52 Metal1 and
-4 Metal2 spacing errors there before any change, and a session with an empty patch changed the same 24 nets. Three ways to hold
-them were tried on that empty patch and dropped: with guides only on the changed nets the errors stood through
-every iteration, removing the fillers first left the same 24 nets reworked, and with the clock nets' non-default
-rule taken off while the routers ran no net was rerouted, but 41 of the 42 such nets came back with their wires rewritten
-as tapered. The rework therefore stays, and sign-off judges it: routing, DRC, LVS and the frozen clock tree (cells,
+4 Metal2 spacing errors there before any change, and a session with an empty patch changed the same 24 nets. Four ways to hold
+them were tried and dropped: with guides only on the changed nets the errors stood through every iteration,
+removing the fillers first left the same 24 nets reworked, with the clock nets' non-default rule taken off while
+the routers ran no net was rerouted but 41 of the 42 such nets came back with their wires rewritten as tapered, and
+with the router stopped after its first three iterations (where it is said to leave routed nets alone) it still
+reworked the same 24 and left four spacing errors, two of them on ``u_ctrl.tag1_final``. The rework therefore stays, and sign-off judges it: routing, DRC, LVS and the frozen clock tree (cells,
 places and sinks) pass. The grid (TopMetal1 and TopVia1) is unchanged, which the frozen check holds, and no
 register was added, so the clock tree and the scan chains are those of the kit update.
 
