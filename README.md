@@ -33,9 +33,10 @@ the same results as on the kit-update ECO, its utilization miss included. ECO 2 
 then the release runs and `make handoff`. The closed and kit-update databases keep row C3, as released.
 
 Release 1.2 is commit `346f62f`. Its flow, constraints and sign-off configurations are those of `d138a57`, the
-commit of run r34, and it corrects only the `ir-report` target. The commits after it change only documents, run
-records and the wording of a pending row. It has two open items, the ECO's utilization and the design review's row
-C3.
+commit of run r34, and it corrects only the `ir-report` target. The commits after it add ECO 2 (run r35) and extend
+`make signoff`, `make handoff`, `make ci` and the project checks to it. The closed design's and the kit-update
+ECO's RTL, flow scripts and sign-off configurations are those of release 1.2. Release 1.2 has two open items, the
+ECO's utilization and the design review's row C3.
 Release 1.1 was commit `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit
 `ba2b60d` (run r28).
 
