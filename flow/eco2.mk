@@ -8,7 +8,7 @@ eco2_sources := rtl tb model tests
 eco2_results = $(build)/$(1)/results/ihp-sg13g2/$(1)/eco2
 corr_eco2 := $(call eco2_results,stsv_corr)
 top_eco2 := $(call eco2_results,stsv_top)
-eco2_scripts := scripts/eco2.sh scripts/functional_patch.py flow/eco2/patch.tcl flow/eco/extract.tcl \
+eco2_scripts := scripts/eco2.sh scripts/eco2_restore.py scripts/functional_patch.py flow/eco2/patch.tcl flow/eco/extract.tcl \
 	flow/eco/report.tcl flow/eco2.mk
 
 .PHONY: eco2-sources corr-eco2-synth corr-eco2 corr-eco2-abstract top-eco2 eco2

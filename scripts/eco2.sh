@@ -58,6 +58,11 @@ case $level in
     ECO_IN=5_eco2_start.odb ECO_OUT=6_1_fill.odb ECO_SDC=5_eco2_start.sdc \
       ECO_PATCH="$PWD/$results/eco2_patch.tcl" session "$cores" flow/eco2/patch.tcl eco2_patch
     grep -E '^(ECO2|FIGURE) ' "$logs/eco2_patch.log"
+    # The stored wires of the nets that the router reworked far from the change go back
+    ECO_START="$PWD/$start/6_final.odb" ECO_DB="$PWD/$results/6_1_fill.odb" \
+      openroad -python -no_splash -exit scripts/eco2_restore.py > "$logs/eco2_restore.log" 2>&1 \
+      || { tail -20 "$logs/eco2_restore.log"; exit 1; }
+    grep -E '^(ECO2|FIGURE) ' "$logs/eco2_restore.log"
     ;;
   stsv_top)
     # The top takes the partition's new views and keeps its own database

@@ -248,7 +248,7 @@ global_route -congestion_iterations 30 -allow_congestion
 # The router's own checker reads 52 Metal1 and 4 Metal2 spacing errors in this database
 # before any change, at the tapered pin wires of clock nets, and on every run it reroutes
 # those pins, 24 nets in all (a run of this script with an empty patch changed the same 24).
-# Sign-off's routing and DRC checks pass on both versions, so they are left to it.
+# scripts/eco2_restore.py, run after this session, puts their stored wires back.
 set drc_report $::env(REPORTS_DIR)/5_eco2_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set round 0
