@@ -150,10 +150,12 @@ xcheck:
 xcheck-netlist:
 	XCHECK_DIR=$(checks_dir)/xcheck scripts/xcheck.sh --netlist $(top_final) $(corr_final)
 
+# Each variant shifts in a work folder of its own: make signoff runs two variants' checks at once
 scan-shift:
-	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_corr --netlist $(corr_final) --chains $(corr)/scan_chains.txt
+	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_corr --netlist $(corr_final) --chains $(corr)/scan_chains.txt \
+	  --out $(checks_dir)/scan_shift/stsv_corr
 	$(PYTHON_EXE) scripts/scan_shift.py --level stsv_top --netlist $(top_final) --chains $(top)/scan_chains.txt \
-	  --partition-netlist $(corr_final) --partition-chains $(corr)/scan_chains.txt
+	  --partition-netlist $(corr_final) --partition-chains $(corr)/scan_chains.txt --out $(checks_dir)/scan_shift/stsv_top
 
 # With VARIANT=eco the parasitics are sign-off's extraction with the update's capacitance
 flat-timing:
