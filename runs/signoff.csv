@@ -36,14 +36,14 @@ stsv_corr_eco2,core_area_um2,985872
 stsv_corr_eco2,die_area_um2,993203
 stsv_corr_eco2,excepted_endpoints,512
 stsv_corr_eco2,exceptions,16
-stsv_corr_eco2,hold_slack_ns,0.040564
+stsv_corr_eco2,hold_slack_ns,0.04049
 stsv_corr_eco2,max_delays_ns,7.14
 stsv_corr_eco2,period_ns,7.14
-stsv_corr_eco2,power_mw,45.7718
-stsv_corr_eco2,setup_slack_ns,0.121962
+stsv_corr_eco2,power_mw,45.7717
+stsv_corr_eco2,setup_slack_ns,0.124278
 stsv_corr_eco2,synth_cells,21583
 stsv_corr_eco2,timed_endpoints,19182
-stsv_corr_eco2,wire_length_um,1.07702e+06
+stsv_corr_eco2,wire_length_um,1.07703e+06
 stsv_top,bench_beat_rate_mbeat_s,69.44
 stsv_top,bench_verdict_latency_cycles,267
 stsv_top,cell_area_um2,471680
