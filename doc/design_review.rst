@@ -183,7 +183,8 @@ through it. The findings and what was done:
      - serious
      - Functional ECO 2: the partition changes bank only after a complete frame. The closed and kit-update
        databases keep the fault, and the interface page states its outcome there.
-     - ECO 2: run ``abort_bank`` of ECO 2's testbench, which fails on the released RTL (run record r35). Closed
+     - ECO 2 (release 1.3, run record r36): run ``abort_bank`` of ECO 2's testbench, which fails on the released RTL
+       (run record r35). Closed
        and kit-update databases: *open*, listed in ``signoff/pending``
    * - C4
      - A software readout of antenna N's area started on ``EVENT`` got old words for about 75 cycles after the

@@ -485,8 +485,9 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-On the databases of run r34 (every level and both ECOs rebuilt from an empty build folder by ``make signoff``),
-``make handoff`` gave these results for the two sets, the same as on run r32's.
+On the databases of release 1.3 (run r36: the closed design and the kit-update ECO rebuilt from an empty build
+folder by ``make signoff``, and ECO 2 built again on a copy of that build at the flow of the release), the recipe
+of ``make handoff`` gave these results for the three sets. The closed and ECO sets equal those of runs r32 and r34.
 
 .. list-table::
    :header-rows: 1
@@ -494,22 +495,27 @@ On the databases of run r34 (every level and both ECOs rebuilt from an empty bui
    * - check
      - closed set
      - ECO set
+     - ECO 2 set
    * - partition geometry in the top's GDS
      - equal on all 34 layers
      - equal on all 34 layers
+     - equal on all 34 layers
    * - clock-to-output, slow corner
-     - within 0.7 ps (``rng1_verdict``: 3.6530 ns routed, 3.6523 ns model)
-     - within 0.9 ps (``s_axi_rvalid``: 3.8421 ns routed, 3.8413 ns model)
+     - within 0.7 ps
+     - within 0.9 ps
+     - within 0.9 ps
    * - clock-to-output, fast corner
-     - within 0.5 ps (``s_axi_rvalid``: 1.5691 ns routed, 1.5686 ns model)
-     - within 0.5 ps (``s_axi_rvalid``: 1.5924 ns routed, 1.5920 ns model)
+     - within 0.5 ps
+     - within 0.5 ps
+     - within 0.5 ps
    * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
      -
+     -
 
-The top's GDS in each set is the file whose DRC and LVS passed in run r34's sign-off of that configuration (the
-same SHA-256, ``46944540fef4`` closed and ``4f4e8f3fcde6`` ECO). Its library cells (the standard cells, and the SRAM
-with its sub-cells, 191 in all) carry every shape twice, because the flow's merge reads each of them from the
+The top's GDS in each set is the file whose DRC and LVS passed in run r36's sign-off of that configuration (SHA-256
+``f1aba4c55a67`` closed, ``4d5d368bc2f5`` ECO and ``768b02926d30`` ECO 2). Its library cells (the standard cells, and the SRAM
+with its sub-cells, 191 in the closed set's top and 186 in the ECO sets') carry every shape twice, because the flow's merge reads each of them from the
 kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the
 doubles.
 

@@ -574,14 +574,19 @@ the case files, and the released sources stay as they are. The ECO starts from e
    Sign-off's equivalence check of the result against the patched netlist is the proof.
 #. The changed register's input moves to the copied cone, and cells that then drive nothing are removed, their
    own drivers in turn.
-#. Each new cell starts at the middle of the cells that it connects to, the fillers within 20 um and three rows of
-   that point are taken out, and detailed placement legalizes the new cells while every other cell is locked.
+#. The fillers are taken out. Each new cell starts at the middle of the cells that it connects to, and detailed
+   placement legalizes the new cells while every other cell is locked.
 #. The nets whose pins changed lose their wires and are routed again, globally and in detail, antennas are checked
    and repaired, and the fillers go back in.
+#. The detailed router also reworks the pin wires of some nets far from any change, which it does on the
+   kit-update database with no change at all. Every net whose pins are unchanged and whose wire changed gets its
+   stored wire back, unless a changed shape of it lies within 10 um of the change (the new cells, the wires of the
+   nets whose pins changed, and the changed shapes of the nets so kept): those nets made room for the new wires
+   and stay as routed.
 #. The flow's finishing steps write the final views, and the partition's LEF and Liberty are written again, one
    corner a session.
 
 The top keeps its kit-update database, since ECO 2 changes neither the partition's pins nor its timing arcs, and
 takes the partition's new views and GDS. Run record r35 gives the cells and nets that the ECO changed and the margins
-before and after it.
+before and after it, without the last step; run record r36 gives them with it.
 

@@ -353,6 +353,19 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - 0 routed; sign-off DRC and LVS clean at both levels
      - stsv_corr_eco2 486,595 um2; IR top 1.128 %, partition 0.165 %
+   * - r36
+     - make signoff of ``30472d1`` from an empty build (3 h 22 min): closed design, kit-update ECO and ECO 2
+       together; ECO 2 again at ``4f66d99`` (stored wires of far nets put back) on a copy of the build; release runs
+       of all six configurations, hand-off sets ``closed``, ``eco`` and ``eco2``; release 1.3
+     - all six SIGNOFF PASS, release runs pass; every project check passes but the kit ECO's (and ECO 2's) top
+       utilization 70.7 %, and the kit ECO's top scan shift in make signoff (two variants in one work folder,
+       ``34184ab``; passed when run again)
+     - as run r34; stsv_corr_eco2 +0.1243; stsv_top_eco2 +0.0913 (sign-off), +0.091 (flat)
+     - 0
+     - as run r34; stsv_corr_eco2 +0.0405; stsv_top_eco2 +0.0595 (sign-off), +0.031 (flat, fast)
+     - 
+     - 0 routed; sign-off DRC and LVS clean at every level; ECO 2 reroutes 16 partition nets (38 in run r35)
+     - as run r34; stsv_corr_eco2 486,595 um2
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -361,4 +374,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
-:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`.
+:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`.

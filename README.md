@@ -7,46 +7,35 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-![Routed top level, runs r30 to r34 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
+Release 1.3 is the commit that adds run record r36. It carries three sets of databases, each signed off at both
+levels: the closed design, its kit-update ECO, and functional ECO 2, which fixes the design review's row C3 (the
+partition changes bank only after a complete frame; specification, section Functional ECO 2). Run r36 is `make
+signoff SIGNOFF_FLAGS=--record` of commit `30472d1` from a fresh clone and an empty build folder (3 h 22 min), which
+rebuilt and signed off all three together. ECO 2's partition stage was then changed (`4f66d99`: the nets that the
+detailed router reworks far from the change get their stored wires back, so that the ECO reroutes 16 nets instead
+of 38), and ECO 2 was built again at that commit on a copy of the run's build; release 1.3's ECO 2 is that one.
+`runs/signoff.csv` comes from these runs. All six sign-off configurations give `SIGNOFF PASS` (`stsv_corr`,
+`stsv_top`, `stsv_corr_eco`, `stsv_top_eco`, `stsv_corr_eco2`, `stsv_top_eco2`), and so does `signoff run
+--release` on each. Every project check passes on all three (floorplan, feed points, strict antenna, four-state on
+RTL and netlists, scan shift through every chain, flat timing in both modes at both corners, IR report, targets,
+and on the ECOs the banned-cell count) except one: after the kit ECO, and so after ECO 2, the top's cells fill
+70.7 % of its free strip, against the floorplan check's 68 %. That miss stands in `signoff/pending` with three
+attempts, so the design is not fully signed off. In run r36 the kit ECO's top scan shift also failed, because two
+variants' shifts ran at once in one work folder; `34184ab` gives each variant its own, and the shift then passed at
+every variant on the run's build. The hand-off sets `closed`, `eco` and `eco2` were written from the same build.
 
-Run r34 (run record r34) is `make signoff SIGNOFF_FLAGS=--record` of commit `d138a57` from a fresh clone and an
-empty build folder, and `runs/signoff.csv` comes from it. Static IR drop is analysed with the supplies fed where
-the chip feeds the block, at both ends of each TopMetal2 strap of the top and, for a partition, where the top's
-TopVia2 arrays land on its supply pins (the specification's supply section). All four sign-off configurations
-give `SIGNOFF PASS`: `stsv_corr` and `stsv_top` for the closed design, `stsv_corr_eco` and `stsv_top_eco` for the
-kit-update ECO. Every project check passes on both (floorplan, feed points, strict antenna, four-state on RTL and
-netlists, scan shift through every chain, flat timing in both modes at both corners, IR report, targets, and on the
-ECO the banned-cell count) except one. After the kit ECO the top's cells fill 70.7 % of its free strip, against
-the floorplan check's 68 %. That miss stands in `signoff/pending` with three attempts, so the design is not fully
-signed off. In run r34 the ECO's IR report also failed, on a fault of its make target that `346f62f` corrects, and
-it passed when run again at that commit on run r34's build. `signoff run --release` passes on all four
-configurations on run r34's build, and `make handoff` wrote both sets of views from it.
+Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-update ECO. Release 1.1 was commit
+`e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit `ba2b60d` (run r28).
 
-Run r35 (run record r35) is functional ECO 2, which fixes the design review's row C3 in a third set of databases:
-the partition changes bank only after a complete frame (specification, section Functional ECO 2). The patch in
-`eco/` changes one register's next state, and the ECO copies its new cone into the partition's kit-update database
-(two cells added, one removed, none moved), while the top keeps its kit-update database and takes the partition's
-new views. Run r35 ran on a copy of run r34's build. `stsv_corr_eco2` and `stsv_top_eco2` give `SIGNOFF PASS`,
-ECO 2's new testbench run `abort_bank` fails on the released RTL and passes on ECO 2's, and the project checks give
-the same results as on the kit-update ECO, its utilization miss included. ECO 2 is not in a release yet: release
-1.3 needs one `make signoff` of one commit that rebuilds the closed design, the kit-update ECO and ECO 2 together,
-then the release runs and `make handoff`. The closed and kit-update databases keep row C3, as released.
-
-Release 1.2 is commit `346f62f`. Its flow, constraints and sign-off configurations are those of `d138a57`, the
-commit of run r34, and it corrects only the `ir-report` target. The commits after it add ECO 2 (run r35) and extend
-`make signoff`, `make handoff`, `make ci` and the project checks to it. The closed design's and the kit-update
-ECO's RTL, flow scripts and sign-off configurations are those of release 1.2. Release 1.2 has two open items, the
-ECO's utilization and the design review's row C3.
-Release 1.1 was commit `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit
-`ba2b60d` (run r28).
+![Routed top level of the closed design, runs r30 to r36 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
 
 ## Targets and results
 
-| target | limit | closed design, run r34 | kit-update ECO, run r34 | ECO 2, run r35 |
+| target | limit | closed design, run r36 | kit-update ECO, run r36 | ECO 2, run r36 |
 |---|---|---|---|---|
-| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off | setup +0.1220 ns, sign-off |
+| core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.0425 ns, sign-off | setup +0.1243 ns, sign-off | setup +0.1243 ns, sign-off |
 | core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0546 ns, sign-off; +0.055 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat | setup +0.0913 ns, sign-off; +0.091 ns flat |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) | partition +0.0406 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0263 ns, top +0.1089 ns (sign-off); flat +0.016 ns (fast, both modes) | partition +0.0405 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) | partition +0.0405 ns, top +0.0595 ns (sign-off); flat +0.031 ns (fast, both modes) |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.652 ns after the port, flat | 1.655 ns after the port, flat | 1.655 ns after the port, flat |
 | insertion delay from a block pin | at most 5.1 ns | 3.431 ns (`axi_aclk`; `core_clk` 3.111 ns), flat, slow corner | 3.506 ns (`axi_aclk`; `core_clk` 3.202 ns), flat, slow corner | 3.506 ns, flat, slow corner |
 | skew over all registers, flat | at most 0.7 ns | 0.649 ns at the slow corner, 0.279 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner | 0.655 ns at the slow corner, 0.288 ns at the fast corner |
@@ -68,7 +57,7 @@ Release 1.1 was commit `e37e43b` (run r32), with the supplies fed over every pin
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed ECO netlists, none unknown | routed ECO 2 netlists, none unknown |
 | banned cells of the kit update | none | (the closed design holds them, 6,373 in the top, 5,026 in the partition) | none in either ECO netlist (`make banned-cells`) | none in either ECO 2 netlist |
 
-Every figure of the first two columns is from run r34, whose layouts and figures repeat run r32's, and the IR rows repeat run r33's analysis of run r32's databases. The ECO 2 column is from run r35, on a copy of run r34's build. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
+Every figure is from run r36: the first two columns from its `make signoff` of `30472d1`, whose layouts and figures repeat runs r32 and r34, and the ECO 2 column from ECO 2's stages at `4f66d99` on a copy of its build. The IR rows equal run r33's analysis of run r32's databases. `make targets` judges the starting utilization, channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state, scan shift, IR report and banned-cell checks judge the other rows that sign-off does not.
 
 ## RTL freeze
 
@@ -100,7 +89,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
 | `make ... VARIANT=eco`, `VARIANT=eco2` | the same checks on the kit-update ECO's or ECO 2's layouts and sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report`, `targets` and `banned-cells` |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run` |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO and ECO 2 built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count), and after the partition's kit-update sign-off ECO 2's (the configurations `_eco2` and checks with `VARIANT=eco2`); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. It took 3 h 22 min from an empty build in run r36 |
 | `make power-sources` | writes the feed points of sign-off's IR check (`signoff/stsv_top.sources.toml`, `signoff/stsv_corr.sources.toml`, generated and committed) from the routed top: both ends of every TopMetal2 strap, and the TopVia2 arrays on each partition's supply pins |
 | `make check-power-sources` | fails when the routed top (`VARIANT=eco`: its ECO) gives other feed points than the committed files |
 | `make ir-report` | per level and rail, from sign-off's IR analysis: the worst drop and where it lies, the drop along each TopMetal2 strap, the current at each feed point, and the worst current density on TopMetal1, TopMetal2 and TopVia2 against the technology LEF's DC limits, which it fails above |
@@ -121,21 +110,21 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (runs r31, r32 and r34). The update's bans
+- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (runs r31, r32, r34 and r36, and ECO 2's top, which keeps that layout). The update's bans
   alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
   66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
   closed top saves two points at global route, but its trial stopped in the top's ECO stage on global routing
   congestion and it is not in the flow.
 - Review row C3 in the closed and kit-update databases: an aborted frame followed at once by a new one, with short
   segments, makes the new frame write the partition bank that the previous frame's sum still reads. ECO 2 fixes it
-  (run r35), and release 1.3 is to carry ECO 2.
+  (runs r35 and r36, hand-off set `eco2` of release 1.3); the sets `closed` and `eco` keep it as released.
 - Review row E2 in all three databases: a frame that arms during a complete frame's last writeback and is aborted
   within about 70 cycles stops that writeback, and the complete frame gets no verdict. The fix needs both levels.
-- ECO 2's detailed routing also reworked the pin wires of 24 nets far from the change, 21 of them in the clock tree,
-  as it does on this database with no change at all (run r35). Sign-off passes on the result, but the ECO does not
-  route only the nets that it changes.
+- ECO 2 reroutes 16 nets of the partition (run r36): the 6 whose pins changed, the removed XOR's net, and 9 beside
+  the new cells whose wires the router moved to make room. The router's rework of 24 far nets, which it does on this
+  database with no change at all, is undone by putting their stored wires back.
 - Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
-  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, run r34's release run), which meets
+  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, each partition configuration's release run in run r36), which meets
   the release bar.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
