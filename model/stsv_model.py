@@ -29,6 +29,7 @@ FLAG_TIMING = 2
 FOLLOW_NONE = 0
 FOLLOW_TAIL = 1
 FOLLOW_CUT = 2
+FOLLOW_SOF = 3
 
 CASE_MAGIC = 0x53545343
 CASE_VERSION = 1
@@ -134,6 +135,8 @@ class Frame:
     follow: int = 0
     pace: int = 0
     seg_cfg: int = 0
+    length: int = 0
+    readback: int = 0
 
     def __post_init__(self):
         if self.pol_frame is None:
@@ -516,6 +519,51 @@ def check_cut(frame, config):
             raise TimingError(f"antenna {index}: preamble timing too close to the cut")
 
 
+def sof_cut_antennas(frame, config, follows):
+    """Return the reasons for a frame that the next frame's sof ends after its first frame.length beats.
+
+    Each antenna with a timing must have armed at least 16 core cycles before that sof reaches it. A receive
+    reset of one antenna may end the frame there first, and the bench then sends sof beats in sample cycles 1
+    and 2 after it and a timing 8 cycles later, which must be refused before the next sof.
+
+    An abort stops any writeback that is running, that of segment 3 of the frame before included, which
+    then gives no verdict. When the frame follows another one, its sof comes 9 beats after the last pulse
+    of that one, and the cause must come 16 cycles after that writeback at least, which ends 8 tail beats
+    and 80 cycles after the last pulse.
+    """
+    if frame.event not in (EVENT_NONE, EVENT_RX_RESET):
+        raise ValueError("a frame ended by the next sof carries no event but a receive reset")
+    rx_period = config.rx_period_ps
+    writeback_end = 8 * rx_period + (80 + 16) * CORE_PERIOD_PS
+    reasons = []
+    for index, antenna in enumerate(frame.antennas):
+        if antenna.flags & FLAG_BEATS == 0:
+            reasons.append("no beats")
+            continue
+        if antenna.flags & FLAG_TIMING == 0:
+            reasons.append("no preamble timing")
+            continue
+        if antenna.pre_beat < 4 or frame.length < antenna.pre_beat + 8:
+            raise TimingError(f"antenna {index}: timing at beat {antenna.pre_beat}, "
+                              f"next sof after {frame.length} beats")
+        if antenna.start <= frame.length:
+            raise TimingError(f"antenna {index}: STS at beat {antenna.start} before the next sof")
+        reason = "ended by the next sof"
+        cause = frame.length
+        if frame.event == EVENT_RX_RESET and frame.event_antenna == index:
+            cause = frame.event_beat - antenna.skew
+            if cause < antenna.pre_beat + 8:
+                raise TimingError(f"antenna {index}: reset at beat {cause} meets the preamble timing")
+            if cause + max(frame.event_length, 1) + 16 > frame.length:
+                raise TimingError(f"antenna {index}: reset at beat {cause} too close to the next sof")
+            reason = "receive reset while armed"
+        if follows and (cause + 9) * rx_period < writeback_end:
+            raise TimingError(f"antenna {index}: the frame ends at beat {cause}, "
+                              "in the last writeback of the frame before")
+        reasons.append(reason)
+    return reasons
+
+
 def run_case(case):
     """Run every frame of a case and track what the top banks hold."""
     banks = {}
@@ -529,8 +577,14 @@ def run_case(case):
         if frame.follow and position > 0 and frame_config(case.config, case.frames[position - 1]) != config:
             raise ValueError(f"frame {position} follows a frame of another SEG_CFG, which cannot be written "
                              "while a partition is armed")
-        reasons = verdict_antennas(frame, config)
         following = case.frames[position + 1] if position + 1 < len(case.frames) else None
+        ended_by_sof = following is not None and following.follow == FOLLOW_SOF
+        if ended_by_sof != (frame.length > 0):
+            raise ValueError(f"frame {position}: a length of {frame.length} beats needs a next frame that ends it")
+        if ended_by_sof:
+            reasons = sof_cut_antennas(frame, config, frame.follow != FOLLOW_NONE)
+        else:
+            reasons = verdict_antennas(frame, config)
         if following is not None and following.follow == FOLLOW_CUT:
             check_cut(frame, config)
             reasons = ["beats lost after segment 0" if reason is None else reason for reason in reasons]
@@ -574,9 +628,9 @@ def case_words(case, expectations):
 
     for index, (frame, frame_expectations) in enumerate(zip(case.frames, expectations)):
         base = HEADER_WORDS + FRAME_WORDS * index
-        words[base:base + 11] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
+        words[base:base + 13] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
                                  frame.event, frame.event_antenna, frame.event_beat, frame.event_length,
-                                 frame.follow, frame.pace, frame.seg_cfg]
+                                 frame.follow, frame.pace, frame.seg_cfg, frame.length, frame.readback]
 
         for number, (antenna, expect) in enumerate(zip(frame.antennas, frame_expectations)):
             block = base + ANTENNA_BASE + ANTENNA_WORDS * number
@@ -639,7 +693,8 @@ def case_from_words(words):
         frames.append(Frame(number=words[base], pol_seed=words[base + 1], pol_sent=words[base + 2],
                             pol_frame=words[base + 3], event=words[base + 4], event_antenna=words[base + 5],
                             event_beat=words[base + 6], event_length=words[base + 7], follow=words[base + 8],
-                            pace=words[base + 9], seg_cfg=words[base + 10], antennas=antennas))
+                            pace=words[base + 9], seg_cfg=words[base + 10], length=words[base + 11],
+                            readback=words[base + 12], antennas=antennas))
     return Case(config=config, frames=frames)
 
 

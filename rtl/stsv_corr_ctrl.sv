@@ -216,6 +216,11 @@ module stsv_corr_ctrl (
         align_offset <= timing_offset;
         start <= timing_start;
         bank <= next_bank;
+      end
+
+      // The bank changes only after a complete frame. An aborted frame leaves it, so the
+      // next frame overwrites the aborted one's words, never the bank that a sum still reads.
+      if (finish) begin
         next_bank <= ~next_bank;
       end
 

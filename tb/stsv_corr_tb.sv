@@ -367,6 +367,14 @@ module stsv_corr_tb;
   int live_bank = 0;
   int live_next_segment = 0;
   int next_bank = 0;
+
+  // The bank moves on only when a frame completes. After an abort the next frame must write the bank of
+  // the aborted one.
+  bit bank_after_abort = 1'b0;
+  int aborted_bank = 0;
+  int aborted_frame = 0;
+  int frames_after_abort = 0;
+
   bit abort_allowed = 1'b0;
   bit [3:0] abort_mask = '0;
   int abort_count = 0;
@@ -725,6 +733,16 @@ module stsv_corr_tb;
 
   // Segment events
 
+  function automatic void check_bank_after_abort();
+    if (!bank_after_abort)
+      return;
+    frames_after_abort++;
+    bank_after_abort = 1'b0;
+    if (seg_bank != 1'(aborted_bank))
+      fail($sformatf("frame %0d after the aborted frame %0d uses bank %0d, expected bank %0d of the aborted frame",
+                     seg_frame, aborted_frame, seg_bank, aborted_bank));
+  endfunction
+
   function automatic void handle_done();
     int segment;
     segment = live_next_segment;
@@ -733,6 +751,7 @@ module stsv_corr_tb;
                      seg_frame));
       return;
     end
+    check_bank_after_abort();
     if (seg_index != 2'(segment) || seg_bank != 1'(live_bank) || seg_frame != 4'(live_frame))
       fail($sformatf("seg_done gave segment %0d bank %0d frame %0d, expected %0d %0d %0d", seg_index, seg_bank,
                      seg_frame, segment, live_bank, live_frame));
@@ -758,8 +777,10 @@ module stsv_corr_tb;
       fail($sformatf("seg_done of segment %0d came %0d cycles after its tail beat", segment,
                      cycle - tail_cycle[segment]));
     live_next_segment++;
-    if (live_next_segment == 4)
+    if (live_next_segment == 4) begin
       frame_live = 1'b0;
+      next_bank = 1 - live_bank;
+    end
   endfunction
 
   function automatic void handle_abort();
@@ -767,6 +788,7 @@ module stsv_corr_tb;
       fail($sformatf("seg_abort (segment %0d, frame %0d) with no frame armed", seg_index, seg_frame));
       return;
     end
+    check_bank_after_abort();
     if (!abort_allowed) begin
       fail($sformatf("seg_abort of frame %0d segment %0d with no cause", seg_frame, seg_index));
     end else begin
@@ -786,6 +808,12 @@ module stsv_corr_tb;
     abort_allowed = 1'b0;
     abort_index_seen = seg_index;
     abort_count++;
+
+    // An abort in the cycle after the last tail beat of segment 3 was read names segment 0, and that
+    // frame keeps the bank as well, since it ends without its window
+    bank_after_abort = 1'b1;
+    aborted_bank = live_bank;
+    aborted_frame = live_frame;
   endfunction
 
   // Checks on every cycle
@@ -994,7 +1022,6 @@ module stsv_corr_tb;
     int limit;
     live_frame = frame;
     live_bank = next_bank;
-    next_bank = 1 - next_bank;
     live_next_segment = 0;
     frame_live = 1'b1;
     abort_allowed = 1'b0;
@@ -1299,6 +1326,7 @@ module stsv_corr_tb;
     abort_allowed = 1'b0;
     arm_expect = ARM_OFF;
     next_bank = 0;
+    bank_after_abort = 1'b0;
     expected_aborts = 0;
     expected_missed = 0;
     expected_lost = 0;
@@ -1921,6 +1949,44 @@ module stsv_corr_tb;
     plan_frame(f);
     f = plain_frame(2, 64, 1, 20, 5, 5);
     plan_frame(f);
+
+    // A frame armed and ended two beats later by a sof, by smp_rst_n or by an empty FIFO keeps the bank
+    // choice, so the frame after it writes the aborted frame's bank and the bank of the last complete
+    // frame keeps its windows. Segments and gaps are the shortest, as where a sum at the top still reads
+    // that bank.
+    f = plain_frame(2, 40, 2, 28, 3, 6);
+    plan_frame(f);
+    f = plain_frame(2, 40, 2, 40, 6, 7);
+    f.event_kind = EVENT_SOF;
+    f.event_beat = f.timing_beat + 2;
+    f.abort_index = 0;
+    plan_frame(f);
+    f = plain_frame(2, 40, 2, 28, 1, 8);
+    plan_frame(f);
+    plan_step(STEP_READ_BANKS, 0);
+
+    f = plain_frame(2, 40, 1, 28, 2, 9);
+    plan_frame(f);
+    f = plain_frame(2, 40, 1, 40, 5, 10);
+    f.event_kind = EVENT_SMP_RESET;
+    f.event_beat = f.timing_beat + 2;
+    f.event_length = 5;
+    f.abort_index = 0;
+    plan_frame(f);
+    f = plain_frame(2, 40, 1, 28, 7, 11);
+    plan_frame(f);
+    plan_step(STEP_READ_BANKS, 0);
+
+    // The bank choice is 1 here, and core_rst_n alone brings it back to 0 after an abort
+    f = plain_frame(2, 40, 0, 21, 1, 12);
+    f.timing_beat = 12;
+    f.event_kind = EVENT_EMPTY_ARMED;
+    f.abort_index = 0;
+    plan_frame(f);
+    plan_step(STEP_CORE_RESET, 0);
+    f = plain_frame(2, 40, 0, 28, 4, 13);
+    plan_frame(f);
+    plan_step(STEP_READ_BANKS, 0);
     plan_step(STEP_COUNTERS, 0);
   endfunction
 
@@ -2051,7 +2117,7 @@ module stsv_corr_tb;
         plan_aborts();
       end
       "edges": begin
-        watchdog_ns = 100000.0;
+        watchdog_ns = 200000.0;
         random_state = 32'h4ea4a11;
         plan_edges();
       end
@@ -2075,8 +2141,9 @@ module stsv_corr_tb;
     run_plan();
 
     wait_cycles(20);
-    $display("run %s: %0d windows, %0d reads (%0d waited for a writeback, at most %0d outstanding), %0d words compared, %0d aborts, %0d cycles",
-             test_name, windows_checked, reads_checked, reads_waited, most_outstanding, words_checked, abort_count, cycle);
+    $display("run %s: %0d windows, %0d reads (%0d waited for a writeback, at most %0d outstanding), %0d words compared, %0d aborts, %0d frames on the bank of an aborted one, %0d cycles",
+             test_name, windows_checked, reads_checked, reads_waited, most_outstanding, words_checked, abort_count,
+             frames_after_abort, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -234,6 +234,20 @@ module stsv_tb;
     return frame_word(frame, 8) == FOLLOW_CUT;
   endfunction
 
+  // A frame whose sof ends the frame before it after the beats that the frame before gives as its length
+  function automatic bit frame_sof_before(input int frame);
+    if (frame < 1 || frame >= frame_count)
+      return 1'b0;
+    return frame_word(frame, 8) == FOLLOW_SOF;
+  endfunction
+
+  // Antennas whose sums of this frame are read back in full while frames follow one another
+  function automatic logic [3:0] readback_antennas(input int frame);
+    if (frame < 0 || frame >= frame_count)
+      return '0;
+    return 4'(frame_word(frame, 12));
+  endfunction
+
   // A frame's own SEG_CFG, or that of the case header
   function automatic logic [31:0] frame_seg_cfg(input int frame);
     if (frame >= 0 && frame < frame_count && frame_word(frame, 10) != 0)
@@ -492,6 +506,8 @@ module stsv_tb;
       beats_total[a] = sts_start[a] + 3 * seg_gap + 4 * seg_pulses + (frame_follows(frame + 1) ? 8 : 16);
       if (frame_cut_before(frame + 1))
         beats_total[a] = sts_start[a] + seg_pulses + 8 + CUT_BURST + CUT_IDLE;
+      if (frame_sof_before(frame + 1))
+        beats_total[a] = int'(frame_word(frame, 11));
       last_pulse_beat[a] = sts_start[a] + 3 * (seg_pulses + seg_gap) + seg_pulses - 1;
       if (path_count[a] > 4) begin
         fail($sformatf("case frame %0d antenna %0d: %0d paths", frame, a, path_count[a]));
@@ -687,8 +703,12 @@ module stsv_tb;
         rx_rst_n[a] <= 1'b1;
         release_edge[a] = edge_index;
         event_finished = 1'b1;
-        pulse_next_frame[a] = 1'b1;
-        timing.due = $realtime + 16 * rx_period[a];
+
+        // When the next frame follows at once, its sof comes too soon for a second pulse, and the timing
+        // that must be refused comes 8 cycles after the release, by when a sof of cycles 1 and 2 that was
+        // taken would have reached the core side
+        pulse_next_frame[a] = !frame_follows(current_frame + 1);
+        timing.due = $realtime + (frame_follows(current_frame + 1) ? 8 : 16) * rx_period[a];
         timing.frame = frame_number(current_frame);
         timing.start = sts_start[a];
         timing.offset = chip_offset[a];
@@ -961,6 +981,19 @@ module stsv_tb;
   bit pending_known [4] = '{default: 1'b0};
   logic [31:0] pending_word [4][64];
 
+  // Frame and verdict of the last sum to start in each area of the top banks
+  int area_frame [2][4];
+  realtime area_verdict_time [2][4];
+
+  // Sums that are read back in full while frames follow one another
+  typedef struct {
+    int frame;
+    int antenna;
+    realtime verdict;
+  } readback_t;
+
+  readback_t readback_queue [$];
+
   function automatic void forget_status();
     for (int a = 0; a < 4; a++) begin
       status_old_known[a] = 1'b0;
@@ -1045,7 +1078,11 @@ module stsv_tb;
     pending_known[a] = expected[2];
     for (int t = 0; t < 64; t++)
       pending_word[a][t] = antenna_word(frame, a, 56 + t);
-    if (watch_on)
+    area_frame[pending_bank[a]][a] = frame;
+    area_verdict_time[pending_bank[a]][a] = raised;
+    if (watch_on && readback_antennas(frame)[a])
+      readback_queue.push_back('{frame: frame, antenna: a, verdict: raised});
+    else if (watch_on)
       watch_add(a, frame);
   endfunction
 
@@ -1986,12 +2023,88 @@ module stsv_tb;
     end
   end
 
+  // While frames follow one another, every sum of the antennas that the case names is read back before
+  // the sum of the frame two later starts in its area. Only taps 0 to 39 are read then, since taps 40 to
+  // 63 of every window are 0 and a whole area takes about 770 core cycles over AXI, more than a sum has
+  // after an aborted frame. The readback after the frames reads the last two in full. A read of an area
+  // waits for its sum and holds the port meanwhile, so the reads start SUM_CYCLES after the verdict and
+  // go out in groups, which lets the polls of the other areas in.
+  localparam int SUM_TAPS = 40;
+  localparam int SUM_CYCLES = 270;
+  localparam int READBACK_GROUP = 8;
+  bit readback_busy = 1'b0;
+  int readback_sums = 0;
+  int readback_words = 0;
+
+  task automatic read_sum(input readback_t item);
+    int bank;
+    int a;
+    int ids [SUM_TAPS];
+    bit overtaken;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bank = frame_number(item.frame) % 2;
+    a = item.antenna;
+    while ($realtime < item.verdict + SUM_CYCLES * core_period)
+      @(negedge axi_aclk);
+    for (int t = 0; t < SUM_TAPS; t++) begin
+      ids[t] = new_transfer(1'b0, bank_address(bank, a, t), '0, '0, 0, 0, 0);
+      read_queue.push_back(ids[t]);
+      if (t % READBACK_GROUP == READBACK_GROUP - 1)
+        wait_transfer(ids[t]);
+    end
+
+    // The sum of the frame two later overwrites the area from its verdict on
+    overtaken = 1'b0;
+    for (int t = 0; t < SUM_TAPS; t++) begin
+      wait_transfer(ids[t]);
+      if (transfers[ids[t]].dropped || overtaken)
+        continue;
+      data = transfers[ids[t]].rdata;
+      expected = antenna_word(item.frame, a, 56 + t);
+      if (area_frame[bank][a] != item.frame && area_verdict_time[bank][a] <= transfers[ids[t]].responded) begin
+        int taken;
+        string side;
+        overtaken = 1'b1;
+        taken = int'($floor((transfers[ids[t]].accepted - area_verdict_time[bank][a]) / core_period + 0.5));
+        side = taken < 0 ? "before" : "after";
+        fail($sformatf("antenna %0d: the sum of frame %0d was not read back before the verdict of frame %0d, tap %0d taken %0d cycles %s it and answered %0d after it",
+                       a, item.frame, area_frame[bank][a], t, taken < 0 ? -taken : taken, side,
+                       int'((transfers[ids[t]].responded - area_verdict_time[bank][a]) / core_period + 0.5)));
+      end else if (transfers[ids[t]].resp != RESP_OKAY)
+        fail($sformatf("read of bank %0d word %0d: resp %0d, expected OKAY", bank, 64 * a + t, transfers[ids[t]].resp));
+      else if (data != expected)
+        fail($sformatf("top bank %0d, antenna %0d: tap %0d of the sum of frame %0d is 0x%08h, expected 0x%08h",
+                       bank, a, t, item.frame, data, expected));
+      else
+        readback_words++;
+    end
+    readback_sums++;
+  endtask
+
+  initial begin : sum_readback
+    forever begin
+      if (readback_queue.size() == 0) begin
+        readback_busy = 1'b0;
+        @(negedge axi_aclk);
+      end else begin
+        readback_busy = 1'b1;
+        read_sum(readback_queue.pop_front());
+      end
+    end
+  end
+
   // The readback after the frames checks the last sum of each area, and the polls must have seen all
   // the others
   task automatic watch_end();
     watch_on = 1'b0;
-    while (watch_busy)
+    while (watch_busy || readback_busy || readback_queue.size() > 0)
       @(negedge axi_aclk);
+    if (readback_sums > 0)
+      $display("note %t: %0d sums read back in full while frames followed one another, %0d words", $realtime,
+               readback_sums, readback_words);
+    readback_sums = 0;
+    readback_words = 0;
     for (int b = 0; b < 2; b++) begin
       for (int a = 0; a < 4; a++) begin
         if (watch_seen[b][a] < watch_count[b][a] - 2)
@@ -2013,15 +2126,26 @@ module stsv_tb;
     for (int a = 0; a < 4; a++) begin
       logic [31:0] flags;
       flags = follows ? expected_flags(frame - 1, a) : '0;
-      carry_expected[a] = follows && flags[0];
-      carry_open[a] = follows && flags[0] && !verdict_seen[a];
-      carry_frame[a] = frame - 1;
-      carry_take_time[a] = take_time[a];
-      carry_take_known[a] = take_known[a];
-      carry_verdict_time[a] = verdict_time[a];
+
+      // After a frame that the next sof ended early, the verdict of the frame before that one may still
+      // be due, so it stays open
+      if (!(follows && !flags[0] && carry_open[a])) begin
+        if (carry_open[a])
+          fail($sformatf("antenna %0d frame %0d: expected verdict %0d not given", a, carry_frame[a],
+                         expected_flags(carry_frame[a], a) >> 1 & 1));
+        carry_expected[a] = follows && flags[0];
+        carry_open[a] = follows && flags[0] && !verdict_seen[a];
+        carry_frame[a] = frame - 1;
+        carry_take_time[a] = take_time[a];
+        carry_take_known[a] = take_known[a];
+        carry_verdict_time[a] = verdict_time[a];
+      end
       if (follows && timing_accepted[a] && !flags[0])
         expected_aborted[a]++;
     end
+    if (follows && readback_antennas(frame) != readback_antennas(frame - 1))
+      fail($sformatf("case frame %0d: sums read in full for antennas %04b, the frame before for %04b", frame,
+                     readback_antennas(frame), readback_antennas(frame - 1)));
 
     current_frame = frame;
     prepare_frame(frame);
@@ -2486,11 +2610,16 @@ module stsv_tb;
       traffic_mode = TRAFFIC_READS;
     else
       traffic_mode = TRAFFIC_NONE;
-    for (int b = 0; b < 2; b++)
+    for (int b = 0; b < 2; b++) begin
       for (int i = 0; i < 256; i++) begin
         bank_known[b][i] = 1'b0;
         bank_word[b][i] = '0;
       end
+      for (int a = 0; a < 4; a++) begin
+        area_frame[b][a] = -1;
+        area_verdict_time[b][a] = 0.0;
+      end
+    end
     $display("run %s: %0d frames, segment %0d pulses, gap %0d beats, rx period %.3f ns, core period %.3f ns",
              test_name, frame_count, seg_pulses, seg_gap, rx_period[0], core_period);
     setup_done = 1'b1;

@@ -20,6 +20,7 @@ package stsv_tb_pkg;
   localparam int FOLLOW_NONE = 0;
   localparam int FOLLOW_TAIL = 1;
   localparam int FOLLOW_CUT = 2;
+  localparam int FOLLOW_SOF = 3;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;

@@ -280,6 +280,51 @@ def test_cut_after_segment_0():
         raise AssertionError("the model must refuse an STS start fewer than 9 beats after the timing")
 
 
+def test_frame_ended_by_the_next_sof():
+    config, frame, antenna = small_frame()
+    late = model.Antenna(**{**antenna.__dict__, "start": 80, "pre_beat": 36})
+    cut = model.Frame(number=4, pol_seed=6, pol_sent=0, antennas=[late] * 4, follow=model.FOLLOW_TAIL, length=44,
+                      readback=2)
+    after = model.Frame(number=5, pol_seed=7, antennas=[antenna] * 4, follow=model.FOLLOW_SOF, readback=2)
+    case = model.Case(config=config, frames=[frame, cut, after])
+    expectations = model.run_case(case)
+    assert [e.reason for e in expectations[1]] == ["ended by the next sof"] * 4
+    assert all(e.gives_verdict for e in expectations[0] + expectations[2])
+
+    # no frame before has written the top bank of the aborted one
+    assert not any(e.bank_known for e in expectations[1])
+
+    words = model.case_words(case, expectations)
+    assert words[16 + 512 + 11:16 + 512 + 13] == [44, 2] and words[16 + 11:16 + 13] == [0, 0]
+    assert model.case_from_words(words) == case
+
+    cut.antennas = [late, late, model.Antenna(**{**late.__dict__, "flags": model.FLAG_BEATS}), late]
+    cut.event = model.EVENT_RX_RESET
+    cut.event_antenna = 1
+    cut.event_beat = 44
+    cut.event_length = 3
+    cut.length = 63
+    assert [e.reason for e in model.run_case(case)[1]] == ["ended by the next sof", "receive reset while armed",
+                                                            "no preamble timing", "ended by the next sof"]
+
+    # A reset too close to the next sof, a frame that ends in the last writeback of the frame before,
+    # and a length with no frame to end it are all refused
+    for changes in ({"length": 62}, {"length": 39, "event": model.EVENT_NONE}):
+        trial = dataclasses.replace(cut, **changes)
+        try:
+            model.run_case(model.Case(config=config, frames=[frame, trial, after]))
+        except model.TimingError:
+            pass
+        else:
+            raise AssertionError(f"the model must refuse {changes}")
+    try:
+        model.run_case(model.Case(config=config, frames=[frame, cut]))
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a length needs a frame after it")
+
+
 def test_case_file_round_trip():
     config, frame, _ = small_frame()
     case = model.Case(config=config, frames=[frame, model.Frame(number=4, pol_seed=6, antennas=frame.antennas,

@@ -637,6 +637,90 @@ def case_prereset():
     return config, [first, settle_normal(config, draw, 1)]
 
 
+# 5 and 12 together, for a bench list that has no room for both runs
+
+def case_rx_resets():
+    config, frames = case_rst_rx()
+    prereset_config, prereset_frames = case_prereset()
+    assert prereset_config == config
+    return config, frames + prereset_frames
+
+
+# 13 frame ended at once after arming, and the partition bank of the next one
+
+# A row is frame f, then f + 1 right after it, armed at its beat CUT_TIMING and ended eight beats later
+# by the sof of f + 2, and three frames more, all with the shortest segments and gaps and their STS 28
+# beats after the sof. The sum of f still reads its partition bank when f + 2 writes its segment 0, so
+# f + 2 must take the bank of f + 1. Each row reads every sum of one antenna in full while the frames
+# run. The end of f + 1 comes after the last writeback of f, since an abort would stop that one.
+ROW_START = 28
+CUT_TIMING = 36
+ROW_CUT = CUT_TIMING + 8
+
+# The reset row ends f + 1 at the same beat, and its next sof comes once the timing after the reset has
+# been refused. Frame f + 2 then starts its STS as early as its timing allows, as frame 3 of the loss case
+# does, so that its segment 0 is written back at about the same time after the verdict of f as in the
+# other rows.
+RESET_ANTENNA = 1
+RESET_LENGTH = 3
+RESET_CUT = ROW_CUT + RESET_LENGTH + 16
+EARLY_TIMING = 4
+EARLY_START = 13
+
+
+def case_abort_bank():
+    config = short_config()
+    draw = Draw(0x100D)
+    frames = []
+
+    def build_row_frame(d, number, follow, readback):
+        frame = normal_frame(d, number, follow=follow, readback=readback)
+        for item in frame.antennas:
+            item.start = ROW_START
+        return frame
+
+    def build_cut(d, number, length, readback, timed):
+        frame = normal_frame(d, number, follow=model.FOLLOW_TAIL, pol_sent=0, length=length, readback=readback)
+        for index, item in enumerate(frame.antennas):
+            item.start = length + 40
+            item.pre_beat = CUT_TIMING
+            if index not in timed:
+                item.flags = model.FLAG_BEATS
+        return frame
+
+    def row(number, readback, cut_length, timed, reset_antenna=None):
+        follows = [model.FOLLOW_NONE, None, model.FOLLOW_SOF, model.FOLLOW_TAIL, model.FOLLOW_TAIL]
+        for position, follow in enumerate(follows):
+            if follow is None:
+                frame = build_cut(draw, number + position, cut_length, readback, timed)
+                if reset_antenna is not None:
+                    target = frame.antennas[reset_antenna]
+                    frame.event = model.EVENT_RX_RESET
+                    frame.event_antenna = reset_antenna
+                    frame.event_beat = target.skew + ROW_CUT
+                    frame.event_length = RESET_LENGTH
+                frames.append(frame)
+                continue
+
+            def build(d, position=position, follow=follow):
+                frame = build_row_frame(d, number + position, follow, readback)
+                if follow == model.FOLLOW_SOF and reset_antenna is not None:
+                    for item in frame.antennas:
+                        item.pre_beat = EARLY_TIMING
+                        item.start = EARLY_START
+                        item.skew = 0
+                return frame
+            frames.append(settle(config, build, ["pass"] * 4, draw))
+
+    # A sof ends frame f + 1 on every antenna, eight beats after its timing
+    for antenna_index in range(model.ANTENNAS):
+        row(5 * antenna_index, 1 << antenna_index, ROW_CUT, range(model.ANTENNAS))
+
+    # Only one antenna arms for f + 1, and its receive reset ends that frame
+    row(20, 1 << RESET_ANTENNA, RESET_CUT, [RESET_ANTENNA], reset_antenna=RESET_ANTENNA)
+    return config, frames
+
+
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -650,6 +734,8 @@ CASES = {
     "axi": case_axi,
     "loss": case_loss,
     "prereset": case_prereset,
+    "rx_resets": case_rx_resets,
+    "abort_bank": case_abort_bank,
 }
 
 
