@@ -109,11 +109,11 @@ def outcome(frame, config, reasons, index):
     return "pass" if not failed else "fail:" + ",".join(failed)
 
 
-def settle(config, build, wants, draw, tries=TRIES):
+def settle(config, build, wants, draw, tries=TRIES, judge=model.verdict_antennas):
     """Build a frame again until every antenna has the outcome we want."""
     for _ in range(tries):
         frame = build(draw)
-        reasons = model.verdict_antennas(frame, config)
+        reasons = judge(frame, config)
         if all(outcome(frame, config, reasons, i) == want for i, want in enumerate(wants)):
             return frame
     raise RuntimeError(f"no frame with outcomes {wants} in {tries} tries")
@@ -721,6 +721,125 @@ def case_abort_bank():
     return config, frames
 
 
+# 14 and 15 arming of the polarity broadcast
+
+# These cases are judged by the frame protocol of the integration notes, not by the model's broadcast wait,
+# which is what they check. An antenna with beats and a preamble timing gives a verdict when the timing reaches
+# the block at least 24 beats before its S and the frame's STS reaches every such antenna within 64 beats of the
+# first one. The timing reaches the block about a beat after its own beat, and a sof may come up to a beat after
+# the skew of its antenna, so we count one beat more on each rule. The model's own check of these files still
+# judges them by the wait, and reports their expected words as different.
+TIMING_LEAD = 24
+STS_SPREAD = 64
+ARM_START = 70
+
+
+def arm_config():
+    return model.Config(words=4, gap=40, shift=2)
+
+
+def protocol_antennas(frame, config):
+    if frame.event != model.EVENT_NONE or not frame.pol_sent or frame.pol_frame != frame.number:
+        raise ValueError("an arming case has no event and sends the polarity of every frame")
+    if frame.seg_cfg or frame.length or frame.pace:
+        raise ValueError("an arming case uses the SEG_CFG of its header and whole, unpaced frames")
+    reasons = []
+    arrivals = []
+    for index, antenna in enumerate(frame.antennas):
+        if antenna.flags & model.FLAG_BEATS == 0:
+            reasons.append("no beats")
+            continue
+        if antenna.flags & model.FLAG_TIMING == 0:
+            reasons.append("no preamble timing")
+            continue
+        lead = antenna.start - antenna.pre_beat - 2
+        if lead < TIMING_LEAD:
+            raise model.TimingError(f"antenna {index}: timing at beat {antenna.pre_beat} for S = {antenna.start}")
+        reasons.append(None)
+        arrivals.append(antenna.skew + antenna.start)
+    if arrivals and max(arrivals) - min(arrivals) + 1 > STS_SPREAD:
+        raise model.TimingError(f"STS reaches the antennas {max(arrivals) - min(arrivals)} beats apart")
+    return reasons
+
+
+def protocol_expectations(case):
+    """The expectations of model.run_case, with the verdicts of protocol_antennas."""
+    banks = {}
+    expectations = []
+    for frame in case.frames:
+        reasons = protocol_antennas(frame, case.config)
+        bank = frame.number % 2
+        frame_expectations = []
+        for index, antenna in enumerate(frame.antennas):
+            result = model.run_antenna(frame, antenna, case.config)
+            if reasons[index] is None:
+                banks[(bank, index)] = result.sum_words
+            words = banks.get((bank, index))
+            frame_expectations.append(model.FrameExpectation(reason=reasons[index],
+                                                             result=result,
+                                                             bank_known=words is not None,
+                                                             bank_words=words or [0] * model.BANK_TAPS))
+        expectations.append(frame_expectations)
+    return expectations
+
+
+# Antennas 0 to 2 get their sof 0, 14 and 27 beats apart, and the bench gives their three timings in one core
+# cycle, once the timing of antenna 2 is due 14 beats after its sof. The timings then lead S by 29, 43 and 56
+# beats. Antenna 3 sends beats but gets no timing, so the broadcast waits for it until ARM_CFG.wait runs out.
+SILENT_SKEWS = (0, 14, 27, 9)
+SILENT_TIMING = 40
+
+
+def case_arm_silent():
+    config = arm_config()
+    draw = Draw(0x100E)
+
+    def build(d):
+        frame = normal_frame(d, 0)
+        for antenna, skew in zip(frame.antennas, SILENT_SKEWS):
+            antenna.skew = skew
+            antenna.start = ARM_START
+            antenna.pre_beat = SILENT_TIMING - skew
+        frame.antennas[3].flags = model.FLAG_BEATS
+        return frame
+    return config, [settle(config, build, ["pass"] * 3 + ["none"], draw, judge=protocol_antennas)]
+
+
+# The STS of frame 0 reaches antennas 0 to 3 0, 21, 42 and 63 beats apart through their sof, and that of frame 1,
+# which follows at once, in the other order through S. Each timing reaches the block 30 beats before the S of its
+# antenna, so the first antenna reaches S well before the last one arms. Frame 2 follows with the usual small skews.
+SKEW_STEP = 21
+SKEW_LEAD = 30
+
+
+def case_arm_skew():
+    config = arm_config()
+    draw = Draw(0x100F)
+
+    def build_forward(d):
+        frame = normal_frame(d, 0)
+        for index, antenna in enumerate(frame.antennas):
+            antenna.skew = SKEW_STEP * index
+            antenna.start = ARM_START
+            antenna.pre_beat = ARM_START - SKEW_LEAD - 1
+        return frame
+
+    def build_reverse(d):
+        frame = normal_frame(d, 1, follow=model.FOLLOW_TAIL)
+        for index, antenna in enumerate(frame.antennas):
+            antenna.skew = 0
+            antenna.start = ARM_START + SKEW_STEP * (model.ANTENNAS - 1 - index)
+            antenna.pre_beat = antenna.start - SKEW_LEAD - 1
+        return frame
+
+    def build_after(d):
+        return normal_frame(d, 2, follow=model.FOLLOW_TAIL)
+
+    frames = [settle(config, build, ["pass"] * 4, draw, judge=protocol_antennas)
+              for build in (build_forward, build_reverse, build_after)]
+    return config, frames
+
+
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -736,7 +855,11 @@ CASES = {
     "prereset": case_prereset,
     "rx_resets": case_rx_resets,
     "abort_bank": case_abort_bank,
+    "arm_silent": case_arm_silent,
+    "arm_skew": case_arm_skew,
 }
+
+PROTOCOL_CASES = {"arm_silent", "arm_skew"}
 
 
 def summary(name, case, expectations):
@@ -763,7 +886,7 @@ def main():
     for name in args.names or CASES:
         config, frames = CASES[name]()
         case = model.Case(config=config, frames=frames)
-        expectations = model.run_case(case)
+        expectations = protocol_expectations(case) if name in PROTOCOL_CASES else model.run_case(case)
         model.write_case(HERE / f"{name}.hex", case, expectations, GENERATOR)
         print("\n".join(summary(name, case, expectations)))
     print(f"generated in {time.time() - began:.1f} s")
