@@ -188,6 +188,14 @@ module stsv_tb;
   localparam int TRAFFIC_ALL = 2;
   bit polarity_gaps = 1'b1;
   int traffic_mode = TRAFFIC_NONE;
+  bit timing_together = 1'b0;
+
+  // Runs whose verdicts rest on the frame protocol alone. The bench fails such a run when a timing reaches the
+  // block less than TIMING_LEAD beats before its S, or the STS reaches the antennas that arm more than
+  // STS_SPREAD beats apart, since the block need not give a verdict then.
+  localparam int TIMING_LEAD = 24;
+  localparam int STS_SPREAD = 64;
+  bit protocol_checked = 1'b0;
 
   logic [31:0] case_mem [CASE_WORDS];
   int frame_count = 0;
@@ -765,6 +773,15 @@ module stsv_tb;
     forget_status();
   endfunction
 
+  // Timings that the ranging controller gives together wait until the last of them is due
+  function automatic bit timings_due();
+    for (int a = 0; a < 4; a++) begin
+      if (antenna_flags[a][1] && !(timing_queue[a].size() > 0 && timing_queue[a][0].due <= $realtime))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   always @(posedge core_clk) begin
     int since_release;
     bit asserting;
@@ -830,6 +847,8 @@ module stsv_tb;
 
     // Preamble timing
     blocked = asserting || !core_rst_n || core_event_state == 1 || (since_release >= 0 && since_release <= 3);
+    if (timing_together && !timings_due())
+      blocked = 1'b1;
     for (int a = 0; a < 4; a++) begin
       pre_valid[a] <= 1'b0;
       pre_frame[a] <= 4'(random_below(RANDOM_PREAMBLE, 16));
@@ -849,6 +868,13 @@ module stsv_tb;
         pre_frame[a] <= 4'(timing.frame);
         pre_start[a] <= 18'(timing.start);
         pre_offset[a] <= 3'(timing.offset);
+        if (protocol_checked && !timing.probe && !timing.decoy) begin
+          $display("note %t: timing of antenna %0d at its beat %0d, %0d beats before its S", $realtime, a,
+                   antenna_beat[a], timing.start - antenna_beat[a]);
+          if (timing.start - antenna_beat[a] < TIMING_LEAD)
+            fail($sformatf("antenna %0d: timing %0d beats before S, the frame protocol asks for %0d", a,
+                           timing.start - antenna_beat[a], TIMING_LEAD));
+        end
         if (timing.probe || !sof_since_reset[a] || !antenna_flags[a][0] || timing.start <= timing.beat)
           expected_refused[a]++;
         else if (timing.decoy)
@@ -2116,6 +2142,33 @@ module stsv_tb;
     watch_reads = 0;
   endtask
 
+  // Spread of the STS starts over the antennas that arm, on the rx clock grids as they run
+  function automatic void check_sts_spread(input int frame);
+    realtime first;
+    realtime last;
+    realtime start;
+    real spread;
+    bit any;
+    any = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      if (antenna_flags[a] != 3)
+        continue;
+      start = rx_rise_time(a, sof_edge[a] + sts_start[a]);
+      if (!any || start < first)
+        first = start;
+      if (!any || start > last)
+        last = start;
+      any = 1'b1;
+    end
+    if (!any)
+      return;
+    spread = (last - first) / rx_period[0];
+    $display("note %t: the STS of frame %0d reaches the antennas that arm within %.2f beats", $realtime, frame,
+             spread);
+    if (spread > STS_SPREAD)
+      fail($sformatf("frame %0d: STS %.2f beats apart, the frame protocol allows %0d", frame, spread, STS_SPREAD));
+  endfunction
+
   task automatic start_frame(input int frame);
     int first_edge;
     realtime first_sof;
@@ -2188,6 +2241,8 @@ module stsv_tb;
       sof_edge[a] = rx_edge_after(a, first_sof) + sof_skew[a];
     for (int a = 0; a < 4; a++)
       decoy_edge[a] = sof_edge[a] - DECOY_BEATS;
+    if (protocol_checked)
+      check_sts_spread(frame);
     frame_started_edge = core_edges;
     frame_live = 1'b1;
     traffic_on = 1'b1;
@@ -2602,7 +2657,9 @@ module stsv_tb;
       rx_period[a] = fixed_rx_period ? case_mem[6] / 1000.0 : 16.02 * (1.0 + drift[a]);
       rx_phase[a] = 1.13 + 3.71 * a;
     end
-    polarity_gaps = test_name != "polstall";
+    protocol_checked = test_name == "arm_silent" || test_name == "arm_skew";
+    timing_together = test_name == "arm_silent";
+    polarity_gaps = test_name != "polstall" && !protocol_checked;
     decoy_frame = test_name == "rate" ? 0 : -1;
     if (test_name == "axi")
       traffic_mode = TRAFFIC_ALL;
