@@ -81,6 +81,7 @@ module stsv_corr #(
   logic               wb_valid;
   logic               wb_bank;
   logic [7:0]         wb_address;
+  logic [1:0]         wb_shift;
   logic               accept;
 
   // Chains are stitched at scan insertion
@@ -121,6 +122,7 @@ module stsv_corr #(
     .pre_offset    (pre_offset),
     .cfg_words     (cfg_words),
     .cfg_gap       (cfg_gap),
+    .cfg_shift     (cfg_shift),
     .fifo_empty    (fifo_empty),
     .fifo_pop      (fifo_pop),
     .beat_sof      (beat_sof),
@@ -141,6 +143,7 @@ module stsv_corr #(
     .wb_valid      (wb_valid),
     .wb_bank       (wb_bank),
     .wb_address    (wb_address),
+    .wb_shift      (wb_shift),
     .accept        (accept),
     .armed         (stat_armed),
     .frame         (stat_frame),
@@ -201,7 +204,7 @@ module stsv_corr #(
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .accept     (accept),
-    .shift      (cfg_shift),
+    .shift      (wb_shift),
     .wb_valid   (wb_valid),
     .wb_bank    (wb_bank),
     .wb_address (wb_address),

@@ -4,8 +4,9 @@
 // the preamble timing arms a frame, each read is placed as a pulse, a tail beat or a gap beat of the
 // current segment, and a pulse is read only when its polarity sign is there. Tags follow each beat
 // down the aligner and tap pipeline, and the last tail beat of a segment starts the 64-cycle
-// writeback. An abort kills the tags in flight and clears the taps in one cycle, so that a frame
-// armed right after it finds them empty.
+// writeback, which scales with the shift that the frame armed with. An abort kills the tags in
+// flight and clears the taps in one cycle, so that a frame armed right after it finds them empty,
+// except once a frame is complete: its segment 3 then finishes whatever the next frame does.
 
 module stsv_corr_ctrl (
   input  logic        clk,
@@ -17,6 +18,7 @@ module stsv_corr_ctrl (
   input  logic [2:0]  pre_offset,
   input  logic [6:0]  cfg_words,
   input  logic [7:0]  cfg_gap,
+  input  logic [1:0]  cfg_shift,
 
   input  logic        fifo_empty,
   output logic        fifo_pop,
@@ -41,6 +43,7 @@ module stsv_corr_ctrl (
   output logic        wb_valid,
   output logic        wb_bank,
   output logic [7:0]  wb_address,
+  output logic [1:0]  wb_shift,
 
   output logic        accept,
   output logic        armed,
@@ -75,6 +78,7 @@ module stsv_corr_ctrl (
   logic [17:0] start;
   logic        bank;
   logic        next_bank;
+  logic [1:0]  shift;
   logic [1:0]  segment;
   logic [11:0] pulse_count;
   logic [2:0]  tail_count;
@@ -94,6 +98,8 @@ module stsv_corr_ctrl (
   logic        idle_abort;
   logic        reset_abort;
   logic        abort;
+  logic        cut;
+  logic        closing;
   logic        finish;
   logic        drain_start;
   logic        drain_next;
@@ -106,6 +112,9 @@ module stsv_corr_ctrl (
   logic        tag2_last;
   logic        tag3_last;
   logic        tag4_last;
+  logic        tag2_final;
+  logic        tag3_final;
+  logic        tag4_final;
 
   logic        drain_write;
   logic [5:0]  drain_count;
@@ -113,9 +122,11 @@ module stsv_corr_ctrl (
   logic [1:0]  pending_segment;
   logic        pending_bank;
   logic [3:0]  pending_frame;
+  logic [1:0]  pending_shift;
   logic [1:0]  drain_segment;
   logic        drain_bank;
   logic [3:0]  drain_frame;
+  logic        drain_final;
   logic        abort_pending;
   logic [1:0]  abort_segment;
   logic        abort_bank;
@@ -174,6 +185,11 @@ module stsv_corr_ctrl (
   assign abort = beat_abort | loss_abort | idle_abort | reset_abort;
   assign finish = tag1_final & ~abort;
 
+  // Once a frame is complete, its segment 3 still runs down the tags and the writeback while
+  // the next frame may arm. An abort in that time is the next frame's, so it must leave them.
+  assign closing = tag2_final | tag3_final | tag4_final | drain_final;
+  assign cut = abort & ~closing;
+
   assign arm_allowed = ~armed & sof_seen & sample_ready & (timing_start > beats_read);
   assign arm = timing_valid & arm_allowed;
   assign refuse = timing_valid & ~arm_allowed;
@@ -189,6 +205,7 @@ module stsv_corr_ctrl (
       start <= '0;
       bank <= 1'b0;
       next_bank <= 1'b0;
+      shift <= '0;
       stat_aborts <= '0;
       stat_missed <= '0;
       empty_count <= '0;
@@ -216,6 +233,7 @@ module stsv_corr_ctrl (
         align_offset <= timing_offset;
         start <= timing_start;
         bank <= next_bank;
+        shift <= cfg_shift;
       end
 
       // The bank changes only after a complete frame. An aborted frame leaves it, so the
@@ -250,6 +268,7 @@ module stsv_corr_ctrl (
       pending_segment <= '0;
       pending_bank <= 1'b0;
       pending_frame <= '0;
+      pending_shift <= '0;
     end else if (abort) begin
       state <= IDLE;
     end else if (arm) begin
@@ -284,6 +303,7 @@ module stsv_corr_ctrl (
             pending_segment <= segment;
             pending_bank <= bank;
             pending_frame <= frame;
+            pending_shift <= shift;
           end else if (fifo_pop) begin
             tail_count <= tail_count + 3'd1;
           end
@@ -314,6 +334,9 @@ module stsv_corr_ctrl (
       tag2_last <= 1'b0;
       tag3_last <= 1'b0;
       tag4_last <= 1'b0;
+      tag2_final <= 1'b0;
+      tag3_final <= 1'b0;
+      tag4_final <= 1'b0;
     end else begin
       stage1_valid <= fifo_pop;
       tag1_taps <= fifo_pop & needs_taps & ~abort;
@@ -322,8 +345,11 @@ module stsv_corr_ctrl (
       tag1_final <= fifo_pop & (state == TAIL) & tail_last & (segment == 2'd3) & ~abort;
       accumulate <= tag1_taps & ~abort;
       tag2_last <= tag1_last & ~abort;
-      tag3_last <= tag2_last & ~abort;
-      tag4_last <= tag3_last & ~abort;
+      tag3_last <= tag2_last & ~cut;
+      tag4_last <= tag3_last & ~cut;
+      tag2_final <= finish;
+      tag3_final <= tag2_final;
+      tag4_final <= tag3_final;
     end
   end
 
@@ -333,7 +359,7 @@ module stsv_corr_ctrl (
   assign buffer_clear = abort | finish;
 
   // Writeback, or a clear of the taps after an abort
-  assign drain_start = tag4_last & ~abort;
+  assign drain_start = tag4_last & ~cut;
   assign history_clear = abort | drain_start;
   assign drain_next = drain_start | (drain & (drain_count != 6'd63));
 
@@ -346,11 +372,13 @@ module stsv_corr_ctrl (
       drain_segment <= '0;
       drain_bank <= 1'b0;
       drain_frame <= '0;
+      drain_final <= 1'b0;
+      wb_shift <= '0;
       write_last <= 1'b0;
     end else begin
-      drain <= drain_next & ~abort;
-      flush <= abort;
-      if (abort) begin
+      drain <= drain_next & ~cut;
+      flush <= cut;
+      if (cut) begin
         drain_write <= 1'b0;
         drain_count <= '0;
       end else if (drain_start) begin
@@ -359,8 +387,13 @@ module stsv_corr_ctrl (
         drain_segment <= pending_segment;
         drain_bank <= pending_bank;
         drain_frame <= pending_frame;
+        drain_final <= tag4_final;
+        wb_shift <= pending_shift;
       end else if (drain) begin
         drain_count <= drain_count + 6'd1;
+        if (drain_count == 6'd63) begin
+          drain_final <= 1'b0;
+        end
       end
       write_last <= wb_valid & (drain_count == 6'd63);
     end
@@ -389,12 +422,13 @@ module stsv_corr_ctrl (
         abort_segment <= (beat_abort & tag1_last) ? pending_segment : segment;
         abort_bank <= bank;
         abort_frame <= frame;
-      end else if (!write_last) begin
+      end else if (!write_last && !closing) begin
         abort_pending <= 1'b0;
       end
 
+      // The next frame's abort is reported after the complete frame's last seg_done
       seg_done <= write_last;
-      seg_abort <= abort_pending & ~write_last;
+      seg_abort <= abort_pending & ~write_last & ~closing;
       if (write_last) begin
         seg_index <= drain_segment;
         seg_bank <= drain_bank;

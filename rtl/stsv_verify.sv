@@ -64,6 +64,7 @@ module stsv_verify (
 
   // Segment events
   logic       frame_open;
+  logic [3:0] open_frame;
   logic [1:0] next_index;
   logic       pending_valid;
   logic [1:0] pending_index;
@@ -79,11 +80,12 @@ module stsv_verify (
 
   // While a frame is open, the engine and the pending slot hold either its
   // segments 0 to 2 or segment 3 of the frame before, which is complete. A
-  // drop therefore spares exactly the jobs of segment 3.
+  // drop therefore spares exactly the jobs of segment 3. An abort drops only
+  // the open frame, since the next frame can abort before segment 3 is done.
   assign first_event = seg_done && !seg_abort && seg_index == 2'd0;
   assign later_event = seg_done && !seg_abort && seg_index != 2'd0 && frame_open;
   assign room = !pending_valid || state == S_IDLE;
-  assign drop = frame_open && (seg_abort || first_event || (later_event && (seg_index != next_index || !room)));
+  assign drop = frame_open && (seg_abort && seg_frame == open_frame || first_event || (later_event && (seg_index != next_index || !room)));
   assign pending_clear = drop && pending_valid && pending_index != 2'd3;
   assign push = (first_event && (room || pending_clear)) || (later_event && seg_index == next_index && room);
   assign start_job = state == S_IDLE && pending_valid && !pending_clear;
@@ -111,6 +113,7 @@ module stsv_verify (
 
   always_ff @(posedge clk) begin
     if (push) begin
+      open_frame <= seg_frame;
       pending_index <= seg_index;
       pending_bank <= seg_bank;
       pending_frame <= seg_frame;
