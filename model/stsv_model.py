@@ -398,7 +398,7 @@ def run_antenna(frame, antenna, config):
 def verdict_antennas(frame, config):
     """Return, for each antenna, None when it gives a verdict or the reason why it gives none.
 
-    Arming, the broadcast wait and polarity delivery are judged from the beat times with a margin
+    Arming, the broadcast's join window and polarity delivery are judged from the beat times with a margin
     of 16 core cycles. A case that falls inside a margin raises TimingError rather than guess.
     """
     rx_period = config.rx_period_ps
@@ -449,41 +449,38 @@ def verdict_antennas(frame, config):
     if not armed:
         return reasons
 
-    # arming wait of the broadcast
+    # join window of the broadcast. The first partition to arm starts the run, and the others take
+    # part when they arm before a member has used 48 pulses.
+    release = 0
+    if frame.event == EVENT_POLARITY_HELD:
+        release = (frame.event_beat + frame.event_length) * rx_period
     arm_time = {}
     for index in armed:
         antenna = frame.antennas[index]
         arm_time[index] = time_of(antenna, antenna.pre_beat + 1) + 4 * CORE_PERIOD_PS
-    timeout = min(arm_time.values()) + config.wait * CORE_PERIOD_PS
-    if len(armed) == ANTENNAS and max(arm_time.values()) + margin <= timeout:
-        wait_end = max(arm_time.values()) + 2 * CORE_PERIOD_PS
-        taking_part = armed
-    else:
-        wait_end = timeout
-        taking_part = []
-        for index in armed:
-            if abs(arm_time[index] - timeout) < margin:
-                raise TimingError(f"antenna {index} arms at the end of the wait")
-            if arm_time[index] > timeout:
-                reasons[index] = "armed after the wait"
-            else:
-                taking_part.append(index)
+    window_end = min(max(time_of(frame.antennas[index], frame.antennas[index].start), release)
+                     for index in armed) + 48 * rx_period
+    taking_part = []
+    for index in armed:
+        if abs(arm_time[index] - window_end) < margin:
+            raise TimingError(f"antenna {index} arms at the end of the join window")
+        if arm_time[index] > window_end:
+            reasons[index] = "armed after the join window"
+        else:
+            taking_part.append(index)
 
     # polarity delivery
     if not frame.pol_sent or frame.pol_frame != frame.number:
         for index in taking_part:
             reasons[index] = "no polarity, FIFO overflow"
         return reasons
-    release = 0
-    if frame.event == EVENT_POLARITY_HELD:
-        release = (frame.event_beat + frame.event_length) * rx_period
-    run_start = max(wait_end, release) + 4 * CORE_PERIOD_PS
     running = []
     for index in taking_part:
         need = time_of(frame.antennas[index], frame.antennas[index].start)
-        if run_start <= need - 2 * rx_period:
+        first_word = max(arm_time[index], release) + 4 * CORE_PERIOD_PS
+        if first_word <= need - 2 * rx_period:
             running.append(index)
-        elif run_start >= need + 12 * rx_period:
+        elif first_word >= need + 12 * rx_period:
             reasons[index] = "polarity late, FIFO overflow"
         else:
             raise TimingError(f"antenna {index}: polarity arrives close to its S")

@@ -1,8 +1,9 @@
 // Polarity broadcast. Words are registered at the pins and queued in two
 // entries, and pol_ready counts both, so a generator that holds pol_valid high
-// never overruns the queue. The broadcast waits for the partitions to arm for a
-// frame, finds that frame's first word and sends the frame's words to the
-// partitions taking part, each through a register stage beside the partition.
+// never overruns the queue. The first partition to arm for a frame starts its
+// run, which finds the frame's first word and sends each partition armed for
+// the frame its words at its own pace, through a register stage beside it. A
+// word leaves the queue once every member has it.
 
 module stsv_pol_bcast (
   input  logic             clk,
@@ -17,7 +18,6 @@ module stsv_pol_bcast (
 
   // Configuration
   input  logic [6:0]       seg_words,
-  input  logic [11:0]      arm_wait,
 
   // Partition side
   input  logic [3:0]       part_armed,
@@ -36,7 +36,6 @@ module stsv_pol_bcast (
 );
 
   localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] WAIT = 2'd1;
   localparam logic [1:0] RUN = 2'd2;
 
   // Pin registers
@@ -136,8 +135,8 @@ module stsv_pol_bcast (
     end
   end
 
-  // A partition that armed for the current frame after the wait will get no
-  // words of it, so it is marked served and cannot start a second wait.
+  // A partition that armed for the current frame too late for its words is
+  // marked served, so that it cannot start a second run of the frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       served <= 4'd0;
@@ -148,49 +147,69 @@ module stsv_pol_bcast (
 
   assign fresh = armed & ~served;
 
-  // Head decision. A partition that armed late for F keeps the run alive but
-  // gets no words, so while no member is armed the words are held, not sent.
-  logic [3:0] age;
-  logic       older;
-  logic       started;
-  logic       before_run;
-  logic       any_armed;
-  logic       members_armed;
-  logic       all_ready;
-  logic       discard;
-  logic       begin_run;
-  logic       deliver;
-  logic [9:0] remaining;
-  logic [11:0] timer;
-  logic       wait_end;
+  // Run. The frame's first two words stay in the queue while the join window
+  // is open, so a partition that arms late still gets them. The window closes
+  // when a member asks for more after holding two words, which a partition
+  // does only once it has used 48 pulses, after the last antenna within the
+  // 64-beat skew has armed.
+  logic [3:0]       age;
+  logic             older;
+  logic             started;
+  logic             before_run;
+  logic             head_ok;
+  logic             any_armed;
+  logic             discard;
+  logic             begin_run;
+  logic             window;
+  logic [3:0][1:0]  offset;
+  logic [3:0]       held;
+  logic [3:0]       available;
+  logic [3:0]       send;
+  logic [3:0]       behind;
+  logic             close;
+  logic             run_pop;
+  logic [9:0]       remaining;
 
   assign age = frame - head_frame;
   assign older = age != 4'd0 && age <= 4'd8;
-  assign before_run = state == WAIT || (state == RUN && !started);
+  assign before_run = state == RUN && !started;
   assign any_armed = |armed_for_frame;
-  assign members_armed = |(members & armed_for_frame);
-  assign all_ready = &(~members | ~armed_for_frame | ready_seen);
   assign discard = head_valid && (state == IDLE ? !head_first : before_run && (!head_first || older));
-  assign begin_run = !started && head_first && age == 4'd0;
-  assign deliver = state == RUN && head_valid && (started || begin_run) && members_armed && all_ready;
-  assign pop = discard || deliver;
-  assign wait_end = &armed_for_frame || timer <= 12'd1;
+  assign begin_run = before_run && head_valid && head_first && age == 4'd0;
+  assign head_ok = state == RUN && (started || begin_run);
 
-  // Broadcast state
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      available[n] = offset[n] == 2'd0 ? head_valid : offset[n] == 2'd1 && count == 2'd2 && remaining != 10'd1;
+      send[n] = head_ok && members[n] && armed_for_frame[n] && ready_seen[n] && available[n];
+      behind[n] = members[n] && armed_for_frame[n] && offset[n] == 2'd0;
+    end
+  end
+
+  assign close = window && |(members & held & ready_seen);
+  assign run_pop = head_ok && head_valid && !window && |(members & armed_for_frame) && !(|behind);
+  assign pop = discard || run_pop;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       frame <= 4'd0;
       members <= 4'd0;
       started <= 1'b0;
+      window <= 1'b0;
+      offset <= '0;
+      held <= 4'd0;
       remaining <= 10'd0;
-      timer <= 12'd0;
     end else begin
       case (state)
         IDLE: begin
           if (|fresh) begin
-            state <= WAIT;
-            timer <= arm_wait;
+            state <= RUN;
+            started <= 1'b0;
+            window <= 1'b1;
+            offset <= '0;
+            held <= 4'd0;
+            remaining <= {seg_words == 7'd0, seg_words, 2'd0};
             for (int n = 3; n >= 0; n--) begin
               if (fresh[n]) begin
                 frame <= frame_seen[n];
@@ -198,23 +217,33 @@ module stsv_pol_bcast (
             end
           end
         end
-        WAIT: begin
-          timer <= timer - 12'd1;
-          if (!any_armed) begin
-            state <= IDLE;
-          end else if (wait_end) begin
-            state <= RUN;
-            members <= armed_for_frame;
-            started <= 1'b0;
-            remaining <= {seg_words == 7'd0, seg_words, 2'd0};
-          end
-        end
         default: begin
-          if (deliver) begin
+          if (begin_run) begin
             started <= 1'b1;
+          end
+          if (close) begin
+            window <= 1'b0;
+          end
+          if (run_pop) begin
             remaining <= remaining - 10'd1;
           end
-          if (!any_armed || (deliver && remaining == 10'd1)) begin
+
+          // Joining is open while the window is, and leaving always
+          for (int n = 0; n < 4; n++) begin
+            if (!armed_for_frame[n] || !(members[n] || window)) begin
+              members[n] <= 1'b0;
+              offset[n] <= 2'd0;
+              held[n] <= 1'b0;
+            end else begin
+              members[n] <= 1'b1;
+              offset[n] <= offset[n] + 2'(send[n]) - 2'(run_pop);
+              if (offset[n] == 2'd2 && !ready_seen[n]) begin
+                held[n] <= 1'b1;
+              end
+            end
+          end
+
+          if (!any_armed || (run_pop && remaining == 10'd1)) begin
             state <= IDLE;
             members <= 4'd0;
           end
@@ -223,30 +252,23 @@ module stsv_pol_bcast (
     end
   end
 
-  // A member that aborted and armed again for another frame is no longer
-  // counted in all_ready, so it must not get this frame's words either.
-  logic [3:0] receivers;
-
-  assign receivers = members & armed_for_frame;
-
-  // Stage beside each partition
+  // Stage beside each partition. Each stage loads only the words its partition
+  // gets, which saves the long wires from toggling and keeps synthesis from
+  // merging the four stages into one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 4'd0;
     end else begin
-      out_valid <= deliver ? receivers : 4'd0;
+      out_valid <= send;
     end
   end
 
-  // Each stage loads only the words its partition gets. Besides saving the
-  // long wires from toggling, the separate enables keep synthesis from
-  // merging the four stages into one.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      if (deliver && receivers[n]) begin
-        out_first[n] <= head_first;
-        out_frame[n] <= head_frame;
-        out_data[n] <= queue_data[read_ptr];
+      if (send[n]) begin
+        out_first[n] <= queue_first[read_ptr ^ offset[n][0]];
+        out_frame[n] <= queue_frame[read_ptr ^ offset[n][0]];
+        out_data[n] <= queue_data[read_ptr ^ offset[n][0]];
       end
     end
   end
@@ -258,8 +280,10 @@ module stsv_pol_bcast (
         else $error("polarity word lost: the queue is full");
       assert ((count == 2'd1) == (write_ptr != read_ptr))
         else $error("polarity word repeated: queue count and pointers disagree");
-      assert (!(deliver && |(receivers & ~ready_seen)))
+      assert (!(|(send & ~ready_seen)))
         else $error("polarity word sent to a partition that is not ready");
+      assert (!(window && run_pop))
+        else $error("polarity word dropped while the join window is open");
     end
   end
 

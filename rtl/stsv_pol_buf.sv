@@ -3,8 +3,10 @@
 // From the first word of the armed frame on, every word is queued in up to eight entries. Entry 0
 // is the current word with the next pulse in bit 0, and it shifts by one bit per pulse. When it is
 // used up, the other entries move down. pol_ready leaves room for four words beyond those already
-// sent to us, which covers the broadcast's registers between our readiness and our port. The sign
-// history feeds the tap groups, group g taking the pulse g beats back.
+// sent to us, which covers the broadcast's registers between our readiness and our port. After the
+// frame's first two words it stays low until 48 pulses are used, which tells the broadcast that
+// every antenna within the skew limit has armed. The sign history feeds the tap groups, group g
+// taking the pulse g beats back.
 
 module stsv_pol_buf (
   input  logic        clk,
@@ -38,6 +40,12 @@ module stsv_pol_buf (
   logic [3:0]  count_next;
   logic [3:0]  write_slot;
   logic [4:0]  bit_index;
+  logic [4:0]  bit_next;
+  logic [1:0]  received;
+  logic [1:0]  received_next;
+  logic [1:0]  used;
+  logic [1:0]  used_next;
+  logic        wants_more;
   logic [31:0] entry [8];
   logic        taken_sign;
 
@@ -62,27 +70,35 @@ module stsv_pol_buf (
   assign write_slot = count - {3'd0, word_done};
   assign count_next = write_slot + {3'd0, push};
   assign sign_ready = count != 4'd0;
+  assign bit_next = bit_index + 5'(sign_take);
+  assign received_next = received + 2'(push && received != 2'd2);
+  assign used_next = used + 2'(word_done && used != 2'd2);
+  assign wants_more = received_next != 2'd2 || used_next == 2'd2 || (used_next == 2'd1 && bit_next[4]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taking <= 1'b0;
       count <= '0;
       bit_index <= '0;
+      received <= '0;
+      used <= '0;
       pol_ready <= 1'b0;
     end else if (clear) begin
       taking <= 1'b0;
       count <= '0;
       bit_index <= '0;
+      received <= '0;
+      used <= '0;
       pol_ready <= 1'b0;
     end else begin
       assert (!(push && count == 4'd8 && !word_done)) else $error("polarity word overrun");
       taking <= taking | push;
       count <= count_next;
-      if (sign_take) begin
-        bit_index <= bit_index + 5'd1;
-      end
+      bit_index <= bit_next;
+      received <= received_next;
+      used <= used_next;
       // The word arriving now is not counted yet, so we assume one.
-      pol_ready <= armed & (count_next <= 4'd3);
+      pol_ready <= armed & (count_next <= 4'd3) & wants_more;
     end
   end
 

@@ -723,12 +723,11 @@ def case_abort_bank():
 
 # 14 and 15 arming of the polarity broadcast
 
-# These cases are judged by the frame protocol of the integration notes, not by the model's broadcast wait,
+# These cases are judged by the frame protocol of the integration notes, not by the model's join window,
 # which is what they check. An antenna with beats and a preamble timing gives a verdict when the timing reaches
 # the block at least 24 beats before its S and the frame's STS reaches every such antenna within 64 beats of the
 # first one. The timing reaches the block about a beat after its own beat, and a sof may come up to a beat after
-# the skew of its antenna, so we count one beat more on each rule. The model's own check of these files still
-# judges them by the wait, and reports their expected words as different.
+# the skew of its antenna, so we count one beat more on each rule.
 TIMING_LEAD = 24
 STS_SPREAD = 64
 ARM_START = 70
