@@ -1,8 +1,8 @@
 // AXI4-Lite slave on axi_aclk. It takes one transaction at a time, writes
 // first, and hands each one to the register file on the core clock as a
-// toggled command. The ready flops and the sent flag are on the link reset,
-// which either reset asserts, so a core reset takes ready away at once and a
-// transaction waiting for the core ends with SLVERR.
+// toggled command. The link reset, which either reset asserts, clears the
+// ready flops, the toggle and the sent flag at a clock edge, so a core reset
+// takes ready away and a transaction waiting for the core ends with SLVERR.
 
 module stsv_axi (
   input  logic        clk,
@@ -65,8 +65,11 @@ module stsv_axi (
   assign finish = done_toggle == cmd_toggle;
 
   // Ready pulses for one cycle, write first
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else if (!link_rst_n) begin
       write_ready <= 1'b0;
       read_ready <= 1'b0;
     end else begin
@@ -92,7 +95,7 @@ module stsv_axi (
           end
         end
         A_WAIT: begin
-          if (!sent || finish) begin
+          if (!link_rst_n || !sent || finish) begin
             if (cmd_write) begin
               state <= A_BRESP;
             end else begin
@@ -100,9 +103,9 @@ module stsv_axi (
             end
             s_axi_bvalid <= cmd_write;
             s_axi_rvalid <= !cmd_write;
-            s_axi_bresp <= (!sent || rsp_error) ? SLVERR : OKAY;
-            s_axi_rresp <= (!sent || rsp_error) ? SLVERR : OKAY;
-            s_axi_rdata <= (!sent || cmd_write) ? 32'd0 : rsp_data;
+            s_axi_bresp <= (!link_rst_n || !sent || rsp_error) ? SLVERR : OKAY;
+            s_axi_rresp <= (!link_rst_n || !sent || rsp_error) ? SLVERR : OKAY;
+            s_axi_rdata <= (!link_rst_n || !sent || cmd_write) ? 32'd0 : rsp_data;
           end
         end
         A_BRESP: begin
@@ -132,7 +135,7 @@ module stsv_axi (
 
   // AXI end of the command toggle pair. The sent flag falls with the link
   // reset, which tells a waiting transaction that the core has reset.
-  always_ff @(posedge clk or negedge link_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       cmd_toggle <= 1'b0;
       sent <= 1'b0;

@@ -66,7 +66,7 @@ module stsv_axi_regs (
   logic [31:0] read_value;
   logic [1:0]  antenna;
 
-  assign pending = cmd_toggle != done_toggle;
+  assign pending = link_rst_n && cmd_toggle != done_toggle;
   assign is_bank = cmd_addr[11];
   assign low_page = cmd_addr[11:7] == 5'd0;
   assign word = cmd_addr[5:2];
@@ -141,7 +141,8 @@ module stsv_axi_regs (
   assign apply = pending && cmd_write && !bank_wait && !seg_refused;
   assign host_req = bank_wait;
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
+  // The link reset is a synchronous clear, taken at the same edges as at the AXI end
+  always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       done_toggle <= 1'b0;
       bank_wait <= 1'b0;

@@ -128,15 +128,22 @@ module stsv_top (
   output logic [22:0]  scan_out
 );
 
-  // Resets. The link resets clear both ends of the AXI command pair when
-  // either reset is asserted.
+  // Resets. The link reset clears both ends of the AXI command pair when
+  // either reset is asserted. It is synchronized to core_clk, of which
+  // axi_aclk is a divided copy, and both ends take it as a synchronous clear,
+  // so they clear at the same edge and never sample each other half cleared.
+  // With both resets asserted its synchronizer clears at once, so the pair
+  // is cleared at the first edges however briefly the clocks run in reset.
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
   logic link_rst_n;
+  logic both_rst_n;
+  logic link_sync_n;
   logic link_core_rst_n;
   logic link_axi_rst_n;
 
   assign link_rst_n = core_rst_n && axi_aresetn;
+  assign both_rst_n = core_rst_n || axi_aresetn;
 
   stsv_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -152,19 +159,29 @@ module stsv_top (
     .rst_n_out (axi_rst_sync_n)
   );
 
-  stsv_reset_sync u_link_core_reset (
-    .clk       (core_clk),
-    .rst_n     (link_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_core_rst_n)
+  // Asserted after two core stages and released after four, so that the AXI
+  // port still takes nothing in the first two axi_aclk cycles after a release
+  logic link_stage_n;
+  logic link_release_n;
+
+  stsv_sync u_link_reset (
+    .clk   (core_clk),
+    .rst_n (both_rst_n),
+    .d     (link_rst_n),
+    .q     (link_stage_n)
   );
 
-  stsv_reset_sync u_link_axi_reset (
-    .clk       (axi_aclk),
-    .rst_n     (link_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (link_axi_rst_n)
+  stsv_sync u_link_release (
+    .clk   (core_clk),
+    .rst_n (both_rst_n),
+    .d     (link_stage_n),
+    .q     (link_release_n)
   );
+
+  assign link_sync_n = link_stage_n && link_release_n;
+
+  assign link_core_rst_n = link_sync_n;
+  assign link_axi_rst_n = link_sync_n;
 
   // Preamble timing registers at the pins
   logic [3:0]        pre_valid;
@@ -398,7 +415,6 @@ module stsv_top (
     .pol_data   (pol_data),
     .pol_ready  (pol_ready),
     .seg_words  (seg_words),
-    .arm_wait   (arm_wait),
     .part_armed (stat_armed),
     .part_frame (stat_frame),
     .part_ready (part_pol_ready),
