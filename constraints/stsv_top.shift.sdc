@@ -9,6 +9,13 @@ foreach port $clock_ports {
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two pins' edges may be up to 0.1 ns apart either way, as in function
+set pin_skew 0.1
+foreach {from to} {core_clk axi_aclk axi_aclk core_clk} {
+  set_clock_uncertainty -setup [expr {0.2 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {0.05 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
