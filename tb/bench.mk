@@ -81,3 +81,34 @@ corr-bench: $(CORR_BINARY)
 		printf '%-7s %-4s %s\n' $$test $$verdict "$$(grep '^run ' $(CORR_DIR)/$$test.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "corr-bench failed:$$failed"; exit 1; fi
+
+# Link reset skew bench: stsv_top in Icarus, which follows a forced internal net where Verilator does not
+
+LINK_DIR := build/link_bench
+LINK_SOURCES := $(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(shell python3 -c "import json; print(' '.join(json.load(open('designs/stsv_top.json'))['files']))") \
+	tb/cells/sg13g2_slgcp_1.v tb/stsv_tb_pkg.sv tb/stsv_link_tb.sv
+LINK_BINARY := $(LINK_DIR)/stsv_link_tb.vvp
+
+.PHONY: link-bench
+
+$(LINK_BINARY): $(LINK_SOURCES) tb/bench.mk designs/stsv_top.json
+	mkdir -p $(LINK_DIR)
+	iverilog -g2012 -DFUNCTIONAL -s stsv_link_tb -o $@ $(LINK_SOURCES) > $(LINK_DIR)/build.log 2>&1 \
+		|| { grep -v 'sorry: constant selects' $(LINK_DIR)/build.log | tail -n 30; exit 1; }
+
+# Icarus ends the log with its own $finish line, and prints a failed $error as an ERROR line
+link-bench: $(LINK_BINARY)
+	@start=$$(date +%s.%N); \
+	timeout 900 vvp -n $(LINK_BINARY) > $(LINK_DIR)/link.log 2>&1; \
+	end=$$(date +%s.%N); \
+	grep -E '^(ERROR|FIGURE|link nets|stream)' $(LINK_DIR)/link.log; \
+	last=$$(grep -v '\$$finish called' $(LINK_DIR)/link.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e 'VVP ERROR' $(LINK_DIR)/link.log; then \
+		verdict=pass; \
+	else \
+		verdict=FAIL; \
+	fi; \
+	printf 'link %s %.2f s, log in %s\n' $$verdict $$(echo "$$end - $$start" | bc) $(LINK_DIR)/link.log; \
+	[ $$verdict = pass ]
