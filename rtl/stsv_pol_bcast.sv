@@ -161,10 +161,11 @@ module stsv_pol_bcast (
   logic             discard;
   logic             begin_run;
   logic             window;
-  logic [3:0][1:0]  offset;
+  logic [1:0]       offset [4];
   logic [3:0]       held;
   logic [3:0]       available;
   logic [3:0]       send;
+  logic [3:0]       entry;
   logic [3:0]       behind;
   logic             close;
   logic             run_pop;
@@ -182,6 +183,7 @@ module stsv_pol_bcast (
     for (int n = 0; n < 4; n++) begin
       available[n] = offset[n] == 2'd0 ? head_valid : offset[n] == 2'd1 && count == 2'd2 && remaining != 10'd1;
       send[n] = head_ok && members[n] && armed_for_frame[n] && ready_seen[n] && available[n];
+      entry[n] = read_ptr ^ (offset[n] == 2'd1);
       behind[n] = members[n] && armed_for_frame[n] && offset[n] == 2'd0;
     end
   end
@@ -197,7 +199,9 @@ module stsv_pol_bcast (
       members <= 4'd0;
       started <= 1'b0;
       window <= 1'b0;
-      offset <= '0;
+      for (int n = 0; n < 4; n++) begin
+        offset[n] <= 2'd0;
+      end
       held <= 4'd0;
       remaining <= 10'd0;
     end else begin
@@ -207,7 +211,9 @@ module stsv_pol_bcast (
             state <= RUN;
             started <= 1'b0;
             window <= 1'b1;
-            offset <= '0;
+            for (int n = 0; n < 4; n++) begin
+              offset[n] <= 2'd0;
+            end
             held <= 4'd0;
             remaining <= {seg_words == 7'd0, seg_words, 2'd0};
             for (int n = 3; n >= 0; n--) begin
@@ -266,9 +272,9 @@ module stsv_pol_bcast (
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       if (send[n]) begin
-        out_first[n] <= queue_first[read_ptr ^ offset[n][0]];
-        out_frame[n] <= queue_frame[read_ptr ^ offset[n][0]];
-        out_data[n] <= queue_data[read_ptr ^ offset[n][0]];
+        out_first[n] <= queue_first[entry[n]];
+        out_frame[n] <= queue_frame[entry[n]];
+        out_data[n] <= queue_data[entry[n]];
       end
     end
   end
