@@ -228,9 +228,9 @@ fit-layer-rc:
 	  --spef $(build)/signoff/stsv_top/parasitics/slow_1p08V_125C.spef --out flow/stsv_top/layer_rc.tcl \
 	  --note "$(FIT_NOTE)"
 
-# CI: sign-off's function checks (coverage and mutants included) of both levels and the
-# bench of ECO 2's patched sources, beside the flow through placement, the early checks and
-# the floorplan check
+# CI: sign-off's function checks (coverage and mutants included) of both levels, and every
+# run of the project's three benches, beside the flow through placement, the early checks
+# and the floorplan check
 ci:
 	mkdir -p $(build)/signoff
 	status=0; \
@@ -238,34 +238,31 @@ ci:
 	  > $(build)/ci_corr.log 2>&1 & corr_pid=$$!; \
 	signoff run signoff/stsv_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(build)/signoff/ci_top \
 	  > $(build)/ci_top.log 2>&1 & top_pid=$$!; \
-	{ $(MAKE) --no-print-directory eco2-sources kit-update && \
-	  signoff run signoff/stsv_corr_eco2.toml --only lock,design,bench -j 2 --out $(build)/signoff/ci_corr_eco2; } \
-	  > $(build)/ci_corr_eco2.log 2>&1 & eco2_pid=$$!; \
+	{ $(MAKE) --no-print-directory bench && $(MAKE) --no-print-directory corr-bench && \
+	  $(MAKE) --no-print-directory link-bench; } > $(build)/ci_benches.log 2>&1 & bench_pid=$$!; \
 	scripts/ci_flow.sh || status=1; \
 	wait $$corr_pid || status=1; \
 	wait $$top_pid || status=1; \
-	wait $$eco2_pid || status=1; \
-	cat $(build)/ci_corr.log $(build)/ci_top.log $(build)/ci_corr_eco2.log; \
+	wait $$bench_pid || status=1; \
+	cat $(build)/ci_corr.log $(build)/ci_top.log $(build)/ci_benches.log; \
 	exit $$status
 
-# Every level rebuilt to GDS, the partition's kit-update ECO and its ECO 2 beside the top's
-# flow, then the closed design's sign-off beside the top's kit-update ECO, ECO 2 and their
-# sign-off. In each, the partition is signed off before the top, whose LVS takes the
-# partition's own sign-off, the checks that read only the layout run beside the top's
-# sign-off, and those that read sign-off's netlists and parasitics after it. A failure of
-# one does not stop the others.
+# Every level rebuilt to GDS, the partition's kit-update ECO beside the top's flow, then the
+# closed design's sign-off beside the top's kit-update ECO and its sign-off. In each, the
+# partition is signed off before the top, whose LVS takes the partition's own sign-off, the
+# checks that read only the layout run beside the top's sign-off, and those that read
+# sign-off's netlists and parasitics after it. A failure of one does not stop the others.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record records runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 layout_checks := check-floorplan check-power-sources antenna-strict
 netlist_checks := xcheck-netlist scan-shift flat-timing ir-report targets
 
-.PHONY: signoff-closed signoff-eco signoff-eco2 signoff-eco2-corr signoff-eco2-top
+.PHONY: signoff-closed signoff-eco
 
 signoff: corr-abstract
 	status=0; \
-	{ $(MAKE) --no-print-directory corr-eco-abstract && $(MAKE) --no-print-directory corr-eco2-abstract; } \
-	  > $(build)/corr_eco_build.log 2>&1 & corr_eco_pid=$$!; \
+	$(MAKE) --no-print-directory corr-eco-abstract > $(build)/corr_eco_build.log 2>&1 & corr_eco_pid=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	wait $$corr_eco_pid || { status=1; tail -40 $(build)/corr_eco_build.log; }; \
 	[ $$status -eq 0 ] || exit $$status; \
@@ -289,20 +286,13 @@ signoff-closed:
 	done; \
 	exit $$status
 
-# The partition's ECO and ECO 2 are signed off while the top's ECO is built. The top's ECO 2
-# then goes beside the top's ECO sign-off.
-signoff-eco: corr-eco-abstract corr-eco2-abstract
+# The partition's ECO is signed off while the top's ECO is built
+signoff-eco: corr-eco-abstract
 	status=0; \
-	rm -f $(build)/signoff_stsv_corr_eco.status $(build)/signoff_eco2_corr.status; \
-	{ signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1 \
-	    && echo 0 > $(build)/signoff_stsv_corr_eco.status || echo 1 > $(build)/signoff_stsv_corr_eco.status; \
-	  $(MAKE) --no-print-directory signoff-eco2-corr > $(build)/signoff_eco2_corr.log 2>&1 \
-	    && echo 0 > $(build)/signoff_eco2_corr.status || echo 1 > $(build)/signoff_eco2_corr.status; } & corr_pid=$$!; \
+	signoff run signoff/stsv_corr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_corr_eco.log 2>&1 & corr_pid=$$!; \
 	$(MAKE) --no-print-directory top-eco > $(build)/eco_build.log 2>&1 || { status=1; tail -40 $(build)/eco_build.log; }; \
-	wait $$corr_pid; \
+	wait $$corr_pid || status=1; \
 	cat $(build)/signoff_stsv_corr_eco.log; \
-	[ "$$(cat $(build)/signoff_stsv_corr_eco.status 2>/dev/null)" = 0 ] || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2-top > $(build)/signoff_eco2_top.log 2>&1 & eco2_pid=$$!; \
 	signoff run signoff/stsv_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco.log 2>&1 & top_pid=$$!; \
 	for check in $(layout_checks) banned-cells; do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
@@ -311,29 +301,6 @@ signoff-eco: corr-eco-abstract corr-eco2-abstract
 	cat $(build)/signoff_stsv_top_eco.log; \
 	for check in $(netlist_checks); do \
 	  $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; \
-	done; \
-	wait $$eco2_pid || status=1; \
-	cat $(build)/signoff_eco2_corr.log $(build)/signoff_eco2_top.log; \
-	[ "$$(cat $(build)/signoff_eco2_corr.status 2>/dev/null)" = 0 ] || status=1; \
-	exit $$status
-
-# ECO 2 alone, on a build that holds the kit-update ECO
-signoff-eco2: signoff-eco2-corr
-	$(MAKE) --no-print-directory signoff-eco2-top
-
-signoff-eco2-corr: corr-eco2-abstract
-	signoff run signoff/stsv_corr_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco2-top: top-eco2
-	status=0; \
-	signoff run signoff/stsv_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(build)/signoff_stsv_top_eco2.log 2>&1 & top_pid=$$!; \
-	for check in $(layout_checks) banned-cells; do \
-	  $(MAKE) --no-print-directory VARIANT=eco2 $$check || status=1; \
-	done; \
-	wait $$top_pid || status=1; \
-	cat $(build)/signoff_stsv_top_eco2.log; \
-	for check in $(netlist_checks); do \
-	  $(MAKE) --no-print-directory VARIANT=eco2 $$check || status=1; \
 	done; \
 	exit $$status
 
@@ -346,5 +313,3 @@ include flow/kit.mk
 include flow/handoff.mk
 # Kit-update ECO
 include flow/eco.mk
-# Functional ECO 2
-include flow/eco2.mk
