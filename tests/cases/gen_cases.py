@@ -839,6 +839,68 @@ def case_arm_skew():
     return config, frames
 
 
+# 16 SEG_CFG written as soon as STATUS shows nothing armed
+
+# One antenna per frame, in turn. Right after the first STATUS read that shows no partition armed, the
+# bench writes the next frame's SEG_CFG, or frame 0's after the last frame, while segment 3 is still being
+# written back. Every shift differs from the one before it.
+SEG_CFG_SHIFTS = (0, 2, 1, 3, 0, 3, 2, 0, 1, 2, 3, 1)
+
+
+def late_shift_outcome(frame, antenna, config, shift):
+    """Verdict and sum of an antenna whose segment 3 is scaled with another shift."""
+    result = model.run_antenna(frame, antenna, config)
+    bank_i = result.bank_i.copy()
+    bank_q = result.bank_q.copy()
+    bank_i[3] = model.bank_window(result.acc_i[3], shift)
+    bank_q[3] = model.bank_window(result.acc_q[3], shift)
+    segments = [model.verify_segment(bank_i[s], bank_q[s], config) for s in range(model.SEGMENTS)]
+    verdict = model.frame_verdict(segments, config)
+    return verdict.verdict, model.accepted_sum(bank_i, bank_q, segments)
+
+
+def case_seg_cfg():
+    config = short_config()
+    draw = Draw(0x100E)
+
+    settings = []
+    for shift in SEG_CFG_SHIFTS:
+        while True:
+            words = draw.integer(2, 6)
+            gap = draw.integer(40, 80)
+            if not settings or (words != settings[-1].words and gap != settings[-1].gap):
+                break
+        settings.append(dataclasses.replace(config, words=words, gap=gap, shift=shift))
+    assert settings[0].words != settings[-1].words and settings[0].gap != settings[-1].gap
+
+    frames = []
+    for number, own in enumerate(settings):
+        active = number % model.ANTENNAS
+        later = settings[(number + 1) % len(settings)]
+        wants = ["none"] * model.ANTENNAS
+        wants[active] = "pass"
+
+        def build(d, number=number, active=active, own=own):
+            frame = normal_frame(d, number)
+            frame.seg_cfg = own.seg_cfg
+            for index, item in enumerate(frame.antennas):
+                if index != active:
+                    item.flags = 0
+            return frame
+
+        # The later shift must change the verdict or the sum, or the frame could not show it
+        for _ in range(TRIES):
+            frame = settle(own, build, wants, draw)
+            result = model.run_antenna(frame, frame.antennas[active], own)
+            late = late_shift_outcome(frame, frame.antennas[active], own, later.shift)
+            if late != (result.verdict.verdict, result.sum_words):
+                break
+        else:
+            raise RuntimeError(f"frame {number}: no antenna that the shift of the next SEG_CFG changes")
+        frames.append(frame)
+    return config, frames
+
+
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -856,6 +918,7 @@ CASES = {
     "abort_bank": case_abort_bank,
     "arm_silent": case_arm_silent,
     "arm_skew": case_arm_skew,
+    "seg_cfg": case_seg_cfg,
 }
 
 PROTOCOL_CASES = {"arm_silent", "arm_skew"}
