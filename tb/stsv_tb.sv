@@ -2608,6 +2608,78 @@ module stsv_tb;
     end
   endtask
 
+  // SEG_CFG written right after the first STATUS read that shows nothing armed, which lands in the
+  // writeback of segment 3. We poll from STATUS_LEAD cycles before the partition takes the last tail beat,
+  // and fail the run when the clear read is taken more than STATUS_REACH cycles after that beat, since the
+  // write could then miss the writeback and the run would pass without testing it.
+  localparam int STATUS_LEAD = 4;
+  localparam int STATUS_REACH = 16;
+  localparam int STATUS_POLLS = 64;
+
+  task automatic seg_cfg_at_disarm(input int frame);
+    int active;
+    int id;
+    int polls;
+    int cycles;
+    bit armed_seen;
+    bit cleared;
+    realtime capture;
+    logic [31:0] data;
+    logic [31:0] own_value;
+    logic [31:0] next_value;
+
+    active = -1;
+    for (int a = 0; a < 4; a++) begin
+      if (antenna_flags[a] == 3) begin
+        if (active >= 0)
+          fail($sformatf("case frame %0d: antennas %0d and %0d both run, expected one", frame, active, a));
+        active = a;
+      end
+    end
+    if (active < 0) begin
+      fail($sformatf("case frame %0d: no antenna runs", frame));
+      return;
+    end
+    own_value = frame_seg_cfg(frame);
+    next_value = frame_seg_cfg(frame + 1 < frame_count ? frame + 1 : 0);
+    if (next_value[17:16] == own_value[17:16])
+      fail($sformatf("case frame %0d: SEG_CFG 0x%05h after it keeps the shift of 0x%05h", frame, next_value,
+                     own_value));
+
+    // The partition takes a beat at the falling edge of its sample clock
+    capture = rx_rise_time(active, sof_edge[active] + last_pulse_beat[active] + 8) + rx_period[active] / 2.0;
+    while ($realtime < capture - STATUS_LEAD * core_period)
+      @(negedge axi_aclk);
+
+    armed_seen = 1'b0;
+    cleared = 1'b0;
+    for (polls = 1; polls <= STATUS_POLLS && !cleared; polls++) begin
+      id = new_transfer(1'b0, REG_STATUS, '0, '0, 0, 0, 0);
+      read_queue.push_back(id);
+      wait_transfer(id);
+      check_read(transfers[id]);
+      data = transfers[id].rdata;
+      if (data[active])
+        armed_seen = 1'b1;
+      cleared = transfers[id].resp == RESP_OKAY && data[3:0] == 0;
+    end
+    if (!cleared) begin
+      fail($sformatf("frame %0d: STATUS still shows 0x%01h armed after %0d reads from the last tail beat", frame,
+                     data[3:0], STATUS_POLLS));
+      return;
+    end
+    register_write(REG_SEG_CFG, next_value);
+
+    cycles = int'($ceil((transfers[id].accepted - capture) / core_period - 1.0e-6));
+    $display("note %t: frame %0d, STATUS read clear %0d cycles after the last tail beat of antenna %0d (%0d reads), SEG_CFG 0x%05h to 0x%05h",
+             $realtime, frame, cycles, active, polls - 1, own_value, next_value);
+    if (!armed_seen)
+      fail($sformatf("frame %0d: STATUS never showed antenna %0d armed, the reads began too late", frame, active));
+    if (cycles > STATUS_REACH)
+      fail($sformatf("frame %0d: the first read of STATUS with nothing armed taken %0d cycles after the last tail beat, over %0d",
+                     frame, cycles, STATUS_REACH));
+  endtask
+
   // Main sequence
 
   // A run that cannot start. The main sequence stops here, since $finish ends the run only after this
@@ -2721,6 +2793,8 @@ module stsv_tb;
         register_read(REG_SEG_CFG, data);
       end
       start_frame(frame);
+      if (test_name == "seg_cfg")
+        seg_cfg_at_disarm(frame);
       if (frame_follows(frame + 1)) begin
         wait_beats_sent();
         $display("frame %0d (number %0d) sent at %t, the next frame follows", frame, frame_number(frame), $realtime);
