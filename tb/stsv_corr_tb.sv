@@ -248,6 +248,9 @@ module stsv_corr_tb;
     int smp_reset_first;
     bit aligned;
     int event_delay;
+    int after_words;
+    int after_gap;
+    int after_shift;
   } frame_t;
 
   // Loop bounds kept in variables, so the simulator does not unroll the window loops
@@ -1104,6 +1107,9 @@ module stsv_corr_tb;
     f.smp_reset_first = 0;
     f.aligned = 1'b0;
     f.event_delay = 0;
+    f.after_words = words;
+    f.after_gap = gap;
+    f.after_shift = -1;
     return f;
   endfunction
 
@@ -1293,6 +1299,8 @@ module stsv_corr_tb;
 
     // Wait for the frame to end
     frame_cycles = (frame_length + 200) * 3 + 2000;
+    if (f.after_shift >= 0)
+      change_config_at_disarm(f, frame_cycles);
     wait_frame_over(frame_cycles, "end of frame");
     if (f.abort_index >= 0) begin
       wait_disarmed("after the abort");
@@ -1307,6 +1315,30 @@ module stsv_corr_tb;
     wait_cycles(20);
     if (f.event_kind == EVENT_TAIL_RESET || f.event_kind == EVENT_TAIL_HOLD)
       check_cut_bank(f);
+  endtask
+
+  // SEG_CFG moves on at the first falling edge after stat_armed falls, before segment 3 is written back.
+  // The words of that segment must keep the shift that the frame armed with.
+  int config_changes = 0;
+
+  task automatic change_config_at_disarm(input frame_t f, input int limit_cycles);
+    int limit;
+    limit = cycle + limit_cycles;
+    while (stat_armed && cycle < limit)
+      @(negedge core_clk);
+    if (stat_armed) begin
+      fail($sformatf("frame %0d: stat_armed still high after %0d cycles", f.frame, limit_cycles));
+      return;
+    end
+    if (!frame_live || live_next_segment != 3) begin
+      fail($sformatf("frame %0d: stat_armed fell with %0d segments written back, expected segment 3 still to come",
+                     f.frame, live_next_segment));
+      return;
+    end
+    cfg_words = 7'(f.after_words);
+    cfg_gap = 8'(f.after_gap);
+    cfg_shift = 2'(f.after_shift);
+    config_changes++;
   endtask
 
   // Resets
@@ -2055,6 +2087,34 @@ module stsv_corr_tb;
     plan_step(STEP_COUNTERS, 0);
   endfunction
 
+  // Each frame hands SEG_CFG on to the next one as soon as it disarms, and every shift differs from the one
+  // before. The full-scale frame saturates its words at shift 0 and not at the shift after it.
+  localparam int SEG_CFG_FRAMES = 6;
+
+  function automatic void plan_seg_cfg();
+    frame_t f;
+    int words [SEG_CFG_FRAMES] = '{2, 3, 2, 4, 34, 3};
+    int gaps [SEG_CFG_FRAMES] = '{40, 57, 64, 45, 64, 71};
+    int shifts [SEG_CFG_FRAMES] = '{0, 2, 1, 3, 0, 2};
+    int next;
+    for (int k = 0; k < SEG_CFG_FRAMES; k++) begin
+      next = (k + 1) % SEG_CFG_FRAMES;
+      f = plain_frame(words[k], gaps[k], shifts[k], 24 + 3 * k, (5 * k + 2) % 8, k + 1);
+      f.after_words = words[next];
+      f.after_gap = gaps[next];
+      f.after_shift = shifts[next];
+      if (words[k] == 34) begin
+        f.data_kind = DATA_FULL_POS;
+        f.pol_kind = POL_ONES;
+      end else if (k % 2 == 1) begin
+        f.data_kind = DATA_EDGE;
+        f.read_mode = READ_LIVE;
+      end
+      plan_frame(f);
+    end
+    plan_step(STEP_COUNTERS, 0);
+  endfunction
+
   task automatic run_plan();
     step_t step;
     while (plan.size() > 0) begin
@@ -2136,9 +2196,16 @@ module stsv_corr_tb;
         random_state = 32'h10571057;
         plan_lost();
       end
+      "seg_cfg": begin
+        watchdog_ns = 300000.0;
+        random_state = 32'h5e6cf601;
+        plan_seg_cfg();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     run_plan();
+    if (test_name == "seg_cfg" && config_changes != SEG_CFG_FRAMES)
+      fail($sformatf("SEG_CFG changed after %0d of %0d frames", config_changes, SEG_CFG_FRAMES));
 
     wait_cycles(20);
     $display("run %s: %0d windows, %0d reads (%0d waited for a writeback, at most %0d outstanding), %0d words compared, %0d aborts, %0d frames on the bank of an aborted one, %0d cycles",
