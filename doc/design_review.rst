@@ -6,7 +6,8 @@ reading of the plan added cases 1 to 6 (the S rows). Each row gives the failing 
 design carries, and the testbench run or flow report that covers it. Run names are those of the test plan. A cover
 marked *open* has not passed yet, and the run records say why. Row B1 is a fault that a testbench run found after RTL freeze.
 Its fix changed the top's architecture, and the C rows below come from the review of that change. The E rows come from
-the review of functional ECO 2.
+the review of functional ECO 2, whose change is now part of the design, and the F rows are faults of release 1.3
+that testbench runs and a reading of its constraints found.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,11 @@ the review of functional ECO 2.
      - An antenna with no preamble timing never takes polarity, so the AND of the partitions' readiness stays low
        and the other three antennas starve and overflow.
      - serious
-     - Only armed partitions count in ``pol_ready``, and a frame's first word waits for every antenna to arm or
-       for a timeout from the first arming.
-     - run ``silent``
+     - Only partitions armed for the frame take its words, and each takes them at its own pace. The first
+       arming starts the run at once, and the frame's first two words stay queued for antennas that arm later,
+       until a partition has correlated 48 pulses. The earlier fix, a first word that waited for every antenna or
+       a timeout, starved the armed antennas at the default timeout and the earliest one of four skewed antennas.
+     - runs ``silent``, ``arm_silent`` and ``arm_skew`` (the last two fail on release 1.3, run record r37)
    * - R3
      - After a core reset mid-frame, a generator that was not reset goes on from the middle of its frame, and every
        later frame is paired with shifted polarity.
@@ -181,11 +184,8 @@ through it. The findings and what was done:
        ``f + 2``, and the sums of up to five later frames are late and take words of later frames (27 in the sum of
        ``f + 2``). An ``rxN_rst_n`` pulse has the same effect.
      - serious
-     - Functional ECO 2: the partition changes bank only after a complete frame. The closed and kit-update
-       databases keep the fault, and the interface page states its outcome there.
-     - ECO 2 (release 1.3, run record r36): run ``abort_bank`` of ECO 2's testbench, which fails on the released RTL
-       (run record r35). Closed
-       and kit-update databases: *open*, listed in ``signoff/pending``
+     - The partition changes bank only after a complete frame (first as functional ECO 2, now in the design).
+     - run ``abort_bank``, which fails on the RTL of release 1.3's closed and kit-update sets (run record r35)
    * - C4
      - A software readout of antenna N's area started on ``EVENT`` got old words for about 75 cycles after the
        verdict and new words after, since the lock began only when the sum had its first word.
@@ -249,10 +249,10 @@ answering row C7 (E2 and E5).
        its bank holds a cut window. This is the released design's behaviour in every database, and ECO 2 neither
        causes nor fixes it.
      - moderate
-     - None yet: an abort should act only on the armed frame, which needs the partition to finish a complete
-       frame's last writeback and the verifier to drop only the frame that ``seg_frame`` names, a change of both
-       levels. The interface page states the outcome.
-     - *open*, listed in ``signoff/pending``
+     - An abort acts only on the armed frame. The partition finishes a complete frame's segment 3 writeback and
+       reports the next frame's abort after its ``seg_done``, and the verifier drops only the frame that
+       ``seg_frame`` names.
+     - run ``wb_abort`` of both testbenches, which fails on release 1.3 (run record r37)
    * - E3
      - The interface page still said, for every database, that the sums after an aborted frame may take words of a
        later frame, so a testbench written from it could accept the wrong sums that ECO 2 removes.
@@ -270,4 +270,45 @@ answering row C7 (E2 and E5).
      - minor
      - None needed: the accepted settings keep segments at least 208 cycles apart. The specification states it.
      - none needed
+
+Faults of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - A ``SEG_CFG`` write made as soon as ``STATUS`` shows no partition armed, which the interface page allows,
+       rescales segment 3 of the frame that has just ended, whose writeback runs about 70 cycles after
+       ``stat_armed`` falls and took the live shift.
+     - serious
+     - The partition takes the shift when it arms and carries it with each segment to its writeback. Words and gap
+       are used only while the partition is armed, and the broadcast reads the word count when its run starts,
+       while a partition is armed.
+     - run ``seg_cfg`` of both testbenches, which fails on release 1.3 (run record r37)
+   * - F2
+     - Either reset alone cleared the two ends of the core/AXI command pair through two synchronizers that assert
+       at once, at times unrelated to each other and to the clocks. With ``axi_aresetn`` alone a core edge between
+       the two clears ran the last command again (an ``EVENT`` clear, or part of a ``SEG_CFG`` write), and with
+       ``core_rst_n`` alone a waiting transaction could get no response, two, or ``OKAY`` with stale data.
+     - serious
+     - One synchronizer on ``core_clk`` gives both ends a synchronous clear, so they clear at the same edge, and
+       a waiting transaction ends with ``SLVERR`` in the cycle that the clear is seen. The synchronizer itself clears
+       at once only when both resets are asserted, when every reader is in reset.
+     - ``make link-bench``, which skews the two ends' reset nets by up to 1 ns and fails on release 1.3 (run record
+       r37)
+   * - F3
+     - The paths between the AXI registers and the core were closed with the ``axi_aclk`` and ``core_clk`` pins'
+       edges exactly aligned, and the chip was given no allowance, while the block's timing model holds no
+       internal path.
+     - moderate
+     - The integration notes allow 0.1 ns between the two pins' edges either way, and both modes' constraints add
+       it to the uncertainty between the two clocks.
+     - sign-off of ``stsv_top`` and ``make flat-timing`` (run record r37)
 

@@ -9,8 +9,11 @@ Clocks
 ------
 
 ``core_clk`` is 140 MHz from the chip PLL. ``axi_aclk`` must come from the chip clock generator as ``core_clk``
-divided by two, with its rising edges aligned to those of ``core_clk``. The block treats the two as one synchronous
-domain and has no synchronizer between them, so a free-running AXI clock of the same frequency is not allowed.
+divided by two, with its rising edges aligned to those of ``core_clk``: at the block's pins, every rising edge of
+``axi_aclk`` must come within 0.1 ns of a rising edge of ``core_clk``, before or after it. The block treats the two as
+one synchronous domain and has no synchronizer between them, so a free-running AXI clock of the same frequency is
+not allowed. Its sign-off takes the 0.1 ns on every path between the two, and the block's timing model holds no
+such path, so the chip's timing must keep the pins within it.
 
 Each front end forwards its 62.4 MHz sample clock on ``rxN_clk`` with its beats. The four must come from one
 synthesizer, since a frequency offset between antennas makes their frames drift apart, and a frame whose STS reaches
@@ -378,11 +381,10 @@ Hand-off views
 --------------
 
 The views for the chip are written from the routed databases of both levels by ``make handoff`` into
-``build/handoff``. The closed design is the set ``closed`` (flow variant ``base``), its kit-update ECO is the set
-``eco`` (flow variant ``eco``) and functional ECO 2 on the kit-update databases is the set ``eco2`` (flow variant
-``eco2``). ``make handoff-closed``, ``make handoff-eco`` and ``make handoff-eco2`` build one set alone. Each set first
-brings its databases up to date through the flow (``make final``, ``make eco`` and ``make eco2``), so a clean
-checkout builds every level before its views are written. The views are not signed off by this target; ``make
+``build/handoff``. The closed design is the set ``closed`` (flow variant ``base``) and its kit-update ECO is the set
+``eco`` (flow variant ``eco``). ``make handoff-closed`` and ``make handoff-eco`` build one set alone. Each set first
+brings its databases up to date through the flow (``make final`` and ``make eco``), so a clean checkout builds every
+level before its views are written. The views are not signed off by this target; ``make
 signoff`` judges the same databases. ``build/handoff/MANIFEST.txt`` lists every file with its size, SHA-256 checksum,
 corner and source, and names the repository commit and the folders that the databases came from.
 
@@ -416,9 +418,6 @@ corner and source, and names the repository commit and the folders that the data
    * - kit update
      - ``kit_update/kit_update.py`` and ``kit_update.toml``, once for all sets
      - ``scripts/`` and ``eco/``
-   * - functional patch, set ``eco2`` only
-     - ``stsv_corr_eco2.patch``
-     - ``eco/``
 
 The corners are sign-off's. The parasitics are the flow's own extraction with its capacitance unit set to the factor
 with which sign-off's extraction takes the nominal rules to each corner.
@@ -462,14 +461,6 @@ they are the constraints that sign-off reads.
 The kit-update script runs from a checkout of this repository (``make kit-update``), since it also reads the flow's
 own settings. The copy in the hand-off records what the ECO applied, and run alone it stops on the missing
 ``flow/common.mk``.
-
-ECO 2 changes the function inside the partition and nothing else that the chip sees. The partition changes bank
-only after a complete frame, so design review row C3 (the sums after an aborted frame taking words of later frames
-when segments are short) is fixed in the set ``eco2`` and only there; the sets ``closed`` and ``eco`` keep the
-released behaviour, whose outcome the interface page states. Ports, pins, the outline and the LEF abstracts of both
-levels are those of the set ``eco``, and the top's own layout is unchanged. The netlists, the parasitics of the
-partition and the timing models of both levels are new, and the chip should take the set's own Liberty files. The
-set carries the patch that the netlists implement.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~

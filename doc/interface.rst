@@ -134,13 +134,10 @@ address ``N * 64 + t``, where ``f`` is the frame number. A frame with no accepte
 that gives no verdict for a frame leaves its 64 words of that bank as they were.
 
 Every antenna has its own sum, which starts in the cycle after the verdict unless the antenna's sum of the frame
-before still runs. For every accepted ``SEG_CFG`` value, beats at 62.4 Mbeat/s or less, and frames that are not
-aborted, each sum has read its partition bank before a later frame writes it and is complete before the next verdict
-of its antenna. A verdict that finds the previous one still waiting replaces it. In ECO 2 this also holds when
-frames are aborted, since an aborted frame leaves the partition's bank choice. In the closed and kit-update databases,
-when a frame is aborted and the next one arms at once with short segments, the sums of the following frames may take
-words of a later frame (see the specification, section Accepted-segment sum). With the standard segments this cannot
-happen in any of them.
+before still runs. For every accepted ``SEG_CFG`` value and beats at 62.4 Mbeat/s or less, each sum has read its
+partition bank before a later frame writes it and is complete before the next verdict of its antenna, also when
+frames are aborted, since an aborted frame leaves the partition's bank choice. A verdict that finds the previous one
+still waiting replaces it.
 
 Ports of ``stsv_top``
 ---------------------
@@ -269,7 +266,7 @@ Ports of ``stsv_corr``
    * - ``cfg_words``, ``cfg_gap``, ``cfg_shift``
      - in
      - 7, 8, 2
-     - ``SEG_CFG`` fields, held static while a partition is armed
+     - ``SEG_CFG`` fields. Words and gap are used while the partition is armed, and the shift is taken when it arms
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 5, 5
@@ -289,9 +286,9 @@ the partition is armed ends that frame early (abort), starts a new count and let
 **Arming.** ``pre_valid`` arms the partition for frame ``pre_frame`` when all of these hold: the partition is not
 armed, a ``sof`` has been read since its last reset (of either domain), lost beat or abort, and ``pre_start`` is
 greater than the number of beats read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. The first frame
-after a core reset uses bank 0. In the closed and kit-update databases each later armed frame uses the other bank
-from the frame before, whether that frame completed or was aborted. In ECO 2 the bank changes only when a frame
-completes (see Ending early), so a frame armed after an aborted one uses the aborted frame's bank.
+after a core reset uses bank 0. The bank changes only when a frame completes (see Ending early), so a frame armed
+after an aborted one uses the aborted frame's bank. The frame keeps the ``cfg_shift`` that it armed with until its
+last writeback ends.
 
 **Skew between antennas.** A partition can hold polarity for 128 pulses beyond the one it is correlating, so a
 frame's STS must reach every antenna within 64 beats of the first one. Sample clocks of different frequency would
@@ -300,8 +297,10 @@ let that skew grow over a frame until one FIFO overflows and its frame is aborte
 **Polarity.** An armed partition takes the word with ``pol_first`` high and ``pol_frame`` equal to its own frame
 number as word 0 of the frame, and every later word with ``pol_valid`` high as the next word. Words before that
 first one are discarded. An unarmed partition discards every word. At most 8 words are held. Words after the
-frame's last one are taken while the partition is still armed, so the broadcast must stop at the frame's end. ``pol_ready`` is 0 while
-the partition is unarmed or in reset.
+frame's last one are taken while the partition is still armed, so the broadcast must stop at the frame's end.
+``pol_ready`` is 0 while the partition is unarmed or in reset. It is 1 while at most 3 words are held, except that
+once the frame's first two words have arrived it stays 0 until 48 pulses of the frame have been correlated. That
+rise tells the broadcast that every antenna within the skew limit has armed.
 
 **Correlation.** From beat ``S`` on, pulses are correlated as defined above. A pulse whose polarity word has not
 arrived waits, and beats then collect in the FIFO. After a segment's last pulse and its 8-beat tail, the 64 taps are
@@ -312,17 +311,18 @@ bank and frame. After segment 3 the partition disarms.
 wait to read the flagged beat, since a partition stalled for polarity never would), on a ``sof``, when its FIFO has
 been empty for 64 consecutive cycles, and when ``smp_rst_n`` is asserted. The empty-FIFO count runs from arming until
 the last tail beat of segment 3 has been read, which is also when ``stat_armed`` falls. An abort during a writeback
-stops the writes and gives no ``seg_done`` for that segment. ``seg_index`` of an abort names the segment in progress,
+stops the writes and gives no ``seg_done`` for that segment, unless the writeback is segment 3's of a complete frame
+(see below). ``seg_index`` of an abort names the segment in progress,
 or in a gap the next one. A ``sof`` that comes in place of the last tail beat of segment ``s`` names ``s``, since
 that window is not complete. The taps are cleared in the cycle after the abort, so a frame armed by the same ``sof``
-may start its STS at any later beat. Words that a cut writeback had already written keep their new values, so
+may start its STS at any later beat. During a complete frame's segment 3 writeback the writeback itself clears
+them, and pulses of a new frame wait for its end. Words that a cut writeback had already written keep their new values, so
 after such an abort the bank holds new words from tap 0 up to some tap and old words above it. A lost beat or a
 reset that is seen in the cycle right after the last tail beat of segment 3 is read still aborts the frame, and its
 ``seg_index`` is then 0, since the segment count has wrapped. Otherwise the frame is complete at the end of that
-cycle, and no later cause of its own aborts it. A complete frame can still lose its verdict in one case, in every
-database: when a frame that armed during its segment 3 writeback (about 70 cycles from completion) is aborted in that
-time, the abort also stops that writeback, and the verifier drops the complete frame on the ``seg_abort`` (design
-review row E2, open). It then raises ``seg_abort`` once with the
+cycle, and no later cause aborts it. A frame that arms during the complete frame's segment 3 writeback (about 70
+cycles) and is aborted in that time leaves the writeback running, and its ``seg_abort`` comes after the complete
+frame's last ``seg_done``. An aborted partition raises ``seg_abort`` once with the
 frame number, disarms, discards the rest of the frame's beats and polarity, and needs a new ``sof`` before it can
 arm again. The top gives no verdict for an aborted frame.
 
@@ -334,22 +334,28 @@ an earlier read that waits.
 Top operation
 -------------
 
-**Polarity broadcast.** The broadcast is idle, waiting or running.
+**Polarity broadcast.** The broadcast is idle or running.
 
 - Idle: a word without ``pol_first`` is discarded. A word with ``pol_first`` is held at the port.
-- The first partition to arm (``stat_armed``) sets the frame ``F`` and starts the wait, at most ``ARM_CFG.wait``
-  cycles. The wait ends early when every partition is armed for ``F``. The partitions armed for ``F`` at its end
-  take part in the frame.
-- While waiting or running, a held first word of an older frame (``F - pol_frame`` modulo 16 from 1 to 8) is
-  discarded, one of a newer frame is held, and one of frame ``F`` starts the run. A word without ``pol_first``
-  that comes before the run starts is discarded.
-- Running: each word goes to the partitions taking part that are still armed for ``F``. ``pol_ready`` is the AND of
-  their ``pol_ready``, so a partition that aborts, or aborts and arms again for another frame, neither holds the
-  others back nor gets further words of ``F``. A word with ``pol_first`` inside a run is taken as an ordinary word of
-  the running frame. The run ends after
-  ``4 * L / 32`` words and the broadcast is idle again.
-- Waiting or running, the broadcast returns to idle as soon as no partition is still armed for ``F``. A first word
-  that reaches it then is held as in idle, and is discarded as an older frame once a later frame arms.
+- The first partition to arm (``stat_armed``) sets the frame ``F`` and starts the run. Every partition armed for
+  ``F`` takes part, and one that arms for ``F`` later joins while the join window is open.
+- Before the run has found its first word, a held first word of an older frame (``F - pol_frame`` modulo 16 from 1
+  to 8) is discarded, one of a newer frame is held, and one of frame ``F`` starts the frame's words. A word without
+  ``pol_first`` that comes before it is discarded.
+- Join window: the frame's first two words stay in the broadcast's two-word queue, and each partition taking part
+  gets both as soon as it is armed. The window closes when a partition that holds both raises ``pol_ready`` again,
+  which it does once 48 pulses of the frame are correlated. With every preamble timing at least 24 beats before its
+  antenna's ``S`` and every STS within 64 beats of the first, each antenna arms before that. A partition that arms
+  for ``F`` after the window gets no words of ``F``, starves and aborts.
+- Running: each partition taking part and still armed for ``F`` gets the next word whenever its own ``pol_ready``
+  is 1, and a word leaves the queue when every one of them has it, so the earliest antenna runs at most two words
+  ahead of the latest. A partition that aborts, or aborts and arms again for another frame, neither holds the others
+  back nor gets further words of ``F``. A word with ``pol_first`` inside a run is taken as an ordinary word of the
+  running frame. The run ends when the last of ``4 * L / 32`` words leaves the queue, and the broadcast is idle again.
+- The broadcast returns to idle as soon as no partition is still armed for ``F``. A first word that reaches it then
+  is held as in idle, and is discarded as an older frame once a later frame arms.
+
+``ARM_CFG.wait`` has no effect on the broadcast, so no value of it can starve an armed antenna.
 
 No polarity word is lost or repeated between the port and an armed partition.
 
@@ -390,7 +396,7 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
    * - 0x00C
      - ``ARM_CFG``
      - RW
-     - ``[11:0]`` wait (256)
+     - ``[11:0]`` wait (256), read and written but without effect
    * - 0x010
      - ``EVENT``
      - RW1C
@@ -399,7 +405,7 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
      - ``STATUS``
      - RO
      - ``[3:0]`` armed partitions, ``[7:4]`` partitions taking part in the current run, ``[9:8]`` broadcast state (0
-       idle, 1 waiting, 2 running), ``[15:12]`` frame ``F``
+       idle, 2 running), ``[15:12]`` frame ``F``
    * - 0x020 + 4N
      - ``ANT_STAT``
      - RO
@@ -425,7 +431,9 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
 
 A read of an unmapped address returns 0 with ``SLVERR``. A write to a read-only or unmapped address changes nothing
 and returns ``SLVERR``, and so does a refused ``SEG_CFG`` write, which leaves every field as it was. Changing
-``SEG_CFG`` while any partition is armed is not allowed, and its effect is undefined.
+``SEG_CFG`` while any partition is armed is not allowed, and its effect is undefined. A change once ``STATUS[3:0]``
+shows no partition armed acts on later frames only, since each frame keeps the shift it armed with until its last
+writeback ends.
 
 Where requests meet
 -------------------
@@ -451,15 +459,11 @@ Where requests meet
    * - two antennas' sums
      - run at the same time, each on its own partition's read port. They share one write port into the top banks,
        granted round robin, so the order of their writes is free and has no effect on the words
-   * - a sum and the next frame of its antenna to arm (ECO 2)
+   * - a sum and the next frame of its antenna to arm
      - the next frame writes the other partition bank, and so does every frame armed after an aborted one, until a
        frame completes. The sum's bank is not written while the sum reads it
-   * - a sum and the next frame of its antenna to arm (closed and kit-update databases)
-     - the next frame writes the other partition bank. When that frame is aborted, the frame armed after it uses
-       the bank of the sum again, and if its first writeback comes before the sum is done (about 270 cycles after
-       the verdict while the verifier is idle), the 64 words of the sum are undefined, and the sums of later frames
-       can run late and take words of later frames. With the standard segment length a segment lasts over 9,000
-       cycles, so this cannot happen
+   * - ``SEG_CFG`` write and a segment 3 writeback after ``STATUS[3:0]`` has fallen
+     - the writeback keeps the shift that its frame armed with
 
 Resets
 ------
@@ -471,17 +475,17 @@ Resets
      - outcome
    * - ``core_rst_n``
      - every core register of both levels returns to its reset value and the configuration to its defaults. Frames in
-       progress end with no verdict. The beat FIFOs are cleared and take no beat. ``pol_ready`` is 0. An AXI
-       transaction already accepted completes with ``SLVERR`` and data 0, and no new one is accepted
+       progress end with no verdict. The beat FIFOs are cleared and take no beat. ``pol_ready`` is 0. The reset
+       reaches the AXI port within the first two ``axi_aclk`` cycles after the pin is seen low. A transaction
+       accepted before then completes with ``SLVERR`` and data 0, and no new one is accepted from then on
    * - ``axi_aresetn``
      - the AXI port is idle: no ready and no response, and a transaction in progress is dropped. The core and
        the configuration go on unchanged. Pending ``EVENT`` bits are kept
    * - ``rxN_rst_n``
      - the FIFO of partition N is cleared and takes no beat. A frame in progress on antenna N ends with no verdict
-       (``seg_abort``). A frame that is complete (see Ending early) keeps its verdict, but for the case of design review row E2. The other antennas go on unchanged.
-       The bank choice is in the core domain and is not reset. In ECO 2 the next frame therefore writes the aborted
-       frame's bank. In the closed and kit-update databases it writes the bank of the last frame before the aborted
-       one, as after any abort
+       (``seg_abort``). A frame that is complete (see Ending early) keeps its verdict. The other antennas go on
+       unchanged. The bank choice is in the core domain and is not reset, so the next frame writes the aborted
+       frame's bank, as after any abort
 
 After any reset ends, the first accesses are as follows. The cycle in which the reset pin is first seen high at a
 rising edge is cycle 1. A beat in cycles 1 and 2 of ``rxN_clk`` is dropped without being counted, and beats from
@@ -495,5 +499,7 @@ No reset clears the SRAM banks of either level. Their words keep whatever they h
 them as unknown after a core reset.
 
 Between the core and the AXI registers every event is a level held for at least two core cycles or a toggle
-compared with its previous value. Both ends of each such pair are reset when either reset is asserted, and an event
-that the core holds for the AXI side is kept across an AXI reset.
+compared with its previous value. Both ends of each such pair are cleared at the same ``core_clk`` edge when either
+reset is asserted, since one synchronizer on ``core_clk`` gives both ends a synchronous clear, and an event that the
+core holds for the AXI side is kept across an AXI reset. When both resets are asserted together the pair is cleared
+at the first edge, so the clocks need not run during a power-on reset.

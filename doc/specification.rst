@@ -35,9 +35,10 @@ summed into the top's own bank ``frame % 2``.
 
 Frames are identified by a 4-bit frame number that the ranging controller gives with both the preamble timing and
 the polarity stream. A partition arms for a frame on its preamble timing only when it has taken a ``sof`` since its
-last reset or abort. The polarity broadcast waits for every antenna to arm or for a timeout that starts at the first
-arming, discards the words of older frames and holds those of newer ones. So a missed frame, a silent antenna or a
-generator that runs ahead cannot pair one frame's samples with another frame's polarity.
+last reset or abort. The polarity broadcast starts a frame's run when the first antenna arms and keeps the frame's
+first two words for antennas that arm later, discards the words of older frames and holds those of newer ones. So a
+missed frame, a silent antenna or a generator that runs ahead cannot pair one frame's samples with another frame's
+polarity, and no armed antenna waits for one that is late or silent.
 
 Levels and units
 ----------------
@@ -108,7 +109,8 @@ Clocks and resets
      - ``axi_aclk``
      - none
      - 14.28 ns
-     - ``core_clk`` divided by two in the chip clock generator, rising edges aligned, so one synchronous domain
+     - ``core_clk`` divided by two in the chip clock generator, rising edges within 0.1 ns at the pins, so one
+       synchronous domain
    * - ``rx0_clk`` to ``rx3_clk``
      - ``rxN_clk``
      - ``smp_clk``
@@ -126,7 +128,9 @@ capture, so hold cannot fail however late the tree is.
 ``core_rst_n`` is synchronized for deassertion at each level. ``axi_aresetn`` resets only the AXI interface, and
 ``rxN_rst_n`` only the sample side of partition N. The beat FIFO is where two resets meet: each side's reset is
 synchronized into the other domain, both pointers clear while either is asserted, and each side leaves reset only
-when both are off. The interface page states the outcome of each reset alone and of the first accesses after it.
+when both are off. The AXI command pair between the core and the AXI registers is cleared by either reset through
+one synchronizer on ``core_clk`` that gives both ends a synchronous clear. The interface page states the outcome of
+each reset alone and of the first accesses after it.
 
 Reply deadline
 --------------
@@ -226,17 +230,24 @@ The bench's run ``polstall`` has frames back to back at two-word segments with a
 924 to 938 cycles apart, and at one-word segments with a gap of 104, 1,070 to 1,083 cycles apart, and every sum that
 it polls in the top banks matches the model.
 
-An abort breaks this. When the frame after ``f`` is aborted and another frame arms at once, that frame uses the
-partition bank of ``f`` again, since the released partition changes bank each time it arms, and with short segments it writes
-the bank before the sum of ``f`` has read it. Both cycle models then found the sums of up to five later frames
-delayed, each reading some words of a later frame (two-word segments with a gap of 40: 27 wrong reads in the sum of
-frame ``f + 2``). At the standard segment length none of this can happen. The closed and kit-update databases keep
-this behaviour. Functional ECO 2 (below) fixes it with a partition that changes bank only after a complete frame.
+Aborts keep this, because the partition changes bank only when a frame completes, at the end of the cycle after
+the last tail beat of segment 3 is read unless a lost beat or a sample reset aborts the frame in that cycle
+(interface page, Ending early). An aborted frame leaves the choice where it was, so the next frame writes the bank
+that the aborted frame wrote, and the bank of the last complete frame is not written again before another frame
+completes. For example, frame ``f`` completes in bank 0, so the next frame gets bank 1. Frame ``f + 1`` arms in bank
+1 and a ``sof`` aborts it after its first segment. Frame ``f + 2`` then arms in bank 1 too and overwrites what
+``f + 1`` wrote, while the sum of ``f`` reads bank 0. Once ``f + 2`` completes, the next frame gets bank 0 again.
+
+A complete frame's segment 3 writeback runs for about 70 cycles after ``stat_armed`` falls. A frame that arms in
+that time and is aborted leaves the writeback running, and the partition reports that abort after the writeback's
+``seg_done``, so the verifier, which drops only the open frame that ``seg_abort`` names, still gives the complete
+frame its verdict. The writeback scales each tap with the shift that its frame armed with, which the partition
+carries with each segment, so a ``SEG_CFG`` write once ``STATUS`` shows no partition armed leaves that frame alone.
 
 Frame boundaries and waits
 --------------------------
 
-These answer the open questions of design review row C7, from the RTL and, for the bank choice, from ECO 2.
+These answer the open questions of design review row C7, from the RTL.
 
 A frame need not bring its own ``sof``. The partition counts beats from the last ``sof`` that it read, and a later
 frame arms on that count, so its ``pre_start`` must then be given in the numbering of the frame that carried the
@@ -247,9 +258,7 @@ after the beat plus 2 cycles for every beat waiting ahead of it. A timing that c
 and the ``sof`` then aborts that frame.
 
 A sample reset leaves the partition's bank choice alone, since the choice is in the core domain, and only a core
-reset returns it to bank 0. In the closed and kit-update databases the partition changes bank each time it arms, so
-the frame after an aborted one writes the bank of the last complete frame. In ECO 2 it writes the aborted frame's
-bank (section Functional ECO 2).
+reset returns it to bank 0. The frame after an aborted one writes the aborted frame's bank.
 
 Each verifier holds one waiting segment. A segment that completes while the verifier is busy waits until both
 passes of the running segment are done and, after segment 3, until the 31 cycles of phase and tests have given the
@@ -264,9 +273,8 @@ read of antenna N's area waits from the cycle after N's verdict until N's sum ha
 read also waits in each cycle in which a sum word is written to its bank. The response comes 3 AXI cycles after the
 read is accepted, plus half the core cycles that it waited. Without aborts a read waits at most about 660 core cycles,
 at the shortest accepted segments with frames back to back, and is answered within about 330 AXI cycles (4.7 us).
-Run ``polstall`` held one read for 520 core cycles. ECO 2 keeps that bound when frames are aborted. In the closed and
-kit-update databases the sums after an aborted frame can run late one after the other on the same bank, and a read
-can then wait through several of them.
+Run ``polstall`` held one read for 520 core cycles. The bound also holds when frames are aborted, since an aborted
+frame does not take the bank of a running sum.
 
 Memories
 --------
@@ -543,50 +551,9 @@ and sent two long nets round a partition, so the window was taken out (run recor
 Functional ECO 2
 ----------------
 
-ECO 2 changes how the partition chooses its bank, on the kit-update databases. In the released partition, and in
-the closed and kit-update databases built from it, the bank changes each time the partition arms, so an aborted
-frame uses up a bank and the frame after it writes the bank that the last complete frame's sum may still be reading
-(design review row C3). In ECO 2 the bank changes only when a frame completes, at the end of the cycle after the
-last tail beat of segment 3 is read unless a lost beat or a sample reset aborts the frame in that cycle (interface
-page, Ending early). An aborted frame leaves the choice where it was, so the next frame writes the bank that the
-aborted frame wrote, and the bank of the last complete frame is not written again before another frame completes.
-For example, frame ``f`` completes in bank 0, so the next frame gets bank 1. Frame ``f + 1`` arms in bank 1 and a
-``sof`` aborts it after its first segment. Frame ``f + 2`` then arms in bank 1 too and overwrites what ``f + 1``
-wrote, while the sum of ``f`` reads bank 0. Once ``f + 2`` completes, the next frame gets bank 0 again.
-
-The bank choice is held in the partition's core domain. A sample reset of partition N (``rxN_rst_n``) aborts a frame
-in progress like any other abort and leaves the choice alone, so it can never send the next frame into a bank that a
-running sum reads. A core reset returns the choice to bank 0 at both levels, and the top's sum engines are reset
-with it, so no sum is left running. ``seg_bank`` still names the bank of each event, and the top follows it, so
-nothing changes at the top.
-
-The change is one register's next state, ``u_ctrl.next_bank``, which now toggles on a complete frame instead of on
-every arming. It is a patch in ``eco/`` to a copy of the RTL, together with the testbench's new run, the model and
-the case files, and the released sources stay as they are. The ECO starts from each level's kit-update database
-(flow variant ``eco``) and writes the flow variant ``eco2``:
-
-#. The patched RTL goes through the closed design's own synthesis (``make corr-eco2-synth``).
-#. Synthesis restructures logic far from a change, so the released and patched netlists are compared by random
-   simulation rather than by shape. Every register, clock gate, macro and input takes the same 2,048 random patterns
-   in both, and a register whose inputs then differ is changed. Its new fan-in cone is copied from the patched
-   netlist until it reaches nets whose patterns equal, or are the inverse of, those of a released net that the
-   routed database still has by name. Banned cells in a copied cone take the kit-update ECO's replacements.
-   Sign-off's equivalence check of the result against the patched netlist is the proof.
-#. The changed register's input moves to the copied cone, and cells that then drive nothing are removed, their
-   own drivers in turn.
-#. The fillers are taken out. Each new cell starts at the middle of the cells that it connects to, and detailed
-   placement legalizes the new cells while every other cell is locked.
-#. The nets whose pins changed lose their wires and are routed again, globally and in detail, antennas are checked
-   and repaired, and the fillers go back in.
-#. The detailed router also reworks the pin wires of some nets far from any change, which it does on the
-   kit-update database with no change at all. Every net whose pins are unchanged and whose wire changed gets its
-   stored wire back, unless a changed shape of it lies within 10 um of the change (the new cells, the wires of the
-   nets whose pins changed, and the changed shapes of the nets so kept): those nets made room for the new wires
-   and stay as routed.
-#. The flow's finishing steps write the final views, and the partition's LEF and Liberty are written again, one
-   corner a session.
-
-The top keeps its kit-update database, since ECO 2 changes neither the partition's pins nor its timing arcs, and
-takes the partition's new views and GDS. Run record r35 gives the cells and nets that the ECO changed and the margins
-before and after it, without the last step; run record r36 gives them with it.
-
+Release 1.3 carried a functional ECO of the partition's kit-update database, ECO 2, which changed the bank choice
+as described in section Accepted-segment sum. That change is now part of the RTL, and the layout is built by the
+flow, so the ECO is no longer built. Its patch (``eco/stsv_corr_eco2.patch``), stages (``flow/eco2.mk``,
+``flow/eco2/``, ``scripts/eco2.sh``, ``scripts/eco2_restore.py`` and ``scripts/functional_patch.py``) and sign-off
+configurations (``signoff/stsv_corr_eco2.toml``, ``signoff/stsv_top_eco2.toml``) stay in the tree and run at commit
+``1b9d1ca``.

@@ -202,6 +202,9 @@ and every asynchronous path keeps a bound.
    * - reset ports to their synchronizers, and at the top to each partition's reset pins
      - 7.14 ns maximum delay without clock latency, no hold check
      - the resets assert asynchronously and are released through synchronizers
+   * - between ``core_clk`` and ``axi_aclk`` registers, both ways
+     - clock uncertainty 0.3 ns for setup and 0.15 ns for hold instead of 0.2 and 0.05 ns
+     - the two pins' edges may be up to 0.1 ns apart either way (integration notes, Clocks)
    * - beat FIFO Gray pointers, lost-beat count and loss level to the first synchronizer stage
      - 7.14 ns maximum delay without clock latency, no hold check
      - the bits of a pointer arrive within one core cycle of each other

@@ -158,8 +158,9 @@ before its preamble timing (no ``sof`` has been read since) or while it is armed
 armed (its FIFO stays empty), when a core reset falls in the frame, when the next frame cuts it after segment 0, and
 when the frame's first polarity word reaches it 12 beats or more after its ``S``, because its FIFO then overflows. A
 frame whose polarity the generator leaves out is the last of these cases. An AXI reset changes no verdict. For the
-broadcast wait we take the core clock period as 7,143 ps. The wait ends at the last arming when all four antennas
-arm, and after ``ARM_CFG.wait`` cycles otherwise. Every case keeps these times at least 16 core cycles from the
+broadcast's join window we take the core clock period as 7,143 ps. The window ends 48 beats after the earliest ``S``
+of the armed antennas (or after the end of a polarity hold, if that is later), and an antenna that arms after it
+gives no verdict. Every case keeps these times at least 16 core cycles from the
 boundary that decides the outcome, so that no result depends on a latency the implementation may choose, and the
 model refuses a case that does not. For the preamble timing this means an ``S`` at least 9 beats after the timing's
 own beat.

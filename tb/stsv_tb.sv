@@ -1431,8 +1431,10 @@ module stsv_tb;
   end
 
   // Port rules seen from outside: no ready in reset or in the two cycles after it, no response
-  // without a request, responses held until taken
+  // without a request, responses held until taken. A core reset alone reaches the port through the
+  // link synchronizer, so a ready in its first two AXI cycles is allowed.
   int port_cycle = 0;
+  int core_reset_cycle = 0;
   int early_read_offers = 0;
   int reads_open = 0;
   int addresses_open = 0;
@@ -1446,11 +1448,16 @@ module stsv_tb;
     if (monitors_on) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("AXI handshake outputs unknown");
+      if (core_rst_n)
+        core_reset_cycle = 0;
+      else if (core_reset_cycle < 1000)
+        core_reset_cycle++;
       if (!axi_aresetn || !core_rst_n)
         port_cycle = 0;
       else if (port_cycle < 1000)
         port_cycle++;
-      if (port_cycle <= 2 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      if (port_cycle <= 2 && (s_axi_awready || s_axi_wready || s_axi_arready)
+          && !(axi_aresetn && !core_rst_n && core_reset_cycle <= 2))
         fail($sformatf("AXI ready %s", port_cycle == 0 ? "in reset" : $sformatf("in cycle %0d after reset", port_cycle)));
       if ((port_cycle == 1 || port_cycle == 2) && s_axi_arvalid)
         early_read_offers++;
