@@ -1,7 +1,7 @@
 # Top-level testbench: Verilator build and runs
 
 BENCH_DIR := build/bench
-BENCH_TESTS := workload rate offsets attacks rx_resets rst_core rst_axi silent polstall axi loss abort_bank arm_silent arm_skew seg_cfg
+BENCH_TESTS := workload rate offsets attacks rx_resets rst_core rst_axi silent polstall axi loss abort_bank arm_silent arm_skew seg_cfg wb_abort
 BENCH_PERIOD_NS := 7.14
 BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))

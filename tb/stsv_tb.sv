@@ -458,6 +458,22 @@ module stsv_tb;
     return sts_start[antenna] + seg_pulses + 7;
   endfunction
 
+  // Last tail beat of the last complete frame on each antenna, and whether the frame before this one armed
+  // there and was ended by this frame's sof
+  realtime tail_time [4] = '{default: 0.0};
+  int tail_frame [4] = '{default: -1};
+  bit ended_by_sof [4] = '{default: 1'b0};
+
+  // Where a frame that followed a complete one at once was ended, counted from the last tail beat of that one
+  function automatic void note_end(input int a, input int complete, input string cause);
+    realtime since;
+    if (tail_frame[a] != complete || !frame_follows(complete + 1))
+      return;
+    since = $realtime - tail_time[a];
+    $display("note %t: %s on antenna %0d, %0d beats and %.1f core cycles after the last tail beat of frame %0d",
+             $realtime, cause, a, int'(since / rx_period[a]), since / core_period, complete);
+  endfunction
+
   // A false start on every antenna ahead of the frame: a sof, a preamble timing of the frame
   // before it and beats up to the frame's own sof, which ends it early
   localparam int DECOY_BEATS = 16;
@@ -688,6 +704,12 @@ module stsv_tb;
           take_time[a] = $realtime + rx_period[a] / 2.0;
           take_known[a] = 1'b1;
         end
+        if (beat == last_pulse_beat[a] + 8 && antenna_flags[a][0]) begin
+          tail_time[a] = $realtime;
+          tail_frame[a] = current_frame;
+        end
+        if (beat == 0 && ended_by_sof[a])
+          note_end(a, current_frame - 2, $sformatf("sof of frame %0d ends frame %0d", current_frame, current_frame - 1));
         if (a == 0 && event_kind != EVENT_NONE && beat == event_beat) begin
           event_fired = 1'b1;
           event_time = $realtime;
@@ -705,6 +727,8 @@ module stsv_tb;
         rx_event_release[a] = edge_index + (event_length > 0 ? event_length : 1);
         $display("note %t: rx%0d_rst_n asserted at beat %0d of antenna 0 for %0d cycles", $realtime, a, antenna_0_beat,
                  rx_event_release[a] - edge_index);
+        if (timing_accepted[a])
+          note_end(a, current_frame - 1, $sformatf("rx%0d_rst_n ends frame %0d", a, current_frame));
         sof_since_reset[a] = 1'b0;
         rx_reset_in_frame[a] = 1'b1;
       end else if (rx_event_started[a] && !event_finished && edge_index == rx_event_release[a]) begin
@@ -2202,6 +2226,7 @@ module stsv_tb;
       end
       if (follows && timing_accepted[a] && !flags[0])
         expected_aborted[a]++;
+      ended_by_sof[a] = frame_sof_before(frame) && timing_accepted[a] && !rx_reset_in_frame[a];
     end
     if (follows && readback_antennas(frame) != readback_antennas(frame - 1))
       fail($sformatf("case frame %0d: sums read in full for antennas %04b, the frame before for %04b", frame,
@@ -2237,6 +2262,11 @@ module stsv_tb;
       antenna_beat[a] = -1;
     end
     antenna_0_beat = -1;
+
+    // An antenna that neither sends beats nor gets a timing in a frame that follows is done at once. Waiting for
+    // its count could put the next sof of the other antennas a beat late, depending on its clock phase.
+    for (int a = 0; a < 4; a++)
+      antenna_done[a] = follows && antenna_flags[a][1:0] == 2'b00;
 
     // Antenna 0 starts 16 of its cycles from now, or after its false start, or in its next cycle when the
     // frame follows, and the others follow by their skew
