@@ -378,9 +378,19 @@ module stsv_corr_tb;
   int aborted_frame = 0;
   int frames_after_abort = 0;
 
+  // A frame is complete once its last tail beat is read, so the next one may arm while its segment 3 window is
+  // still being written back. That window keeps its own bank and frame until its seg_done.
+  bit finishing = 1'b0;
+  bit finishing_done = 1'b0;
+  int finishing_frame = 0;
+  int finishing_bank = 0;
+  int finishing_tail = 0;
+  int finishing_done_cycle = 0;
+
   bit abort_allowed = 1'b0;
   bit [3:0] abort_mask = '0;
   int abort_count = 0;
+  int abort_cycle = 0;
   bit tail_driven [4];
   int tail_cycle [4];
   int cause_cycle = 0;
@@ -414,6 +424,7 @@ module stsv_corr_tb;
   bit bank_known [2][256];
   bit window_open = 1'b0;
   int window_segment = 0;
+  int window_bank = 0;
 
   // A writeback cut short. Taps are written one per cycle in tap order after the tail beat, so taps beyond the
   // cycles since the tail beat was sent still hold the old word, and with no tail beat none was written.
@@ -425,9 +436,9 @@ module stsv_corr_tb;
       for (int t = 0; t < window_words; t++) begin
         address = 64 * window_segment + t;
         if (t < written)
-          bank_known[live_bank][address] = 1'b0;
+          bank_known[window_bank][address] = 1'b0;
         else
-          bank_new[live_bank][address] = bank_old[live_bank][address];
+          bank_new[window_bank][address] = bank_old[window_bank][address];
       end
       window_open = 1'b0;
     end
@@ -456,6 +467,7 @@ module stsv_corr_tb;
     end
     window_open = 1'b1;
     window_segment = segment;
+    window_bank = live_bank;
   endfunction
 
   always @(posedge smp_clk) begin
@@ -615,7 +627,7 @@ module stsv_corr_tb;
     request.issue = cycle;
     request.bank = bank;
     request.address = address;
-    request.free = !(window_open && bank == 1'(live_bank));
+    request.free = !(window_open && bank == 1'(window_bank));
     foreach (read_pending[i])
       if (!read_pending[i].free)
         request.free = 1'b0;
@@ -746,9 +758,35 @@ module stsv_corr_tb;
                      seg_frame, aborted_frame, seg_bank, aborted_bank));
   endfunction
 
+  function automatic void finish_writeback();
+    if (seg_index != 2'd3 || seg_bank != 1'(finishing_bank) || seg_frame != 4'(finishing_frame))
+      fail($sformatf("seg_done gave segment %0d bank %0d frame %0d, expected 3 %0d %0d of the complete frame",
+                     seg_index, seg_bank, seg_frame, finishing_bank, finishing_frame));
+    if (cycle - finishing_tail > SEGMENT_WINDOW)
+      fail($sformatf("seg_done of segment 3 came %0d cycles after its tail beat", cycle - finishing_tail));
+    if (!window_open || window_segment != 3 || window_bank != finishing_bank) begin
+      fail("seg_done of segment 3 of the complete frame without its window");
+    end else begin
+      for (int t = 0; t < window_words; t++) begin
+        bank_old[finishing_bank][192 + t] = bank_new[finishing_bank][192 + t];
+        bank_known[finishing_bank][192 + t] = 1'b1;
+      end
+      window_open = 1'b0;
+      mark_writeback_reads(finishing_bank, 3);
+      windows_checked++;
+    end
+    finishing = 1'b0;
+    finishing_done = 1'b1;
+    finishing_done_cycle = cycle;
+  endfunction
+
   function automatic void handle_done();
     int segment;
     segment = live_next_segment;
+    if (finishing) begin
+      finish_writeback();
+      return;
+    end
     if (!frame_live) begin
       fail($sformatf("seg_done (segment %0d, bank %0d, frame %0d) with no frame armed", seg_index, seg_bank,
                      seg_frame));
@@ -787,11 +825,25 @@ module stsv_corr_tb;
   endfunction
 
   function automatic void handle_abort();
+    int since_cause;
     if (!frame_live) begin
       fail($sformatf("seg_abort (segment %0d, frame %0d) with no frame armed", seg_index, seg_frame));
       return;
     end
     check_bank_after_abort();
+
+    // The abort cut the writeback of the complete frame before, whose segment 3 words are then unknown
+    if (finishing) begin
+      finishing = 1'b0;
+      window_open = 1'b0;
+      for (int t = 0; t < window_words; t++)
+        bank_known[finishing_bank][192 + t] = 1'b0;
+    end
+
+    // An abort may wait for the writeback of a complete frame, so its window counts from that seg_done
+    since_cause = cycle - cause_cycle;
+    if (finishing_done && finishing_done_cycle > cause_cycle)
+      since_cause = cycle - finishing_done_cycle;
     if (!abort_allowed) begin
       fail($sformatf("seg_abort of frame %0d segment %0d with no cause", seg_frame, seg_index));
     end else begin
@@ -803,13 +855,14 @@ module stsv_corr_tb;
       if (cause_is_pause && cycle - cause_cycle < EMPTY_LIMIT)
         fail($sformatf("seg_abort %0d cycles after the last beat, before the FIFO was empty for %0d",
                        cycle - cause_cycle, EMPTY_LIMIT));
-      if (cause_timed && cycle - cause_cycle > (cause_is_pause ? EMPTY_LIMIT : 0) + ABORT_WINDOW)
-        fail($sformatf("seg_abort %0d cycles after its cause", cycle - cause_cycle));
+      if (cause_timed && since_cause > (cause_is_pause ? EMPTY_LIMIT : 0) + ABORT_WINDOW)
+        fail($sformatf("seg_abort %0d cycles after its cause", since_cause));
     end
     forget_window();
     frame_live = 1'b0;
     abort_allowed = 1'b0;
     abort_index_seen = seg_index;
+    abort_cycle = cycle;
     abort_count++;
 
     // An abort in the cycle after the last tail beat of segment 3 was read names segment 0, and that
@@ -847,8 +900,10 @@ module stsv_corr_tb;
       held_bank = seg_bank;
       held_frame = seg_frame;
     end else if (seg_index != held_index || seg_bank != held_bank || seg_frame != held_frame) begin
-      fail($sformatf("seg_index, seg_bank, seg_frame changed to %0d %0d %0d without an event", seg_index, seg_bank,
-                     seg_frame));
+      // An abort that waits for the last writeback of the complete frame before it may show its values early
+      if (!(abort_allowed && frame_live && (finishing || finishing_done)))
+        fail($sformatf("seg_index, seg_bank, seg_frame changed to %0d %0d %0d without an event", seg_index, seg_bank,
+                       seg_frame));
       held_index = seg_index;
       held_bank = seg_bank;
       held_frame = seg_frame;
@@ -1341,6 +1396,124 @@ module stsv_corr_tb;
     config_changes++;
   endtask
 
+  // A complete frame and, on the beat after its last tail beat, the sof of a frame that arms while the segment 3
+  // window is still being written back. The sof of a third frame or smp_rst_n ends that frame event_beat beats
+  // after its own sof. The complete frame must still get its seg_done with every word of its window, and the
+  // abort must come after it and name the frame that was armed.
+  localparam int CUT_TIMING_BEAT = 3;
+  localparam int CUT_START = 300;
+
+
+  task automatic writeback_cut(input frame_t f);
+    int complete_beats;
+    int cut_frame;
+    int limit;
+    int written;
+    int delay;
+    string cause;
+    string outcome;
+    logic [31:0] word;
+
+    build_frame(f);
+    @(negedge core_clk);
+    cfg_words = 7'(f.words);
+    cfg_gap = 8'(f.gap);
+    cfg_shift = 2'(f.shift);
+    pol_gaps = f.pol_gaps;
+    read_mode = f.read_mode;
+    beats_driven = 0;
+    abort_mask = 4'b0;
+    cut_frame = (f.frame + 1) % 16;
+    finishing_done = 1'b0;
+
+    // The complete frame, up to its last tail beat
+    push_frame_beats(f, 0, f.timing_beat - 1);
+    wait_beats_driven(f.timing_beat, "before the timing");
+    timing_accepted(f.frame, f.start, f.offset);
+    push_words(f.frame);
+    complete_beats = seg_tail_beat[3] + 1;
+    push_frame_beats(f, f.timing_beat, seg_tail_beat[3]);
+
+    // The next frame at once, and its end
+    push_beat(make_beat(DATA_RANDOM), 1'b1, MARK_NONE);
+    for (int b = 1; b < f.event_beat; b++)
+      push_beat(make_beat(DATA_RANDOM), 1'b0, MARK_NONE);
+    if (f.event_kind == EVENT_SOF) begin
+      push_beat(make_beat(DATA_RANDOM), 1'b1, MARK_CAUSE);
+      for (int b = 1; b < 8; b++)
+        push_beat(make_beat(DATA_RANDOM), 1'b0, MARK_NONE);
+    end
+    wait_beats_driven(complete_beats + CUT_TIMING_BEAT + 1, "before the timing of the next frame");
+    if (live_next_segment != 3 || !tail_driven[3])
+      fail($sformatf("frame %0d: %0d segments done when its last tail beat was sent", f.frame, live_next_segment));
+    finishing = 1'b1;
+    finishing_frame = f.frame;
+    finishing_bank = live_bank;
+    finishing_tail = tail_cycle[3];
+    frame_live = 1'b0;
+    next_bank = 1 - live_bank;
+    timing_accepted(cut_frame, CUT_START, f.offset);
+    abort_mask = 4'b0001;
+    if (f.event_kind == EVENT_SMP_RESET) begin
+      wait_beats_driven(complete_beats + f.event_beat, "before smp_rst_n");
+      flush_stimulus();
+      start_cause(1'b0);
+      pulse_sample_reset(f.event_length);
+    end
+
+    // Both events, in either order
+    limit = cycle + 2 * SEGMENT_WINDOW;
+    while ((frame_live || finishing) && cycle < limit)
+      @(negedge core_clk);
+    if (frame_live) begin
+      fail($sformatf("frame %0d, armed in the last writeback of frame %0d, got no seg_abort", cut_frame, f.frame));
+      frame_live = 1'b0;
+    end
+    if (finishing) begin
+      finishing = 1'b0;
+      window_open = 1'b0;
+      for (int t = 0; t < window_words; t++)
+        bank_known[finishing_bank][192 + t] = 1'b0;
+    end
+    wait_disarmed("after the end of the frame armed in the writeback");
+    if (f.event_kind == EVENT_SMP_RESET)
+      sample_settle();
+    wait_beat_queue_empty();
+    wait_reads_done();
+
+    // Segment 3 of the complete frame, read back whole
+    for (int t = 0; t < window_words; t++)
+      read_wanted.push_back('{bank: 1'(finishing_bank), address: 192 + t});
+    wait_reads_done();
+    written = 0;
+    for (int t = 0; t < window_words; t++) begin
+      word = read_word[finishing_bank][192 + t];
+      if (word == expected_word[3][t])
+        written++;
+      bank_old[finishing_bank][192 + t] = word;
+      bank_new[finishing_bank][192 + t] = word;
+      bank_known[finishing_bank][192 + t] = 1'b1;
+    end
+    delay = cause_cycle - finishing_tail;
+    if (f.event_kind == EVENT_SOF)
+      cause = "sof";
+    else
+      cause = "smp_rst_n";
+    if (!finishing_done)
+      fail($sformatf("frame %0d got no seg_done for segment 3: a %s ended frame %0d %0d cycles after its last tail beat, and %0d of the 64 words are new",
+                     f.frame, cause, cut_frame, delay, written));
+    else if (written != window_words)
+      fail($sformatf("frame %0d: %0d of the 64 words of segment 3 are new after its seg_done", f.frame, written));
+    if (finishing_done)
+      outcome = $sformatf("seg_done of segment 3, seg_abort %0d cycles after it", abort_cycle - finishing_done_cycle);
+    else
+      outcome = "seg_abort and no seg_done";
+    $display("cut by %s %0d beats after the next sof, %0d cycles after the last tail beat: %s, %0d words new", cause,
+             f.event_beat, delay, outcome, written);
+    finishing_done = 1'b0;
+    wait_cycles(20);
+  endtask
+
   // Resets
 
   task automatic core_reset(input int length);
@@ -1728,6 +1901,7 @@ module stsv_corr_tb;
   localparam int STEP_READ_BANKS = 10;
   localparam int STEP_FAST_BEATS = 11;
   localparam int STEP_SWEEP_END = 12;
+  localparam int STEP_WRITEBACK_CUT = 13;
 
   typedef struct {
     int kind;
@@ -2115,6 +2289,37 @@ module stsv_corr_tb;
     plan_step(STEP_COUNTERS, 0);
   endfunction
 
+  // Frames ended in the segment 3 writeback of the complete frame before them, beat by beat from past the end of
+  // that writeback down to 8 beats after their sof, and twice by smp_rst_n. An end at beat 17 or earlier falls
+  // while taps below TAPS are written, a later one while the taps that are always 0 are.
+  localparam int CUT_FIRST = 8;
+  localparam int CUT_LAST = 30;
+  localparam int CUT_RESETS [2] = '{24, 12};
+
+  function automatic void plan_cut(input int index, input int beat, input int kind);
+    step_t step;
+    step.kind = STEP_WRITEBACK_CUT;
+    step.frame = plain_frame(2, 40, 2, 28, index % 8, (2 * index) % 16);
+    step.frame.timing_beat = 14;
+    step.frame.event_kind = kind;
+    step.frame.event_beat = beat;
+    step.frame.event_length = 3;
+    step.count = 0;
+    plan.push_back(step);
+  endfunction
+
+  function automatic void plan_writeback_cuts();
+    int index;
+    index = 0;
+    plan_cut(index++, CUT_LAST + 2, EVENT_SOF);
+    for (int beat = CUT_LAST; beat >= CUT_FIRST; beat--) begin
+      plan_cut(index++, beat, EVENT_SOF);
+      if (beat == CUT_RESETS[0] || beat == CUT_RESETS[1])
+        plan_cut(index++, beat, EVENT_SMP_RESET);
+    end
+    plan_step(STEP_COUNTERS, 0);
+  endfunction
+
   task automatic run_plan();
     step_t step;
     while (plan.size() > 0) begin
@@ -2132,6 +2337,7 @@ module stsv_corr_tb;
         STEP_READ_BANKS: read_banks();
         STEP_FAST_BEATS: smp_period = 14.4;
         STEP_SWEEP_END: check_sweep(step.count);
+        STEP_WRITEBACK_CUT: writeback_cut(step.frame);
         default: fail($sformatf("bench: unknown step %0d", step.kind));
       endcase
     end
@@ -2190,6 +2396,11 @@ module stsv_corr_tb;
         watchdog_ns = 300000.0;
         random_state = 32'h7e57ab1e;
         plan_resets();
+      end
+      "wb_abort": begin
+        watchdog_ns = 500000.0;
+        random_state = 32'h0e2ab047;
+        plan_writeback_cuts();
       end
       "lost": begin
         watchdog_ns = 900000.0;
