@@ -523,15 +523,11 @@ def sof_cut_antennas(frame, config, follows):
     reset of one antenna may end the frame there first, and the bench then sends sof beats in sample cycles 1
     and 2 after it and a timing 8 cycles later, which must be refused before the next sof.
 
-    An abort stops any writeback that is running, that of segment 3 of the frame before included, which
-    then gives no verdict. When the frame follows another one, its sof comes 9 beats after the last pulse
-    of that one, and the cause must come 16 cycles after that writeback at least, which ends 8 tail beats
-    and 80 cycles after the last pulse.
+    The frame before, when there is one, is complete, so an end that falls in its segment 3 writeback leaves
+    that writeback and its verdict alone.
     """
     if frame.event not in (EVENT_NONE, EVENT_RX_RESET):
         raise ValueError("a frame ended by the next sof carries no event but a receive reset")
-    rx_period = config.rx_period_ps
-    writeback_end = 8 * rx_period + (80 + 16) * CORE_PERIOD_PS
     reasons = []
     for index, antenna in enumerate(frame.antennas):
         if antenna.flags & FLAG_BEATS == 0:
@@ -554,9 +550,6 @@ def sof_cut_antennas(frame, config, follows):
             if cause + max(frame.event_length, 1) + 16 > frame.length:
                 raise TimingError(f"antenna {index}: reset at beat {cause} too close to the next sof")
             reason = "receive reset while armed"
-        if follows and (cause + 9) * rx_period < writeback_end:
-            raise TimingError(f"antenna {index}: the frame ends at beat {cause}, "
-                              "in the last writeback of the frame before")
         reasons.append(reason)
     return reasons
 

@@ -307,9 +307,15 @@ def test_frame_ended_by_the_next_sof():
     assert [e.reason for e in model.run_case(case)[1]] == ["ended by the next sof", "receive reset while armed",
                                                             "no preamble timing", "ended by the next sof"]
 
-    # A reset too close to the next sof, a frame that ends in the last writeback of the frame before,
-    # and a length with no frame to end it are all refused
-    for changes in ({"length": 62}, {"length": 39, "event": model.EVENT_NONE}):
+    # A frame that ends in the segment 3 writeback of the complete frame before leaves that frame's verdict
+    early = model.Antenna(**{**late.__dict__, "pre_beat": 4})
+    inside = dataclasses.replace(cut, antennas=[early] * 4, length=20, event=model.EVENT_NONE)
+    outcome = model.run_case(model.Case(config=config, frames=[frame, inside, after]))
+    assert all(e.gives_verdict for e in outcome[0] + outcome[2])
+    assert [e.reason for e in outcome[1]] == ["ended by the next sof"] * 4
+
+    # A reset too close to the next sof and a length with no frame to end it are refused
+    for changes in ({"length": 62},):
         trial = dataclasses.replace(cut, **changes)
         try:
             model.run_case(model.Case(config=config, frames=[frame, trial, after]))
