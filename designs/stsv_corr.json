@@ -61,14 +61,14 @@
       "+test=rate",
       "+test=offsets",
       "+test=attacks",
-      "+test=rst_rx",
+      "+test=rx_resets",
       "+test=rst_core",
       "+test=rst_axi",
       "+test=silent",
       "+test=polstall",
       "+test=axi",
       "+test=loss",
-      "+test=prereset"
+      "+test=abort_bank"
     ],
     "instance": "dut.u_corr0",
     "seconds": 40

@@ -101,14 +101,14 @@
       "+test=rate",
       "+test=offsets",
       "+test=attacks",
-      "+test=rst_rx",
+      "+test=rx_resets",
       "+test=rst_core",
       "+test=rst_axi",
       "+test=silent",
       "+test=polstall",
       "+test=axi",
       "+test=loss",
-      "+test=prereset"
+      "+test=abort_bank"
     ],
     "seconds": 40
   },

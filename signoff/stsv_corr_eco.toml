@@ -110,4 +110,5 @@ reason = "test_mode bypasses the reset synchronizers in shift, and the tester dr
 [[extra_bench]]
 top = "stsv_corr_tb"
 files = ["tb/stsv_corr_tb.sv"]
-plusargs = ["+test=frames", "+test=scale", "+test=aborts", "+test=resets", "+test=lost", "+test=edges", "+test=tails"]
+plusargs = ["+test=frames", "+test=scale", "+test=aborts", "+test=resets", "+test=lost", "+test=edges", "+test=tails",
+            "+test=seg_cfg", "+test=wb_abort"]

@@ -76,7 +76,7 @@ reason = "each partition synchronizes its own resets, which its own sign-off che
 scheme = "reset"
 from = ["core_rst_n", "axi_aresetn"]
 modes = ["func"]
-reason = "asynchronous assert, release through a reset synchronizer in each domain that a reset clears"
+reason = "asynchronous assert and release through a reset synchronizer in each domain. The AXI command pair takes either reset through one synchronizer on core_clk, whose output both ends use as a synchronous clear, and which clears at once only when both resets are asserted"
 
 [[crossing]]
 scheme = "other"
@@ -93,3 +93,9 @@ reason = "every access is a whole word at a word address, wstrb and the prot fie
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# The bench takes twelve runs at most, so four more run as an extra bench of the same top
+[[extra_bench]]
+top = "stsv_tb"
+files = ["tb/stsv_tb_pkg.sv", "tb/stsv_tb.sv"]
+plusargs = ["+test=arm_silent", "+test=arm_skew", "+test=seg_cfg", "+test=wb_abort"]
