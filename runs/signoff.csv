@@ -29,21 +29,6 @@ stsv_corr_eco,setup_slack_ns,0.1243
 stsv_corr_eco,synth_cells,21648
 stsv_corr_eco,timed_endpoints,19182
 stsv_corr_eco,wire_length_um,1.0769e+06
-stsv_corr_eco2,bench_beat_rate_mbeat_s,69.44
-stsv_corr_eco2,bench_verdict_latency_cycles,267
-stsv_corr_eco2,cell_area_um2,486595
-stsv_corr_eco2,core_area_um2,985872
-stsv_corr_eco2,die_area_um2,993203
-stsv_corr_eco2,excepted_endpoints,512
-stsv_corr_eco2,exceptions,16
-stsv_corr_eco2,hold_slack_ns,0.04049
-stsv_corr_eco2,max_delays_ns,7.14
-stsv_corr_eco2,period_ns,7.14
-stsv_corr_eco2,power_mw,45.7717
-stsv_corr_eco2,setup_slack_ns,0.124278
-stsv_corr_eco2,synth_cells,21583
-stsv_corr_eco2,timed_endpoints,19182
-stsv_corr_eco2,wire_length_um,1.07703e+06
 stsv_top,bench_beat_rate_mbeat_s,69.44
 stsv_top,bench_verdict_latency_cycles,267
 stsv_top,cell_area_um2,471680
@@ -74,18 +59,3 @@ stsv_top_eco,setup_slack_ns,0.091275
 stsv_top_eco,synth_cells,24407
 stsv_top_eco,timed_endpoints,16857
 stsv_top_eco,wire_length_um,2.03882e+06
-stsv_top_eco2,bench_beat_rate_mbeat_s,69.44
-stsv_top_eco2,bench_verdict_latency_cycles,267
-stsv_top_eco2,cell_area_um2,503750
-stsv_top_eco2,core_area_um2,4.89693e+06
-stsv_top_eco2,die_area_um2,4.94482e+06
-stsv_top_eco2,excepted_endpoints,62
-stsv_top_eco2,exceptions,6
-stsv_top_eco2,hold_slack_ns,0.05954
-stsv_top_eco2,max_delays_ns,7.14
-stsv_top_eco2,period_ns,7.14
-stsv_top_eco2,power_mw,225.7
-stsv_top_eco2,setup_slack_ns,0.091275
-stsv_top_eco2,synth_cells,24407
-stsv_top_eco2,timed_endpoints,16857
-stsv_top_eco2,wire_length_um,2.03882e+06
