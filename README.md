@@ -67,8 +67,28 @@ sum engine, `SEG_CFG` refuses the settings that the sum can't serve, and AXI rea
 verdict. That change was reviewed (rows C1 to C7 of the design review). For run r25 the sum engine was pipelined
 without changing what it computes: the segment mask acts as each answer is registered, and the write register takes
 the finished sum from the sum registers one cycle later (the specification's table of the sum counts that cycle).
-The AXI read lock is written as a multiplexer, so that Icarus builds the RTL. The die is 3,354.24 x 1,474.20 um and
-the partition's 816.00 x 1,217.16 um, both sign-off goals since the freeze.
+The AXI read lock is written as a multiplexer, so that Icarus builds the RTL.
+
+After release 1.3 the RTL and the top's constraints changed once more, for six faults that testbench runs showed
+(design review rows R2, C3, E2 and F1 to F3), each with a run that fails on the RTL of release 1.3 and passes now
+(run record r37):
+
+- The polarity broadcast starts a frame's run when the first partition arms and keeps the frame's first two words
+  for partitions that arm later, until one of them has correlated 48 pulses. It no longer waits for every antenna
+  or for `ARM_CFG.wait`, which has no effect now (R2; runs `arm_silent`, `arm_skew`).
+- The partition changes bank only after a complete frame (C3, ECO 2's change, now in the RTL; run `abort_bank` and
+  the partition's `aborts`, `edges` and `tails`).
+- A complete frame's segment 3 writeback runs to its end when the next frame aborts, that abort is reported after
+  the writeback's `seg_done`, and the verifier drops only the frame that `seg_abort` names (E2; `wb_abort` in both
+  benches).
+- The partition takes `SEG_CFG.shift` when it arms and carries it to the frame's last writeback (F1; `seg_cfg` in
+  both benches).
+- The AXI command pair is cleared by one synchronizer on `core_clk` whose output both ends take as a synchronous
+  clear (F2; `make link-bench`).
+- The paths between `core_clk` and `axi_aclk` take 0.1 ns of pin skew either way, which the integration notes
+  allow the chip (F3).
+
+The die is 3,354.24 x 1,474.20 um and the partition's 816.00 x 1,217.16 um, both sign-off goals since the freeze.
 
 ## Sign-off
 
@@ -83,13 +103,14 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, sign-off's lock, design and bench checks of ECO 2's patched sources, the partition's flow through placement with its constraint, macro and supply checks, the top's synthesis, the partition's views from its placed database, `signoff run --early` on both levels and the partition's floorplan check |
-| `make bench` | builds the top-level testbench with Verilator and runs its twelve runs |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, every run of the top, partition and link benches, the partition's flow through placement with its constraint, macro and supply checks, the top's synthesis, the partition's views from its placed database, `signoff run --early` on both levels and the partition's floorplan check |
+| `make bench` | builds the top-level testbench with Verilator and runs its sixteen runs (sign-off takes twelve as the bench and four as an extra bench) |
+| `make link-bench` | the AXI command pair's reset skew bench (`tb/stsv_link_tb.sv`, Icarus), which forces the two link reset nets of `stsv_top` up to 1 ns apart |
 | `make place` | the partition's flow to GDS and its views (with `VIEW_STAGE=3_place`, views of the placed partition instead), then synthesis, floorplan, power grid and placement of the top |
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
-| `make ... VARIANT=eco`, `VARIANT=eco2` | the same checks on the kit-update ECO's or ECO 2's layouts and sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report`, `targets` and `banned-cells` |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO and ECO 2 built beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count), and after the partition's kit-update sign-off ECO 2's (the configurations `_eco2` and checks with `VARIANT=eco2`); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. It took 3 h 22 min from an empty build in run r36 |
+| `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report`, `targets` and `banned-cells` |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. RUNTIME_R37 |
 | `make power-sources` | writes the feed points of sign-off's IR check (`signoff/stsv_top.sources.toml`, `signoff/stsv_corr.sources.toml`, generated and committed) from the routed top: both ends of every TopMetal2 strap, and the TopVia2 arrays on each partition's supply pins |
 | `make check-power-sources` | fails when the routed top (`VARIANT=eco`: its ECO) gives other feed points than the committed files |
 | `make ir-report` | per level and rail, from sign-off's IR analysis: the worst drop and where it lies, the drop along each TopMetal2 strap, the current at each feed point, and the worst current density on TopMetal1, TopMetal2 and TopVia2 against the technology LEF's DC limits, which it fails above |
@@ -98,10 +119,8 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | `make fit-layer-rc` | fits the top's layer values (`flow/stsv_top/layer_rc.tcl`, generated and committed) to the routed top and sign-off's slow extraction |
 | `make kit-update` | applies the late kit release (`eco/kit_update.toml`) to a copy of the flow's platform in `build/kit_update/ihp-sg13g2`, with sign-off's extraction rules and the top's layer values raised beside it, and lists every change in `build/kit_update/summary.txt` |
 | `make eco` | the kit-update ECO into the flow variant `eco`: the partition on its closed database (`make corr-eco`), its views again (`make corr-eco-abstract`), then the top with them (`make top-eco`) |
-| `make eco2` | functional ECO 2 into the flow variant `eco2`: the patched sources (`make eco2-sources`, the released `rtl/`, `tb/`, `model/` and `tests/` with `eco/stsv_corr_eco2.patch` applied, in `build/eco2/src`), their synthesis (`make corr-eco2-synth`), the partition's ECO on its kit-update database (`make corr-eco2`, `scripts/eco2.sh`), its views (`make corr-eco2-abstract`), then the top's kit-update database with them (`make top-eco2`) |
-| `make signoff-eco2` | ECO 2's sign-off on a build that holds the kit-update ECO: `stsv_corr_eco2`, then `stsv_top_eco2` with the project's checks at `VARIANT=eco2` |
 | `make banned-cells` | counts the cells that the release bans in the final netlists of both levels; the closed layouts are counted for reference and the ECO's decide |
-| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed, the kit-update ECO and the ECO 2 databases, building them first where they are out of date; `make handoff-closed`, `make handoff-eco` and `make handoff-eco2` write one set |
+| `make handoff` | writes the views for chip integration (GDS, LEF, Liberty and the block's timing model at three corners, netlists, SPEF, SDC, the kit-update script and `MANIFEST.txt`) into `build/handoff` from the closed and the kit-update ECO databases, building them first where they are out of date; `make handoff-closed` and `make handoff-eco` write one set |
 | `make layout-png` | renders the routed top's GDS, metal layers only, to `build/layout/stsv_top.png` |
 | `make corr-bench` | the partition-level testbench |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench's case files from the reference model |
