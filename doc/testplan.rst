@@ -43,6 +43,12 @@ Four ``rxN_clk`` cycles without beats follow, in which the partition reads what 
 by 1 to 10 when the next frame has been checked. Like the burst of the ``loss`` run, these beats are faster than any
 front end and serve only to lose a beat at a chosen time.
 
+A case can also end a frame by the ``sof`` of the next one after a given number of beats, and name antennas whose
+sums are read back in full while frames follow one another. Each such sum is read from 270 core cycles after its
+verdict, taps 0 to 39 in groups of eight, since taps 40 to 63 are 0 and a whole area takes about 770 cycles over
+AXI, more than a sum has after an aborted frame. A word that differs from the model fails, and so does a read
+answered after the verdict of the frame two later, which overwrites the area.
+
 ``core_clk`` runs at the period that sign-off passes (``+period_ns``, 7.14 ns) and ``axi_aclk`` is made from it by
 division by two with aligned rising edges. The sample clocks run at 16.02 ns, each with its own phase and a period
 offset of +0.02 %, -0.01 %, +0.04 % and -0.03 % so that they drift against each other and against the core. A case
@@ -126,12 +132,15 @@ Review findings are those of the design review (R rows, and S rows for the secon
        which fail, and falls short of it by 0 to 768 on antenna 3, which passes
      - verdict 0 or 1 as expected, index, phase, accepted count in ``ANT_STAT``
      -
-   * - ``rst_rx``
-     - ``rx2_rst_n`` alone in mid-frame. Beats with ``sof`` in cycles 1 and 2 after it, then a refused timing. A
-       second pulse before the next frame ends three cycles before that frame's ``sof``
-     - no verdict from antenna 2, the others unchanged, the timing refused (``sof`` of cycles 1 and 2 dropped),
-       ``ANT_LOST`` not counting them, the next frame passes with its ``sof`` in cycle 4
-     - R1
+   * - ``rx_resets``
+     - ``rx2_rst_n`` alone, in four frames under one configuration. In frame 0 it comes in mid-frame, with beats
+       carrying ``sof`` in cycles 1 and 2 after it and then a refused timing. In frame 2 it is pulsed during the
+       preamble, before antenna 2's timing. After each, a second pulse ends three cycles before the next frame's
+       ``sof``
+     - no verdict from antenna 2 in frames 0 and 2, the other three unchanged and without a stall, the timings
+       refused (``sof`` of cycles 1 and 2 dropped), ``ANT_LOST`` not counting them, frames 1 and 3 pass with their
+       ``sof`` in cycle 4. The counters are checked as running totals over the four frames
+     - R1, S5
    * - ``rst_core``
      - ``core_rst_n`` alone in mid-frame with reads in flight, after an odd number of AXI transfers. The polarity
        generator is not reset, goes on with the old frame and offers a word in the reset and in cycles 1 and 2.
@@ -195,16 +204,80 @@ Review findings are those of the design review (R rows, and S rows for the secon
        is above 255 after the first 480. It never falls, reaches 65,535 and stays there. The other antennas lose
        nothing
      - S1
-   * - ``prereset``
-     - ``rx2_rst_n`` pulsed during the preamble, before antenna 2's timing
-     - no verdict from antenna 2, its timing refused, the other three pass without a stall
-     - S5
+   * - ``abort_bank``
+     - 25 frames at two-word segments and a gap of 40, in rows: frame ``f``, then ``f + 1`` right after it, armed
+       at its beat 36 and ended 8 beats later by the ``sof`` of ``f + 2``, then two more frames back to back. In four
+       rows every antenna arms ``f + 1``; in one row only antenna 1 arms it and a 3-cycle ``rx1_rst_n`` pulse ends it
+       at the same beat, followed by ``sof`` beats in sample cycles 1 and 2 after the reset and a timing that must be
+       refused
+     - every accepted-segment sum of one antenna per row read back over AXI while the frames run (taps 0 to 39,
+       since taps 40 to 63 are 0) and compared word for word with the model, the other antennas by the usual polls,
+       the last two frames of each row read back whole, no verdict for an aborted frame, and a verdict that is due
+       across an aborted frame kept. A sum that takes words of a later frame fails, and so does one that is not
+       read back by the verdict of the frame two later
+     - C3, E3
+   * - ``arm_silent``
+     - one frame of four-word segments and a gap of 40. Antennas 0 to 2 get their ``sof`` 0, 14 and 27 beats apart
+       and their three timings together in one core cycle, 29, 43 and 56 beats before their ``S``. Antenna 3 sends
+       beats but gets no timing. ``pol_valid`` stays high whenever a word is available
+     - verdicts, top-bank words and counts of antennas 0 to 2, and no verdict and nothing counted on antenna 3. The
+       expected results follow the frame protocol of the integration notes rather than the model: an armed antenna
+       that starves, aborts or loses a beat fails the run. So does the case itself when a timing reaches the block
+       less than 24 beats before its ``S`` or the STS reaches the armed antennas more than 64 beats apart, since
+       the block then owes no verdict
+     - R2
+   * - ``arm_skew``
+     - three frames of four-word segments and a gap of 40, back to back. In frame 0 the STS reaches antennas 0 to 3
+       21 beats apart through their ``sof`` (63 beats from first to last), and in frame 1 in the other order through
+       ``S``. Every timing comes 30 beats before its antenna's ``S``, so the first antenna is some 33 beats into its
+       STS when the last one arms. Frame 2 has the usual small skews. ``pol_valid`` stays high
+     - every verdict and top-bank word of the three frames, with the protocol checks of ``arm_silent``. An antenna
+       whose first words come too late for its ``S``, or that arms after the broadcast has moved past them, starves
+       and fails the run
+     - R2
+   * - ``seg_cfg``
+     - twelve frames, each on one antenna in turn and with its own ``SEG_CFG`` (words 2 to 6, gap 40 to 80, every
+       shift unlike the one before). From 4 core cycles before the partition takes the frame's last tail beat the
+       bench reads ``STATUS`` without a pause, and right after the first read that shows no partition armed it writes
+       the next frame's ``SEG_CFG`` (frame 0's after the last frame). In our run that read came 12 or 13 cycles
+       after the tail beat, so the write lands in the writeback of segment 3
+     - verdict, index, phase, accepted count and top-bank sum of each frame as its own ``SEG_CFG`` gives them. Each
+       frame is drawn so that segment 3 scaled with the next frame's shift changes its verdict or its sum, so a
+       writeback that takes the new shift fails. The run also fails when ``STATUS`` never showed the antenna armed or
+       the first clear read is taken more than 16 cycles after the tail beat, since the write could then miss the
+       writeback
+     - F1
+   * - ``wb_abort``
+     - 27 frames of two-word segments and a gap of 40, in pairs. Frame ``f`` completes on all four antennas, antenna
+       0 sending its last tail beat, and ``f + 1`` follows in the next sample cycle. Only antenna 0 sends beats and a
+       timing in ``f + 1``, at its beat 3 with ``S`` at 300, so its partition arms while segment 3 of ``f`` is still
+       being written back. The ``sof`` of ``f + 2`` ends ``f + 1`` 20 to 29 beats after its own ``sof``, 47 to 67
+       core cycles after the last tail beat of ``f``, in ten pairs. A 3-cycle ``rx0_rst_n`` pulse at beat 24 (56
+       cycles) ends it in one pair, and in two more the ``sof`` comes after the writeback (70 and 74 cycles). Frame
+       numbers go up by three, so the complete frames alternate between the top banks
+     - verdict, index, phase and top-bank sum of every ``f``, antenna 0 included, no verdict for ``f + 1``, which
+       counts as aborted. A complete frame that loses its verdict or part of its segment 3 window fails the run.
+       Each end is noted in core cycles from the last tail beat of ``f``
+     - E2
 
-Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one
-per antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI
-ready in reset or in cycles 1 and 2 after it, AXI responses only for accepted transfers and held until taken. The
-AXI master changes address, data and strobes to random values as soon as the slave has taken them, so a slave that
-samples them later answers for the wrong address.
+The last five runs came with the design's changes of rows C3, R2, F1 and E2, and each fails on the RTL of release 1.3
+(run record r37). ``abort_bank`` fails there on the closed and kit-update RTL, where the sum of ``f`` is still running
+at the verdict of ``f + 2`` and takes words of ``f + 2`` (21 errors, as in run record r35). In ``arm_silent`` and
+``arm_skew`` armed antennas starve, lose beats and abort, so that ``arm_silent`` gives no verdict and ``arm_skew``
+only those of its last frame. ``seg_cfg`` fails in all twelve frames, and in ``wb_abort`` antenna 0 loses the verdict
+of ``f`` for every end 47 to 65 cycles after its last tail beat and for the reset (10 errors).
+
+The readback in ``abort_bank`` has about 120 cycles to spare: the sum of ``f`` ends 396 cycles after its verdict and
+the next verdict of that antenna comes 1,040 cycles after it, so a sum that is slower but still inside the
+specification's 783-cycle budget would fail the run.
+
+Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one per
+antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI ready in
+reset or in cycles 1 and 2 after it, AXI responses only for accepted transfers and held until taken. A ``core_rst_n``
+alone is the exception: it reaches the AXI port through the link synchronizer, so a ready in its first two
+``axi_aclk`` cycles is allowed, and a transaction that the reset overtakes may end with SLVERR and data 0. The AXI
+master changes address, data and strobes to random values as soon as the slave has taken them, so a slave that samples
+them later answers for the wrong address.
 
 Not covered by the bench
 ------------------------
@@ -221,7 +294,7 @@ of N's area that starts one cycle late therefore passes. With the lock taken fro
 and not from the verdict waiting in its slot, a copy of the RTL passes the ``axi`` run.
 
 No run catches the mutants below, from sign-off's mutant checks of ``stsv_top`` on the frozen RTL (run r17) and on
-the present RTL, where the first three rows are survivors 7, 13 and 25. None of them changes an output of
+the RTL of run r31, where the first three rows are survivors 7, 13 and 25. None of them changes an output of
 ``stsv_top`` under the inputs that the interface page allows. We tried survivors 13 and 25 in a copy of the
 RTL, with the mutant in the one instance that sign-off names, against a copy of the bench that prints every output of
 ``stsv_top`` whenever it changes at a ``core_clk`` edge.
@@ -260,9 +333,11 @@ RTL, with the mutant in the one instance that sign-off names, against a copy of 
      - The entry only matters when the buffer holds eight words as a word is used up. A partition's ``pol_ready``
        falls three cycles after the word that takes it past three, and the broadcast, which holds two words and
        then takes one every two cycles, gets at most three more words to it in that time. So a partition holds
-       six words, or seven if it uses one up in those cycles. Six is the largest count in every run, the paced
-       frame of ``polstall`` included, which puts a word into the buffer in the cycle in which the one before is
-       used up.
+       six words, or seven if it uses one up in those cycles. On the RTL of run r31 six was the largest count in
+       every run, the paced frame of ``polstall`` included, which puts a word into the buffer in the cycle in which
+       the one before is used up. The present broadcast sends each partition its words at that partition's own
+       pace, and with a count probe in a copy of the RTL five is the largest count in all sixteen runs at commit
+       ``c41ab5b``.
 
 The partition's own mutant check (run r17) draws its mutants in ``stsv_corr`` alone and counts this bench as well as
 the partition testbench. The top-level bench catches all of them but the ones below, which only the partition
@@ -276,9 +351,14 @@ of the ones below changes an output of ``stsv_corr`` that the top reads in no cy
    * - mutant
      - why the top-level bench cannot see it
    * - ``stsv_corr_ctrl``: ``seg_frame`` not reset, or not loaded on an abort
-     - The verifier reads ``seg_frame`` only with ``seg_done``, in whose cycle it is loaded from the writeback.
+     - The verifier reads ``seg_frame`` with ``seg_done``, in whose cycle it is loaded from the writeback, and with
+       ``seg_abort`` only to match it against the frame it holds open. A frame is open only from a ``seg_done`` of
+       that frame, which loaded the same number, so the held value names it whenever the match counts. With
+       ``seg_frame`` not loaded on an abort, in a copy of the RTL, all sixteen runs pass at commit ``c41ab5b``.
    * - ``stsv_corr_ctrl``: bit 0 of ``abort_segment`` stuck at 0
-     - The verifier drops the frame on any ``seg_abort`` and reads ``seg_index`` only with ``seg_done``.
+     - The verifier drops the open frame on a ``seg_abort`` that names it, whatever the segment, and reads
+       ``seg_index`` only with ``seg_done``. With the mutant in a copy of the RTL all sixteen runs pass at commit
+       ``c41ab5b``.
    * - ``stsv_corr_ctrl``: ``seg_abort`` never raised
      - Every frame starts with segment 0, which the verifier takes as a new frame whatever it holds, and an
        aborted frame never completes segment 3. The verifier only spends longer on segments that lead to no
@@ -333,11 +413,11 @@ the first read that starts after the verdict. The verdict comes 265 to 267 cycle
 is taken shortly before it and one 1 to 8 cycles after it, and that one is answered about 275 cycles after the
 verdict, when the sum ends. A sum counts as read both ways when its area returned an old word, taken at most 32
 cycles before the verdict, and later a new word. Frame 0 has no known old words, so frames 2, 4 and 6 can meet the
-rule, and all three do:
+rule, and all three do (here at commit ``c41ab5b``):
 
 .. code-block:: text
 
-   traffic: 4 ANT_STAT reads within 16 cycles of a verdict, 4 EVENT bits read while open, 444 reads of a bank being summed, 3 sums read within 32 cycles before their verdict, 3 of them also after
+   traffic: 6 ANT_STAT reads within 16 cycles of a verdict, 1 EVENT bits read while open, 450 reads of a bank being summed, 3 sums read within 32 cycles before their verdict, 3 of them also after
 
 Odd frames keep the accesses to ``ANT_STAT`` and ``EVENT`` around their verdicts. The rule could not be met
 before, since it was written for sums served one after the other (0 sums read both ways, 329 reads of a bank being
@@ -348,57 +428,46 @@ gap of 103 (``write 0x00016701 to 0x004: resp 0, expected SLVERR``).
 Running
 -------
 
-``make bench`` builds the bench into ``build/bench/`` and runs the twelve runs of sign-off's bench list (the bench
-plusargs in ``designs/stsv_top.json`` and ``designs/stsv_corr.json``), and ``make bench-one TEST=name`` runs one.
-Each run writes ``build/bench/<run>.log``. On the build machine the twelve runs took 8.9 s together at commit
-``8a3a5fd``, none more than 1.4 s, after a Verilator build of about a minute. Sign-off's bench check builds and
-runs its own copy.
+``make bench`` builds the bench into ``build/bench/`` and runs all sixteen runs of ``BENCH_TESTS`` in
+``tb/bench.mk``, and ``make bench-one TEST=name`` runs one. Each run writes ``build/bench/<run>.log``. Sign-off's
+bench takes twelve runs at most, so the first twelve are the bench plusargs of ``designs/stsv_top.json`` (and of
+``designs/stsv_corr.json``, which lists the same twelve), and ``arm_silent``, ``arm_skew``, ``seg_cfg`` and
+``wb_abort`` run as an extra bench of ``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for
+its coverage and mutant checks but not at a release. ``make ci`` runs all sixteen too, with the partition and link
+benches. On the build machine the sixteen runs took 15.5 s together at commit ``c41ab5b`` (the first twelve 12.8 s),
+none more than 1.8 s, after a Verilator build of just under two minutes. Sign-off's bench check builds and runs its
+own copy.
 
-ECO 2 testbench
----------------
+Link reset bench
+----------------
 
-Functional ECO 2 (specification, section Functional ECO 2) comes with its own copy of both testbenches, the model and
-the case files, written by ``make eco2-sources`` into ``build/eco2/src`` from the patch in ``eco/``, and the released
-ones stay as they are. Sign-off takes at most twelve runs, so ECO 2's list keeps every released run's frames and
-checks in eleven runs and adds one. ``rst_rx`` and ``prereset`` both reset ``rx2_rst_n`` under one configuration with
-two frames each, so they run one after the other as ``rx_resets``, whose case holds both frame lists word for word.
-On the released RTL the joined run prints the same lines for each frame as the two runs did, and its counters are
-checked as running totals. The patched bench reads its cases from ``build/eco2/src/tests/cases`` unless
-``+cases=DIR`` names another folder.
+The link reset bench (``tb/stsv_link_tb.sv``, top module ``stsv_link_tb``) checks the AXI command pair of
+``stsv_top`` when its two ends see their link reset at different times. It forces one of the two link-reset nets,
+``link_core_rst_n`` and ``link_axi_rst_n``, to follow the other by a delay ``D`` of 0, 150 ps, 250 ps or 1 ns, each
+non-zero delay in both orders, with the reset pin asserted 0.1, 0.2 and 0.6 ns before a ``core_clk`` edge: 21
+repeats in all. A repeat fails when the two nets did not fall ``D`` apart, since it would then not test what it
+names. Before the repeats the bench pulls each net low for a moment to find whether one drives the other, because
+forcing the driving net to a delayed copy of the other would loop.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 30 40 20
+Each repeat runs a short frame on antenna 0 up to its verdict and then has two cases:
 
-   * - run
-     - drives
-     - checks
-     - covers
-   * - ``abort_bank``
-     - 25 frames at two-word segments and a gap of 40, in rows: frame ``f``, then ``f + 1`` right after it, armed
-       at its beat 36 and ended 8 beats later by the ``sof`` of ``f + 2``, then two more frames back to back. In four
-       rows every antenna arms ``f + 1``; in one row only antenna 1 arms it and a 3-cycle ``rx1_rst_n`` pulse ends it
-       at the same beat, followed by ``sof`` beats in sample cycles 1 and 2 after the reset and a timing that must be
-       refused
-     - every accepted-segment sum of one antenna per row read back over AXI while the frames run (taps 0 to 39,
-       since taps 40 to 63 are 0) and compared word for word with the model, the other antennas by the usual polls,
-       the last two frames of each row read back whole, no verdict for an aborted frame, and a verdict that is due
-       across an aborted frame kept
-     - C3, E3
+- ``axi_aresetn`` alone, with the ``EVENT`` bit of that verdict pending and an ``EVENT`` clear as the last command
+  before it. ``EVENT`` must read back 0x1 with OKAY afterwards, so a pair that runs the clear again fails.
+- ``core_rst_n`` alone while a read of antenna 0's area of the top bank waits behind that frame's sum. The read must
+  be answered exactly once, with SLVERR and data 0, and the next ID read with OKAY.
 
-``abort_bank`` fails on the released RTL, where the sum of ``f`` is still running at the verdict of ``f + 2`` and takes
-words of ``f + 2`` (21 errors, run record r35). The partition testbench follows ECO 2's rule too: the bank changes only
-when a frame completes, and is 0 after ``core_rst_n``. The first event of every frame after an abort must name the
-aborted frame's bank (267 such checks in ``aborts``, 111 in ``tails`` and 5 in ``edges``), and ``edges`` also ends a
-frame two beats after arming by a ``sof``, by ``smp_rst_n`` and by an empty FIFO, reads both banks back whole after
-each, and checks that ``core_rst_n`` returns the choice from 1 to 0. ``aborts``, ``edges`` and ``tails`` fail on the
-released RTL.
+After the repeats come 24 ``core_rst_n`` pulses, each 0 to 2 cycles after a write or a read is taken, at each non-zero
+delay in both orders, over a stream of writes and reads whose answers are known (an ``ARM_CFG`` write, a write to
+``ID``, an ``ID`` read and an unmapped read). Every accepted transfer must get exactly one response and none may come
+unasked. In our run at commit ``c41ab5b`` the pulses overtook 12 writes and 12 reads among 71 transfers. Both nets are
+the link synchronizer's output there, which changes at a ``core_clk`` edge, so no delay up to 1 ns puts an edge
+between the two (``FIGURE link_edges_between 0``).
 
-Row E2 of the design review (an abort during a complete frame's last writeback) is not covered: the model refuses a
-case whose abort falls in that writeback, and ``abort_bank`` ends ``f + 1`` after its beat 44 for that reason. The
-readback in ``abort_bank`` has about 120 cycles to spare: the sum of ``f`` ends 396 cycles after its verdict and the
-next verdict of that antenna comes 1,040 cycles after it, so a sum that is slower but still inside the
-specification's 783-cycle budget would fail the run.
+The bench reaches inside ``dut``, which sign-off's benches may not do, so it is not a sign-off bench. It runs in
+Icarus, which follows a forced internal net where Verilator does not. ``make link-bench`` builds it into
+``build/link_bench/`` and runs it in about 27 s, and ``make ci`` runs it with the other two benches. On the RTL of
+release 1.3 it fails 16 checks (run record r37): in 12 repeats ``axi_aresetn`` alone clears the pending ``EVENT``
+bit, and in 4 the overtaken read is answered OKAY.
 
 Partition testbench
 -------------------
@@ -443,8 +512,10 @@ Checks
    * - segment events
      - one ``seg_done`` per segment, in order, never before the segment's tail beat was sent and within 200 cycles
        of it, with segment, bank and frame. Bank 0 for the first frame armed after ``core_rst_n``, then the other
-       bank on every arming, aborted frames included. ``seg_abort`` once per cause with its segment, bank and frame,
-       and no event after it
+       bank after each complete frame, while a frame armed after an abort takes the aborted frame's bank.
+       ``seg_abort`` once per cause with its segment, bank and frame, and no event of that frame after it. A frame
+       that arms and aborts while segment 3 of the complete frame before it is still written back gets its
+       ``seg_abort`` after that segment's ``seg_done``
    * - arming
      - ``stat_armed`` within 12 cycles of an accepted timing and ``stat_frame`` equal to the frame while armed,
        ``stat_armed`` high at ``seg_done`` of segments 0 to 2 and low at segment 3. ``pol_ready`` low whenever the
@@ -454,8 +525,9 @@ Checks
        reset, one step at a time for the first two, and equal to the bench's count at checkpoints, saturating at
        255, 255 and 65,535
    * - aborts
-     - within 40 cycles of a sof or a reset. For an empty FIFO, never sooner than 64 cycles after the
-       timing or the last beat and within 104. A timing before the next sof is refused, except after an abort by sof
+     - within 40 cycles of a sof or a reset, or of the ``seg_done`` that the abort waits for. For an empty FIFO,
+       never sooner than 64 cycles after the timing or the last beat and within 104. A timing before the next sof is
+       refused, except after an abort by sof
    * - cut writebacks
      - after an abort near the last tail beat of a segment, every word of the bank is read back. The segment holds
        the new words in a run of taps from tap 0 and the old ones after it, no other word has changed, and the
@@ -542,18 +614,47 @@ Runs
        255
    * - ``edges``
      - sof in place of the last tail beat of segments 1 and 3, and a frame with ``S`` of 20 that follows an abort by
-       sof
-     - as above
+       sof. At two-word segments and a gap of 40, a frame ended two beats after arming by a sof, by ``smp_rst_n`` and
+       by an empty FIFO, each between two complete frames, and ``core_rst_n`` after the last of them, when the bank
+       choice is 1
+     - as above, and both banks read back whole after each of the three: the frame after the aborted one writes
+       the aborted frame's bank and the bank of the last complete frame keeps its windows. After ``core_rst_n`` the
+       next frame uses bank 0
    * - ``tails``
      - ``smp_rst_n``, and a beat lost while ``core_clk`` is held, at each core cycle from 0 to 15 after the beat two
        before the last tail beat, in segments 0 to 3, one frame per case and 128 cases in all. Both banks hold known
        words before the first case
      - abort segment and frame, cut writebacks, the order of outcomes over each sweep, a sweep that starts before
        the last tail beat is read and, for segments 0 to 2, ends inside the writeback
+   * - ``seg_cfg``
+     - six frames with words 2, 3, 2, 4, 34 and 3, gaps 40, 57, 64, 45, 64 and 71 and shifts 0, 2, 1, 3, 0 and 2.
+       At the first falling edge after ``stat_armed`` falls, ``cfg_words``, ``cfg_gap`` and ``cfg_shift`` change to
+       the next frame's values (the first frame's after the last), before segment 3 is written back. The 34-word
+       frame has full-scale samples, which saturate at its shift 0 and not at the shift after it
+     - windows, so segment 3 must keep the shift that its frame armed with. The run also fails when
+       ``stat_armed`` falls with other than segment 3 still to come, since the change would then miss the
+       writeback
+   * - ``wb_abort``
+     - a complete frame of two-word segments, a gap of 40 and shift 2, and in the next sample cycle the sof of a
+       frame that arms at its beat 3, with ``S`` at 300, while segment 3 of the complete frame is still being
+       written back. A third sof ends that frame 32 beats after its own sof and then at each beat from 30 down to 8,
+       21 to 74 cycles after the last tail beat, and ``smp_rst_n`` ends it at beats 24 and 12: 26 cases. Up to beat
+       17 the end falls while taps below ``TAPS`` are written, later while taps 40 to 63 are
+     - the complete frame's ``seg_done`` of segment 3 with its bank and frame, and its 64 words read back whole,
+       then the ``seg_abort`` of the armed frame naming segment 0, its bank and frame, and the frame after it on
+       that bank. A complete frame without its ``seg_done``, or with part of its window, fails the run
 
-The runs take about a second together. ``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs
-them all, and each run writes ``build/corr_bench/<run>.log``. Sign-off runs all seven as an extra bench of
-``stsv_corr``, for its mutant and coverage checks.
+The nine runs take about two seconds together (2.0 s at commit ``c41ab5b``, of which ``tails`` takes 0.9 s).
+``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs them all, and each run writes
+``build/corr_bench/<run>.log``. Sign-off runs all nine as an extra bench of ``stsv_corr``, for its mutant and
+coverage checks.
+
+The bank rule is checked at every frame that follows an abort: its first event must name the aborted frame's bank.
+At commit ``c41ab5b`` that check runs 267 times in ``aborts``, 111 in ``tails``, 25 in ``wb_abort`` and 5 in
+``edges``. On the RTL of release 1.3, ``seg_cfg`` and ``wb_abort`` fail (run record r37), and so do ``aborts``,
+``edges`` and ``tails`` on its closed and kit-update RTL, whose partition changes bank at every arming. With ECO 2's
+change in that RTL, ``wb_abort`` gets no ``seg_done`` for the complete frame at every end from beat 28 (65 cycles
+after the tail beat) down, until the run stops at 20 errors.
 
 The ``edges`` run found three faults in the first partition RTL. A sof in place of the last tail beat of segment 1
 named segment 2 in ``seg_abort`` (and segment 0 after segment 3), because the segment count had already moved on
@@ -574,9 +675,9 @@ of 30 and 14 of 20. With the cut of the ``loss`` run, and before frames 4 to 8 o
 check gave 30 of 30 and 19 of 20 again, and the top-level bench alone caught 26 of 30 (86.7 %) and 17 of 20
 (85.0 %). Sign-off notes that these figures of the design's own bench are the ones that bind at a release, and both
 reach the floor of 85 %. The check of ``stsv_top`` caught 27 of 30 (90 %) and 19 of 20 (95 %) on the frozen RTL.
-On the present RTL it catches 27 of 30 (90 %) and 20 of 20 (100 %) in run r31. It proves one more mutant equivalent
-over all modules and two more in control logic, sets aside one by its own rule (a clock gate's test pin), and its
-survivors are 7, 13 and 25, the first three rows of the table above. The mutants that only the partition
+On the RTL of run r31 it caught 27 of 30 (90 %) and 20 of 20 (100 %). It proved one more mutant equivalent
+over all modules and two more in control logic, set aside one by its own rule (a clock gate's test pin), and its
+survivors were 7, 13 and 25, the first three rows of the table above. The mutants that only the partition
 testbench sees are listed above as well.
 ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
 set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named
