@@ -101,13 +101,20 @@ frame ``i`` starts at word ``16 + 512 i``. Unused words are 0.
      - 1 when the frame follows the one before it: that frame ends at its last tail beat, and this frame's ``sof``
        comes in the next ``rxN_clk`` cycle, without waiting for the verdicts and sums of the frame before. 2 when
        the frame before is cut right after the last tail beat of its segment 0 by beats that overflow its FIFO (the
-       test plan gives their timing), and this frame's ``sof`` comes right after the cut
+       test plan gives their timing), and this frame's ``sof`` comes right after the cut. 3 when this frame's
+       ``sof`` ends the frame before after the beats that word 11 of that frame gives
    * - 9
      - 0, or 1 plus the antenna that paces the polarity words: every word after the first is held until that
        antenna sends the beat of the word's first pulse
    * - 10
      - 0, or the frame's own ``SEG_CFG``, which the testbench writes before the frame. A frame that follows the
        one before it has the same value
+   * - 11
+     - 0, or the number of beats after which the next frame's ``sof`` ends this frame (word 8 of the next frame is
+       3)
+   * - 12
+     - bit ``a`` set when the testbench reads every sum of antenna ``a`` back in full while frames follow one
+       another
    * - 16 + 120 a
      - block of antenna ``a``, below
 
@@ -159,11 +166,24 @@ armed (its FIFO stays empty), when a core reset falls in the frame, when the nex
 when the frame's first polarity word reaches it 12 beats or more after its ``S``, because its FIFO then overflows. A
 frame whose polarity the generator leaves out is the last of these cases. An AXI reset changes no verdict. For the
 broadcast's join window we take the core clock period as 7,143 ps. The window ends 48 beats after the earliest ``S``
-of the armed antennas (or after the end of a polarity hold, if that is later), and an antenna that arms after it
-gives no verdict. Every case keeps these times at least 16 core cycles from the
-boundary that decides the outcome, so that no result depends on a latency the implementation may choose, and the
-model refuses a case that does not. For the preamble timing this means an ``S`` at least 9 beats after the timing's
-own beat.
+of the armed antennas (or after the end of a polarity hold, if that is later), and an antenna that arms after it gives
+no verdict. Every case keeps these times at least 16 core cycles from the boundary that decides the outcome, so that
+no result depends on a latency the implementation may choose, and the model refuses a case that does not. For the
+preamble timing this means an ``S`` at least 9 beats after the timing's own beat.
+
+A frame that the next frame's ``sof`` ends gives no verdict. The model refuses such a frame unless each antenna with a
+timing has it at beat 4 or later and at least 8 beats before that ``sof``, has its ``S`` after it, and, when its
+receive reset ends the frame first, gets that reset at least 8 beats after the timing and at least 16 beats plus its
+length before that ``sof``. When the frame follows a complete one, an end that falls in the complete frame's segment 3
+writeback leaves that frame's verdict and sum as they are (interface page, Ending early).
+
+The cut frames of ``wb_abort`` get their timing at beat 3, about 8 core cycles after the ``sof`` is captured and 4
+after the partition has read it. The generator judges them with the timing at beat 4, the earliest that the model's
+rule allows, and writes beat 3 into the case. The expected verdicts of ``arm_silent`` and ``arm_skew`` come from the
+frame protocol of the integration notes rather than from the model's join window, since the join window is what those
+runs check: an antenna with beats and a timing gives a verdict when the timing reaches the block at least 24 beats
+before its ``S`` and the STS reaches every such antenna within 64 beats of the first. The generator counts one beat
+more on each rule and refuses a case that breaks either. The model still computes their windows and sums.
 
 Each frame is computed with its own ``SEG_CFG`` where it has one. The model refuses a case whose ``SEG_CFG`` the
 register would refuse (a gap under 40 beats, or one-word segments with a gap under 104) and a frame that follows
@@ -195,8 +215,11 @@ and words 56 to 119 then hold the last value written.
      - 7
      - early-tap energy, cicada, moved first path, amplitude ratio, phase flip, a clean frame, and amplitude ratios
        just above and just below the limit
-   * - ``rst_rx``, ``rst_core``, ``rst_axi``
-     - 2, 3, 3
+   * - ``rx_resets``
+     - 4
+     - ``rx2_rst_n`` alone in the middle of frame 0, and between ``sof`` and the preamble timing in frame 2
+   * - ``rst_core``, ``rst_axi``
+     - 3, 3
      - each reset alone in the middle of a frame (frame 0, and frame 1 for the AXI reset, so that ``EVENT`` bits
        are pending)
    * - ``silent``
@@ -215,23 +238,27 @@ and words 56 to 119 then hold the last value written.
      - 4
      - a held first polarity word, so every FIFO overflows in frame 0, and frame 2 cut by lost beats after its
        segment 0, with frame 3 right after it
-   * - ``prereset``
-     - 2
-     - a receive reset between ``sof`` and the preamble timing
-
-ECO 2's copy of the case files (``make eco2-sources``) holds the same twelve files, byte for byte, and two more that
-its run list uses in place of ``rst_rx`` and ``prereset`` (test plan, ECO 2 testbench):
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - frames
-     - what it covers
-   * - ``rx_resets``
-     - 4
-     - the frames of ``rst_rx`` and then those of ``prereset``, word for word
    * - ``abort_bank``
      - 25
      - two-word segments with a gap of 40, rows of a frame, a frame that arms and is cut by the next ``sof`` eight
        beats after arming, and two more frames back to back, once with an ``rx1_rst_n`` pulse in place of the ``sof``
+   * - ``arm_silent``
+     - 1
+     - four-word segments, three antennas whose timings come in one core cycle and one with beats but no timing
+   * - ``arm_skew``
+     - 3
+     - four-word segments, the STS of four antennas 63 beats apart in both orders with every timing 30 beats before
+       ``S``, and a frame with small skews after them
+   * - ``seg_cfg``
+     - 12
+     - one antenna per frame in turn, each frame with its own ``SEG_CFG`` (words 2 to 6, gap 40 to 80, every shift
+       unlike the one before), chosen so that segment 3 scaled with the next frame's shift would change its verdict
+       or its accepted-segment sum
+   * - ``wb_abort``
+     - 27
+     - two-word segments with a gap of 40, complete frames each followed at once by a frame that antenna 0 arms in
+       their segment 3 writeback and that the next ``sof`` ends 20 to 29 beats after its own, once ``rx0_rst_n`` at
+       beat 24 and twice after the writeback
+
+``rx_resets`` holds the frames of ``rst_rx`` and then those of ``prereset``, word for word. The generator still
+writes those two files, and no run reads them on their own.
