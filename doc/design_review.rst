@@ -25,7 +25,7 @@ that testbench runs and a reading of its constraints found.
      - serious
      - Each FIFO reset is synchronized into the other domain, both pointers clear while either is asserted, and
        each side leaves reset only when both are off.
-     - run ``rst_rx``, run ``rst_core``
+     - run ``rx_resets``, run ``rst_core``
    * - R2
      - An antenna with no preamble timing never takes polarity, so the AND of the partitions' readiness stays low
        and the other three antennas starve and overflow.
@@ -128,7 +128,7 @@ that testbench runs and a reading of its constraints found.
      - serious
      - A partition arms only after a ``sof`` since its last reset, and an armed partition whose FIFO stays empty for
        64 cycles aborts and leaves the broadcast.
-     - run ``prereset``
+     - run ``rx_resets``
    * - S6
      - Resetting only one end of a toggle pair between the core and the AXI side makes a false event or drops a
        pending one.

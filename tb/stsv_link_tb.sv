@@ -7,7 +7,7 @@ module stsv_link_tb;
   localparam real CORE_PERIOD = 7.14;
   localparam real RX_PERIOD = 16.02;
 
-  // Short frames: two-word segments with a gap of 40 beats, and a short arming wait
+  // Short frames: two-word segments with a gap of 40 beats; ARM_CFG is written but has no effect
   localparam logic [31:0] SEG_CFG_SHORT = 32'h0002_2802;
   localparam logic [31:0] ARM_CFG_SHORT = 32'h0000_0008;
   localparam int STS_START = 32;

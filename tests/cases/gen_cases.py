@@ -652,7 +652,7 @@ def case_rx_resets():
 # by the sof of f + 2, and three frames more, all with the shortest segments and gaps and their STS 28
 # beats after the sof. The sum of f still reads its partition bank when f + 2 writes its segment 0, so
 # f + 2 must take the bank of f + 1. Each row reads every sum of one antenna in full while the frames
-# run. The end of f + 1 comes after the last writeback of f, since an abort would stop that one.
+# run. The end of f + 1 comes after the last writeback of f (case wb_abort ends frames inside it).
 ROW_START = 28
 CUT_TIMING = 36
 ROW_CUT = CUT_TIMING + 8
@@ -784,7 +784,7 @@ def protocol_expectations(case):
 
 # Antennas 0 to 2 get their sof 0, 14 and 27 beats apart, and the bench gives their three timings in one core
 # cycle, once the timing of antenna 2 is due 14 beats after its sof. The timings then lead S by 29, 43 and 56
-# beats. Antenna 3 sends beats but gets no timing, so the broadcast waits for it until ARM_CFG.wait runs out.
+# beats. Antenna 3 sends beats but gets no timing, and the three must not wait for it.
 SILENT_SKEWS = (0, 14, 27, 9)
 SILENT_TIMING = 40
 
