@@ -4,9 +4,10 @@
 // the preamble timing arms a frame, each read is placed as a pulse, a tail beat or a gap beat of the
 // current segment, and a pulse is read only when its polarity sign is there. Tags follow each beat
 // down the aligner and tap pipeline, and the last tail beat of a segment starts the 64-cycle
-// writeback, which scales with the shift that the frame armed with. An abort kills the tags in
-// flight and clears the taps in one cycle, so that a frame armed right after it finds them empty,
-// except once a frame is complete: its segment 3 then finishes whatever the next frame does.
+// writeback. A frame's segment settings are taken when it arms, and its shift goes with each
+// segment to the writeback. An abort kills the tags in flight and clears the taps in one cycle, so
+// that a frame armed right after it finds them empty, except once a frame is complete: its segment 3
+// then finishes whatever the next frame does.
 
 module stsv_corr_ctrl (
   input  logic        clk,
@@ -79,6 +80,8 @@ module stsv_corr_ctrl (
   logic        bank;
   logic        next_bank;
   logic [1:0]  shift;
+  logic [6:0]  last_word;
+  logic [7:0]  last_gap_beat;
   logic [1:0]  segment;
   logic [11:0] pulse_count;
   logic [2:0]  tail_count;
@@ -170,9 +173,9 @@ module stsv_corr_ctrl (
   assign fifo_pop = ~fifo_empty & ~stage1_valid & ~(needs_sign & ~sign_ready) & ~(needs_taps & drain);
   assign sign_take = fifo_pop & needs_sign;
 
-  assign pulse_last = pulse_count == {cfg_words - 7'd1, 5'd31};
+  assign pulse_last = pulse_count == {last_word, 5'd31};
   assign tail_last = tail_count == 3'd6;
-  assign gap_last = gap_count == cfg_gap - 8'd8;
+  assign gap_last = gap_count == last_gap_beat;
 
   // Frame events
   assign beat_abort = stage1_valid & armed & (beat_sof | beat_loss);
@@ -206,6 +209,8 @@ module stsv_corr_ctrl (
       bank <= 1'b0;
       next_bank <= 1'b0;
       shift <= '0;
+      last_word <= '0;
+      last_gap_beat <= '0;
       stat_aborts <= '0;
       stat_missed <= '0;
       empty_count <= '0;
@@ -234,6 +239,8 @@ module stsv_corr_ctrl (
         start <= timing_start;
         bank <= next_bank;
         shift <= cfg_shift;
+        last_word <= cfg_words - 7'd1;
+        last_gap_beat <= cfg_gap - 8'd8;
       end
 
       // The bank changes only after a complete frame. An aborted frame leaves it, so the
