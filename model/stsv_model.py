@@ -137,6 +137,8 @@ class Frame:
     seg_cfg: int = 0
     length: int = 0
     readback: int = 0
+    hold: int = 0
+    race: int = 0
 
     def __post_init__(self):
         if self.pol_frame is None:
@@ -554,6 +556,48 @@ def sof_cut_antennas(frame, config, follows):
     return reasons
 
 
+# While the last word is held, beats collect in the partition's 8-beat FIFO, two or three more than the beats that it
+# is held for (up to 6 for 3 in run finish_race)
+HELD_BEATS_MAX = 4
+
+
+def check_held_word(frame):
+    """Check a frame whose last polarity word waits until every antenna has sent frame.hold beats past its first
+    pulse."""
+    if frame.hold > HELD_BEATS_MAX:
+        raise TimingError(f"last word held for {frame.hold} beats, the FIFO overflows")
+    if not frame.pol_sent or frame.pace or frame.event != EVENT_NONE:
+        raise ValueError("a frame with a held last word sends its polarity unpaced and carries no event")
+
+
+def race_antennas(frame, config, before):
+    """Return the reasons for a frame whose preamble timing comes frame.race core cycles after the frame before
+    has handed over its held last word, so that it meets that frame's end.
+
+    While the frame before is armed the timing is refused. After that it arms on the old beat count, and this
+    frame's sof then ends it, or, once the sof is read, on this frame's own count. Its STS lies beyond the next
+    sof, which ends it in any case, so it gives no verdict, and the complete frame before keeps its own.
+    """
+    if before is None or not before.hold or frame.follow != FOLLOW_TAIL:
+        raise ValueError("a race frame follows at once a frame whose last polarity word is held")
+    if frame.pol_sent or frame.event != EVENT_NONE or not frame.length:
+        raise ValueError("a race frame has no polarity and no event, and the next frame's sof ends it")
+    reasons = []
+    for index, antenna in enumerate(frame.antennas):
+        if antenna.flags & FLAG_BEATS == 0:
+            reasons.append("no beats")
+            continue
+        if antenna.flags & FLAG_TIMING == 0:
+            reasons.append("no preamble timing")
+            continue
+        old_count = beat_count(config, before.antennas[index]) - 8
+        if antenna.start <= max(old_count, frame.length):
+            raise TimingError(f"antenna {index}: STS at beat {antenna.start}, at most the {old_count} beats of the "
+                              f"frame before or the {frame.length} before the next sof")
+        reasons.append("timing at the end of the frame before")
+    return reasons
+
+
 def run_case(case):
     """Run every frame of a case and track what the top banks hold."""
     banks = {}
@@ -571,7 +615,11 @@ def run_case(case):
         ended_by_sof = following is not None and following.follow == FOLLOW_SOF
         if ended_by_sof != (frame.length > 0):
             raise ValueError(f"frame {position}: a length of {frame.length} beats needs a next frame that ends it")
-        if ended_by_sof:
+        if frame.hold:
+            check_held_word(frame)
+        if frame.race:
+            reasons = race_antennas(frame, config, case.frames[position - 1] if position else None)
+        elif ended_by_sof:
             reasons = sof_cut_antennas(frame, config, frame.follow != FOLLOW_NONE)
         else:
             reasons = verdict_antennas(frame, config)
@@ -618,9 +666,10 @@ def case_words(case, expectations):
 
     for index, (frame, frame_expectations) in enumerate(zip(case.frames, expectations)):
         base = HEADER_WORDS + FRAME_WORDS * index
-        words[base:base + 13] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
+        words[base:base + 15] = [frame.number, frame.pol_seed, frame.pol_sent, frame.pol_frame,
                                  frame.event, frame.event_antenna, frame.event_beat, frame.event_length,
-                                 frame.follow, frame.pace, frame.seg_cfg, frame.length, frame.readback]
+                                 frame.follow, frame.pace, frame.seg_cfg, frame.length, frame.readback,
+                                 frame.hold, frame.race]
 
         for number, (antenna, expect) in enumerate(zip(frame.antennas, frame_expectations)):
             block = base + ANTENNA_BASE + ANTENNA_WORDS * number
@@ -684,7 +733,8 @@ def case_from_words(words):
                             pol_frame=words[base + 3], event=words[base + 4], event_antenna=words[base + 5],
                             event_beat=words[base + 6], event_length=words[base + 7], follow=words[base + 8],
                             pace=words[base + 9], seg_cfg=words[base + 10], length=words[base + 11],
-                            readback=words[base + 12], antennas=antennas))
+                            readback=words[base + 12], hold=words[base + 13], race=words[base + 14],
+                            antennas=antennas))
     return Case(config=config, frames=frames)
 
 
