@@ -275,6 +275,22 @@ module stsv_tb;
     return int'(value[15:8]);
   endfunction
 
+  // Beats by which the last polarity word of a frame is held back past the beat of its first pulse, on every
+  // antenna that sends beats
+  function automatic int held_beats(input int frame);
+    if (frame < 0 || frame >= frame_count)
+      return 0;
+    return int'(frame_word(frame, 13));
+  endfunction
+
+  // Core cycles from the handover of the held word of the frame before to the preamble timing of this one, or 0
+  // when the timing follows its beat as usual
+  function automatic int race_cycles(input int frame);
+    if (frame < 1 || frame >= frame_count)
+      return 0;
+    return int'(frame_word(frame, 14));
+  endfunction
+
   // Antenna that releases the polarity words of a paced frame, or -1
   function automatic int pace_antenna(input int frame);
     if (frame < 0 || frame >= frame_count)
@@ -494,6 +510,9 @@ module stsv_tb;
   bit timing_accepted [4] = '{default: 1'b0};
   int expected_refused [4] = '{default: 0};
   int expected_aborted [4] = '{default: 0};
+
+  // Timings whose outcome the interface leaves open between refused and aborted
+  int open_timings [4] = '{default: 0};
   bit core_reset_in_frame = 1'b0;
   realtime core_reset_times [$];
 
@@ -506,6 +525,7 @@ module stsv_tb;
     int beat;
     bit probe;
     bit decoy;
+    bit open;
   } timing_t;
 
   timing_t timing_queue [4][$];
@@ -648,6 +668,7 @@ module stsv_tb;
           timing.beat = beat;
           timing.probe = 1'b0;
           timing.decoy = 1'b1;
+          timing.open = 1'b0;
           timing_queue[a].push_back(timing);
         end
       end
@@ -690,7 +711,7 @@ module stsv_tb;
         if (beat == 0)
           first_beat_time[a] = $realtime;
         last_beat_time[a] = $realtime;
-        if (antenna_flags[a][1] && beat == timing_beat[a]) begin
+        if (antenna_flags[a][1] && beat == timing_beat[a] && race_cycles(current_frame) == 0) begin
           timing.due = $realtime + rx_period[a];
           timing.frame = frame_number(current_frame);
           timing.start = sts_start[a];
@@ -698,6 +719,7 @@ module stsv_tb;
           timing.beat = beat;
           timing.probe = 1'b0;
           timing.decoy = 1'b0;
+          timing.open = 1'b0;
           timing_queue[a].push_back(timing);
         end
         if (beat == last_pulse_beat[a]) begin
@@ -747,6 +769,7 @@ module stsv_tb;
         timing.beat = -1;
         timing.probe = 1'b1;
         timing.decoy = 1'b0;
+        timing.open = 1'b0;
         timing_queue[a].push_back(timing);
       end
 
@@ -793,6 +816,7 @@ module stsv_tb;
       timing_accepted[a] = 1'b0;
       expected_refused[a] = 0;
       expected_aborted[a] = 0;
+      open_timings[a] = 0;
     end
     forget_status();
   endfunction
@@ -892,14 +916,16 @@ module stsv_tb;
         pre_frame[a] <= 4'(timing.frame);
         pre_start[a] <= 18'(timing.start);
         pre_offset[a] <= 3'(timing.offset);
-        if (protocol_checked && !timing.probe && !timing.decoy) begin
+        if (protocol_checked && !timing.probe && !timing.decoy && !timing.open) begin
           $display("note %t: timing of antenna %0d at its beat %0d, %0d beats before its S", $realtime, a,
                    antenna_beat[a], timing.start - antenna_beat[a]);
           if (timing.start - antenna_beat[a] < TIMING_LEAD)
             fail($sformatf("antenna %0d: timing %0d beats before S, the frame protocol asks for %0d", a,
                            timing.start - antenna_beat[a], TIMING_LEAD));
         end
-        if (timing.probe || !sof_since_reset[a] || !antenna_flags[a][0] || timing.start <= timing.beat)
+        if (timing.open)
+          open_timings[a]++;
+        else if (timing.probe || !sof_since_reset[a] || !antenna_flags[a][0] || timing.start <= timing.beat)
           expected_refused[a]++;
         else if (timing.decoy)
           expected_aborted[a]++;
@@ -930,10 +956,38 @@ module stsv_tb;
     return sts_start[antenna] + pulse / seg_pulses * (seg_pulses + seg_gap) + pulse % seg_pulses;
   endfunction
 
+  // Timing of a race frame on every antenna that the case times, a fixed number of core cycles after the
+  // handover of the held last word of the frame before. Every partition is waiting for that word, so they all
+  // read the rest of that frame in step, and the timing meets the same cycle of its end in each.
+  function automatic void queue_race_timings(input int frame);
+    timing_t timing;
+    logic [31:0] flags;
+    if (race_cycles(frame) == 0)
+      return;
+    $display("note %t: timing of frame %0d due %0d cycles after the last word of frame %0d", $realtime, frame,
+             race_cycles(frame), frame - 1);
+    for (int a = 0; a < 4; a++) begin
+      flags = antenna_word(frame, a, 0);
+      if (!flags[1])
+        continue;
+      timing.due = $realtime + (race_cycles(frame) - 0.5) * core_period;
+      timing.frame = frame_number(frame);
+      timing.start = int'(antenna_word(frame, a, 1));
+      timing.offset = int'(antenna_word(frame, a, 2));
+      timing.beat = -1;
+      timing.probe = 1'b0;
+      timing.decoy = 1'b0;
+      timing.open = 1'b1;
+      timing_queue[a].push_back(timing);
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     bit hold;
     int pacer;
     if (pol_valid && pol_ready) begin
+      if (held_beats(generator_frame) > 0 && generator_word == 4 * frame_pulses(generator_frame) / 32 - 1)
+        queue_race_timings(generator_frame + 1);
       generator_word++;
       generator_value = xorshift(generator_value);
       if (generator_word == 4 * frame_pulses(generator_frame) / 32) begin
@@ -974,6 +1028,18 @@ module stsv_tb;
           pace_edge = core_edges;
         end
         if (core_edges < pace_edge + pace_delay[generator_word % PACE_STEPS])
+          hold = 1'b1;
+      end
+    end
+
+    // Held last word
+    if (generator_loaded && held_beats(generator_frame) > 0
+        && generator_word == 4 * frame_pulses(generator_frame) / 32 - 1) begin
+      if (current_frame != generator_frame || !frame_live)
+        hold = 1'b1;
+      for (int a = 0; a < 4; a++) begin
+        if (antenna_flags[a][0]
+            && antenna_beat[a] < pulse_beat(a, 32 * generator_word) + held_beats(generator_frame))
           hold = 1'b1;
       end
     end
@@ -2211,6 +2277,14 @@ module stsv_tb;
       logic [31:0] flags;
       flags = follows ? expected_flags(frame - 1, a) : '0;
 
+      // A verdict still due from an earlier frame whose deadline has passed will not come in time
+      if (carry_open[a] && carry_take_known[a]
+          && $realtime > carry_take_time[a] + (VERDICT_DEADLINE + 2) * core_period) begin
+        fail($sformatf("antenna %0d frame %0d: expected verdict %0d not given within %0d cycles of its last pulse", a,
+                       carry_frame[a], expected_flags(carry_frame[a], a) >> 1 & 1, VERDICT_DEADLINE));
+        carry_open[a] = 1'b0;
+      end
+
       // After a frame that the next sof ended early, the verdict of the frame before that one may still
       // be due, so it stays open
       if (!(follows && !flags[0] && carry_open[a])) begin
@@ -2343,6 +2417,8 @@ module stsv_tb;
   task automatic frame_checks(input int frame);
     logic [31:0] data;
     int expected_count;
+    int aborted_extra;
+    int refused_extra;
     bit clean;
     bit any_verdict;
 
@@ -2399,11 +2475,24 @@ module stsv_tb;
         any_verdict = 1'b1;
       register_read(REG_ANT_COUNT + 12'(4 * a), data);
       expected_count = count_verdicts[a].size();
-      if (data[7:0] != 8'(expected_count) || data[15:8] != 8'(expected_aborted[a])
-          || data[23:16] != 8'(expected_refused[a]))
-        fail($sformatf("antenna %0d frame %0d: ANT_COUNT verdicts %0d aborted %0d refused %0d, expected %0d %0d %0d",
-                       a, frame, data[7:0], data[15:8], data[23:16], expected_count & 255,
-                       expected_aborted[a] & 255, expected_refused[a] & 255));
+      if (open_timings[a] == 0) begin
+        if (data[7:0] != 8'(expected_count) || data[15:8] != 8'(expected_aborted[a])
+            || data[23:16] != 8'(expected_refused[a]))
+          fail($sformatf("antenna %0d frame %0d: ANT_COUNT verdicts %0d aborted %0d refused %0d, expected %0d %0d %0d",
+                         a, frame, data[7:0], data[15:8], data[23:16], expected_count & 255,
+                         expected_aborted[a] & 255, expected_refused[a] & 255));
+      end else begin
+        // Each open timing counts either as an aborted frame or as a refused timing
+        aborted_extra = int'(data[15:8]) - expected_aborted[a];
+        refused_extra = int'(data[23:16]) - expected_refused[a];
+        $display("note %t: antenna %0d, %0d timings at the end of a frame, %0d refused and %0d aborted", $realtime, a,
+                 open_timings[a], refused_extra, aborted_extra);
+        if (data[7:0] != 8'(expected_count) || aborted_extra < 0 || refused_extra < 0
+            || aborted_extra + refused_extra != open_timings[a])
+          fail($sformatf("antenna %0d frame %0d: ANT_COUNT verdicts %0d aborted %0d refused %0d, expected %0d, and %0d aborted and %0d refused with %0d more between them",
+                         a, frame, data[7:0], data[15:8], data[23:16], expected_count & 255,
+                         expected_aborted[a], expected_refused[a], open_timings[a]));
+      end
 
       // Beats lost
       register_read(REG_ANT_LOST + 12'(4 * a), data);
@@ -2768,7 +2857,8 @@ module stsv_tb;
     end
     protocol_checked = test_name == "arm_silent" || test_name == "arm_skew";
     timing_together = test_name == "arm_silent";
-    polarity_gaps = test_name != "polstall" && !protocol_checked;
+    // No random gaps where the bench times the partitions' waits for polarity itself
+    polarity_gaps = test_name != "polstall" && test_name != "finish_race" && !protocol_checked;
     decoy_frame = test_name == "rate" ? 0 : -1;
     if (test_name == "axi")
       traffic_mode = TRAFFIC_ALL;
