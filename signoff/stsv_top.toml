@@ -73,8 +73,8 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# The bench takes twelve runs at most, so four more run as an extra bench of the same top
+# The bench takes twelve runs at most, so five more run as an extra bench of the same top
 [[extra_bench]]
 top = "stsv_tb"
 files = ["tb/stsv_tb_pkg.sv", "tb/stsv_tb.sv"]
-plusargs = ["+test=arm_silent", "+test=arm_skew", "+test=seg_cfg", "+test=wb_abort"]
+plusargs = ["+test=arm_silent", "+test=arm_skew", "+test=seg_cfg", "+test=wb_abort", "+test=finish_race"]

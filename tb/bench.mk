@@ -1,7 +1,7 @@
 # Top-level testbench: Verilator build and runs
 
 BENCH_DIR := build/bench
-BENCH_TESTS := workload rate offsets attacks rx_resets rst_core rst_axi silent polstall axi loss abort_bank arm_silent arm_skew seg_cfg wb_abort
+BENCH_TESTS := workload rate offsets attacks rx_resets rst_core rst_axi silent polstall axi loss abort_bank arm_silent arm_skew seg_cfg wb_abort finish_race
 BENCH_PERIOD_NS := 7.14
 BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
@@ -34,7 +34,7 @@ bench: $(BENCH_BINARY)
 		else \
 			verdict=FAIL; failed="$$failed $$test"; \
 		fi; \
-		printf '%-10s %-4s %6.2f s  %s  %s\n' $$test $$verdict $$(echo "$$end - $$start" | bc) \
+		printf '%-11s %-4s %6.2f s  %s  %s\n' $$test $$verdict $$(echo "$$end - $$start" | bc) \
 			"$$(grep -o '\$$finish at [^;]*' $(BENCH_DIR)/$$test.log)" \
 			"$$(grep '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
 	done; \

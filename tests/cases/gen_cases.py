@@ -964,6 +964,59 @@ def case_wb_abort():
     return config, frames
 
 
+# 18 timing of the next frame right at the end of a complete one
+
+# Frame f completes and f + 1 follows on the beat after its last tail beat. The bench holds the last polarity word
+# of f until every antenna has sent RACE_HOLD beats past that word's first pulse, so that each partition waits for it
+# with beats in its FIFO. Then all four read the rest of f in step, one beat every two cycles, and find the sof of
+# f + 1 waiting when they read the last tail beat of f, so they read the sof two cycles later. At 62.4 Mbeat/s the
+# partitions would catch up about four beats by the end of f, so the case runs its beats at 69.4 Mbeat/s, as the
+# rate case does.
+#
+# The timing of f + 1 reaches every antenna a number of core cycles from RACE_CYCLES after the bench hands over the
+# held word, which moves it over the end of f: refused while f is armed, armed on the count of f and ended by the
+# sof of f + 1 in the next cycle, or armed on the count of f + 1. On the RTL, 80 cycles arm f + 1 in the cycle after
+# the one in which f completes, and the sweep reaches from six cycles before that to five after. The STS of f + 1
+# lies beyond the beats of f, so that an early timing arms, and beyond the sof of f + 2, which ends f + 1 if it is
+# armed. f + 1 lasts RACE_LENGTH beats, past the verdict deadline of f. Frame numbers go up by three, as in wb_abort.
+RACE_HOLD = 3
+RACE_CYCLES = tuple(range(74, 86))
+RACE_LENGTH = 180
+RACE_START = 600
+
+
+def case_finish_race():
+    config = short_config(rx_period_ps=14400)
+    draw = Draw(0x1012)
+    frames = []
+
+    def build_complete(d, number, follow, hold):
+        frame = normal_frame(d, number, follow=follow, hold=hold)
+        for item in frame.antennas:
+            item.start = ROW_START
+            item.skew = 0
+        return frame
+
+    def build_race(d, number, cycles):
+        frame = normal_frame(d, number, follow=model.FOLLOW_TAIL, pol_sent=0, length=RACE_LENGTH, race=cycles)
+        for item in frame.antennas:
+            item.start = RACE_START
+            item.skew = 0
+        return frame
+
+    follow = model.FOLLOW_NONE
+    for pair, cycles in enumerate(RACE_CYCLES):
+        number = 3 * pair
+        frames.append(settle(config, lambda d, number=number, follow=follow: build_complete(d, number, follow,
+                                                                                            RACE_HOLD),
+                             ["pass"] * 4, draw))
+        frames.append(build_race(draw, number + 1, cycles))
+        follow = model.FOLLOW_SOF
+    last = 3 * len(RACE_CYCLES)
+    frames.append(settle(config, lambda d: build_complete(d, last, model.FOLLOW_SOF, 0), ["pass"] * 4, draw))
+    return config, frames
+
+
 CASES = {
     "workload": case_workload,
     "rate": case_rate,
@@ -983,6 +1036,7 @@ CASES = {
     "arm_skew": case_arm_skew,
     "seg_cfg": case_seg_cfg,
     "wb_abort": case_wb_abort,
+    "finish_race": case_finish_race,
 }
 
 PROTOCOL_CASES = {"arm_silent", "arm_skew"}
