@@ -288,9 +288,8 @@ Faults of release 1.3
        rescales segment 3 of the frame that has just ended, whose writeback runs about 70 cycles after
        ``stat_armed`` falls and took the live shift.
      - serious
-     - The partition takes the shift when it arms and carries it with each segment to its writeback. Words and gap
-       are used only while the partition is armed, and the broadcast reads the word count when its run starts,
-       while a partition is armed.
+     - The partition takes all three fields when it arms and carries the shift with each segment to its writeback.
+       The broadcast reads the word count when its run starts, while a partition is armed.
      - run ``seg_cfg`` of both testbenches, which fails on release 1.3 (run record r37)
    * - F2
      - Either reset alone cleared the two ends of the core/AXI command pair through two synchronizers that assert

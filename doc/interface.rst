@@ -266,7 +266,7 @@ Ports of ``stsv_corr``
    * - ``cfg_words``, ``cfg_gap``, ``cfg_shift``
      - in
      - 7, 8, 2
-     - ``SEG_CFG`` fields. Words and gap are used while the partition is armed, and the shift is taken when it arms
+     - ``SEG_CFG`` fields, taken when the partition arms
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 5, 5
@@ -287,8 +287,8 @@ the partition is armed ends that frame early (abort), starts a new count and let
 armed, a ``sof`` has been read since its last reset (of either domain), lost beat or abort, and ``pre_start`` is
 greater than the number of beats read since that ``sof``. Otherwise the timing is refused and counted in ``stat_missed``. The first frame
 after a core reset uses bank 0. The bank changes only when a frame completes (see Ending early), so a frame armed
-after an aborted one uses the aborted frame's bank. The frame keeps the ``cfg_shift`` that it armed with until its
-last writeback ends.
+after an aborted one uses the aborted frame's bank. The frame keeps the ``cfg_words``, ``cfg_gap`` and ``cfg_shift``
+that it armed with, the shift until its last writeback ends.
 
 **Skew between antennas.** A partition can hold polarity for 128 pulses beyond the one it is correlating, so a
 frame's STS must reach every antenna within 64 beats of the first one. Sample clocks of different frequency would

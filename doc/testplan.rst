@@ -259,6 +259,15 @@ Review findings are those of the design review (R rows, and S rows for the secon
        counts as aborted. A complete frame that loses its verdict or part of its segment 3 window fails the run.
        Each end is noted in core cycles from the last tail beat of ``f``
      - E2
+   * - ``finish_race``
+     - 12 pairs of frames on all four antennas at 14.4 ns, two-word segments and a gap of 40. The last polarity word
+       of ``f`` is held until every antenna is 3 beats past its first pulse, so that the partitions finish ``f`` with
+       the ``sof`` of ``g`` already waiting in the FIFO. The timing of ``g`` comes 74 to 85 cycles after that word is
+       handed over, one value per pair, so that in one pair it arms ``g`` on the old count two cycles after ``f``
+       completes and ``g``'s own ``sof`` aborts it in the next cycle
+     - every ``f`` gives its verdict, equal to the model, and ``g`` none. ``ANT_COUNT`` counts each timing of ``g``
+       as either refused or aborted. A partition whose abort of ``g`` cuts the segment 3 tags of ``f`` fails the run
+     - E2 (the cycles right after completion)
 
 The last five runs came with the design's changes of rows C3, R2, F1 and E2, and each fails on the RTL of release 1.3
 (run record r37). ``abort_bank`` fails there on the closed and kit-update RTL, where the sum of ``f`` is still running
@@ -428,12 +437,12 @@ gap of 103 (``write 0x00016701 to 0x004: resp 0, expected SLVERR``).
 Running
 -------
 
-``make bench`` builds the bench into ``build/bench/`` and runs all sixteen runs of ``BENCH_TESTS`` in
+``make bench`` builds the bench into ``build/bench/`` and runs all seventeen runs of ``BENCH_TESTS`` in
 ``tb/bench.mk``, and ``make bench-one TEST=name`` runs one. Each run writes ``build/bench/<run>.log``. Sign-off's
 bench takes twelve runs at most, so the first twelve are the bench plusargs of ``designs/stsv_top.json`` (and of
-``designs/stsv_corr.json``, which lists the same twelve), and ``arm_silent``, ``arm_skew``, ``seg_cfg`` and
-``wb_abort`` run as an extra bench of ``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for
-its coverage and mutant checks but not at a release. ``make ci`` runs all sixteen too, with the partition and link
+``designs/stsv_corr.json``, which lists the same twelve), and ``arm_silent``, ``arm_skew``, ``seg_cfg``,
+``wb_abort`` and ``finish_race`` run as an extra bench of ``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for
+its coverage and mutant checks but not at a release. ``make ci`` runs all seventeen too, with the partition and link
 benches. On the build machine the sixteen runs took 15.5 s together at commit ``c41ab5b`` (the first twelve 12.8 s),
 none more than 1.8 s, after a Verilator build of just under two minutes. Sign-off's bench check builds and runs its
 own copy.

@@ -104,7 +104,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of both levels, every run of the top, partition and link benches, the partition's flow through placement with its constraint, macro and supply checks, the top's synthesis, the partition's views from its placed database, `signoff run --early` on both levels and the partition's floorplan check |
-| `make bench` | builds the top-level testbench with Verilator and runs its sixteen runs (sign-off takes twelve as the bench and four as an extra bench) |
+| `make bench` | builds the top-level testbench with Verilator and runs its seventeen runs (sign-off takes twelve as the bench and five as an extra bench) |
 | `make link-bench` | the AXI command pair's reset skew bench (`tb/stsv_link_tb.sv`, Icarus), which forces the two link reset nets of `stsv_top` up to 1 ns apart |
 | `make place` | the partition's flow to GDS and its views (with `VIEW_STAGE=3_place`, views of the placed partition instead), then synthesis, floorplan, power grid and placement of the top |
 | `make report-paths` | placed timing of both levels by path group |
