@@ -63,7 +63,7 @@
       "+test=attacks",
       "+test=rx_resets",
       "+test=rst_core",
-      "+test=rst_axi",
+      "+test=finish_race",
       "+test=silent",
       "+test=polstall",
       "+test=axi",

@@ -439,9 +439,9 @@ Running
 
 ``make bench`` builds the bench into ``build/bench/`` and runs all seventeen runs of ``BENCH_TESTS`` in
 ``tb/bench.mk``, and ``make bench-one TEST=name`` runs one. Each run writes ``build/bench/<run>.log``. Sign-off's
-bench takes twelve runs at most, so the first twelve are the bench plusargs of ``designs/stsv_top.json`` (and of
-``designs/stsv_corr.json``, which lists the same twelve), and ``arm_silent``, ``arm_skew``, ``seg_cfg``,
-``wb_abort`` and ``finish_race`` run as an extra bench of ``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for
+bench takes twelve runs at most. The bench plusargs of ``designs/stsv_top.json`` (and of ``designs/stsv_corr.json``,
+which lists the same twelve) hold every run of ``BENCH_TESTS`` but ``rst_axi``, ``arm_silent``, ``arm_skew``,
+``seg_cfg`` and ``wb_abort``, which run as an extra bench of ``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for
 its coverage and mutant checks but not at a release. ``make ci`` runs all seventeen too, with the partition and link
 benches. On the build machine the sixteen runs took 15.5 s together at commit ``c41ab5b`` (the first twelve 12.8 s),
 none more than 1.8 s, after a Verilator build of just under two minutes. Sign-off's bench check builds and runs its

@@ -77,4 +77,4 @@ reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is al
 [[extra_bench]]
 top = "stsv_tb"
 files = ["tb/stsv_tb_pkg.sv", "tb/stsv_tb.sv"]
-plusargs = ["+test=arm_silent", "+test=arm_skew", "+test=seg_cfg", "+test=wb_abort", "+test=finish_race"]
+plusargs = ["+test=arm_silent", "+test=arm_skew", "+test=seg_cfg", "+test=wb_abort", "+test=rst_axi"]
