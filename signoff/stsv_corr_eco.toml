@@ -26,7 +26,7 @@ rcx = "build/kit_update/openrcx/IHP_rcx_patterns.rules"
 start = "build/stsv_corr/results/ihp-sg13g2/stsv_corr/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["_36001__*"]
+except = ["_35831__*"]
 reason = "the inverters of the falling-edge sample clock, one that synthesis makes and the tree builder copies to each leaf, are sg13g2_inv_1, which the release bans, so they take sg13g2_inv_2 in place. TopMetal1 carries only the partition's grid and supply pins"
 
 [[macro]]
