@@ -20,4 +20,4 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_corr/global_place.tcl
 
 # Stage files that ORFS doesn't track
-$(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIBRARY)/sram_registers.tcl
