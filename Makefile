@@ -118,9 +118,8 @@ early:
 	test -n "$$top_db" || { echo "stsv_top has neither a placed database nor a netlist"; exit 1; }; \
 	signoff run signoff/stsv_top.toml --early $$top_db
 
-# The project's own checks of what sign-off does not judge. They read the closed design,
-# its kit-update ECO with VARIANT=eco or its functional ECO 2 with VARIANT=eco2, each from
-# its own sign-off folder.
+# The project's own checks of what sign-off does not judge. They read the closed design or,
+# with VARIANT=eco, its kit-update ECO, each from its own sign-off folder.
 VARIANT ?= base
 so := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 checks_dir := $(build)/checks$(if $(so),/$(VARIANT))

@@ -476,7 +476,8 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-On the databases of release 1.3 (run r36: the closed design and the kit-update ECO rebuilt from an empty build
+The sets of the mended design are not written yet. On the databases of release 1.3 (run r36: the closed design and
+the kit-update ECO rebuilt from an empty build
 folder by ``make signoff``, and ECO 2 built again on a copy of that build at the flow of the release), the recipe
 of ``make handoff`` gave these results for the three sets. The closed and ECO sets equal those of runs r32 and r34.
 

@@ -7,29 +7,34 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
+This commit carries the design as mended after release 1.3: six faults of that release (design review rows R2,
+C3, E2 and F1 to F3) needed the RTL and the top's constraints changed, and each has a testbench run that fails on
+release 1.3's RTL and passes now (run record r37, and section RTL freeze below). The mended design is not yet laid
+out and signed off in full. Its first layouts (run r37) gave a partition that missed sign-off setup on paths from
+the `cfg_*` pins, so the partition now takes its segment settings when it arms, and then a partition whose SRAM read
+registers lay up to 176.6 um from their pins, so the partition's flow now moves them to their pins as the top's
+does. `make signoff` of that flow was running when this commit was made and had not finished (run record r37), so no
+figure of the table below belongs to this commit, and the hand-off sets of the mended design are not written yet.
+
 Release 1.3 is the commit that adds run record r36. It carries three sets of databases, each signed off at both
-levels: the closed design, its kit-update ECO, and functional ECO 2, which fixes the design review's row C3 (the
-partition changes bank only after a complete frame; specification, section Functional ECO 2). Run r36 is `make
-signoff SIGNOFF_FLAGS=--record` of commit `30472d1` from a fresh clone and an empty build folder (3 h 22 min), which
-rebuilt and signed off all three together. ECO 2's partition stage was then changed (`4f66d99`: the nets that the
-detailed router reworks far from the change get their stored wires back, so that the ECO reroutes 16 nets instead
-of 38), and ECO 2 was built again at that commit on a copy of the run's build; release 1.3's ECO 2 is that one.
-`runs/signoff.csv` comes from these runs. All six sign-off configurations give `SIGNOFF PASS` (`stsv_corr`,
-`stsv_top`, `stsv_corr_eco`, `stsv_top_eco`, `stsv_corr_eco2`, `stsv_top_eco2`), and so does `signoff run
---release` on each. Every project check passes on all three (floorplan, feed points, strict antenna, four-state on
-RTL and netlists, scan shift through every chain, flat timing in both modes at both corners, IR report, targets,
-and on the ECOs the banned-cell count) except one: after the kit ECO, and so after ECO 2, the top's cells fill
-70.7 % of its free strip, against the floorplan check's 68 %. That miss stands in `signoff/pending` with three
-attempts, so the design is not fully signed off. In run r36 the kit ECO's top scan shift also failed, because two
-variants' shifts ran at once in one work folder; `34184ab` gives each variant its own, and the shift then passed at
-every variant on the run's build. The hand-off sets `closed`, `eco` and `eco2` were written from the same build.
+levels: the closed design, its kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the
+partition on the kit-update databases. Run r36 is `make signoff SIGNOFF_FLAGS=--record` of commit `30472d1` from a
+fresh clone and an empty build folder (3 h 22 min), and ECO 2 was built again at `4f66d99` on a copy of that build.
+All six sign-off configurations gave `SIGNOFF PASS`, and so did `signoff run --release` on each. Every project check
+passed on all three except one: after the kit ECO, and so after ECO 2, the top's cells filled 70.7 % of its free
+strip, against the floorplan check's 68 % (`signoff/pending`). ECO 2's stages, patch and sign-off configurations
+stay in the tree outside the build and CI (`flow/eco2.mk`, `flow/eco2/`, `scripts/eco2.sh`,
+`scripts/eco2_restore.py`, `scripts/functional_patch.py`, `eco/stsv_corr_eco2.patch`, `designs/*_eco2.json`,
+`signoff/*_eco2.toml`) and run at commit `1b9d1ca`, since the mended RTL holds their change.
 
 Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-update ECO. Release 1.1 was commit
 `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit `ba2b60d` (run r28).
 
 ![Routed top level of the closed design, runs r30 to r36 (the same layout), rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, the top's strip and its two banks above them](runs/img/r31_stsv_top_gds.png)
 
-## Targets and results
+## Targets and results of release 1.3
+
+The table is release 1.3's, whose RTL the mended design replaces, and stays until the mended design is signed off.
 
 | target | limit | closed design, run r36 | kit-update ECO, run r36 | ECO 2, run r36 |
 |---|---|---|---|---|
@@ -129,22 +134,24 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % (runs r31, r32, r34 and r36, and ECO 2's top, which keeps that layout). The update's bans
-  alone take 1.5 points and the hold buffers that replace the delay cells most of the rest, so from the closed top's
-  66.2 % the ECO cannot fit; three attempts missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the
-  closed top saves two points at global route, but its trial stopped in the top's ECO stage on global routing
-  congestion and it is not in the flow.
-- Review row C3 in the closed and kit-update databases: an aborted frame followed at once by a new one, with short
-  segments, makes the new frame write the partition bank that the previous frame's sum still reads. ECO 2 fixes it
-  (runs r35 and r36, hand-off set `eco2` of release 1.3); the sets `closed` and `eco` keep it as released.
-- Review row E2 in all three databases: a frame that arms during a complete frame's last writeback and is aborted
-  within about 70 cycles stops that writeback, and the complete frame gets no verdict. The fix needs both levels.
-- ECO 2 reroutes 16 nets of the partition (run r36): the 6 whose pins changed, the removed XOR's net, and 9 beside
-  the new cells whose wires the router moved to make room. The router's rework of 24 far nets, which it does on this
-  database with no change at all, is undone by putting their stored wires back.
-- Mutants: the top's mutant check passes with survivors 7, 13 and 25, whose reasons are in the test plan. The top
-  bench alone catches 26 of the partition's 30 (86.7 %, 85.0 % in control logic, each partition configuration's release run in run r36), which meets
-  the release bar.
+- The mended design (this commit's RTL, constraints and flow) has no complete layout and sign-off yet. `make
+  signoff` of it was running at this commit (run record r37).
+- The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
+  r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
+  that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
+  missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the closed top saves two points at global route,
+  but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow.
+- Mutants (sign-off's function checks at `66f1d24`, before `finish_race` joined the bench): the top's check caught 26
+  of 30 and 19 of 20 in control logic with the extra bench. Survivors 10, 24 and 27 are those whose reasons the test
+  plan gives, and 22 (`abort` stuck as the load condition of `abort_segment` in `u_corr3`) changes only
+  `seg_index` of an abort, which the top never reads. The partition's check passes with its own testbench, but the
+  top bench alone, which binds at a release, catches 25 of its 30: the five that it misses (`seg_frame` not reset,
+  `frame` bit 1 inverted when the partition disarms, `abort_segment` bit 0 stuck, `pol_ready` not cleared with the
+  buffer, and the buffer's entry 6 written into entry 4) change nothing at the top's ports under the inputs that the
+  interface page allows, and the partition testbench catches each of them. Sign-off noted 83.3 % by the top bench
+  alone, under the 85 % that binds at a release; `signoff run --release` was not run on the mended design.
+- The partition's sign-off setup margin was +0.0018 ns on its layout at `66f1d24` (run r37, before its read
+  registers were moved to their pins), on the phase select of the tap products, which the mended RTL does not touch.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
