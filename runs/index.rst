@@ -366,6 +366,19 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - 0 routed; sign-off DRC and LVS clean at every level; ECO 2 reroutes 16 partition nets (38 in run r35)
      - as run r34; stsv_corr_eco2 486,595 um2
+   * - r37
+     - the design mended after release 1.3: its runs on release 1.3's RTL, then the flow of ``b86b675`` and
+       ``66f1d24`` to the routed partition and ``make signoff`` of ``f765221`` up to the routed partition and its
+       sign-off (the top still routing)
+     - new runs fail on release 1.3's RTL and pass; stsv_corr of ``b86b675`` misses setup from the ``cfg_*`` pins,
+       of ``66f1d24`` the floorplan check's SRAM read net (176.6 um), of ``f765221`` setup on one endpoint and one
+       clock leaf's slew
+     - stsv_corr -0.2360 (``b86b675``), +0.0018 (``66f1d24``), -0.0831 (``f765221``), sign-off
+     - 
+     - stsv_corr +0.0438 (``66f1d24``), sign-off
+     - 
+     - 
+     - stsv_corr 57.4 % placed (``f765221``)
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
@@ -374,4 +387,5 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r23_closure`, :doc:`r24_kit_eco_trial`, :doc:`r25_closure_rebuild`, :doc:`r26_bank_clocks_and_top_eco`,
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
-:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`.
+:doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
+:doc:`r37_mended_design`.

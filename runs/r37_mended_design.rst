@@ -123,4 +123,43 @@ ties, and its longest read net is 35.4 um at placement, with the channel at 23.0
 
 ``make signoff SIGNOFF_FLAGS=--record`` of ``f765221`` started at 10:34 from an empty build folder.
 
-SECTION_RUN
+The partition of ``f765221``
+---------------------------
+
+The run's partition was routed at 11:10 (36 min at 8 threads), and the floorplan check's script on its
+``6_final.odb`` gives no miss: the longest read net is 35.3 um, the SRAM channel 30.8 % and the utilization 57.4 %.
+``signoff run signoff/stsv_corr.toml -j 3`` in a folder of its own (11:16 on) then judged it:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.083054 ns (at least 0), u_taps.product_q$_DFF_PN0_/Q to
+                 u_taps.product[233]$_DFF_PN0_/D; 1 of 7568 endpoints miss, by 0.08305 ns in all
+   FAIL  clocks  slew/func/typ_1p20V_25C: 164.7 ps (at most 150), u_bank.g_bank[0].u_sram.macro_data_in[5]$_DFF_P_/CLK;
+                 1 of 3742 pins over (the same in shift)
+   PASS  lock, design, size, structure, placement, grid, antenna, lvs, equiv, routing, power, crossings,
+         parasitics, electrical, corners, exceptions, constrained, sdc, coverage, bench
+
+The setup miss is the path that had +0.0018 ns at ``66f1d24``: ``product_q``, the register that selects the I or Q
+half of each chip for all 320 tap products, runs through four ``sg13g2_buf_1`` fan-out buffers, and two cells on the
+path drive far more than their size, ``_19652_`` (``sg13g2_a21oi_1``, 139.9 fF, 1.80 ns of slew) and ``_28555_``
+(``sg13g2_xnor2_1``, 119.7 fF, 1.55 ns). The flow's own extraction gives the partition +0.32 ns at its end (+0.41 ns at ``66f1d24``), so its repair
+left them. The clock miss is one leaf of the tree among the launch registers beside bank 0's pins, where the read
+registers now sit too. Neither has been fixed: both need the partition's flow changed (a repair with sign-off's
+extraction after routing, as the top's ECO stage does, and the tree's leaf slew near the SRAMs) and the partition
+and the top built again.
+
+The top's flow of this run was still routing when this record was written, and ``make signoff`` had not reached its
+sign-off steps. The kit-update ECO, the sign-off of both levels and every project check on the layout, the release
+runs and the hand-off sets of the mended design are therefore still to run.
+
+Not run or not checked
+----------------------
+
+- No layout of the mended design has been signed off, so no figure of the README's table belongs to it.
+- The mended top has not been routed to the end of its ECO stage in any run, so its timing with the 0.1 ns pin skew
+  between ``core_clk`` and ``axi_aclk`` is known only from the placed and globally routed top of ``66f1d24``, where
+  the worst path between the two clocks (``u_axi_regs.rsp_data[26]`` to ``u_axi.s_axi_rdata[26]``) had +0.10 ns on
+  the flow's estimate, and from the early check of ``66f1d24``'s synthesized top (``sdc``, ``constrained`` and
+  ``exceptions`` pass).
+- ``signoff run --release`` was not run. By sign-off's own note the partition's mutants that bind at a release (the
+  top bench alone) are 25 of 30, under the bar; see the README's open items.

@@ -13,8 +13,9 @@ release 1.3's RTL and passes now (run record r37, and section RTL freeze below).
 out and signed off in full. Its first layouts (run r37) gave a partition that missed sign-off setup on paths from
 the `cfg_*` pins, so the partition now takes its segment settings when it arms, and then a partition whose SRAM read
 registers lay up to 176.6 um from their pins, so the partition's flow now moves them to their pins as the top's
-does. `make signoff` of that flow was running when this commit was made and had not finished (run record r37), so no
-figure of the table below belongs to this commit, and the hand-off sets of the mended design are not written yet.
+does. In `make signoff` of that flow the partition then missed sign-off on one setup endpoint (0.083 ns) and one
+clock leaf's slew (run record r37), and the run had not finished when this commit was made. So no figure of the
+table below belongs to this commit, and the hand-off sets of the mended design are not written yet.
 
 Release 1.3 is the commit that adds run record r36. It carries three sets of databases, each signed off at both
 levels: the closed design, its kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the
@@ -87,7 +88,8 @@ After release 1.3 the RTL and the top's constraints changed once more, for six f
   the writeback's `seg_done`, and the verifier drops only the frame that `seg_abort` names (E2; `wb_abort` in both
   benches).
 - The partition takes `SEG_CFG.shift` when it arms and carries it to the frame's last writeback (F1; `seg_cfg` in
-  both benches).
+  both benches). It takes words and gap when it arms too, which keeps the `cfg_*` pins out of the frame counters'
+  paths (run record r37).
 - The AXI command pair is cleared by one synchronizer on `core_clk` whose output both ends take as a synchronous
   clear (F2; `make link-bench`).
 - The paths between `core_clk` and `axi_aclk` take 0.1 ns of pin skew either way, which the integration notes
@@ -115,7 +117,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
 | `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report`, `targets` and `banned-cells` |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. RUNTIME_R37 |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. It took 3 h 22 min from an empty build in run r36, when it also built ECO 2 |
 | `make power-sources` | writes the feed points of sign-off's IR check (`signoff/stsv_top.sources.toml`, `signoff/stsv_corr.sources.toml`, generated and committed) from the routed top: both ends of every TopMetal2 strap, and the TopVia2 arrays on each partition's supply pins |
 | `make check-power-sources` | fails when the routed top (`VARIANT=eco`: its ECO) gives other feed points than the committed files |
 | `make ir-report` | per level and rail, from sign-off's IR analysis: the worst drop and where it lies, the drop along each TopMetal2 strap, the current at each feed point, and the worst current density on TopMetal1, TopMetal2 and TopVia2 against the technology LEF's DC limits, which it fails above |
@@ -134,8 +136,9 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The mended design (this commit's RTL, constraints and flow) has no complete layout and sign-off yet. `make
-  signoff` of it was running at this commit (run record r37).
+- The mended design (this commit's RTL, constraints and flow) has no complete layout and sign-off yet (run record
+  r37). Its kit-update ECO, the sign-off of every configuration, the project's checks on the layouts, the release
+  runs and the hand-off sets are still to run.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
@@ -150,8 +153,10 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   buffer, and the buffer's entry 6 written into entry 4) change nothing at the top's ports under the inputs that the
   interface page allows, and the partition testbench catches each of them. Sign-off noted 83.3 % by the top bench
   alone, under the 85 % that binds at a release; `signoff run --release` was not run on the mended design.
-- The partition's sign-off setup margin was +0.0018 ns on its layout at `66f1d24` (run r37, before its read
-  registers were moved to their pins), on the phase select of the tap products, which the mended RTL does not touch.
+- The partition of `f765221` misses sign-off on two items (run r37): setup by 0.083 ns on one endpoint of the phase
+  select of the tap products (`u_taps.product_q` to `u_taps.product[233]`, +0.0018 ns at `66f1d24`), whose weak
+  drivers the flow's extraction does not see, and the slew of one clock leaf beside bank 0's pins at the typical
+  corner (164.7 ps against 150). Both need the partition's flow changed and both levels built again.
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
