@@ -136,8 +136,13 @@ The run's partition was routed at 11:10 (36 min at 8 threads), and the floorplan
                  u_taps.product[233]$_DFF_PN0_/D; 1 of 7568 endpoints miss, by 0.08305 ns in all
    FAIL  clocks  slew/func/typ_1p20V_25C: 164.7 ps (at most 150), u_bank.g_bank[0].u_sram.macro_data_in[5]$_DFF_P_/CLK;
                  1 of 3742 pins over (the same in shift)
-   PASS  lock, design, size, structure, placement, grid, antenna, lvs, equiv, routing, power, crossings,
-         parasitics, electrical, corners, exceptions, constrained, sdc, coverage, bench
+   FAIL  record  power_mw: 43.442, recorded as 44.765 (within 0.895)
+   SIGNOFF FAIL stsv_corr (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen,
+         rebuilt, levels, faults
+
+The 27 that passed include DRC, LVS, antenna, IR, equivalence with the RTL, the gate-level runs, crossings, bench,
+coverage and mutants. ``record`` compares with ``runs/signoff.csv``, which holds release 1.3's figures, and a run
+with ``--record`` would write the new ones.
 
 The setup miss is the path that had +0.0018 ns at ``66f1d24``: ``product_q``, the register that selects the I or Q
 half of each chip for all 320 tap products, runs through four ``sg13g2_buf_1`` fan-out buffers, and two cells on the
