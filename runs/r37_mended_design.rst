@@ -153,8 +153,18 @@ registers now sit too. Neither has been fixed: both need the partition's flow ch
 extraction after routing, as the top's ECO stage does, and the tree's leaf slew near the SRAMs) and the partition
 and the top built again.
 
-The top's flow of this run was still routing when this record was written, and ``make signoff`` had not reached its
-sign-off steps. The kit-update ECO, the sign-off of both levels and every project check on the layout, the release
+The top of this run was routed at 12:24 (detailed routing 41 min at 8 threads, 0 antenna violations) and its ECO
+stage (``scripts/top_eco.sh``, on the flow's extraction of the routed top) gave, with the 0.1 ns pin skew between
+``core_clk`` and ``axi_aclk`` in the constraints:
+
+.. code-block:: text
+
+   ECO func before          worst slack max -0.204   worst slack min 0.095
+   ECO func slew limited    worst slack max 0.118    worst slack min 0.095
+   ECO func after           worst slack max 0.118    worst slack min 0.101   tns max 0.000
+
+(release 1.3's top: -0.050 ns before and +0.115 ns after). ``make signoff`` had not reached its sign-off steps when
+this record was written. The kit-update ECO, the sign-off of both levels and every project check on the layout, the release
 runs and the hand-off sets of the mended design are therefore still to run.
 
 Not run or not checked
