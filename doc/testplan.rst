@@ -110,7 +110,7 @@ Review findings are those of the design review (R rows, and S rows for the secon
        for power
      - R10 (latency)
    * - ``rate``
-     - all four ``rxN_clk`` at 14.4 ns with a beat in every cycle, through whole full-size frames. Frame 0 follows
+     - all four ``rxN_clk`` at 14.28 ns, two core cycles, with a beat in every cycle, through whole full-size frames. Frame 0 follows
        a false start on every antenna (a ``sof``, a timing of frame 15 and 16 beats), and its STS starts at beat
        29, so its first pulses arrive soon after the aborted window has been cleared. Frame 1 has constant
        polarity with full-scale negative samples and four full-scale accepted segments. It follows frame 0 at

@@ -204,7 +204,7 @@ and words 56 to 119 then hold the last value written.
      - full segments on all antennas with multipath and noise, the power activity
    * - ``rate``
      - 2
-     - ``rxN_clk`` at 14,400 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum.
+     - ``rxN_clk`` at 14,280 ps, and with polarity seed 0 the accumulator range and the full-scale accepted sum.
        Frame 1 follows frame 0 with its STS 28 beats after its ``sof``
    * - ``offsets``
      - 11

@@ -157,7 +157,7 @@ def case_workload():
 # 2 rate
 
 def case_rate():
-    config = full_config(rx_period_ps=14400)
+    config = full_config(rx_period_ps=14280)
     draw = Draw(0x1002)
 
     # The testbench puts a false start, ended by this frame's sof, ahead of frame 0. Its STS starts

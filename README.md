@@ -50,7 +50,7 @@ The table is release 1.3's, whose RTL the mended design replaces, and stays unti
 | grid current density | the technology LEF's DC limits | worst strap end 3.3 mA/um (21 % of 16), TopVia2 2.54 mA a cut (31 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) |
 | capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL | 267 cycles, ECO 2's bench |
-| beat rate of a partition | at least 69 Mbeat/s | 69.44 Mbeat/s with no beat lost | same RTL | 69.44 Mbeat/s with no beat lost |
+| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 69.44 Mbeat/s with no beat lost, at 14,400 ps | same RTL | 69.44 Mbeat/s with no beat lost, at 14,400 ps |
 | starting utilization | 52 %, within 4 points | partition 50.3 %, top 54.6 % of its free strip | outline unchanged | outline unchanged |
 | utilization routed | at most 68 % (floorplan check) | partition 58.1 %, top 66.2 % of its free strip | partition 59.4 %, **top 70.7 %** | partition 59.4 %, **top 70.7 %** |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them | unchanged, no cells in them |
