@@ -1,7 +1,7 @@
 // AXI4-Lite slave on axi_aclk. It takes one transaction at a time, writes
 // first, and hands each one to the register file on the core clock as a
 // toggled command. The link reset, which either reset asserts, clears the
-// ready flops, the toggle and the sent flag at a clock edge, so a core reset
+// ready flops, the toggles and the sent flag at a clock edge, so a core reset
 // takes ready away and a transaction waiting for the core ends with SLVERR.
 
 module stsv_axi (
@@ -54,6 +54,7 @@ module stsv_axi (
   logic   read_accept;
   logic   accept;
   logic   finish;
+  logic   done_seen;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
@@ -62,7 +63,7 @@ module stsv_axi (
   assign write_accept = write_ready && s_axi_awvalid && s_axi_wvalid;
   assign read_accept = read_ready && s_axi_arvalid;
   assign accept = write_accept || read_accept;
-  assign finish = done_toggle == cmd_toggle;
+  assign finish = (cmd_write ? done_toggle : done_seen) == cmd_toggle;
 
   // Ready pulses for one cycle, write first
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,6 +143,20 @@ module stsv_axi (
     end else if (accept) begin
       cmd_toggle <= !cmd_toggle;
       sent <= 1'b1;
+    end
+  end
+
+  // A read ends on the done toggle taken at the AXI edge after it changes, three
+  // or more core edges after the core end answers, by when the link reset has
+  // reached this end. A core reset that lands as the core end answers a read can
+  // leave the toggle and the response split, and the link reset then ends the
+  // read with SLVERR first. A write's answer depends on no register that a reset
+  // clears, so a write ends on the toggle itself.
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= done_toggle;
     end
   end
 

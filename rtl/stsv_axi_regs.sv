@@ -66,7 +66,24 @@ module stsv_axi_regs (
   logic [31:0] read_value;
   logic [1:0]  antenna;
 
-  assign pending = link_rst_n && cmd_toggle != done_toggle;
+  // A write is applied two core edges after the AXI side toggles the command, no
+  // earlier than the link reset can reach this end. A reset that lands as the AXI
+  // side accepts a transaction can leave the toggle and the command fields split
+  // between two commands, and the link reset then clears the pair before such a
+  // write is applied. Reads change nothing here and are answered at once.
+  logic [1:0] cmd_seen;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      cmd_seen <= 2'b00;
+    end else begin
+      cmd_seen <= {cmd_seen[0], cmd_toggle};
+    end
+  end
+
+  assign settled = cmd_seen[1] == cmd_toggle;
+  assign pending = link_rst_n && cmd_toggle != done_toggle && (settled || !cmd_write);
   assign is_bank = cmd_addr[11];
   assign low_page = cmd_addr[11:7] == 5'd0;
   assign word = cmd_addr[5:2];

@@ -55,7 +55,7 @@ reason = "each partition synchronizes its own resets, which its own sign-off che
 scheme = "reset"
 from = ["core_rst_n", "axi_aresetn"]
 modes = ["func"]
-reason = "asynchronous assert and release through a reset synchronizer in each domain. The AXI command pair takes either reset through one synchronizer on core_clk, whose output both ends use as a synchronous clear, and which clears at once only when both resets are asserted"
+reason = "asynchronous assert and release through a reset synchronizer in each domain. The two toggles of the AXI command pair take either reset through one synchronizer on core_clk, whose output both ends use as a synchronous clear, and which clears at once only when both resets are asserted. The command fields, the response and the flops behind them have no reset of their own: a write is applied two core edges after its toggle and a read ends at the AXI edge after its answer, by when that synchronizer has cleared the pair, so a reset that leaves them split at one edge is never acted on"
 
 [[crossing]]
 scheme = "other"

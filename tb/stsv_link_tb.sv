@@ -799,10 +799,290 @@ module stsv_link_tb;
       fail("the core_rst_n pulses overtook no write or no read");
   endtask
 
+  // Reset spread over the loads of one net. A reset that falls just inside the setup window of an edge
+  // reaches the flops fed by one net up to 200 ps apart, so some take the net's value from before the fall
+  // and the rest its value after it. RTL gives every reader one value, so each spread lets the design take
+  // the edge with the fall seen everywhere, then writes into the late group what it would have taken from
+  // the values sampled at the fall, once the edge's own updates are done.
+  localparam realtime SPREAD_SETTLE = 0.05;
+
+  // Every TEST_CFG field bit inverted from its reset value, so that a read mixing the two shows in each half
+  localparam logic [31:0] TEST_CFG_SPREAD = TEST_CFG_RESET ^ TEST_CFG_MASK;
+
+  int spreads = 0;
+  int bank_spreads_between = 0;
+  int register_spreads_between = 0;
+
+  function automatic string spread_name(input string case_name, input string late_group, input realtime phase);
+    return $sformatf("spread %0d (%s, %s late, %.2f ns before the edge)", spreads, case_name, late_group, phase);
+  endfunction
+
+  // axi_aresetn alone at the edge that would take a TEST_CFG write. The command fields still hold the last
+  // command, an EVENT clear, and a verdict has set EVENT bit 0 again since.
+  task automatic spread_accept(input bit toggle_late, input realtime phase, input bit odd_clear);
+    string name;
+    bit verdict_given;
+    bit at_edge;
+    int waited;
+    realtime asserted;
+    logic [3:0] frame;
+    logic [31:0] config_before;
+    logic [31:0] config_after;
+    logic [31:0] event_value;
+    logic [1:0] before_resp;
+    logic [1:0] config_resp;
+    logic [1:0] event_resp;
+    bit before_answered;
+    bit config_answered;
+    bit event_answered;
+    bit old_toggle;
+    logic [11:2] new_addr;
+    logic [26:0] new_wdata;
+
+    spreads++;
+    frame_number++;
+    frame = 4'(frame_number);
+    name = spread_name("accept", toggle_late ? "cmd_toggle and sent" : "command fields", phase);
+
+    // Configuration and the EVENT clear, then a verdict that sets bit 0 again
+    expect_write(REG_SEG_CFG, SEG_CFG_SHORT);
+    expect_write(REG_ARM_CFG, ARM_CFG_SHORT);
+    axi_read(REG_TEST_CFG, config_before, before_resp, before_answered);
+    if (before_answered && before_resp != OKAY)
+      fail($sformatf("%s: TEST_CFG read answered %b before the reset", name, before_resp));
+    next_transaction(odd_clear);
+    expect_write(REG_EVENT, 32'h1);
+    run_frame(frame, verdict_given);
+    core_cycles(8);
+
+    // The master presents the write and the port raises write_ready
+    @(posedge axi_aclk);
+    s_axi_awaddr <= REG_TEST_CFG;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wdata <= TEST_CFG_SPREAD;
+    s_axi_wvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_aclk);
+      #(SPREAD_SETTLE);
+      waited++;
+    end while (dut.u_axi.write_ready !== 1'b1 && waited < ACCEPT_TIMEOUT);
+
+    // axi_aresetn falls before the edge that would take the write, and the master leaves the write
+    before_edge(phase, 1'b1);
+    at_edge = dut.u_axi.write_ready === 1'b1 && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1
+              && dut.u_axi.cmd_write === 1'b1 && dut.u_axi.cmd_addr === REG_EVENT[11:2]
+              && dut.u_axi.cmd_wdata[3:0] === 4'h1 && dut.u_axi_regs.event_bits[0] === 1'b1;
+    if (!at_edge)
+      fail($sformatf("%s: not at the edge of the write (write_ready %b, valids %b%b, command %b 0x%03h, EVENT %b)",
+                     name, dut.u_axi.write_ready, s_axi_awvalid, s_axi_wvalid, dut.u_axi.cmd_write,
+                     {dut.u_axi.cmd_addr, 2'b00}, dut.u_axi_regs.event_bits));
+    old_toggle = dut.u_axi.cmd_toggle;
+    new_addr = s_axi_awaddr[11:2];
+    new_wdata = s_axi_wdata[26:0];
+    asserted = $realtime;
+    axi_aresetn = 1'b0;
+    since_link_reset = 0;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+
+    // The late group takes accept as it was before the fall
+    @(posedge axi_aclk);
+    #(SPREAD_SETTLE);
+    if (at_edge && dut.u_axi.cmd_toggle !== old_toggle) begin
+      fail($sformatf("%s: cmd_toggle went from %b to %b at the edge, so the reset did not take write_ready before it",
+                     name, old_toggle, dut.u_axi.cmd_toggle));
+    end else if (at_edge && toggle_late) begin
+      dut.u_axi.cmd_toggle = !old_toggle;
+      dut.u_axi.sent = 1'b1;
+    end else if (at_edge) begin
+      dut.u_axi.cmd_write = 1'b1;
+      dut.u_axi.cmd_addr = new_addr;
+      dut.u_axi.cmd_wdata = new_wdata;
+    end
+
+    // Release, then EVENT and TEST_CFG as the core kept them
+    core_cycles(6);
+    @(negedge core_clk);
+    #1.1 axi_aresetn = 1'b1;
+    void'(check_arrival({name, " axi_aresetn"}, asserted, LEAD_CORE, 0.0));
+    core_cycles(12);
+    axi_read(REG_EVENT, event_value, event_resp, event_answered);
+    axi_read(REG_TEST_CFG, config_after, config_resp, config_answered);
+    $display("%s: axi_aresetn, EVENT 0x%08h %b, TEST_CFG 0x%08h %b", name, event_value, event_resp, config_after,
+             config_resp);
+    if (!verdict_given)
+      fail({name, ": no verdict, so EVENT is not checked"});
+    else if (event_answered && (event_resp != OKAY || event_value !== 32'h1))
+      fail($sformatf("%s: EVENT reads 0x%08h %b after axi_aresetn alone, expected 0x00000001 OKAY", name,
+                     event_value, event_resp));
+    if (before_answered && config_answered && (config_resp != OKAY || config_after !== config_before))
+      fail($sformatf("%s: TEST_CFG reads 0x%08h %b after axi_aresetn alone, expected 0x%08h OKAY", name,
+                     config_after, config_resp, config_before));
+
+    // The port takes the next transaction
+    expect_read(REG_ID, ID_VALUE);
+  endtask
+
+  // core_rst_n alone at the edge that takes host_valid for a bank read, with an ID read's answer still in
+  // rsp_data. The core reset clears host_stage, so host_valid falls with it.
+  task automatic spread_bank_read(input bit done_late, input realtime phase);
+    string name;
+    bit at_edge;
+    int waited;
+    realtime asserted;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    bit old_done;
+    bit between;
+    logic [31:0] bank_value;
+
+    spreads++;
+    name = spread_name("bank read", done_late ? "done_toggle and bank_wait" : "rsp_data and rsp_error", phase);
+
+    expect_read(REG_ID, ID_VALUE);
+    fork
+      axi_read(REG_BANK0, data, resp, answered);
+      begin
+        // host_valid for the bank read, then the fall before the edge that takes it
+        waited = 0;
+        do begin
+          @(posedge core_clk);
+          #(SPREAD_SETTLE);
+          waited++;
+        end while (dut.u_cir_acc.host_stage[2] !== 1'b1 && waited < RESPONSE_TIMEOUT);
+        before_edge(phase, 1'b0);
+        at_edge = dut.u_cir_acc.host_stage[2] === 1'b1 && dut.u_axi_regs.bank_wait === 1'b1
+                  && dut.u_axi_regs.rsp_error === 1'b0 && dut.u_axi_regs.rsp_data === ID_VALUE;
+        if (!at_edge)
+          fail($sformatf("%s: not at the edge that takes host_valid (host_stage %b, bank_wait %b, rsp %b 0x%08h)",
+                         name, dut.u_cir_acc.host_stage, dut.u_axi_regs.bank_wait, dut.u_axi_regs.rsp_error,
+                         dut.u_axi_regs.rsp_data));
+        old_done = dut.u_axi_regs.done_toggle;
+        between = axi_aclk == 1'b1;
+        bank_value = dut.host_data;
+        asserted = $realtime;
+        core_rst_n = 1'b0;
+
+        // The late group takes host_valid as it was before the fall
+        @(posedge core_clk);
+        #(SPREAD_SETTLE);
+        if (at_edge && dut.u_axi_regs.bank_wait !== 1'b1) begin
+          fail({name, ": bank_wait fell at the edge, so the reset did not take host_valid before it"});
+        end else if (at_edge && done_late) begin
+          dut.u_axi_regs.done_toggle = !old_done;
+          dut.u_axi_regs.bank_wait = 1'b0;
+        end else if (at_edge) begin
+          dut.u_axi_regs.rsp_error = 1'b0;
+          dut.u_axi_regs.rsp_data = bank_value;
+        end
+
+        core_cycles(8);
+        @(negedge core_clk);
+        #1.1 core_rst_n = 1'b1;
+        void'(check_arrival({name, " core_rst_n"}, asserted, LEAD_CORE, 0.0));
+      end
+    join
+    since_link_reset = 0;
+    bank_spreads_between += between;
+    $display("%s: core_rst_n, %s, read of 0x%03h answered %b with 0x%08h (bank word 0x%08h)", name,
+             between ? "core_clk edge between axi_aclk edges" : "axi_aclk edge", REG_BANK0, resp, data, bank_value);
+    if (answered && !(resp == SLVERR && data === 32'h0 || resp == OKAY && data === bank_value))
+      fail($sformatf("%s: bank read of 0x%03h answered %b with 0x%08h, expected SLVERR with 0 or OKAY with 0x%08h",
+                     name, REG_BANK0, resp, data, bank_value));
+
+    // The port takes the next transaction
+    core_cycles(12);
+    expect_read(REG_ID, ID_VALUE);
+  endtask
+
+  // core_rst_n alone at the edge where the register file answers a TEST_CFG read. The core reset puts
+  // TEST_CFG back to its reset value at once, so read_value changes under rsp_data.
+  task automatic spread_register_read(input bit low_late, input realtime phase);
+    string name;
+    bit at_edge;
+    int waited;
+    realtime asserted;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
+    bit old_done;
+    bit between;
+    logic [31:0] old_value;
+
+    spreads++;
+    name = spread_name("TEST_CFG read",
+                       low_late ? "done_toggle and rsp_data[15:0]" : "done_toggle and rsp_data[31:16]", phase);
+
+    expect_write(REG_TEST_CFG, TEST_CFG_SPREAD);
+    fork
+      axi_read(REG_TEST_CFG, data, resp, answered);
+      begin
+        // The read pending at the register file, then the fall before the edge that answers it
+        waited = 0;
+        do begin
+          @(posedge core_clk);
+          #(SPREAD_SETTLE);
+          waited++;
+        end while (!(dut.u_axi_regs.pending === 1'b1 && dut.u_axi_regs.cmd_write === 1'b0
+                     && dut.u_axi_regs.cmd_addr === REG_TEST_CFG[11:2]) && waited < RESPONSE_TIMEOUT);
+        before_edge(phase, 1'b0);
+        at_edge = dut.u_axi_regs.pending === 1'b1 && dut.u_axi_regs.cmd_write === 1'b0
+                  && dut.u_axi_regs.cmd_addr === REG_TEST_CFG[11:2];
+        old_value = dut.u_axi_regs.read_value;
+        old_done = dut.u_axi_regs.done_toggle;
+        between = axi_aclk == 1'b1;
+        if (!at_edge)
+          fail($sformatf("%s: not at the edge that answers the read (pending %b, command %b 0x%03h before the fall)",
+                         name, dut.u_axi_regs.pending, dut.u_axi_regs.cmd_write, {dut.u_axi_regs.cmd_addr, 2'b00}));
+        else if (old_value !== TEST_CFG_SPREAD)
+          fail($sformatf("%s: TEST_CFG held 0x%08h before the fall, expected the written 0x%08h", name, old_value,
+                         TEST_CFG_SPREAD));
+        asserted = $realtime;
+        core_rst_n = 1'b0;
+
+        // The late group takes read_value as it was before the fall. The register file answers at this edge
+        // whatever the reset, so done_toggle has normally toggled already.
+        @(posedge core_clk);
+        #(SPREAD_SETTLE);
+        if (at_edge && dut.u_axi_regs.rsp_data !== TEST_CFG_RESET) begin
+          fail($sformatf("%s: rsp_data 0x%08h after the edge, expected the reset value 0x%08h taken at it", name,
+                         dut.u_axi_regs.rsp_data, TEST_CFG_RESET));
+        end else if (at_edge) begin
+          if (dut.u_axi_regs.done_toggle === old_done)
+            dut.u_axi_regs.done_toggle = !old_done;
+          if (low_late)
+            dut.u_axi_regs.rsp_data[15:0] = old_value[15:0];
+          else
+            dut.u_axi_regs.rsp_data[31:16] = old_value[31:16];
+        end
+
+        core_cycles(8);
+        @(negedge core_clk);
+        #1.1 core_rst_n = 1'b1;
+        void'(check_arrival({name, " core_rst_n"}, asserted, LEAD_CORE, 0.0));
+      end
+    join
+    since_link_reset = 0;
+    register_spreads_between += between;
+    $display("%s: core_rst_n, %s, read of 0x%03h answered %b with 0x%08h", name,
+             between ? "core_clk edge between axi_aclk edges" : "axi_aclk edge", REG_TEST_CFG, resp, data);
+    if (answered && !(resp == SLVERR && data === 32'h0
+                      || resp == OKAY && (data === TEST_CFG_SPREAD || data === TEST_CFG_RESET)))
+      fail($sformatf("%s: answered %b with 0x%08h, expected SLVERR with 0 or OKAY with 0x%08h or 0x%08h",
+                     name, resp, data, TEST_CFG_SPREAD, TEST_CFG_RESET));
+
+    // The port takes the next transaction
+    core_cycles(12);
+    expect_read(REG_ID, ID_VALUE);
+  endtask
+
   // Main sequence
 
   realtime repeat_delays [4] = '{0.0, 0.15, 0.25, 1.0};
   realtime repeat_phases [3] = '{0.1, 0.2, 0.6};
+  realtime spread_phases [3] = '{0.1, 0.05, 0.15};
 
   initial begin : main
     $timeformat(-9, 3, " ns", 0);
@@ -864,8 +1144,26 @@ module stsv_link_tb;
     core_cycles(8);
     expect_read(REG_ID, ID_VALUE);
 
+    // Reset spreads, the late group of each case in both orders. The bank read follows a core reset, so that
+    // no sum holds the top bank and the edge that takes host_valid lies a fixed number of cycles after the
+    // read is taken.
+    for (int p = 0; p < 3; p++) begin
+      for (int late = 1; late >= 0; late--) begin
+        spread_accept(late, spread_phases[p], p % 2 == 1);
+        spread_register_read(late, spread_phases[p]);
+        spread_bank_read(late, spread_phases[p]);
+      end
+    end
+
+    // The link reset reaches the AXI end at the axi_aclk edge after a split at an axi_aclk edge, so only a
+    // split at a core_clk edge between them can pass a wrong answer to the master
+    if (bank_spreads_between == 0 || register_spreads_between == 0)
+      fail($sformatf("%0d bank read and %0d TEST_CFG read spreads between axi_aclk edges, expected some of each",
+                     bank_spreads_between, register_spreads_between));
+
     $display("FIGURE link_repeats %0d", repeats);
     $display("FIGURE link_edges_between %0d", edges_between);
+    $display("FIGURE link_spreads %0d", spreads);
     if (writes_open + reads_open != 0)
       fail($sformatf("%0d writes and %0d reads still open at the end", writes_open, reads_open));
     finish_run();
