@@ -41,8 +41,11 @@ $(corr)/3_place.odb: FORCE
 corr-final: $(corr)/6_final.gds
 
 # ORFS streams the GDS again on every call, so it is streamed here only when the
-# database is newer, which keeps the views and the top from rebuilding for nothing
+# database is newer, which keeps the views and the top from rebuilding for nothing. The
+# partition stops after detailed routing for its ECO stage (scripts/corr_eco.sh).
 $(corr)/6_final.gds: FORCE
+	$(call orfs,stsv_corr) $(corr)/5_2_route.odb
+	scripts/corr_eco.sh $(NUM_CORES)
 	$(call orfs,stsv_corr) $(corr)/6_final.v $(corr)/6_final.sdc
 	if [ ! -e $@ ] || [ $(corr)/6_final.odb -nt $@ ]; then $(call orfs,stsv_corr) do-gds; fi
 

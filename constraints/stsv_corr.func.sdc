@@ -27,6 +27,10 @@ if {![info exists ::env(PARTITION_VIEWS)]} {
 }
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
+# Data slews are held to 1.2 ns. At f765221 the worst setup path ran through two one-size
+# gates driving 120 and 140 fF at 1.5 and 1.8 ns of slew, which the flow's extraction
+# read 0.4 ns better than sign-off.
+set_max_transition 1.2 [current_design]
 
 # Sample interface
 # The front end forwards smp_clk with the beat, which is taken on the falling edge,

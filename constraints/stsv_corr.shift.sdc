@@ -19,6 +19,10 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
+# Data slews are held to 1.2 ns. At f765221 the worst setup path ran through two one-size
+# gates driving 120 and 140 fF at 1.5 and 1.8 ns of slew, which the flow's extraction
+# read 0.4 ns better than sign-off.
+set_max_transition 1.2 [current_design]
 
 # Tester budgets, 10 ns each way on every port, against the clock of its own chain
 source /opt/signoff/sdc.tcl

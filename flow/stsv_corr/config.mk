@@ -19,5 +19,9 @@ export SCAN_CHAINS = core_clk {0 1 2 3} smp_clk 4
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_corr/global_place.tcl
 
+# Clock tree
+export POST_CTS_TCL = $(project)/flow/stsv_corr/post_cts.tcl
+
 # Stage files that ORFS doesn't track
 $(stage_results)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_LIBRARY)/sram_registers.tcl
+$(stage_results)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_LIBRARY)/clock_leaves.tcl $(FLOW_LIBRARY)/post_cts.tcl
