@@ -295,13 +295,18 @@ Faults of release 1.3
      - Either reset alone cleared the two ends of the core/AXI command pair through two synchronizers that assert
        at once, at times unrelated to each other and to the clocks. With ``axi_aresetn`` alone a core edge between
        the two clears ran the last command again (an ``EVENT`` clear, or part of a ``SEG_CFG`` write), and with
-       ``core_rst_n`` alone a waiting transaction could get no response, two, or ``OKAY`` with stale data.
+       ``core_rst_n`` alone a waiting transaction could get no response, two, or ``OKAY`` with stale data. A reset
+       that lands as one end takes a command or an answer also reaches the unreset flops behind it through one
+       net whose loads see it at different times, so the toggle and the fields could split between two values:
+       the last ``EVENT`` clear ran again, or a read ended ``OKAY`` with another read's data or a mix of two values.
      - serious
      - One synchronizer on ``core_clk`` gives both ends a synchronous clear, so they clear at the same edge, and
        a waiting transaction ends with ``SLVERR`` in the cycle that the clear is seen. The synchronizer itself clears
-       at once only when both resets are asserted, when every reader is in reset.
-     - ``make link-bench``, which skews the two ends' reset nets by up to 1 ns and fails on release 1.3 (run record
-       r37)
+       at once only when both resets are asserted, when every reader is in reset. A write is applied two core edges
+       after its toggle and a read ends at the ``axi_aclk`` edge after its answer, so the clear reaches each end
+       before it uses a command or an answer that a reset split.
+     - ``make link-bench``, which skews the two ends' reset nets by up to 1 ns and models the split loads, and
+       fails on release 1.3 and, in its split runs, on the first mend (run records r37 and r38)
    * - F3
      - The paths between the AXI registers and the core were closed with the ``axi_aclk`` and ``core_clk`` pins'
        edges exactly aligned, and the chip was given no allowance, while the block's timing model holds no

@@ -17,7 +17,7 @@ such path, so the chip's timing must keep the pins within it.
 
 Each front end forwards its 62.4 MHz sample clock on ``rxN_clk`` with its beats. The four must come from one
 synthesizer, since a frequency offset between antennas makes their frames drift apart, and a frame whose STS reaches
-one antenna more than 64 beats after another is aborted on the late antenna. The beats are captured on the falling
+one antenna more than 64 beats after another can be lost on any antenna. The beats are captured on the falling
 edge of ``rxN_clk``, so they must be valid from 6.4 ns after the rising edge at the pin until the next rising edge.
 
 Preamble acquisition and the ranging controller must be clocked from the same tree as the block, since their port
@@ -36,12 +36,12 @@ Frame protocol
 
 For each frame, the ranging controller gives the same 4-bit frame number on ``preN_frame`` with the preamble timing
 of every antenna that detected the frame, and on ``pol_frame`` with the first polarity word (``pol_first``). The
-STS generator may present the first word early, even during a long idle time: it is held at the port until an
+STS generator may present the first word early, even during a long idle time: it is held in the block until an
 antenna arms for that frame. Words of a frame that no antenna armed for are discarded once a later frame arms. The
 preamble timing must reach the block at least 24 beats before the STS start beat.
 
 ``pol_ready`` is a register output and the generator may hold ``pol_valid`` high. A word moves at each rising edge
-with both high. The block takes at most one word every two cycles.
+with both high. The block may take words in consecutive cycles.
 
 A verdict comes on ``rngN_valid`` for one cycle with ``rngN_frame``, ``rngN_index``, ``rngN_phase`` and
 ``rngN_verdict``, which hold until the next verdict. An antenna that lost a beat, was reset or saw no polarity gives

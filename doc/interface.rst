@@ -163,7 +163,8 @@ All ports but the clocks, resets and ``rxN_*`` are timed on ``core_clk``, except
      - in
      - 1
      - sample clock of front end N (62.4 MHz, asynchronous to core) and its reset. The four come from one
-       synthesizer, so they have one frequency and unrelated phases
+       synthesizer, so they have one frequency and unrelated phases. A sample clock may stand still while its
+       reset is held low. That antenna then never arms, and the others work on
    * - ``rxN_valid``, ``rxN_sof``, ``rxN_beat``
      - in
      - 1, 1, 96
@@ -336,7 +337,8 @@ Top operation
 
 **Polarity broadcast.** The broadcast is idle or running.
 
-- Idle: a word without ``pol_first`` is discarded. A word with ``pol_first`` is held at the port.
+- Idle: a word without ``pol_first`` is discarded. A word with ``pol_first`` is held in the broadcast's two-word
+  input queue, with the word after it, and no further word is taken until a run removes them.
 - The first partition to arm (``stat_armed``) sets the frame ``F`` and starts the run. Every partition armed for
   ``F`` takes part, and one that arms for ``F`` later joins while the join window is open.
 - Before the run has found its first word, a held first word of an older frame (``F - pol_frame`` modulo 16 from 1
@@ -353,7 +355,8 @@ Top operation
   back nor gets further words of ``F``. A word with ``pol_first`` inside a run is taken as an ordinary word of the
   running frame. The run ends when the last of ``4 * L / 32`` words leaves the queue, and the broadcast is idle again.
 - The broadcast returns to idle as soon as no partition is still armed for ``F``. A first word that reaches it then
-  is held as in idle, and is discarded as an older frame once a later frame arms.
+  is held as in idle, and is discarded as an older frame once a later frame arms. A partition still armed for
+  another frame when the broadcast returns to idle starts the next run then.
 
 ``ARM_CFG.wait`` has no effect on the broadcast, so no value of it can starve an armed antenna.
 
@@ -370,7 +373,12 @@ Registers
 ---------
 
 Addresses are byte addresses on the 12-bit AXI4-Lite port. Every access is a whole 32-bit word, ``wstrb`` is
-ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
+ignored, and ``awprot`` and ``arprot`` are not used. Address bits [1:0] are ignored. Reserved bits read 0.
+
+``s_axi_rvalid`` of a register read, and ``s_axi_bvalid`` of a write, go high at the second rising edge of
+``axi_aclk`` after the edge that accepts the transaction. ``s_axi_rvalid`` of a bank read goes high at the fourth
+edge, and one edge later for every two core cycles, or part of two, in which the read waits for the bank (see Where
+requests meet).
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +400,8 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
      - ``TEST_CFG``
      - RW
      - ``[3:0]`` fp_frac (8), ``[9:4]`` early_frac (16), ``[13:10]`` early_max (2), ``[21:14]`` amp_ratio (16),
-       ``[26:22]`` coh (12)
+       ``[26:22]`` coh (12). A frame verified while ``TEST_CFG`` changes may be judged with old and new fields
+       mixed
    * - 0x00C
      - ``ARM_CFG``
      - RW
@@ -404,13 +413,13 @@ ignored, and ``awprot`` and ``arprot`` are not used. Reserved bits read 0.
    * - 0x014
      - ``STATUS``
      - RO
-     - ``[3:0]`` armed partitions, ``[7:4]`` partitions taking part in the current run, ``[9:8]`` broadcast state (0
-       idle, 2 running), ``[15:12]`` frame ``F``
+     - ``[3:0]`` armed partitions (0), ``[7:4]`` partitions taking part in the current run (0), ``[9:8]`` broadcast
+       state, 0 idle and 2 running (0), ``[15:12]`` frame ``F`` (0)
    * - 0x020 + 4N
      - ``ANT_STAT``
      - RO
-     - ``[3:0]`` frame of the last verdict, ``[4]`` verdict, ``[7:5]`` accepted segments, ``[13:8]`` first path,
-       ``[31:16]`` phase
+     - ``[3:0]`` frame of the last verdict (0), ``[4]`` verdict (0), ``[7:5]`` accepted segments (0), ``[13:8]``
+       first path (0), ``[31:16]`` phase (0)
    * - 0x030 + 4N
      - ``ANT_COUNT``
      - RO
@@ -475,9 +484,13 @@ Resets
      - outcome
    * - ``core_rst_n``
      - every core register of both levels returns to its reset value and the configuration to its defaults. Frames in
-       progress end with no verdict. The beat FIFOs are cleared and take no beat. ``pol_ready`` is 0. The reset
-       reaches the AXI port within the first two ``axi_aclk`` cycles after the pin is seen low. A transaction
-       accepted before then completes with ``SLVERR`` and data 0, and no new one is accepted from then on
+       progress end with no verdict, and polarity words that the block has already taken are discarded. The beat
+       FIFOs are cleared and take no beat. ``pol_ready`` is 0. The reset reaches the AXI port at the first rising
+       edge of ``axi_aclk`` that comes two or more ``core_clk`` edges after the edge that first sees the pin low,
+       and no transaction is accepted after that edge. A transaction
+       accepted at or before that edge and not answered before it completes with ``SLVERR`` and data 0. One
+       answered earlier completes as without the reset, and a register read then returns the value held before
+       the pin fell
    * - ``axi_aresetn``
      - the AXI port is idle: no ready and no response, and a transaction in progress is dropped. The core and
        the configuration go on unchanged. Pending ``EVENT`` bits are kept
@@ -487,13 +500,14 @@ Resets
        unchanged. The bank choice is in the core domain and is not reset, so the next frame writes the aborted
        frame's bank, as after any abort
 
-After any reset ends, the first accesses are as follows. The cycle in which the reset pin is first seen high at a
-rising edge is cycle 1. A beat in cycles 1 and 2 of ``rxN_clk`` is dropped without being counted, and beats from
-cycle 4 on are taken. Preamble timing, polarity words and reads in core cycles 1 and 2 after ``core_rst_n`` are
-ignored, ``pol_ready`` stays 0 in them, and all three are taken from cycle 4 on. The AXI port accepts nothing in
-``axi_aclk`` cycles 1 and 2 after the later of the two resets ends, and accepts a transaction from cycle 4 on. What
-happens in cycle 3 is left to the implementation, and no test depends on it. Cycle 1 of ``rxN_clk`` is the cycle
-whose beat is driven at the edge that first sees the reset pin high.
+After any reset ends, the first accesses are as follows. On ``core_clk`` and ``axi_aclk``, cycle 1 is the cycle
+whose inputs are sampled at the first rising edge that sees the reset pin high (for the AXI port, both pins). A
+beat in cycles 1 and 2 of ``rxN_clk`` is dropped without being counted, and beats from cycle 4 on are taken.
+Preamble timing, polarity words and reads in core cycles 1 and 2 after ``core_rst_n`` are ignored, ``pol_ready``
+stays 0 in them, and all three are taken from cycle 4 on. The AXI port accepts nothing in ``axi_aclk`` cycles 1 and
+2 after the later of the two resets ends, and accepts a transaction from cycle 4 on. What happens in cycle 3 is left
+to the implementation, and no test depends on it. Cycle 1 of ``rxN_clk`` is the cycle whose beat is driven at the
+edge that first sees the reset pin high.
 
 No reset clears the SRAM banks of either level. Their words keep whatever they held, and the testbench treats
 them as unknown after a core reset.

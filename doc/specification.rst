@@ -252,10 +252,10 @@ These answer the open questions of design review row C7, from the RTL.
 A frame need not bring its own ``sof``. The partition counts beats from the last ``sof`` that it read, and a later
 frame arms on that count, so its ``pre_start`` must then be given in the numbering of the frame that carried the
 ``sof``, counting every beat delivered since. The count stops at 262,143 beats, and from there every timing is refused
-until the next ``sof``. A ``sof`` that comes while the partition is not armed only restarts the count. The preamble
-timing of a frame with its own ``sof`` must come after that ``sof`` has been read from the FIFO, about 5 core cycles
-after the beat plus 2 cycles for every beat waiting ahead of it. A timing that comes earlier arms on the old count,
-and the ``sof`` then aborts that frame.
+until the next ``sof``. A frame that has armed runs to its end even when its beats pass that count. A ``sof`` that
+comes while the partition is not armed only restarts the count. The preamble timing of a frame with its own ``sof``
+must come after that ``sof`` has been read from the FIFO, about 5 core cycles after the beat plus 2 cycles for every
+beat waiting ahead of it. A timing that comes earlier arms on the old count, and the ``sof`` then aborts that frame.
 
 A sample reset leaves the partition's bank choice alone, since the choice is in the core domain, and only a core
 reset returns it to bank 0. The frame after an aborted one writes the aborted frame's bank.
@@ -270,11 +270,11 @@ cycles, and the accepted settings keep them at least 208 cycles apart.
 
 The AXI slave serves one transaction at a time, so a bank read that waits holds every other AXI transaction too. A
 read of antenna N's area waits from the cycle after N's verdict until N's sum has written its last word, and any bank
-read also waits in each cycle in which a sum word is written to its bank. The response comes 3 AXI cycles after the
-read is accepted, plus half the core cycles that it waited. Without aborts a read waits at most about 660 core cycles,
-at the shortest accepted segments with frames back to back, and is answered within about 330 AXI cycles (4.7 us).
-Run ``polstall`` held one read for 520 core cycles. The bound also holds when frames are aborted, since an aborted
-frame does not take the bank of a running sum.
+read also waits in each cycle in which a sum word is written to its bank. The response comes 4 AXI cycles after the
+read is accepted, plus half the core cycles that it waited, rounded up (interface page, Registers). Without aborts a
+read waits at most about 660 core cycles, at the shortest accepted segments with frames back to back, and is
+answered within about 334 AXI cycles (4.8 us). Run ``polstall`` held one read for 520 core cycles. The bound also
+holds when frames are aborted, since an aborted frame does not take the bank of a running sum.
 
 Memories
 --------
@@ -436,9 +436,9 @@ ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7269055``, the last change to ``rtl/`` and ``designs/``, which the first full pass of
-both levels to GDS and sign-off asked for (run records r11 to r17). A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The outline and the starting utilization of 52 % give on the frozen
+The RTL was frozen at commit ``7269055``, once the first full pass of both levels to GDS and sign-off asked for no
+further change (run records r11 to r17). A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The outline and the starting utilization of 52 % give on the frozen
 netlists:
 
 .. list-table::

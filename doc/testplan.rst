@@ -276,9 +276,10 @@ at the verdict of ``f + 2`` and takes words of ``f + 2`` (21 errors, as in run r
 only those of its last frame. ``seg_cfg`` fails in all twelve frames, and in ``wb_abort`` antenna 0 loses the verdict
 of ``f`` for every end 47 to 65 cycles after its last tail beat and for the reset (10 errors).
 
-The readback in ``abort_bank`` has about 120 cycles to spare: the sum of ``f`` ends 396 cycles after its verdict and
-the next verdict of that antenna comes 1,040 cycles after it, so a sum that is slower but still inside the
-specification's 783-cycle budget would fail the run.
+The readback in ``abort_bank`` has 36 to 42 cycles to spare: its last read is answered 994 to 1,001 cycles after
+the verdict and the next verdict of that antenna comes 1,036 to 1,040 cycles after it (a probe of commit
+``0d6d158``, run record r38). A slower sum that is still inside the specification's 783-cycle budget, or an AXI
+port one cycle slower, would fail the run.
 
 Every run also checks the port rules that hold at all times: a verdict only where one is expected and at most one per
 antenna and frame, ``rngN_*`` held between verdicts, ``pol_ready`` 0 while ``core_rst_n`` is asserted, no AXI ready in
@@ -472,11 +473,34 @@ unasked. In our run at commit ``c41ab5b`` the pulses overtook 12 writes and 12 r
 the link synchronizer's output there, which changes at a ``core_clk`` edge, so no delay up to 1 ns puts an edge
 between the two (``FIGURE link_edges_between 0``).
 
+The last 18 runs model a reset that lands just inside the setup window of an edge and reaches the loads of one net
+up to 200 ps apart, so that some flops take the net's value from before the fall and the rest its value after it.
+RTL gives every reader one value, so the bench lets the edge pass with the fall seen everywhere and then writes into
+the late group what it would have taken, from values sampled at the fall. Each case runs with either group late and
+with the reset 0.05, 0.1 and 0.15 ns before the edge, and fails when the bench is not at the edge that it names:
+
+- ``axi_aresetn`` alone at the edge that would take a ``TEST_CFG`` write, with an ``EVENT`` clear as the last
+  command and bit 0 set again by a verdict. ``cmd_toggle`` and ``sent`` or the command fields are late. ``EVENT``
+  must read 0x1 and ``TEST_CFG`` keep its value.
+- ``core_rst_n`` alone at the edge that takes ``host_valid`` for a bank read, with an ``ID`` read's answer in
+  ``rsp_data``. ``done_toggle`` and ``bank_wait`` or ``rsp_error`` and ``rsp_data`` are late. The read must end
+  with ``SLVERR`` and 0 or ``OKAY`` with the bank word.
+- ``core_rst_n`` alone at the edge that answers a ``TEST_CFG`` read, with every field of the register inverted from
+  its reset value. Either half of ``rsp_data`` is late. The read must end with ``SLVERR`` and 0 or ``OKAY`` with
+  exactly the old or the reset value.
+
+The phase changes nothing in a simulation without delays, since the bench imposes the split, and only the named
+flops are split, not the other loads of the same nets. Case 2 lands between two ``axi_aclk`` edges in every run,
+which the bench checks, because a split on an ``axi_aclk`` edge is cleared before the AXI side can act on it even
+without the mend.
+
 The bench reaches inside ``dut``, which sign-off's benches may not do, so it is not a sign-off bench. It runs in
 Icarus, which follows a forced internal net where Verilator does not. ``make link-bench`` builds it into
-``build/link_bench/`` and runs it in about 27 s, and ``make ci`` runs it with the other two benches. On the RTL of
-release 1.3 it fails 16 checks (run record r37): in 12 repeats ``axi_aresetn`` alone clears the pending ``EVENT``
-bit, and in 4 the overtaken read is answered OKAY.
+``build/link_bench/`` and runs it in about 34 s, and ``make ci`` runs it with the other two benches. On the RTL of
+release 1.3 the skew repeats fail 16 checks (run record r37): in 12 repeats ``axi_aresetn`` alone clears the pending
+``EVENT`` bit, and in 4 the overtaken read is answered OKAY. On commit ``af968e5`` the split runs fail 12 checks (run
+record r38): ``EVENT`` reads 0x0 after the first case, the bank read ends ``OKAY`` with the ``ID`` value, and the
+``TEST_CFG`` read ends ``OKAY`` with 0x0304f6f7 or 0x04fb0908.
 
 Partition testbench
 -------------------

@@ -91,7 +91,8 @@ After release 1.3 the RTL and the top's constraints changed once more, for six f
   both benches). It takes words and gap when it arms too, which keeps the `cfg_*` pins out of the frame counters'
   paths (run record r37).
 - The AXI command pair is cleared by one synchronizer on `core_clk` whose output both ends take as a synchronous
-  clear (F2; `make link-bench`).
+  clear, and each end uses a command or an answer only once that clear could have reached it (F2; `make
+  link-bench`).
 - The paths between `core_clk` and `axi_aclk` take 0.1 ns of pin skew either way, which the integration notes
   allow the chip (F3).
 
