@@ -32,11 +32,7 @@ export SCAN_CHAINS = core_clk {20 21} axi_aclk 22
 
 # Placement
 export PLACE_DENSITY = 0.62
-# The bands under the banks carry the strip's east-west traffic. At 40 % the mended RTL's
-# placement put 30 to 35 % of cells in the west part of bank 1's band after the tree
-# (21 to 25 % at f765221), and global routing overflowed there by one track in 14 cells
-# (run r38).
-export BANK_BAND_DENSITY = 30
+export BANK_BAND_DENSITY = 40
 export POST_GLOBAL_PLACE_TCL = $(project)/flow/stsv_top/global_place.tcl
 # The banks' launch registers go to their pins like the read registers. Left to placement,
 # bank 0's data registers stood 900 um east of its pins, and only the ECO stage's buffers
