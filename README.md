@@ -9,13 +9,14 @@ readback are on AXI4-Lite.
 
 This commit carries the design as mended after release 1.3: six faults of that release (design review rows R2,
 C3, E2 and F1 to F3) needed the RTL and the top's constraints changed, and each has a testbench run that fails on
-release 1.3's RTL and passes now (run record r37, and section RTL freeze below). The mended design is not yet laid
-out and signed off in full. Its first layouts (run r37) gave a partition that missed sign-off setup on paths from
-the `cfg_*` pins, so the partition now takes its segment settings when it arms, and then a partition whose SRAM read
-registers lay up to 176.6 um from their pins, so the partition's flow now moves them to their pins as the top's
-does. In `make signoff` of that flow the partition then missed sign-off on one setup endpoint (0.083 ns) and one
-clock leaf's slew (run record r37), and the run had not finished when this commit was made. So no figure of the
-table below belongs to this commit, and the hand-off sets of the mended design are not written yet.
+release 1.3's RTL and passes now (run records r37 and r38, and section RTL freeze below). The mended design is not
+yet laid out and signed off in full. Its partition, with a 1.2 ns slew limit, a leaf buffer for each register that
+the tree builder leaves on a trunk and an ECO stage on its own extraction, passed every sign-off check but the record
+of its figures in run r38 (setup +0.191 ns, hold +0.026 ns). The top's global routing then overflowed by one track
+in 14 cells of the band under bank 1, and the top's flow now keeps fewer Metal3 tracks in reserve, with which the
+same placement routed with no overflow (run r38). `make signoff` of that flow had not finished when this commit was
+made. So no figure of the table below belongs to this commit, and the hand-off sets of the mended design are not
+written yet.
 
 Release 1.3 is the commit that adds run record r36. It carries three sets of databases, each signed off at both
 levels: the closed design, its kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the
@@ -50,7 +51,7 @@ The table is release 1.3's, whose RTL the mended design replaces, and stays unti
 | grid current density | the technology LEF's DC limits | worst strap end 3.3 mA/um (21 % of 16), TopVia2 2.54 mA a cut (31 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) | 3.4 mA/um (21 %), 2.60 mA a cut (32 %) |
 | capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 267 cycles, worst of the bench's runs | same RTL | 267 cycles, ECO 2's bench |
-| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 69.44 Mbeat/s with no beat lost, at 14,400 ps | same RTL | 69.44 Mbeat/s with no beat lost, at 14,400 ps |
+| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 69.44 Mbeat/s with no beat lost, at 14,400 ps; the mended RTL gives 70.03 Mbeat/s at 14,280 ps (run r38) | same RTL | 69.44 Mbeat/s with no beat lost, at 14,400 ps |
 | starting utilization | 52 %, within 4 points | partition 50.3 %, top 54.6 % of its free strip | outline unchanged | outline unchanged |
 | utilization routed | at most 68 % (floorplan check) | partition 58.1 %, top 66.2 % of its free strip | partition 59.4 %, **top 70.7 %** | partition 59.4 %, **top 70.7 %** |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged, no cells in them | unchanged, no cells in them |
@@ -137,27 +138,25 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The mended design (this commit's RTL, constraints and flow) has no complete layout and sign-off yet (run record
-  r37). Its kit-update ECO, the sign-off of every configuration, the project's checks on the layouts, the release
-  runs and the hand-off sets are still to run.
+- The mended design (this commit's RTL, constraints and flow) has no complete layout and sign-off yet (run records
+  r37 and r38). The top's routing, its kit-update ECO, the sign-off of every configuration, the project's checks on
+  the layouts, the release runs and the hand-off sets are still to run. The top's band under bank 1 is close to
+  its routing capacity: run r37's top needed 30 rounds of rerouting to clear it, and holding that band to 30 % of
+  cells in global placement moved the traffic over the bank, where global routing then overflowed by 175 tracks.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
   missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the closed top saves two points at global route,
   but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow.
-- Mutants (sign-off's function checks at `66f1d24`, before `finish_race` joined the bench): the top's check caught 26
-  of 30 and 19 of 20 in control logic with the extra bench. Survivors 10, 24 and 27 are those whose reasons the test
-  plan gives, and 22 (`abort` stuck as the load condition of `abort_segment` in `u_corr3`) changes only
-  `seg_index` of an abort, which the top never reads. The partition's check passes with its own testbench, but the
-  top bench alone, which binds at a release, catches 25 of its 30: the five that it misses (`seg_frame` not reset,
-  `frame` bit 1 inverted when the partition disarms, `abort_segment` bit 0 stuck, `pol_ready` not cleared with the
-  buffer, and the buffer's entry 6 written into entry 4) change nothing at the top's ports under the inputs that the
-  interface page allows, and the partition testbench catches each of them. Sign-off noted 83.3 % by the top bench
-  alone, under the 85 % that binds at a release; `signoff run --release` was not run on the mended design.
-- The partition of `f765221` misses sign-off on two items (run r37): setup by 0.083 ns on one endpoint of the phase
-  select of the tap products (`u_taps.product_q` to `u_taps.product[233]`, +0.0018 ns at `66f1d24`), whose weak
-  drivers the flow's extraction does not see, and the slew of one clock leaf beside bank 0's pins at the typical
-  corner (164.7 ps against 150). Both need the partition's flow changed and both levels built again.
+- Mutants: the top's check catches 27 of 30 and 19 of 20 in control logic with its own bench (run r38, at
+  `0d6d158`). Survivors 10, 24 and 27 are those whose reasons the test plan gives. Control survivor 92 (the load
+  condition of `pending_shift` in `u_corr1` stuck at 1, so that the writeback's shift follows the armed one in every
+  cycle) survives the extra bench's `seg_cfg` too and has no better test yet.
+  For the partition, the top bench alone catches 27 of 30 (90 %) since it checks the partition's own port rules
+  (run r38); `seg_frame` not reset, bit 1 of `frame` inverted when the partition disarms and the polarity buffer's
+  entry index are caught only by the partition testbench. `signoff run --release` has not run on the mended design.
+- The specification's limits file gives the partition's beat-rate goal as 69.0 Mbeat/s, under the requirements'
+  70 Mbeat/s, which `make targets` holds (`signoff/pending`).
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
