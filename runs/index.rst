@@ -380,6 +380,19 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - stsv_corr 57.4 % placed (``f765221``)
 
+   * - r38
+     - the command pair's split loads mended (``0d6d158``); the partition flow's slew limit, trunk leaf buffers and
+       ECO stage (``b956a50``) on a trial build and in ``make signoff`` of ``b956a50``, ``35b05b2`` and ``b106759``
+       (the last still running)
+     - stsv_corr passes every sign-off check but the record; stsv_top overflows in global routing (14 tracks at
+       ``b956a50``, 175 at ``35b05b2``); a trial from the first run's tree clears with Metal3 keeping 0.05
+     - stsv_corr +0.1911, sign-off
+     - 
+     - stsv_corr +0.0256, sign-off
+     - stsv_top 14 (``b956a50``), 175 (``35b05b2``), 0 (trial)
+     - 
+     - stsv_corr 57.7 % routed
+
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
@@ -388,4 +401,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
 :doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
-:doc:`r37_mended_design`.
+:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`.
