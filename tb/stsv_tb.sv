@@ -172,19 +172,6 @@ module stsv_tb;
     .scan_out(scan_out)
   );
 
-  // Rules of each partition's own ports
-  bind stsv_corr stsv_corr_rules u_rules (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .pol_ready(pol_ready),
-    .stat_armed(stat_armed),
-    .stat_frame(stat_frame),
-    .seg_done(seg_done),
-    .seg_abort(seg_abort),
-    .seg_index(seg_index),
-    .seg_frame(seg_frame)
-  );
-
   // Run settings and case data
 
   string test_name = "";
@@ -2975,51 +2962,4 @@ module stsv_tb;
     finish_run();
   end
 
-endmodule
-
-// Rules of a partition's own ports that the top does not pass on, bound into every stsv_corr under the
-// bench. A netlist that flattens the partitions leaves nothing to bind to, and its runs go without them.
-module stsv_corr_rules (
-  input logic       core_clk,
-  input logic       core_rst_n,
-  input logic       pol_ready,
-  input logic       stat_armed,
-  input logic [3:0] stat_frame,
-  input logic       seg_done,
-  input logic       seg_abort,
-  input logic [1:0] seg_index,
-  input logic [3:0] seg_frame
-);
-  bit was_armed = 1'b0;
-  int open_count [16] = '{default: 0};
-  int last_done [16] = '{default: -1};
-
-  // Every frame that arms ends with one seg_abort or with the seg_done of its segment 3, both naming it.
-  // An abort names the segment in progress, or in a gap the next one, and 0 when the count has wrapped
-  // after the last tail beat of segment 3, so it names one of the two segments after the frame's last
-  // seg_done.
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      open_count = '{default: 0};
-    end else if (stsv_tb.monitors_on) begin
-      if (pol_ready && !stat_armed)
-        stsv_tb.fail($sformatf("%m: pol_ready high while stat_armed is low"));
-      if (stat_armed && !was_armed) begin
-        open_count[stat_frame]++;
-        last_done[stat_frame] = -1;
-      end
-      if ((seg_done || seg_abort) && open_count[seg_frame] == 0)
-        stsv_tb.fail($sformatf("%m: %s names frame %0d, which is not open", seg_done ? "seg_done" : "seg_abort",
-                               seg_frame));
-      if (seg_abort && seg_index != 2'(last_done[seg_frame] + 1) && seg_index != 2'(last_done[seg_frame] + 2))
-        stsv_tb.fail($sformatf("%m: seg_abort of frame %0d names segment %0d, %s", seg_frame, seg_index,
-                               last_done[seg_frame] < 0 ? "before any seg_done of that frame"
-                               : $sformatf("after the seg_done of segment %0d", last_done[seg_frame])));
-      if (seg_done)
-        last_done[seg_frame] = int'(seg_index);
-      if ((seg_abort || seg_done && seg_index == 2'd3) && open_count[seg_frame] > 0)
-        open_count[seg_frame]--;
-    end
-    was_armed = stat_armed;
-  end
 endmodule

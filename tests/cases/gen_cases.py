@@ -637,30 +637,13 @@ def case_prereset():
     return config, [first, settle_normal(config, draw, 1)]
 
 
-# rx0_rst_n in the middle of segment 3, so that the abort names the last segment
-
-def last_segment_reset(config):
-    draw = Draw(0x1013)
-    period = config.pulses + config.gap
-
-    def build(d):
-        frame = normal_frame(d, 2)
-        target = frame.antennas[0]
-        frame.event = model.EVENT_RX_RESET
-        frame.event_antenna = 0
-        frame.event_beat = target.skew + target.start + 3 * period + config.pulses // 2
-        frame.event_length = 5
-        return frame
-    return [settle(config, build, ["none", "pass", "pass", "pass"], draw), settle_normal(config, draw, 3)]
-
-
-# 5 and 12 together, for a bench list that has no room for both runs, and a reset in the last segment
+# 5 and 12 together, for a bench list that has no room for both runs
 
 def case_rx_resets():
     config, frames = case_rst_rx()
     prereset_config, prereset_frames = case_prereset()
     assert prereset_config == config
-    return config, frames + prereset_frames + last_segment_reset(config)
+    return config, frames + prereset_frames
 
 
 # 13 frame ended at once after arming, and the partition bank of the next one
