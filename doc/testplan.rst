@@ -136,11 +136,10 @@ Review findings are those of the design review (R rows, and S rows for the secon
      - ``rx2_rst_n`` alone, in four frames under one configuration. In frame 0 it comes in mid-frame, with beats
        carrying ``sof`` in cycles 1 and 2 after it and then a refused timing. In frame 2 it is pulsed during the
        preamble, before antenna 2's timing. After each, a second pulse ends three cycles before the next frame's
-       ``sof``. Frames 4 and 5 add ``rx0_rst_n`` in the middle of segment 3 and a clean frame after it
-     - no verdict from antenna 2 in frames 0 and 2, nor from antenna 0 in frame 4, the other antennas unchanged and
-       without a stall, the timings refused (``sof`` of cycles 1 and 2 dropped), ``ANT_LOST`` not counting them,
-       frames 1, 3 and 5 pass with their ``sof`` in cycle 4. The counters are checked as running totals over the
-       frames. The abort of frame 4 must name segment 3 or 0 at the partition's port (below)
+       ``sof``
+     - no verdict from antenna 2 in frames 0 and 2, the other three unchanged and without a stall, the timings
+       refused (``sof`` of cycles 1 and 2 dropped), ``ANT_LOST`` not counting them, frames 1 and 3 pass with their
+       ``sof`` in cycle 4. The counters are checked as running totals over the four frames
      - R1, S5
    * - ``rst_core``
      - ``core_rst_n`` alone in mid-frame with reads in flight, after an odd number of AXI transfers. The polarity
@@ -714,19 +713,14 @@ over all modules and two more in control logic, set aside one by its own rule (a
 survivors were 7, 13 and 25, the first three rows of the table above. The mutants that only the partition
 testbench sees are listed above as well.
 
-On the mended RTL the top-level bench alone caught 25 of the partition's 30 mutants (83.3 %), under the floor. The
-five survivors change no output of ``stsv_top``: the verifier reads ``seg_frame`` and ``seg_index`` only with
-their strobes, the broadcast reads ``stat_frame`` only with ``stat_armed``, and the broadcast never leaves the 6
-words in a partition's polarity buffer that a wrong entry index needs. The top-level bench therefore binds a
-checker of the partition's own port rules into every ``stsv_corr`` (``stsv_corr_rules``): ``pol_ready`` only while
-``stat_armed`` is high, each ``seg_done`` and ``seg_abort`` naming a frame that armed and has not ended, and an
-abort naming one of the two segments after the last ``seg_done`` of its frame. A netlist that flattens the
-partitions leaves nothing to bind to, so the top's own gate-level and mutant runs go without it. With it, sign-off's
-check of ``stsv_corr`` gives 27 of 30 (90 %) and 18 of 20 (90 %) by the top-level bench alone, on commit
-``65ff487``'s bench (run record r38). Three survivors remain for that bench: ``seg_frame`` never reset, bit 1 of
-``frame`` inverted when the partition disarms, and the polarity buffer's entry index, since the interface page
-gives no value for ``seg_frame`` after a reset or for ``stat_frame`` while unarmed. The partition testbench catches
-all three.
+On the mended RTL the top-level bench alone catches 25 of the partition's 30 mutants (83.3 %, run record r38),
+under the floor of 85 % that binds at a release. The five survivors change no output of ``stsv_top``: copies of the
+RTL with each of them, in ``u_corr0`` alone and in all four partitions, gave the same output trace in all 17 runs.
+The verifier reads ``seg_frame`` and ``seg_index`` only with their strobes, the broadcast reads ``stat_frame`` only
+with ``stat_armed``, and the broadcast never leaves the 6 words in a partition's polarity buffer that a wrong entry
+index needs. A checker of the partition's own port rules bound into each ``stsv_corr`` caught two of them, but
+sign-off's benches may not reach inside the design, so it is not in the bench. The partition testbench catches all
+five.
 ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
 set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named
 below as sign-off names it.

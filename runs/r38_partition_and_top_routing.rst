@@ -138,22 +138,23 @@ placed three wire buffers that legalization could not place (DPL-0036), since th
 ``b106759`` keeps the new reserve. ``make signoff`` of ``b106759`` started at 16:44 in the same way as the second,
 with the first run's partition, and had reached the top's clock tree when the top bench's change below was committed.
 
-Partition port rules in the top bench
--------------------------------------
+Partition mutants at the top bench
+----------------------------------
 
-The top bench is also the partition's own bench at sign-off, and alone it caught 25 of the partition's 30 mutants
+The top bench is also the partition's own bench at sign-off, and alone it catches 25 of the partition's 30 mutants
 (83.3 %, the floor at a release is 85 %). Copies of the RTL with each of the five survivors, in ``u_corr0`` alone and
-in all four partitions, gave the same output trace of ``stsv_top`` as the RTL, cycle for cycle, in all 17 runs. The
-bench now binds a checker of three port rules of the interface page into every ``stsv_corr`` (``65ff487``), and
-``rx_resets`` gains a sample reset in the middle of segment 3. On the mutated copies:
+in all four partitions, gave the same output trace of ``stsv_top`` as the RTL, cycle for cycle, in all 17 runs. A
+checker of three port rules of the interface page bound into every ``stsv_corr``, with a sample reset added in the
+middle of segment 3 in ``rx_resets`` (``65ff487``), caught two of them:
 
 .. code-block:: text
 
    ERROR 212311.470 ns: stsv_tb.dut.u_corr0.u_rules: seg_abort of frame 2 names segment 2, after the seg_done of segment 2
    ERROR 30012.990 ns: stsv_tb.dut.u_corr0.u_rules: pol_ready high while stat_armed is low
 
-Sign-off's mutant check of ``stsv_corr`` with that bench: 27 of 30 (90 %) and 18 of 20 (90 %) by the top bench alone.
-The top's own check, where the partitions are flattened and the checker has nothing to bind to, stays at 27 of 30
+and sign-off's mutant check then gave 27 of 30 by the top bench alone. But sign-off's design check fails a bench
+that reaches inside the design, and CI of ``2417cc1`` failed on it (``bench/inside: tb/stsv_tb.sv:176 bind
+stsv_corr``), so ``3a244aa`` takes the checker out again. The bar stays missed. The top's own check catches 27 of 30
 and 19 of 20, with survivors 10, 24, 27 and control survivor 92 (``0d6d158``).
 
 What did not run

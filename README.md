@@ -152,9 +152,11 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   `0d6d158`). Survivors 10, 24 and 27 are those whose reasons the test plan gives. Control survivor 92 (the load
   condition of `pending_shift` in `u_corr1` stuck at 1, so that the writeback's shift follows the armed one in every
   cycle) survives the extra bench's `seg_cfg` too and has no better test yet.
-  For the partition, the top bench alone catches 27 of 30 (90 %) since it checks the partition's own port rules
-  (run r38); `seg_frame` not reset, bit 1 of `frame` inverted when the partition disarms and the polarity buffer's
-  entry index are caught only by the partition testbench. `signoff run --release` has not run on the mended design.
+  For the partition, the top bench alone, which binds at a release, catches 25 of 30 (83.3 %, under 85 %). The five
+  that it misses (`seg_frame` not reset, bit 1 of `frame` inverted when the partition disarms, `abort_segment` bit 0
+  stuck, the polarity buffer's clear stuck, and its entry index) change no output of the top, and the partition
+  testbench catches each of them (run r38). `signoff run --release` has not run on the mended design, and the
+  partition's would fail on this bar.
 - The specification's limits file gives the partition's beat-rate goal as 69.0 Mbeat/s, under the requirements'
   70 Mbeat/s, which `make targets` holds (`signoff/pending`).
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
