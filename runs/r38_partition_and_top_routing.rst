@@ -70,7 +70,8 @@ after it), against 120 to 132 on ``90ce3bf``.
 Beat rate
 ---------
 
-The rate run's sample clocks now run at 14,280 ps, two core cycles. It gives 70.03 Mbeat/s with no beat lost, and
+The rate run's sample clocks now run at 14,280 ps, two core cycles. It gives 70.03 Mbeat/s with no beat lost
+(``make bench-one TEST=rate`` at ``90ce3bf``, and sign-off's bench check of ``stsv_top`` at ``0d6d158``), and
 ``make targets`` holds both levels to 70 Mbeat/s. The specification's limits file still names 69.0 Mbeat/s as the
 partition's goal, which stands in ``signoff/pending``.
 
