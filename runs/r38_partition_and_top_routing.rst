@@ -137,7 +137,18 @@ its repairs at global route passed (setup -0.21 ns and TNS -0.64 ns there, again
 With 100 rounds and the old reserve the same placement also cleared after 47, but the repair that follows then
 placed three wire buffers that legalization could not place (DPL-0036), since the detours ran over the partitions.
 ``b106759`` keeps the new reserve. ``make signoff`` of ``b106759`` started at 16:44 in the same way as the second,
-with the first run's partition, and had reached the top's clock tree when the top bench's change below was committed.
+with the first run's partition. Its top routed globally with no overflow after 7 rounds (setup -0.26 ns, TNS -0.26
+ns at global route). The first round of detailed routing took 26 minutes, 25 of them on one region with a single
+worker busy, and the later rounds went at the usual pace (0 violations at 20 % of one of them at 18:14). The top's
+ECO stage and the sign-off steps had not run when this record was written.
+
+The partition's kit-update ECO of that run (61 minutes) ended with 14 slew misses at the SRAMs' ``A_DIN`` pins,
+the same in both banks (worst ``A_DIN[3]``, 1.052 ns against the macro's 0.595 ns at the slow corner), and its
+sign-off (``signoff/stsv_corr_eco.toml``, at ``b106759``) failed electrical on them. Before the ECO there was one
+miss. Its functional session read setup +0.148 ns and hold +0.070 ns, and its last session, which repairs hold
+without slew, added 55 cells. The cause is not found yet. The closed partition's sign-off at ``b106759``, with the
+14,280 ps rate run, passed every check that had finished by 18:14 (slack, electrical, clocks, bench, coverage, LVS,
+routing).
 
 Partition mutants at the top bench
 ----------------------------------
@@ -161,8 +172,8 @@ and 19 of 20, with survivors 10, 24, 27 and control survivor 92 (``0d6d158``).
 What did not run
 ----------------
 
-No configuration of the mended design has been signed off in full: the top's routing, the kit-update ECO of both
-levels, the four sign-off runs, the project's layout and netlist checks, ``signoff run --release`` and ``make
+No configuration of the mended design has been signed off in full: the top's routing and ECO stage, the kit-update
+ECO of the top, a kit-update partition without slew misses, the four sign-off runs, the project's layout and netlist checks, ``signoff run --release`` and ``make
 handoff`` are still to run. The partition's sign-off above ran on the trial build at ``af968e5`` with the partition
 flow's changes, whose partition equals the first run's DEF for DEF. Its bench figures there are those of the older bench.
 The link bench's split runs model the split by writing the late flops' values, so the phase of the fall changes

@@ -143,6 +143,9 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   the layouts, the release runs and the hand-off sets are still to run. The top's band under bank 1 is close to
   its routing capacity: run r37's top needed 30 rounds of rerouting to clear it, and holding that band to 30 % of
   cells in global placement moved the traffic over the bank, where global routing then overflowed by 175 tracks.
+- The partition's kit-update ECO of the mended design misses the SRAMs' `A_DIN` slew limit at 14 pins (worst
+  1.052 ns against 0.595 ns at the slow corner) after its last session's hold repair (run r38); the cause is not
+  found yet.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
