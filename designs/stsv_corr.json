@@ -39,38 +39,25 @@
     }
   ],
   "bench": {
-    "top": "stsv_tb",
+    "top": "stsv_corr_tb",
     "files": [
-      "rtl/stsv_pol_bcast.sv",
-      "rtl/stsv_cordic.sv",
-      "rtl/stsv_verify.sv",
-      "rtl/stsv_cir_sum.sv",
-      "rtl/stsv_cir_acc.sv",
-      "rtl/stsv_axi_regs.sv",
-      "rtl/stsv_axi.sv",
-      "rtl/stsv_top.sv",
-      "tb/stsv_tb_pkg.sv",
-      "tb/stsv_tb.sv"
+      "tb/stsv_corr_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "plusargs": [
       "+test=workload",
       "+test=rate",
-      "+test=offsets",
-      "+test=attacks",
-      "+test=rx_resets",
-      "+test=rst_core",
-      "+test=finish_race",
-      "+test=silent",
-      "+test=polstall",
-      "+test=axi",
-      "+test=loss",
-      "+test=abort_bank"
+      "+test=frames",
+      "+test=scale",
+      "+test=aborts",
+      "+test=resets",
+      "+test=lost",
+      "+test=edges",
+      "+test=tails",
+      "+test=seg_cfg",
+      "+test=wb_abort"
     ],
-    "instance": "dut.u_corr0",
     "seconds": 40
   },
   "spec": "doc/specification.rst",

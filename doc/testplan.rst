@@ -349,10 +349,10 @@ RTL, with the mutant in the one instance that sign-off names, against a copy of 
        pace, and with a count probe in a copy of the RTL five is the largest count in all sixteen runs at commit
        ``c41ab5b``.
 
-The partition's own mutant check (run r17) draws its mutants in ``stsv_corr`` alone and counts this bench as well as
-the partition testbench. The top-level bench catches all of them but the ones below, which only the partition
-testbench sees, and the mutant of ``empty_count`` named at the end of this page, which neither bench can see. Each
-of the ones below changes an output of ``stsv_corr`` that the top reads in no cycle in which it differs.
+The partition's own mutant check draws its mutants in ``stsv_corr`` alone, and its bench is the partition
+testbench. Counted with this bench as well (run r38), it caught all of them but the ones below, which only the
+partition testbench sees, and the mutant of ``empty_count`` named at the end of this page, which neither bench can
+see. Each of the ones below changes an output of ``stsv_corr`` that the top reads in no cycle in which it differs.
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +440,13 @@ Running
 
 ``make bench`` builds the bench into ``build/bench/`` and runs all seventeen runs of ``BENCH_TESTS`` in
 ``tb/bench.mk``, and ``make bench-one TEST=name`` runs one. Each run writes ``build/bench/<run>.log``. Sign-off's
-bench takes twelve runs at most. The bench plusargs of ``designs/stsv_top.json`` (and of ``designs/stsv_corr.json``,
-which lists the same twelve) hold every run of ``BENCH_TESTS`` but ``rst_axi``, ``arm_silent``, ``arm_skew``,
-``seg_cfg`` and ``wb_abort``, which run as an extra bench of ``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for
-its coverage and mutant checks but not at a release. ``make ci`` runs all seventeen too, with the partition and link
-benches. On the build machine the sixteen runs took 15.5 s together at commit ``c41ab5b`` (the first twelve 12.8 s),
-none more than 1.8 s, after a Verilator build of just under two minutes. Sign-off's bench check builds and runs its
+bench takes twelve runs at most. The bench plusargs of ``designs/stsv_top.json`` hold every run of ``BENCH_TESTS``
+but ``rst_axi``, ``arm_silent``, ``arm_skew``, ``seg_cfg`` and ``wb_abort``, which run as an extra bench of
+``stsv_top`` in ``signoff/stsv_top.toml``. Sign-off counts an extra bench for its coverage and mutant checks but not
+at a release. The partition's sign-off takes the partition testbench as its bench instead, as described under
+Partition testbench. ``make ci`` runs all seventeen too, with the partition and link benches. On the build machine
+the sixteen runs took 15.5 s together at commit ``c41ab5b`` (the first twelve 12.8 s), none more than 1.8 s, after a
+Verilator build of just under two minutes. Sign-off's bench check builds and runs its
 own copy.
 
 Link reset bench
@@ -519,11 +520,11 @@ expects taps 40 to 63 as 0. After every ``seg_done`` it reads the 64 words of th
 ``seg_bank`` names, and between those reads it sends random reads at 30 % of the cycles, to either bank, to the
 other bank only or to the bank in use, depending on the frame.
 
-Stimulus follows the ports as the top drives them. Beats change on the rising edge of ``smp_clk`` (16.02 ns, and
-14.4 ns in the second half of the frames run). Polarity words go out only while fewer than 4 have been sent since
-``pol_ready`` was last seen high, which is the most the interface allows, and a frame gets exactly its
-``4 * L / 32`` words. Reads are pipelined, at most 8 outstanding. Idle inputs carry random values, so a port that
-samples them without its valid fails.
+Stimulus follows the ports as the top drives them. Beats change on the rising edge of ``smp_clk`` (16.02 ns, 14.4 ns
+in the second half of the frames run and 14.28 ns in the rate run). Polarity words go out only while fewer than 4
+have been sent since ``pol_ready`` was last seen high, which is the most the interface allows, and a frame gets
+exactly its ``4 * L / 32`` words. Reads are pipelined, at most 8 outstanding. Idle inputs carry random values, so a
+port that samples them without its valid fails.
 
 Checks
 ~~~~~~
@@ -619,6 +620,22 @@ Runs
    * - run
      - drives
      - checks
+   * - ``workload``
+     - three full-size frames back to back at 16.02 ns, with ``SEG_CFG`` at 4,096-pulse segments, a gap of 64 and
+       shift 2. Each ``sof`` comes in the sample cycle after the last tail beat of the frame before. Frame 1 arms
+       at its beat 4 with ``S`` at 28, as frame 1 of the top's rate case, so its first pulses arrive while segment
+       3 of frame 0 is written back, and frame 2 arms at its beat 12 with ``S`` at 40. Polarity words come with
+       random gaps, and reads go to either bank in 30 % of the cycles
+     - windows, reads, events, ``stat_lost`` unchanged, ``FIGURE cycles``. Its activity gives the partition's
+       power
+   * - ``rate``
+     - the same frames at 14.28 ns, two core cycles, with a beat in every sample cycle and no gaps in the polarity
+       words. The wait of frame 1's first pulses for the writeback leaves about five beats in the FIFO, which
+       stay there because beats come exactly as fast as the partition reads them, so frame 2 arms at its beat 12
+       with ``S`` at 40 and not earlier
+     - as ``workload``, and ``FIGURE beat_rate_mbeat_s``: the lowest over the frames of the beats driven from the
+       ``sof`` to the last tail beat, divided by that time plus one sample period, counted only when
+       ``stat_lost`` did not change
    * - ``frames``
      - eight frames twice, the second time at 14.4 ns: words 2, 3, 5, 12 and 17, gaps 40, 41, 57, 64, 83 and 200,
        every shift and chip offset, ``S`` from 18 to 1,100, discarded polarity words before and after arming, a
@@ -677,10 +694,17 @@ Runs
        then the ``seg_abort`` of the armed frame naming segment 0, its bank and frame, and the frame after it on
        that bank. A complete frame without its ``seg_done``, or with part of its window, fails the run
 
-The nine runs take about two seconds together (2.0 s at commit ``c41ab5b``, of which ``tails`` takes 0.9 s).
-``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs them all, and each run writes
-``build/corr_bench/<run>.log``. Sign-off runs all nine as an extra bench of ``stsv_corr``, for its mutant and
-coverage checks.
+The eleven runs take about three seconds together, of which ``tails`` and ``rate`` take 0.7 s each and
+``workload`` 0.5 s. ``make corr-bench`` builds the bench into ``build/corr_bench/`` and runs them all, and each run
+writes ``build/corr_bench/<run>.log``. They are the bench of ``designs/stsv_corr.json``, so the partition's sign-off
+takes its bench, coverage and mutant figures, the beat rate and the workload for power from them, and runs them on
+the netlists. Sign-off's benches may not reach inside the design, which is why the top-level bench could not take the
+partition's port rules over.
+
+At 14.28 ns a third frame cannot follow with ``S`` at 28 as well. ``stat_armed`` falls 15 core cycles after the last
+tail beat of frame 1 is sent instead of 6, so with its timing at beat 4 the partition is still reading frame 1 and
+refuses it. With the timing at beat 12 it arms and then loses a beat. The top's rate case has two frames and does
+not reach this.
 
 The bank rule is checked at every frame that follows an abort: its first event must name the aborted frame's bank.
 At commit ``c41ab5b`` that check runs 267 times in ``aborts``, 111 in ``tails``, 25 in ``wb_abort`` and 5 in
@@ -721,6 +745,12 @@ with ``stat_armed``, and the broadcast never leaves the 6 words in a partition's
 index needs. A checker of the partition's own port rules bound into each ``stsv_corr`` caught two of them, but
 sign-off's benches may not reach inside the design, so it is not in the bench. The partition testbench catches all
 five.
+
+The partition testbench is the bench of the partition's sign-off. Its eleven runs alone catch 30 of 30 mutants
+and 18 of 20 in control logic, with two more proved equivalent, and cover 100 % of the lines and 99.3 % of the
+branches of ``stsv_corr``. The branch left out is the ``test_mode`` arm of the reset synchronizer. The two control
+survivors are the mutants of ``stsv_align`` and ``empty_count`` named below.
+
 ``stsv_align``: ``load`` stuck at 1 in the logic of ``previous`` is proved equivalent in some runs, and in others is
 set aside by sign-off's own rule or left a survivor when its proof runs out of time. One mutant survives, named
 below as sign-off names it.

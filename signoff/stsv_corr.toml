@@ -83,10 +83,3 @@ scheme = "other"
 from = ["core_rst_n", "smp_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives the resets"
-
-# Partition testbench at the partition's own ports, for outputs that the top does not pass on.
-[[extra_bench]]
-top = "stsv_corr_tb"
-files = ["tb/stsv_corr_tb.sv"]
-plusargs = ["+test=frames", "+test=scale", "+test=aborts", "+test=resets", "+test=lost", "+test=edges", "+test=tails",
-            "+test=seg_cfg", "+test=wb_abort"]

@@ -49,7 +49,7 @@ bench-one: $(BENCH_BINARY)
 # Partition testbench: stsv_corr at its own ports
 
 CORR_DIR := build/corr_bench
-CORR_TESTS := frames scale aborts resets lost edges tails seg_cfg wb_abort
+CORR_TESTS := workload rate frames scale aborts resets lost edges tails seg_cfg wb_abort
 CORR_PERIOD_NS := 7.14
 CORR_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CORR_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/stsv_corr.json'))['files']))")

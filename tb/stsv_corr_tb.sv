@@ -382,6 +382,7 @@ module stsv_corr_tb;
   // still being written back. That window keeps its own bank and frame until its seg_done.
   bit finishing = 1'b0;
   bit finishing_done = 1'b0;
+  int frames_complete = 0;
   int finishing_frame = 0;
   int finishing_bank = 0;
   int finishing_tail = 0;
@@ -457,6 +458,13 @@ module stsv_corr_tb;
   int beats_driven = 0;
   int smp_edges = 0;
 
+  // Sof and last tail beat of each frame of a stream, as driven
+  bit stream_on = 1'b0;
+  real stream_sof_time [$];
+  real stream_tail_time [$];
+  int stream_sof_count [$];
+  int stream_tail_count [$];
+
   function automatic void open_window(input int segment);
     if (!frame_live)
       return;
@@ -487,6 +495,14 @@ module stsv_corr_tb;
       smp_sof <= item.sof;
       smp_beat <= item.data;
       beats_driven++;
+      if (stream_on && item.sof) begin
+        stream_sof_time.push_back($realtime);
+        stream_sof_count.push_back(beats_driven);
+      end
+      if (stream_on && item.mark == MARK_TAIL + 3) begin
+        stream_tail_time.push_back($realtime);
+        stream_tail_count.push_back(beats_driven);
+      end
     end else begin
       smp_sof <= next_random() % 3 == 0;
       smp_beat <= {next_random(), next_random(), next_random()};
@@ -770,10 +786,12 @@ module stsv_corr_tb;
       for (int t = 0; t < window_words; t++) begin
         bank_old[finishing_bank][192 + t] = bank_new[finishing_bank][192 + t];
         bank_known[finishing_bank][192 + t] = 1'b1;
+        read_wanted.push_back('{bank: 1'(finishing_bank), address: 192 + t});
       end
       window_open = 1'b0;
       mark_writeback_reads(finishing_bank, 3);
       windows_checked++;
+      frames_complete++;
     end
     finishing = 1'b0;
     finishing_done = 1'b1;
@@ -821,6 +839,7 @@ module stsv_corr_tb;
     if (live_next_segment == 4) begin
       frame_live = 1'b0;
       next_bank = 1 - live_bank;
+      frames_complete++;
     end
   endfunction
 
@@ -1724,6 +1743,123 @@ module stsv_corr_tb;
     sweep_written.delete();
   endfunction
 
+  // Frames back to back, each sof in the sample cycle after the last tail beat of the frame before. The first
+  // frame that follows arms at its beat 4 with S at 28, as the top's rate case does, so its first pulses arrive
+  // while segment 3 of the frame before is still being written back.
+  localparam int FOLLOW_START = 28;
+  localparam int FOLLOW_TIMING_BEAT = 4;
+
+  // At 14.28 ns those pulses wait for the writeback, and since beats then come exactly as fast as the partition
+  // reads them, about 5 beats stay in the FIFO for good. Later frames therefore arm at beat 12 with S at 40. At
+  // beat 4 the partition is still reading the frame before and refuses the timing, and with S at 28 a beat is lost.
+  localparam int LATE_FOLLOW_START = 40;
+  localparam int LATE_FOLLOW_TIMING_BEAT = 12;
+
+  bit rate_figure = 1'b0;
+  real min_beat_rate = 0.0;
+  bit rate_measured = 1'b0;
+
+  task automatic stream_frames(input frame_t first, input int count);
+    frame_t f;
+    int pushed;
+    int sof_beat;
+    int last;
+    int lost_at_start;
+    int beats;
+    real rate;
+
+    stream_sof_time.delete();
+    stream_tail_time.delete();
+    stream_sof_count.delete();
+    stream_tail_count.delete();
+    wait_beat_queue_empty();
+    wait_reads_done();
+    lost_at_start = int'(stat_lost);
+    frames_complete = 0;
+    finishing_done = 1'b0;
+    beats_driven = 0;
+    pushed = 0;
+    stream_on = 1'b1;
+
+    for (int k = 0; k < count; k++) begin
+      f = first;
+      f.frame = (first.frame + k) % 16;
+      f.offset = (first.offset + 3 * k) % 8;
+
+      // The windows of a segment are taken from the frame buffer as its last pulse goes out, so the next frame
+      // is built only once the last pulse of this one has left the queue. Its 8 tail beats are still queued.
+      if (k > 0) begin
+        f.start = k == 1 ? FOLLOW_START : LATE_FOLLOW_START;
+        f.timing_beat = k == 1 ? FOLLOW_TIMING_BEAT : LATE_FOLLOW_TIMING_BEAT;
+        while (beat_queue.size() > 8)
+          @(posedge smp_clk);
+        if (beat_queue.size() == 0)
+          fail($sformatf("bench: the beats ran out before frame %0d of the stream", k));
+      end
+      build_frame(f);
+      if (k == 0) begin
+        @(negedge core_clk);
+        cfg_words = 7'(f.words);
+        cfg_gap = 8'(f.gap);
+        cfg_shift = 2'(f.shift);
+        pol_gaps = f.pol_gaps;
+        read_mode = f.read_mode;
+      end
+      last = k == count - 1 ? frame_length - 1 : seg_tail_beat[3];
+
+      // Beats up to S, so that they keep coming while the timing arms the partition
+      sof_beat = pushed;
+      push_frame_beats(f, 0, f.start - 1);
+      pushed += f.start;
+      wait_beats_driven(sof_beat + f.timing_beat, "before the timing of a streamed frame");
+
+      // The frame before is complete once its last tail beat is read, and its segment 3 may still be written back
+      if (k > 0 && frame_live) begin
+        if (live_next_segment != 3 || !tail_driven[3])
+          fail($sformatf("frame %0d: %0d segments done at the timing of the next frame", live_frame,
+                         live_next_segment));
+        finishing = 1'b1;
+        finishing_frame = live_frame;
+        finishing_bank = live_bank;
+        finishing_tail = tail_cycle[3];
+        frame_live = 1'b0;
+        next_bank = 1 - live_bank;
+      end
+      timing_accepted(f.frame, f.start, f.offset);
+      push_words(f.frame);
+      push_frame_beats(f, f.start, last);
+      pushed += last - f.start + 1;
+    end
+
+    // The last frame
+    wait_frame_over((frame_length + 200) * 3 + 2000, "end of the stream");
+    wait_disarmed("after the stream");
+    wait_beat_queue_empty();
+    wait_reads_done();
+    wait_cycles(20);
+    stream_on = 1'b0;
+
+    // Rate of each complete frame, from the beats driven between its sof and its last tail beat
+    if (frames_complete != count)
+      fail($sformatf("%0d of the %0d streamed frames complete", frames_complete, count));
+    if (int'(stat_lost) != lost_at_start)
+      fail($sformatf("stat_lost went from %0d to %0d over the stream", lost_at_start, stat_lost));
+    if (stream_sof_time.size() != count || stream_tail_time.size() != count)
+      fail($sformatf("bench: %0d sofs and %0d last tail beats driven for %0d frames", stream_sof_time.size(),
+                     stream_tail_time.size(), count));
+    for (int k = 0; k < frames_complete && k < stream_tail_time.size() && k < stream_sof_time.size(); k++) begin
+      beats = stream_tail_count[k] - stream_sof_count[k] + 1;
+      rate = beats * 1000.0 / (stream_tail_time[k] - stream_sof_time[k] + smp_period);
+      $display("stream frame %0d: %0d beats in %.2f ns, %.2f Mbeat/s", k, beats,
+               stream_tail_time[k] - stream_sof_time[k] + smp_period, rate);
+      if (int'(stat_lost) == lost_at_start) begin
+        if (!rate_measured || rate < min_beat_rate)
+          min_beat_rate = rate;
+        rate_measured = 1'b1;
+      end
+    end
+  endtask
+
   // Power-on
   task automatic power_on();
     core_rst_n = 1'b0;
@@ -1902,6 +2038,7 @@ module stsv_corr_tb;
   localparam int STEP_FAST_BEATS = 11;
   localparam int STEP_SWEEP_END = 12;
   localparam int STEP_WRITEBACK_CUT = 13;
+  localparam int STEP_STREAM = 14;
 
   typedef struct {
     int kind;
@@ -2320,6 +2457,34 @@ module stsv_corr_tb;
     plan_step(STEP_COUNTERS, 0);
   endfunction
 
+  function automatic void plan_stream(input frame_t f, input int count);
+    step_t step;
+    step.kind = STEP_STREAM;
+    step.frame = f;
+    step.count = count;
+    plan.push_back(step);
+  endfunction
+
+  // Full-size frames at the standard SEG_CFG, with reads of both banks in 30 % of the cycles besides the window
+  // reads. The workload lets the polarity words come with gaps, as the broadcast paces them.
+  localparam int RATE_FRAMES = 3;
+  localparam int WORKLOAD_FRAMES = 3;
+
+  function automatic void plan_rate();
+    frame_t f;
+    f = plain_frame(0, 64, 2, 40, 1, 1);
+    plan_stream(f, RATE_FRAMES);
+    plan_step(STEP_COUNTERS, 0);
+  endfunction
+
+  function automatic void plan_workload();
+    frame_t f;
+    f = plain_frame(0, 64, 2, 60, 5, 6);
+    f.pol_gaps = 1'b1;
+    plan_stream(f, WORKLOAD_FRAMES);
+    plan_step(STEP_COUNTERS, 0);
+  endfunction
+
   task automatic run_plan();
     step_t step;
     while (plan.size() > 0) begin
@@ -2338,6 +2503,7 @@ module stsv_corr_tb;
         STEP_FAST_BEATS: smp_period = 14.4;
         STEP_SWEEP_END: check_sweep(step.count);
         STEP_WRITEBACK_CUT: writeback_cut(step.frame);
+        STEP_STREAM: stream_frames(step.frame, step.count);
         default: fail($sformatf("bench: unknown step %0d", step.kind));
       endcase
     end
@@ -2365,6 +2531,18 @@ module stsv_corr_tb;
     power_on();
 
     case (test_name)
+      "workload": begin
+        watchdog_ns = 1200000.0;
+        random_state = 32'h3c0ffee5;
+        plan_workload();
+      end
+      "rate": begin
+        watchdog_ns = 1000000.0;
+        random_state = 32'h14280a7e;
+        smp_period = 14.28;
+        rate_figure = 1'b1;
+        plan_rate();
+      end
       "frames": begin
         watchdog_ns = 600000.0;
         random_state = 32'h1f2e3d4c;
@@ -2418,10 +2596,17 @@ module stsv_corr_tb;
     if (test_name == "seg_cfg" && config_changes != SEG_CFG_FRAMES)
       fail($sformatf("SEG_CFG changed after %0d of %0d frames", config_changes, SEG_CFG_FRAMES));
 
+    if (rate_figure && !rate_measured)
+      fail("no frame of the rate run was complete without a lost beat");
+
     wait_cycles(20);
     $display("run %s: %0d windows, %0d reads (%0d waited for a writeback, at most %0d outstanding), %0d words compared, %0d aborts, %0d frames on the bank of an aborted one, %0d cycles",
              test_name, windows_checked, reads_checked, reads_waited, most_outstanding, words_checked, abort_count,
              frames_after_abort, cycle);
+    if (rate_figure && rate_measured)
+      $display("FIGURE beat_rate_mbeat_s %.2f", min_beat_rate);
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
