@@ -25,12 +25,13 @@ case $level in
   *) echo "kit_eco: unknown level $level" >&2; exit 1 ;;
 esac
 
-# KIT_ECO_RESUME=1 (the top only) starts from the last session of an earlier run, whose input
-# database and extraction are kept
+# KIT_ECO_RESUME=1 starts from the last session of an earlier run, whose input database and
+# extraction are kept (the partition's functional session, the top's shift session)
 resume=${KIT_ECO_RESUME:-}
-case $resume in
-  "") ;;
-  1) resume_files="5_eco_shift.odb eco_shift_slow.spef eco_shift_fast.spef" ;;
+case $resume:$level in
+  :*) ;;
+  1:stsv_corr) resume_files="5_eco_func.odb eco_func_slow.spef eco_func_fast.spef" ;;
+  1:stsv_top) resume_files="5_eco_shift.odb eco_shift_slow.spef eco_shift_fast.spef" ;;
   *) echo "kit_eco: KIT_ECO_RESUME is 1 or unset" >&2; exit 1 ;;
 esac
 if [ -n "$resume" ]; then
@@ -90,6 +91,7 @@ eco() {
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
     ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} \
     ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} ECO_REROUTE_WINDOW=${ECO_REROUTE_WINDOW:-} \
+    ECO_MACRO_PIN_BUFFER=${ECO_MACRO_PIN_BUFFER:-} \
     ECO_MAX_WIRE_LENGTH=$wire_limit \
     session "$cores" eco.tcl "$log"
   grep -q "^write_db .*/$2\$" "$logs/$log.log" || { tail -20 "$logs/$log.log"; exit 1; }
@@ -118,9 +120,14 @@ fi
 case $level in
   stsv_corr)
     post_repair=
-    eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 1
-    extract 5_eco_func.odb func
-    eco_again 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
+    if [ -z "$resume" ]; then
+      eco 5_eco_start.odb 5_eco_func.odb func 5_eco_start.sdc 1 1
+      extract 5_eco_func.odb func
+    fi
+    # The last session first buffers the macro pins that its extraction reads over their
+    # slew limit (flow/eco/eco.tcl), since the functional session's hold buffers can drive the
+    # SRAMs' shared data pins round a bank.
+    ECO_MACRO_PIN_BUFFER=sg13g2_buf_4 eco_again 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
     ;;
   stsv_top)
     # The last session's hold margin is the top's closure value, where the extraction

@@ -15,6 +15,9 @@
 #                    optional slew limit in ns for this session's repairs
 #   ECO_REROUTE_WINDOW
 #                    optional box (x1 y1 x2 y2, um) whose nets are all routed again
+#   ECO_MACRO_PIN_BUFFER
+#                    optional buffer cell put beside the macro pins that read over their
+#                    slew limit on the extraction
 #   KIT_BANNED_CELLS the cells that the kit update bans
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -141,6 +144,74 @@ if { [info exists ::env(ECO_SWAP)] && $::env(ECO_SWAP) == 1 } {
   if { $left > 0 } {
     error "ECO: $left banned cells are left"
   }
+}
+
+# Macro pins over their slew limit on the given extraction get a buffer of their own at the pins'
+# centre, and the net's driver, where it is a buffer, is upsized to drive the rest of the
+# wire. The resizer buffers on Steiner estimates, which run straight across a macro, so it
+# does not see a net that was routed round one. In run r38 the partition's functional
+# session left sg13g2_buf_2 hold buffers south of SRAM bank 1 as the drivers of seven
+# nets to the A_DIN pins of both banks, which face each other in the channel between the
+# banks. Those nets were routed round bank 1 and read up to 1.052 ns at the slow corner,
+# against the SRAM's 0.595 ns, and repair_design did not change them.
+if { [info exists ::env(ECO_MACRO_PIN_BUFFER)] && $::env(ECO_MACRO_PIN_BUFFER) != "" } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF_[string toupper $corner])
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set slew_report [sta::redirect_string_end]
+  array set macro_loads {}
+  foreach line [split $slew_report "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+      lappend macro_loads([[$iterm getNet] getName]) $pin_name
+    }
+  }
+
+  set upsized 0
+  foreach net_name [lsort [array names macro_loads]] {
+    set pin_names [lsort -unique $macro_loads($net_name)]
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+      set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $pin_names] / 1000.0}]
+    set y [expr {$y / [llength $pin_names] / 1000.0}]
+
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if { [$iterm isOutputSignal] && [string match sg13g2_buf_* $master] && $master != "sg13g2_buf_8" } {
+        replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+        incr upsized
+      }
+    }
+
+    # insert_buffer stops on a read extraction (EST-0104), so the buffer is made in odb. The
+    # parasitics below are set up again afterwards, as after the swaps.
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_MACRO_PIN_BUFFER)] "macro_pin_${net_name}"]
+    set pin_net [odb::dbNet_create $block "macro_pin_${net_name}"]
+    foreach pin_name $pin_names {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    puts "ECO buffer for [join $pin_names { }] at [format {%.2f %.2f} $x $y] um"
+  }
+  eco_figure "$::env(ECO_MODE)_macro_pin_buffers" [array size macro_loads]
+  eco_figure "$::env(ECO_MODE)_macro_pin_drivers_upsized" $upsized
 }
 
 # Parasitics: the extraction where it is given, and the flow's layer values over Steiner
