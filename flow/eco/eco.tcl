@@ -195,9 +195,10 @@ if { [info exists ::env(ECO_MACRO_PIN_BUFFER)] && $::env(ECO_MACRO_PIN_BUFFER) !
     }
 
     # insert_buffer stops on a read extraction (EST-0104), so the buffer is made in odb. The
-    # parasitics below are set up again afterwards, as after the swaps.
+    # parasitics below are set up again afterwards, as after the swaps. The buffer and its
+    # net need names of their own: a netlist that gives one name to both does not read.
     set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_MACRO_PIN_BUFFER)] "macro_pin_${net_name}"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_MACRO_PIN_BUFFER)] "macro_pin_buffer_${net_name}"]
     set pin_net [odb::dbNet_create $block "macro_pin_${net_name}"]
     foreach pin_name $pin_names {
       set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
