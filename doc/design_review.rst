@@ -314,6 +314,6 @@ Faults of release 1.3
      - moderate
      - The integration notes allow 0.1 ns between the two pins' edges either way, and both modes' constraints add
        it to the uncertainty between the two clocks.
-     - sign-off of ``stsv_top`` and ``make flat-timing``, not yet run on the mended design (run record r37); the
-       constraints pass sign-off's early check
+     - sign-off of ``stsv_top`` (setup +0.0867 ns, hold +0.1013 ns) and ``make flat-timing`` (setup +0.087 ns,
+       hold +0.063 ns, both modes) on the mended closed design, run r39
 

@@ -476,40 +476,27 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-The sets of the mended design are not written yet. On the databases of release 1.3 (run r36: the closed design and
-the kit-update ECO rebuilt from an empty build
-folder by ``make signoff``, and ECO 2 built again on a copy of that build at the flow of the release), the recipe
-of ``make handoff`` gave these results for the three sets. The closed and ECO sets equal those of runs r32 and r34.
+For the mended design, the closed set was written by the recipe of ``make handoff`` (``scripts/handoff.sh views
+closed``, ``kit`` and ``manifest``) on the databases of run r39, which sign-off passed. The ECO set is not written
+yet, since the top's kit-update ECO was not finished. The closed set's checks gave these results:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - closed set
-     - ECO set
-     - ECO 2 set
+     - closed set, run r39
    * - partition geometry in the top's GDS
      - equal on all 34 layers
-     - equal on all 34 layers
-     - equal on all 34 layers
    * - clock-to-output, slow corner
-     - within 0.7 ps
-     - within 0.9 ps
-     - within 0.9 ps
+     - within 1.1 ps
    * - clock-to-output, fast corner
-     - within 0.5 ps
-     - within 0.5 ps
-     - within 0.5 ps
+     - within 1.1 ps
    * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
-     -
-     -
 
-The top's GDS in each set is the file whose DRC and LVS passed in run r36's sign-off of that configuration (SHA-256
-``f1aba4c55a67`` closed, ``4d5d368bc2f5`` ECO and ``768b02926d30`` ECO 2). Its library cells (the standard cells, and the SRAM
-with its sub-cells, 191 in the closed set's top and 186 in the ECO sets') carry every shape twice, because the flow's merge reads each of them from the
-kit's GDS and again from the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the
-doubles.
+The top's GDS in the set is the file whose DRC and LVS passed in run r39's sign-off (SHA-256 ``a80153837b4c``). Its
+library cells carry every shape twice, because the flow's merge reads each of them from the kit's GDS and again from
+the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the doubles.
 
 These points were not checked:
 

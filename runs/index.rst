@@ -393,6 +393,19 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - 
      - stsv_corr 57.7 % routed
 
+   * - r39
+     - the partition's kit-update ECO buffers macro pins over their slew limit (``d2f6e4d``, ``f4fa8a8``); the
+       partition testbench as the partition's sign-off bench (``fcbf2e8``); the mended design from a fresh clone to
+       GDS and sign-off (``c7c9d62`` to ``f4fa8a8``)
+     - SIGNOFF PASS stsv_corr, stsv_top and stsv_corr_eco (partitions also with ``--release``); the kit-update
+       top still building
+     - stsv_corr +0.1911, stsv_top +0.0867, stsv_corr_eco +0.0872, sign-off
+     - 
+     - stsv_corr +0.0256, stsv_top +0.1013, stsv_corr_eco +0.0153, sign-off
+     - stsv_top 0
+     - clean at sign-off
+     - stsv_corr 57.7 %, stsv_top 66.7 %, stsv_corr_eco 59.0 % routed
+
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
@@ -401,4 +414,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
 :doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
-:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`.
+:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`.
