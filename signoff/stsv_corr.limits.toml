@@ -30,7 +30,7 @@ uncertainty_ns = [0.05, 0.2]
 
 [[goal]]
 figure = "bench_beat_rate_mbeat_s"
-min = 69.0
+min = 70.0
 
 # Outline at RTL freeze: 816.00 x 1,217.16 um at a starting utilization of 52 %
 [[goal]]

@@ -158,8 +158,6 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   not decide that proof within its time, and no proof of our own has been run. The partition's sign-off takes the
   partition testbench as its bench, which catches 30 of 30 and 18 of 20; control survivors 91 and 101 are named in
   the test plan.
-- The specification's limits file gives the partition's beat-rate goal as 69.0 Mbeat/s, under the requirements'
-  70 Mbeat/s, which `make targets` holds (`signoff/pending`).
 - The locked planned sizes (34,000 and 28,000 cells) are twice the requirements' estimates (17,000 and 14,000).
 
 ## Documents
