@@ -35,10 +35,10 @@ Frame protocol
 --------------
 
 For each frame, the ranging controller gives the same 4-bit frame number on ``preN_frame`` with the preamble timing
-of every antenna that detected the frame, and on ``pol_frame`` with the first polarity word (``pol_first``). The
-STS generator may present the first word early, even during a long idle time: it is held in the block until an
-antenna arms for that frame. Words of a frame that no antenna armed for are discarded once a later frame arms. The
-preamble timing must reach the block at least 24 beats before the STS start beat.
+of every antenna that detected the frame, and on ``pol_frame`` with the first polarity word (``pol_first``). The STS
+generator may present the first word early, even during a long idle time: it is held in the block until an antenna
+arms for that frame. Words of a frame that no antenna armed for are discarded once a frame 1 to 8 numbers later
+arms. The preamble timing must reach the block at least 24 beats before the STS start beat.
 
 ``pol_ready`` is a register output and the generator may hold ``pol_valid`` high. A word moves at each rising edge
 with both high. The block may take words in consecutive cycles.

@@ -354,9 +354,12 @@ Top operation
   ahead of the latest. A partition that aborts, or aborts and arms again for another frame, neither holds the others
   back nor gets further words of ``F``. A word with ``pol_first`` inside a run is taken as an ordinary word of the
   running frame. The run ends when the last of ``4 * L / 32`` words leaves the queue, and the broadcast is idle again.
-- The broadcast returns to idle as soon as no partition is still armed for ``F``. A first word that reaches it then
-  is held as in idle, and is discarded as an older frame once a later frame arms. A partition still armed for
-  another frame when the broadcast returns to idle starts the next run then.
+- The broadcast returns to idle as soon as no partition is still armed for ``F``. Words of ``F`` still in the queue
+  are then handled as in idle. ``F``'s first word, still at the head while the join window is open, is held with the
+  word after it, and a later word of ``F`` is discarded. A first word that reaches the broadcast in idle is held in
+  the same way. A held word is discarded as an older frame once a frame 1 to 8 numbers after it arms, starts the run
+  of its own frame if that arms again, and leaves a frame 9 to 15 numbers after it without words. A partition still
+  armed for another frame when the broadcast returns to idle starts the next run then.
 
 ``ARM_CFG.wait`` has no effect on the broadcast, so no value of it can starve an armed antenna.
 
@@ -378,7 +381,8 @@ ignored, and ``awprot`` and ``arprot`` are not used. Address bits [1:0] are igno
 ``s_axi_rvalid`` of a register read, and ``s_axi_bvalid`` of a write, go high at the second rising edge of
 ``axi_aclk`` after the edge that accepts the transaction. ``s_axi_rvalid`` of a bank read goes high at the fourth
 edge, and one edge later for every two core cycles, or part of two, in which the read waits for the bank (see Where
-requests meet).
+requests meet). A write takes effect at the third rising edge of ``core_clk`` after the ``axi_aclk`` edge that
+accepts it.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +466,8 @@ Where requests meet
    * - AXI write and read in the same cycle
      - the slave serves one transaction at a time, the write first, so the read returns the new value
    * - verdict and ``EVENT`` clear in the same cycle
-     - the bit stays set, the verdict is not lost
+     - the bit stays set, the verdict is not lost. A clear removes only verdicts raised before the cycle in which it
+       takes effect (see Registers)
    * - AXI read of ``ANT_STAT`` in the verdict's cycle
      - either the whole old or the whole new value, never a mix
    * - two antennas' sums
