@@ -40,6 +40,16 @@ generator may present the first word early, even during a long idle time: it is 
 arms for that frame. Words of a frame that no antenna armed for are discarded once a frame 1 to 8 numbers later
 arms. The preamble timing must reach the block at least 24 beats before the STS start beat.
 
+A frame's ``sof`` may come on the beat after the last tail beat of the frame before. Each segment's writeback holds
+pulses for 68 core cycles after its last tail beat is read, so the partition waits 65 - 2S cycles at a frame's first
+pulse and 81 - 2G cycles at each later segment's first pulse, where S is the STS start beat counted from ``sof`` and
+G the gap in beats, and does not wait where these are negative. At 62.4 MHz it makes up such waits within the frame.
+A faster sample clock, up to one beat per two core cycles, leaves little or no time for that, so across back-to-back
+frames the waits add up in the 8-entry FIFO, and at exactly one beat per two core cycles a beat is lost once they
+reach 10 cycles in all. With such a clock a frame that follows the frame before directly must have S of at least 33,
+and ``SEG_CFG.gap`` must be at least 41. With a gap of 40 at exactly 70 Mbeat/s, the fourth frame in a row loses a
+beat whatever its S (run record r40).
+
 ``pol_ready`` is a register output and the generator may hold ``pol_valid`` high. A word moves at each rising edge
 with both high. The block may take words in consecutive cycles.
 

@@ -704,7 +704,7 @@ partition's port rules over.
 At 14.28 ns a third frame cannot follow with ``S`` at 28 as well. ``stat_armed`` falls 15 core cycles after the last
 tail beat of frame 1 is sent instead of 6, so with its timing at beat 4 the partition is still reading frame 1 and
 refuses it. With the timing at beat 12 it arms and then loses a beat. The top's rate case has two frames and does
-not reach this.
+not reach this. The integration notes give the limit (Frame protocol).
 
 The bank rule is checked at every frame that follows an abort: its first event must name the aborted frame's bank.
 At commit ``c41ab5b`` that check runs 267 times in ``aborts``, 111 in ``tails``, 25 in ``wb_abort`` and 5 in

@@ -406,6 +406,17 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - clean at sign-off
      - stsv_corr 57.7 %, stsv_top 66.7 %, stsv_corr_eco 59.0 % routed
 
+   * - r40
+     - the specification's beat-rate goal of 70.0 Mbeat/s (``7fa069a``); sample-rate trials of the partition alone
+       for the integration notes' back-to-back limits; the top's kit-update ECO on run r39's databases
+     - SIGNOFF PASS stsv_corr with the new goal; the kit-update top building
+     - stsv_corr +0.1911, sign-off
+     - 
+     - stsv_corr +0.0256, sign-off
+     - 
+     - 
+     - 
+
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
@@ -414,4 +425,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
 :doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
-:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`.
+:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`, :doc:`r40_release_1_4`.

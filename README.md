@@ -43,7 +43,7 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 | grid current density | the technology LEF's DC limits | worst strap end 3.6 mA/um (VSS TopMetal2, 22.5 % of 16), TopVia2 2.76 mA a cut (34 %) | |
 | capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 273 cycles, worst frame of the top bench's runs | same RTL |
-| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 70.03 Mbeat/s with no beat lost, at 14,280 ps, in both benches' `rate` runs | same RTL |
+| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 70.03 Mbeat/s with no beat lost, at 14,280 ps, in both benches' `rate` runs; sign-off's goal of 70.0 passed (run r40). Frames back to back: Open items | same RTL |
 | starting utilization | 52 %, within 4 points | partition 50.4 %, top 54.8 % of its free strip | outline unchanged |
 | utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 % (the floorplan check's script on it) |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
@@ -145,11 +145,14 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
   clear it, and holding that band to 30 % of cells in global placement moved the traffic over the bank, where global
   routing then overflowed by 175 tracks. With Metal3 keeping 0.05 of its tracks the top routes with no overflow (run
   r39), though one iteration of its detailed routing then works on a single thread for 23 minutes.
-- At the beat rate of the specification (14,280 ps), a frame that follows another with its STS 28 beats after its
-  `sof` leaves about five beats in the partition's FIFO, which stay there, since beats then come exactly as fast as
-  the partition reads them. A third such frame, with its timing 24 beats before its STS as the integration notes
-  allow, is refused. This was seen in trials of the partition testbench's `rate` run, which therefore arms its third
-  frame later (test plan, Partition testbench). It is not mended.
+- With the gap of 40 that `SEG_CFG` accepts, the fourth of a row of back-to-back frames at exactly one beat per two
+  core cycles loses a beat at any STS start, so over such a row the partition does not sustain that rate. The
+  integration notes give the limits (Frame protocol). Seen in run r40's trials of the partition alone, not mended.
+- A preamble timing that reaches the partition less than about five core cycles after the `rxN_clk` edge that drives
+  its frame's `sof` is refused, since the `sof` has not been read yet (interface page, Arming). With the timing
+  exactly 24 beats before the STS, an STS start of 26 beats or less at 62.4 MHz, and 27 or less at one beat per two
+  core cycles, was refused in run r40's trials, on the first frame after reset too. The integration notes give only
+  the 24-beat lead. Not mended.
 - Mutants: the top's check catches 27 of 30 and 19 of 20 in control logic with its own bench (run r38, at
   `0d6d158`). Survivors 10, 24 and 27 are those whose reasons the test plan gives. Control survivor 92 (the load
   condition of `pending_shift` in `u_corr1` stuck at 1) has no test that catches it. From the RTL it changes no
