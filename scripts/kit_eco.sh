@@ -40,6 +40,7 @@ if [ -n "$resume" ]; then
   done
 else
   rm -rf "$results" "$logs"
+  rm -f "build/$level/reports/ihp-sg13g2/$level/eco/5_eco_drc.rpt"
   mkdir -p "$results" "$logs"
   cp "$base/6_final.odb" "$results/5_eco_start.odb"
   cp "$base/6_final.sdc" "$results/5_eco_start.sdc"

@@ -390,6 +390,36 @@ if { [info exists ::env(ECO_REROUTE_WINDOW)] && $::env(ECO_REROUTE_WINDOW) != ""
   }
 }
 eco_figure "$::env(ECO_MODE)_window_nets_to_route" $window_nets
+
+# Nets that the previous session's detailed routing left with violations are routed again
+# from global routing. In run r40 the top's shift session ended with one net whose global
+# route ran over capacity through the edge of a partition, where detailed routing can't go.
+set drc_nets 0
+set previous_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 1 && [file exists $previous_drc] } {
+  set report [open $previous_drc]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    lappend names $name
+  }
+  close $report
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net == "NULL" } {
+      error "ECO: net $name of $previous_drc is not in the design"
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    incr drc_nets
+  }
+}
+eco_figure "$::env(ECO_MODE)_drc_nets_to_route" $drc_nets
 eco_figure "$::env(ECO_MODE)_cells_added" $added_cells
 eco_figure "$::env(ECO_MODE)_cells_changed" $changed_cells
 eco_figure "$::env(ECO_MODE)_cells_moved" $moved_cells
