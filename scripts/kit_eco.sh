@@ -25,19 +25,19 @@ case $level in
   *) echo "kit_eco: unknown level $level" >&2; exit 1 ;;
 esac
 
-# KIT_ECO_RESUME=1 starts from the last session of an earlier run, whose input database and
-# extraction are kept (the partition's functional session, the top's shift session)
+# KIT_ECO_RESUME=1 starts from the last session of an earlier run, whose input database is
+# kept (the partition's functional session, the top's shift session). Its extraction is
+# run again where that run stopped before it.
 resume=${KIT_ECO_RESUME:-}
 case $resume:$level in
   :*) ;;
-  1:stsv_corr) resume_files="5_eco_func.odb eco_func_slow.spef eco_func_fast.spef" ;;
-  1:stsv_top) resume_files="5_eco_shift.odb eco_shift_slow.spef eco_shift_fast.spef" ;;
+  1:stsv_corr) resume_tag=func ;;
+  1:stsv_top) resume_tag=shift ;;
   *) echo "kit_eco: KIT_ECO_RESUME is 1 or unset" >&2; exit 1 ;;
 esac
 if [ -n "$resume" ]; then
-  for file in $resume_files; do
-    test -s "$results/$file" || { echo "kit_eco: nothing to resume in $results ($file)" >&2; exit 1; }
-  done
+  test -s "$results/5_eco_$resume_tag.odb" \
+    || { echo "kit_eco: nothing to resume in $results (5_eco_$resume_tag.odb)" >&2; exit 1; }
 else
   rm -rf "$results" "$logs"
   rm -f "build/$level/reports/ihp-sg13g2/$level/eco/5_eco_drc.rpt"
@@ -112,6 +112,8 @@ eco_again() {
 if [ -z "$resume" ]; then
   extract 5_eco_start.odb start
   report 5_eco_start.odb start before
+elif [ ! -s "$results/eco_${resume_tag}_slow.spef" ] || [ ! -s "$results/eco_${resume_tag}_fast.spef" ]; then
+  extract "5_eco_$resume_tag.odb" "$resume_tag"
 fi
 
 # The partition's functional session repairs on the flow's estimate and routes. The top's
