@@ -487,8 +487,8 @@ Checks on the views
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
 For the mended design, the closed set was written by the recipe of ``make handoff`` (``scripts/handoff.sh views
-closed``, ``kit`` and ``manifest``) on the databases of run r39, which sign-off passed. The ECO set is not written
-yet, since the top's kit-update ECO was not finished. The closed set's checks gave these results:
+closed``, ``kit`` and ``manifest``) on the databases of run r39, which sign-off passed. The ECO set is not written,
+since the top's kit-update ECO does not route clean yet (run record r40). The closed set's checks gave these results:
 
 .. list-table::
    :header-rows: 1

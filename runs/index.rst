@@ -408,13 +408,15 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
 
    * - r40
      - the specification's beat-rate goal of 70.0 Mbeat/s (``7fa069a``); sample-rate trials of the partition alone
-       for the integration notes' back-to-back limits; the top's kit-update ECO on run r39's databases
-     - SIGNOFF PASS stsv_corr with the new goal; the kit-update top building
-     - stsv_corr +0.1911, sign-off
+       for the integration notes' back-to-back limits; the top's kit-update ECO on run r39's databases, with
+       violating nets routed again (``43c40ee``)
+     - SIGNOFF PASS stsv_corr and stsv_corr_eco with the new goal, both also with ``--release``, and stsv_top with
+       ``--release``; the kit-update top's last session ends with 70 to 132 shorts, not signed off
+     - stsv_corr +0.1911, stsv_corr_eco +0.0872, sign-off; kit-update top +0.108 on the estimate
      - 
-     - stsv_corr +0.0256, sign-off
-     - 
-     - 
+     - stsv_corr +0.0256, stsv_corr_eco +0.0153, sign-off
+     - kit-update top 658 cells, 392 inside partitions
+     - kit-update top 70 to 132 shorts
      - 
 
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
@@ -425,4 +427,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
 :doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
-:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`, :doc:`r40_release_1_4`.
+:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`, :doc:`r40_kit_eco_top_and_rate_limits`.

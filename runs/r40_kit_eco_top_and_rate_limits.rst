@@ -103,3 +103,79 @@ frames at exactly 70 Mbeat/s loses a beat in its fourth frame. A timing that com
 after the edge that drives its frame's ``sof`` is refused, since the partition has not read the ``sof`` yet: ``S`` of
 26 at 62.4 MHz and 27 at 70 Mbeat/s, with the timing exactly 24 beats ahead. The top-level bench was not run in
 these trials, so the broadcast's pacing at these rates is not covered by them.
+
+Sign-off on run r39's databases
+-------------------------------
+
+Each configuration ran in a sign-off folder of its own at ``-j 4``, the ``--release`` runs apart from the
+``--record`` runs, since sign-off refuses both in one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run
+     - result
+   * - stsv_corr
+     - ``--record``
+     - SIGNOFF PASS, 29 passed; beat-rate goal 70.03 (at least 70)
+   * - stsv_corr
+     - ``--release``
+     - SIGNOFF PASS, 30 passed; mutants 30 of 30, control 18 of 20 (survivors 91 and 101)
+   * - stsv_corr_eco
+     - ``--record``
+     - SIGNOFF PASS, 30 passed; setup +0.087206 ns, hold +0.015286 ns, beat rate 70.03
+   * - stsv_corr_eco
+     - ``--release``
+     - SIGNOFF PASS, 31 passed
+   * - stsv_top
+     - ``--release``
+     - SIGNOFF PASS, 31 passed; survivors 10, 24, 27 and control 92, as in run r39
+
+The recorded figures equal run r39's, so ``runs/signoff.csv`` did not change. The closed top's ``--release`` run had
+been stopped early in run r39 and now ran to its end.
+
+The top's kit-update ECO
+------------------------
+
+``scripts/kit_eco.sh stsv_top 8`` ran on run r39's closed top and kit-update partition views (the flow of
+``1030564``). Its functional session swapped the update's banned cells and repaired on the extraction (1,869 cells
+added, 12,144 nets to route, setup -0.210 ns before and +0.110 ns after on the estimate). The shift session added 36
+hold buffers and routed. Its global routing ended over capacity in 369 cells, 122 of them inside partitions, and
+each of its four detailed routing rounds (the later three after antenna repairs of 33, 1 and 2 diodes) ended with
+the same 12 shorts. They all belong to ``net677``, the output net of ``u_verify2.rng_index[1]``, whose global route
+ran down the channel between ``u_corr1`` and ``u_corr2`` and through the top 30 um of ``u_corr2`` on Metal3 and
+Metal5:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net677 inst:u_corr2
+           bbox = (1690.0800, 1195.1000) - (1749.7000, 1195.3000) on Layer Metal5
+
+A routing session now first routes again, from global routing, every net that the previous session's detailed
+routing left with violations (``43c40ee``), and ``KIT_ECO_RESUME`` extracts the last session's input database
+again when its extraction is missing (``c7c0077``). The shift session stopped with a Tcl error right
+after writing its database, because ``flow/eco/eco.tcl`` was changed while the session was still reading it
+(OpenROAD reads its script as it runs). The write was the script's last command, so the database was complete, and
+the last session was resumed from it.
+
+The last session started at setup -0.417 ns on the shift session's extraction, reached +0.088 ns after
+``repair_design`` under its 0.7 ns slew limit and +0.108 ns (hold +0.084 ns) after repair, with 737 cells added and
+1,506 nets to route, ``net677`` among them. Its global routing ended over capacity in 658 cells, 392 of them inside
+partitions on 41 nets. Detailed routing fell from 11,666 violations to 71 in 20 iterations and then stayed between
+70 and 132, shorts on Metal2 to TopMetal1.
+
+.. figure:: img/r40_top_eco_congestion.png
+
+   The shift session's cells (green) and the last session's global routing cells over capacity (magenta). The top's
+   banks are orange. The overflow lies over bank 1 and in the band under it, and the detours run through the top of
+   ``u_corr2``.
+
+The cause is the band under bank 1, which the closed top routed with no overflow only after 7 extra rounds of
+global routing (run r39). The kit ECO adds about 2,600 cells in the strip and routes over 13,000 nets again beside
+the stored routes of the others. Global routing runs with ``-allow_congestion``, so where the band is full it sends
+nets through the partitions' obstructions, which detailed routing cannot clear. No kit-update top was written, so
+``stsv_top_eco`` was not signed off, its checks did not run and its hand-off set was not written. The picture was
+drawn by ``scripts/layout_boxes.py`` on the shift session's database, ``scripts/congestion_boxes.py`` on the last
+session's congestion report and ``scripts/layout_png.py``.

@@ -7,14 +7,17 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-This commit carries the design as mended after release 1.3: six faults of that release (design review rows R2,
-C3, E2 and F1 to F3) needed the RTL and the top's constraints changed, and each has a testbench run that fails on
+This commit carries the design as mended after release 1.3: six faults of that release (design review rows R2, C3,
+E2 and F1 to F3) needed the RTL and the top's constraints changed, and each has a testbench run that fails on
 release 1.3's RTL and passes now (run records r37 and r38, and section RTL freeze below). Run r39 built the mended
 design to GDS from a fresh clone and an empty build folder and signed it off. The closed design gave `SIGNOFF PASS`
-at both levels, and so did the partition's kit-update ECO, each partition also with `signoff run --release`. The
-project's checks passed on the closed design, and its hand-off set is written. The top's kit-update ECO was still
-being built when this commit was made, so it is not signed off, its hand-off set is not written, and no release is
-made yet. The table below gives run r39's figures.
+at both levels, and so did the partition's kit-update ECO. The project's checks passed on the closed design, and its
+hand-off set is written. Run r40 signed off both partitions again against the specification's beat-rate goal of 70.0
+Mbeat/s, ran `signoff run --release` on the closed top and both partitions (all pass), and built the top's kit-
+update ECO. That ECO does not route clean: the band under the top's bank 1 has no room for the cells that the kit
+update adds, and its last session ends with 70 to 132 shorts (run record r40). So the kit-update top is not signed
+off, its hand-off set is not written, and no release of the mended design is made yet. The table below gives runs
+r39's and r40's figures.
 
 Release 1.3 was the commit that adds run record r36, with three sets of databases: the closed design, its
 kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the partition on the kit-update
@@ -30,10 +33,10 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 
 ## Targets and results
 
-| target | limit | closed design, run r39 | kit-update ECO, run r39 |
+| target | limit | closed design, run r39 | kit-update ECO, runs r39 and r40 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.1911 ns, sign-off | setup +0.0872 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top not signed off yet |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top not routed clean, not signed off (run r40) |
 | hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off) |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.599 ns after the port, flat | |
 | insertion delay from a block pin | at most 5.1 ns | 3.336 ns, flat, slow corner | |
@@ -50,13 +53,13 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 | SRAM channel of a partition | at most 50 % used | 30.2 %, 62 hold buffers | 35.3 %, 265 hold buffers |
 | SRAM read nets | at most 150 um (floorplan check) | partition 27.5 um, top 40.1 um | |
 | outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes for the partition |
-| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean at sign-off |
+| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean at sign-off; top's last ECO session 70 to 132 shorts (run r40) |
 | antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | |
 | scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,131 cycles) | |
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | |
 | banned cells of the kit update | none | (the closed design holds them) | none in the partition's ECO netlist (the ECO's own count) |
 
-Every figure is from run r39 (section above and run record r39). `make targets` judges the starting utilization,
+Every figure is from run r39 (section above and run record r39) unless the row names run r40. `make targets` judges the starting utilization,
 channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state,
 scan shift and IR report checks judge the other rows that sign-off does not.
 
@@ -132,15 +135,17 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top's kit-update ECO of the mended design is not signed off, and the hand-off set of the kit-update ECO is not
-  written (run r39). Until both are, there is no release of the mended design. The top's `signoff run --release` has
-  not run either.
+- The top's kit-update ECO of the mended design does not route clean (run r40). Its global routing runs beside the
+  stored routes and may go over capacity, and in the band under bank 1, which the closed top cleared only after 7
+  extra rounds, it sends 41 nets through the partitions' obstructions, where detailed routing ends with 70 to 132
+  shorts. Until the kit-update top is routed and signed off and its hand-off set written, there is no release of the
+  mended design.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
   missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the closed top saves two points at global route,
-  but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow. The top's
-  kit-update ECO of the mended design is not measured yet (run r39).
+  but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow. The
+  mended design's kit-update top was not finished, so its utilization is not measured (run r40).
 - The top's band under bank 1 is close to its routing capacity. Run r37's top needed 30 rounds of rerouting to
   clear it, and holding that band to 30 % of cells in global placement moved the traffic over the bank, where global
   routing then overflowed by 175 tracks. With Metal3 keeping 0.05 of its tracks the top routes with no overflow (run
