@@ -15,7 +15,8 @@ kit_eco = KIT_PLATFORM=$(KIT_PLATFORM) KIT_LAYER_RC=$(KIT_LAYER_RC) KIT_BANNED_C
 eco_results = $(build)/$(1)/results/ihp-sg13g2/$(1)/eco
 corr_eco := $(call eco_results,stsv_corr)
 top_eco := $(call eco_results,stsv_top)
-eco_scripts := scripts/kit_eco.sh flow/eco/eco.tcl flow/eco/extract.tcl flow/eco/report.tcl flow/eco.mk
+eco_scripts := scripts/kit_eco.sh flow/eco/eco.tcl flow/eco/routing.tcl flow/eco/route.tcl flow/eco/extract.tcl \
+	flow/eco/report.tcl flow/eco.mk
 
 .PHONY: eco corr-eco corr-eco-abstract top-eco
 

@@ -47,6 +47,8 @@ else
 fi
 start=$(date +%s)
 
+export ECO_DIR="$PWD/flow/eco"
+
 # flow CORES TARGET...: the flow's make in the eco variant on the updated platform. The
 # top's fitted layer values are replaced by their updated copy.
 flow() {
@@ -92,7 +94,7 @@ eco() {
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
     ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} \
     ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} ECO_REROUTE_WINDOW=${ECO_REROUTE_WINDOW:-} \
-    ECO_MACRO_PIN_BUFFER=${ECO_MACRO_PIN_BUFFER:-} \
+    ECO_MACRO_PIN_BUFFER=${ECO_MACRO_PIN_BUFFER:-} ECO_UNROUTE_ALL=${ECO_UNROUTE_ALL:-} \
     ECO_MAX_WIRE_LENGTH=$wire_limit \
     session "$cores" eco.tcl "$log"
   grep -q "^write_db .*/$2\$" "$logs/$log.log" || { tail -20 "$logs/$log.log"; exit 1; }
@@ -155,10 +157,16 @@ case $level in
     # the same session without it kept both at their length and read setup +0.103 ns and no
     # slew miss on the extraction (run r31). ECO_REROUTE_WINDOW stays in flow/eco/eco.tcl for
     # a layout that needs one.
+    # Its global routing beside the stored routes of the others sent 41 nets through the
+    # partitions in run r40, where the band under bank 1 was full, so it leaves every signal
+    # net unrouted, and a session of its own routes them all from scratch (flow/eco/route.tcl).
     if [ -z "$resume" ] || [ "$resume" = 1 ]; then
-      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 \
-        eco 5_eco_shift.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 shift 0.05
+      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_UNROUTE_ALL=1 \
+        eco 5_eco_shift.odb 5_eco_last.odb last 5_eco_start.sdc 0 0 shift 0.05
     fi
+    ECO_IN=5_eco_last.odb ECO_OUT=6_1_fill.odb ECO_SDC=5_eco_start.sdc ECO_MODE=route ECO_ROUTE=1 \
+      session "$cores" route.tcl eco_route
+    grep -q "^write_db .*/6_1_fill.odb\$" "$logs/eco_route.log" || { tail -20 "$logs/eco_route.log"; exit 1; }
     ;;
 esac
 

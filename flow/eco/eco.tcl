@@ -18,6 +18,7 @@
 #   ECO_MACRO_PIN_BUFFER
 #                    optional buffer cell put beside the macro pins that read over their
 #                    slew limit on the extraction
+#   ECO_UNROUTE_ALL  1 to leave every signal net unrouted for flow/eco/route.tcl instead
 #   KIT_BANNED_CELLS the cells that the kit update bans
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -426,34 +427,25 @@ eco_figure "$::env(ECO_MODE)_cells_moved" $moved_cells
 eco_figure "$::env(ECO_MODE)_nets_to_route" $touched_nets
 eco_report repaired
 
-# Global routes of the nets without wires, beside the stored guides of the others
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::env(ECO_MODE).rpt
-
-if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 1 } {
-  # Routed nets are kept, the unwired and new ones are routed
-  set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-  # Rerouted long nets can break the antenna rule again, so up to three rounds. The top's
-  # global routes keep a few cells of overflow, and without -allow_congestion the guides
-  # of the antenna repair's reroute stopped detailed routing there (DRT-0352).
-  set round 1
-  if { [repair_antennas -allow_congestion] } {
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+# ECO_UNROUTE_ALL leaves every signal net without wires or guides for route.tcl, which
+# routes them in a session of its own. Global routing beside the stored routes of the
+# others sent 41 nets of the top's last session through the partitions (run r40), and
+# this session's router keeps the stored routes in memory even when their guides go.
+if { [info exists ::env(ECO_UNROUTE_ALL)] && $::env(ECO_UNROUTE_ALL) == 1 } {
+  set unrouted_nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    incr unrouted_nets
   }
-  while { [check_antennas] && $round < 3 } {
-    repair_antennas -allow_congestion
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    incr round
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  if { ![design_is_routed] } {
-    error "ECO: the design has unrouted nets"
-  }
-
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
+  eco_figure "$::env(ECO_MODE)_nets_unrouted" $unrouted_nets
+} else {
+  set congestion_iterations 30
+  source $::env(ECO_DIR)/routing.tcl
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
