@@ -175,7 +175,40 @@ partitions on 41 nets. Detailed routing fell from 11,666 violations to 71 in 20 
 The cause is the band under bank 1, which the closed top routed with no overflow only after 7 extra rounds of
 global routing (run r39). The kit ECO adds about 2,600 cells in the strip and routes over 13,000 nets again beside
 the stored routes of the others. Global routing runs with ``-allow_congestion``, so where the band is full it sends
-nets through the partitions' obstructions, which detailed routing cannot clear. No kit-update top was written, so
-``stsv_top_eco`` was not signed off, its checks did not run and its hand-off set was not written. The picture was
-drawn by ``scripts/layout_boxes.py`` on the shift session's database, ``scripts/congestion_boxes.py`` on the last
-session's congestion report and ``scripts/layout_png.py``.
+nets through the partitions' obstructions, which detailed routing cannot clear. The picture was drawn by
+``scripts/layout_boxes.py`` on the shift session's database, ``scripts/congestion_boxes.py`` on the last session's
+congestion report and ``scripts/layout_png.py``. The last session was stopped at its 26th detailed routing
+iteration.
+
+Global routing was then tried on the last session's repaired database, each trial in a copy of the session that
+stopped after global routing (4 threads, copies of ``flow/eco/eco.tcl`` outside the tree):
+
+.. list-table:: Global routing of the top's last kit ECO session
+   :header-rows: 1
+
+   * - trial
+     - cells over capacity
+     - of them inside partitions
+   * - beside the stored routes, 30 rounds (the flow's session)
+     - 658
+     - 392, on 41 nets
+   * - beside the stored routes, 100 rounds
+     - 388
+     - 160, on 23 nets
+   * - every signal net unrouted, same session
+     - no new route: the session's router kept the stored routes in memory
+     -
+   * - every signal net unrouted and written out, routed from scratch in a new session, 100 rounds
+     - 0 (31,184 nets, 2.5 minutes)
+     - 0
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal3          243891        123870           50.79%             0 /  0 /  0
+   Metal5          262682         62790           23.90%             0 /  0 /  0
+   Total           800518        267767           33.45%             0 /  0 /  0
+
+So the top's last session now leaves every signal net unrouted, and a session of its own routes them all from a
+global route of its own (``faff65b``, ``flow/eco/route.tcl``). The clock nets keep their routes.
