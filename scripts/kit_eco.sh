@@ -27,17 +27,21 @@ esac
 
 # KIT_ECO_RESUME=1 starts from the last session of an earlier run, whose input database is
 # kept (the partition's functional session, the top's shift session). Its extraction is
-# run again where that run stopped before it.
+# run again where that run stopped before it. KIT_ECO_RESUME=route starts the top from its
+# routing session (5_eco_last.odb), and KIT_ECO_RESUME=finish either level from the routed
+# and filled database (6_1_fill.odb).
 resume=${KIT_ECO_RESUME:-}
 case $resume:$level in
   :*) ;;
-  1:stsv_corr) resume_tag=func ;;
-  1:stsv_top) resume_tag=shift ;;
-  *) echo "kit_eco: KIT_ECO_RESUME is 1 or unset" >&2; exit 1 ;;
+  1:stsv_corr) resume_db=5_eco_func.odb resume_tag=func ;;
+  1:stsv_top) resume_db=5_eco_shift.odb resume_tag=shift ;;
+  route:stsv_top) resume_db=5_eco_last.odb ;;
+  finish:*) resume_db=6_1_fill.odb ;;
+  *) echo "kit_eco: KIT_ECO_RESUME is 1, route (the top), finish or unset" >&2; exit 1 ;;
 esac
 if [ -n "$resume" ]; then
-  test -s "$results/5_eco_$resume_tag.odb" \
-    || { echo "kit_eco: nothing to resume in $results (5_eco_$resume_tag.odb)" >&2; exit 1; }
+  test -s "$results/$resume_db" \
+    || { echo "kit_eco: nothing to resume in $results ($resume_db)" >&2; exit 1; }
 else
   rm -rf "$results" "$logs"
   rm -f "build/$level/reports/ihp-sg13g2/$level/eco/5_eco_drc.rpt"
@@ -114,7 +118,7 @@ eco_again() {
 if [ -z "$resume" ]; then
   extract 5_eco_start.odb start
   report 5_eco_start.odb start before
-elif [ ! -s "$results/eco_${resume_tag}_slow.spef" ] || [ ! -s "$results/eco_${resume_tag}_fast.spef" ]; then
+elif [ "$resume" = 1 ] && { [ ! -s "$results/eco_${resume_tag}_slow.spef" ] || [ ! -s "$results/eco_${resume_tag}_fast.spef" ]; }; then
   extract "5_eco_$resume_tag.odb" "$resume_tag"
 fi
 
@@ -132,7 +136,9 @@ case $level in
     # The last session first buffers the macro pins that its extraction reads over their
     # slew limit (flow/eco/eco.tcl), since the functional session's hold buffers can drive the
     # SRAMs' shared data pins round a bank.
-    ECO_MACRO_PIN_BUFFER=sg13g2_buf_4 eco_again 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
+    if [ "$resume" != finish ]; then
+      ECO_MACRO_PIN_BUFFER=sg13g2_buf_4 eco_again 5_eco_func.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 func
+    fi
     ;;
   stsv_top)
     # The last session's hold margin is the top's closure value, where the extraction
@@ -164,9 +170,11 @@ case $level in
       ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_UNROUTE_ALL=1 \
         eco 5_eco_shift.odb 5_eco_last.odb last 5_eco_start.sdc 0 0 shift 0.05
     fi
-    ECO_IN=5_eco_last.odb ECO_OUT=6_1_fill.odb ECO_SDC=5_eco_start.sdc ECO_MODE=route ECO_ROUTE=1 \
-      session "$cores" route.tcl eco_route
-    grep -q "^write_db .*/6_1_fill.odb\$" "$logs/eco_route.log" || { tail -20 "$logs/eco_route.log"; exit 1; }
+    if [ "$resume" != finish ]; then
+      ECO_IN=5_eco_last.odb ECO_OUT=6_1_fill.odb ECO_SDC=5_eco_start.sdc ECO_MODE=route ECO_ROUTE=1 \
+        session "$cores" route.tcl eco_route
+      grep -q "^write_db .*/6_1_fill.odb\$" "$logs/eco_route.log" || { tail -20 "$logs/eco_route.log"; exit 1; }
+    fi
     ;;
 esac
 
