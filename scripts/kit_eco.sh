@@ -27,17 +27,19 @@ esac
 
 # KIT_ECO_RESUME=1 starts from the last session of an earlier run, whose input database is
 # kept (the partition's functional session, the top's shift session). Its extraction is
-# run again where that run stopped before it. KIT_ECO_RESUME=route starts the top from its
-# routing session (5_eco_last.odb), and KIT_ECO_RESUME=finish either level from the routed
-# and filled database (6_1_fill.odb).
+# run again where that run stopped before it. For the top, KIT_ECO_RESUME=route starts from
+# its routing session (5_eco_last.odb) and KIT_ECO_RESUME=routed from its repair of the
+# routed database (5_eco_routed.odb). KIT_ECO_RESUME=finish starts either level from the
+# routed and filled database (6_1_fill.odb).
 resume=${KIT_ECO_RESUME:-}
 case $resume:$level in
   :*) ;;
   1:stsv_corr) resume_db=5_eco_func.odb resume_tag=func ;;
   1:stsv_top) resume_db=5_eco_shift.odb resume_tag=shift ;;
   route:stsv_top) resume_db=5_eco_last.odb ;;
+  routed:stsv_top) resume_db=5_eco_routed.odb ;;
   finish:*) resume_db=6_1_fill.odb ;;
-  *) echo "kit_eco: KIT_ECO_RESUME is 1, route (the top), finish or unset" >&2; exit 1 ;;
+  *) echo "kit_eco: KIT_ECO_RESUME is 1, route or routed (the top), finish or unset" >&2; exit 1 ;;
 esac
 if [ -n "$resume" ]; then
   test -s "$results/$resume_db" \
@@ -170,10 +172,22 @@ case $level in
       ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_UNROUTE_ALL=1 \
         eco 5_eco_shift.odb 5_eco_last.odb last 5_eco_start.sdc 0 0 shift 0.05
     fi
-    if [ "$resume" != finish ]; then
-      ECO_IN=5_eco_last.odb ECO_OUT=6_1_fill.odb ECO_SDC=5_eco_start.sdc ECO_MODE=route ECO_ROUTE=1 \
+    if [ -z "$resume" ] || [ "$resume" = 1 ] || [ "$resume" = route ]; then
+      ECO_IN=5_eco_last.odb ECO_OUT=5_eco_routed.odb ECO_SDC=5_eco_start.sdc ECO_MODE=route ECO_ROUTE=1 \
         session "$cores" route.tcl eco_route
-      grep -q "^write_db .*/6_1_fill.odb\$" "$logs/eco_route.log" || { tail -20 "$logs/eco_route.log"; exit 1; }
+      grep -q "^write_db .*/5_eco_routed.odb\$" "$logs/eco_route.log" || { tail -20 "$logs/eco_route.log"; exit 1; }
+      extract 5_eco_routed.odb routed
+    elif [ "$resume" = routed ] && { [ ! -s "$results/eco_routed_slow.spef" ] || [ ! -s "$results/eco_routed_fast.spef" ]; }; then
+      extract 5_eco_routed.odb routed
+    fi
+
+    # Routed from scratch, nets take other paths than the last session's repair saw: in run
+    # r41 the extraction read setup -0.072 ns on an AXI read path, two slews over their limit
+    # and a fanout of 9. So the routed database is repaired once more on its own extraction,
+    # and only the nets that change are routed, beside the stored routes.
+    if [ "$resume" != finish ]; then
+      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 \
+        eco 5_eco_routed.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 routed 0.05 routed
     fi
     ;;
 esac
