@@ -487,14 +487,15 @@ Checks on the views
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
 For the mended design, the closed set was written by the recipe of ``make handoff`` (``scripts/handoff.sh views
-closed``, ``kit`` and ``manifest``) on the databases of run r39, which sign-off passed. The ECO set is not written,
-since the top's kit-update ECO does not route clean yet (run record r40). The closed set's checks gave these results:
+closed``) on the databases of run r41, which sign-off passed, and gave the same results as run r39's. The ECO set
+is not written, since the top's kit-update ECO is not signed off yet (run record r41). The closed set's checks gave
+these results:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - closed set, run r39
+     - closed set, runs r39 and r41
    * - partition geometry in the top's GDS
      - equal on all 34 layers
    * - clock-to-output, slow corner
@@ -504,7 +505,7 @@ since the top's kit-update ECO does not route clean yet (run record r40). The cl
    * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
 
-The top's GDS in the set is the file whose DRC and LVS passed in run r39's sign-off (SHA-256 ``a80153837b4c``). Its
+The top's GDS in the set is the file whose DRC and LVS passed in run r41's sign-off (SHA-256 ``1a46d97a3f55``). Its
 library cells carry every shape twice, because the flow's merge reads each of them from the kit's GDS and again from
 the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the doubles.
 

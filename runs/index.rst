@@ -419,6 +419,20 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - kit-update top 70 to 132 shorts
      - 
 
+   * - r41
+     - ``make signoff`` of ``30e5d4f`` from a fresh clone and an empty build folder; the top's kit-update ECO
+       routed from scratch (``flow/eco/route.tcl``); a repair of that routed database on its own extraction
+       (``58ae97f``)
+     - SIGNOFF PASS stsv_corr, stsv_top and stsv_corr_eco, each also with ``--release``; closed design's checks
+       pass; the kit-update top routes clean but reads setup -0.072 ns on its extraction, not signed off
+     - stsv_corr +0.1911, stsv_top +0.0867, stsv_corr_eco +0.0872, sign-off; kit-update top -0.072 on the
+       extraction
+     - kit-update top -0.083 on the extraction
+     - stsv_corr +0.0256, stsv_top +0.1013, stsv_corr_eco +0.0153, sign-off; kit-update top +0.085
+     - kit-update top 0 (no congestion warning)
+     - kit-update top 0 after 14 iterations and one antenna round
+     - stsv_corr 57.7 %, stsv_top 66.7 % routed
+
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
@@ -427,4 +441,5 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r27_rebuild_and_release`, :doc:`r28_closure_run`,
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
 :doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
-:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`, :doc:`r40_kit_eco_top_and_rate_limits`.
+:doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`, :doc:`r40_kit_eco_top_and_rate_limits`,
+:doc:`r41_make_signoff_and_kit_route`.

@@ -9,15 +9,16 @@ readback are on AXI4-Lite.
 
 This commit carries the design as mended after release 1.3: six faults of that release (design review rows R2, C3,
 E2 and F1 to F3) needed the RTL and the top's constraints changed, and each has a testbench run that fails on
-release 1.3's RTL and passes now (run records r37 and r38, and section RTL freeze below). Run r39 built the mended
-design to GDS from a fresh clone and an empty build folder and signed it off. The closed design gave `SIGNOFF PASS`
-at both levels, and so did the partition's kit-update ECO. The project's checks passed on the closed design, and its
-hand-off set is written. Run r40 signed off both partitions again against the specification's beat-rate goal of 70.0
-Mbeat/s, ran `signoff run --release` on the closed top and both partitions (all pass), and built the top's kit-
-update ECO. That ECO does not route clean: the band under the top's bank 1 has no room for the cells that the kit
-update adds, and its last session ends with 70 to 132 shorts (run record r40). So the kit-update top is not signed
-off, its hand-off set is not written, and no release of the mended design is made yet. The table below gives runs
-r39's and r40's figures.
+release 1.3's RTL and passes now (run records r37 and r38, and section RTL freeze below). Run r41 rebuilt the mended
+design with `make signoff` from a fresh clone and an empty build folder. The closed design gave `SIGNOFF PASS` at
+both levels, also with `--release`, the project's checks passed on it, and its hand-off set is written. The
+partition's kit-update ECO passed sign-off, also with `--release`. The top's kit-update ECO now routes every signal
+net from scratch in a session of its own, since routing beside the stored routes sent nets through the partitions
+(run r40). In run r41 that route had no congestion and detailed routing ended with no violation, but the routed
+top missed setup by 0.129 ns and the slew limit at two pins at sign-off, and a repair on its own extraction
+(`scripts/kit_eco.sh`, 58ae97f) still read -0.068 ns once routed (run record r41). So the kit-update top is not
+signed off, its hand-off set is not written, and no release of the mended design is made yet. Every figure that
+run r41's sign-off and checks gave for the closed design and the kit-update partition equals run r39's.
 
 Release 1.3 was the commit that adds run record r36, with three sets of databases: the closed design, its
 kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the partition on the kit-update
@@ -29,14 +30,14 @@ tree outside the build and CI (`flow/eco2.mk`, `flow/eco2/`, `scripts/eco2.sh`,
 Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-update ECO. Release 1.1 was commit
 `e37e43b` (run r32), with the supplies fed over every pin shape. Release 1.0 was commit `ba2b60d` (run r28).
 
-![Routed top level of the mended closed design, run r39, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, each with its two SRAMs, the top's strip and its two banks above them](runs/img/r39_stsv_top_gds.png)
+![Routed top level of the mended closed design, runs r39 and r41, rendered from its GDS (Metal1 to TopMetal2): four partitions along the south edge, each with its two SRAMs, the top's strip and its two banks above them](runs/img/r39_stsv_top_gds.png)
 
 ## Targets and results
 
-| target | limit | closed design, run r39 | kit-update ECO, runs r39 and r40 |
+| target | limit | closed design, run r41 | kit-update ECO, run r41 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.1911 ns, sign-off | setup +0.0872 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top not routed clean, not signed off (run r40) |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top -0.129 ns at sign-off before its last repair, -0.068 ns on the flow's extraction after it; not signed off |
 | hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off) |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.599 ns after the port, flat | |
 | insertion delay from a block pin | at most 5.1 ns | 3.336 ns, flat, slow corner | |
@@ -46,20 +47,20 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 | grid current density | the technology LEF's DC limits | worst strap end 3.6 mA/um (VSS TopMetal2, 22.5 % of 16), TopVia2 2.76 mA a cut (34 %) | |
 | capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 273 cycles, worst frame of the top bench's runs | same RTL |
-| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 70.03 Mbeat/s with no beat lost, at 14,280 ps, in both benches' `rate` runs; sign-off's goal of 70.0 passed (run r40). Frames back to back: Open items | same RTL |
+| beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 70.03 Mbeat/s with no beat lost, at 14,280 ps, in both benches' `rate` runs; sign-off's goal of 70.0 passed. Frames back to back: Open items | same RTL |
 | starting utilization | 52 %, within 4 points | partition 50.4 %, top 54.8 % of its free strip | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 % (the floorplan check's script on it) |
+| utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 %, top 71.6 % before its last repair (miss) |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
-| SRAM channel of a partition | at most 50 % used | 30.2 %, 62 hold buffers | 35.3 %, 265 hold buffers |
+| SRAM channel of a partition | at most 50 % used | 30.2 %, 62 hold buffers | 35.3 %, 265 hold buffers (run r39) |
 | SRAM read nets | at most 150 um (floorplan check) | partition 27.5 um, top 40.1 um | |
 | outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes for the partition |
-| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean at sign-off; top's last ECO session 70 to 132 shorts (run r40) |
+| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean at sign-off; top's detailed routing ends with no violation, not judged by sign-off |
 | antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | |
 | scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,131 cycles) | |
 | four-state after reset | no control output unknown | RTL and routed netlists, none unknown | |
 | banned cells of the kit update | none | (the closed design holds them) | none in the partition's ECO netlist (the ECO's own count) |
 
-Every figure is from run r39 (section above and run record r39) unless the row names run r40. `make targets` judges the starting utilization,
+Every figure is from run r41 (run record r41) unless the cell names another run. `make targets` judges the starting utilization,
 channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state,
 scan shift and IR report checks judge the other rows that sign-off does not.
 
@@ -135,17 +136,18 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top's kit-update ECO of the mended design does not route clean (run r40). Its global routing runs beside the
-  stored routes and may go over capacity, and in the band under bank 1, which the closed top cleared only after 7
-  extra rounds, it sends 41 nets through the partitions' obstructions, where detailed routing ends with 70 to 132
-  shorts. Until the kit-update top is routed and signed off and its hand-off set written, there is no release of the
-  mended design.
+- The top's kit-update ECO of the mended design is not signed off. Routed from scratch in run r41, it had no
+  congestion and no routing violation, but sign-off read setup -0.129 ns on the AXI-to-core read path and slews of
+  2.69 ns against 2.507 at two pins, each the only load of a `sg13g2_buf_8` on a long `stat_aborts` net. A repair
+  on the routed database's own extraction read +0.100 ns on its estimate and -0.068 ns once routed, on the sum
+  engine's adder, and left both slews. Until the kit-update top is signed off and its hand-off set written, there is
+  no release of the mended design.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
   missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the closed top saves two points at global route,
   but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow. The
-  mended design's kit-update top was not finished, so its utilization is not measured (run r40).
+  mended design's kit-update top, routed from scratch, reads 71.6 % before its last repair (run r41).
 - The top's band under bank 1 is close to its routing capacity. Run r37's top needed 30 rounds of rerouting to
   clear it, and holding that band to 30 % of cells in global placement moved the traffic over the bank, where global
   routing then overflowed by 175 tracks. With Metal3 keeping 0.05 of its tracks the top routes with no overflow (run
