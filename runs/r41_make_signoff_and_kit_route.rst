@@ -141,5 +141,10 @@ The repair moved the worst path to the sum engine's adder (``u_cir_acc.g_sum[1].
 nets give. The kit-update top is therefore still not signed off and its hand-off set is not written. Of its checks,
 ``make signoff`` ran the floorplan check on the routed database before that repair (71.6 % of the strip against at
 most 68 %, the miss in ``signoff/pending``) and the feed-point check (passed); the others are not a record, as said
-above. The run stopped here for this record. The next step is to find why those nets read slower routed than estimated (their
-detailed routes against their global routes) before another repair pass.
+above. The run stopped here for this record. Sign-off's extraction shows why the slews stay. ``net3932`` runs from ``wire3934`` (x 2,460 um) to
+``_28471_`` (x 1,639 um), 824 um apart, and reads 0.592 pF and 3.9 kOhm, where the net before it, ``net3933``,
+808 um from ``load_slew3935`` to ``wire3934``, reads 0.214 pF. So the route from scratch took ``net3932`` on a
+detour of about three times its span. A buffer tree built from the placement's Steiner estimate sees 824 um, which a
+``sg13g2_buf_8`` drives well, so the repair did not change it. The same is to be checked for the paths that read
+slower routed than on the estimate. A repair of this layout needs such nets routed again or buffered along their
+routed length; that has not been tried.
