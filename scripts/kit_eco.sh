@@ -100,6 +100,7 @@ eco() {
     ECO_SPEF_SLOW=${7:+eco_$7_slow.spef} ECO_SPEF_FAST=${7:+eco_$7_fast.spef} ECO_HOLD_MARGIN=${8:-} \
     ECO_POST_REPAIR_TCL=$post_repair ECO_SKIP_BUFFERING=${ECO_SKIP_BUFFERING:-0} \
     ECO_MAX_TRANSITION=${ECO_MAX_TRANSITION:-} ECO_REROUTE_WINDOW=${ECO_REROUTE_WINDOW:-} \
+    ECO_REROUTE_SLEW=${ECO_REROUTE_SLEW:-} \
     ECO_MACRO_PIN_BUFFER=${ECO_MACRO_PIN_BUFFER:-} ECO_UNROUTE_ALL=${ECO_UNROUTE_ALL:-} \
     ECO_MAX_WIRE_LENGTH=$wire_limit \
     session "$cores" eco.tcl "$log"
@@ -186,7 +187,7 @@ case $level in
     # and a fanout of 9. So the routed database is repaired once more on its own extraction,
     # and only the nets that change are routed, beside the stored routes.
     if [ "$resume" != finish ]; then
-      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 \
+      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_REROUTE_SLEW=1 \
         eco 5_eco_routed.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 routed 0.05 routed
     fi
     ;;

@@ -19,6 +19,7 @@
 #                    optional buffer cell put beside the macro pins that read over their
 #                    slew limit on the extraction
 #   ECO_UNROUTE_ALL  1 to leave every signal net unrouted for flow/eco/route.tcl instead
+#   ECO_REROUTE_SLEW 1 to route again the nets over their slew limit on the extraction
 #   KIT_BANNED_CELLS the cells that the kit update bans
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -238,6 +239,23 @@ foreach net [$block getNets] {
     est::estimate_parasitic_net [get_nets [$net getName]]
   }
 }
+
+# ECO_REROUTE_SLEW=1: nets with a pin over its slew limit on the extraction are routed again.
+# The resizer buffers on Steiner estimates and leaves a detoured net alone: in run r41 the
+# top's route from scratch took one stat_aborts net three times round its span (0.59 pF,
+# 2.69 ns at its load, against 0.21 pF for the 808 um net before it).
+set slew_nets {}
+if { [info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW) == 1 } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set slew_report [sta::redirect_string_end]
+  foreach line [split $slew_report "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    }
+  }
+  set slew_nets [lsort -unique $slew_nets]
+}
 if { $::env(ECO_MODE) == "shift" } {
   # The shift SDC measures the mean clock arrival on propagated clocks, so it is
   # read again once parasitics are there
@@ -392,6 +410,21 @@ if { [info exists ::env(ECO_REROUTE_WINDOW)] && $::env(ECO_REROUTE_WINDOW) != ""
 }
 eco_figure "$::env(ECO_MODE)_window_nets_to_route" $window_nets
 
+proc unroute_net { name source } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if { $net == "NULL" } {
+    error "ECO: net $name of $source is not in the design"
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
 # Nets that the previous session's detailed routing left with violations are routed again
 # from global routing. In run r40 the top's shift session ended with one net whose global
 # route ran over capacity through the edge of a partition, where detailed routing can't go.
@@ -405,22 +438,15 @@ if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 1 && [file exists $p
   }
   close $report
   foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if { $net == "NULL" } {
-      error "ECO: net $name of $previous_drc is not in the design"
-    }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-    est::estimate_parasitic_net [get_nets [$net getName]]
+    unroute_net $name $previous_drc
     incr drc_nets
   }
 }
+foreach name $slew_nets {
+  unroute_net $name "the slew report"
+}
 eco_figure "$::env(ECO_MODE)_drc_nets_to_route" $drc_nets
+eco_figure "$::env(ECO_MODE)_slew_nets_to_route" [llength $slew_nets]
 eco_figure "$::env(ECO_MODE)_cells_added" $added_cells
 eco_figure "$::env(ECO_MODE)_cells_changed" $changed_cells
 eco_figure "$::env(ECO_MODE)_cells_moved" $moved_cells
