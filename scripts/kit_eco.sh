@@ -184,11 +184,26 @@ case $level in
 
     # Routed from scratch, nets take other paths than the last session's repair saw: in run
     # r41 the extraction read setup -0.072 ns on an AXI read path, two slews over their limit
-    # and a fanout of 9. So the routed database is repaired once more on its own extraction,
-    # and only the nets that change are routed, beside the stored routes.
+    # on a detoured net and a fanout of 9. So the routed database is repaired on its own
+    # extraction, routing only the nets that change (and the slow ones again), until that
+    # extraction reads no setup or slew miss. The repairs run on estimates, and in run r41
+    # the first read +0.100 ns and gave -0.068 ns once routed, the second +0.079 ns.
     if [ "$resume" != finish ]; then
-      ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_REROUTE_SLEW=1 \
-        eco 5_eco_routed.odb 6_1_fill.odb last 5_eco_start.sdc 0 1 routed 0.05 routed
+      input=5_eco_routed.odb tag=routed pass=1
+      while :; do
+        ECO_MAX_TRANSITION=0.7 ECO_SKIP_BUFFERING=1 ECO_REROUTE_SLEW=1 \
+          eco "$input" "5_eco_repair_$pass.odb" last 5_eco_start.sdc 0 1 "$tag" 0.05 "repair_$pass"
+        extract "5_eco_repair_$pass.odb" "repair_$pass"
+        figures=$(report "5_eco_repair_$pass.odb" "repair_$pass" "repair_$pass")
+        echo "$figures"
+        setup=$(echo "$figures" | awk -v f="FIGURE eco_repair_${pass}_setup_ns" 'index($0, f " ") == 1 { print $NF }')
+        slews=$(echo "$figures" | awk -v f="FIGURE eco_repair_${pass}_slew_violations" 'index($0, f " ") == 1 { print $NF }')
+        [ -n "$setup" ] && [ -n "$slews" ] || { echo "kit_eco: no setup or slew figure for repair $pass" >&2; exit 1; }
+        awk -v s="$setup" -v n="$slews" 'BEGIN { exit !(s >= 0 && n == 0) }' && break
+        [ "$pass" -lt 3 ] || { echo "kit_eco: repair $pass still reads setup $setup ns and $slews slew misses" >&2; exit 1; }
+        input=5_eco_repair_$pass.odb tag=repair_$pass pass=$((pass + 1))
+      done
+      cp "$results/5_eco_repair_$pass.odb" "$results/6_1_fill.odb"
     fi
     ;;
 esac
