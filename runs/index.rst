@@ -421,14 +421,15 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
 
    * - r41
      - ``make signoff`` of ``30e5d4f`` from a fresh clone and an empty build folder; the top's kit-update ECO
-       routed from scratch (``flow/eco/route.tcl``); a repair of that routed database on its own extraction
-       (``58ae97f``)
+       routed from scratch (``flow/eco/route.tcl``); three repairs of that routed database on its own extraction
+       (``58ae97f``, ``dec1a06``, ``2162680``)
      - SIGNOFF PASS stsv_corr, stsv_top and stsv_corr_eco, each also with ``--release``; closed design's checks
-       pass; the kit-update top routes clean but reads setup -0.072 ns on its extraction, not signed off
-     - stsv_corr +0.1911, stsv_top +0.0867, stsv_corr_eco +0.0872, sign-off; kit-update top -0.072 on the
-       extraction
-     - kit-update top -0.083 on the extraction
-     - stsv_corr +0.0256, stsv_top +0.1013, stsv_corr_eco +0.0153, sign-off; kit-update top +0.085
+       pass; the kit-update top routes clean, fails sign-off's slack (-0.129) and slew before its repairs, reads
+       clean on the flow's extraction after them, not signed off
+     - stsv_corr +0.1911, stsv_top +0.0867, stsv_corr_eco +0.0872, sign-off; kit-update top -0.129 (sign-off)
+       before its repairs, +0.098 on the extraction after them
+     - kit-update top 0.000 after its repairs
+     - stsv_corr +0.0256, stsv_top +0.1013, stsv_corr_eco +0.0153, sign-off; kit-update top +0.084
      - kit-update top 0 (no congestion warning)
      - kit-update top 0 after 14 iterations and one antenna round
      - stsv_corr 57.7 %, stsv_top 66.7 % routed

@@ -138,13 +138,54 @@ routes. It ran on this run's routed database (``KIT_ECO_RESUME=routed``, 9 minut
 
 The repair moved the worst path to the sum engine's adder (``u_cir_acc.g_sum[1].u_sum.rsp_first`` to ``sum_i[17]``,
 -0.068 ns) and did not change the two slew pins, so the estimate that it repairs on does not see what the routed
-nets give. The kit-update top is therefore still not signed off and its hand-off set is not written. Of its checks,
-``make signoff`` ran the floorplan check on the routed database before that repair (71.6 % of the strip against at
-most 68 %, the miss in ``signoff/pending``) and the feed-point check (passed); the others are not a record, as said
-above. The run stopped here for this record. Sign-off's extraction shows why the slews stay. ``net3932`` runs from ``wire3934`` (x 2,460 um) to
+nets give. Sign-off's extraction shows why the slews stay. ``net3932`` runs from ``wire3934`` (x 2,460 um) to
 ``_28471_`` (x 1,639 um), 824 um apart, and reads 0.592 pF and 3.9 kOhm, where the net before it, ``net3933``,
 808 um from ``load_slew3935`` to ``wire3934``, reads 0.214 pF. So the route from scratch took ``net3932`` on a
 detour of about three times its span. A buffer tree built from the placement's Steiner estimate sees 824 um, which a
-``sg13g2_buf_8`` drives well, so the repair did not change it. The same is to be checked for the paths that read
-slower routed than on the estimate. A repair of this layout needs such nets routed again or buffered along their
-routed length; that has not been tried.
+``sg13g2_buf_8`` drives well, so the repair did not change it.
+
+Two more passes followed on the same database, each
+with ``KIT_ECO_RESUME=routed`` on the previous pass's routed result and its extraction (copied in as
+``5_eco_routed.odb`` and ``eco_routed_*.spef``). The second ran the same session unchanged. For the third, the
+session routes again every net that its extraction reads over the slew limit (``ECO_REROUTE_SLEW``, ``dec1a06``):
+
+.. list-table:: Repairs of the routed top on its own extraction (flow's extraction once routed)
+   :header-rows: 1
+
+   * - pass
+     - cells added
+     - nets routed
+     - on the estimate (ns)
+     - setup routed (ns)
+     - hold routed (ns)
+     - slew misses
+   * - 1
+     - 56
+     - 175
+     - +0.100
+     - -0.068
+     - +0.084
+     - 2
+   * - 2
+     - 3
+     - 27
+     - +0.105
+     - +0.079
+     - +0.085
+     - 2
+   * - 3, slow nets routed again
+     - 0
+     - 4 (2 for slew)
+     - +0.145
+     - +0.098
+     - +0.084
+     - 0
+
+``2162680`` makes this the flow: the repair runs up to three times, each routing the slow nets again, until the
+extraction reads no setup or slew miss. The loop itself has not run yet; the passes above were run one by one.
+
+
+Of the kit-update top's checks, ``make signoff`` ran the floorplan check on the first routed database, before the
+repairs (71.6 % of the strip against at most 68 %, the miss in ``signoff/pending``), and the feed-point check
+(passed). The others are not a record, as said above. The third pass's database has not been signed off, and its
+checks and hand-off set have not run; the run stopped here for this record.

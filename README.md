@@ -15,9 +15,11 @@ both levels, also with `--release`, the project's checks passed on it, and its h
 partition's kit-update ECO passed sign-off, also with `--release`. The top's kit-update ECO now routes every signal
 net from scratch in a session of its own, since routing beside the stored routes sent nets through the partitions
 (run r40). In run r41 that route had no congestion and detailed routing ended with no violation, but the routed
-top missed setup by 0.129 ns and the slew limit at two pins at sign-off, and a repair on its own extraction
-(`scripts/kit_eco.sh`, 58ae97f) still read -0.068 ns once routed (run record r41). So the kit-update top is not
-signed off, its hand-off set is not written, and no release of the mended design is made yet. Every figure that
+top missed setup by 0.129 ns and the slew limit at two pins at sign-off. Three repairs on its own extraction, the
+last routing a detoured net again, brought it to setup +0.098 ns, hold +0.084 ns and no slew miss on the flow's
+extraction (run record r41), and `scripts/kit_eco.sh` now repeats that repair until it is clean. That database is
+not signed off yet, so the kit-update top's hand-off set is not written, and no release of the mended design is
+made yet. Every figure that
 run r41's sign-off and checks gave for the closed design and the kit-update partition equals run r39's.
 
 Release 1.3 was the commit that adds run record r36, with three sets of databases: the closed design, its
@@ -37,8 +39,8 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 | target | limit | closed design, run r41 | kit-update ECO, run r41 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.1911 ns, sign-off | setup +0.0872 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top -0.129 ns at sign-off before its last repair, -0.068 ns on the flow's extraction after it; not signed off |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off) |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top -0.129 ns at sign-off before its repairs, +0.098 ns on the flow's extraction after them; not signed off |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off); top +0.084 ns on the flow's extraction |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.599 ns after the port, flat | |
 | insertion delay from a block pin | at most 5.1 ns | 3.336 ns, flat, slow corner | |
 | skew over all registers, flat | at most 0.7 ns | 0.490 ns at the slow corner, 0.235 ns at the fast corner | |
@@ -49,7 +51,7 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 | verdict after the frame's last beat | at most 360 core cycles | 273 cycles, worst frame of the top bench's runs | same RTL |
 | beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 70.03 Mbeat/s with no beat lost, at 14,280 ps, in both benches' `rate` runs; sign-off's goal of 70.0 passed. Frames back to back: Open items | same RTL |
 | starting utilization | 52 %, within 4 points | partition 50.4 %, top 54.8 % of its free strip | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 %, top 71.6 % before its last repair (miss) |
+| utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 %, top 71.6 % before its repairs (miss) |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
 | SRAM channel of a partition | at most 50 % used | 30.2 %, 62 hold buffers | 35.3 %, 265 hold buffers (run r39) |
 | SRAM read nets | at most 150 um (floorplan check) | partition 27.5 um, top 40.1 um | |
@@ -138,16 +140,16 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 - The top's kit-update ECO of the mended design is not signed off. Routed from scratch in run r41, it had no
   congestion and no routing violation, but sign-off read setup -0.129 ns on the AXI-to-core read path and slews of
-  2.69 ns against 2.507 at two pins, each the only load of a `sg13g2_buf_8` on a long `stat_aborts` net. A repair
-  on the routed database's own extraction read +0.100 ns on its estimate and -0.068 ns once routed, on the sum
-  engine's adder, and left both slews. Until the kit-update top is signed off and its hand-off set written, there is
-  no release of the mended design.
+  2.69 ns against 2.507 at two pins of one `stat_aborts` net, routed on a detour of about three times its span.
+  Repairs on the routed database's own extraction, the third routing that net again, read setup +0.098 ns and no
+  slew miss; `scripts/kit_eco.sh` now runs them as a loop, which has not run as such. Until the kit-update top is
+  signed off and its hand-off set written, there is no release of the mended design.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
   missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the closed top saves two points at global route,
   but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow. The
-  mended design's kit-update top, routed from scratch, reads 71.6 % before its last repair (run r41).
+  mended design's kit-update top, routed from scratch, reads 71.6 % before its repairs (run r41).
 - The top's band under bank 1 is close to its routing capacity. Run r37's top needed 30 rounds of rerouting to
   clear it, and holding that band to 30 % of cells in global placement moved the traffic over the bank, where global
   routing then overflowed by 175 tracks. With Metal3 keeping 0.05 of its tracks the top routes with no overflow (run
