@@ -189,3 +189,21 @@ Of the kit-update top's checks, ``make signoff`` ran the floorplan check on the 
 repairs (71.6 % of the strip against at most 68 %, the miss in ``signoff/pending``), and the feed-point check
 (passed). The others are not a record, as said above. The third pass's database has not been signed off, and its
 checks and hand-off set have not run; the run stopped here for this record.
+
+Sign-off's own extraction and timing of the third pass's database, run alone as a preview (``signoff run
+signoff/stsv_top_eco.toml -j 8 --only parasitics,electrical,slack``, which is no sign-off):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 40 s
+   PASS  electrical   19 of 19 items passed, 40 s
+   PASS  slack        42 of 42 items passed, 41 s
+   figures: period_ns=7.14 setup_slack_ns=0.087995 hold_slack_ns=0.005363
+
+Hold at sign-off is +0.005 ns, against +0.084 ns on the flow's extraction, so it has little margin; the flat
+timing check has not run on this database.
+
+.. figure:: img/r41_stsv_top_eco_gds.png
+
+   The kit-update top after the third repair, rendered from its GDS (Metal1 to TopMetal2) by
+   ``scripts/layout_gds_png.py``.

@@ -14,13 +14,13 @@ design with `make signoff` from a fresh clone and an empty build folder. The clo
 both levels, also with `--release`, the project's checks passed on it, and its hand-off set is written. The
 partition's kit-update ECO passed sign-off, also with `--release`. The top's kit-update ECO now routes every signal
 net from scratch in a session of its own, since routing beside the stored routes sent nets through the partitions
-(run r40). In run r41 that route had no congestion and detailed routing ended with no violation, but the routed
-top missed setup by 0.129 ns and the slew limit at two pins at sign-off. Three repairs on its own extraction, the
-last routing a detoured net again, brought it to setup +0.098 ns, hold +0.084 ns and no slew miss on the flow's
-extraction (run record r41), and `scripts/kit_eco.sh` now repeats that repair until it is clean. That database is
-not signed off yet, so the kit-update top's hand-off set is not written, and no release of the mended design is
-made yet. Every figure that
-run r41's sign-off and checks gave for the closed design and the kit-update partition equals run r39's.
+(run r40). In run r41 that route had no congestion and detailed routing ended with no violation, but the routed top
+missed setup by 0.129 ns and the slew limit at two pins at sign-off. Three repairs on its own extraction, the last
+routing a detoured net again, brought it to setup +0.098 ns, hold +0.084 ns and no slew miss on the flow's
+extraction (run record r41), and `scripts/kit_eco.sh` now repeats that repair until it is clean. Sign-off's
+extraction and timing alone passed on it (setup +0.088 ns, hold +0.005 ns), but it is not signed off yet, so the
+kit-update top's hand-off set is not written, and no release of the mended design is made yet. Every figure that run
+r41's sign-off and checks gave for the closed design and the kit-update partition equals run r39's.
 
 Release 1.3 was the commit that adds run record r36, with three sets of databases: the closed design, its
 kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the partition on the kit-update
