@@ -39,8 +39,8 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 | target | limit | closed design, run r41 | kit-update ECO, run r41 |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.1911 ns, sign-off | setup +0.0872 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top -0.129 ns at sign-off before its repairs, +0.098 ns on the flow's extraction after them; not signed off |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off); top +0.084 ns on the flow's extraction |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top -0.129 ns at sign-off before its repairs; after them +0.098 ns on the flow's extraction and +0.088 ns by sign-off's timing check alone; not signed off |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off); top +0.084 ns on the flow's extraction and +0.005 ns by sign-off's timing check alone |
 | insertion delay from a partition clock port | at most 2.7 ns | 1.599 ns after the port, flat | |
 | insertion delay from a block pin | at most 5.1 ns | 3.336 ns, flat, slow corner | |
 | skew over all registers, flat | at most 0.7 ns | 0.490 ns at the slow corner, 0.235 ns at the fast corner | |
