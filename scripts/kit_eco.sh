@@ -185,9 +185,11 @@ case $level in
     # Routed from scratch, nets take other paths than the last session's repair saw: in run
     # r41 the extraction read setup -0.072 ns on an AXI read path, two slews over their limit
     # on a detoured net and a fanout of 9. So the routed database is repaired on its own
-    # extraction, routing only the nets that change (and the slow ones again), until that
-    # extraction reads no setup or slew miss. The repairs run on estimates, and in run r41
-    # the first read +0.100 ns and gave -0.068 ns once routed, the second +0.079 ns.
+    # extraction, routing only the nets that change, until that extraction reads no setup or
+    # slew miss. The repairs run on estimates, and in run r41 the first read +0.100 ns and
+    # gave -0.068 ns once routed, the second +0.079 ns. Nets over their slew limit are routed
+    # again only in a repair whose extraction reads no setup miss (flow/eco/eco.tcl), so
+    # the loop allows one pass more than setup alone took in run r41.
     if [ "$resume" != finish ]; then
       input=5_eco_routed.odb tag=routed pass=1
       while :; do
@@ -200,7 +202,7 @@ case $level in
         slews=$(echo "$figures" | awk -v f="FIGURE eco_repair_${pass}_slew_violations" 'index($0, f " ") == 1 { print $NF }')
         [ -n "$setup" ] && [ -n "$slews" ] || { echo "kit_eco: no setup or slew figure for repair $pass" >&2; exit 1; }
         awk -v s="$setup" -v n="$slews" 'BEGIN { exit !(s >= 0 && n == 0) }' && break
-        [ "$pass" -lt 3 ] || { echo "kit_eco: repair $pass still reads setup $setup ns and $slews slew misses" >&2; exit 1; }
+        [ "$pass" -lt 4 ] || { echo "kit_eco: repair $pass still reads setup $setup ns and $slews slew misses" >&2; exit 1; }
         input=5_eco_repair_$pass.odb tag=repair_$pass pass=$((pass + 1))
       done
       cp "$results/5_eco_repair_$pass.odb" "$results/6_1_fill.odb"

@@ -19,7 +19,8 @@
 #                    optional buffer cell put beside the macro pins that read over their
 #                    slew limit on the extraction
 #   ECO_UNROUTE_ALL  1 to leave every signal net unrouted for flow/eco/route.tcl instead
-#   ECO_REROUTE_SLEW 1 to route again the nets over their slew limit on the extraction
+#   ECO_REROUTE_SLEW 1 to route again the nets over their slew limit on the extraction,
+#                    once that extraction reads no setup miss
 #   KIT_BANNED_CELLS the cells that the kit update bans
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -244,8 +245,17 @@ foreach net [$block getNets] {
 # The resizer buffers on Steiner estimates and leaves a detoured net alone: in run r41 the
 # top's route from scratch took one stat_aborts net three times round its span (0.59 pF,
 # 2.69 ns at its load, against 0.21 pF for the 808 um net before it).
+# They wait until the extraction reads no setup miss, since their new routes can take the
+# tracks that a setup repair's nets need. In run r41 the second repair, made before that
+# net was rerouted, routed net3937 of the sum engine's adder path (710 um) directly, at
+# 0.12 pF. In run r42 that net and one more were rerouted in the first repair, across the
+# same columns, and the next two repairs routed net3937 on detours of 0.26 pF, so setup
+# on that path fell to -0.218 ns and -0.146 ns.
 set slew_nets {}
-if { [info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW) == 1 } {
+if { [info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW) == 1
+     && [sta::worst_slack_cmd max] < 0 } {
+  puts "ECO: setup misses on the extraction, so no net is routed again for its slew"
+} elseif { [info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW) == 1 } {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 3
   set slew_report [sta::redirect_string_end]
