@@ -44,18 +44,18 @@ stsv_top,setup_slack_ns,0.086657
 stsv_top,synth_cells,25011
 stsv_top,timed_endpoints,16864
 stsv_top,wire_length_um,1.98113e+06
-stsv_top_eco,bench_beat_rate_mbeat_s,69.44
-stsv_top_eco,bench_verdict_latency_cycles,267
-stsv_top_eco,cell_area_um2,503750
+stsv_top_eco,bench_beat_rate_mbeat_s,70.03
+stsv_top_eco,bench_verdict_latency_cycles,266
+stsv_top_eco,cell_area_um2,512390
 stsv_top_eco,core_area_um2,4.89693e+06
 stsv_top_eco,die_area_um2,4.94482e+06
 stsv_top_eco,excepted_endpoints,62
 stsv_top_eco,exceptions,6
-stsv_top_eco,hold_slack_ns,0.05954
+stsv_top_eco,hold_slack_ns,0.005363
 stsv_top_eco,max_delays_ns,7.14
 stsv_top_eco,period_ns,7.14
-stsv_top_eco,power_mw,225.7
-stsv_top_eco,setup_slack_ns,0.091275
-stsv_top_eco,synth_cells,24407
-stsv_top_eco,timed_endpoints,16857
-stsv_top_eco,wire_length_um,2.03882e+06
+stsv_top_eco,power_mw,243.08
+stsv_top_eco,setup_slack_ns,0.087995
+stsv_top_eco,synth_cells,25011
+stsv_top_eco,timed_endpoints,16864
+stsv_top_eco,wire_length_um,2.07147e+06
