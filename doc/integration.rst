@@ -486,9 +486,8 @@ Checks on the views
   OpenROAD on the same SPEF, partition views and SDC, both without OCV. The latest arrival is compared at the slow
   corner and the earliest at the fast corner (``scripts/model_compare.tcl``).
 
-For the mended design, the closed set was written by the recipe of ``make handoff`` (``scripts/handoff.sh views
-closed``) on the databases of run r41, which sign-off passed, and gave the same results as run r39's. The ECO set
-is not written, since the top's kit-update ECO is not signed off yet (run record r41). The closed set's checks gave
+Release 1.4's sets were written by the recipe of ``make handoff`` (``scripts/handoff.sh views closed`` and ``views
+eco``) on the databases that sign-off passed: the closed set in run r41 and the ECO set in run r42. Their checks gave
 these results:
 
 .. list-table::
@@ -496,16 +495,22 @@ these results:
 
    * - check
      - closed set, runs r39 and r41
+     - ECO set, run r42
    * - partition geometry in the top's GDS
+     - equal on all 34 layers
      - equal on all 34 layers
    * - clock-to-output, slow corner
      - within 1.1 ps
+     - within 0.7 ps
    * - clock-to-output, fast corner
      - within 1.1 ps
+     - within 0.6 ps
    * - a model written with sign-off's drivers, as a wrong input (run r21)
      - 193.8 ps off at the slow corner, fails
+     -
 
-The top's GDS in the set is the file whose DRC and LVS passed in run r41's sign-off (SHA-256 ``1a46d97a3f55``). Its
+The top's GDS in each set is the file whose DRC and LVS passed at sign-off: SHA-256 ``1a46d97a3f55`` (closed, run
+r41) and ``42222e8eb64b`` (ECO, run r42). In both, the
 library cells carry every shape twice, because the flow's merge reads each of them from the kit's GDS and again from
 the partition's GDS. The geometry is unchanged, but a tool that counts shapes will see the doubles.
 

@@ -543,10 +543,12 @@ repairs hold in the ``shift`` mode and routes. The diodes at the partitions' pin
 and the last session keeps the closure ECO's hold margin of 0.05 ns on the extraction. The top's last session leaves
 out rebuffering, which stopped at RSZ-0074 in every top session that tried it, and first buffers the nets that have
 more than 0.7 ns of slew, a session limit below the Liberty's. Run records r24 to r31 have the figures of both
-levels. Like every other session, the top's last session routes again only the nets that it changed. From run r27
-to run r31 it also rerouted every net with a pin in a fixed window of the strip's north centre, where changed nets
-rerouted alone had detoured on run r27's layout. On run r31's layout that window's global route ended over capacity
-and sent two long nets round a partition, so the window was taken out (run record r31).
+levels. The top's last session leaves every signal net without wires, and a session of its own routes them all from
+scratch, because global routing beside the stored routes sent nets through the partitions (run record r40). The
+routed top is then extracted and repaired in up to four passes, each routing only the nets that it changed, until
+its extraction reads no setup or slew miss. A pass whose extraction reads no setup miss also routes again the nets
+over their slew limit, since a net routed from scratch can take a detour that a repair on estimates does not see
+(run records r41 and r42).
 
 Functional ECO 2
 ----------------

@@ -434,6 +434,18 @@ and utilization the level's own cells over its free core. Overflow and DRC come 
      - kit-update top 0 after 14 iterations and one antenna round
      - stsv_corr 57.7 %, stsv_top 66.7 % routed
 
+   * - r42
+     - the top's kit-update repair loop on run r41's routed top (``KIT_ECO_RESUME=routed``): at ``04feabe`` it
+       ends at -0.146; at ``70be06a`` slow nets wait for a pass with no setup miss; sign-off, checks and the ECO
+       hand-off set of release 1.4
+     - SIGNOFF PASS stsv_top_eco, also with ``--release``; its checks pass except the floorplan check's utilization
+     - kit-update top +0.0880 (sign-off), +0.085 flat; first loop -0.146 on the flow's extraction
+     - kit-update top 0.000
+     - kit-update top +0.0054 (sign-off, shift-mode removal), register hold +0.0687
+     - 
+     - kit-update top clean at sign-off
+     - kit-update top 512,390 um2, 71.9 % routed
+
 Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08_partition_full_pass`,
 :doc:`r10_top_full_pass`,
 :doc:`r11_r15_first_full_pass`, :doc:`r16_r17_rebuild_and_freeze`, :doc:`r18_r21_partition_edge_antennas`,
@@ -443,4 +455,4 @@ Records: :doc:`r01_r02_first_synthesis`, :doc:`r03_r05_placement`, :doc:`r06_r08
 :doc:`r29_top_utilization`, :doc:`r30_closure_attempts`, :doc:`r31_closure_run`, :doc:`r32_closure_run`,
 :doc:`r33_ir_feed_points`, :doc:`r34_release_1_2`, :doc:`r35_eco2`, :doc:`r36_release_1_3`,
 :doc:`r37_mended_design`, :doc:`r38_partition_and_top_routing`, :doc:`r39_mended_signoff`, :doc:`r40_kit_eco_top_and_rate_limits`,
-:doc:`r41_make_signoff_and_kit_route`.
+:doc:`r41_make_signoff_and_kit_route`, :doc:`r42_kit_top_signoff`.

@@ -7,20 +7,15 @@ segment's first path, checks that the four segments agree in delay, amplitude, p
 accepted segments into its own banks, and reports first path, phase and verdict per antenna. Configuration and channel
 readback are on AXI4-Lite.
 
-This commit carries the design as mended after release 1.3: six faults of that release (design review rows R2, C3,
-E2 and F1 to F3) needed the RTL and the top's constraints changed, and each has a testbench run that fails on
-release 1.3's RTL and passes now (run records r37 and r38, and section RTL freeze below). Run r41 rebuilt the mended
-design with `make signoff` from a fresh clone and an empty build folder. The closed design gave `SIGNOFF PASS` at
-both levels, also with `--release`, the project's checks passed on it, and its hand-off set is written. The
-partition's kit-update ECO passed sign-off, also with `--release`. The top's kit-update ECO now routes every signal
-net from scratch in a session of its own, since routing beside the stored routes sent nets through the partitions
-(run r40). In run r41 that route had no congestion and detailed routing ended with no violation, but the routed top
-missed setup by 0.129 ns and the slew limit at two pins at sign-off. Three repairs on its own extraction, the last
-routing a detoured net again, brought it to setup +0.098 ns, hold +0.084 ns and no slew miss on the flow's
-extraction (run record r41), and `scripts/kit_eco.sh` now repeats that repair until it is clean. Sign-off's
-extraction and timing alone passed on it (setup +0.088 ns, hold +0.005 ns), but it is not signed off yet, so the
-kit-update top's hand-off set is not written, and no release of the mended design is made yet. Every figure that run
-r41's sign-off and checks gave for the closed design and the kit-update partition equals run r39's.
+Release 1.4 is the commit that adds run record r42. It carries the design as mended after release 1.3: six faults
+of that release (design review rows R2, C3, E2 and F1 to F3) needed the RTL and the top's constraints changed, and
+each has a testbench run that fails on release 1.3's RTL and passes now (run records r37 and r38, and section RTL
+freeze below). The closed design and its kit-update ECO gave `SIGNOFF PASS` at both levels, also with `--release`,
+and both hand-off sets are written. Run r41 rebuilt the mended design with `make signoff` from a fresh clone and an
+empty build folder, which signed off the closed design and the kit-update partition. The kit-update top is routed
+from scratch and then repaired on its own extraction until that reads no setup or slew miss. That loop ran in run
+r42 on run r41's routed top and the top then passed sign-off. The project's checks pass on both sets, except the
+kit-update top's utilization (71.9 % against 68 %, Open items).
 
 Release 1.3 was the commit that adds run record r36, with three sets of databases: the closed design, its
 kit-update ECO, and functional ECO 2, which fixed the design review's row C3 in the partition on the kit-update
@@ -36,33 +31,33 @@ Release 1.2 was commit `346f62f` (run r34), with the closed design and the kit-u
 
 ## Targets and results
 
-| target | limit | closed design, run r41 | kit-update ECO, run r41 |
+| target | limit | closed design, run r41 | kit-update ECO, runs r41 (partition) and r42 (top) |
 |---|---|---|---|
 | core clock at the slow corner, partition | 7.14 ns, no negative slack | setup +0.1911 ns, sign-off | setup +0.0872 ns, sign-off |
-| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | top -0.129 ns at sign-off before its repairs; after them +0.098 ns on the flow's extraction and +0.088 ns by sign-off's timing check alone; not signed off |
-| hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns (sign-off); top +0.084 ns on the flow's extraction and +0.005 ns by sign-off's timing check alone |
-| insertion delay from a partition clock port | at most 2.7 ns | 1.599 ns after the port, flat | |
-| insertion delay from a block pin | at most 5.1 ns | 3.336 ns, flat, slow corner | |
-| skew over all registers, flat | at most 0.7 ns | 0.490 ns at the slow corner, 0.235 ns at the fast corner | |
-| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.112 ns (flat) | partition within sign-off's check |
-| static IR drop, fed at both ends of each TopMetal2 strap | 1.5 % per level, 3 % in all | partition 0.130 %, top 1.175 % (VDD; VSS 0.116 % and 1.107 %), typical corner | partition within sign-off's check |
-| grid current density | the technology LEF's DC limits | worst strap end 3.6 mA/um (VSS TopMetal2, 22.5 % of 16), TopVia2 2.76 mA a cut (34 %) | |
-| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | partition within sign-off's checks |
+| core clock at the slow corner, top | 7.14 ns, no negative slack | setup +0.0867 ns, sign-off; +0.087 ns flat | setup +0.0880 ns, sign-off; +0.085 ns flat |
+| hold, 50 ps, slow and fast | no negative slack | partition +0.0256 ns, top +0.1013 ns (sign-off); flat +0.063 ns (fast, both modes) | partition +0.0153 ns, top +0.0054 ns (sign-off); flat +0.005 ns (fast, shift mode). The top's figure is the removal of `core_rst_n` at its synchronizer; register hold +0.0687 ns |
+| insertion delay from a partition clock port | at most 2.7 ns | 1.599 ns after the port, flat | 1.613 ns, flat |
+| insertion delay from a block pin | at most 5.1 ns | 3.336 ns, flat, slow corner | 3.392 ns, flat, slow corner |
+| skew over all registers, flat | at most 0.7 ns | 0.490 ns at the slow corner, 0.235 ns at the fast corner | 0.542 ns and 0.259 ns |
+| port registers around their mean | 300 ps (500 with macros) | partition within sign-off's check; top 0.112 ns (flat) | partition within sign-off's check; top 0.138 ns (flat) |
+| static IR drop, fed at both ends of each TopMetal2 strap | 1.5 % per level, 3 % in all | partition 0.130 %, top 1.175 % (VDD; VSS 0.116 % and 1.107 %), typical corner | partition 0.121 % (VSS), top 1.206 % (VDD), 1.327 % in all |
+| grid current density | the technology LEF's DC limits | worst strap end 3.6 mA/um (VSS TopMetal2, 22.5 % of 16), TopVia2 2.76 mA a cut (34 %) | 3.7 mA/um (VSS TopMetal2, 23.1 %), TopVia2 2.84 mA a cut (35 %) |
+| capacitance, slew and fanout | the Liberty limits | both levels within sign-off's checks | both levels within sign-off's checks |
 | verdict after the frame's last beat | at most 360 core cycles | 273 cycles, worst frame of the top bench's runs | same RTL |
 | beat rate of a partition | at least 70 Mbeat/s, one beat per two core cycles | 70.03 Mbeat/s with no beat lost, at 14,280 ps, in both benches' `rate` runs; sign-off's goal of 70.0 passed. Frames back to back: Open items | same RTL |
 | starting utilization | 52 %, within 4 points | partition 50.4 %, top 54.8 % of its free strip | outline unchanged |
-| utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 %, top 71.6 % before its repairs (miss) |
+| utilization routed | at most 68 % (floorplan check) | partition 57.7 %, top 66.7 % of its free strip | partition 59.0 %, top 71.9 % (miss) |
 | channels between partitions | at most 25 um | 24.96 um, no cells in them | unchanged |
-| SRAM channel of a partition | at most 50 % used | 30.2 %, 62 hold buffers | 35.3 %, 265 hold buffers (run r39) |
-| SRAM read nets | at most 150 um (floorplan check) | partition 27.5 um, top 40.1 um | |
-| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes for the partition |
-| DRC, LVS, antennas | clean | both levels clean at sign-off | partition clean at sign-off; top's detailed routing ends with no violation, not judged by sign-off |
-| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | |
-| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,131 cycles) | |
-| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | |
-| banned cells of the kit update | none | (the closed design holds them) | none in the partition's ECO netlist (the ECO's own count) |
+| SRAM channel of a partition | at most 50 % used | 30.2 %, 62 hold buffers | 35.3 %, 265 hold buffers |
+| SRAM read nets | at most 150 um (floorplan check) | partition 27.5 um, top 40.1 um | unchanged |
+| outline | the RTL freeze's die area | 3,354.24 x 1,474.20 um and 816.00 x 1,217.16 um (sign-off goals) | sign-off's frozen check passes at both levels |
+| DRC, LVS, antennas | clean | both levels clean at sign-off | both levels clean at sign-off |
+| antennas, diodes counted layer by layer | ratio at most 200 (check's bar 220) | top: no gate over the rule | top: two gate shapes at 200.5 on Metal4 |
+| scan | every chain shifts | 5 chains of the partition (2,926 cycles), 23 of the top (5,131 cycles) | 5 and 23 chains (2,926 and 5,131 cycles) |
+| four-state after reset | no control output unknown | RTL and routed netlists, none unknown | routed netlists, none unknown |
+| banned cells of the kit update | none | (the closed design holds them) | none in either ECO netlist |
 
-Every figure is from run r41 (run record r41) unless the cell names another run. `make targets` judges the starting utilization,
+Each figure is from the run that its column names (run records r41 and r42). The kit-update partition's sign-off figures are run r41's, and the project's checks of the kit-update set ran in run r42. `make targets` judges the starting utilization,
 channel, IR-drop share, verdict latency, beat rate and flat timing rows. The floorplan, strict antenna, four-state,
 scan shift and IR report checks judge the other rows that sign-off does not.
 
@@ -138,18 +133,20 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- The top's kit-update ECO of the mended design is not signed off. Routed from scratch in run r41, it had no
-  congestion and no routing violation, but sign-off read setup -0.129 ns on the AXI-to-core read path and slews of
-  2.69 ns against 2.507 at two pins of one `stat_aborts` net, routed on a detour of about three times its span.
-  Repairs on the routed database's own extraction, the third routing that net again, read setup +0.098 ns and no
-  slew miss; `scripts/kit_eco.sh` now runs them as a loop, which has not run as such. Until the kit-update top is
-  signed off and its hand-off set written, there is no release of the mended design.
+- `make signoff` has not run as a whole since the top's kit-update ECO got its repair loop. Release 1.4's
+  kit-update top is that loop's result on run r41's routed top (run r42). The repairs work on estimates, and a net
+  that one of them routes again can come out on a detour. In run r42 a loop that also routed slow nets again from
+  its first pass ended at setup -0.146 ns, so slow nets now wait for a pass with no setup miss, and the loop then
+  converged in three passes. Another routed top can need more than the four passes that the loop allows.
+- The kit-update top's hold slack is +0.005 ns at sign-off and in flat timing. It is the removal check of
+  `core_rst_n` at the first stage of its synchronizer, in the shift mode at the fast corner (+0.101 ns in the closed
+  top). The ECO's own reports read only the functional mode, so no repair saw that path.
 - The top's utilization after the kit ECO: 70.7 % against the floorplan check's 68 % in release 1.3 (runs r31, r32,
   r34 and r36, and ECO 2's top, which kept that layout). The update's bans alone take 1.5 points and the hold buffers
   that replace the delay cells most of the rest, so from the closed top's 66.2 % the ECO cannot fit; three attempts
   missed (`signoff/pending`). A clock tree of `sg13g2_buf_8` for the closed top saves two points at global route,
   but its trial stopped in the top's ECO stage on global routing congestion and it is not in the flow. The
-  mended design's kit-update top, routed from scratch, reads 71.6 % before its repairs (run r41).
+  mended design's kit-update top reads 71.6 % routed from scratch and 71.9 % after its repairs (runs r41 and r42).
 - The top's band under bank 1 is close to its routing capacity. Run r37's top needed 30 rounds of rerouting to
   clear it, and holding that band to 30 % of cells in global placement moved the traffic over the bank, where global
   routing then overflowed by 175 tracks. With Metal3 keeping 0.05 of its tracks the top routes with no overflow (run
