@@ -79,11 +79,11 @@ Sign-off's IR check takes one source at each end of each strap (``signoff/stsv_t
 partition is fed where the top's TopVia2 arrays land on its TopMetal1 supply pins, 176 points per supply
 (``signoff/stsv_corr.sources.toml``). Both files are written from the routed top by ``scripts/power_sources.py``
 (``make power-sources``), and ``make check-power-sources`` compares them with the layout in every ``make signoff``.
-The power is sign-off's default, the typical corner at 1.2 V with the sustained workload's activity (221.0 mW for
-the whole block, 226.0 mW after the kit ECO). The ten SRAMs' part rests on their typical Liberty view (0.065 mW
-each), so every figure below is an estimate at the typical corner.
+The power is sign-off's default, the typical corner at 1.2 V with the sustained workload's activity (236.8 mW for
+the whole block, 243.1 mW after the kit ECO, runs r41 and r42). The ten SRAMs' part rests on their typical Liberty
+view (0.065 mW each), so every figure below is an estimate at the typical corner.
 
-.. list-table:: Worst static drop of each rail, run r33 (sign-off's IR check on run r32's databases) and run r34 (its sign-off)
+.. list-table:: Worst static drop of each rail, ``make ir-report`` on sign-off's IR analysis (closed design run r41, kit-update ECO run r42)
    :header-rows: 1
 
    * - level
@@ -93,41 +93,39 @@ each), so every figure below is an estimate at the typical corner.
      - share
    * - top
      - VDD
-     - 1.106 % (13.27 mV)
-     - 1.128 % (13.54 mV)
+     - 1.175 % (14.09 mV)
+     - 1.206 % (14.47 mV)
      - 1.5 %
    * - top
      - VSS
-     - 1.056 % (12.67 mV)
-     - 1.062 % (12.75 mV)
+     - 1.107 % (13.29 mV)
+     - 1.137 % (13.64 mV)
      - 1.5 %
    * - partition
      - VDD
-     - 0.157 % (1.89 mV)
-     - 0.165 % (1.98 mV)
+     - 0.130 % (1.56 mV)
+     - 0.113 % (1.36 mV)
      - 1.5 %
    * - partition
      - VSS
-     - 0.134 % (1.61 mV)
-     - 0.125 % (1.49 mV)
+     - 0.116 % (1.39 mV)
+     - 0.121 % (1.45 mV)
      - 1.5 %
 
-The two levels add, so a cell in a partition sees at most 1.26 % on VDD (1.29 % after the kit ECO) of the 3 %
-allowed. Nearly all of the top's drop lies along the straps. The TopMetal1 stripes tie the straps together every 70
-um, so the 19 VDD straps act as one sheet that is fed at its west and east edges, and each strap drops 9.7 to 12.6
-mV to a point near the middle of the block (x 1,540 to 1,740 um). The worst cell, in the top's strip at (1,361,
-1,383) um, sees 1.5 mV more through TopMetal1 and the rails. The earlier estimate of these notes, 14.4 mV along a
-strap that carries an even 1/19 of the current, was close to the 12.6 mV found. Its sum of 1.52 % was not, since it
-added the drop found with every pin shape as a source (0.315 %, at the block's south-west corner) to the strap's.
+The two levels add, so a cell in a partition sees at most 1.305 % of the 3 % allowed (1.327 % after the kit ECO,
+with the worst rail of each level). Nearly all of the top's drop lies along the straps. The TopMetal1 stripes tie
+the straps together every 70 um, so the 19 VDD straps act as one sheet that is fed at its west and east edges, and
+each VDD strap drops 10.5 to 13.7 mV to a point near the middle of the block (x 1,741 um). The worst point is at
+partition 1's supply pins, at (1,278.5, 618.7) um, 0.4 mV more than the worst strap point.
 
-The current that each strap end must take from the ring is listed below (VDD and VSS each take 184.2 mA in all,
-188.3 mA after the kit ECO). The largest, 13.24 mA into a 4 um strap (13.54 mA after the kit ECO), is 3.3 mA/um,
-21 % of TopMetal2's DC limit of 16 mA/um in the technology LEF. The worst TopVia2 array carries 2.54 mA a cut (2.60
-mA after the kit ECO), 31 % of the LEF's 10 mA taken per um2 of cut, and the worst TopMetal1 stripe 3.1 mA/um (21 %
-of 15). ``make ir-report`` gives these figures for each level from sign-off's ``ir/NET.current.csv`` and fails where
-a limit is passed.
+The current that each strap end must take from the ring is listed below (VDD and VSS each take 197.5 mA in all,
+202.5 mA after the kit ECO). The largest, 14.37 mA into a 4 um strap (14.76 mA after the kit ECO), is 3.6 mA/um,
+22.5 % of TopMetal2's DC limit of 16 mA/um in the technology LEF (23.1 % after the kit ECO). The worst TopVia2
+array carries 2.76 mA a cut (2.84 mA after the kit ECO), 34 % of the LEF's 10 mA taken per um2 of cut, and the
+worst TopMetal1 stripe 3.36 mA/um (3.46 mA/um after the kit ECO, 23 % of 15). ``make ir-report`` gives these
+figures for each level from sign-off's ``ir/NET.current.csv`` and fails where a limit is passed.
 
-.. list-table::
+.. list-table:: Current at each strap end (closed design run r41, kit-update ECO run r42)
    :header-rows: 1
 
    * - strap centre y (um)
@@ -138,246 +136,247 @@ a limit is passed.
      - east end, ECO (mA)
    * - 6.00
      - VSS
-     - 0.81
-     - 0.82
-     - 0.83
-     - 0.84
+     - 0.88
+     - 0.88
+     - 0.91
+     - 0.91
    * - 17.38
      - VSS
-     - 2.42
-     - 2.48
-     - 2.47
-     - 2.53
+     - 2.62
+     - 2.69
+     - 2.69
+     - 2.76
    * - 55.18
      - VDD
-     - 2.83
-     - 2.74
-     - 2.89
-     - 2.81
+     - 3.06
+     - 2.97
+     - 3.15
+     - 3.05
    * - 92.98
      - VSS
-     - 2.49
-     - 2.55
-     - 2.54
-     - 2.61
-   * - 130.78
-     - VDD
-     - 2.91
-     - 2.83
-     - 2.98
-     - 2.89
-   * - 168.58
-     - VSS
-     - 2.64
-     - 2.71
      - 2.70
      - 2.77
+     - 2.77
+     - 2.84
+   * - 130.78
+     - VDD
+     - 3.16
+     - 3.06
+     - 3.25
+     - 3.15
+   * - 168.58
+     - VSS
+     - 2.86
+     - 2.94
+     - 2.94
+     - 3.02
    * - 206.38
      - VDD
-     - 3.11
-     - 3.02
-     - 3.18
-     - 3.08
+     - 3.37
+     - 3.27
+     - 3.46
+     - 3.36
    * - 244.18
      - VSS
-     - 2.92
-     - 2.99
-     - 2.98
-     - 3.06
+     - 3.16
+     - 3.24
+     - 3.25
+     - 3.33
    * - 281.98
      - VDD
-     - 3.45
-     - 3.37
-     - 3.53
-     - 3.44
+     - 3.74
+     - 3.65
+     - 3.84
+     - 3.75
    * - 319.78
      - VSS
-     - 3.38
-     - 3.45
-     - 3.46
-     - 3.52
+     - 3.67
+     - 3.74
+     - 3.77
+     - 3.84
    * - 357.58
      - VDD
-     - 4.03
-     - 3.98
-     - 4.12
-     - 4.07
+     - 4.37
+     - 4.31
+     - 4.49
+     - 4.43
    * - 395.38
      - VSS
-     - 4.20
-     - 4.21
-     - 4.29
-     - 4.30
+     - 4.55
+     - 4.57
+     - 4.67
+     - 4.69
    * - 433.18
      - VDD
-     - 5.00
-     - 5.08
-     - 5.11
-     - 5.20
+     - 5.42
+     - 5.51
+     - 5.57
+     - 5.66
    * - 470.98
      - VSS
-     - 5.65
-     - 5.50
-     - 5.77
-     - 5.62
+     - 6.13
+     - 5.97
+     - 6.29
+     - 6.13
    * - 508.78
      - VDD
-     - 6.67
-     - 7.12
-     - 6.82
-     - 7.28
+     - 7.24
+     - 7.72
+     - 7.43
+     - 7.93
    * - 546.58
      - VSS
-     - 8.34
-     - 7.77
-     - 8.53
-     - 7.94
+     - 9.05
+     - 8.43
+     - 9.30
+     - 8.66
    * - 584.38
      - VDD
-     - 9.62
-     - 11.01
-     - 9.84
-     - 11.26
+     - 10.43
+     - 11.94
+     - 10.72
+     - 12.26
    * - 622.18
      - VSS
-     - 13.24
-     - 11.69
-     - 13.54
-     - 11.95
+     - 14.37
+     - 12.68
+     - 14.76
+     - 13.02
    * - 659.98
      - VDD
-     - 9.28
-     - 10.56
-     - 9.49
-     - 10.79
+     - 10.07
+     - 11.45
+     - 10.34
+     - 11.76
    * - 697.78
      - VSS
-     - 8.11
-     - 7.60
-     - 8.29
-     - 7.77
+     - 8.80
+     - 8.24
+     - 9.04
+     - 8.46
    * - 735.58
      - VDD
-     - 6.49
-     - 6.90
-     - 6.64
-     - 7.05
+     - 7.04
+     - 7.48
+     - 7.23
+     - 7.68
    * - 773.38
      - VSS
-     - 5.57
-     - 5.45
-     - 5.69
-     - 5.57
+     - 6.04
+     - 5.91
+     - 6.20
+     - 6.07
    * - 811.18
      - VDD
-     - 4.91
-     - 4.99
-     - 5.02
-     - 5.10
+     - 5.32
+     - 5.40
+     - 5.47
+     - 5.54
    * - 848.98
      - VSS
-     - 4.21
-     - 4.24
-     - 4.30
-     - 4.33
+     - 4.56
+     - 4.59
+     - 4.68
+     - 4.71
    * - 886.78
      - VDD
-     - 4.00
-     - 3.95
-     - 4.08
-     - 4.04
+     - 4.33
+     - 4.28
+     - 4.44
+     - 4.39
    * - 924.58
      - VSS
-     - 3.46
-     - 3.54
-     - 3.54
-     - 3.62
+     - 3.75
+     - 3.83
+     - 3.85
+     - 3.94
    * - 962.38
      - VDD
-     - 3.45
-     - 3.38
-     - 3.53
-     - 3.46
+     - 3.73
+     - 3.65
+     - 3.83
+     - 3.75
    * - 1,000.18
      - VSS
-     - 3.05
-     - 3.14
-     - 3.11
-     - 3.21
+     - 3.30
+     - 3.40
+     - 3.38
+     - 3.49
    * - 1,037.98
      - VDD
-     - 3.13
-     - 3.06
-     - 3.20
-     - 3.13
+     - 3.39
+     - 3.31
+     - 3.48
+     - 3.39
    * - 1,075.78
      - VSS
-     - 2.83
-     - 2.92
-     - 2.89
-     - 2.98
+     - 3.06
+     - 3.16
+     - 3.14
+     - 3.24
    * - 1,113.58
      - VDD
-     - 2.96
-     - 2.89
-     - 3.02
-     - 2.95
+     - 3.19
+     - 3.12
+     - 3.27
+     - 3.20
    * - 1,151.38
      - VSS
-     - 2.73
-     - 2.82
-     - 2.79
-     - 2.88
+     - 2.95
+     - 3.05
+     - 3.03
+     - 3.13
    * - 1,189.18
      - VDD
-     - 2.88
-     - 2.82
-     - 2.94
-     - 2.88
+     - 3.10
+     - 3.04
+     - 3.19
+     - 3.12
    * - 1,226.98
      - VSS
-     - 1.96
-     - 2.04
-     - 1.98
-     - 2.06
+     - 2.07
+     - 2.14
+     - 2.11
+     - 2.18
    * - 1,264.78
      - VDD
-     - 4.92
-     - 5.63
-     - 5.00
-     - 5.74
+     - 5.05
+     - 5.68
+     - 5.17
+     - 5.82
    * - 1,302.58
      - VSS
-     - 4.86
-     - 5.58
-     - 4.97
-     - 5.69
+     - 4.98
+     - 5.56
+     - 5.11
+     - 5.71
    * - 1,340.38
      - VDD
-     - 4.94
-     - 5.56
-     - 5.02
-     - 5.67
+     - 5.09
+     - 5.60
+     - 5.23
+     - 5.73
    * - 1,378.18
      - VSS
-     - 4.71
-     - 5.29
-     - 4.81
-     - 5.39
+     - 4.83
+     - 5.32
+     - 4.95
+     - 5.45
    * - 1,415.98
      - VDD
-     - 5.02
-     - 5.61
-     - 5.10
-     - 5.73
+     - 5.14
+     - 5.64
+     - 5.29
+     - 5.76
    * - 1,453.78
      - VSS
-     - 4.61
-     - 5.16
-     - 4.70
-     - 5.26
+     - 4.71
+     - 5.19
+     - 4.83
+     - 5.32
 
-In the partition the largest feed point takes 0.59 mA, and its TopMetal1 pins carry at most 0.18 mA/um.
+In the partition the largest feed point takes 0.60 mA (0.61 mA after the kit ECO), and its TopMetal1 pins carry at
+most 0.19 mA/um.
 
 Scan
 ----
@@ -521,7 +520,8 @@ These points were not checked:
 * The model's clock pins are ideal. With sign-off's ``sg13g2_buf_4`` on ``core_clk`` (0.118 pF on the pin), the
   routed top's clock-to-output at the slow corner was 194 ps later in run r21. Of that, 173 ps are the driver itself, which the
   chip's own timing counts, and about 21 ps come from the 0.20 ns edge inside the top, which the model leaves out.
-* The model holds no internal path. The top's own worst setup path (+0.055 ns at the slow corner in runs r32 and r34, at
-  sign-off and in flat timing alike) does not show in it.
+* The model holds no internal path. The top's own worst setup path (at the slow corner +0.087 ns at sign-off and in
+  flat timing for the closed design in run r41, and +0.088 ns and +0.085 ns for the kit-update ECO in run r42) does
+  not show in it.
 * The LEF abstracts have not been read back into a placement, and the SPEF copies have not been compared with
   sign-off's own extraction.
