@@ -114,7 +114,7 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 | `make report-paths` | placed timing of both levels by path group |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, layers and scan flops of both levels |
 | `make ... VARIANT=eco` | the same checks on the kit-update ECO's layouts and sign-off folders: `check-floorplan`, `check-power-sources`, `antenna-strict`, `xcheck-netlist`, `scan-shift`, `flat-timing` (on sign-off's extraction with the update's capacitance), `ir-report`, `targets` and `banned-cells` |
-| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. It took 3 h 22 min from an empty build in run r36, when it also built ECO 2 |
+| `make signoff` | rebuilds both levels to GDS (the top through its ECO stage, `scripts/top_eco.sh`) with the partition's kit-update ECO beside the top's flow, then runs the closed design's sign-off (`make signoff-closed`: `signoff run` on the partition, then the top, with the floorplan, feed point, strict antenna, four-state (RTL and netlist), scan shift, flat timing, IR report and targets checks) beside the kit-update ECO's build and sign-off (`make signoff-eco`: the same configurations `_eco` and checks with `VARIANT=eco`, and the banned-cell count); `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to every `signoff run`. From an empty build in run r41 it wrote the kit-update top's GDS after 5 h 0 min, before that top had its repair loop (21 min in run r42) |
 | `make power-sources` | writes the feed points of sign-off's IR check (`signoff/stsv_top.sources.toml`, `signoff/stsv_corr.sources.toml`, generated and committed) from the routed top: both ends of every TopMetal2 strap, and the TopVia2 arrays on each partition's supply pins |
 | `make check-power-sources` | fails when the routed top (`VARIANT=eco`: its ECO) gives other feed points than the committed files |
 | `make ir-report` | per level and rail, from sign-off's IR analysis: the worst drop and where it lies, the drop along each TopMetal2 strap, the current at each feed point, and the worst current density on TopMetal1, TopMetal2 and TopVia2 against the technology LEF's DC limits, which it fails above |
