@@ -165,9 +165,19 @@ script and ``MANIFEST.txt`` on this record's commit. The top's GDS in the set is
    The kit-update top of release 1.4, rendered from its GDS (Metal1 to TopMetal2) in run r41. Its DEF is the same
    file as run r42's, so no new picture was rendered.
 
+Rebuild from the closed top
+---------------------------
+
+To see that the committed scripts rebuild the kit-update top from its closed database, ``scripts/kit_eco.sh
+stsv_top 8`` ran at ``bc32624`` in a fresh clone, on copies of run r41's closed top, kit-update partition and kit
+update in an empty build folder, from 13:16 to 16:36 (200 minutes). Every session's figures equal run r41's,
+detailed routing went through the same violation counts (16,568 to 0 in 14 iterations, then 2,114 to 0 after the
+antenna round), the routed top's extraction is the same file as run r41's apart from its date, and the loop gave
+the figures of the second loop above. Its final DEF, netlist and SPEF are the same files as the ones signed off
+here.
+
 Not run
 -------
 
-``make signoff`` has not run from a clean checkout at ``70be06a`` or later. The result above rests on run r41's
-databases up to the top's routing session, which that commit's scripts reproduce only if the flow repeats exactly,
-as it did between runs r39 and r41.
+``make signoff`` as a whole has not run from a clean checkout at ``70be06a`` or later. The closed design and the
+kit-update partition of release 1.4 are run r41's.
