@@ -133,11 +133,11 @@ the IHP SG13G2 PDK (`PDK_ROOT`), Icarus Verilog with Perl for the four-state che
 
 ## Open items
 
-- `make signoff` has not run as a whole since the top's kit-update ECO got its repair loop. Release 1.4's
-  kit-update top is that loop's result on run r41's routed top (run r42). Run r42 also rebuilt that top from run
-  r41's closed top with the committed scripts in a fresh clone and got the same DEF, netlist and SPEF. The repairs work on estimates, and a net
-  that one of them routes again can come out on a detour. In run r42 a loop that also routed slow nets again from
-  its first pass ended at setup -0.146 ns, so slow nets now wait for a pass with no setup miss, and the loop then
+- `make signoff` has not run as a whole since the top's kit-update ECO got its repair loop. Release 1.4's kit-update
+  top is that loop's result on run r41's routed top (run r42). Run r42 also rebuilt that top from run r41's closed top
+  with the committed scripts in a fresh clone and got the same DEF, netlist and SPEF. The repairs work on estimates,
+  and a net that one of them routes again can come out on a detour. In run r42 a loop that also routed slow nets again
+  from its first pass ended at setup -0.146 ns, so slow nets now wait for a pass with no setup miss, and the loop then
   converged in three passes. Another routed top can need more than the four passes that the loop allows.
 - The kit-update top's hold slack is +0.005 ns at sign-off and in flat timing. It is the removal check of
   `core_rst_n` at the first stage of its synchronizer, in the shift mode at the fast corner (+0.101 ns in the closed
